@@ -213,3 +213,45 @@ shift all three clocks run at 25 MHz (40.0 ns) in phase, and every port
 has 10 ns of input and output delay. The eight chains run from
 ``scan_in[k]`` to ``scan_out[k]``, and their lengths are given in the run
 records.
+
+9. Hand-off views
+=================
+
+``make views`` builds the hand-off set from the routed database into
+``views/`` beside the layout's results. The set is listed below.
+
+===================================  =================================================
+File                                 Content
+===================================  =================================================
+``cumin_mrx.gds``                    full layout, SRAMs merged in
+``cumin_mrx.def``                    routed block
+``cumin_mrx.v``                      netlist of the routed block
+``cumin_mrx.lef``                    abstract with pins and obstructions
+``cumin_mrx_func.sdc``               constraints of the functional mode
+``cumin_mrx_shift.sdc``              constraints of scan shift and capture
+``cumin_mrx_CORNER.spef``            parasitics, one file a corner
+``cumin_mrx_CORNER.lib``             timing model, one file a corner
+``manifest.txt``                     sha256 sum of every file, sources of the SPEF
+===================================  =================================================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
+SPEF files are the sign-off extraction of the same layout where a sign-off
+run has judged it, and the flow's own extraction otherwise. The manifest
+says which.
+
+Each signal pin of the abstract carries its real shape and layer, and
+``VDD`` and ``VSS`` carry their TopMetal1 straps. Metal1 to Metal4 are
+obstructed over the whole block. Metal5 is obstructed in strips between
+the reserved tracks of section 5, so each reserved track is an open gap
+0.20 um wide across the whole block, as wide as a Metal5 wire of the least
+width. The router held each track with a blockage of that width, so the
+block's own Metal5 wires keep the spacing that a chip wire on the track
+needs. TopMetal1 is obstructed between the supply pins, and TopMetal2 is
+open.
+
+The timing models are written for the functional mode, one corner at a
+time, from the routed database with that corner's parasitics. Inputs carry
+no driving cell in the models, so the chip's own drivers are counted once.
+Exceptions that the functional SDC gives with ``-to`` (the bound on
+``scan_out`` and the bound between clk_bus and the other two clocks) are
+left out of the models, which makes those arcs pessimistic.

@@ -188,9 +188,58 @@ route: global-route
 	$(call PNR_SAVE_DEF,5_route)
 	$(call PNR_STAGE_REPORT,5_route,5_route,extracted)
 
+# =============================================================================
+# ECO on the routed database
+# =============================================================================
+
+# The ECO repairs what the flow's own wire estimates left for sign-off to
+# find. Its result takes the place of the stock metal-fill stage, which only
+# copies the database here, and the flow's last report and GDS read it.
+$(eval $(call pnr_stage_hooks,6_1_fill,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_shift.tcl $(PNR_FLOW)/extract.tcl $(PNR_FLOW)/padding.tcl))
+
+PNR_ECO_DIR := $(PNR_DIR)/eco
+
+# The router's own extraction gives 3% more wire capacitance in all than
+# the sign-off extraction, so the wires are extracted from the routed DEF by
+# the open OpenROAD build, as at sign-off. Sign-off scales the capacitance
+# by corner, and the slow and fast copies get the same scale.
+PNR_EXTRACT = EXTRACT_LEFS="$(PNR_LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2).spef \
+  EXTRACT_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+  openroad -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/extract.tcl > $(2).log 2>&1 && \
+  sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$ECO_SLOW_CAP_SCALE PF/" $(2).spef > $(2)_slow.spef && \
+  sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$ECO_FAST_CAP_SCALE PF/" $(2).spef > $(2)_fast.spef && \
+  grep -q "^\*C_UNIT $$ECO_SLOW_CAP_SCALE PF" $(2)_slow.spef && grep -q "^\*C_UNIT $$ECO_FAST_CAP_SCALE PF" $(2)_fast.spef
+
+PNR_ECO_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(PNR_FLOW)/ $(PNR_CORNER_LIBS) \
+  ECO_FAST_LIB=$(PNR_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  ECO_FAST_MACRO_LIBS=$(PNR_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  ECO_INPUT=$(PNR_RESULTS)/5_route.odb ECO_OUTPUT=$(PNR_RESULTS)/6_1_fill.odb \
+  ECO_OUTPUT_DEF=$(PNR_ECO_DIR)/6_1_fill.def \
+  ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_func.sdc ECO_SHIFT_SDC=$(PNR_ROOT)/constraints/cumin_mrx_shift.sdc \
+  ECO_SLOW_SPEF=$(PNR_ECO_DIR)/routed_slow.spef ECO_FAST_SPEF=$(PNR_ECO_DIR)/routed_fast.spef \
+  ECO_SHIFT_HOLDS=$(PNR_ECO_DIR)/shift_holds.txt \
+  ECO_DRC_REPORT=$(PNR_ECO_DIR)/route_drc.rpt
+
+.PHONY: eco
+
+eco: route $(PNR_DIR)/settings.env $(PNR_DIR)/stamps/6_1_fill
+	mkdir -p $(PNR_ECO_DIR)
+	if [ ! -f $(PNR_RESULTS)/6_1_fill.odb ] || [ $(PNR_RESULTS)/5_route.odb -nt $(PNR_RESULTS)/6_1_fill.odb ]; then \
+	  $(PNR_CHECK_ENV) && $(call PNR_EXTRACT,$(PNR_RESULTS)/5_route.def,$(PNR_ECO_DIR)/routed) && \
+	  $(PNR_ECO_ENV) $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) \
+	    $(PNR_FLOW)/eco_shift.tcl > $(PNR_ECO_DIR)/shift.log 2>&1 && \
+	  $(PNR_ECO_ENV) $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) \
+	    $(PNR_FLOW)/eco.tcl > $(PNR_ECO_DIR)/eco.log 2>&1 && \
+	  cp $(PNR_RESULTS)/5_route.sdc $(PNR_RESULTS)/6_1_fill.sdc && \
+	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/6_1_fill.def,$(PNR_ECO_DIR)/eco); \
+	fi
+	test -f $(PNR_RESULTS)/6_1_fill.odb
+	grep -A3 "Before the ECO" $(PNR_ECO_DIR)/eco.log
+	$(call PNR_STAGE_REPORT,6_1_fill,6_1_fill,spef SLOW_SPEF=$(PNR_ECO_DIR)/eco_slow.spef FAST_SPEF=$(PNR_ECO_DIR)/eco_fast.spef)
+
 # The sign-off configuration reads the final DEF and GDS where the flow
 # writes them, and the synthesized netlist from synth/ below PNR_DIR.
-finish: route
+finish: eco
 	$(PNR_ORFS) finish
 	mkdir -p $(PNR_DIR)/synth
 	cp $(PNR_NETLIST) $(PNR_DIR)/synth/cumin_mrx.v
@@ -201,3 +250,116 @@ route-image:
 	  IMAGE_FILE=$(PNR_DIR)/$(PNR_IMAGE_STAGE).png openroad -exit -no_splash $(PNR_ROOT)/flow/save_route_image.tcl \
 	  > $(PNR_DIR)/image_$(PNR_IMAGE_STAGE).log 2>&1
 	! grep ERROR $(PNR_DIR)/image_$(PNR_IMAGE_STAGE).log
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+VIEWS_DIR     ?= $(PNR_DIR)/views
+VIEWS_WORK    ?= $(VIEWS_DIR)_work
+VIEWS_SIGNOFF ?= $(PNR_ROOT)/build/signoff
+VIEWS_PORT    ?= so_valid
+VIEWS_ODB     := $(PNR_RESULTS)/6_final.odb
+VIEWS_SRAM    := RM_IHPSG13_1P_512x64_c2_bm_bist
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# The SRAM's fast view is characterized at -55 C.
+VIEWS_SRAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
+
+VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cumin_mrx_$(corner).spef)
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cumin_mrx_$(corner).lib)
+VIEWS_LAYOUT  := $(addprefix $(VIEWS_DIR)/cumin_mrx,.gds .def .v)
+VIEWS_SDC     := $(addprefix $(VIEWS_DIR)/cumin_mrx,_func.sdc _shift.sdc)
+VIEWS_FILES   := $(VIEWS_LAYOUT) $(VIEWS_SDC) $(VIEWS_DIR)/cumin_mrx.lef $(VIEWS_SPEF) $(VIEWS_LIBERTY)
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/manifest.txt
+	for file in $(VIEWS_FILES) $<; do test -s $$file || { echo "views: $$file missing"; exit 1; }; done
+	cd $(VIEWS_DIR) && sha256sum --quiet --check manifest.txt
+	grep -h -E "^(total|FIGURE|VERDICT)" $(VIEWS_WORK)/abstract_check.txt $(VIEWS_WORK)/timing_model_check.txt
+
+# Layout copies
+# A file older than the routed database belongs to an earlier run.
+$(VIEWS_LAYOUT): $(VIEWS_DIR)/cumin_mrx.%: $(PNR_RESULTS)/6_final.% $(VIEWS_ODB)
+	test $< -nt $(VIEWS_ODB) || { echo "views: $< is older than $(VIEWS_ODB)"; exit 1; }
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/cumin_mrx_%.sdc: $(PNR_ROOT)/constraints/cumin_mrx_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Parasitics
+# Sign-off's extraction is taken from the newest run that judged this DEF,
+# the flow's own otherwise.
+$(VIEWS_DIR)/cumin_mrx_%.spef: $(VIEWS_ODB)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	digest=$$(sha256sum $(PNR_RESULTS)/6_final.def | cut -d' ' -f1); source=; \
+	for run in $$(ls -td $(VIEWS_SIGNOFF)/*/ 2>/dev/null | sed 's|/$$||'); do \
+	  if grep -q $$digest $$run/report.json 2>/dev/null && [ -s $$run/parasitics/$*.spef ]; then \
+	    source=$$run/parasitics/$*.spef; break; \
+	  fi; \
+	done; \
+	source=$${source:-$(PNR_RESULTS)/6_final.spef}; \
+	echo "$* $${source#$(PNR_ROOT)/}" > $(VIEWS_WORK)/spef_$*.txt && cp $$source $@
+
+# LEF abstract
+# The check must fail on the tool's own abstract, which obstructs the
+# reserved tracks, before it passes the edited one.
+VIEWS_ABSTRACT = $(VIEWS_WORK)/cumin_mrx_raw.lef
+VIEWS_SHAPES   = $(VIEWS_WORK)/pin_shapes.txt
+VIEWS_LEF_CHECK = python3 $(PNR_ROOT)/scripts/abstract_lef.py check --shapes $(VIEWS_SHAPES) \
+  --netlist $(PNR_RESULTS)/6_final.v --lef
+
+$(VIEWS_DIR)/cumin_mrx.lef: $(VIEWS_ODB) $(PNR_RESULTS)/6_final.v $(PNR_FLOW)/abstract.tcl \
+  $(PNR_ROOT)/scripts/abstract_lef.py $(PNR_DIR)/settings.env
+	mkdir -p $(@D) $(VIEWS_WORK)
+	$(PNR_CHECK_ENV) && ODB_FILE=$(VIEWS_ODB) RAW_LEF=$(VIEWS_ABSTRACT) PIN_SHAPES=$(VIEWS_SHAPES) \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/abstract.tcl \
+	  > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	python3 $(PNR_ROOT)/scripts/abstract_lef.py obs --raw $(VIEWS_ABSTRACT) --shapes $(VIEWS_SHAPES) \
+	  --out $(VIEWS_WORK)/cumin_mrx.lef
+	! $(VIEWS_LEF_CHECK) $(VIEWS_ABSTRACT) > $(VIEWS_WORK)/abstract_check_raw.txt
+	grep -q "FAIL  Metal5 obstructions cover" $(VIEWS_WORK)/abstract_check_raw.txt
+	$(VIEWS_LEF_CHECK) $(VIEWS_WORK)/cumin_mrx.lef > $(VIEWS_WORK)/abstract_check.txt \
+	  || { cat $(VIEWS_WORK)/abstract_check.txt; exit 1; }
+	cat $(VIEWS_WORK)/abstract_check.txt
+	cp $(VIEWS_WORK)/cumin_mrx.lef $@
+
+# Liberty timing models
+# One session a corner: with several corners loaded, the fast model takes
+# the slow corner's clock-to-output. The model's SDC drops the driving
+# cell, which the tool would otherwise count into every arc. The check
+# must fail with the slow and fast models swapped.
+$(VIEWS_WORK)/cumin_mrx_func_model.sdc: $(PNR_ROOT)/constraints/cumin_mrx_func.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+VIEWS_MODEL = CORNER=$(1) ODB_FILE=$(VIEWS_ODB) SPEF_FILE=$(VIEWS_DIR)/cumin_mrx_$(1).spef \
+  MODEL_LIB_FILES="$(PNR_LIB)/sg13g2_stdcell_$(1).lib $(PNR_LIB)/$(VIEWS_SRAM)_$(or $(VIEWS_SRAM_CORNER_$(1)),$(1)).lib" \
+  SDC_FILE=$(VIEWS_WORK)/cumin_mrx_func_model.sdc LIB_FILE=$(VIEWS_WORK)/cumin_mrx_$(1).lib \
+  $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/timing_model.tcl \
+  > $(VIEWS_WORK)/timing_model_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/timing_model_$(1).log; exit 1; }
+
+VIEWS_LIB_CHECK = python3 $(PNR_ROOT)/scripts/timing_model_check.py --port $(VIEWS_PORT)
+
+# The abstract's session comes first, so that PNR_THREADS bounds the
+# target under make -j too.
+$(VIEWS_LIBERTY) &: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/cumin_mrx_func_model.sdc \
+  $(PNR_FLOW)/timing_model.tcl $(PNR_ROOT)/scripts/timing_model_check.py | $(VIEWS_DIR)/cumin_mrx.lef
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_MODEL,$(corner)) &&) true
+	! $(VIEWS_LIB_CHECK) --slow $(VIEWS_WORK)/cumin_mrx_fast_1p32V_m40C.lib --fast $(VIEWS_WORK)/cumin_mrx_slow_1p08V_125C.lib \
+	  --typ $(VIEWS_WORK)/cumin_mrx_typ_1p20V_25C.lib > $(VIEWS_WORK)/timing_model_check_swapped.txt
+	$(VIEWS_LIB_CHECK) $(foreach corner,$(VIEWS_CORNERS),--$(firstword $(subst _, ,$(corner))) $(VIEWS_WORK)/cumin_mrx_$(corner).lib) \
+	  > $(VIEWS_WORK)/timing_model_check.txt || { cat $(VIEWS_WORK)/timing_model_check.txt; exit 1; }
+	cat $(VIEWS_WORK)/timing_model_check.txt
+	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/cumin_mrx_$(corner).lib) $(VIEWS_DIR)
+
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
+	{ echo "# cumin_mrx hand-off views from $(patsubst $(PNR_ROOT)/%,%,$(VIEWS_ODB))"; \
+	  sed 's/^/# parasitics /' $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/spef_$(corner).txt); \
+	  cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_FILES)); } > $@.new
+	mv $@.new $@

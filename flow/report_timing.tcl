@@ -14,13 +14,18 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Extracted wires on a detailed route, estimates before it
+# Extracted wires on a detailed route, estimates before it, or a given
+# extraction
 switch $::env(PARASITICS) {
   placement {
     estimate_parasitics -placement
   }
   global_routing {
     estimate_parasitics -global_routing
+  }
+  spef {
+    read_spef -corner slow $::env(SLOW_SPEF)
+    read_spef -corner fast $::env(FAST_SPEF)
   }
   extracted {
     set spef [file rootname $::env(ODB_FILE)].spef

@@ -1,0 +1,141 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  timing and load repair on the routed database
+# -----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_INPUT)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Wire loads of every routed net, extracted from the routed DEF as at
+# sign-off and scaled for each corner. The port budgets count from clock
+# arrivals with the wires in, and the SDC's port loads only once the
+# parasitics are read again after it.
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+
+set block [ord::get_db_block]
+
+proc slack_summary {title} {
+  puts "\n$title"
+  puts [format "  setup slow %8.3f ns   TNS %9.3f ns" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+  puts [format "  hold  fast %8.3f ns   TNS %9.3f ns" [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+  report_check_types -max_capacitance -max_slew -violators
+}
+
+slack_summary "Before the ECO"
+
+# =============================================================================
+# Edits
+# =============================================================================
+
+# Every instance as it stands, to find what the repair adds, resizes or moves
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Loads first, then setup with the sign-off extraction, then hold
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Shift-mode hold misses on scan data pins get delay cells ahead of the pin,
+# since this functional-mode session can't time the shift paths. Misses on
+# data pins in capture are left to the functional hold repair above, whose
+# margin covers them, so no functional path is slowed for them.
+set added 0
+set listing [open $::env(ECO_SHIFT_HOLDS)]
+while {[gets $listing line] >= 0} {
+  lassign $line pin_name slack
+  if {![regexp {/SC[DE]$} $pin_name]} {
+    continue
+  }
+  set cells [expr {int(ceil(($::env(ECO_SHIFT_HOLD_MARGIN) - $slack) / $::env(ECO_DELAY_CELL_NS)))}]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    insert_buffer -load_pins [list $pin_name] -buffer_cell $::env(ECO_DELAY_CELL) \
+      -buffer_name eco_shift_hold -net_name eco_shift_hold
+    incr added
+  }
+}
+close $listing
+utl::info FLW 971 "$added delay cells for shift-mode hold"
+
+# =============================================================================
+# Legalization
+# =============================================================================
+
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move into legal sites.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+source $::env(LAYOUT_DIR)padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Diodes that the router added sit in some padding sites, which the check
+# counts, so its verdict is logged and the rule report judges the padding.
+if {[catch {check_placement -verbose} message]} {
+  utl::warn FLW 973 "placement check: $message"
+}
+
+# Nets of every new, resized or moved cell lose their wires and are routed again.
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 972 "[llength $changed] cells changed, $rerouted nets routed again"
+
+global_connect
+global_route -end_incremental
+
+# =============================================================================
+# Routing and fill
+# =============================================================================
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas
+
+write_db $::env(ECO_OUTPUT)
+write_def $::env(ECO_OUTPUT_DEF)
