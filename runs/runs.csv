@@ -12,3 +12,4 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 006,a5fdcd9,detailed route,-0.777,-0.777,0.036,8237,65440,,,first routed trial; scan_in[5] the only setup miss
 007,e771d36,detailed route,0.000,0.000,0.093,3646,0,,,multi-cut strap vias; no rows in the column gap
 008,193b9bd,detailed route and sign-off,-0.154,-1.351,-0.064,16281,0,1457736,87159,sign-off extraction; IR 0.18%; DRC and LVS pass
+009,35f1077,ECO trial on run 008 and partial sign-off,0.000,0.000,0.079,,0,,,sign-off extraction and corner scale; one pin 1.6 fF over its load limit
