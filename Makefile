@@ -230,9 +230,10 @@ scan-shift:
 # Whole sign-off
 # ===========================================================================
 
-# From a clean checkout: synthesis and the layout to GDS, then the project's
-# own checks on it and the sign-off command. A failing check does not stop
-# the others; the target fails at the end if any did.
+# From a clean checkout: synthesis and the layout to GDS with its ECO, then
+# the project's own checks on it, the sign-off command and the hand-off
+# views, which take sign-off's extraction. A failing check does not stop the
+# others; the target fails at the end if any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -242,4 +243,5 @@ signoff:
 	  $(MAKE) --no-print-directory $$check PNR_CHECK_STAGE=3_place || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(CI_JOBS) || status=1; \
+	$(MAKE) --no-print-directory views || { echo "FAILED views"; status=1; }; \
 	exit $$status
