@@ -205,7 +205,7 @@ PNR_ECO_DIR := $(PNR_DIR)/eco
 # by corner, and the slow and fast copies get the same scale.
 PNR_EXTRACT = EXTRACT_LEFS="$(PNR_LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2).spef \
   EXTRACT_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-  openroad -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/extract.tcl > $(2).log 2>&1 && \
+  openroad -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/extract.tcl > $(2)_extract.log 2>&1 && \
   sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$ECO_SLOW_CAP_SCALE PF/" $(2).spef > $(2)_slow.spef && \
   sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$ECO_FAST_CAP_SCALE PF/" $(2).spef > $(2)_fast.spef && \
   grep -q "^\*C_UNIT $$ECO_SLOW_CAP_SCALE PF" $(2)_slow.spef && grep -q "^\*C_UNIT $$ECO_FAST_CAP_SCALE PF" $(2)_fast.spef
