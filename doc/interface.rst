@@ -53,16 +53,20 @@ ds_rx1_q             in    10    clk_core   antenna 1 sample, Q, two's complemen
 ds_slot_first        in    1     clk_core   first beat of a slot
 ds_tti_first         in    1     clk_core   first beat of a TTI
 ds_symbol_last       in    1     clk_core   last beat of a symbol period
+ds_tti               in    8     clk_core   TTI number, read with ``ds_tti_first``
+ds_pilot_sign        in    1     clk_core   antenna-2 pilot sign, read on pilot beats
 so_valid             out   1     clk_core   soft-symbol word valid
 so_ready             in    1     clk_core   soft-symbol word ready
 so_data              out   48    clk_core   three soft symbols
 so_stream            out   1     clk_core   0 for stream 1, 1 for stream 2
 so_code              out   4     clk_core   code, 1 to 15
 so_group             out   8     clk_core   group g, 0 to 159
+so_tti               out   8     clk_core   TTI number of the word
 re_valid             in    1     clk_core   re-encoded beat valid
 re_ready             out   1     clk_core   re-encoded beat ready
 re_data              in    32    clk_core   re-encoded bits
 re_first             in    1     clk_core   first beat of a TTI's re-encoded bits
+re_tti               in    8     clk_core   TTI number, read with ``re_first``
 s_axi_awvalid        in    1     clk_cfg    write address valid
 s_axi_awready        out   1     clk_cfg    write address ready
 s_axi_awaddr         in    8     clk_cfg    write byte address
@@ -164,6 +168,21 @@ slot to slot, between 1 and ``NUM_FINGERS``. The tags are set as follows:
 - ``ds_slot_first`` on the first beat of each slot;
 - ``ds_symbol_last`` on the last beat of each symbol period.
 
+``ds_tti`` carries the despreader's number of the TTI. It is read on the
+beat that carries ``ds_tti_first`` and ignored on the others. The block
+returns it with every output word of that TTI (``so_tti``), and the decoder
+returns it with the TTI's re-encoded bits (``re_tti``), so that each
+re-encoded stream finds its own buffered TTI.
+
+``ds_pilot_sign`` is read on pilot beats and ignored on the others. It is
+1 when antenna 2 sends -A in the beat's pilot symbol and 0 when it sends
++A. Antenna 2 follows the pattern A, -A, -A, A over SF256 symbols,
+restarting with each 10 ms radio frame (3GPP TS 25.211, *Physical channels
+and mapping of transport channels onto physical channels (FDD)*, section
+5.3.3.1). A slot holds ten SF256 symbols, so the pattern's phase changes
+from slot to slot, and only the despreader, which knows the frame timing,
+can give it.
+
 The block counts the symbol periods of a TTI as in the table below.
 
 ============ ================================= ==========
@@ -204,6 +223,7 @@ despread input (``ds_ready`` low) until it has left.
 
 Stream-2 words (``so_stream`` = 1) follow the re-encoded stream, that is
 the TTI's codes in ascending order and, within a code, groups 0 to 159.
+``so_tti`` gives the ``ds_tti`` number of the word's TTI in both streams.
 
 4.3 Re-encoded bit input
 ------------------------
@@ -246,6 +266,17 @@ will take the held beat's last word in the next cycle. The workload run
 measures the largest number of cycles from a beat's transfer to the
 transfer of its last word with ``so_ready`` high (``FIGURE
 cancel_latency_cycles``), which must be at most 7.
+
+``re_tti`` is read on the beat that carries ``re_first`` and names the
+TTI, by its ``ds_tti`` number, whose bits follow up to the next
+``re_first``. It is ignored on the other beats.
+
+The cancel terms of a TTI's last slot are formed after its last symbol
+has been combined. ``re_ready`` is therefore held low from the start of
+the combine of the TTI's last symbol until those terms are stored, which
+takes at most 300 cycles once per TTI. The decoder can't return a TTI's
+bits before it has received the TTI's last stream-1 word, so this pause
+only delays beats of an older TTI.
 
 The re-encoded bits of TTI n must arrive before TTI n+2 starts writing the
 same buffer set (section 7.6).
@@ -304,9 +335,12 @@ wrong value. Both hold until the next run starts, when they fall.
 When the run ends, the TTI that was being received and every TTI held in
 the buffer are dropped. Each dropped TTI adds one to DROP_COUNT, and the
 ``bist_drop`` flag is set. The despread input is then accepted again, but
-its beats are discarded up to the next ``ds_tti_first``. Re-encoded beats
-are accepted again and dropped up to the next ``re_first``. They belong to
-a TTI that DROP_COUNT already counts, so they are not counted as overrun.
+its beats are discarded up to the next ``ds_slot_first``. From there up to
+the next ``ds_tti_first`` the pilot beats train the channel estimate, as
+after a core reset (section 8.1), and the data beats are discarded.
+Re-encoded beats are accepted again and dropped up to the next
+``re_first``. They belong to a TTI that DROP_COUNT already counts, so they
+are not counted as overrun.
 
 5. Registers
 ============
@@ -332,6 +366,7 @@ Address  Name           Access   Cleared by  Content
 0x1C     OVERRUN_COUNT  RO       rst_core_n  re-encoded beats dropped
 0x20     TTI_NUMBER     RO       rst_core_n  current TTI number
 0x24     DROP_COUNT     RO       rst_core_n  TTIs dropped by BIST
+0x28     NEXT_AMPLITUDE RW       rst_cfg_n   slot-0 stream amplitudes of the next TTI
 ======== ============== ======== =========== ==========================================
 
 Every other address is unmapped, unaligned addresses (bits 1:0 not 0)
@@ -348,7 +383,7 @@ flags are cleared by ``rst_cfg_n`` and the BIST bits by ``rst_core_n``.
 Register       Bits    Field          Access  Reset  Description
 ============== ======= ============== ======= ====== ==================================================
 ID             31:16   tag            RO      0x4D52 fixed
-ID             15:8    version        RO      0x01   fixed
+ID             15:8    version        RO      0x02   fixed
 ID             7:0     fingers        RO      param  NUM_FINGERS, 0x0C by default
 NEXT_CODES     14:0    codes          RW      0      bit c-1 set: code c is used
 NEXT_MODE      1:0     mod1           RW      0      stream-1 modulation: 0 QPSK, 1 16QAM, 2 64QAM
@@ -368,9 +403,15 @@ MISSED_COUNT   15:0    count          RO      0      TTIs with no set, saturatin
 OVERRUN_COUNT  15:0    count          RO      0      re-encoded beats dropped as overrun, saturating
 TTI_NUMBER     15:0    tti            RO      0      tti_count of the TTI being received
 DROP_COUNT     15:0    count          RO      0      TTIs dropped by BIST, saturating
+NEXT_AMPLITUDE 15:0    amp1           RW      0      stream-1 alpha squared of slot 0, unit 2^-16
+NEXT_AMPLITUDE 31:16   amp2           RW      0      stream-2 alpha squared of slot 0, unit 2^-16
 ============== ======= ============== ======= ====== ==================================================
 
 A modulation field written as 3 reads back as 3 and is treated as 64QAM.
+NEXT_AMPLITUDE gives the data-to-pilot power of each stream for the
+weights of the TTI's first slot, which no earlier slot of the TTI can
+measure. A field of 0 leaves the amplitude measured in the slot before,
+and the value is held to 2^-14 at least.
 The sticky flags lie in the clk_cfg domain, so ``rst_cfg_n`` clears them
 and a core reset leaves them as they are. The BIST bits show the ports of
 section 4.6. TTI_NUMBER reads 0 after a core reset until the first
@@ -387,8 +428,10 @@ written, and a W1C or commit bit takes effect only when strobe 0 is set.
 ================================================ ======== =====================================
 Write                                            BRESP    Effect
 ================================================ ======== =====================================
-NEXT_CODES or NEXT_MODE, pending = 0             OKAY     strobed bytes written
-NEXT_CODES or NEXT_MODE, pending = 1             SLVERR   none, whatever the strobes
+NEXT_CODES, NEXT_MODE, NEXT_AMPLITUDE,          OKAY     strobed bytes written
+pending = 0
+NEXT_CODES, NEXT_MODE, NEXT_AMPLITUDE,          SLVERR   none, whatever the strobes
+pending = 1
 COMMIT, bit 0 = 1, pending = 0                   OKAY     pending set to 1
 COMMIT, bit 0 = 1, pending = 1                   OKAY     none
 COMMIT, bit 0 = 0                                OKAY     none
@@ -403,16 +446,18 @@ returns SLVERR with data 0.
 6. Per-TTI Settings
 ===================
 
-Software writes the next TTI's settings in NEXT_CODES and NEXT_MODE and
-commits them by writing 1 to COMMIT bit 0. ``pending`` then reads 1, and
-NEXT_CODES and NEXT_MODE are locked until it clears. A commit belongs to
+Software writes the next TTI's settings in NEXT_CODES, NEXT_MODE and
+NEXT_AMPLITUDE and commits them by writing 1 to COMMIT bit 0. ``pending``
+then reads 1, and the three registers are locked until it clears. A commit belongs to
 exactly one TTI.
 
 The core copies the pending set at the copy point of each TTI, which is
 the start of its last symbol period (the first beat with i = 479 leaving
-the input buffer). For the first TTI after a core reset, the copy point is
-that TTI's own ``ds_tti_first`` beat. The copied set applies to the next
-TTI. At every ``ds_tti_first`` the pending flag is cleared, whether the
+the input buffer). After a core reset or a BIST run the block trains on
+whole slots before the next ``ds_tti_first`` (section 8.1), and every
+such slot's last symbol period has a copy point too. Only when no copy
+point has passed since the reset or the run is the copy point that TTI's
+own ``ds_tti_first`` beat. The copied set applies to the next TTI. At every ``ds_tti_first`` the pending flag is cleared, whether the
 set was used or not, and the TTI's settings become current as follows:
 
 - If pending was 1 at the copy point, the TTI is scheduled with the copied
@@ -426,10 +471,10 @@ the first beat with i = 479 and the transfer of the second beat after it.
 A commit whose ``bvalid`` rises before the first of these transfers is in
 time, one whose ``bvalid`` rises after the second is late, and the outcome
 is free in between. For the first TTI after a core reset the same window
-starts at the ``ds_tti_first`` beat. The pending flag reads 0 within four
+starts at the ``ds_tti_first`` beat in that case. The pending flag reads 0 within four
 clk_cfg cycles after the ``ds_tti_first`` beat leaves the input buffer.
 
-Each buffer set keeps its own copy of the TTI's code set, stream-1
+Each buffer set keeps its own copy of the TTI's number, code set, stream-1
 modulation, stream-2 switch and cancel terms, written with the TTI. Later
 commits therefore never change the cancellation of a TTI that is already
 buffered.
@@ -497,7 +542,8 @@ Each buffer set moves through four states:
 - FULL to READING when the canceller selects the set at ``re_first``;
 - READING to EMPTY when the last word of the TTI has been sent.
 
-At ``re_first`` the canceller takes the oldest FULL set. A TTI with
+At ``re_first`` the canceller takes the FULL set whose TTI number equals
+``re_tti``. A TTI with
 stream 2 off, or with no set, writes no words and never takes a set, so
 the older TTI in the set of its parity stays readable. The decoder sends
 re-encoded bits only for TTIs with stream 2 on. The beats from one
@@ -506,14 +552,17 @@ re-encoded bits only for TTIs with stream 2 on. The beats from one
 =========================================================== ==================================== =============
 Case                                                        Outcome                              Counted
 =========================================================== ==================================== =============
-a set is FULL                                               words cancelled and sent             no
-no set is FULL                                              beats accepted and dropped           overrun
+the set of TTI re_tti is FULL                               words cancelled and sent             no
+no FULL set holds TTI re_tti                                beats accepted and dropped           overrun
 set taken by TTI n+2 while TTI n is FULL or READING         remaining beats of TTI n dropped     overrun
 beats after the last word of the TTI, before a re_first     beats accepted and dropped           overrun
 =========================================================== ==================================== =============
 
-When TTI n+2 takes the set of TTI n at its first stream-2 write, TTI n
-is overrun. Words
+A late ``re_first`` of TTI n after TTI n+2 has taken its set, and the bits
+of a TTI that was never buffered, therefore match no set and are dropped,
+while a TTI whose bits the decoder leaves out costs no other TTI its
+cancellation. When TTI n+2 takes the set of TTI n at its first stream-2
+write, TTI n is overrun. Words
 already sent stay valid. A beat in progress at that point may have sent
 some of its words. Its remaining words are not sent, and the beat counts
 once. Every later beat of TTI n is accepted, dropped and counted. Each
@@ -541,9 +590,14 @@ clk_core cycles, and exactly one clk_cfg edge sees each of them.
 8.1 Core Reset Alone
 --------------------
 
-``rst_core_n`` is asserted asynchronously and released through a
-two-stage synchronizer on clk_core. While it is asserted, ``ds_ready``,
-``re_ready`` and ``so_valid`` are 0, so no link transfers anything. A beat
+``rst_core_n`` is sampled by a two-stage synchronizer on clk_core, which
+takes both its assertion and its release to a clock edge. Every core
+register therefore changes only at clk_core edges, also when the port
+falls between them, and the registers that the clk_cfg domain reads never
+change inside its setup window. From the second rising edge of clk_core
+at which ``rst_core_n`` is sampled low, until the release, ``ds_ready``,
+``re_ready`` and ``so_valid`` are 0, so no link transfers anything. The
+clocks must run while a reset is asserted. A beat
 or word in flight is lost, and the TTIs in the buffer are forgotten. The
 SRAM contents are not reset, but the states of the buffer sets are.
 
@@ -554,25 +608,35 @@ NEXT_MODE, the pending flag and the sticky flags keep their values, and
 AXI accesses proceed, with the core values reading 0.
 
 After the release, ``ds_ready`` and ``re_ready`` rise no later than the
-third rising edge of clk_core, and a beat offered earlier waits. The first
-TTI after the reset copies the pending set at its own ``ds_tti_first``,
-so a commit made before or during the reset is taken by that TTI.
+third rising edge of clk_core, and a beat offered earlier waits. Beats
+are discarded up to the next ``ds_slot_first``. From that beat up to the
+next ``ds_tti_first`` the block trains: the pilot beats feed the channel
+estimator and the precoder as in a TTI with no set, the data beats are
+discarded, and each slot is taken as the last slot of a TTI, with a copy
+point at the start of its last symbol period. The first TTI then takes the
+set copied at the last copy point, and slot 0 has the estimate of the slot
+before it. If the first ``ds_tti_first`` comes before any copy point, that
+beat is the copy point, and slot 0 of that TTI has no estimate (its soft
+symbols are 0). Either way a commit made before or during the reset is
+taken by the first TTI. Training is not counted as a TTI.
 Re-encoded beats offered before the first ``re_first`` are dropped and
 counted as overrun.
 
 8.2 Register Reset Alone
 ------------------------
 
-``rst_cfg_n`` is asserted asynchronously and released through a
-two-stage synchronizer on clk_cfg. While it is asserted,
+``rst_cfg_n`` is sampled by a two-stage synchronizer on clk_cfg, which
+takes both its assertion and its release to a clock edge. From the second
+rising edge of clk_cfg at which it is sampled low, until the release,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
-and ``s_axi_rvalid`` are 0. They fall as soon as the reset is asserted. A
-write or read in flight is abandoned with no response.
+and ``s_axi_rvalid`` are 0. A write or read in flight is abandoned with no
+response.
 
-The registers that the core reads or that load core values take the reset
-at the next rising edge of clk_cfg, never between edges, so the core sees
-no change between its own edges. That edge clears NEXT_CODES, NEXT_MODE,
-the pending flag and the sticky flags. Core events that arrive during the
+Every register of the clk_cfg domain takes the reset at that edge, never
+between edges, so the core never samples a settings register or the
+pending flag while it changes, and a set is cleared whole or not at all.
+That edge clears NEXT_CODES, NEXT_MODE, NEXT_AMPLITUDE, the pending flag
+and the sticky flags. Core events that arrive during the
 reset set no flag, while the core counters record them.
 
 The core keeps running with the settings it has copied. A copy point that

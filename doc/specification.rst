@@ -97,7 +97,9 @@ cycle, which must be at most 2.0.
 3.2 Slot timing of the weights
 ------------------------------
 
-The weights used in slot n come from the estimates of slot n-1. Each
+The weights used in slot n come from the estimates of slot n-1, and the
+cancel terms of slot n from the stream powers that slot n itself
+measured. Each
 finger's pilot sums close at symbol 127 (section 4.2). Its effective
 channel G and its share of the next slot's Gram sums are formed at its
 pilot beat of symbol 159, because the precoding index of the next slot is
@@ -243,6 +245,14 @@ meets the limit of 7 cycles with no margin. A 16QAM beat ends at t0 + 4
 and a 64QAM beat at t0 + 3. Stage B writes the output register directly,
 since a separate egress register would add a cycle.
 
+The cancel terms of a TTI's last slot are formed after its last symbol
+has been combined, while the next TTI is already arriving. ``re_ready`` is
+therefore held low from the start of the combine of a TTI's last symbol
+until those terms are stored, at most 300 cycles once per TTI. The decoder
+can't return a TTI's bits before it has its last stream-1 word, so only
+beats of an older TTI can meet this pause, and the latency count starts at
+the transfer in any case.
+
 The product t21 c2 is a constant of each slot, so it is formed once when
 the slot's terms are stored in the set's context, and the result equals
 sat8(rshr(((z2 << 4) - t21 s1) c2, cs)) exactly. The count holds only when
@@ -270,14 +280,27 @@ straddle slot boundaries.
 Software writes the next TTI's settings and commits them. The core copies
 the committed set when the last symbol period of the current TTI starts,
 and a TTI without a set in time is taken in and discarded. Each buffer set
-has a context written with its TTI (code set, stream-1 modulation,
-stream-2 switch and the cancel terms of its three slots), and the
-canceller uses only the context of the set that it reads. The slot-0 terms
-of a TTI are formed at the end of the previous TTI and wait in a staging
-register until the set's first write. A TTI with stream 2 off, or with no
-set, never writes and never claims a buffer set, so the older TTI there
-stays readable. Re-encoded bits of TTI n must arrive before TTI n+2 first
-writes the same set, and later bits are dropped and counted.
+has a context written with its TTI (the ``ds_tti`` number, code set,
+stream-1 modulation, stream-2 switch and the cancel terms of its three
+slots), and the canceller uses only the context of the set that it reads.
+Each slot's terms are written into the context of its own TTI when the
+slot's solve ends, the last slot's after the next TTI has begun. A TTI
+with stream 2 off, or with no set, never writes and never claims a buffer
+set, so the older TTI there stays readable. At ``re_first`` the canceller
+takes the set whose TTI number equals ``re_tti``. Bits for a TTI that no
+set holds, a late TTI whose set was taken again among them, are dropped
+and counted, so a TTI that the decoder leaves out never shifts the
+others. Re-encoded bits of TTI n must arrive before TTI n+2 first writes
+the same set, and later bits are dropped and counted.
+
+Pilot beats reach the estimator in every slot once beats are accepted,
+also in a TTI with no set, so the first slot after such a TTI has its
+estimate. After a core reset or a BIST run the block discards beats up to
+the next ``ds_slot_first`` and then trains up to the next
+``ds_tti_first``: pilot beats feed the estimator and the precoder, data
+beats are discarded, and each slot is taken as the last slot of a TTI,
+with a copy point at the start of its symbol 159. The first TTI thus
+starts with an estimate and with the set copied at the last copy point.
 
 A BIST run takes the buffer from the datapath. The controller stops both
 inputs and the prefetch, waits until the write and read pipelines are
@@ -343,13 +366,16 @@ Each symbol is written on its own, with ``A_BM`` selecting its 20 bits.
 
 The estimation window is pilot symbols n = 0 to 127 of the slot, which are
 the first eight SF256 symbols of the common pilot. Antenna 1 sends the
-pilot symbol +A throughout. Antenna 2 sends it with the sign
-(+1, -1, -1, +1, +1, -1, -1, +1) on SF256 symbols 0 to 7, that is on
-n >> 4, as defined for the second pattern of the common pilot channel in
-3GPP TS 25.211, *Physical channels and mapping of transport channels onto
-physical channels (FDD)*, section 5.3.3.1. For each finger and receive
-antenna the estimator sums the derotated pilot, (re + im, im - re), into
-P1 and, with the antenna-2 sign, into P2. Both sums restart at n = 0.
+pilot symbol +A throughout. Antenna 2 sends A, -A, -A, A on consecutive
+SF256 symbols, restarting with each radio frame, as defined for the
+second pattern of the common pilot channel in 3GPP TS 25.211, *Physical
+channels and mapping of transport channels onto physical channels (FDD)*,
+section 5.3.3.1. A slot holds ten SF256 symbols, so the phase of the
+pattern changes from slot to slot and depends on the slot's place in the
+frame. The despreader therefore gives the sign of each pilot beat on
+``ds_pilot_sign``. For each finger and receive antenna the estimator sums
+the derotated pilot, (re + im, im - re), into P1 and, negated when
+``ds_pilot_sign`` is 1, into P2. Both sums restart at n = 0.
 
 The noise sum of a finger adds \|y_n - y_(n-1)\|^2 over both antennas for
 every n from 1 to 127 that does not start an SF256 symbol (n mod 16 is not
@@ -427,25 +453,30 @@ every value with margin. The steps are as follows.
    has stream 2 on and det = ad - b^2 is positive, alpha1^2 = (d e1 - b e2)
    / det and alpha2^2 = (a e2 - b e1) / det. When stream 2 is off,
    alpha1^2 = e1 / a. Each result is clamped to [2^-14, 1], and 2^-5
-   stands in where no solve is possible. alpha2^2 is 0 when the next
-   slot's TTI has stream 2 off.
-3. Weights of the next slot. With the new Gram sums R' and its shift s',
+   stands in where no solve is possible.
+3. Cancel terms of the slot just ended. With the level normalization n1
+   of the slot's stream-1 modulation (1/sqrt(2), 1/sqrt(10) or
+   1/sqrt(42)) and the scale b2 with which its stream-2 symbols were
+   stored, t21 = sat_16(alpha1 n1 2^(4 - b2) R21), truncated, and
+   c2 = 2 alpha2 2^b2 / (alpha2^2 R22 + sigma2). c2 is given as a 16-bit
+   unsigned mantissa with the shift cs = 15 - exponent, limited to 0 to
+   31. The terms go to the context of the set that holds the slot's TTI.
+4. Amplitudes for the next slot. Within a TTI they are the ones just
+   solved. When the next slot starts a TTI, each stream whose field in
+   NEXT_AMPLITUDE is not 0 takes alpha_s^2 = field x 2^-16 of the TTI's
+   set instead, held to [2^-14, 1], because the slot before belongs to
+   another TTI, whose code set and streams can differ, or to none.
+   alpha2^2 is 0 when the next slot's TTI has stream 2 off.
+5. Weights of the next slot. With the new Gram sums R' and its shift s',
    q11 = alpha1^2 R'11 + sigma2, q22 = alpha2^2 R'22 + sigma2 and
    q21 = alpha1 alpha2 R'21. The inverse is 32 x 2^s' / (q11 q22 - \|q21\|^2),
    or 0 if the determinant is not positive. Then m11 = q22 alpha1 x
    inverse and m12 = -conj(q21) alpha2 x inverse. The three values are
    turned into 16-bit integers with one common shift ms, chosen so that the
    largest has its top bit at weight 2^14, and saturated.
-4. Buffer scale. b2 = exponent of sqrt(p_2) - 6, limited to 0 to 31, or
+6. Buffer scale. b2 = exponent of sqrt(p_2) - 6, limited to 0 to 31, or
    s' + 6 when stream 2 had no power. The stored stream-2 symbols of the
    next slot are scaled by 2^-b2.
-5. Cancel terms of the next slot. With the level normalization n1 of the
-   next slot's stream-1 modulation (1/sqrt(2), 1/sqrt(10) or 1/sqrt(42)),
-   t21 = sat_16(alpha1 n1 2^(4 - b2) R'21), truncated, and
-   c2 = 2 alpha2 2^b2 / q22. c2 is given as a 16-bit unsigned mantissa with
-   the shift cs = 15 - exponent, limited to 0 to 31. Terms for slot 0 of
-   the next TTI go to the staging register, the others to the context of
-   the set being written.
 
 The stream-2 soft symbol that follows is 32 alpha2 (z2 - alpha1 R21 s1) /
 (alpha2^2 R22 + sigma2), with s1 the unit-power stream-1 symbol.
@@ -491,11 +522,16 @@ and the other clocks.
 6. Resets
 =========
 
-clk_core and clk_cfg each have an active-low reset. It is asserted
-asynchronously and released through a two-stage synchronizer in its own
-domain. The registers that pass data between the two domains take their
-reset synchronously, so that a reset of one domain changes nothing in the
-other between clock edges. Either reset may be asserted alone, and the
+clk_core and clk_cfg each have an active-low reset. A two-stage
+synchronizer without asynchronous clear takes both its assertion and its
+release to an edge of the domain's clock, so every register of the
+domain changes only at its own clock edges. A reset that falls between
+edges therefore never reaches a register that passes data to the other
+domain, or the logic that feeds one, inside a setup window, and a set of
+settings is cleared whole or not at all. The registers that pass data
+between the two domains also take their reset synchronously. The clocks
+must run while a reset is asserted, and the reset takes effect at the
+second rising edge at which it is sampled low. Either reset may be asserted alone, and the
 other domain keeps running. The effect of each is given below.
 
 ==============  =======================================  ==========================================  ===========================================
@@ -617,7 +653,20 @@ The RTL is frozen at commit 0346c2b. Its synthesis gives the same 1.348 mm2
 with scan flops, so the outline at freeze is the one above: a die of
 2,672.64 x 1,576.26 um (4.2128 mm2), with the core from (5.28, 3.78) to
 (2,667.36, 1,572.48) um. Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test, and the outline stays. The changes made since
+are listed below, each with the review case of *Cumin-MRX design review*
+that gave its reason and the bench run that failed before it.
+
+=====  =================================================  ====================
+Case   Change                                             Failing run before
+=====  =================================================  ====================
+F1     cancel terms from the slot's own powers, slot-0    ``amplitude``
+       amplitudes from NEXT_AMPLITUDE, no staging
+F2     TTI number on ``ds_``, ``so_`` and ``re_``         ``overrun``
+F3     training on whole slots after reset and BIST       ``reset_core``
+F4     antenna-2 pilot sign on ``ds_pilot_sign``          ``tti_change``
+F5     reset assertion taken to a clock edge              ``reset_cfg``
+=====  =================================================  ====================
 
 8.2 Pins
 --------
