@@ -13,7 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mrx_model import (PILOT2, PRECODING, BITS_PER_SYMBOL, SYMBOLS_PER_BEAT,  # noqa: E402
+from mrx_model import (PRECODING, BITS_PER_SYMBOL, SYMBOLS_PER_BEAT,  # noqa: E402
                        Receiver, Settings, levels, modulation_index)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -33,6 +33,8 @@ def default_fingers():
 NUM_FINGERS = default_fingers()
 SYMBOLS = 480
 SLOT_SYMBOLS = 160
+FRAME_SLOTS = 15
+FRAME_TTIS = 5
 
 # ---------------------------------------------------------------------------
 # Register map
@@ -47,11 +49,14 @@ MISSED_COUNT = 0x18
 OVERRUN_COUNT = 0x1C
 TTI_NUMBER = 0x20
 DROP_COUNT = 0x24
+NEXT_AMPLITUDE = 0x28
 
-ID_VALUE = 0x4D520100 | NUM_FINGERS
+ID_VALUE = 0x4D520200 | NUM_FINGERS
 READ_MASK = {ID: 0xFFFFFFFF, NEXT_CODES: 0x7FFF, NEXT_MODE: 0x3133, COMMIT: 0x1,
              STATUS: 0x3F, TTI_TAKEN: 0x1FFFF, MISSED_COUNT: 0xFFFF,
-             OVERRUN_COUNT: 0xFFFF, TTI_NUMBER: 0xFFFF, DROP_COUNT: 0xFFFF}
+             OVERRUN_COUNT: 0xFFFF, TTI_NUMBER: 0xFFFF, DROP_COUNT: 0xFFFF,
+             NEXT_AMPLITUDE: 0xFFFFFFFF}
+SETTINGS = (NEXT_CODES, NEXT_MODE, NEXT_AMPLITUDE)
 READ_ONLY = (ID, TTI_TAKEN, MISSED_COUNT, OVERRUN_COUNT, TTI_NUMBER, DROP_COUNT)
 
 OKAY = 0
@@ -75,11 +80,26 @@ EV_CORE_RESET_OFF = 0x0C
 
 IMMEDIATE = 0x8000
 
+# set by --invert-pilot-sign
+INVERT_PILOT_SIGN = False
+
 # ---------------------------------------------------------------------------
 # Transmitter and channel
 # ---------------------------------------------------------------------------
 PILOT_AMPLITUDE = 48.0
 NORM = (1 / math.sqrt(2), 1 / math.sqrt(10), 1 / math.sqrt(42))
+
+# Antenna 2 sends the pilot with the signs (+1, -1, -1, +1) on consecutive SF256
+# symbols, counted from the start of each radio frame (3GPP TS 25.211, section 5.3.3.1).
+PILOT2_PATTERN = (1, -1, -1, 1)
+
+# A data amplitude a gives alpha^2 = a^2 / 32 at the channel estimate's scale,
+# so NEXT_AMPLITUDE holds a^2 * 2^16 / 32.
+AMPLITUDE_UNIT = 2048
+
+
+def pilot2_sign(frame_slot, symbol):
+    return PILOT2_PATTERN[(10 * frame_slot + (symbol >> 4)) % len(PILOT2_PATTERN)]
 
 
 def saturate10(value):
@@ -123,7 +143,7 @@ class Tti:
     def __init__(self, rng, codes, mod1=0, mod2=0, s2_enable=1, pci=0,
                  commit=True, mode_field=None, a1=1.0, a2=1.0, channel=None,
                  fingers=((0,), (0,), (0,)), extra_codes=(), symbols=SYMBOLS,
-                 noise=1.5, send_re=True):
+                 noise=1.5, send_re=True, give_amplitude=0, decisions=True):
         self.codes = sorted(codes)
         self.mod1 = mod1
         self.mod2 = mod2
@@ -138,6 +158,12 @@ class Tti:
         self.symbols = symbols
         self.noise = noise
         self.send_re = send_re
+        self.give_amplitude = give_amplitude
+        self.decisions = decisions
+        self.ident = None
+        self.untrained = False
+        self.channel_changed = False
+        self.required = False
         all_fingers = sorted(set(f for slot in self.fingers for f in slot))
         self.channel = channel if channel is not None else random_channel(rng, all_fingers)
         self.number = None
@@ -156,6 +182,13 @@ class Tti:
             mask |= 1 << (code - 1)
         return mask
 
+    def amplitude_value(self):
+        """NEXT_AMPLITUDE for the streams named in give_amplitude (bit 0, bit 1)."""
+        amp1 = int(round(self.a1 * self.a1 * AMPLITUDE_UNIT))
+        amp2 = int(round(self.a2 * self.a2 * AMPLITUDE_UNIT)) if self.s2_enable else 0
+        return (amp1 if self.give_amplitude & 1 else 0) | \
+            ((amp2 if self.give_amplitude & 2 else 0) << 16)
+
     def mode_value(self):
         if self.mode_field is not None:
             return self.mode_field
@@ -167,16 +200,14 @@ class Tti:
         level_i, level_q = levels(bits, modulation)
         return complex(level_i, level_q) * NORM[modulation]
 
-    def pilot_sample(self, rng, finger, symbol):
-        h = channel_at(self.channel, finger, symbol)
-        n = symbol % SLOT_SYMBOLS
-        sign2 = PILOT2[(n >> 4) % len(PILOT2)]
+    def pilot_sample(self, rng, finger, time, sign2):
+        h = channel_at(self.channel, finger, time)
         pilot1 = PILOT_AMPLITUDE * (1 + 1j)
         pilot2 = PILOT_AMPLITUDE * (1 + 1j) * sign2
         return [self._receive(rng, h[r][0] * pilot1 + h[r][1] * pilot2) for r in range(2)]
 
-    def data_sample(self, rng, finger, code, symbol):
-        h = channel_at(self.channel, finger, symbol)
+    def data_sample(self, rng, finger, code, symbol, time):
+        h = channel_at(self.channel, finger, time)
         scale = PILOT_AMPLITUDE * math.sqrt(2)
         d1 = self.a1 * scale * self.symbol_value(1, code, symbol)
         d2 = self.a2 * scale * self.symbol_value(2, code, symbol) if self.s2_enable else 0
@@ -209,9 +240,15 @@ class Tti:
 # ---------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, frame_tti=0, tti_base=0):
         self.name = name
         self.rng = random.Random(seed)
+        self.tag_rng = random.Random(seed + 1)
+        self.frame_tti = frame_tti
+        self.tti_base = tti_base
+        self.time = 0
+        self.channel = None
+        self.check_decisions = False
         self.rx = Receiver(num_fingers=NUM_FINGERS)
         self.ds = []
         self.re = []
@@ -220,28 +257,33 @@ class Case:
         self.stream2 = []
         self.re_required = 0
         self.ev_required = 0
-        self.shadow = {NEXT_CODES: 0, NEXT_MODE: 0}
+        self.shadow = {address: 0 for address in SETTINGS}
         self.bist_done = 0
         self.ttis = []
         self.tti_index = -1
         self.phase2 = None
         self.options = {"ds_gap": 0, "re_gap": 0, "latency_limit": 0, "cycle_limit": 400000}
         self.gating = True
-        self.re_owner = {}
         self.bist_count = 0
 
     # -- model bookkeeping
     def _collect(self, re_index=None):
-        for code, group, data in self.rx.stream1[len(self.stream1):]:
-            self.stream1.append((max(self.tti_index, 0), code, group, data))
-        for code, group, data in self.rx.stream2[len(self.stream2):]:
-            self.stream2.append((re_index, code, group, data))
+        for code, group, data, ident in self.rx.stream1[len(self.stream1):]:
+            self.stream1.append((max(self.tti_index, 0), ident, code, group, data))
+        for code, group, data, ident in self.rx.stream2[len(self.stream2):]:
+            self.stream2.append((re_index, ident, code, group, data))
 
-    def beat(self, finger, code, rx0, rx1, slot_first, tti_first, symbol_last):
+    # ds_tti and ds_pilot_sign are read only on their own beats, so other beats carry noise.
+    def beat(self, finger, code, rx0, rx1, slot_first, tti_first, symbol_last, ident=None,
+             sign2=1):
+        ident = ident if tti_first else self.tag_rng.getrandbits(8)
+        pilot_sign = (1 if sign2 < 0 else 0) if code == 0 else self.tag_rng.getrandbits(1)
+        if code == 0 and INVERT_PILOT_SIGN:
+            pilot_sign ^= 1
         self.rx.beat(finger, code, (int(rx0.real), int(rx0.imag)), (int(rx1.real), int(rx1.imag)),
-                     slot_first, tti_first, symbol_last)
-        tags = (tti_first << 2) | (slot_first << 1) | symbol_last
-        self.ds.append((self.re_required, self.ev_required, finger, code, tags,
+                     slot_first, tti_first, symbol_last, tti=ident, pilot_sign=pilot_sign)
+        tags = (pilot_sign << 3) | (tti_first << 2) | (slot_first << 1) | symbol_last
+        self.ds.append((self.re_required, self.ev_required, finger, code, tags, ident,
                         int(rx0.real), int(rx0.imag), int(rx1.real), int(rx1.imag)))
         self._collect()
 
@@ -258,7 +300,7 @@ class Case:
         flags = self.rx.flags
         if address == ID:
             return ID_VALUE
-        if address in (NEXT_CODES, NEXT_MODE):
+        if address in SETTINGS:
             return self.shadow[address] & READ_MASK[address]
         if address == COMMIT:
             return 1 if self.rx.pending is not None else 0
@@ -287,7 +329,7 @@ class Case:
     def write(self, address, data, strb=0xF, timing=0, block=True, note=""):
         mapped = address in READ_MASK
         resp = OKAY if mapped else SLVERR
-        if address in (NEXT_CODES, NEXT_MODE):
+        if address in SETTINGS:
             if self.rx.pending is not None:
                 resp = SLVERR
             else:
@@ -329,8 +371,10 @@ class Case:
 
     def settings_from_shadow(self):
         mode = self.shadow[NEXT_MODE]
+        amplitude = self.shadow[NEXT_AMPLITUDE]
         return Settings(codes=self.shadow[NEXT_CODES], mod1=mode & 3, mod2=(mode >> 4) & 3,
-                        s2_enable=(mode >> 8) & 1, pci=(mode >> 12) & 3)
+                        s2_enable=(mode >> 8) & 1, pci=(mode >> 12) & 3,
+                        amp1=amplitude & 0xFFFF, amp2=amplitude >> 16)
 
     def same(self, address, data, strb=0xF):
         """Read and write of one register offered in the same cycle."""
@@ -346,6 +390,8 @@ class Case:
         assert self.rx.pending is None, "commit while pending in %s" % self.name
         self.write(NEXT_CODES, tti.code_mask(), block=False, note="next codes")
         self.write(NEXT_MODE, tti.mode_value(), block=False, note="next mode")
+        if tti.amplitude_value() != self.shadow[NEXT_AMPLITUDE]:
+            self.write(NEXT_AMPLITUDE, tti.amplitude_value(), block=False, note="next amplitude")
         self.write(COMMIT, 1, block=block, note="commit")
 
     def wait_re(self):
@@ -380,48 +426,78 @@ class Case:
         if count is None:
             count = len(beats) - first
         for index in range(first, first + count):
-            self.re.append((len(self.ds), cut, 1 if index == 0 else 0, beats[index]))
-            self.rx.re_beat(beats[index], index == 0)
-            self._collect(re_index=len(self.re) - 1)
+            self._re_beat(beats[index], index == 0, tti.ident, cut)
 
-    def release_stray_re(self, count):
+    def release_stray_re(self, count, ident=0x5A):
         for index in range(count):
-            data = self.rng.getrandbits(32)
-            self.re.append((len(self.ds), 0, 1 if index == 0 else 0, data))
-            self.rx.re_beat(data, index == 0)
-            self._collect(re_index=len(self.re) - 1)
+            self._re_beat(self.rng.getrandbits(32), index == 0, ident)
+
+    # re_tti is read only with re_first, so other beats carry noise
+    def _re_beat(self, data, first, ident, cut=0):
+        ident = ident if first else self.tag_rng.getrandbits(8)
+        self.re.append((len(self.ds), cut, 1 if first else 0, ident, data))
+        self.rx.re_beat(data, first, tti=ident)
+        self._collect(re_index=len(self.re) - 1)
 
     # -- despread stream
     def send_tti(self, tti, hooks=None):
         hooks = dict(hooks or {})
         self.tti_index += 1
         tti.number = self.tti_index
+        tti.ident = (self.tti_base + tti.number) & 0xFF
+        tti.channel_changed = self.channel is not None and self.channel is not tti.channel
+        self.channel = tti.channel
         self.ttis.append(tti)
         first = True
         for symbol in range(tti.symbols):
             slot = symbol // SLOT_SYMBOLS
-            slot_start = symbol % SLOT_SYMBOLS == 0
-            beats = []
-            for finger in tti.fingers[slot]:
-                assert finger < NUM_FINGERS, "finger %d in %s" % (finger, self.name)
-                beats.append((finger, 0))
-                for code in sorted(set(tti.codes) | set(tti.extra_codes)):
-                    beats.append((finger, code))
+            frame_slot = (3 * self.frame_tti + slot) % FRAME_SLOTS
+            beats = self._symbol_beats(tti, slot)
             for position, (finger, code) in enumerate(beats):
                 for hook in hooks.pop((symbol, position), []):
                     hook(self)
-                if code == 0:
-                    rx0, rx1 = tti.pilot_sample(self.rng, finger, symbol)
-                else:
-                    rx0, rx1 = tti.data_sample(self.rng, finger, code, symbol)
-                self.beat(finger, code, rx0, rx1, 1 if (slot_start and position == 0) else 0,
-                          1 if first else 0, 1 if position == len(beats) - 1 else 0)
+                if first:
+                    tti.untrained = self.rx.first_tti
+                self._send(tti, finger, code, symbol, frame_slot,
+                           symbol % SLOT_SYMBOLS == 0 and position == 0, first,
+                           position == len(beats) - 1)
                 if first:
                     tti.scheduled = self.rx.current is not None
                 first = False
+            self.time += 1
+        self.frame_tti = (self.frame_tti + 1) % FRAME_TTIS
         for hook in hooks.pop((tti.symbols, 0), []):
             hook(self)
         assert not hooks, "hooks never reached in %s: %s" % (self.name, sorted(hooks))
+
+    def send_slot(self, tti):
+        """One slot without ds_tti_first, the frame's slot before tti, with tti's channel."""
+        frame_slot = (3 * self.frame_tti - 1) % FRAME_SLOTS
+        self.channel = tti.channel
+        for symbol in range(SLOT_SYMBOLS):
+            beats = self._symbol_beats(tti, 0)
+            for position, (finger, code) in enumerate(beats):
+                self._send(tti, finger, code, symbol, frame_slot, symbol == 0 and position == 0,
+                           False, position == len(beats) - 1)
+            self.time += 1
+
+    def _symbol_beats(self, tti, slot):
+        beats = []
+        for finger in tti.fingers[slot]:
+            assert finger < NUM_FINGERS, "finger %d in %s" % (finger, self.name)
+            beats.append((finger, 0))
+            for code in sorted(set(tti.codes) | set(tti.extra_codes)):
+                beats.append((finger, code))
+        return beats
+
+    def _send(self, tti, finger, code, symbol, frame_slot, slot_first, tti_first, symbol_last):
+        sign2 = pilot2_sign(frame_slot, symbol % SLOT_SYMBOLS)
+        if code == 0:
+            rx0, rx1 = tti.pilot_sample(self.rng, finger, self.time, sign2)
+        else:
+            rx0, rx1 = tti.data_sample(self.rng, finger, code, symbol, self.time)
+        self.beat(finger, code, rx0, rx1, 1 if slot_first else 0, 1 if tti_first else 0,
+                  1 if symbol_last else 0, ident=tti.ident, sign2=sign2)
 
     def reset_core(self, cycles, at=None):
         self._event(EV_CORE_RESET_ON, arg=cycles, note="core reset on", at=at)
@@ -436,7 +512,7 @@ class Case:
         """Reset the register domain, then read and write from its first cycle."""
         assert self.rx.pending is None
         self.rx.flags.update({"missed": 0, "overrun": 0, "bist_drop": 0})
-        self.shadow = {NEXT_CODES: 0, NEXT_MODE: 0}
+        self.shadow = {address: 0 for address in SETTINGS}
         value = self.register_value(read_address)
         self._event(EV_CFG_RESET, read_address, 0, OKAY, value, READ_MASK[read_address], cycles,
                     "cfg reset")
@@ -448,14 +524,14 @@ class Case:
             self.phase2 = (len(self.ds), len(self.re), len(self.stream1), len(self.stream2))
         with open(os.path.join(folder, "ds.hex"), "w") as out:
             out.write(HEADER + "\n")
-            for re_gate, ev_gate, finger, code, tags, i0, q0, i1, q1 in self.ds:
-                out.write("%05x_%03x_%x_%x_%x_%03x_%03x_%03x_%03x\n" % (
-                    re_gate, ev_gate, finger, code, tags,
+            for re_gate, ev_gate, finger, code, tags, ident, i0, q0, i1, q1 in self.ds:
+                out.write("%05x_%03x_%x_%x_%x_%02x_%03x_%03x_%03x_%03x\n" % (
+                    re_gate, ev_gate, finger, code, tags, ident,
                     i0 & 0xFFF, q0 & 0xFFF, i1 & 0xFFF, q1 & 0xFFF))
         with open(os.path.join(folder, "re.hex"), "w") as out:
             out.write(HEADER + "\n")
-            for release, cut, first, data in self.re:
-                out.write("%05x_%x_%x_%08x\n" % (release, cut, first, data))
+            for release, cut, first, ident, data in self.re:
+                out.write("%05x_%x_%x_%02x_%08x\n" % (release, cut, first, ident, data))
         with open(os.path.join(folder, "events.hex"), "w") as out:
             out.write(HEADER + "\n")
             for at, kind, address, strb, resp, data, mask, arg, note in self.events:
@@ -464,8 +540,8 @@ class Case:
         for name, words in (("stream1.hex", self.stream1), ("stream2.hex", self.stream2)):
             with open(os.path.join(folder, name), "w") as out:
                 out.write(HEADER + "\n")
-                for tag, code, group, data in words:
-                    out.write("%05x_%x_%02x_%012x\n" % (tag, code, group, data))
+                for tag, ident, code, group, data in words:
+                    out.write("%05x_%02x_%x_%02x_%012x\n" % (tag, ident, code, group, data))
         counts = [
             (len(self.ds), "despread beats"),
             (len(self.re), "re-encoded beats"),
@@ -491,13 +567,23 @@ class Case:
             self.name, len(self.ds), len(self.re), len(self.events),
             len(self.stream1), len(self.stream2))]
         lines.append("  counters %s" % self.rx.counters)
-        lines.extend("  " + note for note in symbol_errors(self))
+        lines.extend("  " + note for note in decision_check(self))
         return "\n".join(lines)
 
 
 # ---------------------------------------------------------------------------
-# Symbol error check of the model output
+# Decision check of the model output
 # ---------------------------------------------------------------------------
+
+# Share of wrong I and Q levels allowed in one slot of one stream. The weights
+# of a slot come from the slot before, so the channel's drift alone costs 64QAM
+# up to 2% at the cases' noise.
+DECISION_LIMIT = 0.03
+
+
+class DecisionError(Exception):
+    pass
+
 
 def decide(soft, modulation):
     step = 32 * NORM[modulation]
@@ -518,30 +604,62 @@ def soft_symbols(data):
     return symbols
 
 
-def symbol_errors(case):
-    """Rough symbol error rate of both streams, to show that the cases carry real data."""
-    notes = []
-    scheduled = [tti for tti in case.ttis if tti.scheduled]
+def decision_tally(case):
+    """Wrong and total levels per TTI, stream and slot of the expected words."""
+    by_ident = {tti.ident: tti for tti in case.ttis}
+    tally = {}
     for stream, words in ((1, case.stream1), (2, case.stream2)):
-        errors = 0
-        total = 0
-        for tti in scheduled:
+        for _, ident, code, group, data in words:
+            tti = by_ident[ident]
             modulation = modulation_index(tti.mod1 if stream == 1 else tti.mod2)
-            if stream == 1:
-                chosen = [w for w in words if w[0] == tti.number]
-            else:
-                chosen = [w for w in words if w[0] is not None
-                          and case.re_owner.get(w[0]) == tti.number]
-            for _, code, group, data in chosen:
-                if group < 60:
-                    continue
-                for j, (re, im) in enumerate(soft_symbols(data)):
-                    bits = (tti.bits1 if stream == 1 else tti.bits2)[code][3 * group + j]
-                    level_i, level_q = levels(bits, modulation)
-                    errors += (decide(re, modulation) != level_i) + (decide(im, modulation) != level_q)
-                    total += 2
-        if total:
-            notes.append("stream %d: %d of %d levels wrong after group 60" % (stream, errors, total))
+            for j, (re, im) in enumerate(soft_symbols(data)):
+                index = 3 * group + j
+                bits = (tti.bits1 if stream == 1 else tti.bits2)[code][index]
+                level_i, level_q = levels(bits, modulation)
+                entry = tally.setdefault((tti.number, stream, index // SLOT_SYMBOLS), [0, 0])
+                entry[0] += (decide(re, modulation) != level_i) + (decide(im, modulation) != level_q)
+                entry[1] += 2
+    return tally
+
+
+def decision_check(case):
+    """Fails when a slot's hard decisions of either stream miss the sent symbols.
+
+    Slot 0 is left out where its weights have no estimate of the TTI's own channel:
+    the first TTI after a reset or BIST with no slot before it, and a TTI that
+    starts on a new channel. Stream-1 QAM of slot 1 is left out there too, because
+    its weights take their amplitudes from that slot 0.
+    """
+    tally = decision_tally(case)
+    notes = []
+    checked = 0
+    worst = 0.0
+    for (number, stream, slot), (errors, total) in sorted(tally.items()):
+        tti = case.ttis[number]
+        modulation = modulation_index(tti.mod1 if stream == 1 else tti.mod2)
+        estimated = not (tti.untrained or tti.channel_changed)
+        if not tti.decisions or (slot == 0 and not estimated) \
+                or (slot == 1 and stream == 1 and modulation > 0 and not estimated):
+            continue
+        checked += 1
+        worst = max(worst, errors / total)
+        if case.check_decisions and errors > DECISION_LIMIT * total:
+            raise DecisionError("%s: TTI %d stream %d slot %d: %d of %d levels wrong, limit %.0f%%"
+                                % (case.name, number, stream, slot, errors, total,
+                                   100 * DECISION_LIMIT))
+    for tti in case.ttis:
+        if not tti.required:
+            continue
+        streams = (1, 2) if tti.s2_enable and tti.send_re else (1,)
+        for stream in streams:
+            for slot in range((min(tti.symbols, SYMBOLS) + SLOT_SYMBOLS - 1) // SLOT_SYMBOLS):
+                if (tti.number, stream, slot) not in tally:
+                    raise DecisionError("%s: TTI %d stream %d slot %d has no words to check"
+                                        % (case.name, tti.number, stream, slot))
+    errors = sum(entry[0] for entry in tally.values())
+    total = sum(entry[1] for entry in tally.values())
+    notes.append("decisions%s: %d slots, worst slot %.1f%% wrong, %d of %d levels wrong in all" % (
+        "" if case.check_decisions else " (not checked)", checked, 100 * worst, errors, total))
     return notes
 
 
@@ -549,16 +667,19 @@ def symbol_errors(case):
 # Standard TTI sequence
 # ---------------------------------------------------------------------------
 
-def run_sequence(case, ttis, extra_hooks=None, commit_symbol=4, re_symbol=1):
+def run_sequence(case, ttis, extra_hooks=None, commit_symbol=4, re_symbol=1, lead=False):
     """Send TTIs back to back with commits and re-encoded feedback in time.
 
     The commit for TTI n+1 starts in symbol commit_symbol of TTI n and must end before
     symbol 479 of TTI n. The re-encoded beats of TTI n go out from symbol re_symbol of
-    TTI n+1 and must be in before TTI n+2 starts.
+    TTI n+1 and must be in before TTI n+2 starts. With lead, one slot without
+    ds_tti_first comes first, so that the first TTI has a channel estimate.
     """
     extra_hooks = extra_hooks or {}
     if ttis[0].commit:
         case.commit(ttis[0], block=True)
+    if lead:
+        case.send_slot(ttis[0])
     for n, tti in enumerate(ttis):
         hooks = {}
 
@@ -569,12 +690,7 @@ def run_sequence(case, ttis, extra_hooks=None, commit_symbol=4, re_symbol=1):
         if n > 0:
             previous = ttis[n - 1]
             if previous.scheduled and previous.s2_enable and previous.send_re:
-                def send(c, previous=previous):
-                    start = len(c.re)
-                    c.release_re(previous)
-                    for index in range(start, len(c.re)):
-                        c.re_owner[index] = previous.number
-                add((re_symbol, 0), send)
+                add((re_symbol, 0), lambda c, t=previous: c.release_re(t))
         if n + 1 < len(ttis) and ttis[n + 1].commit:
             following = ttis[n + 1]
             add((commit_symbol, 0), lambda c, t=following: c.commit(t))
@@ -600,7 +716,8 @@ def case_workload():
     # Eight fingers and fifteen codes give the precoder's per-slot solve the
     # window that it is planned for. With fewer beats per symbol the front end
     # waits for the solve at every slot start.
-    case = Case("workload", 101)
+    case = Case("workload", 101, frame_tti=1, tti_base=0x31)
+    case.check_decisions = True
     rng = case.rng
     fingers = tuple(range(8))
     channel = random_channel(rng, fingers, powers=[0.3, 0.2, 0.15, 0.1, 0.1, 0.05, 0.05, 0.05])
@@ -609,13 +726,14 @@ def case_workload():
                 fingers=(fingers,) * 3, noise=1.0),
             Tti(rng, codes=codes, mod1=1, mod2=0, s2_enable=0, pci=2, channel=channel,
                 fingers=(fingers,) * 3, symbols=60, noise=1.0)]
+    ttis[1].required = True
     run_sequence(case, ttis)
     finish(case)
     return case
 
 
 def case_re_burst():
-    case = Case("re_burst", 202)
+    case = Case("re_burst", 202, frame_tti=4, tti_base=0x80)
     rng = case.rng
     channel = random_channel(rng, (3,), powers=[1.0])
     ttis = [Tti(rng, codes=(2, 9), mod1=0, mod2=1, pci=0, channel=channel, fingers=((3,),) * 3),
@@ -631,7 +749,7 @@ def case_re_burst():
 
 
 def case_tti_change():
-    case = Case("tti_change", 303)
+    case = Case("tti_change", 303, frame_tti=3, tti_base=0xFD)
     rng = case.rng
     slots = ((0, 7), (0, 5, 7), (7,))
     ttis = [Tti(rng, codes=(1, 2, 3), mod1=0, mod2=0, pci=0, fingers=slots),
@@ -652,29 +770,44 @@ def case_tti_change():
 
 
 def case_amplitude():
-    case = Case("amplitude", 404)
+    case = Case("amplitude", 404, frame_tti=2, tti_base=0x10)
+    case.check_decisions = True
     rng = case.rng
     fingers = (1, 2)
+    slots = (fingers,) * 3
     channel = random_channel(rng, fingers, powers=[0.7, 0.3])
     ttis = [Tti(rng, codes=(3, 10), mod1=1, mod2=1, pci=1, a1=0.41, a2=0.41, channel=channel,
-                fingers=(fingers,) * 3),
+                fingers=slots, give_amplitude=3),
             Tti(rng, codes=(3, 10), mod1=0, mod2=1, pci=1, a1=0.7, a2=0.41, channel=channel,
-                fingers=(fingers,) * 3),
+                fingers=slots, give_amplitude=3),
             Tti(rng, codes=(3, 10), mod1=1, mod2=0, pci=2, a1=0.41, a2=0.7, channel=channel,
-                fingers=(fingers,) * 3),
+                fingers=slots, give_amplitude=3),
+            # single stream, then both streams with only amp2 given, then twice the
+            # codes at the same total power
+            Tti(rng, codes=(3, 10), mod1=1, mod2=0, s2_enable=0, pci=0, a1=0.5, channel=channel,
+                fingers=slots, give_amplitude=1),
+            Tti(rng, codes=(3, 10), mod1=1, mod2=1, pci=3, a1=0.5, a2=0.5, channel=channel,
+                fingers=slots, give_amplitude=2),
+            Tti(rng, codes=(3, 5, 10, 12), mod1=1, mod2=1, pci=3, a1=0.354, a2=0.354,
+                channel=channel, fingers=slots, give_amplitude=3, noise=1.0),
             # A faint, still channel without noise gives a zero noise sum and
-            # q11 and q22 below 1, so the solve adds a zero operand to them.
+            # q11 and q22 below 1, so the solve adds a zero operand to them. Its
+            # signal lies below one LSB, so its decisions mean nothing.
             Tti(rng, codes=(3, 10), mod1=2, mod2=1, pci=3, a1=0.7, a2=0.7,
-                channel=still_channel(rng, fingers, 0.01), fingers=(fingers,) * 3, noise=0.0),
+                channel=still_channel(rng, fingers, 0.01), fingers=slots, noise=0.0,
+                decisions=False),
             Tti(rng, codes=(3, 10), mod1=0, mod2=0, s2_enable=0, channel=channel,
-                fingers=(fingers,) * 3, symbols=9)]
-    run_sequence(case, ttis)
+                fingers=slots, symbols=9)]
+    for tti in ttis[3:6]:
+        tti.required = True
+    run_sequence(case, ttis, lead=True)
     finish(case)
     return case
 
 
 def case_commit():
-    case = Case("commit", 505)
+    case = Case("commit", 505, frame_tti=3, tti_base=0x42)
+    case.check_decisions = True
     rng = case.rng
     channel = random_channel(rng, (4,), powers=[1.0])
     ttis = [Tti(rng, codes=(5, 6), mod1=0, mod2=1, channel=channel, fingers=((4,),) * 3),
@@ -685,6 +818,7 @@ def case_commit():
             Tti(rng, codes=(2,), mod1=0, mod2=0, channel=channel, fingers=((4,),) * 3,
                 commit=False, symbols=15)]
     late = ttis[2]
+    ttis[3].required = True
 
     def late_commit(c):
         c.commit(late)
@@ -696,13 +830,14 @@ def case_commit():
                            lambda c: c.read(STATUS), lambda c: c.read(MISSED_COUNT)]},
              3: {(1, 0): [lambda c: c.read(TTI_TAKEN), lambda c: c.read(STATUS)]},
              4: {(1, 0): [lambda c: c.read_all(note="second missed TTI")]}}
-    run_sequence(case, ttis, hooks)
+    run_sequence(case, ttis, hooks, lead=True)
     finish(case)
     return case
 
 
 def case_bist():
-    case = Case("bist", 606)
+    case = Case("bist", 606, frame_tti=0, tti_base=0xE0)
+    case.check_decisions = True
     rng = case.rng
     channel = random_channel(rng, (6,), powers=[1.0])
     pair = random_channel(rng, (2, 6), powers=[0.6, 0.4])
@@ -710,7 +845,8 @@ def case_bist():
     ttis = [Tti(rng, codes=(1, 11), mod1=1, mod2=0, channel=channel, fingers=single),
             Tti(rng, codes=(1, 11), mod1=0, mod2=1, channel=channel, fingers=single,
                 send_re=False),
-            Tti(rng, codes=(3, 4), mod1=2, mod2=0, pci=1, channel=channel, fingers=single),
+            Tti(rng, codes=(3, 4), mod1=2, mod2=0, pci=1, channel=channel, fingers=single,
+                noise=0.6),
             Tti(rng, codes=(2, 5, 9), mod1=0, mod2=1, pci=3, channel=channel, fingers=single,
                 send_re=False),
             Tti(rng, codes=range(1, 16), mod1=1, mod2=0, channel=channel, fingers=single,
@@ -724,12 +860,10 @@ def case_bist():
     # TTI 0 is being cancelled and TTI 1 is in progress when the first BIST starts. The
     # rest of TTI 0's re-encoded beats follow the BIST and are dropped uncounted.
     ttis[0].send_re = False
+    ttis[2].required = True
 
     def part(c, tti, first, count, cut=0):
-        start = len(c.re)
         c.release_re(tti, first, count, cut)
-        for index in range(start, len(c.re)):
-            c.re_owner[index] = tti.number
 
     def quiet_bist(c):
         c.wait_re()
@@ -766,7 +900,8 @@ def case_bist():
 
 
 def case_reset_core():
-    case = Case("reset_core", 707)
+    case = Case("reset_core", 707, frame_tti=4, tti_base=0x05)
+    case.check_decisions = True
     rng = case.rng
     channel = random_channel(rng, (0, 1), powers=[0.6, 0.4])
     slots = ((0, 1),) * 3
@@ -801,13 +936,14 @@ def case_reset_core():
                  (330, 0): [reset]}}
     run_sequence(case, first, hooks)
     second[0].commit = False
-    run_sequence(case, second)
+    second[0].required = True
+    run_sequence(case, second, lead=True)
     finish(case)
     return case
 
 
 def case_reset_cfg():
-    case = Case("reset_cfg", 808)
+    case = Case("reset_cfg", 808, frame_tti=1, tti_base=0x77)
     rng = case.rng
     channel = random_channel(rng, (7,), powers=[1.0])
     ttis = [Tti(rng, codes=(10, 11), mod1=0, mod2=0, channel=channel, fingers=((7,),) * 3,
@@ -841,7 +977,7 @@ def case_reset_cfg():
 
 
 def case_backpressure():
-    case = Case("backpressure", 909)
+    case = Case("backpressure", 909, frame_tti=2, tti_base=0x9A)
     rng = case.rng
     fingers = (2, 3)
     channel = random_channel(rng, fingers, powers=[0.5, 0.5])
@@ -860,7 +996,7 @@ def case_backpressure():
 
 
 def case_overrun():
-    case = Case("overrun", 1010)
+    case = Case("overrun", 1010, frame_tti=1, tti_base=0xFC)
     rng = case.rng
     channel = random_channel(rng, (5,), powers=[1.0])
     slots = ((5,),) * 3
@@ -868,34 +1004,43 @@ def case_overrun():
             Tti(rng, codes=(6,), mod1=0, mod2=1, pci=1, channel=channel, fingers=slots),
             Tti(rng, codes=(6,), mod1=1, mod2=0, pci=2, channel=channel, fingers=slots),
             Tti(rng, codes=(6,), mod1=0, mod2=0, pci=3, channel=channel, fingers=slots),
+            Tti(rng, codes=(6,), mod1=0, mod2=1, pci=0, channel=channel, fingers=slots),
+            Tti(rng, codes=(6,), mod1=1, mod2=0, pci=1, channel=channel, fingers=slots),
+            Tti(rng, codes=(6,), mod1=0, mod2=0, pci=2, channel=channel, fingers=slots),
+            Tti(rng, codes=(6,), mod1=0, mod2=1, pci=3, channel=channel, fingers=slots),
             Tti(rng, codes=(6,), mod1=0, mod2=0, s2_enable=0, channel=channel, fingers=slots,
                 symbols=9)]
-    ttis[0].send_re = False
-    ttis[1].send_re = False
-    owner = case.re_owner
+    for tti in (ttis[0], ttis[1], ttis[3], ttis[4], ttis[6]):
+        tti.send_re = False
 
     def part(c, tti, first, count):
-        start = len(c.re)
         c.release_re(tti, first, count)
-        for index in range(start, len(c.re)):
-            owner[index] = tti.number
 
-    # stray beats with no set full, TTI 0 cut by TTI 2, then TTI 1 in time
+    def counts(c):
+        c.settle()
+        c.read(OVERRUN_COUNT)
+        c.read(STATUS)
+
+    # Stray beats with no set full, TTI 0 cut by TTI 2, then TTI 1 in time. The
+    # re_first of TTI 3 comes after TTI 5 has taken its set while TTI 4 is full,
+    # and TTI 4 follows. TTI 6 is never returned, and TTI 7 comes while both
+    # sets are full, since TTI 8 has stream 2 off.
     hooks = {0: {(100, 0): [lambda c: c.release_stray_re(3), lambda c: c.settle(),
                             lambda c: c.read(OVERRUN_COUNT), lambda c: c.read(STATUS),
                             lambda c: c.write(STATUS, 2, note="clear overrun"),
                             lambda c: c.read(STATUS)]},
              1: {(1, 0): [lambda c: part(c, ttis[0], 0, 10)]},
              2: {(5, 0): [lambda c: part(c, ttis[0], 10, 22)],
-                 (6, 0): [lambda c: part(c, ttis[1], 0, None), lambda c: c.settle(),
-                          lambda c: c.read(OVERRUN_COUNT), lambda c: c.read(STATUS)]}}
+                 (6, 0): [lambda c: part(c, ttis[1], 0, None), counts]},
+             5: {(5, 0): [lambda c: part(c, ttis[3], 0, None), counts],
+                 (8, 0): [lambda c: part(c, ttis[4], 0, None), counts]}}
     run_sequence(case, ttis, hooks)
     finish(case)
     return case
 
 
 def case_axi():
-    case = Case("axi", 1111)
+    case = Case("axi", 1111, frame_tti=0, tti_base=0x00)
     rng = case.rng
     channel = random_channel(rng, (1,), powers=[1.0])
     slots = ((1,),) * 3
@@ -907,7 +1052,7 @@ def case_axi():
 
     # registers after reset
     for address in (ID, NEXT_CODES, NEXT_MODE, COMMIT, STATUS, TTI_TAKEN, MISSED_COUNT,
-                    OVERRUN_COUNT, TTI_NUMBER, DROP_COUNT):
+                    OVERRUN_COUNT, TTI_NUMBER, DROP_COUNT, NEXT_AMPLITUDE):
         case.read(address)
 
     # read and write of one register together
@@ -923,6 +1068,8 @@ def case_axi():
     case.read(NEXT_CODES)
     case.write(NEXT_CODES, 0x00000000, strb=0x0)
     case.read(NEXT_CODES)
+    case.write(NEXT_AMPLITUDE, 0x12345678, strb=0x6)
+    case.read(NEXT_AMPLITUDE)
 
     # address and data in either order, slow response ready
     case.write(NEXT_CODES, ttis[0].code_mask(), timing=0x003, note="data first")
@@ -931,7 +1078,7 @@ def case_axi():
     case.read(NEXT_MODE)
 
     # unmapped addresses and read-only registers
-    for address in (0x28, 0x40, 0x84, 0xFC):
+    for address in (0x2C, 0x40, 0x84, 0xFC):
         case.read(address)
         case.write(address, 0xFFFFFFFF)
     case.write(ID, 0)
@@ -945,9 +1092,11 @@ def case_axi():
     case.write(NEXT_CODES, 0x7FFF, note="next codes while pending")
     case.write(NEXT_MODE, 0x2222, note="next mode while pending")
     case.write(NEXT_CODES, 0x7FFF, strb=0x1, note="strobed write while pending")
+    case.write(NEXT_AMPLITUDE, 0x08000800, note="next amplitude while pending")
     case.write(COMMIT, 1, note="commit while pending")
     case.read(NEXT_CODES)
     case.read(NEXT_MODE)
+    case.read(NEXT_AMPLITUDE)
     case.read(COMMIT)
 
     hooks = {0: {(6, 0): [lambda c: c.read(COMMIT), lambda c: c.read(TTI_TAKEN),
@@ -979,14 +1128,22 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--all", action="store_true", help="write every run")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--invert-pilot-sign", action="store_true",
+                        help="tag every pilot beat with the wrong antenna-2 sign")
     arguments = parser.parse_args()
+    global INVERT_PILOT_SIGN
+    INVERT_PILOT_SIGN = arguments.invert_pilot_sign
     names = list(CASES) if arguments.all or not arguments.runs else arguments.runs
     for name in names:
         if name not in CASES:
             parser.error("unknown run %s" % name)
         case = CASES[name]()
+        try:
+            summary = case.summary()
+        except DecisionError as error:
+            sys.exit("gen_cases.py: decision check failed: %s" % error)
         case.write_files(os.path.join(arguments.out, name))
-        print(case.summary())
+        print(summary)
 
 
 if __name__ == "__main__":

@@ -11,12 +11,6 @@ Beats, commits, re-encoded beats and BIST runs are applied in stream order.
 # Standard figures
 # ---------------------------------------------------------------------------
 
-# Antenna-2 pilot sign per SF256 pilot symbol 0..7 of the estimation window,
-# from the pair structure of the common pilot channel's second pattern
-# (3GPP TS 25.211, Physical channels and mapping of transport channels onto
-# physical channels (FDD), section 5.3.3.1). Antenna 1 sends +A throughout.
-PILOT2 = (1, -1, -1, 1, 1, -1, -1, 1)
-
 # Second precoding weight w2 per precoding index, as (re, im) signs of
 # (+-1 +-j)/2 (3GPP TS 25.214, Physical layer procedures (FDD), MIMO
 # precoding weights). w1 = w3 = 1/sqrt(2), w4 = -w2.
@@ -44,6 +38,11 @@ ESTIMATION_SYMBOLS = 128
 
 # soft-symbol scale: a unit-power symbol maps to 32 LSB
 SOFT_SCALE = 32
+
+# ingress phases after a reset or a BIST drop
+WAITING = 0
+TRAINING = 1
+RUNNING = 2
 
 
 # ---------------------------------------------------------------------------
@@ -245,18 +244,21 @@ def modulation_index(field):
 # ---------------------------------------------------------------------------
 
 class Settings:
-    def __init__(self, codes, mod1=0, mod2=0, s2_enable=1, pci=0):
+    def __init__(self, codes, mod1=0, mod2=0, s2_enable=1, pci=0, amp1=0, amp2=0):
         self.codes = codes & 0x7FFF
         self.mod1 = mod1 & 3
         self.mod2 = mod2 & 3
         self.s2_enable = 1 if s2_enable else 0
         self.pci = pci & 3
+        self.amp1 = amp1 & 0xFFFF
+        self.amp2 = amp2 & 0xFFFF
 
     def code_list(self):
         return [code for code in range(1, 16) if (self.codes >> (code - 1)) & 1]
 
     def copy(self):
-        return Settings(self.codes, self.mod1, self.mod2, self.s2_enable, self.pci)
+        return Settings(self.codes, self.mod1, self.mod2, self.s2_enable, self.pci,
+                        self.amp1, self.amp2)
 
 
 # ---------------------------------------------------------------------------
@@ -297,7 +299,6 @@ class Receiver:
         self.flags = {"missed": 0, "overrun": 0, "bist_drop": 0}
         self.tti_count = 0xFFFF
         self.sets = [self._empty_set(), self._empty_set()]
-        self.staging = None
         self.cancel = None
         self._clear_front()
 
@@ -305,9 +306,9 @@ class Receiver:
     def _clear_front(self):
         fingers = self.num_fingers
         self.first_tti = True
-        self.waiting_tti = True
-        self.tti_active = False
+        self.phase = WAITING
         self.current = None
+        self.current_id = 0
         self.next = None
         self.symbol = 0
         self.slot = 0
@@ -342,7 +343,6 @@ class Receiver:
     def reset_core(self):
         self.tti_count = 0xFFFF
         self.sets = [self._empty_set(), self._empty_set()]
-        self.staging = None
         self.cancel = None
         for key in self.counters:
             self.counters[key] = 0
@@ -351,13 +351,20 @@ class Receiver:
     # -----------------------------------------------------------------------
     # Despread beats
     # -----------------------------------------------------------------------
-    def beat(self, finger, code, rx0, rx1, slot_first, tti_first, symbol_last):
+    def beat(self, finger, code, rx0, rx1, slot_first, tti_first, symbol_last, tti=0,
+             pilot_sign=0):
         if tti_first:
-            self._tti_start()
-        elif self.waiting_tti:
+            self._tti_start(tti)
+        elif self.phase == WAITING and not slot_first:
             return
         elif slot_first:
-            self.slot += 1
+            # After a reset or a BIST drop every slot up to the next TTI trains the
+            # estimator as the last slot of a TTI, so that its copy point and solve run.
+            if self.phase == RUNNING:
+                self.slot += 1
+            else:
+                self.phase = TRAINING
+                self.slot = 2
             self.symbol = 0
             self.advance = False
         elif self.advance:
@@ -367,7 +374,7 @@ class Receiver:
                 self._copy_point()
 
         if code == 0:
-            self._pilot(finger, (rx0, rx1))
+            self._pilot(finger, (rx0, rx1), pilot_sign)
         elif self.current is not None and (self.current.codes >> (code - 1)) & 1:
             self._matched_filter(finger, code, (rx0, rx1))
 
@@ -375,12 +382,11 @@ class Receiver:
             self._symbol_end()
             self.advance = True
 
-    def _tti_start(self):
+    def _tti_start(self, tti):
         if self.first_tti:
             self._copy_point()
-            self.first_tti = False
-        self.waiting_tti = False
-        self.tti_active = True
+        self.phase = RUNNING
+        self.current_id = tti & 0xFF
         self.tti_count = (self.tti_count + 1) & 0xFFFF
         self.counters["tti_number"] = self.tti_count
         self.slot = 0
@@ -399,14 +405,15 @@ class Receiver:
 
     def _copy_point(self):
         self.next = self.pending.copy() if self.pending is not None else None
+        self.first_tti = False
 
     # -----------------------------------------------------------------------
     # Channel estimator
     # -----------------------------------------------------------------------
-    def _pilot(self, finger, samples):
+    def _pilot(self, finger, samples, pilot_sign):
         n = self.symbol
         if n < ESTIMATION_SYMBOLS:
-            sign = PILOT2[n >> 4]
+            sign = -1 if pilot_sign else 1
             for r in range(2):
                 re, im = samples[r]
                 derotated = (re + im, im - re)
@@ -501,7 +508,7 @@ class Receiver:
         word = self.words1.setdefault(code, [None, None, None])
         word[position] = soft
         if position == 2:
-            self.stream1.append((code, group, pack_soft(word)))
+            self.stream1.append((code, group, pack_soft(word), self.current_id))
             self.words1[code] = [None, None, None]
 
         for s in range(2):
@@ -552,6 +559,31 @@ class Receiver:
                     alpha2_2 = self._clamp(f_div(n2, det))
             elif f_positive(a):
                 alpha2_1 = self._clamp(f_div(e1, a))
+
+        # cancel terms of this slot from its own amplitudes and Gram sums, at the
+        # scale with which its stream-2 symbols were stored
+        b2_own = self.weights["b2"]
+        mod1 = modulation_index(this_tti.mod1) if this_tti is not None else 0
+        norm = (0, NORM_EXPONENT[mod1], NORM_MANTISSA[mod1])
+        alpha1_own = f_sqrt(alpha2_1)
+        alpha2_own = f_sqrt(alpha2_2)
+        t21_scale = f_scale(f_mul(alpha1_own, norm), 4 - b2_own)
+        t21_re = sat(f_to_int(f_mul(t21_scale, r21_re), 0), 16)
+        t21_im = sat(f_to_int(f_mul(t21_scale, r21_im), 0), 16)
+        q22_own = f_add(f_mul(alpha2_2, r22), sigma2)
+        c2 = f_scale(f_div(f_mul(F_TWO, alpha2_own), q22_own), b2_own) if f_positive(q22_own) \
+            else ZERO
+        c2_fixed, cs = self._unsigned_fixed(c2)
+        terms = {"t21_re": t21_re, "t21_im": t21_im, "c2": c2_fixed, "cs": cs}
+        if this_tti is not None and this_tti.s2_enable:
+            self._buffer_terms(self.slot, terms)
+
+        # Slot 0 of a new TTI takes the amplitudes from its settings where they are given.
+        if last_slot and next_tti is not None:
+            if next_tti.amp1:
+                alpha2_1 = self._clamp(f_scale(f_from_int(next_tti.amp1), -16))
+            if next_tti.amp2:
+                alpha2_2 = self._clamp(f_scale(f_from_int(next_tti.amp2), -16))
         s2_next = next_tti.s2_enable if next_tti is not None else 0
         if not s2_next:
             alpha2_2 = ZERO
@@ -583,18 +615,6 @@ class Receiver:
             b2 = max(0, min(31, rms2[1] - 6))
         else:
             b2 = min(31, shift_next + 6)
-
-        # cancel terms of the next slot
-        mod1 = modulation_index(next_tti.mod1) if next_tti is not None else 0
-        norm = (0, NORM_EXPONENT[mod1], NORM_MANTISSA[mod1])
-        t21_scale = f_scale(f_mul(alpha1, norm), 4 - b2)
-        t21_re = sat(f_to_int(f_mul(t21_scale, n21_re), 0), 16)
-        t21_im = sat(f_to_int(f_mul(t21_scale, n21_im), 0), 16)
-        c2 = f_scale(f_div(f_mul(F_TWO, alpha2), q22), b2) if f_positive(q22) else ZERO
-        c2_fixed, cs = self._unsigned_fixed(c2)
-        terms = {"t21_re": t21_re, "t21_im": t21_im, "c2": c2_fixed, "cs": cs}
-        next_slot = 0 if last_slot else self.slot + 1
-        self._buffer_terms(next_slot, last_slot, terms)
 
         # swap
         self.g_active = self.g_idle
@@ -648,7 +668,7 @@ class Receiver:
             target["incoming"] = {"codes": self.current.code_list(),
                                   "mod1": modulation_index(self.current.mod1),
                                   "s2_enable": self.current.s2_enable,
-                                  "tti": self.tti_count}
+                                  "tti": self.tti_count, "id": self.current_id}
 
     def _buffer_write(self, code_index, group, position, stored):
         index = self.tti_count & 1
@@ -662,25 +682,22 @@ class Receiver:
             target["words"] = {}
             target["tti"] = incoming["tti"]
             target["context"] = {"codes": incoming["codes"], "mod1": incoming["mod1"],
-                                 "s2_enable": incoming["s2_enable"],
-                                 "terms": [self.staging, None, None]}
+                                 "s2_enable": incoming["s2_enable"], "id": incoming["id"],
+                                 "terms": [None, None, None]}
         word = target["words"].setdefault((code_index, group), [None, None, None])
         word[position] = stored
 
-    def _buffer_terms(self, slot, for_next_tti, terms):
-        if for_next_tti:
-            self.staging = terms
-            return
+    def _buffer_terms(self, slot, terms):
         target = self.sets[self.tti_count & 1]
-        if target["state"] == "WRITING" and target["tti"] == self.tti_count:
+        if target["state"] in ("WRITING", "FULL") and target["tti"] == self.tti_count:
             target["context"]["terms"][slot] = terms
 
     # -----------------------------------------------------------------------
     # Canceller
     # -----------------------------------------------------------------------
-    def re_beat(self, data, first):
+    def re_beat(self, data, first, tti=0):
         if first:
-            self._select_set()
+            self._select_set(tti & 0xFF)
         state = self.cancel
         if state == "dropped":
             # Beats of a TTI that a BIST run dropped, until the next re_first
@@ -706,7 +723,7 @@ class Receiver:
                 slot = 0 if index < 160 else (1 if index < 320 else 2)
                 terms = context["terms"][slot]
                 soft.append(self._cancel_symbol(stored[position], level, terms))
-            self.stream2.append((code, group, pack_soft(soft)))
+            self.stream2.append((code, group, pack_soft(soft), context["id"]))
             state["symbol"] += 3
             if state["symbol"] == SYMBOLS_PER_TTI:
                 state["symbol"] = 0
@@ -730,10 +747,11 @@ class Receiver:
         out_im = sat(rshr(d_im * terms["c2"], terms["cs"]), 8)
         return (out_re, out_im)
 
-    def _select_set(self):
+    def _select_set(self, tti):
         candidates = [index for index in range(2)
                       if self.sets[index]["state"] == "FULL"
-                      and self.sets[index]["context"]["s2_enable"]]
+                      and self.sets[index]["context"]["s2_enable"]
+                      and self.sets[index]["context"]["id"] == tti]
         if not candidates:
             self.cancel = None
             return
@@ -745,11 +763,10 @@ class Receiver:
     # BIST
     # -----------------------------------------------------------------------
     def bist(self):
-        dropped = 1 if (self.current is not None and not self.waiting_tti) else 0
+        dropped = 1 if (self.current is not None and self.phase == RUNNING) else 0
         dropped += sum(1 for buffer_set in self.sets if buffer_set["state"] in ("FULL", "READING"))
         self.counters["drop"] = min(0xFFFF, self.counters["drop"] + dropped)
         self.flags["bist_drop"] = 1
         self.sets = [self._empty_set(), self._empty_set()]
-        self.staging = None
         self.cancel = "dropped"
         self._clear_front()
