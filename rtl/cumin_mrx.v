@@ -22,6 +22,8 @@ module cumin_mrx #(
     input  wire         ds_slot_first,
     input  wire         ds_tti_first,
     input  wire         ds_symbol_last,
+    input  wire [7:0]   ds_tti,
+    input  wire         ds_pilot_sign,
 
     output wire         so_valid,
     input  wire         so_ready,
@@ -29,11 +31,13 @@ module cumin_mrx #(
     output wire         so_stream,
     output wire [3:0]   so_code,
     output wire [7:0]   so_group,
+    output wire [7:0]   so_tti,
 
     input  wire         re_valid,
     output wire         re_ready,
     input  wire [31:0]  re_data,
     input  wire         re_first,
+    input  wire [7:0]   re_tti,
 
     input  wire         s_axi_awvalid,
     output wire         s_axi_awready,
@@ -102,6 +106,8 @@ module cumin_mrx #(
     wire [1:0]  next_mod2;
     wire        next_s2_enable;
     wire [1:0]  next_pci;
+    wire [15:0] next_amp1;
+    wire [15:0] next_amp2;
     wire        pending;
     wire        pending_clear;
     wire        event_missed;
@@ -155,6 +161,8 @@ module cumin_mrx #(
         .next_mod2       (next_mod2),
         .next_s2_enable  (next_s2_enable),
         .next_pci        (next_pci),
+        .next_amp1       (next_amp1),
+        .next_amp2       (next_amp2),
         .pending         (pending)
     );
 
@@ -170,6 +178,7 @@ module cumin_mrx #(
     wire [14:0] tti_codes;
     wire [1:0]  tti_mod1;
     wire        tti_s2_enable;
+    wire [7:0]  tti_id;
     wire        tti_active;
     wire        beat_valid;
     wire        beat_pilot;
@@ -187,6 +196,11 @@ module cumin_mrx #(
     wire        beat_s2_next;
     wire [1:0]  beat_modulation;
     wire [1:0]  beat_pci;
+    wire [7:0]  beat_tti;
+    wire        beat_set;
+    wire        beat_pilot_sign;
+    wire [15:0] beat_amp1;
+    wire [15:0] beat_amp2;
     wire        combiner_accept;
     wire        symbol_busy;
     wire        precoder_busy;
@@ -210,11 +224,15 @@ module cumin_mrx #(
         .ds_slot_first    (ds_slot_first),
         .ds_tti_first     (ds_tti_first),
         .ds_symbol_last   (ds_symbol_last),
+        .ds_tti           (ds_tti),
+        .ds_pilot_sign    (ds_pilot_sign),
         .next_codes       (next_codes),
         .next_mod1        (next_mod1),
         .next_mod2        (next_mod2),
         .next_s2_enable   (next_s2_enable),
         .next_pci         (next_pci),
+        .next_amp1        (next_amp1),
+        .next_amp2        (next_amp2),
         .pending          (pending),
         .pending_clear    (pending_clear),
         .event_missed     (event_missed),
@@ -230,6 +248,7 @@ module cumin_mrx #(
         .tti_codes        (tti_codes),
         .tti_mod1         (tti_mod1),
         .tti_s2_enable    (tti_s2_enable),
+        .tti_id           (tti_id),
         .tti_active       (tti_active),
         .beat_valid       (beat_valid),
         .beat_pilot       (beat_pilot),
@@ -247,6 +266,11 @@ module cumin_mrx #(
         .beat_s2_next     (beat_s2_next),
         .beat_modulation  (beat_modulation),
         .beat_pci         (beat_pci),
+        .beat_tti         (beat_tti),
+        .beat_set         (beat_set),
+        .beat_pilot_sign  (beat_pilot_sign),
+        .beat_amp1        (beat_amp1),
+        .beat_amp2        (beat_amp2),
         .combiner_accept  (combiner_accept),
         .symbol_busy      (symbol_busy),
         .precoder_busy    (precoder_busy),
@@ -284,29 +308,31 @@ module cumin_mrx #(
     wire [4:0]   b2;
     wire [4:0]   shift;
     wire         term_valid;
-    wire         term_next_tti;
+    wire         term_set;
     wire [1:0]   term_slot;
     wire [15:0]  term_t21_re;
     wire [15:0]  term_t21_im;
     wire [15:0]  term_c2;
     wire [4:0]   term_cs;
+    wire         last_terms_busy;
 
     mrx_chest #(
         .NUM_FINGERS (NUM_FINGERS)
     ) u_chest (
-        .clk         (clk_core),
-        .rst_n       (core_rst_n),
-        .scan_en     (scan_en),
-        .clear       (bist_drop),
-        .beat_valid  (beat_valid),
-        .beat_pilot  (beat_pilot),
-        .beat_finger (beat_finger),
-        .beat_symbol (beat_symbol),
-        .beat_rx     (beat_rx),
-        .pilot_sum   (pilot_sum),
-        .noise_valid (noise_valid),
-        .noise_value (noise_value),
-        .idle        (chest_idle)
+        .clk             (clk_core),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .clear           (bist_drop),
+        .beat_valid      (beat_valid),
+        .beat_pilot      (beat_pilot),
+        .beat_finger     (beat_finger),
+        .beat_symbol     (beat_symbol),
+        .beat_rx         (beat_rx),
+        .beat_pilot_sign (beat_pilot_sign),
+        .pilot_sum       (pilot_sum),
+        .noise_valid     (noise_valid),
+        .noise_value     (noise_value),
+        .idle            (chest_idle)
     );
 
     mrx_precoder #(
@@ -320,7 +346,12 @@ module cumin_mrx #(
         .beat_pilot       (beat_pilot),
         .beat_finger      (beat_finger),
         .beat_symbol      (beat_symbol),
+        .beat_last        (beat_last),
+        .beat_slot        (beat_slot),
         .beat_pci         (beat_pci),
+        .beat_set         (beat_set),
+        .beat_amp1        (beat_amp1),
+        .beat_amp2        (beat_amp2),
         .pilot_sum        (pilot_sum),
         .noise_valid      (noise_valid),
         .noise_value      (noise_value),
@@ -346,12 +377,13 @@ module cumin_mrx #(
         .b2               (b2),
         .shift            (shift),
         .term_valid       (term_valid),
-        .term_next_tti    (term_next_tti),
+        .term_set         (term_set),
         .term_slot        (term_slot),
         .term_t21_re      (term_t21_re),
         .term_t21_im      (term_t21_im),
         .term_c2          (term_c2),
         .term_cs          (term_cs),
+        .last_terms_busy  (last_terms_busy),
         .idle             (precoder_idle)
     );
 
@@ -369,6 +401,7 @@ module cumin_mrx #(
     wire [47:0] s1_data;
     wire [3:0]  s1_code;
     wire [7:0]  s1_group;
+    wire [7:0]  s1_tti;
 
     mrx_combiner u_combiner (
         .clk              (clk_core),
@@ -389,6 +422,7 @@ module cumin_mrx #(
         .beat_s2          (beat_s2),
         .beat_s2_next     (beat_s2_next),
         .beat_modulation  (beat_modulation),
+        .beat_tti         (beat_tti),
         .accept           (combiner_accept),
         .symbol_busy      (symbol_busy),
         .mf_finger        (mf_finger),
@@ -421,6 +455,7 @@ module cumin_mrx #(
         .s1_data          (s1_data),
         .s1_code          (s1_code),
         .s1_group         (s1_group),
+        .s1_tti           (s1_tti),
         .idle             (combiner_idle)
     );
 
@@ -437,6 +472,8 @@ module cumin_mrx #(
     wire [1:0]   mod1_b;
     wire         s2_enable_a;
     wire         s2_enable_b;
+    wire [7:0]   tti_id_a;
+    wire [7:0]   tti_id_b;
     wire [254:0] terms_a;
     wire [254:0] terms_b;
     wire         select_a;
@@ -479,13 +516,14 @@ module cumin_mrx #(
         .tti_codes       (tti_codes),
         .tti_mod1        (tti_mod1),
         .tti_s2_enable   (tti_s2_enable),
+        .tti_id          (tti_id),
         .s2_write_valid  (s2_write_valid),
         .s2_write_code   (s2_write_code),
         .s2_write_group  (s2_write_group),
         .s2_write_symbol (s2_write_symbol),
         .s2_write_data   (s2_write_data),
         .term_valid      (term_valid),
-        .term_next_tti   (term_next_tti),
+        .term_set        (term_set),
         .term_slot       (term_slot),
         .term_t21_re     (term_t21_re),
         .term_t21_im     (term_t21_im),
@@ -500,6 +538,8 @@ module cumin_mrx #(
         .mod1_b          (mod1_b),
         .s2_enable_a     (s2_enable_a),
         .s2_enable_b     (s2_enable_b),
+        .tti_id_a        (tti_id_a),
+        .tti_id_b        (tti_id_b),
         .terms_a         (terms_a),
         .terms_b         (terms_b),
         .select_a        (select_a),
@@ -543,6 +583,7 @@ module cumin_mrx #(
     wire [47:0] cancel_data;
     wire [3:0]  cancel_code;
     wire [7:0]  cancel_group;
+    wire [7:0]  cancel_tti;
     wire        cancel_ready;
     wire        cancel_ready_next;
     wire        stream1_waiting;
@@ -555,6 +596,7 @@ module cumin_mrx #(
         .re_ready          (re_ready),
         .re_data           (re_data),
         .re_first          (re_first),
+        .re_tti            (re_tti),
         .state_a           (state_a),
         .state_b           (state_b),
         .newer_set         (newer_set),
@@ -564,6 +606,8 @@ module cumin_mrx #(
         .mod1_b            (mod1_b),
         .s2_enable_a       (s2_enable_a),
         .s2_enable_b       (s2_enable_b),
+        .tti_id_a          (tti_id_a),
+        .tti_id_b          (tti_id_b),
         .terms_a           (terms_a),
         .terms_b           (terms_b),
         .select_a          (select_a),
@@ -589,9 +633,11 @@ module cumin_mrx #(
         .cancel_data       (cancel_data),
         .cancel_code       (cancel_code),
         .cancel_group      (cancel_group),
+        .cancel_tti        (cancel_tti),
         .cancel_ready      (cancel_ready),
         .cancel_ready_next (cancel_ready_next),
         .stream1_waiting   (stream1_waiting),
+        .last_terms_busy   (last_terms_busy),
         .bist_hold         (bist_hold),
         .bist_drop         (bist_drop),
         .overrun_count     (overrun_count),
@@ -607,6 +653,7 @@ module cumin_mrx #(
         .cancel_data       (cancel_data),
         .cancel_code       (cancel_code),
         .cancel_group      (cancel_group),
+        .cancel_tti        (cancel_tti),
         .cancel_ready      (cancel_ready),
         .cancel_ready_next (cancel_ready_next),
         .stream1_waiting   (stream1_waiting),
@@ -615,12 +662,14 @@ module cumin_mrx #(
         .s1_data           (s1_data),
         .s1_code           (s1_code),
         .s1_group          (s1_group),
+        .s1_tti            (s1_tti),
         .so_valid          (so_valid),
         .so_ready          (so_ready),
         .so_data           (so_data),
         .so_stream         (so_stream),
         .so_code           (so_code),
-        .so_group          (so_group)
+        .so_group          (so_group),
+        .so_tti            (so_tti)
     );
 
     // =======================================================================

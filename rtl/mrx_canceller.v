@@ -18,6 +18,7 @@ module mrx_canceller (
     input  wire [31:0]  re_data,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire         re_first,
+    input  wire [7:0]   re_tti,
 
     // Set states and contexts
     input  wire [1:0]   state_a,
@@ -29,6 +30,8 @@ module mrx_canceller (
     input  wire [1:0]   mod1_b,
     input  wire         s2_enable_a,
     input  wire         s2_enable_b,
+    input  wire [7:0]   tti_id_a,
+    input  wire [7:0]   tti_id_b,
     input  wire [254:0] terms_a,
     input  wire [254:0] terms_b,
     output wire         select_a,
@@ -58,11 +61,13 @@ module mrx_canceller (
     output wire [47:0]  cancel_data,
     output wire [3:0]   cancel_code,
     output wire [7:0]   cancel_group,
+    output wire [7:0]   cancel_tti,
     input  wire         cancel_ready,
     input  wire         cancel_ready_next,
     input  wire         stream1_waiting,
 
-    // BIST
+    // Front-end and BIST holds
+    input  wire         last_terms_busy,
     input  wire         bist_hold,
     input  wire         bist_drop,
 
@@ -241,6 +246,7 @@ module mrx_canceller (
 
     reg        beat_valid;
     reg        beat_first;
+    reg [7:0]  beat_tti;
     reg [29:0] beat_bits;
     reg [2:0]  word_index;
 
@@ -259,15 +265,14 @@ module mrx_canceller (
     reg  [3:0] queue_count;
     reg  [2:0] inflight;
 
-    wire        full_a       = state_a == FULL;
-    wire        full_b       = state_b == FULL;
-    wire        pick_b       = full_b & (~full_a | ~newer_set);
-    wire        picked_s2    = pick_b ? s2_enable_b : s2_enable_a;
+    wire        match_a      = (state_a == FULL) & s2_enable_a & (tti_id_a == beat_tti);
+    wire        match_b      = (state_b == FULL) & s2_enable_b & (tti_id_b == beat_tti);
+    wire        pick_b       = match_b & (~match_a | ~newer_set);
     wire [14:0] picked_codes = pick_b ? codes_b : codes_a;
     wire [3:0]  picked_first = lowest_code(picked_codes);
     wire        first_held   = beat_valid & beat_first;
     wire        decide       = first_held & ~bist_drop;
-    wire [1:0]  decision     = ~(full_a | full_b) ? DROP_COUNT : (picked_s2 ? CANCEL : DROP_SILENT);
+    wire [1:0]  decision     = (match_a | match_b) ? CANCEL : DROP_COUNT;
 
     // Queue head
     wire        head_valid;
@@ -278,7 +283,8 @@ module mrx_canceller (
     wire        producer_on_pick = fetch_active & (fetch_set == pick_b);
 
     // The queue is refilled when its head is not the first word of the
-    // selected set, for example after a stream that ended early.
+    // selected set, for example after a stream that ended early or when
+    // the decoder skipped the TTI that was prefetched.
     wire restart = decide & (decision == CANCEL) & (head_valid ? ~head_matches : ~producer_on_pick);
 
     // -----------------------------------------------------------------------
@@ -317,8 +323,8 @@ module mrx_canceller (
 
     assign select_a  = decide & (decision == CANCEL) & ~pick_b;
     assign select_b  = decide & (decision == CANCEL) & pick_b;
-    assign release_a = (decide & (state_a == READING)) | (decide & (decision == DROP_SILENT) & ~pick_b) | (take & tti_last & ~set_now);
-    assign release_b = (decide & (state_b == READING)) | (decide & (decision == DROP_SILENT) & pick_b) | (take & tti_last & set_now);
+    assign release_a = (decide & (state_a == READING)) | (take & tti_last & ~set_now);
+    assign release_b = (decide & (state_b == READING)) | (take & tti_last & set_now);
 
     wire [1:0] mode_next = bist_drop ? DROP_SILENT : (take & tti_last) ? DROP_COUNT : mode_now;
 
@@ -553,6 +559,7 @@ module mrx_canceller (
 
     reg [3:0]   stage_code;
     reg [7:0]   stage_group;
+    reg [7:0]   stage_tti;
     reg [14:0]  stage_shift;
     reg [215:0] stage_e;
     wire        stage_clk;
@@ -575,6 +582,7 @@ module mrx_canceller (
     always @(posedge stage_clk) begin
         stage_code  <= code_now;
         stage_group <= group_now;
+        stage_tti   <= set_now ? tti_id_b : tti_id_a;
         stage_shift <= {terms_2[84:80], terms_1[84:80], terms_0[84:80]};
         stage_e     <= stage_a_result;
     end
@@ -594,6 +602,7 @@ module mrx_canceller (
     assign cancel_open  = beat_valid & (word_index != 3'd0);
     assign cancel_code  = stage_code + 4'd1;
     assign cancel_group = stage_group;
+    assign cancel_tti   = stage_tti;
 
     // -----------------------------------------------------------------------
     // Input register and re_ready
@@ -629,8 +638,10 @@ module mrx_canceller (
     // turn FULL in the cycle that a re_first beat is handed over.
     wire       words_ready    = words_ahead >= 4'd5;
 
+    // No beat is taken while a TTI's last-slot terms are on their way, so
+    // a set can't be selected before its context is complete.
     wire beat_ready = ~beat_continues | (last_take_next & ~stream1_waiting);
-    wire ready_next = ~handshake & ~bist_hold & beat_ready & (words_ready | ~words_wanted);
+    wire ready_next = ~handshake & ~bist_hold & ~last_terms_busy & beat_ready & (words_ready | ~words_wanted);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -648,6 +659,7 @@ module mrx_canceller (
 
     always @(posedge clk) begin
         if (handshake) begin
+            beat_tti  <= re_tti;
             beat_bits <= re_data[29:0];
         end
     end

@@ -14,6 +14,7 @@ module mrx_chest #(
     input  wire [3:0]   beat_finger,
     input  wire [7:0]   beat_symbol,
     input  wire [39:0]  beat_rx,
+    input  wire         beat_pilot_sign,
     output wire [143:0] pilot_sum,
     output reg          noise_valid,
     output wire [28:0]  noise_value,
@@ -27,9 +28,6 @@ module mrx_chest #(
     // beat_rx holds {rx1_q, rx1_i, rx0_q, rx0_i}.
     wire update = beat_valid && beat_pilot && !beat_symbol[7];
     wire first  = (beat_symbol[6:0] == 7'd0);
-
-    // Antenna-2 pattern is negative in SF256 symbols 1, 2, 5 and 6.
-    wire negative = beat_symbol[4] ^ beat_symbol[5];
 
     wire signed [9:0] rx0_i = beat_rx[9:0];
     wire signed [9:0] rx0_q = beat_rx[19:10];
@@ -83,10 +81,11 @@ module mrx_chest #(
         end
     endfunction
 
-    wire [17:0] signed0_re = negative ? (18'd0 - rotated0_re) : rotated0_re;
-    wire [17:0] signed0_im = negative ? (18'd0 - rotated0_im) : rotated0_im;
-    wire [17:0] signed1_re = negative ? (18'd0 - rotated1_re) : rotated1_re;
-    wire [17:0] signed1_im = negative ? (18'd0 - rotated1_im) : rotated1_im;
+    // Antenna-2 pilot with its sign
+    wire [17:0] signed0_re = beat_pilot_sign ? (18'd0 - rotated0_re) : rotated0_re;
+    wire [17:0] signed0_im = beat_pilot_sign ? (18'd0 - rotated0_im) : rotated0_im;
+    wire [17:0] signed1_re = beat_pilot_sign ? (18'd0 - rotated1_re) : rotated1_re;
+    wire [17:0] signed1_im = beat_pilot_sign ? (18'd0 - rotated1_im) : rotated1_im;
 
     wire [143:0] new_sum = {accumulate(old_sum[143:126], signed1_im,  first),
                             accumulate(old_sum[125:108], signed1_re,  first),

@@ -21,6 +21,7 @@ module mrx_combiner (
     input  wire        beat_s2,
     input  wire        beat_s2_next,
     input  wire [1:0]  beat_modulation,
+    input  wire [7:0]  beat_tti,
     output wire        accept,
     output reg         symbol_busy,
     output wire [3:0]  mf_finger,
@@ -53,6 +54,7 @@ module mrx_combiner (
     output reg  [47:0] s1_data,
     output reg  [3:0]  s1_code,
     output reg  [7:0]  s1_group,
+    output reg  [7:0]  s1_tti,
     output wire        idle
 );
 
@@ -245,6 +247,7 @@ module mrx_combiner (
     reg [1:0]  context_slot;
     reg [7:0]  context_group;
     reg [1:0]  context_position;
+    reg [7:0]  context_tti;
 
     wire context_capture = second_capture && beat_last;
 
@@ -258,6 +261,7 @@ module mrx_combiner (
             context_slot       <= beat_slot;
             context_group      <= beat_group;
             context_position   <= beat_position;
+            context_tti        <= beat_tti;
         end
     end
 
@@ -279,6 +283,7 @@ module mrx_combiner (
     reg        solve_wait;
     reg [14:0] pending;
     reg [7:0]  pending_group;
+    reg [7:0]  pending_tti;
 
     function [3:0] lowest;
         input [14:0] mask;
@@ -294,7 +299,8 @@ module mrx_combiner (
     endfunction
 
     wire [3:0] next_code    = lowest(undrained);
-    wire       group_clash  = (context_position == 2'd2) && (pending != 15'd0) && (pending_group != context_group);
+    wire       group_clash  = (context_position == 2'd2) && (pending != 15'd0) &&
+                               ((pending_group != context_group) || (pending_tti != context_tti));
     wire       read_first   = (drain_state == DRAIN_RUN) && !drain_second && (undrained != 15'd0) && !pending[next_code];
     wire       pipe_busy;
 
@@ -700,6 +706,7 @@ module mrx_combiner (
         if (!rst_n) begin
             pending       <= 15'd0;
             pending_group <= 8'd0;
+            pending_tti   <= 8'd0;
             s1_valid      <= 1'b0;
         end else if (clear) begin
             pending  <= 15'd0;
@@ -709,6 +716,7 @@ module mrx_combiner (
                        (complete ? (15'd1 << word_index) : 15'd0);
             if (complete) begin
                 pending_group <= context_group;
+                pending_tti   <= context_tti;
             end
             if (take) begin
                 s1_valid <= 1'b1;
@@ -732,6 +740,7 @@ module mrx_combiner (
             s1_data  <= take_word;
             s1_code  <= take_code + 4'd1;
             s1_group <= pending_group;
+            s1_tti   <= pending_tti;
         end
     end
 

@@ -16,6 +16,7 @@ module mrx_egress (
     input  wire [47:0] cancel_data,
     input  wire [3:0]  cancel_code,
     input  wire [7:0]  cancel_group,
+    input  wire [7:0]  cancel_tti,
     output reg         cancel_ready,
     output wire        cancel_ready_next,
     output wire        stream1_waiting,
@@ -26,6 +27,7 @@ module mrx_egress (
     input  wire [47:0] s1_data,
     input  wire [3:0]  s1_code,
     input  wire [7:0]  s1_group,
+    input  wire [7:0]  s1_tti,
 
     // Soft-symbol output
     output reg         so_valid,
@@ -33,7 +35,8 @@ module mrx_egress (
     output reg  [47:0] so_data,
     output reg         so_stream,
     output reg  [3:0]  so_code,
-    output reg  [7:0]  so_group
+    output reg  [7:0]  so_group,
+    output reg  [7:0]  so_tti
 );
 
     // -----------------------------------------------------------------------
@@ -43,7 +46,7 @@ module mrx_egress (
     // A canceller word always takes the slot, so a stream-1 word only moves
     // in a cycle that the canceller leaves empty. It never moves while a
     // beat is open, so the words of one beat stay together.
-    wire [60:0] offered = cancel_valid ? {1'b1, cancel_code, cancel_group, cancel_data} : {1'b0, s1_code, s1_group, s1_data};
+    wire [68:0] offered = cancel_valid ? {1'b1, cancel_tti, cancel_code, cancel_group, cancel_data} : {1'b0, s1_tti, s1_code, s1_group, s1_data};
     wire        push    = cancel_ready & (cancel_valid | (s1_valid & ~cancel_open));
 
     assign s1_ready        = cancel_ready & ~cancel_valid & ~cancel_open;
@@ -57,7 +60,7 @@ module mrx_egress (
     // upstream ready comes from a flop, so a word can still arrive in the
     // cycle after so_ready falls and is kept in the skid entry.
     reg        skid_valid;
-    reg [60:0] skid_word;
+    reg [68:0] skid_word;
 
     wire pop         = so_valid & so_ready;
     wire output_load = (pop | ~so_valid) & (skid_valid | push);
@@ -81,7 +84,7 @@ module mrx_egress (
 
     always @(posedge clk) begin
         if (output_load) begin
-            {so_stream, so_code, so_group, so_data} <= skid_valid ? skid_word : offered;
+            {so_stream, so_tti, so_code, so_group, so_data} <= skid_valid ? skid_word : offered;
         end
         if (skid_load) begin
             skid_word <= offered;

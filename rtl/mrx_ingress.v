@@ -17,11 +17,15 @@ module mrx_ingress (
     input  wire        ds_slot_first,
     input  wire        ds_tti_first,
     input  wire        ds_symbol_last,
+    input  wire [7:0]  ds_tti,
+    input  wire        ds_pilot_sign,
     input  wire [14:0] next_codes,
     input  wire [1:0]  next_mod1,
     input  wire [1:0]  next_mod2,
     input  wire        next_s2_enable,
     input  wire [1:0]  next_pci,
+    input  wire [15:0] next_amp1,
+    input  wire [15:0] next_amp2,
     input  wire        pending,
     output reg         pending_clear,
     output reg         event_missed,
@@ -37,6 +41,7 @@ module mrx_ingress (
     output reg  [14:0] tti_codes,
     output reg  [1:0]  tti_mod1,
     output reg         tti_s2_enable,
+    output reg  [7:0]  tti_id,
     output reg         tti_active,
     output reg         beat_valid,
     output reg         beat_pilot,
@@ -54,6 +59,11 @@ module mrx_ingress (
     output reg         beat_s2_next,
     output reg  [1:0]  beat_modulation,
     output reg  [1:0]  beat_pci,
+    output reg  [7:0]  beat_tti,
+    output reg         beat_set,
+    output reg         beat_pilot_sign,
+    output reg  [15:0] beat_amp1,
+    output reg  [15:0] beat_amp2,
     input  wire        combiner_accept,
     input  wire        symbol_busy,
     input  wire        precoder_busy,
@@ -67,9 +77,9 @@ module mrx_ingress (
     // Skid buffer
     // =======================================================================
 
-    // Entry: {symbol_last, tti_first, slot_first, rx1_q, rx1_i, rx0_q, rx0_i, code, finger}
-    reg [50:0] entry_0;
-    reg [50:0] entry_1;
+    // Entry: {pilot_sign, tti, symbol_last, tti_first, slot_first, rx1_q, rx1_i, rx0_q, rx0_i, code, finger}
+    reg [59:0] entry_0;
+    reg [59:0] entry_1;
     reg        write_pointer;
     reg        read_pointer;
     reg [1:0]  count;
@@ -77,7 +87,7 @@ module mrx_ingress (
     wire push = ds_valid && ds_ready;
     wire pop;
 
-    wire [50:0] incoming = {ds_symbol_last, ds_tti_first, ds_slot_first, ds_rx1_q, ds_rx1_i, ds_rx0_q, ds_rx0_i, ds_code, ds_finger};
+    wire [59:0] incoming = {ds_pilot_sign, ds_tti, ds_symbol_last, ds_tti_first, ds_slot_first, ds_rx1_q, ds_rx1_i, ds_rx0_q, ds_rx0_i, ds_code, ds_finger};
     wire        entry_0_clock;
     wire        entry_1_clock;
 
@@ -119,7 +129,7 @@ module mrx_ingress (
         end
     end
 
-    wire [50:0] head = read_pointer ? entry_1 : entry_0;
+    wire [59:0] head = read_pointer ? entry_1 : entry_0;
 
     wire [3:0]  head_finger      = head[3:0];
     wire [3:0]  head_code        = head[7:4];
@@ -127,6 +137,8 @@ module mrx_ingress (
     wire        head_slot_first  = head[48];
     wire        head_tti_first   = head[49];
     wire        head_symbol_last = head[50];
+    wire [7:0]  head_tti         = head[58:51];
+    wire        head_pilot_sign  = head[59];
 
     // =======================================================================
     // Counters and settings
@@ -134,6 +146,7 @@ module mrx_ingress (
 
     reg        first_tti;
     reg        waiting_tti;
+    reg        training;
     reg        advance;
     reg [1:0]  slot;
     reg [7:0]  symbol;
@@ -141,6 +154,7 @@ module mrx_ingress (
     reg [1:0]  position;
     reg [15:0] tti_count;
     reg        tti_seen;
+    reg [7:0]  current_tti;
 
     reg        current_valid;
     reg [14:0] current_codes;
@@ -152,8 +166,14 @@ module mrx_ingress (
     reg [1:0]  upcoming_mod1;
     reg        upcoming_s2;
     reg [1:0]  upcoming_pci;
+    reg [15:0] upcoming_amp1;
+    reg [15:0] upcoming_amp2;
 
-    wire drop = waiting_tti && !head_tti_first;
+    // After a reset or a BIST drop, beats are dropped up to the next slot
+    // start, and every slot until the next TTI trains the estimator as the
+    // last slot of a TTI.
+    wire drop       = waiting_tti && !head_tti_first && !head_slot_first;
+    wire train_slot = (waiting_tti || training) && !head_tti_first;
 
     // Symbol position of the head beat
     reg [1:0] slot_new;
@@ -175,14 +195,14 @@ module mrx_ingress (
             position_new = 2'd0;
             copy_new     = first_tti;
         end else if (head_slot_first) begin
-            slot_new   = slot + 2'd1;
+            slot_new   = train_slot ? 2'd2 : slot + 2'd1;
             symbol_new = 8'd0;
-            case (slot)
-                2'd0: begin
+            case (slot_new)
+                2'd1: begin
                     group_new    = 8'd53;
                     position_new = 2'd1;
                 end
-                2'd1: begin
+                2'd2: begin
                     group_new    = 8'd106;
                     position_new = 2'd2;
                 end
@@ -205,6 +225,8 @@ module mrx_ingress (
     wire [1:0] copied_mod1  = copy_new ? next_mod1 : upcoming_mod1;
     wire       copied_s2    = copy_new ? next_s2_enable : upcoming_s2;
     wire [1:0] copied_pci   = copy_new ? next_pci : upcoming_pci;
+    wire [15:0] copied_amp1 = copy_new ? next_amp1 : upcoming_amp1;
+    wire [15:0] copied_amp2 = copy_new ? next_amp2 : upcoming_amp2;
 
     wire        now_valid = head_tti_first ? copied_valid : current_valid;
     wire [14:0] now_codes = head_tti_first ? copied_codes : current_codes;
@@ -212,6 +234,8 @@ module mrx_ingress (
     wire        now_s2    = head_tti_first ? copied_s2 : current_s2;
     wire [1:0]  now_pci   = head_tti_first ? copied_pci : current_pci;
     wire        later_valid = !head_tti_first && copied_valid;
+    wire [7:0]  now_tti   = head_tti_first ? head_tti : current_tti;
+    wire        now_set   = head_tti_first ? !tti_count[0] : tti_count[0];
 
     wire last_slot = (slot_new == 2'd2);
 
@@ -252,9 +276,13 @@ module mrx_ingress (
             beat_codes      <= now_valid ? now_codes : 15'd0;
             beat_s2         <= now_valid && now_s2;
             beat_s2_next    <= last_slot ? (later_valid && copied_s2) : (now_valid && now_s2);
-            beat_modulation <= last_slot ? (later_valid ? (copied_mod1[1] ? 2'd2 : copied_mod1) : 2'd0) :
-                                           (now_valid ? (now_mod1[1] ? 2'd2 : now_mod1) : 2'd0);
+            beat_modulation <= now_valid ? (now_mod1[1] ? 2'd2 : now_mod1) : 2'd0;
             beat_pci        <= last_slot ? (later_valid ? copied_pci : 2'd0) : (now_valid ? now_pci : 2'd0);
+            beat_tti        <= now_tti;
+            beat_set        <= now_set;
+            beat_pilot_sign <= head_pilot_sign;
+            beat_amp1       <= (last_slot && later_valid) ? copied_amp1 : 16'd0;
+            beat_amp2       <= (last_slot && later_valid) ? copied_amp2 : 16'd0;
         end
     end
 
@@ -268,6 +296,7 @@ module mrx_ingress (
         if (!rst_n) begin
             first_tti      <= 1'b1;
             waiting_tti    <= 1'b1;
+            training       <= 1'b0;
             tti_active     <= 1'b0;
             advance        <= 1'b0;
             slot           <= 2'd0;
@@ -279,6 +308,7 @@ module mrx_ingress (
         end else if (bist_drop) begin
             first_tti      <= 1'b1;
             waiting_tti    <= 1'b1;
+            training       <= 1'b0;
             tti_active     <= 1'b0;
             advance        <= 1'b0;
             slot           <= 2'd0;
@@ -296,11 +326,19 @@ module mrx_ingress (
             if (head_tti_first) begin
                 first_tti      <= 1'b0;
                 waiting_tti    <= 1'b0;
+                training       <= 1'b0;
                 tti_active     <= 1'b1;
                 current_valid  <= copied_valid;
                 upcoming_valid <= 1'b0;
-            end else if (copy_new) begin
-                upcoming_valid <= pending;
+            end else begin
+                if (head_slot_first) begin
+                    waiting_tti <= 1'b0;
+                    training    <= train_slot;
+                end
+                if (copy_new) begin
+                    first_tti      <= 1'b0;
+                    upcoming_valid <= pending;
+                end
             end
         end
     end
@@ -311,11 +349,14 @@ module mrx_ingress (
             current_mod1  <= copied_mod1;
             current_s2    <= copied_s2;
             current_pci   <= copied_pci;
+            current_tti   <= head_tti;
         end else if (issue && copy_new) begin
             upcoming_codes <= next_codes;
             upcoming_mod1  <= next_mod1;
             upcoming_s2    <= next_s2_enable;
             upcoming_pci   <= next_pci;
+            upcoming_amp1  <= next_amp1;
+            upcoming_amp2  <= next_amp2;
         end
     end
 
@@ -371,6 +412,7 @@ module mrx_ingress (
             tti_codes     <= 15'd0;
             tti_mod1      <= 2'd0;
             tti_s2_enable <= 1'b0;
+            tti_id        <= 8'd0;
             front_idle    <= 1'b0;
         end else begin
             tti_start <= tti_begin;
@@ -380,6 +422,7 @@ module mrx_ingress (
                 tti_codes     <= copied_valid ? copied_codes : 15'd0;
                 tti_mod1      <= copied_mod1[1] ? 2'd2 : copied_mod1;
                 tti_s2_enable <= copied_valid && copied_s2;
+                tti_id        <= head_tti;
             end
             front_idle <= (count == 2'd0) && !push && !beat_valid && chest_idle && precoder_idle && combiner_idle;
         end

@@ -13,7 +13,12 @@ module mrx_precoder #(
     input  wire         beat_pilot,
     input  wire [3:0]   beat_finger,
     input  wire [7:0]   beat_symbol,
+    input  wire         beat_last,
+    input  wire [1:0]   beat_slot,
     input  wire [1:0]   beat_pci,
+    input  wire         beat_set,
+    input  wire [15:0]  beat_amp1,
+    input  wire [15:0]  beat_amp2,
     input  wire [143:0] pilot_sum,
     input  wire         noise_valid,
     input  wire [28:0]  noise_value,
@@ -39,12 +44,13 @@ module mrx_precoder #(
     output wire [4:0]   b2,
     output reg  [4:0]   shift,
     output reg          term_valid,
-    output reg          term_next_tti,
+    output reg          term_set,
     output reg  [1:0]   term_slot,
     output wire [15:0]  term_t21_re,
     output wire [15:0]  term_t21_im,
     output wire [15:0]  term_c2,
     output wire [4:0]   term_cs,
+    output reg          last_terms_busy,
     output wire         idle
 );
 
@@ -323,13 +329,15 @@ module mrx_precoder #(
     // Solve
     // =======================================================================
 
-    reg       solve_waiting;
-    reg       solve_running;
-    reg       context_last;
-    reg [1:0] context_slot;
-    reg       context_s2_now;
-    reg       context_s2_next;
-    reg [1:0] context_modulation;
+    reg        solve_waiting;
+    reg        solve_running;
+    reg [1:0]  context_slot;
+    reg        context_s2_now;
+    reg        context_s2_next;
+    reg [1:0]  context_modulation;
+    reg        closing_set;
+    reg [15:0] closing_amp1;
+    reg [15:0] closing_amp2;
 
     wire solver_done;
     wire solver_busy;
@@ -339,9 +347,20 @@ module mrx_precoder #(
 
     wire solve_start = solve_waiting && !busy && !noise_valid;
 
+    wire closing_beat = beat_valid && beat_last && (beat_symbol == 8'd159) && (beat_slot == 2'd2);
+
+    // The beats of symbol 159 give the set of the closing slot's TTI and
+    // the amplitude settings of the slot that follows.
+    always @(posedge clk) begin
+        if (beat_valid && (beat_symbol == 8'd159)) begin
+            closing_set  <= beat_set;
+            closing_amp1 <= beat_amp1;
+            closing_amp2 <= beat_amp2;
+        end
+    end
+
     always @(posedge clk) begin
         if (solve_request) begin
-            context_last       <= (solve_slot == 2'd2);
             context_slot       <= solve_slot;
             context_s2_now     <= solve_s2_now;
             context_s2_next    <= solve_s2_next;
@@ -351,42 +370,54 @@ module mrx_precoder #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            solve_waiting  <= 1'b0;
-            solve_running  <= 1'b0;
-            solve_done     <= 1'b0;
-            term_valid     <= 1'b0;
-            term_next_tti  <= 1'b0;
-            term_slot      <= 2'd0;
-            shift          <= 5'd0;
-            r11_next       <= 32'd0;
-            r22_next       <= 32'd0;
-            r21_re_next    <= 32'd0;
-            r21_im_next    <= 32'd0;
-            r11_current    <= 32'd0;
-            r22_current    <= 32'd0;
-            r21_re_current <= 32'd0;
-            r21_im_current <= 32'd0;
-            noise_sum      <= 33'd0;
-            noise_fingers  <= 4'd0;
+            solve_waiting   <= 1'b0;
+            solve_running   <= 1'b0;
+            solve_done      <= 1'b0;
+            term_valid      <= 1'b0;
+            term_set        <= 1'b0;
+            term_slot       <= 2'd0;
+            last_terms_busy <= 1'b0;
+            shift           <= 5'd0;
+            r11_next        <= 32'd0;
+            r22_next        <= 32'd0;
+            r21_re_next     <= 32'd0;
+            r21_im_next     <= 32'd0;
+            r11_current     <= 32'd0;
+            r22_current     <= 32'd0;
+            r21_re_current  <= 32'd0;
+            r21_im_current  <= 32'd0;
+            noise_sum       <= 33'd0;
+            noise_fingers   <= 4'd0;
         end else if (clear) begin
-            solve_waiting  <= 1'b0;
-            solve_running  <= 1'b0;
-            solve_done     <= 1'b0;
-            term_valid     <= 1'b0;
-            shift          <= 5'd0;
-            r11_next       <= 32'd0;
-            r22_next       <= 32'd0;
-            r21_re_next    <= 32'd0;
-            r21_im_next    <= 32'd0;
-            r11_current    <= 32'd0;
-            r22_current    <= 32'd0;
-            r21_re_current <= 32'd0;
-            r21_im_current <= 32'd0;
-            noise_sum      <= 33'd0;
-            noise_fingers  <= 4'd0;
+            solve_waiting   <= 1'b0;
+            solve_running   <= 1'b0;
+            solve_done      <= 1'b0;
+            term_valid      <= 1'b0;
+            last_terms_busy <= 1'b0;
+            shift           <= 5'd0;
+            r11_next        <= 32'd0;
+            r22_next        <= 32'd0;
+            r21_re_next     <= 32'd0;
+            r21_im_next     <= 32'd0;
+            r11_current     <= 32'd0;
+            r22_current     <= 32'd0;
+            r21_re_current  <= 32'd0;
+            r21_im_current  <= 32'd0;
+            noise_sum       <= 33'd0;
+            noise_fingers   <= 4'd0;
         end else begin
             solve_done <= solver_done;
-            term_valid <= solver_done;
+            term_valid <= solver_done && context_s2_now;
+
+            // The last slot's terms are stored some hundreds of cycles
+            // after the TTI's last beat, so the canceller holds re_ready low
+            // from that beat until they are in the context.
+            if (closing_beat) begin
+                last_terms_busy <= 1'b1;
+            end else if (solve_done) begin
+                last_terms_busy <= 1'b0;
+            end
+
             if (solve_request) begin
                 solve_waiting <= 1'b1;
             end else if (solve_start) begin
@@ -410,20 +441,20 @@ module mrx_precoder #(
 
             // Hand over to the next slot
             if (solver_done) begin
-                solve_running  <= 1'b0;
-                term_next_tti  <= context_last;
-                term_slot      <= context_last ? 2'd0 : context_slot + 2'd1;
-                shift          <= shift_next;
-                r11_current    <= r11_next;
-                r22_current    <= r22_next;
-                r21_re_current <= r21_re_next;
-                r21_im_current <= r21_im_next;
-                r11_next       <= 32'd0;
-                r22_next       <= 32'd0;
-                r21_re_next    <= 32'd0;
-                r21_im_next    <= 32'd0;
-                noise_sum      <= 33'd0;
-                noise_fingers  <= 4'd0;
+                solve_running   <= 1'b0;
+                term_set        <= closing_set;
+                term_slot       <= context_slot;
+                shift           <= shift_next;
+                r11_current     <= r11_next;
+                r22_current     <= r22_next;
+                r21_re_current  <= r21_re_next;
+                r21_im_current  <= r21_im_next;
+                r11_next        <= 32'd0;
+                r22_next        <= 32'd0;
+                r21_re_next     <= 32'd0;
+                r21_im_next     <= 32'd0;
+                noise_sum       <= 33'd0;
+                noise_fingers   <= 4'd0;
             end
         end
     end
@@ -451,6 +482,8 @@ module mrx_precoder #(
         .s2_now         (context_s2_now),
         .s2_next        (context_s2_next),
         .modulation     (context_modulation),
+        .amp1           (closing_amp1),
+        .amp2           (closing_amp2),
         .done           (solver_done),
         .busy           (solver_busy),
         .m11            (m11),

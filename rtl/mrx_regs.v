@@ -20,10 +20,8 @@ module mrx_regs #(
     input  wire [7:0]  s_axi_awaddr,
     input  wire        s_axi_wvalid,
     output reg         s_axi_wready,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] s_axi_wdata,
     input  wire [3:0]  s_axi_wstrb,
-    /* verilator lint_on UNUSEDSIGNAL */
     output reg         s_axi_bvalid,
     input  wire        s_axi_bready,
     output reg  [1:0]  s_axi_bresp,
@@ -56,6 +54,8 @@ module mrx_regs #(
     output reg  [1:0]  next_mod2,
     output reg         next_s2_enable,
     output reg  [1:0]  next_pci,
+    output reg  [15:0] next_amp1,
+    output reg  [15:0] next_amp2,
     output reg         pending
 );
 
@@ -63,22 +63,23 @@ module mrx_regs #(
     // Register map
     // =======================================================================
 
-    localparam [7:0] ADDR_ID            = 8'h00;
-    localparam [7:0] ADDR_NEXT_CODES    = 8'h04;
-    localparam [7:0] ADDR_NEXT_MODE     = 8'h08;
-    localparam [7:0] ADDR_COMMIT        = 8'h0C;
-    localparam [7:0] ADDR_STATUS        = 8'h10;
-    localparam [7:0] ADDR_TTI_TAKEN     = 8'h14;
-    localparam [7:0] ADDR_MISSED_COUNT  = 8'h18;
-    localparam [7:0] ADDR_OVERRUN_COUNT = 8'h1C;
-    localparam [7:0] ADDR_TTI_NUMBER    = 8'h20;
-    localparam [7:0] ADDR_DROP_COUNT    = 8'h24;
+    localparam [7:0] ADDR_ID             = 8'h00;
+    localparam [7:0] ADDR_NEXT_CODES     = 8'h04;
+    localparam [7:0] ADDR_NEXT_MODE      = 8'h08;
+    localparam [7:0] ADDR_COMMIT         = 8'h0C;
+    localparam [7:0] ADDR_STATUS         = 8'h10;
+    localparam [7:0] ADDR_TTI_TAKEN      = 8'h14;
+    localparam [7:0] ADDR_MISSED_COUNT   = 8'h18;
+    localparam [7:0] ADDR_OVERRUN_COUNT  = 8'h1C;
+    localparam [7:0] ADDR_TTI_NUMBER     = 8'h20;
+    localparam [7:0] ADDR_DROP_COUNT     = 8'h24;
+    localparam [7:0] ADDR_NEXT_AMPLITUDE = 8'h28;
 
     localparam [1:0] RESP_OKAY   = 2'b00;
     localparam [1:0] RESP_SLVERR = 2'b10;
 
     localparam [7:0]  FINGER_FIELD = NUM_FINGERS[7:0];
-    localparam [31:0] ID_VALUE     = {16'h4D52, 8'h01, FINGER_FIELD};
+    localparam [31:0] ID_VALUE     = {16'h4D52, 8'h02, FINGER_FIELD};
 
     // =======================================================================
     // AXI handshakes
@@ -88,8 +89,8 @@ module mrx_regs #(
     reg        w_full;
     reg        ar_full;
     reg [7:0]  write_address;
-    reg [14:0] write_data;
-    reg [1:0]  write_strobe;
+    reg [31:0] write_data;
+    reg [3:0]  write_strobe;
     reg [7:0]  read_address;
 
     wire aw_handshake = s_axi_awvalid & s_axi_awready;
@@ -130,13 +131,13 @@ module mrx_regs #(
         end
     end
 
-    // Held address and data. Only the bits of defined fields are held.
+    // Held address and data
     always @(posedge clk) begin
         if (aw_handshake)
             write_address <= s_axi_awaddr;
         if (w_handshake) begin
-            write_data   <= s_axi_wdata[14:0];
-            write_strobe <= s_axi_wstrb[1:0];
+            write_data   <= s_axi_wdata;
+            write_strobe <= s_axi_wstrb;
         end
         if (ar_handshake)
             read_address <= s_axi_araddr;
@@ -146,20 +147,25 @@ module mrx_regs #(
     // Write decode
     // =======================================================================
 
-    wire write_codes  = write_now & (write_address == ADDR_NEXT_CODES);
-    wire write_mode   = write_now & (write_address == ADDR_NEXT_MODE);
-    wire write_commit = write_now & (write_address == ADDR_COMMIT);
-    wire write_status = write_now & (write_address == ADDR_STATUS);
+    wire write_codes     = write_now & (write_address == ADDR_NEXT_CODES);
+    wire write_mode      = write_now & (write_address == ADDR_NEXT_MODE);
+    wire write_amplitude = write_now & (write_address == ADDR_NEXT_AMPLITUDE);
+    wire write_commit    = write_now & (write_address == ADDR_COMMIT);
+    wire write_status    = write_now & (write_address == ADDR_STATUS);
 
     // Unaligned addresses are unmapped.
-    wire write_mapped = (write_address[1:0] == 2'b00) & (write_address <= ADDR_DROP_COUNT);
-    wire write_locked = (write_codes | write_mode) & pending;
+    wire write_mapped = (write_address[1:0] == 2'b00) & (write_address <= ADDR_NEXT_AMPLITUDE);
+    wire write_locked = (write_codes | write_mode | write_amplitude) & pending;
     wire write_error  = ~write_mapped | write_locked;
 
     wire codes_low  = write_codes & ~pending & write_strobe[0];
     wire codes_high = write_codes & ~pending & write_strobe[1];
     wire mode_low   = write_mode & ~pending & write_strobe[0];
     wire mode_high  = write_mode & ~pending & write_strobe[1];
+    wire amp1_low   = write_amplitude & ~pending & write_strobe[0];
+    wire amp1_high  = write_amplitude & ~pending & write_strobe[1];
+    wire amp2_low   = write_amplitude & ~pending & write_strobe[2];
+    wire amp2_high  = write_amplitude & ~pending & write_strobe[3];
     wire commit     = write_commit & write_strobe[0] & write_data[0];
     wire clear_low  = write_status & write_strobe[0];
 
@@ -189,6 +195,8 @@ module mrx_regs #(
             next_mod2      <= 2'd0;
             next_s2_enable <= 1'b0;
             next_pci       <= 2'd0;
+            next_amp1      <= 16'd0;
+            next_amp2      <= 16'd0;
             pending        <= 1'b0;
             missed_flag    <= 1'b0;
             overrun_flag   <= 1'b0;
@@ -206,6 +214,14 @@ module mrx_regs #(
                 next_s2_enable <= write_data[8];
                 next_pci       <= write_data[13:12];
             end
+            if (amp1_low)
+                next_amp1[7:0] <= write_data[7:0];
+            if (amp1_high)
+                next_amp1[15:8] <= write_data[15:8];
+            if (amp2_low)
+                next_amp2[7:0] <= write_data[23:16];
+            if (amp2_high)
+                next_amp2[15:8] <= write_data[31:24];
 
             if (pending_clear)
                 pending <= 1'b0;
@@ -229,16 +245,17 @@ module mrx_regs #(
         read_value = 32'd0;
         read_error = 1'b0;
         case (read_address)
-            ADDR_ID:            read_value = ID_VALUE;
-            ADDR_NEXT_CODES:    read_value = {17'd0, next_codes};
-            ADDR_NEXT_MODE:     read_value = {18'd0, next_pci, 3'd0, next_s2_enable, 2'd0, next_mod2, 2'd0, next_mod1};
-            ADDR_COMMIT:        read_value = {31'd0, pending};
-            ADDR_STATUS:        read_value = {26'd0, bist_drop_flag, bist_fail, bist_done, bist_busy, overrun_flag, missed_flag};
-            ADDR_TTI_TAKEN:     read_value = {15'd0, tti_taken_valid, tti_taken};
-            ADDR_MISSED_COUNT:  read_value = {16'd0, missed_count};
-            ADDR_OVERRUN_COUNT: read_value = {16'd0, overrun_count};
-            ADDR_TTI_NUMBER:    read_value = {16'd0, tti_number};
-            ADDR_DROP_COUNT:    read_value = {16'd0, drop_count};
+            ADDR_ID:             read_value = ID_VALUE;
+            ADDR_NEXT_CODES:     read_value = {17'd0, next_codes};
+            ADDR_NEXT_MODE:      read_value = {18'd0, next_pci, 3'd0, next_s2_enable, 2'd0, next_mod2, 2'd0, next_mod1};
+            ADDR_COMMIT:         read_value = {31'd0, pending};
+            ADDR_STATUS:         read_value = {26'd0, bist_drop_flag, bist_fail, bist_done, bist_busy, overrun_flag, missed_flag};
+            ADDR_TTI_TAKEN:      read_value = {15'd0, tti_taken_valid, tti_taken};
+            ADDR_MISSED_COUNT:   read_value = {16'd0, missed_count};
+            ADDR_OVERRUN_COUNT:  read_value = {16'd0, overrun_count};
+            ADDR_TTI_NUMBER:     read_value = {16'd0, tti_number};
+            ADDR_DROP_COUNT:     read_value = {16'd0, drop_count};
+            ADDR_NEXT_AMPLITUDE: read_value = {next_amp2, next_amp1};
             default:             read_error = 1'b1;
         endcase
     end

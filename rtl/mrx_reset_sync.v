@@ -12,15 +12,11 @@ module mrx_reset_sync (
     reg first_stage;
     reg second_stage;
 
-    // Asserted at once, released on the second clock edge
-    always @(posedge clk or negedge rst_async_n) begin
-        if (!rst_async_n) begin
-            first_stage  <= 1'b0;
-            second_stage <= 1'b0;
-        end else begin
-            first_stage  <= 1'b1;
-            second_stage <= first_stage;
-        end
+    // Asserted and released on the second clock edge, so that no register
+    // of the domain changes between its own edges.
+    always @(posedge clk) begin
+        first_stage  <= rst_async_n;
+        second_stage <= first_stage;
     end
 
     // The raw reset is used in scan mode so that the tester controls it.

@@ -25,6 +25,8 @@ module mrx_solver (
     input  wire        s2_now,
     input  wire        s2_next,
     input  wire [1:0]  modulation,
+    input  wire [15:0] amp1,
+    input  wire [15:0] amp2,
     output reg         done,
     output wire        busy,
     output reg  [15:0] m11,
@@ -87,96 +89,120 @@ module mrx_solver (
 
     always @(*) begin
         case (pc)
-            7'd0  : rom_word = {OP_FROMINT, 5'd0 , 5'd0 , 5'd0 , 4'd12};  // cnt = float(cnt)
-            7'd1  : rom_word = {OP_FROMINT, 5'd1 , 5'd0 , 5'd0 , 4'd9 };  // nf = float(nf)
-            7'd2  : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd8 };  // noise = float(noise)
-            7'd3  : rom_word = {OP_DIV,    5'd0 , 5'd19, 5'd0 , 4'd0 };  // ps = K64 / cnt
-            7'd4  : rom_word = {OP_MUL,    5'd1 , 5'd18, 5'd1 , 4'd0 };  // den = K480 * nf
-            7'd5  : rom_word = {OP_FROMINT, 5'd3 , 5'd0 , 5'd0 , 4'd0 };  // r11 = float(r11c)
-            7'd6  : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd1 };  // r22 = float(r22c)
-            7'd7  : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd2 };  // r21r = float(r21rc)
-            7'd8  : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd3 };  // r21i = float(r21ic)
-            7'd9  : rom_word = {OP_FROMINT, 5'd7 , 5'd0 , 5'd0 , 4'd10};  // p0 = float(p0)
-            7'd10 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd11};  // p1 = float(p1)
-            7'd11 : rom_word = {OP_MUL,    5'd9 , 5'd3 , 5'd3 , 4'd0 };  // a = r11 * r11
-            7'd12 : rom_word = {OP_MUL,    5'd10, 5'd4 , 5'd4 , 4'd0 };  // d = r22 * r22
-            7'd13 : rom_word = {OP_MUL,    5'd5 , 5'd5 , 5'd5 , 4'd0 };  // u3 = r21r * r21r
-            7'd14 : rom_word = {OP_MUL,    5'd6 , 5'd6 , 5'd6 , 4'd0 };  // u4 = r21i * r21i
-            7'd15 : rom_word = {OP_DIV,    5'd1 , 5'd2 , 5'd1 , 4'd0 };  // sg = noise / den
-            7'd16 : rom_word = {OP_ADD,    5'd2 , 5'd5 , 5'd6 , 4'd0 };  // b = u3 + u4
-            7'd17 : rom_word = {OP_MUL,    5'd5 , 5'd9 , 5'd10, 4'd0 };  // u5 = a * d
-            7'd18 : rom_word = {OP_MUL,    5'd6 , 5'd2 , 5'd2 , 4'd0 };  // u6 = b * b
-            7'd19 : rom_word = {OP_MUL,    5'd7 , 5'd7 , 5'd0 , 4'd0 };  // mean1 = p0 * ps
-            7'd20 : rom_word = {OP_MUL,    5'd0 , 5'd8 , 5'd0 , 4'd0 };  // mean2 = p1 * ps
-            7'd21 : rom_word = {OP_SUB,    5'd5 , 5'd5 , 5'd6 , 4'd0 };  // det = u5 - u6
-            7'd22 : rom_word = {OP_SCALE,  5'd6 , 5'd7 , 5'd0 , 4'd0 };  // mean1s = mean1 scaled by sh2
-            7'd23 : rom_word = {OP_SCALE,  5'd0 , 5'd0 , 5'd0 , 4'd0 };  // mean2s = mean2 scaled by sh2
-            7'd24 : rom_word = {OP_SEL,    5'd1 , 5'd1 , 5'd17, 4'd1 };  // sigma = nf ? sg : ONE
-            7'd25 : rom_word = {OP_SQRT,   5'd7 , 5'd0 , 5'd0 , 4'd0 };  // rms2 = sqrt(mean2s)
-            7'd26 : rom_word = {OP_MUL,    5'd3 , 5'd1 , 5'd3 , 4'd0 };  // u7 = sigma * r11
-            7'd27 : rom_word = {OP_MUL,    5'd4 , 5'd1 , 5'd4 , 4'd0 };  // u8 = sigma * r22
-            7'd28 : rom_word = {OP_SUB,    5'd3 , 5'd6 , 5'd3 , 4'd0 };  // e1 = mean1s - u7
-            7'd29 : rom_word = {OP_SUB,    5'd0 , 5'd0 , 5'd4 , 4'd0 };  // e2 = mean2s - u8
-            7'd30 : rom_word = {OP_MUL,    5'd4 , 5'd10, 5'd3 , 4'd0 };  // u9 = d * e1
-            7'd31 : rom_word = {OP_MUL,    5'd6 , 5'd2 , 5'd0 , 4'd0 };  // u10 = b * e2
-            7'd32 : rom_word = {OP_MUL,    5'd0 , 5'd9 , 5'd0 , 4'd0 };  // u11 = a * e2
-            7'd33 : rom_word = {OP_MUL,    5'd2 , 5'd2 , 5'd3 , 4'd0 };  // u12 = b * e1
-            7'd34 : rom_word = {OP_SUB,    5'd4 , 5'd4 , 5'd6 , 4'd0 };  // n1 = u9 - u10
-            7'd35 : rom_word = {OP_SUB,    5'd0 , 5'd0 , 5'd2 , 4'd0 };  // n2 = u11 - u12
-            7'd36 : rom_word = {OP_SEL,    5'd2 , 5'd4 , 5'd3 , 4'd0 };  // num1 = s2now ? n1 : e1
-            7'd37 : rom_word = {OP_SEL,    5'd3 , 5'd5 , 5'd9 , 4'd0 };  // den1 = s2now ? det : a
-            7'd38 : rom_word = {OP_DIV,    5'd2 , 5'd2 , 5'd3 , 4'd0 };  // q1 = num1 / den1
-            7'd39 : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd4 };  // n11 = float(r11n)
-            7'd40 : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd5 };  // n22 = float(r22n)
-            7'd41 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd6 };  // n21r = float(r21rn)
-            7'd42 : rom_word = {OP_FROMINT, 5'd9 , 5'd0 , 5'd0 , 4'd7 };  // n21i = float(r21in)
-            7'd43 : rom_word = {OP_SETB2,  5'd0 , 5'd7 , 5'd0 , 4'd0 };  // b2 from rms2
-            7'd44 : rom_word = {OP_DIV,    5'd0 , 5'd0 , 5'd5 , 4'd0 };  // q2 = n2 / det
-            7'd45 : rom_word = {OP_CLAMP,  5'd2 , 5'd2 , 5'd0 , 4'd0 };  // al1 = clamp(q1)
-            7'd46 : rom_word = {OP_CMOV,   5'd2 , 5'd22, 5'd3 , 4'd1 };  // al1 = ADEF if notposcnt(den1)
-            7'd47 : rom_word = {OP_MUL,    5'd3 , 5'd2 , 5'd4 , 4'd0 };  // u15 = al1 * n11
-            7'd48 : rom_word = {OP_ADD,    5'd3 , 5'd3 , 5'd1 , 4'd0 };  // q11 = u15 + sigma
-            7'd49 : rom_word = {OP_SQRT,   5'd2 , 5'd2 , 5'd0 , 4'd0 };  // A1 = sqrt(al1)
-            7'd50 : rom_word = {OP_CLAMP,  5'd0 , 5'd0 , 5'd0 , 4'd0 };  // al2 = clamp(q2)
-            7'd51 : rom_word = {OP_CMOV,   5'd0 , 5'd22, 5'd5 , 4'd2 };  // al2 = ADEF if notposcnts2(det)
-            7'd52 : rom_word = {OP_CMOV,   5'd0 , 5'd16, 5'd0 , 4'd3 };  // al2 = ZERO if nots2next
-            7'd53 : rom_word = {OP_MUL,    5'd4 , 5'd0 , 5'd6 , 4'd0 };  // u18 = al2 * n22
-            7'd54 : rom_word = {OP_ADD,    5'd1 , 5'd4 , 5'd1 , 4'd0 };  // q22 = u18 + sigma
-            7'd55 : rom_word = {OP_MUL,    5'd3 , 5'd3 , 5'd1 , 4'd0 };  // qq = q11 * q22
-            7'd56 : rom_word = {OP_MUL,    5'd4 , 5'd1 , 5'd2 , 4'd0 };  // qa = q22 * A1
-            7'd57 : rom_word = {OP_MUL,    5'd5 , 5'd2 , 5'd24, 4'd0 };  // ts0 = A1 * NORM
-            7'd58 : rom_word = {OP_SCALE,  5'd5 , 5'd5 , 5'd0 , 4'd2 };  // ts = ts0 scaled by b2m4
-            7'd59 : rom_word = {OP_SQRT,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // A2 = sqrt(al2)
-            7'd60 : rom_word = {OP_MUL,    5'd2 , 5'd2 , 5'd0 , 4'd0 };  // a12 = A1 * A2
-            7'd61 : rom_word = {OP_MUL,    5'd6 , 5'd2 , 5'd8 , 4'd0 };  // q21r = a12 * n21r
-            7'd62 : rom_word = {OP_MUL,    5'd2 , 5'd2 , 5'd9 , 4'd0 };  // q21i = a12 * n21i
-            7'd63 : rom_word = {OP_MUL,    5'd7 , 5'd6 , 5'd6 , 4'd0 };  // u20 = q21r * q21r
-            7'd64 : rom_word = {OP_MUL,    5'd10, 5'd2 , 5'd2 , 4'd0 };  // u21 = q21i * q21i
-            7'd65 : rom_word = {OP_ADD,    5'd7 , 5'd7 , 5'd10, 4'd0 };  // u22 = u20 + u21
-            7'd66 : rom_word = {OP_SUB,    5'd3 , 5'd3 , 5'd7 , 4'd0 };  // dq = qq - u22
-            7'd67 : rom_word = {OP_DIV,    5'd7 , 5'd20, 5'd3 , 4'd0 };  // inv0 = KSOFT / dq
-            7'd68 : rom_word = {OP_MUL,    5'd10, 5'd21, 5'd0 , 4'd0 };  // u19 = KTWO * A2
-            7'd69 : rom_word = {OP_MUL,    5'd8 , 5'd5 , 5'd8 , 4'd0 };  // t21r = ts * n21r
-            7'd70 : rom_word = {OP_MUL,    5'd5 , 5'd5 , 5'd9 , 4'd0 };  // t21i = ts * n21i
-            7'd71 : rom_word = {OP_TOINT,  5'd0 , 5'd8 , 5'd0 , 4'd3 };  // t21r = fixed(t21r)
-            7'd72 : rom_word = {OP_TOINT,  5'd0 , 5'd5 , 5'd0 , 4'd4 };  // t21i = fixed(t21i)
-            7'd73 : rom_word = {OP_CMOV,   5'd7 , 5'd16, 5'd3 , 4'd0 };  // inv0 = ZERO if notpos(dq)
-            7'd74 : rom_word = {OP_SCALE,  5'd3 , 5'd7 , 5'd0 , 4'd1 };  // inv = inv0 scaled by shn
-            7'd75 : rom_word = {OP_DIV,    5'd5 , 5'd10, 5'd1 , 4'd0 };  // c2d = u19 / q22
-            7'd76 : rom_word = {OP_MUL,    5'd4 , 5'd4 , 5'd3 , 4'd0 };  // m11 = qa * inv
-            7'd77 : rom_word = {OP_MUL,    5'd0 , 5'd0 , 5'd3 , 4'd0 };  // k12 = A2 * inv
-            7'd78 : rom_word = {OP_MUL,    5'd3 , 5'd6 , 5'd0 , 4'd0 };  // m12r0 = q21r * k12
-            7'd79 : rom_word = {OP_MUL,    5'd0 , 5'd2 , 5'd0 , 4'd0 };  // m12i = q21i * k12
-            7'd80 : rom_word = {OP_NEG,    5'd2 , 5'd3 , 5'd0 , 4'd0 };  // m12r = -m12r0
-            7'd81 : rom_word = {OP_EXPACC, 5'd0 , 5'd4 , 5'd2 , 4'd1 };  // largest exponent of m11, m12r
-            7'd82 : rom_word = {OP_EXPACC, 5'd0 , 5'd0 , 5'd0 , 4'd0 };  // largest exponent of m12i, m12i
-            7'd83 : rom_word = {OP_TOINT,  5'd0 , 5'd4 , 5'd0 , 4'd0 };  // m11 = fixed(m11)
-            7'd84 : rom_word = {OP_TOINT,  5'd0 , 5'd2 , 5'd0 , 4'd1 };  // m12r = fixed(m12r)
-            7'd85 : rom_word = {OP_TOINT,  5'd0 , 5'd0 , 5'd0 , 4'd2 };  // m12i = fixed(m12i)
-            7'd86 : rom_word = {OP_SCALE,  5'd0 , 5'd5 , 5'd0 , 4'd3 };  // c2s = c2d scaled by b2
-            7'd87 : rom_word = {OP_CMOV,   5'd0 , 5'd16, 5'd1 , 4'd0 };  // c2s = ZERO if notpos(q22)
-            7'd88 : rom_word = {OP_TOINT,  5'd0 , 5'd0 , 5'd0 , 4'd5 };  // c2 = fixed(c2s)
-            7'd89 : rom_word = {OP_END,    5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
+            7'd0  : rom_word = {OP_FROMINT, 5'd0 , 5'd0 , 5'd0 , 4'd9 };  // nf = float(nf)
+            7'd1  : rom_word = {OP_FROMINT, 5'd1 , 5'd0 , 5'd0 , 4'd8 };  // noise = float(noise)
+            7'd2  : rom_word = {OP_MUL,     5'd0 , 5'd18, 5'd0 , 4'd0 };  // den = K480 * nf
+            7'd3  : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd12};  // cnt = float(cnt)
+            7'd4  : rom_word = {OP_DIV,     5'd2 , 5'd19, 5'd2 , 4'd0 };  // ps = K64 / cnt
+            7'd5  : rom_word = {OP_FROMINT, 5'd3 , 5'd0 , 5'd0 , 4'd10};  // p0 = float(p0)
+            7'd6  : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd3 };  // r21i = float(r21ic)
+            7'd7  : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd0 };  // r11 = float(r11c)
+            7'd8  : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd2 };  // r21r = float(r21rc)
+            7'd9  : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd4 , 4'd0 };  // u4 = r21i * r21i
+            7'd10 : rom_word = {OP_FROMINT, 5'd7 , 5'd0 , 5'd0 , 4'd11};  // p1 = float(p1)
+            7'd11 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd6 , 4'd0 };  // u3 = r21r * r21r
+            7'd12 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd1 };  // r22 = float(r22c)
+            7'd13 : rom_word = {OP_MUL,     5'd9 , 5'd5 , 5'd5 , 4'd0 };  // a = r11 * r11
+            7'd14 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd14};  // amp2f = float(amp2)
+            7'd15 : rom_word = {OP_ADD,     5'd4 , 5'd6 , 5'd4 , 4'd0 };  // b = u3 + u4
+            7'd16 : rom_word = {OP_MUL,     5'd6 , 5'd8 , 5'd8 , 4'd0 };  // d = r22 * r22
+            7'd17 : rom_word = {OP_DIV,     5'd0 , 5'd1 , 5'd0 , 4'd0 };  // sg = noise / den
+            7'd18 : rom_word = {OP_MUL,     5'd1 , 5'd3 , 5'd2 , 4'd0 };  // mean1 = p0 * ps
+            7'd19 : rom_word = {OP_SCALE,   5'd3 , 5'd10, 5'd0 , 4'd4 };  // amp2s = amp2f scaled by m16
+            7'd20 : rom_word = {OP_MUL,     5'd2 , 5'd7 , 5'd2 , 4'd0 };  // mean2 = p1 * ps
+            7'd21 : rom_word = {OP_FROMINT, 5'd7 , 5'd0 , 5'd0 , 4'd13};  // amp1f = float(amp1)
+            7'd22 : rom_word = {OP_MUL,     5'd10, 5'd9 , 5'd6 , 4'd0 };  // u5 = a * d
+            7'd23 : rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd0 };  // mean1s = mean1 scaled by sh2
+            7'd24 : rom_word = {OP_SCALE,   5'd2 , 5'd2 , 5'd0 , 4'd0 };  // mean2s = mean2 scaled by sh2
+            7'd25 : rom_word = {OP_CLAMP,   5'd3 , 5'd3 , 5'd0 , 4'd0 };  // amp2c = clamp(amp2s)
+            7'd26 : rom_word = {OP_SCALE,   5'd7 , 5'd7 , 5'd0 , 4'd4 };  // amp1s = amp1f scaled by m16
+            7'd27 : rom_word = {OP_CLAMP,   5'd7 , 5'd7 , 5'd0 , 4'd0 };  // amp1c = clamp(amp1s)
+            7'd28 : rom_word = {OP_SQRT,    5'd3 , 5'd3 , 5'd0 , 4'd0 };  // A2amp = sqrt(amp2c)
+            7'd29 : rom_word = {OP_SEL,     5'd0 , 5'd0 , 5'd17, 4'd1 };  // sigma = nf ? sg : ONE
+            7'd30 : rom_word = {OP_MUL,     5'd8 , 5'd0 , 5'd8 , 4'd0 };  // u8 = sigma * r22
+            7'd31 : rom_word = {OP_MUL,     5'd5 , 5'd0 , 5'd5 , 4'd0 };  // u7 = sigma * r11
+            7'd32 : rom_word = {OP_SUB,     5'd8 , 5'd2 , 5'd8 , 4'd0 };  // e2 = mean2s - u8
+            7'd33 : rom_word = {OP_SUB,     5'd1 , 5'd1 , 5'd5 , 4'd0 };  // e1 = mean1s - u7
+            7'd34 : rom_word = {OP_MUL,     5'd5 , 5'd4 , 5'd4 , 4'd0 };  // u6 = b * b
+            7'd35 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd1 , 4'd0 };  // u9 = d * e1
+            7'd36 : rom_word = {OP_SUB,     5'd5 , 5'd10, 5'd5 , 4'd0 };  // det = u5 - u6
+            7'd37 : rom_word = {OP_MUL,     5'd10, 5'd4 , 5'd1 , 4'd0 };  // u12 = b * e1
+            7'd38 : rom_word = {OP_SQRT,    5'd7 , 5'd7 , 5'd0 , 4'd0 };  // A1amp = sqrt(amp1c)
+            7'd39 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd8 , 4'd0 };  // u10 = b * e2
+            7'd40 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u11 = a * e2
+            7'd41 : rom_word = {OP_SEL,     5'd9 , 5'd5 , 5'd9 , 4'd0 };  // den1 = s2now ? det : a
+            7'd42 : rom_word = {OP_SUB,     5'd4 , 5'd6 , 5'd4 , 4'd0 };  // n1 = u9 - u10
+            7'd43 : rom_word = {OP_SUB,     5'd6 , 5'd8 , 5'd10, 4'd0 };  // n2 = u11 - u12
+            7'd44 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd14};  // amp2g = float(amp2)
+            7'd45 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd13};  // amp1g = float(amp1)
+            7'd46 : rom_word = {OP_SEL,     5'd1 , 5'd4 , 5'd1 , 4'd0 };  // num1 = s2now ? n1 : e1
+            7'd47 : rom_word = {OP_DIV,     5'd1 , 5'd1 , 5'd9 , 4'd0 };  // q1 = num1 / den1
+            7'd48 : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd5 };  // n22 = float(r22n)
+            7'd49 : rom_word = {OP_SCALE,   5'd8 , 5'd8 , 5'd0 , 4'd4 };  // amp2t = amp2g scaled by m16
+            7'd50 : rom_word = {OP_CLAMP,   5'd8 , 5'd8 , 5'd0 , 4'd0 };  // amp2d = clamp(amp2t)
+            7'd51 : rom_word = {OP_SCALE,   5'd10, 5'd10, 5'd0 , 4'd4 };  // amp1t = amp1g scaled by m16
+            7'd52 : rom_word = {OP_CLAMP,   5'd10, 5'd10, 5'd0 , 4'd0 };  // amp1d = clamp(amp1t)
+            7'd53 : rom_word = {OP_DIV,     5'd6 , 5'd6 , 5'd5 , 4'd0 };  // q2 = n2 / det
+            7'd54 : rom_word = {OP_CLAMP,   5'd1 , 5'd1 , 5'd0 , 4'd0 };  // al1 = clamp(q1)
+            7'd55 : rom_word = {OP_CMOV,    5'd1 , 5'd22, 5'd9 , 4'd1 };  // al1 = ADEF if notposcnt(den1)
+            7'd56 : rom_word = {OP_SEL,     5'd9 , 5'd10, 5'd1 , 4'd2 };  // al1w = amp1 ? amp1d : al1
+            7'd57 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd7 };  // n21i = float(r21in)
+            7'd58 : rom_word = {OP_SQRT,    5'd1 , 5'd1 , 5'd0 , 4'd0 };  // A1own = sqrt(al1)
+            7'd59 : rom_word = {OP_CLAMP,   5'd6 , 5'd6 , 5'd0 , 4'd0 };  // al2 = clamp(q2)
+            7'd60 : rom_word = {OP_CMOV,    5'd6 , 5'd22, 5'd5 , 4'd2 };  // al2 = ADEF if notposcnts2(det)
+            7'd61 : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd6 };  // n21r = float(r21rn)
+            7'd62 : rom_word = {OP_SEL,     5'd8 , 5'd8 , 5'd6 , 4'd3 };  // al2w = amp2 ? amp2d : al2
+            7'd63 : rom_word = {OP_CMOV,    5'd8 , 5'd16, 5'd0 , 4'd3 };  // al2w = ZERO if nots2next
+            7'd64 : rom_word = {OP_MUL,     5'd4 , 5'd8 , 5'd4 , 4'd0 };  // u18 = al2w * n22
+            7'd65 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd4 };  // n11 = float(r11n)
+            7'd66 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u15 = al1w * n11
+            7'd67 : rom_word = {OP_SQRT,    5'd9 , 5'd6 , 5'd0 , 4'd0 };  // A2own = sqrt(al2)
+            7'd68 : rom_word = {OP_ADD,     5'd4 , 5'd4 , 5'd0 , 4'd0 };  // q22 = u18 + sigma
+            7'd69 : rom_word = {OP_SEL,     5'd7 , 5'd7 , 5'd1 , 4'd2 };  // A1 = amp1 ? A1amp : A1own
+            7'd70 : rom_word = {OP_ADD,     5'd8 , 5'd8 , 5'd0 , 4'd0 };  // q11 = u15 + sigma
+            7'd71 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd24, 4'd0 };  // ts0 = A1own * NORM
+            7'd72 : rom_word = {OP_MUL,     5'd8 , 5'd8 , 5'd4 , 4'd0 };  // qq = q11 * q22
+            7'd73 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd7 , 4'd0 };  // qa = q22 * A1
+            7'd74 : rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd2 };  // ts = ts0 scaled by b2m4
+            7'd75 : rom_word = {OP_SQRT,    5'd2 , 5'd2 , 5'd0 , 4'd0 };  // rms2 = sqrt(mean2s)
+            7'd76 : rom_word = {OP_SEL,     5'd3 , 5'd3 , 5'd9 , 4'd3 };  // A2 = amp2 ? A2amp : A2own
+            7'd77 : rom_word = {OP_CMOV,    5'd3 , 5'd16, 5'd0 , 4'd3 };  // A2 = ZERO if nots2next
+            7'd78 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd3 , 4'd0 };  // a12 = A1 * A2
+            7'd79 : rom_word = {OP_MUL,     5'd9 , 5'd21, 5'd9 , 4'd0 };  // u19 = KTWO * A2own
+            7'd80 : rom_word = {OP_MUL,     5'd5 , 5'd7 , 5'd5 , 4'd0 };  // q21r = a12 * n21r
+            7'd81 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd10, 4'd0 };  // q21i = a12 * n21i
+            7'd82 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd1 };  // o22 = float(r22c)
+            7'd83 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd10, 4'd0 };  // o18 = al2 * o22
+            7'd84 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd2 };  // o21r = float(r21rc)
+            7'd85 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd0 };  // b2 from rms2
+            7'd86 : rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd5 , 4'd0 };  // u20 = q21r * q21r
+            7'd87 : rom_word = {OP_ADD,     5'd0 , 5'd6 , 5'd0 , 4'd0 };  // q22o = o18 + sigma
+            7'd88 : rom_word = {OP_MUL,     5'd6 , 5'd7 , 5'd7 , 4'd0 };  // u21 = q21i * q21i
+            7'd89 : rom_word = {OP_DIV,     5'd9 , 5'd9 , 5'd0 , 4'd0 };  // c2d = u19 / q22o
+            7'd90 : rom_word = {OP_MUL,     5'd10, 5'd1 , 5'd10, 4'd0 };  // t21r = ts * o21r
+            7'd91 : rom_word = {OP_ADD,     5'd2 , 5'd2 , 5'd6 , 4'd0 };  // u22 = u20 + u21
+            7'd92 : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd3 };  // o21i = float(r21ic)
+            7'd93 : rom_word = {OP_SUB,     5'd2 , 5'd8 , 5'd2 , 4'd0 };  // dq = qq - u22
+            7'd94 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd6 , 4'd0 };  // t21i = ts * o21i
+            7'd95 : rom_word = {OP_TOINT,   5'd0 , 5'd10, 5'd0 , 4'd3 };  // t21r = fixed(t21r)
+            7'd96 : rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd4 };  // t21i = fixed(t21i)
+            7'd97 : rom_word = {OP_DIV,     5'd1 , 5'd20, 5'd2 , 4'd0 };  // inv0 = KSOFT / dq
+            7'd98 : rom_word = {OP_SCALE,   5'd6 , 5'd9 , 5'd0 , 4'd3 };  // c2s = c2d scaled by b2
+            7'd99 : rom_word = {OP_CMOV,    5'd6 , 5'd16, 5'd0 , 4'd0 };  // c2s = ZERO if notpos(q22o)
+            7'd100: rom_word = {OP_CMOV,    5'd1 , 5'd16, 5'd2 , 4'd0 };  // inv0 = ZERO if notpos(dq)
+            7'd101: rom_word = {OP_SCALE,   5'd0 , 5'd1 , 5'd0 , 4'd1 };  // inv = inv0 scaled by shn
+            7'd102: rom_word = {OP_MUL,     5'd1 , 5'd3 , 5'd0 , 4'd0 };  // k12 = A2 * inv
+            7'd103: rom_word = {OP_MUL,     5'd0 , 5'd4 , 5'd0 , 4'd0 };  // m11 = qa * inv
+            7'd104: rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd1 , 4'd0 };  // m12r0 = q21r * k12
+            7'd105: rom_word = {OP_MUL,     5'd1 , 5'd7 , 5'd1 , 4'd0 };  // m12i = q21i * k12
+            7'd106: rom_word = {OP_NEG,     5'd2 , 5'd2 , 5'd0 , 4'd0 };  // m12r = -m12r0
+            7'd107: rom_word = {OP_EXPACC,  5'd0 , 5'd0 , 5'd2 , 4'd1 };  // largest exponent of m11, m12r
+            7'd108: rom_word = {OP_EXPACC,  5'd0 , 5'd1 , 5'd1 , 4'd0 };  // largest exponent of m12i, m12i
+            7'd109: rom_word = {OP_TOINT,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // m11 = fixed(m11)
+            7'd110: rom_word = {OP_TOINT,   5'd0 , 5'd2 , 5'd0 , 4'd1 };  // m12r = fixed(m12r)
+            7'd111: rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd2 };  // m12i = fixed(m12i)
+            7'd112: rom_word = {OP_TOINT,   5'd0 , 5'd6 , 5'd0 , 4'd5 };  // c2 = fixed(c2s)
+            7'd113: rom_word = {OP_END,     5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
             default: rom_word = {OP_END, 19'd0};
         endcase
     end
@@ -356,13 +382,24 @@ module mrx_solver (
 
     wire signed [11:0] a_exponent = value_a[35:24];
 
+    // The cancel terms of the slot take the b2 that its stream-2 symbols
+    // were stored with, which the program replaces before it ends.
+    reg [4:0] slot_b2;
+
+    always @(posedge clk) begin
+        if (start) begin
+            slot_b2 <= b2;
+        end
+    end
+
     reg [11:0] scale_amount;
     always @(*) begin
-        case (aux[1:0])
-            2'd0:    scale_amount = {6'd0, shift_current, 1'b0};
-            2'd1:    scale_amount = {7'd0, shift_next};
-            2'd2:    scale_amount = 12'd4 - {7'd0, b2};
-            default: scale_amount = {7'd0, b2};
+        case (aux[2:0])
+            3'd0:    scale_amount = {6'd0, shift_current, 1'b0};
+            3'd1:    scale_amount = {7'd0, shift_next};
+            3'd2:    scale_amount = 12'd4 - {7'd0, slot_b2};
+            3'd3:    scale_amount = {7'd0, slot_b2};
+            default: scale_amount = -12'sd16;
         endcase
     end
 
@@ -372,7 +409,15 @@ module mrx_solver (
     wire below_minimum = a_zero || value_a[36] || (a_exponent < -12'sd14);
     wire above_maximum = (a_exponent > 12'sd0) || ((a_exponent == 12'sd0) && (value_a[23:0] != 24'h800000));
 
-    wire sel_flag = aux[0] ? (noise_fingers != 4'd0) : s2_now;
+    reg sel_flag;
+    always @(*) begin
+        case (aux[1:0])
+            2'd0:    sel_flag = s2_now;
+            2'd1:    sel_flag = (noise_fingers != 4'd0);
+            2'd2:    sel_flag = (amp1 != 16'd0);
+            default: sel_flag = (amp2 != 16'd0);
+        endcase
+    end
 
     reg [36:0] simple_value;
     reg        simple_write;
@@ -408,6 +453,8 @@ module mrx_solver (
             4'd9:    integer_source = {40'd0, noise_fingers};
             4'd10:   integer_source = {1'b0, power_1};
             4'd11:   integer_source = {1'b0, power_2};
+            4'd13:   integer_source = {28'd0, amp1};
+            4'd14:   integer_source = {28'd0, amp2};
             default: integer_source = {32'd0, power_count};
         endcase
     end

@@ -17,6 +17,7 @@ module mrx_symbuf (
     input  wire [14:0]  tti_codes,
     input  wire [1:0]   tti_mod1,
     input  wire         tti_s2_enable,
+    input  wire [7:0]   tti_id,
 
     // Stream-2 writes
     input  wire         s2_write_valid,
@@ -27,7 +28,7 @@ module mrx_symbuf (
 
     // Cancel terms
     input  wire         term_valid,
-    input  wire         term_next_tti,
+    input  wire         term_set,
     input  wire [1:0]   term_slot,
     input  wire [15:0]  term_t21_re,
     input  wire [15:0]  term_t21_im,
@@ -44,6 +45,8 @@ module mrx_symbuf (
     output reg  [1:0]   mod1_b,
     output reg          s2_enable_a,
     output reg          s2_enable_b,
+    output reg  [7:0]   tti_id_a,
+    output reg  [7:0]   tti_id_b,
     output wire [254:0] terms_a,
     output wire [254:0] terms_b,
 
@@ -147,9 +150,9 @@ module mrx_symbuf (
     reg        pending_set;
     reg [14:0] pending_codes;
     reg [1:0]  pending_mod1;
+    reg [7:0]  pending_tti;
     reg        write_active;
     reg        write_set;
-    reg        write_current;
     reg        current_scheduled;
 
     wire write_claim    = s2_write_valid & pending_valid & (s2_write_group == 8'd0) & ~bist_active;
@@ -161,23 +164,19 @@ module mrx_symbuf (
     assign claim_a = write_claim & ~pending_set;
     assign claim_b = write_claim & pending_set;
 
-    wire load_a0        = write_claim & ~pending_set;
-    wire load_b0        = write_claim & pending_set;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid     <= 1'b0;
             pending_set       <= 1'b0;
             pending_codes     <= 15'd0;
             pending_mod1      <= 2'd0;
+            pending_tti       <= 8'd0;
             write_active      <= 1'b0;
             write_set         <= 1'b0;
-            write_current     <= 1'b0;
             current_scheduled <= 1'b0;
         end else if (bist_drop) begin
             pending_valid     <= 1'b0;
             write_active      <= 1'b0;
-            write_current     <= 1'b0;
             current_scheduled <= 1'b0;
         end else begin
             if (tti_start) begin
@@ -185,11 +184,10 @@ module mrx_symbuf (
                 pending_set       <= tti_set;
                 pending_codes     <= tti_codes;
                 pending_mod1      <= tti_mod1;
-                write_current     <= 1'b0;
+                pending_tti       <= tti_id;
                 current_scheduled <= tti_scheduled;
             end else if (write_claim) begin
                 pending_valid     <= 1'b0;
-                write_current     <= 1'b1;
             end
 
             if (write_claim) begin
@@ -280,61 +278,66 @@ module mrx_symbuf (
             codes_a     <= 15'd0;
             mod1_a      <= 2'd0;
             s2_enable_a <= 1'b0;
+            tti_id_a    <= 8'd0;
             codes_b     <= 15'd0;
             mod1_b      <= 2'd0;
             s2_enable_b <= 1'b0;
+            tti_id_b    <= 8'd0;
         end else begin
             if (claim_a) begin
-                codes_a     <= load_a0 ? pending_codes : tti_codes;
-                mod1_a      <= load_a0 ? pending_mod1 : tti_mod1;
-                s2_enable_a <= load_a0;
+                codes_a     <= pending_codes;
+                mod1_a      <= pending_mod1;
+                s2_enable_a <= 1'b1;
+                tti_id_a    <= pending_tti;
             end
             if (claim_b) begin
-                codes_b     <= load_b0 ? pending_codes : tti_codes;
-                mod1_b      <= load_b0 ? pending_mod1 : tti_mod1;
-                s2_enable_b <= load_b0;
+                codes_b     <= pending_codes;
+                mod1_b      <= pending_mod1;
+                s2_enable_b <= 1'b1;
+                tti_id_b    <= pending_tti;
             end
         end
     end
 
-    // Slot-0 terms of the next TTI
-    wire        stage_load = term_valid & term_next_tti;
-    wire        stage_clk;
-    reg  [84:0] stage_terms;
-
-    mrx_clock_gate u_stage_gate (
-        .clk     (clk),
-        .enable  (stage_load),
-        .scan_en (scan_en),
-        .gclk    (stage_clk)
-    );
-
-    always @(posedge stage_clk) begin
-        stage_terms <= term_word;
-    end
-
-    // Until the first slot-0 terms after a reset or a BIST drop, a claim
-    // takes zero terms, so slot 0 of that TTI gives zero soft symbols.
-    reg stage_valid;
+    // A set belongs to the latest TTI of its parity only if that TTI took
+    // it. Terms of a TTI that never took its set must not reach the older
+    // TTI still held there.
+    reg owned_a;
+    reg owned_b;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= 1'b0;
+            owned_a <= 1'b0;
+            owned_b <= 1'b0;
         end else if (bist_drop) begin
-            stage_valid <= 1'b0;
-        end else if (stage_load) begin
-            stage_valid <= 1'b1;
+            owned_a <= 1'b0;
+            owned_b <= 1'b0;
+        end else begin
+            if (claim_a) begin
+                owned_a <= 1'b1;
+            end else if (tti_start && !tti_set) begin
+                owned_a <= 1'b0;
+            end
+            if (claim_b) begin
+                owned_b <= 1'b1;
+            end else if (tti_start && tti_set) begin
+                owned_b <= 1'b0;
+            end
         end
     end
 
-    wire [84:0] stage_claimed = stage_valid ? stage_terms : 85'd0;
-
-    // Slot terms of each set
-    wire slot_write = term_valid & ~term_next_tti & write_current;
-    wire load_a1    = slot_write & ~write_set & (term_slot == 2'd1);
-    wire load_a2    = slot_write & ~write_set & (term_slot == 2'd2);
-    wire load_b1    = slot_write & write_set & (term_slot == 2'd1);
-    wire load_b2    = slot_write & write_set & (term_slot == 2'd2);
+    // Slot terms of each set. The last slot's terms usually arrive after
+    // the next ds_tti_first, when the set is already FULL.
+    wire terms_open_a = owned_a & ((state_a == WRITING) | (state_a == FULL));
+    wire terms_open_b = owned_b & ((state_b == WRITING) | (state_b == FULL));
+    wire term_to_a    = term_valid & ~term_set & terms_open_a;
+    wire term_to_b    = term_valid & term_set & terms_open_b;
+    wire load_a0      = term_to_a & (term_slot == 2'd0);
+    wire load_a1      = term_to_a & (term_slot == 2'd1);
+    wire load_a2      = term_to_a & (term_slot == 2'd2);
+    wire load_b0      = term_to_b & (term_slot == 2'd0);
+    wire load_b1      = term_to_b & (term_slot == 2'd1);
+    wire load_b2      = term_to_b & (term_slot == 2'd2);
     wire clk_a0;
     wire clk_a1;
     wire clk_a2;
@@ -356,7 +359,7 @@ module mrx_symbuf (
     mrx_clock_gate u_gate_b2 (.clk(clk), .enable(load_b2), .scan_en(scan_en), .gclk(clk_b2));
 
     always @(posedge clk_a0) begin
-        terms_a0 <= stage_claimed;
+        terms_a0 <= term_word;
     end
 
     always @(posedge clk_a1) begin
@@ -368,7 +371,7 @@ module mrx_symbuf (
     end
 
     always @(posedge clk_b0) begin
-        terms_b0 <= stage_claimed;
+        terms_b0 <= term_word;
     end
 
     always @(posedge clk_b1) begin
