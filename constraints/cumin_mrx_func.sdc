@@ -61,7 +61,7 @@ set cfg_clock  [at_mean_arrival clk_cfg]
 set bus_clock  [at_mean_arrival clk_bus]
 
 # despread input, clk_core
-set ds_inputs  [get_ports {ds_valid ds_finger* ds_code* ds_rx0_i* ds_rx0_q* ds_rx1_i* ds_rx1_q* ds_slot_first ds_tti_first ds_symbol_last}]
+set ds_inputs  [get_ports {ds_valid ds_finger* ds_code* ds_rx0_i* ds_rx0_q* ds_rx1_i* ds_rx1_q* ds_slot_first ds_tti_first ds_symbol_last ds_tti* ds_pilot_sign}]
 set ds_outputs [get_ports ds_ready]
 set_input_delay  {*}$core_clock -max 3.900 $ds_inputs
 set_input_delay  {*}$core_clock -min 0.000 $ds_inputs
@@ -70,14 +70,14 @@ set_output_delay {*}$core_clock -min 0.000 $ds_outputs
 
 # soft-symbol output, clk_core
 set so_inputs  [get_ports so_ready]
-set so_outputs [get_ports {so_valid so_data* so_stream so_code* so_group*}]
+set so_outputs [get_ports {so_valid so_data* so_stream so_code* so_group* so_tti*}]
 set_input_delay  {*}$core_clock -max 3.500 $so_inputs
 set_input_delay  {*}$core_clock -min 0.000 $so_inputs
 set_output_delay {*}$core_clock -max 3.500 $so_outputs
 set_output_delay {*}$core_clock -min 0.000 $so_outputs
 
 # re-encoded bit input, clk_core
-set re_inputs  [get_ports {re_valid re_data* re_first}]
+set re_inputs  [get_ports {re_valid re_data* re_first re_tti*}]
 set re_outputs [get_ports re_ready]
 set_input_delay  {*}$core_clock -max 4.300 $re_inputs
 set_input_delay  {*}$core_clock -min 0.000 $re_inputs

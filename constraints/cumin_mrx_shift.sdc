@@ -49,8 +49,8 @@ set cfg_clock  [at_mean_arrival clk_cfg]
 set bus_clock  [at_mean_arrival clk_bus]
 
 # core ports and scan, clk_core
-set core_inputs  [get_ports {ds_valid ds_finger* ds_code* ds_rx0_i* ds_rx0_q* ds_rx1_i* ds_rx1_q* ds_slot_first ds_tti_first ds_symbol_last so_ready re_valid re_data* re_first mbist_start scan_en scan_mode scan_in*}]
-set core_outputs [get_ports {ds_ready so_valid so_data* so_stream so_code* so_group* re_ready mbist_busy mbist_done mbist_fail scan_out*}]
+set core_inputs  [get_ports {ds_valid ds_finger* ds_code* ds_rx0_i* ds_rx0_q* ds_rx1_i* ds_rx1_q* ds_slot_first ds_tti_first ds_symbol_last ds_tti* ds_pilot_sign so_ready re_valid re_data* re_first re_tti* mbist_start scan_en scan_mode scan_in*}]
+set core_outputs [get_ports {ds_ready so_valid so_data* so_stream so_code* so_group* so_tti* re_ready mbist_busy mbist_done mbist_fail scan_out*}]
 set_input_delay  {*}$core_clock -max 10.000 $core_inputs
 set_input_delay  {*}$core_clock -min  0.000 $core_inputs
 set_output_delay {*}$core_clock -max 10.000 $core_outputs
