@@ -47,13 +47,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 scheme = "reset"
 from   = ["rst_core_n"]
 modes  = ["func"]
-reason = "asynchronous core reset, released through the two-stage synchronizer on clk_core"
+reason = "asynchronous core reset, asserted and released through the two-stage synchronizer on clk_core"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_cfg_n"]
 modes  = ["func"]
-reason = "asynchronous configuration reset, released through the two-stage synchronizer on clk_cfg"
+reason = "asynchronous configuration reset, asserted and released through the two-stage synchronizer on clk_cfg"
 
 [[crossing]]
 scheme = "other"
@@ -69,14 +69,6 @@ reason = "scan_mode bypasses both reset synchronizers so that the tester drives 
 what   = "unread_input"
 names  = ["re_data[30]", "re_data[31]"]
 reason = "a re-encoded beat carries at most 30 bits (15 QPSK symbols), so its two top bits are ignored"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
-          "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
-          "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
-          "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
-reason = "no writable register field lies above bit 14, so the upper write data and its strobes are ignored"
 
 [[allow]]
 what   = "latch"
