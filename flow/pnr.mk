@@ -36,8 +36,9 @@ PNR_CHECK_ENV = set -a && . $(PNR_DIR)/settings.env && set +a
 .PHONY: floorplan place place-repair place-report fp-check grid-check place-image check-bad FORCE
 
 # The netlist and constraints are copied in when their content changes, also
-# when another netlist with an older date is given.
-$(PNR_DIR)/inputs.sha: FORCE
+# when another netlist with an older date is given. The netlist is built
+# first where the including Makefile has its rule.
+$(PNR_DIR)/inputs.sha: $(PNR_NETLIST) FORCE
 	mkdir -p $(PNR_DIR)
 	sha256sum $(PNR_NETLIST) $(PNR_SDC) | cut -d' ' -f1 > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
