@@ -135,6 +135,17 @@ export MAX_ROUTING_LAYER = Metal5
 # The Liberty fanout limit of 8 binds the tree as well. Repair runs in
 # cts.tcl, after the SDC is read again against the built tree.
 export CTS_CLUSTER_SIZE       = 8
+
+# clock_trunk.tcl builds the designed trunks, and the tree builder works
+# below their taps. A tap takes about CTS_TAP_SINKS registers, or at most
+# CTS_TAP_GATES clock gates, which it then drives without a tree between,
+# so that gated registers are not a level later than the others.
+export CTS_TRUNK_BUFFER       = sg13g2_buf_16
+export CTS_TAP_BUFFER         = sg13g2_buf_8
+export CTS_TAP_SINKS          = 200
+export CTS_TAP_GATES          = 8
+export CTS_TAP_SPACING        = 600
+export CTS_GATE_PATTERN       = sg13g2_*lgcp_*
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LAYOUT_DIR)sram_clocks.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)cts.tcl

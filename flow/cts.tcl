@@ -53,6 +53,10 @@ foreach root [lsort -unique [lmap pin $::sram_clock_pins {lindex $pin 2}]] {
 # registers, which the read path takes as margin.
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
 set dbu [$block getDbUnitsPerMicron]
+
+# The designed trunk and its taps stay free of sinks, so that the macros
+# hang on the tree builder's leaves.
+set trunk_names [lmap net [concat $::trunk_nets $::tap_nets] {$net getName}]
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name mterm_name root
   set iterm [[$block findInst $inst_name] findITerm $mterm_name]
@@ -62,7 +66,8 @@ foreach pin $::sram_clock_pins {
   dict for {name entry} $tree_nets {
     lassign $entry net_root level inverted terms
     set net [$block findNet $name]
-    if {$net_root != $root || $inverted || $terms > $fanout_limit || [$net getFirstOutput] == "NULL"} {
+    if {$net_root != $root || $inverted || $terms > $fanout_limit || [$net getFirstOutput] == "NULL" ||
+        $name in $trunk_names} {
       continue
     }
     foreach other [$net getITerms] {

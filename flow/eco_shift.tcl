@@ -26,5 +26,5 @@ foreach path $paths {
   puts $listing [format "%s %.4f" [get_full_name [$path pin]] [expr {[$path slack] * 1e9}]]
 }
 close $listing
-utl::info FLW 970 "[llength $paths] shift-mode hold ends under [format %.3f $margin] ns"
+utl::info FLW 974 "[llength $paths] shift-mode hold ends under [format %.3f $margin] ns"
 report_worst_slack -min

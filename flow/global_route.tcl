@@ -30,3 +30,60 @@ for {set y [expr {round($::env(RESERVED_TRACK_OFFSET) * $dbu)}]} {$y <= [$die yM
   incr reserved
 }
 utl::info FLW 961 "$reserved reserved Metal5 tracks held by obstructions"
+
+# =============================================================================
+# Clock trunk nets
+# =============================================================================
+
+# Nets from a clock port through buffers and inverters whose loads are all
+# buffers or inverters, as the trunk rule counts them
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm != "NULL" && [$bterm getNet] != "NULL"} {
+        lappend pending [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  set trunks {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set repeaters [lmap iterm $loads {
+      expr {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $loads] == 0 || [llength $repeaters] != [llength $loads]} {
+      continue
+    }
+    lappend trunks $net
+    foreach iterm $repeaters {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $trunks
+}
+
+# The clock layers above are not enough: the router gave some trunk nets
+# Metal2 and Metal3 once congestion grew. The trunk nets therefore keep to
+# the trunk layers by name as well, and route.tcl draws their ways into the
+# pins.
+set ::clock_trunks [clock_trunk_nets]
+source $::env(LAYOUT_DIR)../tools/trunk_layers.tcl
+utl::info FLW 962 "[llength $::clock_trunks] clock trunk nets held to $::env(CLOCK_TRUNK_LAYERS)"

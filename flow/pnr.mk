@@ -154,8 +154,8 @@ check-bad: $(PNR_DIR)/settings.env
 # Clock tree, routing and finish
 # =============================================================================
 
-$(eval $(call pnr_stage_hooks,4_1_cts,$(PNR_FLOW)/sram_clocks.tcl $(PNR_FLOW)/cts.tcl))
-$(eval $(call pnr_stage_hooks,5_1_grt,$(PNR_FLOW)/global_route.tcl $(PNR_FLOW)/route.tcl))
+$(eval $(call pnr_stage_hooks,4_1_cts,$(PNR_FLOW)/sram_clocks.tcl $(PNR_FLOW)/clock_trunk.tcl $(PNR_FLOW)/cts.tcl))
+$(eval $(call pnr_stage_hooks,5_1_grt,$(PNR_FLOW)/global_route.tcl $(PNR_FLOW)/route.tcl $(PNR_ROOT)/tools/trunk_layers.tcl))
 
 PNR_CORNER_LIBS = \
   SLOW_LIB_FILES="$(PNR_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# sram_clocks.tcl  SRAM clock pins off the tree builder
+# sram_clocks.tcl  SRAM clock pins and clock trunks ahead of the tree
 # -----------------------------------------------------------------------------
 
 # The tree builder would put all ten macros on a macro tree of their own,
@@ -26,3 +26,33 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 950 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# =============================================================================
+# Designed trunks
+# =============================================================================
+
+source $::env(LAYOUT_DIR)clock_trunk.tcl
+
+# The tree builder works below the taps only. Nets behind clock gates get a
+# tree only when they are listed, so they are added here. The inverters of
+# the falling-edge registers need none, because the flow copies them to
+# each of their loads ahead of the tree builder.
+set tree_nets [lmap net $::tap_nets {$net getName}]
+foreach net $::tap_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match $::env(CTS_GATE_PATTERN) $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend tree_nets [[$output getNet] getName]
+        }
+      }
+    }
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets $tree_nets]
+utl::info FLW 975 "tree builder runs on [llength $tree_nets] nets below the trunks"
