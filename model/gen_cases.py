@@ -143,7 +143,8 @@ class Tti:
     def __init__(self, rng, codes, mod1=0, mod2=0, s2_enable=1, pci=0,
                  commit=True, mode_field=None, a1=1.0, a2=1.0, channel=None,
                  fingers=((0,), (0,), (0,)), extra_codes=(), symbols=SYMBOLS,
-                 noise=1.5, send_re=True, give_amplitude=0, decisions=True):
+                 noise=1.5, send_re=True, give_amplitude=0, amplitude_field=None,
+                 decisions=True):
         self.codes = sorted(codes)
         self.mod1 = mod1
         self.mod2 = mod2
@@ -159,6 +160,7 @@ class Tti:
         self.noise = noise
         self.send_re = send_re
         self.give_amplitude = give_amplitude
+        self.amplitude_field = amplitude_field
         self.decisions = decisions
         self.ident = None
         self.untrained = False
@@ -184,6 +186,8 @@ class Tti:
 
     def amplitude_value(self):
         """NEXT_AMPLITUDE for the streams named in give_amplitude (bit 0, bit 1)."""
+        if self.amplitude_field is not None:
+            return self.amplitude_field
         amp1 = int(round(self.a1 * self.a1 * AMPLITUDE_UNIT))
         amp2 = int(round(self.a2 * self.a2 * AMPLITUDE_UNIT)) if self.s2_enable else 0
         return (amp1 if self.give_amplitude & 1 else 0) | \
@@ -796,8 +800,10 @@ def case_amplitude():
             Tti(rng, codes=(3, 10), mod1=2, mod2=1, pci=3, a1=0.7, a2=0.7,
                 channel=still_channel(rng, fingers, 0.01), fingers=slots, noise=0.0,
                 decisions=False),
-            Tti(rng, codes=(3, 10), mod1=0, mod2=0, s2_enable=0, channel=channel,
-                fingers=slots, symbols=9)]
+            # Amplitudes of 2^-12 after the noise-free TTI put q11 and q22 of the
+            # first slot far below 1, again with a zero noise term.
+            Tti(rng, codes=(3, 10), mod1=0, mod2=0, channel=channel, fingers=slots, symbols=30,
+                amplitude_field=0x00100010)]
     for tti in ttis[3:6]:
         tti.required = True
     run_sequence(case, ttis, lead=True)
@@ -1023,8 +1029,9 @@ def case_overrun():
 
     # Stray beats with no set full, TTI 0 cut by TTI 2, then TTI 1 in time. The
     # re_first of TTI 3 comes after TTI 5 has taken its set while TTI 4 is full,
-    # and TTI 4 follows. TTI 6 is never returned, and TTI 7 comes while both
-    # sets are full, since TTI 8 has stream 2 off.
+    # and TTI 4 follows, then again once its set is empty. TTI 6's bits come only
+    # while it is still written, so they are dropped. TTI 7 comes while both sets
+    # are full, since TTI 8 has stream 2 off, and again once its set is empty.
     hooks = {0: {(100, 0): [lambda c: c.release_stray_re(3), lambda c: c.settle(),
                             lambda c: c.read(OVERRUN_COUNT), lambda c: c.read(STATUS),
                             lambda c: c.write(STATUS, 2, note="clear overrun"),
@@ -1033,7 +1040,10 @@ def case_overrun():
              2: {(5, 0): [lambda c: part(c, ttis[0], 10, 22)],
                  (6, 0): [lambda c: part(c, ttis[1], 0, None), counts]},
              5: {(5, 0): [lambda c: part(c, ttis[3], 0, None), counts],
-                 (8, 0): [lambda c: part(c, ttis[4], 0, None), counts]}}
+                 (8, 0): [lambda c: part(c, ttis[4], 0, None), counts],
+                 (12, 0): [lambda c: part(c, ttis[4], 0, None), counts]},
+             6: {(200, 0): [lambda c: part(c, ttis[6], 0, None), counts]},
+             8: {(5, 0): [lambda c: c.settle(), lambda c: part(c, ttis[7], 0, None), counts]}}
     run_sequence(case, ttis, hooks)
     finish(case)
     return case

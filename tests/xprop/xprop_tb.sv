@@ -33,6 +33,7 @@ module xprop_tb;
     wire         so_stream;
     wire [3:0]   so_code;
     wire [7:0]   so_group;
+    wire [7:0]   so_tti;
     wire         re_ready;
     wire         s_axi_awready;
     wire         s_axi_wready;
@@ -66,16 +67,20 @@ module xprop_tb;
         .ds_slot_first  (1'bx),
         .ds_tti_first   (1'bx),
         .ds_symbol_last (1'bx),
+        .ds_tti         (8'bx),
+        .ds_pilot_sign  (1'bx),
         .so_valid       (so_valid),
         .so_ready       (1'b1),
         .so_data        (so_data),
         .so_stream      (so_stream),
         .so_code        (so_code),
         .so_group       (so_group),
+        .so_tti         (so_tti),
         .re_valid       (1'b0),
         .re_ready       (re_ready),
         .re_data        (32'bx),
         .re_first       (1'bx),
+        .re_tti         (8'bx),
         .s_axi_awvalid  (1'b0),
         .s_axi_awready  (s_axi_awready),
         .s_axi_awaddr   (8'bx),
