@@ -105,6 +105,7 @@ SUPPLY_CHECK = openroad -python -exit -no_splash scripts/supply_check.py --lef $
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	$(MAKE) --no-print-directory xprop
+	$(MAKE) --no-print-directory cases-check
 
 ci-function:
 	signoff run signoff/cumin_mrx.toml --only lock,design,bench,coverage,mutants \
@@ -131,6 +132,25 @@ supply-check:
 
 early:
 	signoff run signoff/cumin_mrx.toml --early $(PLACED).def --out build/signoff/early -j $(CI_JOBS)
+
+# ===========================================================================
+# Generated cases and their decision check
+# ===========================================================================
+
+# The committed cases must be what the generator writes, and the generator's
+# check of the model's hard decisions must stop on a case whose pilot beats
+# carry the wrong antenna-2 sign.
+.PHONY: cases-check
+cases-check:
+	rm -rf build/cases_check && mkdir -p build/cases_check
+	python3 model/gen_cases.py --all --out build/cases_check > build/cases_check/gen.log 2>&1 \
+	  || { tail -5 build/cases_check/gen.log; exit 1; }
+	for run in $(BENCH_RUNS); do \
+	  diff -r -q build/cases_check/$$run tests/cases/$$run || { echo "cases-check: $$run differs from its generator"; exit 1; }; \
+	done
+	! python3 model/gen_cases.py --invert-pilot-sign amplitude --out build/cases_check/bad > build/cases_check/bad.log 2>&1
+	grep -q -F "$$(cat tests/cases/bad_decisions/expected.txt)" build/cases_check/bad.log
+	@echo "cases-check: the cases equal their generator's output; the decision check fails on the inverted pilot sign"
 
 # ===========================================================================
 # Four-state reset check
@@ -239,7 +259,7 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory finish
 	status=0; \
-	for check in fp-check supply-check check-bad xprop scan-shift rules; do \
+	for check in fp-check supply-check check-bad xprop cases-check scan-shift rules; do \
 	  $(MAKE) --no-print-directory $$check PNR_CHECK_STAGE=3_place || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(CI_JOBS) || status=1; \
