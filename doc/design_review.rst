@@ -48,8 +48,9 @@ command and the layout and sign-off of run 008.
      - serious
      - A context for each buffer set, written with its TTI, holds the code
        set, stream-1 modulation, stream-2 switch and the terms of its
-       three slots. The slot-0 terms wait in a staging register until the
-       set's first write.
+       three slots. The slot-0 terms waited in a staging register until
+       the set's first write, until F1 below formed each slot's terms at
+       the end of that slot.
      - ``+test=tti_change``, consecutive TTIs with different code sets,
        modulations and channels
      - passes
@@ -200,3 +201,95 @@ command and the layout and sign-off of run 008.
      - ``signoff run`` hold slack between clk_cfg and clk_core at the
        slow and fast corners
      - run 008: clk_cfg delayed 0.54 ns at its port to the clk_core leaves; no hold miss between the two clocks
+
+3. Second review
+================
+
+A second reading of the plan against the requirements, after RTL freeze,
+found the five cases below. Each was first shown by a directed bench case
+that failed on the frozen RTL (commit 82a50ea), and each fix is listed
+with its reason in the specification, section 8.1. The status gives the
+bench through the sign-off command at commit ecf2bbc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - Slot 0 of a TTI took its amplitudes and cancel terms from the last
+       slot of the TTI before. After a single-stream TTI alpha2 was near
+       0, so every stream-2 symbol of slot 0 came out near 0, and a change
+       of code count at the same power mis-scaled alpha1.
+     - serious
+     - Each slot's cancel terms are formed from that slot's own powers,
+       Gram sums and buffer scale at the end of the slot, so the staging
+       register is gone. Slot-0 weights take the amplitudes given in the
+       new NEXT_AMPLITUDE register. ``re_ready`` pauses while a TTI's
+       last terms are formed.
+     - ``+test=amplitude``: a single-stream TTI before a dual-stream one,
+       two codes to four at one power, and the generator's check of the
+       model's decisions against the sent symbols in every slot
+     - passes; without NEXT_AMPLITUDE slot 0 has 46% to 51% of its levels
+       wrong
+   * - F2
+     - Re-encoded bits carried no TTI number. A late TTI n after TTI n+2
+       had taken its set, and the bits of TTI n+1 after a failed decode
+       of TTI n, looked alike, so the oldest buffered TTI could be
+       cancelled with another TTI's bits.
+     - serious
+     - ``ds_tti`` numbers each TTI, ``so_tti`` carries it out and
+       ``re_tti`` brings it back. The canceller takes the buffered TTI
+       with that number, and bits that match none are dropped and
+       counted.
+     - ``+test=overrun``: a late ``re_first`` while the next TTI is full,
+       and a TTI that is never returned
+     - passes
+   * - F3
+     - The first TTI after a reset or a BIST run had no channel estimate
+       for slot 0, because the block resumed only at ``ds_tti_first``.
+     - serious
+     - After a reset or BIST run the block trains on whole slots before
+       the next ``ds_tti_first``, feeding the pilot beats to the
+       estimator and copying the pending set at each slot's symbol 159.
+       Pilots of TTIs with no set already reached the estimator.
+     - ``+test=commit``, ``+test=bist`` and ``+test=reset_core``, each
+       with a training slot, checked by the decisions of slot 0
+     - passes
+   * - F4
+     - The antenna-2 pilot pattern repeats every four SF256 symbols and a
+       slot holds ten, so its phase changes from slot to slot. A fixed
+       pattern negated the antenna-2 estimate in every other slot, which
+       exchanged the two streams.
+     - serious
+     - The despreader gives the sign of each pilot beat on
+       ``ds_pilot_sign``, and the estimator follows it.
+     - ``+test=workload`` and ``+test=tti_change``, first TTIs at odd
+       positions of the radio frame
+     - passes
+   * - F5
+     - Only the release of each reset was synchronized. A reset falling
+       just before an edge could leave a set of settings half cleared, or
+       the pending flag metastable, when the core copied them.
+     - serious
+     - Each reset synchronizer has no asynchronous clear, so both edges
+       of the reset reach the domain at its own clock edge and no
+       register changes between edges.
+     - ``+test=reset_core`` and ``+test=reset_cfg``, each reset falling
+       between edges, with a check that no handshake output of the domain
+       moves before the next edge
+     - passes
+
+Three weaknesses of these fixes are known. When the decoder skips the TTI
+whose words the canceller has already fetched ahead, the fetch restarts,
+and the first beat after the skip can leave later than 7 cycles. The slot
+terms of a set are not reset, so a TTI cut short before its last slot is
+solved keeps the terms of the set's previous TTI, where the model uses
+none. The ``re_ready`` pause while a TTI's last terms are formed lasts
+about 200 cycles once per TTI.
+

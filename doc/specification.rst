@@ -657,16 +657,16 @@ review or a failing test, and the outline stays. The changes made since
 are listed below, each with the review case of *Cumin-MRX design review*
 that gave its reason and the bench run that failed before it.
 
-=====  =================================================  ====================
-Case   Change                                             Failing run before
-=====  =================================================  ====================
-F1     cancel terms from the slot's own powers, slot-0    ``amplitude``
+=====  =================================================  ============================
+Case   Change                                             Failing runs before
+=====  =================================================  ============================
+F1     cancel terms from the slot's own powers, slot-0    ``amplitude``, ``axi``
        amplitudes from NEXT_AMPLITUDE, no staging
 F2     TTI number on ``ds_``, ``so_`` and ``re_``         ``overrun``
-F3     training on whole slots after reset and BIST       ``reset_core``
-F4     antenna-2 pilot sign on ``ds_pilot_sign``          ``tti_change``
-F5     reset assertion taken to a clock edge              ``reset_cfg``
-=====  =================================================  ====================
+F3     training on whole slots after reset and BIST       ``commit``
+F4     antenna-2 pilot sign on ``ds_pilot_sign``          ``workload``
+F5     reset assertion taken to a clock edge              ``reset_core``, ``reset_cfg``
+=====  =================================================  ============================
 
 8.2 Pins
 --------
