@@ -182,14 +182,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # The ECO times the routed database with the sign-off extraction and its
 # capacitance scale at each corner, so small margins are enough there.
-# The load margins are in percent of the Liberty limits. A delay cell is
-# about 0.3 ns at the fast corner.
+# The load margins are in percent of the Liberty limits.
 export ECO_SLOW_CAP_SCALE    = 1.12
 export ECO_FAST_CAP_SCALE    = 0.88
 export ECO_SETUP_MARGIN      = 0.03
 export ECO_HOLD_MARGIN       = 0.03
-export ECO_SHIFT_HOLD_MARGIN = 0.03
 export ECO_CAP_MARGIN        = 5
 export ECO_SLEW_MARGIN       = 5
-export ECO_DELAY_CELL        = sg13g2_dlygate4sd3_1
-export ECO_DELAY_CELL_NS     = 0.3

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.tcl  timing and load repair on the routed database
+# eco.tcl  timing and load repair of one mode on the routed database
 # -----------------------------------------------------------------------------
 
 define_corners slow fast
@@ -32,7 +32,7 @@ proc slack_summary {title} {
   report_check_types -max_capacitance -max_slew -violators
 }
 
-slack_summary "Before the ECO"
+slack_summary "Before the ECO, $::env(ECO_MODE)"
 
 # =============================================================================
 # Edits
@@ -47,31 +47,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Loads first, then setup with the sign-off extraction, then hold
+# Loads first, then setup, then hold. Each mode gets a session of its own,
+# because a net that is constant in one mode, such as the scan enable tree
+# in func, is neither timed nor repaired there.
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# Shift-mode hold misses on scan data pins get delay cells ahead of the pin,
-# since this functional-mode session can't time the shift paths. Misses on
-# data pins in capture are left to the functional hold repair above, whose
-# margin covers them, so no functional path is slowed for them.
-set added 0
-set listing [open $::env(ECO_SHIFT_HOLDS)]
-while {[gets $listing line] >= 0} {
-  lassign $line pin_name slack
-  if {![regexp {/SC[DE]$} $pin_name]} {
-    continue
-  }
-  set cells [expr {int(ceil(($::env(ECO_SHIFT_HOLD_MARGIN) - $slack) / $::env(ECO_DELAY_CELL_NS)))}]
-  for {set cell 0} {$cell < $cells} {incr cell} {
-    insert_buffer -load_pins [list $pin_name] -buffer_cell $::env(ECO_DELAY_CELL) \
-      -buffer_name eco_shift_hold -net_name eco_shift_hold
-    incr added
-  }
-}
-close $listing
-utl::info FLW 971 "$added delay cells for shift-mode hold"
 
 # =============================================================================
 # Legalization
@@ -133,7 +114,9 @@ global_route -end_incremental
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(ECO_DRC_REPORT) -verbose 1
-filler_placement $::env(FILL_CELLS)
+if {$::env(ECO_FILL)} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_antennas
 

@@ -196,7 +196,7 @@ route: global-route
 # The ECO repairs what the flow's own wire estimates left for sign-off to
 # find. Its result takes the place of the stock metal-fill stage, which only
 # copies the database here, and the flow's last report and GDS read it.
-$(eval $(call pnr_stage_hooks,6_1_fill,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_shift.tcl $(PNR_FLOW)/extract.tcl $(PNR_FLOW)/padding.tcl))
+$(eval $(call pnr_stage_hooks,6_1_fill,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/extract.tcl $(PNR_FLOW)/padding.tcl))
 
 PNR_ECO_DIR := $(PNR_DIR)/eco
 
@@ -211,31 +211,31 @@ PNR_EXTRACT = EXTRACT_LEFS="$(PNR_LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2).spef
   sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$ECO_FAST_CAP_SCALE PF/" $(2).spef > $(2)_fast.spef && \
   grep -q "^\*C_UNIT $$ECO_SLOW_CAP_SCALE PF" $(2)_slow.spef && grep -q "^\*C_UNIT $$ECO_FAST_CAP_SCALE PF" $(2)_fast.spef
 
-PNR_ECO_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(PNR_FLOW)/ $(PNR_CORNER_LIBS) \
-  ECO_FAST_LIB=$(PNR_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  ECO_FAST_MACRO_LIBS=$(PNR_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-  ECO_INPUT=$(PNR_RESULTS)/5_route.odb ECO_OUTPUT=$(PNR_RESULTS)/6_1_fill.odb \
-  ECO_OUTPUT_DEF=$(PNR_ECO_DIR)/6_1_fill.def \
-  ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_func.sdc ECO_SHIFT_SDC=$(PNR_ROOT)/constraints/cumin_mrx_shift.sdc \
-  ECO_SLOW_SPEF=$(PNR_ECO_DIR)/routed_slow.spef ECO_FAST_SPEF=$(PNR_ECO_DIR)/routed_fast.spef \
-  ECO_SHIFT_HOLDS=$(PNR_ECO_DIR)/shift_holds.txt \
-  ECO_DRC_REPORT=$(PNR_ECO_DIR)/route_drc.rpt
+PNR_ECO_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(PNR_FLOW)/ $(PNR_CORNER_LIBS)
+
+# One session for each mode, each with its incremental route: shift first,
+# whose scan enable tree is constant in func, then func with the fill.
+PNR_ECO_SESSION = $(PNR_ECO_ENV) ECO_MODE=$(1) ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_$(1).sdc \
+  ECO_INPUT=$(2) ECO_SLOW_SPEF=$(3)_slow.spef ECO_FAST_SPEF=$(3)_fast.spef \
+  ECO_OUTPUT=$(4) ECO_OUTPUT_DEF=$(PNR_ECO_DIR)/$(1).def ECO_FILL=$(5) \
+  ECO_DRC_REPORT=$(PNR_ECO_DIR)/$(1)_route_drc.rpt \
+  $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/eco.tcl > $(PNR_ECO_DIR)/$(1).log 2>&1
 
 .PHONY: eco
 
 eco: route $(PNR_DIR)/settings.env $(PNR_DIR)/stamps/6_1_fill
 	mkdir -p $(PNR_ECO_DIR)
 	if [ ! -f $(PNR_RESULTS)/6_1_fill.odb ] || [ $(PNR_RESULTS)/5_route.odb -nt $(PNR_RESULTS)/6_1_fill.odb ]; then \
-	  $(PNR_CHECK_ENV) && $(call PNR_EXTRACT,$(PNR_RESULTS)/5_route.def,$(PNR_ECO_DIR)/routed) && \
-	  $(PNR_ECO_ENV) $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) \
-	    $(PNR_FLOW)/eco_shift.tcl > $(PNR_ECO_DIR)/shift.log 2>&1 && \
-	  $(PNR_ECO_ENV) $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) \
-	    $(PNR_FLOW)/eco.tcl > $(PNR_ECO_DIR)/eco.log 2>&1 && \
+	  $(PNR_CHECK_ENV) && \
+	  $(call PNR_EXTRACT,$(PNR_RESULTS)/5_route.def,$(PNR_ECO_DIR)/routed) && \
+	  $(call PNR_ECO_SESSION,shift,$(PNR_RESULTS)/5_route.odb,$(PNR_ECO_DIR)/routed,$(PNR_ECO_DIR)/shift.odb,0) && \
+	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/shift.def,$(PNR_ECO_DIR)/shift) && \
+	  $(call PNR_ECO_SESSION,func,$(PNR_ECO_DIR)/shift.odb,$(PNR_ECO_DIR)/shift,$(PNR_RESULTS)/6_1_fill.odb,1) && \
 	  cp $(PNR_RESULTS)/5_route.sdc $(PNR_RESULTS)/6_1_fill.sdc && \
-	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/6_1_fill.def,$(PNR_ECO_DIR)/eco); \
+	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/func.def,$(PNR_ECO_DIR)/eco); \
 	fi
 	test -f $(PNR_RESULTS)/6_1_fill.odb
-	grep -A3 "Before the ECO" $(PNR_ECO_DIR)/eco.log
+	grep -h -A3 "Before the ECO" $(PNR_ECO_DIR)/shift.log $(PNR_ECO_DIR)/func.log
 	$(call PNR_STAGE_REPORT,6_1_fill,6_1_fill,spef SLOW_SPEF=$(PNR_ECO_DIR)/eco_slow.spef FAST_SPEF=$(PNR_ECO_DIR)/eco_fast.spef)
 
 # The sign-off configuration reads the final DEF and GDS where the flow
