@@ -189,12 +189,16 @@ The chip must follow these rules for the two resets.
 * ``rst_core_n`` and ``rst_cfg_n`` are active low and may be asserted
   asynchronously, alone or together, in any order. A reset of one domain
   leaves the other running.
-* The release is synchronized inside the block by two stages of the
-  domain's own clock. The clock must run for the release to take effect.
-  A port accepts its first transfer no earlier than that.
-* While ``rst_core_n`` is asserted, ``ds_ready``, ``re_ready`` and
-  ``so_valid`` are low. While ``rst_cfg_n`` is asserted, the AXI ready and
-  valid outputs are low. The neighbours see no transfer then.
+* Both the assertion and the release are synchronized inside the block by
+  two stages of the domain's own clock, so the clock must run while a reset
+  is asserted, and a reset acts from the second rising edge at which it is
+  sampled low. At power-up each reset must be held for at least three
+  edges of its clock, and the block's outputs are undefined until the
+  second of them. A port accepts its first transfer no earlier than the
+  third edge after the release.
+* From the second edge of a core reset until its release, ``ds_ready``,
+  ``re_ready`` and ``so_valid`` are low. Likewise the AXI ready and valid
+  outputs during a register reset. The neighbours see no transfer then.
 * The bus feedthrough has no reset and keeps passing transfers through
   either reset.
 * ``scan_mode`` and ``scan_en`` must be held at 0 in functional operation.
