@@ -13,3 +13,5 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 007,e771d36,detailed route,0.000,0.000,0.093,3646,0,,,multi-cut strap vias; no rows in the column gap
 008,193b9bd,detailed route and sign-off,-0.154,-1.351,-0.064,16281,0,1457736,87159,sign-off extraction; IR 0.18%; DRC and LVS pass
 009,35f1077,ECO trial on run 008 and partial sign-off,0.000,0.000,0.079,,0,,,sign-off extraction and corner scale; one pin 1.6 fF over its load limit
+010,b984ece,detailed route and sign-off,0.000,0.000,0.000,12878,0,1489100,,changed RTL; shift setup -0.667 ns on the scan enable tree; 4 pins over load
+011,0a361ff,ECO a session a mode on run 010 and partial sign-off,0.000,0.000,0.081,,0,,,shift setup and loads closed
