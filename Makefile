@@ -202,6 +202,16 @@ rules-bad:
 	grep -q "FAIL  padding" build/rules/bad_padding.log
 
 # ===========================================================================
+# Layout picture of the README
+# ===========================================================================
+
+# The routed layout's picture, scaled down for the README and committed
+.PHONY: picture
+picture:
+	test -s $(PNR_DIR)/6_final.png
+	convert $(PNR_DIR)/6_final.png -resize 1000x -colors 128 doc/images/cumin_mrx_routed.png
+
+# ===========================================================================
 # Testbench in the simulator
 # ===========================================================================
 
