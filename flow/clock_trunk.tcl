@@ -145,9 +145,11 @@ set ::trunk_cells {}
 set ::trunk_nets {}
 set ::tap_nets {}
 
+# The buffer and its output net differ in name, since a Verilog netlist
+# can't hold a cell and a wire of one name.
 proc trunk_buffer {name master input x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
