@@ -90,6 +90,59 @@ foreach pin $::sram_clock_pins {
 }
 
 # =============================================================================
+# Fanout below the taps
+# =============================================================================
+
+# Below a designed tap the tree builder keeps each leaf cluster within the
+# fanout limit, but a tap with many clusters drives them all itself (11 on
+# one tap of run 012). Such a net gets one more level: its loads are split
+# from west to east into the fewest groups within the limit, each behind a
+# tap buffer at its centre, so that every leaf below the tap still sees the
+# same number of stages.
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || [repeater_output [$driver getInst]] == ""} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [$iterm getInst] [$iterm getMTerm]]
+    }
+  }
+  if {[llength $loads] > $fanout_limit} {
+    lappend split_nets [list $net [lsort -integer -index 0 $loads]]
+  }
+}
+foreach entry $split_nets {
+  lassign $entry net loads
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y inst mterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [string map {[ \\[ ] \\]} "[$inst getName]/[$mterm getName]"]
+    }
+    set count [llength $group]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(CTS_TAP_BUFFER) \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+      -buffer_name [$net getName]_split -net_name [$net getName]_split
+  }
+  utl::info FLW 956 "[$net getName]: [llength $loads] loads split into $groups groups"
+}
+
+# =============================================================================
 # Port budgets
 # =============================================================================
 
