@@ -15,3 +15,4 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 009,35f1077,ECO trial on run 008 and partial sign-off,0.000,0.000,0.079,,0,,,sign-off extraction and corner scale; one pin 1.6 fF over its load limit
 010,b984ece,detailed route and sign-off,0.000,0.000,0.000,12878,0,1489100,,changed RTL; shift setup -0.667 ns on the scan enable tree; 4 pins over load
 011,0a361ff,ECO a session a mode on run 010 and partial sign-off,0.000,0.000,0.081,,0,,,shift setup and loads closed
+012,f474dfc,detailed route and sign-off,0.000,0.000,0.078,10632,0,1522147,88732,designed trunks 100% on Metal4/Metal5; two tap buffers over the fanout limit (11 and 10)
