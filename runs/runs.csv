@@ -16,3 +16,4 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 010,b984ece,detailed route and sign-off,0.000,0.000,0.000,12878,0,1489100,,changed RTL; shift setup -0.667 ns on the scan enable tree; 4 pins over load
 011,0a361ff,ECO a session a mode on run 010 and partial sign-off,0.000,0.000,0.081,,0,,,shift setup and loads closed
 012,f474dfc,detailed route and sign-off,0.000,0.000,0.078,10632,0,1522147,88732,designed trunks 100% on Metal4/Metal5; two tap buffers over the fanout limit (11 and 10)
+013,8ef44e6,clock tree to sign-off,0.000,0.000,0.062,11068,0,1523706,88838,SIGNOFF OPEN on the size goal alone; 28 checks pass; rule reports 100% / 0 / 0

@@ -1,16 +1,16 @@
 name,figure,value
 cumin_mrx,bench_cancel_latency_cycles,7
 cumin_mrx,bench_cycles_per_beat,2
-cumin_mrx,cell_area_um2,1.45774e+06
+cumin_mrx,cell_area_um2,1.52371e+06
 cumin_mrx,core_area_um2,4.176e+06
 cumin_mrx,die_area_um2,4.21278e+06
-cumin_mrx,excepted_endpoints,2570
+cumin_mrx,excepted_endpoints,2710
 cumin_mrx,exceptions,17
-cumin_mrx,hold_slack_ns,-0.064321
+cumin_mrx,hold_slack_ns,0.061654
 cumin_mrx,max_delays_ns,66.04
 cumin_mrx,period_ns,8.68
-cumin_mrx,power_mw,41.8317
-cumin_mrx,setup_slack_ns,-0.153719
-cumin_mrx,synth_cells,74757
-cumin_mrx,timed_endpoints,65863
-cumin_mrx,wire_length_um,6.37686e+06
+cumin_mrx,power_mw,48.398
+cumin_mrx,setup_slack_ns,0
+cumin_mrx,synth_cells,75455
+cumin_mrx,timed_endpoints,66921
+cumin_mrx,wire_length_um,6.74509e+06
