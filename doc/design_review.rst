@@ -17,7 +17,7 @@ and minor ones cost accuracy or margin. Bench runs are named by their
 
 The findings, their fixes and the runs that cover them are listed in the
 next table. The status gives the result of the bench through the sign-off
-command and the layout and sign-off of run 008.
+command and the layout and sign-off of run 013.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ command and the layout and sign-off of run 008.
        holds only ``scan_mode`` at 1 and leaves ``scan_en`` free.
      - ``signoff run`` timing and constrained checks in func and shift,
        and the scan shift simulation through every chain
-     - constrained passes in both modes (run 008); setup misses by 0.154 ns in func at 18 endpoints, shift setup is met
+     - run 013 sign-off: constrained passes in both modes, setup and hold met in func and shift at every corner
    * - R7
      - A reset of the bus rank, released through a synchronizer, turned
        every transfer during the reset and the two edges after it into
@@ -132,7 +132,7 @@ command and the layout and sign-off of run 008.
        carry no grid straps.
      - the first global route's congestion map and overflow in the pin
        channels
-     - run 008: 16,281 tracks of global-route overflow, vertical in the column gap and horizontal in channel 2; detailed routing closes with no violation
+     - run 013: 11,068 tracks of global-route overflow, vertical in the column gap and horizontal in channel 2; detailed routing closes with no violation
    * - R10
      - The macros need 0.99 ns of hold on ``A_DIN`` and 0.85 ns on
        ``A_ADDR`` at the slow corner, against about 0.34 ns from a
@@ -143,7 +143,7 @@ command and the layout and sign-off of run 008.
        a register at the pins.
      - ``signoff run`` hold slack into the macros at the slow and fast
        corners
-     - run 008 sign-off: no hold miss at any macro pin at the slow, typical or fast corner
+     - run 013 sign-off: no hold miss at any macro pin at the slow, typical or fast corner
    * - R11
      - The macro has 1,288 Metal2 shapes ending 0.025 um below its top
        edge. Abutted mirrored rows leave 0.05 um against a 0.21 um spacing
@@ -151,7 +151,7 @@ command and the layout and sign-off of run 008.
      - serious
      - Back-to-back rows are 2 um apart under a placement blockage.
      - DRC of the GDS in ``signoff run``
-     - passes: run 008 sign-off DRC of the GDS, no marker
+     - passes: run 013 sign-off DRC of the GDS, no marker
    * - R12
      - A row is nine Metal5 tracks high, so rails fall on every offset of
        the one-in-five pattern, and a straight stack from a rail to
@@ -161,7 +161,7 @@ command and the layout and sign-off of run 008.
        before it reaches Metal5.
      - the reserved-track report on the grid alone before placement and
        on the routed database
-     - 0 on the grid alone and 0 on the routed database (run 008)
+     - 0 on the grid alone and 0 on the routed database (run 013)
    * - m1
      - Groups 53 and 106 hold symbols 159 to 161 and 318 to 320 and
        straddle slot boundaries. One set of terms per word mis-cancels 45
@@ -200,7 +200,7 @@ command and the layout and sign-off of run 008.
        leaves that it exchanges data with.
      - ``signoff run`` hold slack between clk_cfg and clk_core at the
        slow and fast corners
-     - run 008: clk_cfg delayed 0.54 ns at its port to the clk_core leaves; no hold miss between the two clocks
+     - run 013 sign-off: no hold miss between the two clocks at any corner
 
 3. Second review
 ================
