@@ -65,3 +65,17 @@ changed RTL in the outline of the freeze), the supply check passed, and
 the scan shift simulation flushed all eight chains (1,487 and 1,488 flops)
 with no wrong bit. The only open item is the size goal, which no layout
 run can close.
+
+``make views`` then wrote the hand-off views from this database, with
+sign-off's extraction of each corner. The abstract's own checks gave::
+
+    total           589    589
+    FIGURE obs_on_reserved_tracks 0.0000 um2 of 401163.26 um2 (751 tracks, 0.2 um wide)
+    FIGURE slow  clk_core  rising_edge    2.100   3.718
+    FIGURE typ   clk_core  rising_edge    1.377   2.472
+    FIGURE fast  clk_core  rising_edge    0.964   1.705
+
+Every pin of the netlist is in the LEF, no Metal5 obstruction covers a
+reserved track, and every clock-to-output arc is shortest at the fast
+corner and longest at the slow one.
+
