@@ -678,9 +678,9 @@ clock trunk starts on Metal4. No pin uses TopMetal2.
 =====  ==============================================  ======  ==========================================
 Edge   Ports                                           Pins    Place
 =====  ==============================================  ======  ==========================================
-West   ``ds_``                                         53      below the north band
+West   ``ds_``                                         62      below the north band
 West   ``bus_in_data``, ``bus_in_ctrl``                144     level with the north band
-East   ``so_``, ``re_``                                98      below the north band
+East   ``so_``, ``re_``                                114     below the north band
 East   ``bus_out_data``, ``bus_out_ctrl``              144     level with the north band
 North  ``clk_cfg``, ``clk_core``, ``clk_bus``          3       mid-width, clk_core in the middle
 North  ``rst_``, ``s_axi_``, ``mbist_``, ``scan_``     122     within 600 um of mid-width
