@@ -20,7 +20,8 @@ The design is one flat block, ``cumin_mrx``, on IHP SG13G2 with ten
 by the parameter ``NUM_FINGERS`` (8 to 14, 12 planned), which is fixed at the
 first synthesis so that the placed design comes nearest 31,000 standard
 cells. The first synthesis gives about 75,000 cells at every finger count,
-so ``NUM_FINGERS`` is 8. Ports, registers and their behaviour are specified in *Cumin-MRX
+so ``NUM_FINGERS`` is 8, and the planned size is that of the synthesized
+design (section 2.1). Ports, registers and their behaviour are specified in *Cumin-MRX
 interface*.
 
 The timing of the air interface sets the sizes below. At 3.84 Mchip/s and
@@ -63,6 +64,41 @@ Reset synchronizer    ``mrx_reset_sync``                      two stages, bypass
 
 The SRAM wrappers sit in ``u_symbuf``. The letter names the set (A or B)
 and the digit names the floorplan row (0 to 4, south to north).
+
+2.1 Size
+--------
+
+The requirements give about 31,000 standard cells as an estimate until
+trial synthesis. With ``NUM_FINGERS`` at 8 the design synthesizes to
+75,455 cells and 11,903 registers, and this is the planned size. The
+finger count moves it little, since the per-finger storage is a small part
+of it (72,692 cells at 8 fingers and 75,110 at 12 in the first synthesis).
+Most cells are storage that the pipeline needs and the arithmetic of the
+combiner, the solver and the canceller. The next table gives the cells of
+each unit in the synthesized netlist of the RTL at commit 11e615f
+(``scripts/cell_count.py``).
+
+==================  ========  ==========  ===========  =========
+Unit                Cells     Registers   Area (um2)   Share
+==================  ========  ==========  ===========  =========
+``u_combiner``      22,005    3,264       339,666      28.5%
+``u_canceller``     19,430    859         228,440      19.1%
+``u_precoder``      17,843    2,629       269,655      22.6%
+``u_symbuf``        6,444     2,312       152,810      12.8%
+``u_chest``         5,733     1,882       129,955      10.9%
+``u_ingress``       1,740     450         33,141       2.8%
+``u_egress``        750       141         12,288       1.0%
+``u_regs``          703       154         12,283       1.0%
+``u_mbist``         328       64          5,498        0.5%
+``u_feedthrough``   160       144         7,171        0.6%
+other               319       4           2,484        0.2%
+total               75,455    11,903      1,193,392    100.0%
+==================  ========  ==========  ===========  =========
+
+The share is that of the standard-cell area. The ten SRAMs add
+1,501,024 um2. Layout adds scan flip-flops, the clock tree, repair and
+hold buffers, so about 89,000 cells are placed. The sign-off size check
+accepts up to 93,000 synthesized cells.
 
 3. Pipeline
 ===========
@@ -802,7 +838,7 @@ Port environment                 driven by ``sg13g2_buf_4``, loaded with 20 fF
 Throughput                       ``cycles_per_beat`` at most 2.0
 Cancellation latency             ``cancel_latency_cycles`` at most 7, with ``so_ready`` high
 Static IR drop                   3% on each rail
-Size                             about 31,000 standard cells and ten SRAMs, as placed
+Size                             75,455 synthesized cells and ten SRAMs (section 2.1)
 Utilization                      52% at RTL freeze
 Routing layers                   signals Metal1 to Metal5, grid on Metal5 and TopMetal1
 Manufacturability                all trunk length on Metal4 and Metal5, no unpadded

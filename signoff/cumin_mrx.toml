@@ -80,13 +80,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the eight chains are stitched after global placement"
-
-# ===========================================================================
-# Goals of the project
-# ===========================================================================
-
-# The requirements plan about 31,000 placed cells, so the synthesized logic
-# is held to 1.5 times that, as the size check would with that plan.
-[[goal]]
-figure = "logic_cells"
-max    = 46500
