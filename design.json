@@ -38,6 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=re_burst",
+      "+test=re_skip",
       "+test=tti_change",
       "+test=amplitude",
       "+test=commit",

@@ -266,7 +266,7 @@ class Case:
         self.ttis = []
         self.tti_index = -1
         self.phase2 = None
-        self.options = {"ds_gap": 0, "re_gap": 0, "latency_limit": 0, "cycle_limit": 400000}
+        self.options = {"ds_gap": 0, "re_gap": 0, "latency_limit": 7, "cycle_limit": 400000}
         self.gating = True
         self.bist_count = 0
 
@@ -746,8 +746,54 @@ def case_re_burst():
                 noise=0.7),
             Tti(rng, codes=(2, 9), mod1=0, mod2=0, s2_enable=0, channel=channel,
                 fingers=((3,),) * 3, symbols=9)]
-    case.options["latency_limit"] = 7
     run_sequence(case, ttis)
+    finish(case)
+    return case
+
+
+def case_re_skip():
+    case = Case("re_skip", 1212, frame_tti=2, tti_base=0x60)
+    rng = case.rng
+    channel = random_channel(rng, (6,), powers=[1.0])
+    slots = ((6,),) * 3
+    codes = (3, 11)
+    ttis = [Tti(rng, codes=codes, mod1=0, mod2=1, pci=0, channel=channel, fingers=slots),
+            Tti(rng, codes=codes, mod1=1, mod2=0, pci=1, channel=channel, fingers=slots,
+                send_re=False),
+            Tti(rng, codes=codes, mod1=0, mod2=2, pci=2, channel=channel, fingers=slots,
+                send_re=False),
+            Tti(rng, codes=codes, mod1=2, mod2=1, pci=3, channel=channel, fingers=slots,
+                send_re=False),
+            Tti(rng, codes=codes, mod1=1, mod2=0, pci=0, channel=channel, fingers=slots,
+                send_re=False),
+            Tti(rng, codes=codes, mod1=0, mod2=1, pci=1, channel=channel, fingers=slots,
+                send_re=False),
+            Tti(rng, codes=codes, mod1=0, mod2=1, pci=2, channel=channel, fingers=slots),
+            Tti(rng, codes=codes, mod1=1, mod2=0, s2_enable=0, pci=3, channel=channel,
+                fingers=slots),
+            Tti(rng, codes=codes, mod1=2, mod2=0, pci=0, channel=channel, fingers=slots,
+                noise=0.7),
+            Tti(rng, codes=codes, mod1=0, mod2=0, s2_enable=0, channel=channel, fingers=slots,
+                symbols=9)]
+
+    # The decoder skips TTIs 1, 3 and 5, so the set of the skipped TTI is
+    # still FULL, and older, when the bits of the TTI after it begin. The bits
+    # of TTIs 2 (QPSK) and 4 (16QAM) come soon after the next TTI has
+    # started, and the last beat of its symbol 0, whose write takes the
+    # skipped TTI's set, waits for them. A register read first lets the
+    # ds_tti_first beat pass the ingress. TTIs 7 and 9 have stream 2 off, so
+    # TTI 5 stays FULL while the bits of TTIs 6 (QPSK) and 8 (64QAM) come at
+    # the usual time. Two beats of TTI 3, whose set TTI 5 has taken, come
+    # just before those of TTI 6.
+    def early(c, tti):
+        c.release_re(tti)
+        c.gate_re()
+
+    hooks = {3: {(0, 1): [lambda c: c.read(ID)], (0, 2): [lambda c: early(c, ttis[2])]},
+             5: {(0, 1): [lambda c: c.read(ID)], (0, 2): [lambda c: early(c, ttis[4])]},
+             7: {(0, 1): [lambda c: c.release_re(ttis[3], 0, 2)],
+                 (200, 0): [lambda c: c.settle(), lambda c: c.read(OVERRUN_COUNT)]}}
+    run_sequence(case, ttis, hooks)
     finish(case)
     return case
 
@@ -763,7 +809,13 @@ def case_tti_change():
                 send_re=False),
             Tti(rng, codes=(7,), mod1=1, mod2=2, pci=3, fingers=((2,), (2, 3), (2, 3)),
                 extra_codes=(6, 14), noise=0.8),
-            Tti(rng, codes=(15,), mod1=0, mod2=0, pci=0, fingers=((2,),) * 3, symbols=12)]
+            Tti(rng, codes=(1, 2, 3), mod1=1, mod2=1, pci=1, fingers=((2,),) * 3, symbols=240),
+            Tti(rng, codes=(15,), mod1=0, mod2=0, pci=0, fingers=((2,),) * 3, symbols=12,
+                commit=False)]
+    # TTI 4 ends in slot 1, when TTI 5 starts, so slots 1 and 2 are never
+    # solved. It takes set A after TTI 0, whose terms of all three slots are
+    # stored there, and its bits come back in full. TTI 5 has no set, because
+    # TTI 4 has no copy point.
     case.options["ds_gap"] = 24
     case.options["re_gap"] = 48
     hooks = {1: {(200, 0): [lambda c: c.so_random(40)]},
@@ -1121,6 +1173,7 @@ def case_axi():
 CASES = {
     "workload": case_workload,
     "re_burst": case_re_burst,
+    "re_skip": case_re_skip,
     "tti_change": case_tti_change,
     "amplitude": case_amplitude,
     "commit": case_commit,
