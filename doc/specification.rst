@@ -320,7 +320,15 @@ has a context written with its TTI (the ``ds_tti`` number, code set,
 stream-1 modulation, stream-2 switch and the cancel terms of its three
 slots), and the canceller uses only the context of the set that it reads.
 Each slot's terms are written into the context of its own TTI when the
-slot's solve ends, the last slot's after the next TTI has begun. A TTI
+slot's solve ends, the last slot's after the next TTI has begun. When a TTI
+takes its set, the three slots of the context are cleared to c2 = 0, and
+with it t21 c2 = 0. A slot whose solve never ran, as in a TTI that an early
+``ds_tti_first`` cuts short, therefore gives stream-2 soft symbols of 0,
+as does a word missing from the buffer (section 4.6). A soft symbol of 0
+tells the decoder nothing about its bits, which is right for a slot whose
+channel was never solved. The terms that the set's previous TTI left
+belong to another channel and another buffer scale b2, so they would give
+the decoder wrong values with full confidence. A TTI
 with stream 2 off, or with no set, never writes and never claims a buffer
 set, so the older TTI there stays readable. At ``re_first`` the canceller
 takes the set whose TTI number equals ``re_tti``. Bits for a TTI that no
@@ -528,7 +536,8 @@ from b1 and b3. 64QAM gives I = sign(b0) mag(b2, b4) and Q = sign(b1)
 mag(b3, b5), with mag(0, 0) = 3, mag(0, 1) = 1, mag(1, 1) = 5 and
 mag(1, 0) = 7. Stage A forms p = t21 s1 (complex) and d = (z2 << 4) - p.
 Stage B gives sat_8(rshr(d c2, cs)) for I and Q. A word missing from the
-buffer counts as zero.
+buffer counts as zero, and a slot without terms of its own cancels with
+t21 = 0 and c2 = 0 (section 3.5).
 
 5. Clocks
 =========
@@ -702,6 +711,7 @@ F2     TTI number on ``ds_``, ``so_`` and ``re_``         ``overrun``
 F3     training on whole slots after reset and BIST       ``commit``
 F4     antenna-2 pilot sign on ``ds_pilot_sign``          ``workload``
 F5     reset assertion taken to a clock edge              ``reset_core``, ``reset_cfg``
+F7     slot terms cleared when a TTI takes its set        ``tti_change``
 =====  =================================================  ============================
 
 8.2 Pins

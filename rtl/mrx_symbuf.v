@@ -268,9 +268,16 @@ module mrx_symbuf (
 
     // The context keeps t21 * c2 rather than t21, formed once as the terms
     // arrive, so the canceller's stage A needs no product with t21.
-    wire signed [31:0] product_re = $signed(term_t21_re) * $signed({1'b0, term_c2});
-    wire signed [31:0] product_im = $signed(term_t21_im) * $signed({1'b0, term_c2});
-    wire        [84:0] term_word  = {term_cs, term_c2, product_im, product_re};
+    // A TTI that takes a set clears its three slots to c2 = 0, which makes
+    // t21 c2 zero too, so a slot that is never solved sends soft symbols of
+    // 0 rather than the terms of the set's previous TTI. The clear shares
+    // the term path, because the solve that writes terms never ends in the
+    // cycle of a claim (every combine, and so every write, waits for it).
+    wire               clear_terms = claim_a | claim_b;
+    wire        [15:0] c2_word     = clear_terms ? 16'd0 : term_c2;
+    wire signed [31:0] product_re  = $signed(term_t21_re) * $signed({1'b0, c2_word});
+    wire signed [31:0] product_im  = $signed(term_t21_im) * $signed({1'b0, c2_word});
+    wire        [84:0] term_word   = {term_cs, c2_word, product_im, product_re};
 
     // Settings of a set, loaded when the set is taken
     always @(posedge clk or negedge rst_n) begin
@@ -332,12 +339,12 @@ module mrx_symbuf (
     wire terms_open_b = owned_b & ((state_b == WRITING) | (state_b == FULL));
     wire term_to_a    = term_valid & ~term_set & terms_open_a;
     wire term_to_b    = term_valid & term_set & terms_open_b;
-    wire load_a0      = term_to_a & (term_slot == 2'd0);
-    wire load_a1      = term_to_a & (term_slot == 2'd1);
-    wire load_a2      = term_to_a & (term_slot == 2'd2);
-    wire load_b0      = term_to_b & (term_slot == 2'd0);
-    wire load_b1      = term_to_b & (term_slot == 2'd1);
-    wire load_b2      = term_to_b & (term_slot == 2'd2);
+    wire load_a0      = (term_to_a & (term_slot == 2'd0)) | claim_a;
+    wire load_a1      = (term_to_a & (term_slot == 2'd1)) | claim_a;
+    wire load_a2      = (term_to_a & (term_slot == 2'd2)) | claim_a;
+    wire load_b0      = (term_to_b & (term_slot == 2'd0)) | claim_b;
+    wire load_b1      = (term_to_b & (term_slot == 2'd1)) | claim_b;
+    wire load_b2      = (term_to_b & (term_slot == 2'd2)) | claim_b;
     wire clk_a0;
     wire clk_a1;
     wire clk_a2;
@@ -384,6 +391,12 @@ module mrx_symbuf (
 
     assign terms_a = {terms_a2, terms_a1, terms_a0};
     assign terms_b = {terms_b2, terms_b1, terms_b0};
+
+    always @(posedge clk) begin
+        if (rst_n && clear_terms) begin
+            assert (!term_valid);
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Macro requests
