@@ -259,10 +259,33 @@ QPSK        sign(b0)                       sign(b1)
 The 64QAM magnitude is mag(0, 0) = 3, mag(0, 1) = 1, mag(1, 1) = 5 and
 mag(1, 0) = 7, the first argument being the higher-order bit.
 
+``re_valid`` must not wait for ``re_ready``. Once ``re_valid`` is high, it
+and ``re_data``, ``re_first`` and ``re_tti`` stay unchanged until the beat
+is transferred, except across a core reset. The canceller reads
+``re_first`` and ``re_tti`` of the offered beat before it takes it, so
+``re_ready`` rises only for a beat that has been offered for at least one
+cycle, and a decoder that waited for ``re_ready`` would stall the link.
+
 Word k (from 0) of a beat that is taken at edge t0 is handed over on the
 ``so_`` link at edge t0 + 3 + k while ``so_ready`` is high. ``re_ready``
-is cleared at every transfer and is set again only when the canceller
-will take the held beat's last word in the next cycle. The workload run
+is cleared at every transfer. Within a TTI it is set again when the
+canceller will take the held beat's last word in the next cycle. A beat
+that carries ``re_first`` is taken only once no beat is held and the first
+words of the TTI that it names are queued, or at once when no buffer set
+holds that TTI. The link then takes the cycles per beat given below.
+
+=================================================== ==================
+Beat                                                Cycles of the link
+=================================================== ==================
+QPSK within a TTI                                   5 or 6
+16QAM or 64QAM within a TTI                         3
+first beat of a TTI, the TTI fetched ahead          2 more
+first beat of a TTI after a skipped TTI             about 9 more
+beat dropped and counted                            3
+beat offered to an idle canceller                   2 from the offer
+=================================================== ==================
+
+The workload run
 measures the largest number of cycles from a beat's transfer to the
 transfer of its last word with ``so_ready`` high (``FIGURE
 cancel_latency_cycles``), which must be at most 7.
@@ -273,8 +296,17 @@ TTI, by its ``ds_tti`` number, whose bits follow up to the next
 
 The cancel terms of a TTI's last slot are formed after its last symbol
 has been combined. ``re_ready`` is therefore held low from the start of
-the combine of the TTI's last symbol until those terms are stored, which
-takes at most 300 cycles once per TTI. The decoder can't return a TTI's
+the combine of the TTI's last symbol until those terms are stored, once
+per TTI. With ``so_ready`` high, a beat offered in that time is transferred
+at most 250 cycles after the ``ds_`` transfer of the TTI's last beat. That
+beat reaches the combiner 4 cycles after its transfer, or up to 11 behind
+the drain of the symbol before when a single finger arrives at full rate,
+the combine of 15 codes takes 42 cycles, the solve starts 1 cycle later
+and its program takes 184 cycles whatever the data, the terms are stored
+1 cycle after that, and a fetch that must restart has the offered beat's
+words queued within 7 more cycles (11 + 42 + 1 + 184 + 1 + 7 = 246). The
+bench reports the longest wait of an offered beat in this pause
+(``FIGURE re_ready_pause_cycles``). The decoder can't return a TTI's
 bits before it has received the TTI's last stream-1 word, so this pause
 only delays beats of an older TTI.
 
@@ -543,7 +575,9 @@ Each buffer set moves through four states:
 - READING to EMPTY when the last word of the TTI has been sent.
 
 At ``re_first`` the canceller takes the FULL set whose TTI number equals
-``re_tti``. A TTI with
+``re_tti``, judged in the cycle before ``re_ready`` rises for the beat
+(section 4.3). A set that turns FULL only after that cycle is not taken,
+and the beats are dropped as for a TTI that no set holds. A TTI with
 stream 2 off, or with no set, writes no words and never takes a set, so
 the older TTI in the set of its parity stays readable. The decoder sends
 re-encoded bits only for TTIs with stream 2 on. The beats from one
@@ -607,8 +641,9 @@ OVERRUN_COUNT, TTI_NUMBER and DROP_COUNT, the BIST outputs and
 NEXT_MODE, the pending flag and the sticky flags keep their values, and
 AXI accesses proceed, with the core values reading 0.
 
-After the release, ``ds_ready`` and ``re_ready`` rise no later than the
-third rising edge of clk_core, and a beat offered earlier waits. Beats
+After the release, ``ds_ready`` rises no later than the third rising edge
+of clk_core, and ``re_ready`` no later than the fourth for a beat offered
+from the release on, and a beat offered earlier waits. Beats
 are discarded up to the next ``ds_slot_first``. From that beat up to the
 next ``ds_tti_first`` the block trains: the pilot beats feed the channel
 estimator and the precoder as in a TTI with no set, the data beats are

@@ -284,7 +284,8 @@ since a separate egress register would add a cycle.
 The cancel terms of a TTI's last slot are formed after its last symbol
 has been combined, while the next TTI is already arriving. ``re_ready`` is
 therefore held low from the start of the combine of a TTI's last symbol
-until those terms are stored, at most 300 cycles once per TTI. The decoder
+until those terms are stored, once per TTI and for at most the time given
+in *Cumin-MRX interface*, section 4.3. The decoder
 can't return a TTI's bits before it has its last stream-1 word, so only
 beats of an older TTI can meet this pause, and the latency count starts at
 the transfer in any case.
@@ -293,15 +294,34 @@ The product t21 c2 is a constant of each slot, so it is formed once when
 the slot's terms are stored in the set's context, and the result equals
 sat8(rshr(((z2 << 4) - t21 s1) c2, cs)) exactly. The count holds only when
 the canceller is idle as a beat is handed over and the beat's words are
-ready. ``re_ready`` is cleared at each handshake and set again only when
-stage A will take the held beat's last word in the next cycle and at least
-five words for the next beat are queued or already being read, so the next
-beat's first word enters stage A at once and no read can leave a gap
-inside a beat. The queue holds eight words. The egress always gives a canceller
+ready. ``re_ready`` is cleared at each handshake and rises only for a beat
+that has been offered for one cycle, because the canceller must see its
+``re_first`` and ``re_tti`` first. Inside a TTI it rises when stage A will
+take the held beat's last word in the next cycle and at least five words
+for the next beat are queued or already being read, so the next beat's
+first word enters stage A at once and no read can leave a gap inside a
+beat. The queue holds eight words. The egress always gives a canceller
 word the next output slot and takes no stream-1 word while a beat is
 open. Between two re-encoded beats it passes one waiting stream-1 word,
-and ``re_ready`` stays low for that slot. A QPSK
-beat thus takes five or six cycles of the link. The bench measures
+and ``re_ready`` stays low for that slot. A QPSK beat thus takes five or
+six cycles of the link, and a 16QAM or 64QAM beat three, since the next
+beat can first be seen in the cycle after the handshake.
+
+The fetch runs ahead of the re-encoded stream on a guess, the older of the
+buffered TTIs, which the next ``re_first`` names unless the decoder skips
+it. A skipped TTI follows every failed stream-1 decode. A beat that carries
+``re_first`` is therefore probed before it is taken. Once no beat is held,
+the TTI number on the link is matched against the FULL sets, and if the
+queue does not start with the first word of the matching set, the queue
+is emptied and the fetch restarts there. ``re_ready`` then rises when five
+of that set's words are queued or being read, or at once when no set
+matches. A TTI boundary costs two cycles of the link when the guess was
+right and nine when it was wrong, and a dropped beat takes three cycles.
+The set is the one that the probe found. A set that turns FULL between the
+probe and the handshake is not taken by that beat, which is dropped and
+counted, so the fetch never restarts after a handshake.
+
+The bench measures
 ``cancel_latency_cycles``, the largest number of cycles from a beat's
 handshake to the handshake of the last output word that carries its
 symbols with ``so_ready`` high, which must be at most 7.
@@ -331,7 +351,8 @@ belong to another channel and another buffer scale b2, so they would give
 the decoder wrong values with full confidence. A TTI
 with stream 2 off, or with no set, never writes and never claims a buffer
 set, so the older TTI there stays readable. At ``re_first`` the canceller
-takes the set whose TTI number equals ``re_tti``. Bits for a TTI that no
+takes the set whose TTI number equals ``re_tti`` when the beat is probed
+(section 3.4). Bits for a TTI that no
 set holds, a late TTI whose set was taken again among them, are dropped
 and counted, so a TTI that the decoder leaves out never shifts the
 others. Re-encoded bits of TTI n must arrive before TTI n+2 first writes
@@ -711,6 +732,8 @@ F2     TTI number on ``ds_``, ``so_`` and ``re_``         ``overrun``
 F3     training on whole slots after reset and BIST       ``commit``
 F4     antenna-2 pilot sign on ``ds_pilot_sign``          ``workload``
 F5     reset assertion taken to a clock edge              ``reset_core``, ``reset_cfg``
+F6     ``re_first`` beat probed and the fetch restarted   ``re_skip``, ``overrun``
+       before its handshake
 F7     slot terms cleared when a TTI takes its set        ``tti_change``
 =====  =================================================  ============================
 

@@ -250,6 +250,11 @@ module mrx_canceller (
     reg [29:0] beat_bits;
     reg [2:0]  word_index;
 
+    // The offered beat, seen one cycle before re_ready can rise for it
+    reg        peek_valid;
+    reg        peek_first;
+    reg        probe_cancel;
+
     wire handshake = re_valid & re_ready;
 
     // -----------------------------------------------------------------------
@@ -265,6 +270,9 @@ module mrx_canceller (
     reg  [3:0] queue_count;
     reg  [2:0] inflight;
 
+    // beat_tti follows re_tti at every edge, so it holds the TTI number of
+    // the offered beat while no beat is held, and that of the taken beat in
+    // the decide cycle.
     wire        match_a      = (state_a == FULL) & s2_enable_a & (tti_id_a == beat_tti);
     wire        match_b      = (state_b == FULL) & s2_enable_b & (tti_id_b == beat_tti);
     wire        pick_b       = match_b & (~match_a | ~newer_set);
@@ -272,7 +280,14 @@ module mrx_canceller (
     wire [3:0]  picked_first = lowest_code(picked_codes);
     wire        first_held   = beat_valid & beat_first;
     wire        decide       = first_held & ~bist_drop;
-    wire [1:0]  decision     = (match_a | match_b) ? CANCEL : DROP_COUNT;
+
+    // A re_first beat is probed before it is taken, and the fetch restarts
+    // there. The beat is cancelled only if the probe matched, so a set that
+    // turns FULL between the probe and the handshake can't force a restart
+    // after the handshake.
+    wire        probe        = peek_valid & peek_first & ~beat_valid & ~re_ready & ~bist_drop;
+    wire        matched      = (match_a | match_b) & (~first_held | probe_cancel);
+    wire [1:0]  decision     = matched ? CANCEL : DROP_COUNT;
 
     // Queue head
     wire        head_valid;
@@ -283,9 +298,11 @@ module mrx_canceller (
     wire        producer_on_pick = fetch_active & (fetch_set == pick_b);
 
     // The queue is refilled when its head is not the first word of the
-    // selected set, for example after a stream that ended early or when
-    // the decoder skipped the TTI that was prefetched.
-    wire restart = decide & (decision == CANCEL) & (head_valid ? ~head_matches : ~producer_on_pick);
+    // probed set, for example after a stream that ended early or when the
+    // decoder skipped the TTI that was prefetched. A probe leaves no beat
+    // held, so a restart never meets a take.
+    wire head_wrong = head_valid ? ~head_matches : ~producer_on_pick;
+    wire restart    = probe & (decision == CANCEL) & head_wrong;
 
     // -----------------------------------------------------------------------
     // Word consumption
@@ -315,7 +332,7 @@ module mrx_canceller (
     end
 
     wire stage_free = ~stage_valid | cancel_ready;
-    wire take       = beat_valid & (mode_now == CANCEL) & head_valid & stage_free & ~restart & ~bist_drop;
+    wire take       = beat_valid & (mode_now == CANCEL) & head_valid & stage_free & ~bist_drop;
     wire drop_beat  = beat_valid & (mode_now != CANCEL);
     wire count_beat = drop_beat & (mode_now == DROP_COUNT) & ~bist_drop;
     wire beat_last  = word_index == last_index;
@@ -630,36 +647,47 @@ module mrx_canceller (
     wire [3:0] words_queued   = queue_count_next - {3'd0, beat_continues};
     wire [3:0] words_ahead    = words_queued + {3'd0, arriving[2]} + {3'd0, arriving[1]} + {3'd0, arriving[0]};
     wire       more_coming    = fetch_active | (|arriving);
-    wire       words_wanted   = (mode_next == CANCEL) ? more_coming : (prefetch_ok_a | prefetch_ok_b);
+    wire       words_wanted   = (mode_next == CANCEL) & more_coming;
 
     // Every beat waits for five words, the most of any modulation, because
     // the beat after a TTI's last word may open a set of another modulation.
-    // Outside a TTI the wait covers a set still being written, which can
-    // turn FULL in the cycle that a re_first beat is handed over.
     wire       words_ready    = words_ahead >= 4'd5;
 
-    // No beat is taken while a TTI's last-slot terms are on their way, so
-    // a set can't be selected before its context is complete.
-    wire beat_ready = ~beat_continues | (last_take_next & ~stream1_waiting);
-    wire ready_next = ~handshake & ~bist_hold & ~last_terms_busy & beat_ready & (words_ready | ~words_wanted);
+    // A beat is taken only after it has been offered for a cycle. A re_first
+    // beat waits until no beat is held and its probe found the set's first
+    // words queued, or found no set. No beat is taken while a TTI's
+    // last-slot terms are on their way, so a set can't be selected before
+    // its context is complete.
+    wire beat_ready  = ~beat_continues | (last_take_next & ~stream1_waiting);
+    wire probe_ready = probe & ((decision != CANCEL) | (~restart & words_ready));
+    wire offer_ready = peek_first ? probe_ready : (beat_ready & (words_ready | ~words_wanted));
+    wire ready_next  = ~handshake & ~bist_hold & ~last_terms_busy & peek_valid & offer_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            re_ready   <= 1'b0;
-            beat_valid <= 1'b0;
-            beat_first <= 1'b0;
-            word_index <= 3'd0;
+            re_ready     <= 1'b0;
+            beat_valid   <= 1'b0;
+            beat_first   <= 1'b0;
+            word_index   <= 3'd0;
+            peek_valid   <= 1'b0;
+            peek_first   <= 1'b0;
+            probe_cancel <= 1'b0;
         end else begin
             re_ready   <= ready_next;
             beat_valid <= beat_valid_next;
             beat_first <= handshake & re_first;
             word_index <= word_index_next;
+            peek_valid <= re_valid & ~handshake;
+            peek_first <= re_first;
+            if (probe) begin
+                probe_cancel <= match_a | match_b;
+            end
         end
     end
 
     always @(posedge clk) begin
+        beat_tti <= re_tti;
         if (handshake) begin
-            beat_tti  <= re_tti;
             beat_bits <= re_data[29:0];
         end
     end
@@ -667,6 +695,9 @@ module mrx_canceller (
     always @(posedge clk) begin
         if (rst_n && handshake) begin
             assert (!beat_valid || beat_done);
+        end
+        if (rst_n && decide && decision == CANCEL) begin
+            assert (!head_wrong);
         end
     end
 
