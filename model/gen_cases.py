@@ -671,13 +671,14 @@ def decision_check(case):
 # Standard TTI sequence
 # ---------------------------------------------------------------------------
 
-def run_sequence(case, ttis, extra_hooks=None, commit_symbol=4, re_symbol=1, lead=False):
+def run_sequence(case, ttis, extra_hooks=None, commit_symbol=4, re_symbol=1, re_position=0,
+                 lead=False):
     """Send TTIs back to back with commits and re-encoded feedback in time.
 
     The commit for TTI n+1 starts in symbol commit_symbol of TTI n and must end before
-    symbol 479 of TTI n. The re-encoded beats of TTI n go out from symbol re_symbol of
-    TTI n+1 and must be in before TTI n+2 starts. With lead, one slot without
-    ds_tti_first comes first, so that the first TTI has a channel estimate.
+    symbol 479 of TTI n. The re-encoded beats of TTI n go out from beat re_position of
+    symbol re_symbol of TTI n+1 and must be in before TTI n+2 starts. With lead, one
+    slot without ds_tti_first comes first, so that the first TTI has a channel estimate.
     """
     extra_hooks = extra_hooks or {}
     if ttis[0].commit:
@@ -694,7 +695,7 @@ def run_sequence(case, ttis, extra_hooks=None, commit_symbol=4, re_symbol=1, lea
         if n > 0:
             previous = ttis[n - 1]
             if previous.scheduled and previous.s2_enable and previous.send_re:
-                add((re_symbol, 0), lambda c, t=previous: c.release_re(t))
+                add((re_symbol, re_position), lambda c, t=previous: c.release_re(t))
         if n + 1 < len(ttis) and ttis[n + 1].commit:
             following = ttis[n + 1]
             add((commit_symbol, 0), lambda c, t=following: c.commit(t))
@@ -731,7 +732,9 @@ def case_workload():
             Tti(rng, codes=codes, mod1=1, mod2=0, s2_enable=0, pci=2, channel=channel,
                 fingers=(fingers,) * 3, symbols=60, noise=1.0)]
     ttis[1].required = True
-    run_sequence(case, ttis)
+    # TTI 0's bits are offered from the second beat of TTI 1, so they wait out
+    # the pause while the last slot's terms of 15 codes and 8 fingers form.
+    run_sequence(case, ttis, re_symbol=0, re_position=1)
     finish(case)
     return case
 
