@@ -1,0 +1,155 @@
+# -----------------------------------------------------------------------------
+# clock_balance.tcl  delay padding of early clock branches
+# -----------------------------------------------------------------------------
+
+# The trunk taps lie at different distances from the root, and a branch
+# behind a clock gate has one or two stages more than a free one, so the
+# leaves of clk_core arrived over 0.77 ns (run 014). Each branch whose
+# leaves all come early gets buffers ahead of it, from the taps down to the
+# leaf drivers, until every leaf lies within CLOCK_BALANCE_WINDOW of the
+# latest one. The latest branches are left as they are.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set balance_corner [lindex $::env(CORNERS) 0]
+
+proc balance_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_} $master]} {
+    return [list A X 0]
+  }
+  if {[regexp {^sg13g2_inv_} $master]} {
+    return [list A Y 1]
+  }
+  if {[string match $::env(CTS_GATE_PATTERN) $master]} {
+    return [list CLK GCLK 0]
+  }
+  return {}
+}
+
+# Leaf latency below an instance of the tree, as {min max}, with the
+# children of each node kept for the padding pass. A falling-edge register
+# sees the rising edge that the port's falling edge makes, so half a period
+# is taken off where the path inverts.
+proc balance_collect {inst inverted} {
+  set kind [balance_repeater $inst]
+  lassign $kind input_pin output_pin flips
+  set output [$inst findITerm $output_pin]
+  set net [$output getNet]
+  set low ""
+  set high ""
+  set children {}
+  if {$net != "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set load_kind [balance_repeater $load]
+      if {$load_kind != {} && [[$iterm getMTerm] getName] == [lindex $load_kind 0]} {
+        set range [balance_collect $load [expr {$inverted ^ $flips}]]
+        if {$range == {}} {
+          continue
+        }
+        lappend children $load
+      } else {
+        set pin [get_pins [string map {[ \\[ ] \\]} "[$load getName]/[[$iterm getMTerm] getName]"]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival == "" || $arrival == "INF" || $arrival == "-INF"} {
+          continue
+        }
+        if {$inverted ^ $flips} {
+          set arrival [expr {$arrival - $::balance_half_period}]
+        }
+        set range [list $arrival $arrival]
+      }
+      lassign $range child_low child_high
+      set low [expr {$low == "" ? $child_low : min($low, $child_low)}]
+      set high [expr {$high == "" ? $child_high : max($high, $child_high)}]
+    }
+  }
+  if {$low == ""} {
+    return {}
+  }
+  dict set ::balance_nodes [$inst getName] [list $low $high $children]
+  return [list $low $high]
+}
+
+# Buffers ahead of a node: a tap is padded at its output, since its input
+# hangs on the fixed trunk, and any other node at its clock input.
+proc balance_pad {inst count} {
+  set name [$inst getName]
+  set x [expr {[[$inst getBBox] xMin] / double($::balance_dbu)}]
+  set y [expr {[[$inst getBBox] yMin] / double($::balance_dbu)}]
+  for {set k 0} {$k < $count} {incr k} {
+    incr ::balance_index
+    if {[string match *_tap_*_buffer $name]} {
+      set net [[$inst findITerm X] getNet]
+      set cell [expr {$k == 0 ? $::env(CTS_TAP_BUFFER) : $::env(CLOCK_BALANCE_CELL)}]
+      unset_dont_touch [get_cells $name]
+      insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+        -buffer_name clock_pad_$::balance_index -net_name clock_pad_net_$::balance_index
+      set_dont_touch [get_cells $name]
+    } else {
+      set input [lindex [balance_repeater $inst] 0]
+      set pin [get_pins [string map {[ \\[ ] \\]} "$name/$input"]]
+      insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_BALANCE_CELL) -location [list $x $y] \
+        -buffer_name clock_pad_$::balance_index -net_name clock_pad_net_$::balance_index
+    }
+  }
+}
+
+proc balance_walk {name shift low_target high_target} {
+  lassign [dict get $::balance_nodes $name] low high children
+  set need [expr {$low_target - ($low + $shift)}]
+  set room [expr {$high_target - ($high + $shift)}]
+  set delay [expr {min($need, $room)}]
+  set count [expr {$delay > 0 ? int($delay / $::env(CLOCK_BALANCE_STEP)) : 0}]
+  if {$count > 0} {
+    lappend ::balance_plan [list $name $count]
+    set shift [expr {$shift + $count * $::env(CLOCK_BALANCE_STEP)}]
+  }
+  foreach child $children {
+    balance_walk [$child getName] $shift $low_target $high_target
+  }
+}
+
+set ::balance_dbu $dbu
+set ::balance_index 0
+estimate_parasitics -placement
+foreach pass {1 2 3} {
+  foreach clock $::env(CLOCK_BALANCE_CLOCKS) {
+    set ::balance_half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set ::balance_nodes [dict create]
+    set taps {}
+    foreach inst [$block getInsts] {
+      if {[string match ${clock}_tap_*_buffer [$inst getName]]} {
+        if {[balance_collect $inst 0] != {}} {
+          lappend taps $inst
+        }
+      }
+    }
+    if {[llength $taps] == 0} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap tap $taps {lindex [dict get $::balance_nodes [$tap getName]] 1}]]
+    set earliest [tcl::mathfunc::min {*}[lmap tap $taps {lindex [dict get $::balance_nodes [$tap getName]] 0}]]
+    if {$pass == 3} {
+      utl::info FLW 958 [format "%s after padding: leaves %.3f to %.3f ns at %s" $clock $earliest $latest \
+        $balance_corner]
+      continue
+    }
+    set ::balance_plan {}
+    foreach tap $taps {
+      balance_walk [$tap getName] 0.0 [expr {$latest - $::env(CLOCK_BALANCE_WINDOW)}] $latest
+    }
+    set added 0
+    foreach step $::balance_plan {
+      lassign $step name count
+      balance_pad [$block findInst $name] $count
+      incr added $count
+    }
+    utl::info FLW 957 [format "%s pass %d: leaves %.3f to %.3f ns at %s, %d buffers ahead of %d branches" \
+      $clock $pass $earliest $latest $balance_corner $added [llength $::balance_plan]]
+    estimate_parasitics -placement
+  }
+}
