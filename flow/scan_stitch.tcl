@@ -308,12 +308,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # Data pin of each stage, with a lockup latch at every change
+  # Data pin of each stage, with a lockup latch at every change of clock.
+  # From the falling to the rising edge of one clock the next stage takes the
+  # bit half a period after it leaves, so no latch is needed there. A latch
+  # open on the low phase would take the bit as it opens, and its time
+  # borrowing read as a setup slack of exactly zero (run 014).
   set data_net [$scan_in getNet]
   set previous ""
   set changes {}
   foreach inst $order {
+    set lockup 0
     if {$previous != "" && [dict get $domain_of $previous] != [dict get $domain_of $inst]} {
+      lassign [dict get $domain_of $previous] from_clock from_edge
+      lassign [dict get $domain_of $inst] to_clock to_edge
+      set lockup [expr {$from_clock != $to_clock || $from_edge != "fall" || $to_edge != "rise"}]
+      if {!$lockup} {
+        lappend changes "[dict get $domain_of $previous] to [dict get $domain_of $inst] without latch"
+      }
+    }
+    if {$lockup} {
       set name "scan_lockup_${chain}_[llength $changes]"
       set latch [odb::dbInst_create $block $latch_master $name]
       place_beside $latch $previous
