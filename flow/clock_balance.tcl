@@ -100,13 +100,16 @@ proc balance_pad {inst count} {
 
 proc balance_walk {name shift low_target high_target} {
   lassign [dict get $::balance_nodes $name] low high children
+  # A buffer adds from about CLOCK_BALANCE_STEP down to half of it, by its
+  # load. The count takes the mean for the early side and the most for the
+  # late side, so that no branch passes the latest.
   set need [expr {$low_target - ($low + $shift)}]
   set room [expr {$high_target - ($high + $shift)}]
-  set delay [expr {min($need, $room)}]
-  set count [expr {$delay > 0 ? int($delay / $::env(CLOCK_BALANCE_STEP)) : 0}]
+  set step $::env(CLOCK_BALANCE_STEP)
+  set count [expr {min(int(floor($room / $step)), int(floor($need / (0.75 * $step) + 0.5)))}]
   if {$count > 0} {
     lappend ::balance_plan [list $name $count]
-    set shift [expr {$shift + $count * $::env(CLOCK_BALANCE_STEP)}]
+    set shift [expr {$shift + $count * 0.75 * $step}]
   }
   foreach child $children {
     balance_walk [$child getName] $shift $low_target $high_target
@@ -116,7 +119,7 @@ proc balance_walk {name shift low_target high_target} {
 set ::balance_dbu $dbu
 set ::balance_index 0
 estimate_parasitics -placement
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4 5} {
   foreach clock $::env(CLOCK_BALANCE_CLOCKS) {
     set ::balance_half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
     set ::balance_nodes [dict create]
@@ -133,7 +136,7 @@ foreach pass {1 2 3} {
     }
     set latest [tcl::mathfunc::max {*}[lmap tap $taps {lindex [dict get $::balance_nodes [$tap getName]] 1}]]
     set earliest [tcl::mathfunc::min {*}[lmap tap $taps {lindex [dict get $::balance_nodes [$tap getName]] 0}]]
-    if {$pass == 3} {
+    if {$pass == 5} {
       utl::info FLW 958 [format "%s after padding: leaves %.3f to %.3f ns at %s" $clock $earliest $latest \
         $balance_corner]
       continue

@@ -271,8 +271,35 @@ dict for {region head} $region_heads {
     }
   }
 }
+# More nodes than the fanout limit get a level of spine buffers between
+# them and the root, in groups from west to east, so that every node still
+# sees the same number of stages.
 if {$nodes > 8} {
-  utl::error FLW 971 "clk_core trunk root drives $nodes nodes, more than the fanout limit of 8"
+  set node_points {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend node_points [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  set node_points [lsort -integer -index 0 $node_points]
+  set groups [expr {int(ceil([llength $node_points] / 8.0))}]
+  for {set g 0} {$g < $groups} {incr g} {
+    set share [lrange $node_points [expr {$g * [llength $node_points] / $groups}] \
+      [expr {($g + 1) * [llength $node_points] / $groups - 1}]]
+    set spine_x [expr {round([tcl::mathop::+ {*}[lmap point $share {lindex $point 0}]] / double([llength $share]))}]
+    set spine_net [trunk_buffer clk_core_trunk_spine_[expr {$g + 1}] $::env(CTS_TRUNK_BUFFER) \
+      $root_net $spine_x [expr {$spine_y + $row_height}]]
+    lappend ::trunk_nets $spine_net
+    foreach point $share {
+      set input [lindex $point 1]
+      $input disconnect
+      $input connect $spine_net
+    }
+  }
+  utl::info FLW 976 "$nodes trunk nodes on $groups spine buffers"
+}
+if {[llength [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] > 8} {
+  utl::error FLW 971 "clk_core trunk root drives more than the fanout limit of 8"
 }
 
 # =============================================================================

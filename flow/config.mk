@@ -153,12 +153,12 @@ export SRAM_CLOCK_PINS        = A_CLK A_BIST_CLK
 export LAYOUT_SDC             = $(SDC_FILE)
 export CFG_DELAY_CELL         = sg13g2_buf_2
 
-# Early branches get buffers of about CLOCK_BALANCE_STEP each until their
+# Early branches get buffers of at most CLOCK_BALANCE_STEP each until their
 # leaves lie within CLOCK_BALANCE_WINDOW of the latest, which leaves room
 # below the 0.35 ns skew goal for routing and extraction.
 export CLOCK_BALANCE_CLOCKS   = clk_core clk_bus
-export CLOCK_BALANCE_CELL     = sg13g2_buf_2
-export CLOCK_BALANCE_STEP     = 0.06
+export CLOCK_BALANCE_CELL     = sg13g2_buf_8
+export CLOCK_BALANCE_STEP     = 0.10
 export CLOCK_BALANCE_WINDOW   = 0.22
 export CFG_DELAY_MAX_CELLS    = 16
 
