@@ -457,20 +457,18 @@ Each write is either carried out in full or ignored in full, with the
 response below. Only the bytes whose ``s_axi_wstrb`` bit is set are
 written, and a W1C or commit bit takes effect only when strobe 0 is set.
 
-================================================ ======== =====================================
-Write                                            BRESP    Effect
-================================================ ======== =====================================
-NEXT_CODES, NEXT_MODE, NEXT_AMPLITUDE,          OKAY     strobed bytes written
-pending = 0
-NEXT_CODES, NEXT_MODE, NEXT_AMPLITUDE,          SLVERR   none, whatever the strobes
-pending = 1
-COMMIT, bit 0 = 1, pending = 0                   OKAY     pending set to 1
-COMMIT, bit 0 = 1, pending = 1                   OKAY     none
-COMMIT, bit 0 = 0                                OKAY     none
-STATUS                                           OKAY     flags cleared where the data bit is 1
-ID, TTI_TAKEN and the counters                   OKAY     none
-unmapped address                                 SLVERR   none
-================================================ ======== =====================================
+================================================== ====== =====================================
+Write                                              BRESP  Effect
+================================================== ====== =====================================
+NEXT_CODES, NEXT_MODE, NEXT_AMPLITUDE, pending = 0 OKAY   strobed bytes written
+NEXT_CODES, NEXT_MODE, NEXT_AMPLITUDE, pending = 1 SLVERR none, whatever the strobes
+COMMIT, bit 0 = 1, pending = 0                     OKAY   pending set to 1
+COMMIT, bit 0 = 1, pending = 1                     OKAY   none
+COMMIT, bit 0 = 0                                  OKAY   none
+STATUS                                             OKAY   flags cleared where the data bit is 1
+ID, TTI_TAKEN and the counters                     OKAY   none
+unmapped address                                   SLVERR none
+================================================== ====== =====================================
 
 A read of a mapped address returns OKAY. A read of an unmapped address
 returns SLVERR with data 0.
