@@ -285,11 +285,154 @@ bench through the sign-off command at commit ecf2bbc.
        moves before the next edge
      - passes
 
-Three weaknesses of these fixes are known. When the decoder skips the TTI
-whose words the canceller has already fetched ahead, the fetch restarts,
-and the first beat after the skip can leave later than 7 cycles. The slot
-terms of a set are not reset, so a TTI cut short before its last slot is
-solved keeps the terms of the set's previous TTI, where the model uses
-none. The ``re_ready`` pause while a TTI's last terms are formed lasts
-about 200 cycles once per TTI.
+Three weaknesses of these fixes were found later, and the subsections
+below give their fixes. The first two changed the RTL (F6 and F7 in the
+specification, section 8.1), and the third is a bound.
 
+3.1 Fetch after a skipped TTI (F6)
+----------------------------------
+
+The fetch runs ahead of the re-encoded stream on a guess, the older of the
+buffered TTIs. ``re_ready`` rose as soon as five words of that guess were
+queued, and the set was chosen only after the ``re_first`` handshake. When
+the decoder had skipped the guessed TTI, as it does after every failed
+stream-1 decode, the queue was refilled from the named set after the
+handshake. Word 0 then reached stage A six cycles late, and the last word
+of a QPSK beat left 13 cycles after the handshake against a limit of 7
+(``+test=re_skip`` and ``+test=overrun`` at commit 1efde21).
+
+The canceller now looks at the offered beat for one cycle before it raises
+``re_ready``. A beat that carries ``re_first`` is probed once no beat is
+held: its TTI number is matched against the FULL sets, and when the queue
+does not start with the first word of the matching set, the fetch restarts
+there before the handshake. ``re_ready`` rises when five of its words are
+queued or being read. The probe's verdict is kept, so the beat takes only
+the set that the probe found. The change adds three flip-flops (the offered
+beat's valid and first flags and the verdict), while ``beat_tti`` now
+follows ``re_tti`` at every edge and serves the probe. Beats of 16QAM and
+64QAM take three cycles of the link instead of two, and a TTI boundary
+costs two more cycles, or about nine when the guess was wrong.
+
+A reviewer who had no part in the change read the plan and worked the
+cases below, cycle by cycle where it mattered, on a copy of the planned
+RTL run against the bench. Cycle x is the old TTI's last take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Under the plan
+     - Outcome
+   * - Back-to-back TTIs, the next TTI fetched ahead, QPSK, 16QAM and
+       64QAM first beats
+     - The probe at x+1 finds the first word of the TTI at the head, and
+       the beat is taken two cycles later than before. Its words leave at
+       most 7, 4 and 3 cycles after the handshake.
+     - holds
+   * - TTI n+1 skipped, ``re_first`` of n+2, and a skip of two (n+3)
+     - The probe finds the older set at the head and restarts the fetch.
+       Five words count six cycles later and the beat is taken at about
+       x+9 with a latency of 7. A skipped TTI stays FULL and older, so the
+       guess stays wrong at later boundaries until its set is taken again,
+       which costs link cycles only.
+     - holds
+   * - ``re_first`` of a TTI that no set holds, then a valid one
+     - No match, ``re_ready`` rises in the next cycle and the beat is
+       dropped and counted with no restart. The valid beat is probed in
+       turn. Dropped beats take three cycles each.
+     - holds
+   * - ``so_ready`` low during the first beat
+     - Takes wait for the egress and the probe waits for the held beat. The
+       latency is counted with ``so_ready`` high, as before.
+     - holds
+   * - Stream-1 word waiting at a TTI boundary
+     - The cycles of the probe have no open beat, so the egress passes it.
+     - holds
+   * - BIST run and core reset at a boundary with reads in flight
+     - ``bist_hold`` keeps ``re_ready`` low and the probe is masked in the
+       ``bist_drop`` cycle. The probe's flip-flops reset with the
+       canceller, and ``re_ready`` now needs an offered beat after a reset.
+     - holds, with the interface's reset sentence changed
+   * - Last-slot terms pause over the boundary
+     - The probe and any restart run during the pause. The pause check of
+       the bench counted decoder idle time once ``re_ready`` waits for an
+       offered beat.
+     - holds for latency, measurement changed
+   * - ``re_first`` while the old TTI's last beat is still in stage A or B
+     - The probe waits for the held beat. A flush leaves the stage
+       registers alone.
+     - holds
+   * - Matched set taken by TTI n+2 between the probe and the handshake
+     - The match fails at the handshake and the beat is dropped and counted,
+       as the interface's overrun rule gives.
+     - holds
+   * - Set of ``re_tti`` turns FULL between the probe and the handshake
+     - The probe saw no match, so the set matched only after the handshake
+       and the fetch restarted there, about 13 cycles.
+     - broke, fixed by the kept verdict
+   * - Decoder that waits for ``re_ready``, or changes an offered beat
+     - The link stalls, or the probe sees a stale beat.
+     - needed a rule in the interface
+
+The review also asked for a check that no restart follows a handshake,
+for fewer flip-flops and for a cleared slot context of F7 to hold a zero
+product t21 c2. Each finding and its outcome is listed in the next table.
+
+==========================================  ==============================================================
+Finding                                     Outcome
+==========================================  ==============================================================
+decoder's side of the link unstated         stated in *Cumin-MRX interface*, section 4.3
+``re_ready`` waits for an offered beat      pause defined as the wait of an offered beat, link cycles per
+                                            beat and the reset sentence changed in the interface
+set turning FULL after the probe            verdict kept in one flip-flop, rule stated in the
+                                            specification, section 3.5
+restart after a handshake                   the restart is driven by the probe alone, and an assertion
+                                            fails any handshake whose set does not start the queue
+separate register of the offered TTI        ``beat_tti`` follows ``re_tti`` at every edge instead
+product t21 c2 left in a cleared slot       the clear forces c2 = 0 ahead of the product, so t21 c2 is
+                                            0 too, and stage A gives only the rounding term, which the
+                                            shift by cs takes to 0
+==========================================  ==============================================================
+
+Through the sign-off command, with the RTL of commit fc65163 and the bench
+of commit 3c02b94, all twelve runs pass, and every run that takes
+re-encoded beats gives ``cancel_latency_cycles`` 7 or less, ``re_skip`` and
+``overrun`` among them. Coverage reaches 98.75% of lines, and the mutants
+are caught 29 of 30 and 19 of 20 in control logic. The race of a set
+turning FULL between probe and handshake is exercised by no run, since it
+needs a despreader pause of over about 240 cycles at a TTI boundary and a
+decoder that answers at once. No run flushes the queue with reads still in
+flight since the probe came in, so the count of such reads
+(``discard``) is not reached.
+
+3.2 Slot terms of a cut-short TTI (F7)
+--------------------------------------
+
+A set's three slot contexts were written only when a slot's solve ended.
+A TTI cut short by an early ``ds_tti_first`` before its last slot was solved
+therefore cancelled its unsolved slots with the terms that the set's
+previous TTI had left, while the model has no terms there and gives 0
+(``+test=tti_change`` at commit 1efde21, stream-2 word 1013 of group 53).
+The slots are now cleared to c2 = 0 when a TTI takes its set, and a slot
+without terms gives soft symbols of 0, which tell the decoder nothing
+about its bits. The specification, section 3.5, gives the reason. The
+clear uses the path of the terms, because no solve ends in the cycle of a
+claim (every combine waits for the pending solve), and an assertion in
+the buffer checks that. ``+test=tti_change`` passes with the RTL of
+commit b089926 and later.
+
+3.3 Pause while the last terms are formed
+-----------------------------------------
+
+``re_ready`` is held low from the start of the combine of a TTI's last
+symbol until its last slot's terms are stored. The bound of 250 cycles
+from the ``ds_`` transfer of the TTI's last beat to the transfer of a beat
+offered meanwhile is derived from the steps of the RTL in *Cumin-MRX
+interface*, section 4.3. The solve's program takes 184 cycles whatever the
+data. The bench times the first beat offered within 32 cycles of a TTI's
+last ``ds_`` beat (``re_ready_pause_cycles``). With the RTL of commit
+fc65163 and the bench of commit 3c02b94 it gives 233 cycles in
+``+test=workload`` (8 fingers, 15 codes) and 207 to 219 in the other runs.
+The bound's extra cycles for a single finger at full rate and for a
+restarted fetch at the end of the pause are derived, not measured.

@@ -316,15 +316,14 @@ queue does not start with the first word of the matching set, the queue
 is emptied and the fetch restarts there. ``re_ready`` then rises when five
 of that set's words are queued or being read, or at once when no set
 matches. A TTI boundary costs two cycles of the link when the guess was
-right and nine when it was wrong, and a dropped beat takes three cycles.
-The set is the one that the probe found. A set that turns FULL between the
-probe and the handshake is not taken by that beat, which is dropped and
-counted, so the fetch never restarts after a handshake.
+right and about nine when it was wrong, and a dropped beat takes three
+cycles. The set is the one that the probe found. A set that turns FULL
+between the probe and the handshake is not taken by that beat, which is
+dropped and counted, so the fetch never restarts after a handshake.
 
-The bench measures
-``cancel_latency_cycles``, the largest number of cycles from a beat's
-handshake to the handshake of the last output word that carries its
-symbols with ``so_ready`` high, which must be at most 7.
+The bench measures ``cancel_latency_cycles``, the largest number of cycles
+from a beat's handshake to the handshake of the last output word that
+carries its symbols with ``so_ready`` high, which must be at most 7.
 
 Each symbol takes the cancel terms of its own slot, chosen from its index
 3g + j. Groups 53 and 106 hold symbols 159 to 161 and 318 to 320, so they
