@@ -404,7 +404,9 @@ turning FULL between probe and handshake is exercised by no run, since it
 needs a despreader pause of over about 240 cycles at a TTI boundary and a
 decoder that answers at once. No run flushes the queue with reads still in
 flight since the probe came in, so the count of such reads
-(``discard``) is not reached.
+(``discard``) is not reached. The assertion on the queue's head was seen to
+fail in ``+test=re_skip``, in the simulator and in Verilator, on a copy of
+the RTL whose probe never restarts the fetch.
 
 3.2 Slot terms of a cut-short TTI (F7)
 --------------------------------------
@@ -419,8 +421,10 @@ without terms gives soft symbols of 0, which tell the decoder nothing
 about its bits. The specification, section 3.5, gives the reason. The
 clear uses the path of the terms, because no solve ends in the cycle of a
 claim (every combine waits for the pending solve), and an assertion in
-the buffer checks that. ``+test=tti_change`` passes with the RTL of
-commit b089926 and later.
+the buffer checks that. The assertion was seen to fail in
+``+test=tti_change`` on a copy of the RTL that applies it to every cycle
+with terms. ``+test=tti_change`` passes with the RTL of commit b089926 and
+later.
 
 3.3 Pause while the last terms are formed
 -----------------------------------------
