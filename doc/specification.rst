@@ -368,13 +368,16 @@ starts with an estimate and with the set copied at the last copy point.
 
 A BIST run takes the buffer from the datapath. The controller stops both
 inputs and the prefetch, waits until the write and read pipelines are
-empty, and holds ``A_MEN`` and ``A_BIST_MEN`` at 0 in the cycle before and
+empty, lets a slot's solve that is waiting or running end and store its
+terms, and holds ``A_MEN`` and ``A_BIST_MEN`` at 0 in the cycle before and
 the cycle after every change of ``A_BIST_EN``, as the macro's datasheet
 requires. The SRAM wrapper asserts that rule, because the macro's model
 does not check it. The scheduled TTI in progress and the TTIs held in the
 buffer are dropped and counted, and the datapath resumes at the next
 ``ds_tti_first`` and ``re_first``. Re-encoded beats that arrive before that
 ``re_first`` belong to a dropped TTI and are dropped without counting.
+A run that starts while a solve is pending therefore keeps ``mbist_busy``
+high for the rest of that solve, up to 184 cycles, before the March test.
 
 The registers, the commit rule, the set states and the counters are
 specified in *Cumin-MRX interface*.
