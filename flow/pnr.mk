@@ -260,25 +260,33 @@ VIEWS_DIR     ?= $(PNR_DIR)/views
 VIEWS_WORK    ?= $(VIEWS_DIR)_work
 VIEWS_SIGNOFF ?= $(PNR_ROOT)/build/signoff
 VIEWS_PORT    ?= so_valid
+VIEWS_SHOWN   ?= so_valid so_data[0] re_ready ds_valid re_valid re_first
+VIEWS_STA     ?= sta
 VIEWS_ODB     := $(PNR_RESULTS)/6_final.odb
 VIEWS_SRAM    := RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_BAD     := $(PNR_ROOT)/tests/cases/bad_views
 
 # The SRAM's fast view is characterized at -55 C.
 VIEWS_SRAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
+VIEWS_LIBS = $(PNR_LIB)/sg13g2_stdcell_$(1).lib $(PNR_LIB)/$(VIEWS_SRAM)_$(or $(VIEWS_SRAM_CORNER_$(1)),$(1)).lib
 
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cumin_mrx_$(corner).spef)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cumin_mrx_$(corner).lib)
-VIEWS_LAYOUT  := $(addprefix $(VIEWS_DIR)/cumin_mrx,.gds .def .v)
+VIEWS_LAYOUT  := $(addprefix $(VIEWS_DIR)/cumin_mrx,.gds .def)
+VIEWS_NETLIST := $(addprefix $(VIEWS_DIR)/cumin_mrx,.v _physical.v)
 VIEWS_SDC     := $(addprefix $(VIEWS_DIR)/cumin_mrx,_func.sdc _shift.sdc)
-VIEWS_FILES   := $(VIEWS_LAYOUT) $(VIEWS_SDC) $(VIEWS_DIR)/cumin_mrx.lef $(VIEWS_SPEF) $(VIEWS_LIBERTY)
+VIEWS_RULES   := $(foreach rule,trunk padding reserved,$(VIEWS_DIR)/cumin_mrx_rule_$(rule).txt)
+VIEWS_FILES   := $(VIEWS_DIR)/cumin_mrx.odb $(VIEWS_LAYOUT) $(VIEWS_NETLIST) $(VIEWS_SDC) $(VIEWS_DIR)/cumin_mrx.lef \
+                 $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_RULES)
+VIEWS_CHECKS  := $(VIEWS_WORK)/abstract_check.txt $(VIEWS_WORK)/timing_model_check.txt $(VIEWS_WORK)/port_check.txt
 
 .PHONY: views
 
 views: $(VIEWS_DIR)/manifest.txt
 	for file in $(VIEWS_FILES) $<; do test -s $$file || { echo "views: $$file missing"; exit 1; }; done
 	cd $(VIEWS_DIR) && sha256sum --quiet --check manifest.txt
-	grep -h -E "^(total|FIGURE|VERDICT)" $(VIEWS_WORK)/abstract_check.txt $(VIEWS_WORK)/timing_model_check.txt
+	grep -h -E "^(total|FIGURE|VERDICT)" $(VIEWS_CHECKS) $(VIEWS_RULES)
 
 # Layout copies
 # A file older than the routed database belongs to an earlier run.
@@ -287,9 +295,29 @@ $(VIEWS_LAYOUT): $(VIEWS_DIR)/cumin_mrx.%: $(PNR_RESULTS)/6_final.% $(VIEWS_ODB)
 	mkdir -p $(@D)
 	cp $< $@
 
+$(VIEWS_DIR)/cumin_mrx.odb: $(VIEWS_ODB)
+	mkdir -p $(@D)
+	cp $< $@
+
 $(VIEWS_DIR)/cumin_mrx_%.sdc: $(PNR_ROOT)/constraints/cumin_mrx_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
+
+# Netlists
+# Fill and antenna cells drive nothing and stay out of the netlist for
+# simulation and timing. The physical netlist keeps every cell and its
+# supply pins, and must fail the same test. The timer's copy keeps every
+# cell without supply pins, so that the extraction's diode nets find theirs.
+VIEWS_NO_FUNCTION = grep -q -E '^ *sg13g2_(fill|decap|antenna)'
+
+$(VIEWS_NETLIST) $(VIEWS_WORK)/cumin_mrx_timing.v &: $(VIEWS_ODB) $(PNR_FLOW)/save_netlist.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	ODB_FILE=$(VIEWS_ODB) NETLIST_FILE=$(VIEWS_DIR)/cumin_mrx.v PHYSICAL_NETLIST_FILE=$(VIEWS_DIR)/cumin_mrx_physical.v \
+	  TIMING_NETLIST_FILE=$(VIEWS_WORK)/cumin_mrx_timing.v \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/save_netlist.tcl \
+	  > $(VIEWS_WORK)/netlist.log 2>&1 || { tail -20 $(VIEWS_WORK)/netlist.log; exit 1; }
+	$(VIEWS_NO_FUNCTION) $(VIEWS_DIR)/cumin_mrx_physical.v
+	! $(VIEWS_NO_FUNCTION) $(VIEWS_DIR)/cumin_mrx.v
 
 # Parasitics
 # Sign-off's extraction is taken from the newest run that judged this DEF,
@@ -303,28 +331,49 @@ $(VIEWS_DIR)/cumin_mrx_%.spef: $(VIEWS_ODB)
 	  fi; \
 	done; \
 	source=$${source:-$(PNR_RESULTS)/6_final.spef}; \
-	echo "$* $${source#$(PNR_ROOT)/}" > $(VIEWS_WORK)/spef_$*.txt && cp $$source $@
+	echo "$* $$source" > $(VIEWS_WORK)/spef_$*.txt && cp $$source $@
+
+# Rule reports
+# The three reports of the rules target, on the DEF of these views
+VIEWS_RULE_trunk    := rule_trunk.py
+VIEWS_RULE_padding  := rule_padding.py
+VIEWS_RULE_reserved := reserved_tracks.py
+
+$(VIEWS_DIR)/cumin_mrx_rule_%.txt: $(PNR_RESULTS)/6_final.def $(PNR_DIR)/settings.env
+	mkdir -p $(@D)
+	$(PNR_CHECK_ENV) && openroad -python -exit -no_splash $(PNR_ROOT)/scripts/$(VIEWS_RULE_$*) \
+	  --def $< --lef $(PNR_LEFS) > $@.new 2>&1 || { grep -E "^(FAIL|VERDICT)" $@.new; exit 1; }
+	grep -q "^VERDICT PASS" $@.new
+	mv $@.new $@
 
 # LEF abstract
 # The check must fail on the tool's own abstract, which obstructs the
-# reserved tracks, before it passes the edited one.
+# reserved tracks, and on a copy whose pins break the pin table, before it
+# passes the edited one.
 VIEWS_ABSTRACT = $(VIEWS_WORK)/cumin_mrx_raw.lef
 VIEWS_SHAPES   = $(VIEWS_WORK)/pin_shapes.txt
-VIEWS_LEF_CHECK = python3 $(PNR_ROOT)/scripts/abstract_lef.py check --shapes $(VIEWS_SHAPES) \
-  --netlist $(PNR_RESULTS)/6_final.v --lef
+VIEWS_LEF_CHECK = python3 $(PNR_ROOT)/scripts/abstract_lef.py check --netlist $(VIEWS_DIR)/cumin_mrx.v
 
-$(VIEWS_DIR)/cumin_mrx.lef: $(VIEWS_ODB) $(PNR_RESULTS)/6_final.v $(PNR_FLOW)/abstract.tcl \
-  $(PNR_ROOT)/scripts/abstract_lef.py $(PNR_DIR)/settings.env
+$(VIEWS_DIR)/cumin_mrx.lef: $(VIEWS_ODB) $(VIEWS_DIR)/cumin_mrx.v $(PNR_FLOW)/abstract.tcl \
+  $(PNR_ROOT)/scripts/abstract_lef.py $(PNR_ROOT)/scripts/bad_views.py $(VIEWS_BAD)/pin_edits.txt \
+  $(VIEWS_BAD)/expected_pins.txt $(PNR_DIR)/settings.env
 	mkdir -p $(@D) $(VIEWS_WORK)
 	$(PNR_CHECK_ENV) && ODB_FILE=$(VIEWS_ODB) RAW_LEF=$(VIEWS_ABSTRACT) PIN_SHAPES=$(VIEWS_SHAPES) \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/abstract.tcl \
 	  > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
 	python3 $(PNR_ROOT)/scripts/abstract_lef.py obs --raw $(VIEWS_ABSTRACT) --shapes $(VIEWS_SHAPES) \
 	  --out $(VIEWS_WORK)/cumin_mrx.lef
-	! $(VIEWS_LEF_CHECK) $(VIEWS_ABSTRACT) > $(VIEWS_WORK)/abstract_check_raw.txt
+	$(PNR_CHECK_ENV) && ! $(VIEWS_LEF_CHECK) --shapes $(VIEWS_SHAPES) --lef $(VIEWS_ABSTRACT) \
+	  > $(VIEWS_WORK)/abstract_check_raw.txt
 	grep -q "FAIL  Metal5 obstructions cover" $(VIEWS_WORK)/abstract_check_raw.txt
-	$(VIEWS_LEF_CHECK) $(VIEWS_WORK)/cumin_mrx.lef > $(VIEWS_WORK)/abstract_check.txt \
-	  || { cat $(VIEWS_WORK)/abstract_check.txt; exit 1; }
+	python3 $(PNR_ROOT)/scripts/bad_views.py pins --lef $(VIEWS_WORK)/cumin_mrx.lef --shapes $(VIEWS_SHAPES) \
+	  --edits $(VIEWS_BAD)/pin_edits.txt --out-lef $(VIEWS_WORK)/bad_pins.lef --out-shapes $(VIEWS_WORK)/bad_pin_shapes.txt
+	$(PNR_CHECK_ENV) && ! $(VIEWS_LEF_CHECK) --shapes $(VIEWS_WORK)/bad_pin_shapes.txt --lef $(VIEWS_WORK)/bad_pins.lef \
+	  > $(VIEWS_WORK)/abstract_check_bad_pins.txt
+	while read -r line; do grep -q -F "$$line" $(VIEWS_WORK)/abstract_check_bad_pins.txt || \
+	  { echo "bad_views pins: no '$$line'"; exit 1; }; done < $(VIEWS_BAD)/expected_pins.txt
+	$(PNR_CHECK_ENV) && $(VIEWS_LEF_CHECK) --shapes $(VIEWS_SHAPES) --lef $(VIEWS_WORK)/cumin_mrx.lef \
+	  > $(VIEWS_WORK)/abstract_check.txt || { cat $(VIEWS_WORK)/abstract_check.txt; exit 1; }
 	cat $(VIEWS_WORK)/abstract_check.txt
 	cp $(VIEWS_WORK)/cumin_mrx.lef $@
 
@@ -339,12 +388,12 @@ $(VIEWS_WORK)/cumin_mrx_func_model.sdc: $(PNR_ROOT)/constraints/cumin_mrx_func.s
 	! grep -q set_driving_cell $@
 
 VIEWS_MODEL = CORNER=$(1) ODB_FILE=$(VIEWS_ODB) SPEF_FILE=$(VIEWS_DIR)/cumin_mrx_$(1).spef \
-  MODEL_LIB_FILES="$(PNR_LIB)/sg13g2_stdcell_$(1).lib $(PNR_LIB)/$(VIEWS_SRAM)_$(or $(VIEWS_SRAM_CORNER_$(1)),$(1)).lib" \
+  MODEL_LIB_FILES="$(call VIEWS_LIBS,$(1))" \
   SDC_FILE=$(VIEWS_WORK)/cumin_mrx_func_model.sdc LIB_FILE=$(VIEWS_WORK)/cumin_mrx_$(1).lib \
   $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/timing_model.tcl \
   > $(VIEWS_WORK)/timing_model_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/timing_model_$(1).log; exit 1; }
 
-VIEWS_LIB_CHECK = python3 $(PNR_ROOT)/scripts/timing_model_check.py --port $(VIEWS_PORT)
+VIEWS_LIB_CHECK = python3 $(PNR_ROOT)/scripts/timing_model_check.py order --port $(VIEWS_PORT)
 
 # The abstract's session comes first, so that PNR_THREADS bounds the
 # target under make -j too.
@@ -359,8 +408,47 @@ $(VIEWS_LIBERTY) &: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/cumin_mrx_func_mode
 	cat $(VIEWS_WORK)/timing_model_check.txt
 	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/cumin_mrx_$(corner).lib) $(VIEWS_DIR)
 
-$(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
+# Port paths of the models against the routed block
+# The timer that sign-off uses times each model in a wrapper, as the chip
+# will, and the routed block from its netlist with the views' extraction,
+# both under the functional SDC, one corner a session. The block's three
+# sessions take a thread each and run side by side. The check compares
+# the block with sign-off's own slack at every output, and must fail with
+# the fast model against the slow block. scan_in and the resets are left
+# out, because the SDC times them by exceptions that the models drop.
+VIEWS_WRAPPER = $(VIEWS_WORK)/cumin_mrx_chip.v
+VIEWS_PORT_TIMING = LIB_FILES="$(2)" NETLIST_FILE=$(3) TOP=$(4) $(if $(5),SPEF_FILE=$(5)) \
+  SDC_FILE=$(PNR_ROOT)/constraints/cumin_mrx_func.sdc PORT_TIMING=$(VIEWS_WORK)/ports_$(1).txt \
+  $(VIEWS_STA) -no_splash -exit $(PNR_FLOW)/port_timing.tcl > $(VIEWS_WORK)/ports_$(1).log 2>&1 \
+  || { tail -20 $(VIEWS_WORK)/ports_$(1).log; exit 1; }
+VIEWS_MODEL_PORTS = $(call VIEWS_PORT_TIMING,model_$(1),$(PNR_LIB)/sg13g2_stdcell_$(1).lib $(VIEWS_DIR)/cumin_mrx_$(1).lib,$(VIEWS_WRAPPER),cumin_mrx_chip)
+VIEWS_BLOCK_PORTS = $(call VIEWS_PORT_TIMING,block_$(1),$(call VIEWS_LIBS,$(1)),$(VIEWS_WORK)/cumin_mrx_timing.v,cumin_mrx,$(VIEWS_DIR)/cumin_mrx_$(1).spef)
+
+# Sign-off's timing facts of the run whose extraction the views took
+VIEWS_FACTS = $$(sed -n 's|^$(1) \(.*\)/parasitics/$(1)\.spef$$|\1/timing/func/$(1)/sta.tsv|p' $(VIEWS_WORK)/spef_$(1).txt)
+VIEWS_PORT_CHECK = python3 $(PNR_ROOT)/scripts/timing_model_check.py ports --corner $(1) \
+  --reference $(VIEWS_WORK)/ports_block_$(1).txt --model $(VIEWS_WORK)/ports_model_$(2).txt \
+  --signoff=$(call VIEWS_FACTS,$(1)) --skip 'scan_in*' 'rst_*' --port $(foreach port,$(VIEWS_SHOWN),'$(port)')
+
+$(VIEWS_WORK)/port_check.txt: $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_DIR)/cumin_mrx.v $(VIEWS_WORK)/cumin_mrx_timing.v \
+  $(PNR_FLOW)/port_timing.tcl $(PNR_ROOT)/scripts/timing_model_check.py $(PNR_ROOT)/constraints/cumin_mrx_func.sdc \
+  $(VIEWS_BAD)/expected_ports.txt
+	python3 $(PNR_ROOT)/scripts/timing_model_check.py wrapper --netlist $(VIEWS_DIR)/cumin_mrx.v --out $(VIEWS_WRAPPER)
+	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_MODEL_PORTS,$(corner)) &&) true
+	pids=; $(foreach corner,$(VIEWS_CORNERS),{ $(call VIEWS_BLOCK_PORTS,$(corner)); } & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	! $(call VIEWS_PORT_CHECK,slow_1p08V_125C,fast_1p32V_m40C) > $(VIEWS_WORK)/port_check_swapped.txt
+	while read -r line; do grep -q -F "$$line" $(VIEWS_WORK)/port_check_swapped.txt || \
+	  { echo "bad_views ports: no '$$line'"; exit 1; }; done < $(VIEWS_BAD)/expected_ports.txt
+	status=0; \
+	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_PORT_CHECK,$(corner),$(corner)) > $(VIEWS_WORK)/port_check_$(corner).txt || status=1;) \
+	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/port_check_$(corner).txt) > $@.new; cat $@.new; \
+	grep -q "^VERDICT FAIL" $@.new && status=1; \
+	[ $$status = 0 ] && mv $@.new $@
+
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	{ echo "# cumin_mrx hand-off views from $(patsubst $(PNR_ROOT)/%,%,$(VIEWS_ODB))"; \
-	  sed 's/^/# parasitics /' $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/spef_$(corner).txt); \
+	  sed 's|^|# parasitics |; s| $(PNR_ROOT)/| |' $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/spef_$(corner).txt); \
+	  grep -h "^VERDICT" $(VIEWS_CHECKS) | sort | uniq -c | sed 's|^ *|# checks |'; \
 	  cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_FILES)); } > $@.new
 	mv $@.new $@

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -12,6 +13,19 @@ TRACK_LAYER = "Metal5"
 OPEN_LAYER = "TopMetal2"
 SUPPLY_LAYER = "TopMetal1"
 GROUPS = ["bus_in_", "bus_out_", "ds_", "so_", "re_", "s_axi_", "mbist_", "scan_", "rst_", "clk_"]
+
+# Pin placement by port group: groups, edge, layer, place, pins
+PLACEMENT = [
+    (("ds_",), "west", "Metal3", "below the north band", 62),
+    (("bus_in_",), "west", "Metal3", "level with the north band", 144),
+    (("so_", "re_"), "east", "Metal3", "below the north band", 114),
+    (("bus_out_",), "east", "Metal3", "level with the north band", 144),
+    (("clk_",), "north", "Metal4", "mid-width", 3),
+    (("rst_", "s_axi_", "mbist_", "scan_"), "north", "Metal2", "within 600 um of mid-width", 122),
+]
+NORTH_SPREAD = 600000
+CLOCK_OFFSETS = {"clk_cfg": -20000, "clk_core": 0, "clk_bus": 20000}
+CLOCK_SLACK = 500
 
 
 def nm(text):
@@ -216,6 +230,77 @@ def write_obstructions(args):
 # Check
 # =============================================================================
 
+def north_band():
+    """South edge of the north band, from the floorplan settings, in nm."""
+    names = ["MARGIN_Y", "SRAM_ROWS", "SRAM_HEIGHT", "CHANNEL_HEIGHT", "ROW_GAP"]
+    missing = [name for name in names if name not in os.environ]
+    if missing:
+        sys.exit(f"abstract_lef: floorplan settings {' '.join(missing)} not in the environment")
+    value = {name: float(os.environ[name]) for name in names}
+    return round(1000 * (value["MARGIN_Y"] + value["SRAM_ROWS"] * value["SRAM_HEIGHT"]
+                         + 2 * value["CHANNEL_HEIGHT"] + 2 * value["ROW_GAP"]))
+
+
+def edge_of(shape, size):
+    layer, x1, y1, x2, y2 = shape
+    edges = [edge for edge, touches in (("west", x1 == 0), ("east", x2 == size[0]),
+                                         ("south", y1 == 0), ("north", y2 == size[1])) if touches]
+    return edges[0] if len(edges) == 1 else "inside" if not edges else "corner"
+
+
+def check_placement(pins, signal, size, failures):
+    """Edge, layer and place of every signal pin against the pin table."""
+    band = north_band()
+    middle = size[0] / 2
+    print(f"placement rule: north band from y = {um(band)} um, mid-width x = {um(middle)} um")
+    print(f"{'edge':6} {'groups':28} {'pins':>5} {'rule':>5}  {'layer':7} span along the edge, um")
+    placed = set()
+    for prefixes, edge, layer, place, count in PLACEMENT:
+        members = sorted(name for name in signal if name.startswith(prefixes))
+        placed.update(members)
+        along = []
+        for name in members:
+            for shape in pins[name]["shapes"]:
+                found = edge_of(shape, size)
+                _, x1, y1, x2, y2 = shape
+                if found != edge:
+                    failures.append(f"pin {name} lies on the {found} edge, its group on the {edge}")
+                if shape[0] != layer:
+                    failures.append(f"pin {name} is on {shape[0]}, its group on {layer}")
+                if place == "below the north band" and y2 > band:
+                    failures.append(f"pin {name} at y = {um(y1)} um is not below the north band")
+                elif place == "level with the north band" and y1 < band:
+                    failures.append(f"pin {name} at y = {um(y1)} um is not level with the north band")
+                elif place == "within 600 um of mid-width" and max(abs(x1 - middle), abs(x2 - middle)) > NORTH_SPREAD:
+                    failures.append(f"pin {name} at x = {um(x1)} um is more than 600 um from mid-width")
+                elif place == "mid-width":
+                    offset = (x1 + x2) / 2 - middle
+                    wanted = CLOCK_OFFSETS.get(name)
+                    if wanted is None or abs(offset - wanted) > CLOCK_SLACK:
+                        failures.append(f"pin {name} at {um(offset)} um from mid-width")
+                along += [x1, x2] if edge in ("north", "south") else [y1, y2]
+        if len(members) != count:
+            failures.append(f"{edge} edge holds {len(members)} pins of {' '.join(prefixes)}, the pin table {count}")
+        span = f"{um(min(along))} to {um(max(along))}" if along else "-"
+        print(f"{edge:6} {' '.join(prefixes):28} {len(members):5} {count:5}  {layer:7} {span}")
+    for name in sorted(signal - placed):
+        failures.append(f"pin {name} belongs to no port group of the placement")
+
+
+def supply_figures(pins, failures):
+    for name in ("VDD", "VSS"):
+        if name not in pins:
+            continue
+        straps = sorted(pins[name]["shapes"], key=lambda shape: shape[1])
+        widths = sorted({shape[3] - shape[1] for shape in straps})
+        pitches = sorted({b[1] - a[1] for a, b in zip(straps, straps[1:])})
+        print(f"FIGURE supply {name} {len(straps)} straps on {' '.join(sorted({shape[0] for shape in straps}))},"
+              f" {'/'.join(um(width) for width in widths)} um wide, pitch {'/'.join(um(p) for p in pitches)} um,"
+              f" first at x = {um(straps[0][1])} um")
+        if len(pitches) > 1:
+            failures.append(f"supply pin {name} straps are not evenly spaced")
+
+
 def check(args):
     die, track, shapes, kinds = read_shapes(args.shapes)
     size, pins, obstructions = read_lef(args.lef)
@@ -265,6 +350,10 @@ def check(args):
             failures.append(f"supply pin {name} missing")
         elif {shape[0] for shape in pins[name]["shapes"]} != {SUPPLY_LAYER}:
             failures.append(f"supply pin {name} not on {SUPPLY_LAYER} alone")
+    supply_figures(pins, failures)
+
+    # Pin placement
+    check_placement(pins, signal, size, failures)
 
     # Obstructions
     die_area = (die[2] - die[0]) * (die[3] - die[1])
