@@ -30,17 +30,20 @@ export LOAD_ADDITIONAL_FILES = 0
 # Floorplan
 # =============================================================================
 
-# Plan sizes in um. The side regions and the north band set the outline;
-# scripts/outline.py sizes them from the synthesized cell area at 52%.
+# Plan sizes in um. scripts/outline.py sized the outline from the
+# synthesized cell area at 52%. Within it the column gap is 80 um, so that
+# the wiring between the pin channels and the north band fits, and the east
+# region is 60 um wider than sized, because its placement was the densest.
+# Both widths come from the west region (run 015).
 export SRAM_WIDTH         = 784.48
 export SRAM_HEIGHT        = 191.34
 export SRAM_ROWS          = 5
-export COLUMN_GAP         = 40
+export COLUMN_GAP         = 80
 export CHANNEL_HEIGHT     = 80
 export ROW_GAP            = 2
 export MACRO_HALO         = 4
-export WEST_WIDTH         = 672
-export EAST_WIDTH         = 381
+export WEST_WIDTH         = 572
+export EAST_WIDTH         = 441
 export NORTH_HEIGHT       = 446.04
 export TARGET_UTILIZATION = 0.52
 

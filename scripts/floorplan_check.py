@@ -572,10 +572,11 @@ def main():
         flops_here = [inst for inst in stages if inst.getMaster().getName().startswith("sg13g2_sdf")]
         lengths.append(len(flops_here))
 
-        # A change of clock or edge needs a lockup latch clocked low by the
-        # launching clock. A falling-edge stage must never follow a rising
-        # one of the same clock, as it would take that stage's bit in the
-        # same cycle.
+        # A change of clock needs a lockup latch clocked low by the launching
+        # clock. From the falling to the rising edge of one clock the bit
+        # arrives half a period before it is taken, so no latch is needed. A
+        # falling-edge stage must never follow a rising one of the same
+        # clock, as it would take that stage's bit in the same cycle.
         previous, latch = None, None
         for inst in stages:
             if inst.getMaster().getName().startswith(LOCKUP_MASTER):
@@ -586,9 +587,12 @@ def main():
             if previous is not None and previous[1] != domain:
                 changes += 1
                 change = f"chain {chain} {domain_name(previous[1])} to {domain_name(domain)} at {inst.getName()}"
-                if latch is None:
+                half_period = previous[1] is not None and domain is not None \
+                    and previous[1][0] == domain[0] and previous[1][1] and not domain[1]
+                if latch is None and not half_period:
                     missing.append(change + " without latch")
-                elif previous[1] is not None and clock_domain(latch.findITerm("GATE_N")) != (previous[1][0], False):
+                elif latch is not None and previous[1] is not None \
+                        and clock_domain(latch.findITerm("GATE_N")) != (previous[1][0], False):
                     missing.append(change + " with the latch on another clock")
                 if previous[1] is not None and domain is not None and previous[1][0] == domain[0] \
                         and not previous[1][1] and domain[1]:
