@@ -658,7 +658,7 @@ bottom edge. Rows 0, 2 and 4 are mirrored (MX) to turn their pins north.
 
 The SRAM block's size follows from the macro of 784.48 x 191.34 um.
 
-* Width: 2 x 784.48 + 40 (column gap) = 1,608.96 um.
+* Width: 2 x 784.48 + 80 (column gap) = 1,648.96 um.
 * Height: 5 x 191.34 + 2 x 80 (pin channels) + 2 x 2 (back-to-back gaps)
   = 1,120.70 um.
 
@@ -670,23 +670,34 @@ regions of the block are listed below.
 ================  =======================================  ======================================================
 Region            Size                                     Contents
 ================  =======================================  ======================================================
-SRAM block        1,608.96 x 1,120.70 um                   rows south to north: row 0 MX, channel 1, row 1 R0,
+SRAM block        1,648.96 x 1,120.70 um                   rows south to north: row 0 MX, channel 1, row 1 R0,
                                                            row 2 MX, channel 2, row 3 R0, row 4 MX
 Pin channels      two of 80 um, and the band above row 4   input and capture registers, write bus on Metal3,
                                                            read bus on Metal5
-West region       672 um wide, below the north band        ingress, combiner
-East region       381 um wide, below the north band        canceller, egress
+West region       572 um wide, below the north band        ingress, combiner
+East region       441 um wide, below the north band        canceller, egress
 North band        446 um high, full width                  estimator and precoder, registers, BIST, feedthrough
                                                            rank at mid-width, stream-1 and cancel-term links
                                                            from west to east
 ================  =======================================  ======================================================
 
-The width is 672 + 1,608.96 + 381 = 2,662 um of core plus the core
+The width is 572 + 1,648.96 + 441 = 2,662 um of core plus the core
 margins, and the height is 1,120.70 + 446 = 1,567 um of core. The regions
 are sized by their content rather than symmetrically, because the
 estimator, precoder and combiner hold most of the registers. Each region
 gets a cell-area budget from the first synthesis, and the floorplan check
 holds each region to it.
+
+The outline was sized with a column gap of 40 um, a west region of 672 um
+and an east region of 381 um. Global routing of that floorplan overflowed
+by 11,068 tracks, vertically in the gap and horizontally in channel 2,
+and the east region was placed at 81% (review finding R9). The widths above
+keep the outline: the gap takes 40 um and the east region 60 um from the
+west region, whose placement stays near 62%. The wiring between the
+channels and the north band then fits the gap, and the overflow halves.
+What remains lies in the two pin channels, where the nets of the macro
+pins, the write and BIST buses and the read words share 72 um of height.
+The trials and their figures are given in the run records.
 
 The outline is fixed at RTL freeze so that the standard-cell area of the
 synthesized netlist, scan flip-flops included, is 52% of the core area
@@ -771,7 +782,12 @@ taps. clk_cfg and clk_bus have short trunks to their sinks in the north
 band. The macros' clock pins hang on the register tree of their channel,
 so that the capture registers see the macro clock with little skew. Clock
 gates use ``sg13g2_slgcp_1`` with their scan enable tied to ``scan_en``.
-The measured insertion delays and skews are given in the run records.
+The taps lie at different distances from the root, and a branch behind a
+clock gate has one or two stages more than a free one. Every branch whose
+leaves all arrive early therefore gets buffers ahead of it, from the taps
+down to the leaf drivers, until all register leaves of clk_core lie within
+0.35 ns of each other at the slow corner, the skew goal of the block. The
+measured insertion delays and skews are given in the run records.
 
 8.4 Power grid
 --------------
@@ -837,12 +853,15 @@ The reported figures are given in the run records.
 The block has full scan with eight chains, each from ``scan_in[k]`` to
 ``scan_out[k]``. The chains are stitched by location after the first
 global placement and balanced to within a few flip-flops. A chain that
-changes clock domain or clock edge does so through a lockup latch
-(``sg13g2_dllrq_1``). In each chain the falling-edge flip-flops (the
-SRAM input registers) come first, right after ``scan_in``. A chain thus
-never passes from a rising-edge flip-flop to a falling-edge one of the
-same clock, which would make the falling-edge flip-flop copy its
-predecessor instead of holding a bit of its own. ``scan_mode`` bypasses the reset synchronizers, so
+changes clock domain does so through a lockup latch (``sg13g2_dllrq_1``).
+In each chain the falling-edge flip-flops (the SRAM input registers) come
+first, right after ``scan_in``. A chain thus never passes from a
+rising-edge flip-flop to a falling-edge one of the same clock, which would
+make the falling-edge flip-flop copy its predecessor instead of holding a
+bit of its own. From the falling to the rising edge of one clock the bit
+arrives half a period before it is taken, so that change has no latch. A
+latch open on the low phase there would take the bit as it opens and
+borrow time, which reads as a setup slack of exactly zero. ``scan_mode`` bypasses the reset synchronizers, so
 that the resets come straight from the ports in test. Clock gates take
 ``scan_en`` on their test enable, so they pass every shift edge.
 ``scan_en`` gets a buffer tree. Shift runs at 25 MHz with all clocks in
