@@ -194,7 +194,7 @@ def check_ports(args):
     skipped = sorted({key[0] for key in set(reference) | set(model)
                       if any(fnmatch.fnmatch(key[0], pattern) for pattern in args.skip)})
 
-    # Model's excess over the routed block: positive where it is later
+    # Model's excess over the routed block: positive where it is pessimistic
     excess = {}
     for key in sorted(set(reference) | set(model)):
         if key[0] in skipped:
@@ -210,9 +210,9 @@ def check_ports(args):
 
     print(f"corner {args.corner}: {len(excess)} port figures compared, {len(skipped)} ports left out "
           f"({' '.join(args.skip)})")
-    print(f"tolerance: model at most {OPTIMISTIC_NS:.3f} ns earlier, at most {PESSIMISTIC_NS['output']:.3f} ns"
-          f" later at an output and {PESSIMISTIC_NS['input']:.3f} ns at an input")
-    print(f"{'group':10} {'kind':16} {'figures':>7} {'least':>8} {'most':>8}  ns, model less routed block")
+    print(f"tolerance: model at most {OPTIMISTIC_NS:.3f} ns optimistic, at most {PESSIMISTIC_NS['output']:.3f} ns"
+          f" pessimistic at an output and {PESSIMISTIC_NS['input']:.3f} ns at an input")
+    print(f"{'group':10} {'kind':16} {'figures':>7} {'least':>8} {'most':>8}  ns, positive where the model is pessimistic")
     by_group = defaultdict(list)
     for key, value in excess.items():
         by_group[(group_of(key[0]), key[1])].append(value)
@@ -224,9 +224,9 @@ def check_ports(args):
     if outside:
         failures.append(f"{len(outside)} of {len(excess)} port figures outside the tolerance, the largest:")
     for (name, direction, clock, edge), value in sorted(outside, key=lambda item: -abs(item[1]))[:20]:
-        side = "earlier" if value < 0 else "later"
+        side = "optimistic" if value < 0 else "pessimistic"
         kind = "clock-to-output" if direction == "output" else "setup"
-        failures.append(f"{name} {edge} {kind} on {clock}: model {abs(value):.4f} ns {side} than the block")
+        failures.append(f"{name} {edge} {kind} on {clock}: model {abs(value):.4f} ns {side}")
 
     # Listed ports, as the chip sees them
     print("port          kind             clock     edge  block     model     ns")
