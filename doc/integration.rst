@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  what the chip needs to place, feed and time the block
+.. ---------------------------------------------------------------------------
+
 =============================
 Cumin-MRX integration notes
 =============================
@@ -5,101 +9,152 @@ Cumin-MRX integration notes
 1. Block
 ========
 
-``cumin_mrx`` is a hard block of about 2,310 x 1,360 um with one instance
-in the chip. It uses routing layers Metal1 to Metal5 and TopMetal1, leaves
-TopMetal2 to the chip, and is fed over its TopMetal1 supply pins. Its
-design, floorplan and targets are given in *Cumin-MRX specification*, and
-its ports and registers in *Cumin-MRX interface*. Figures below that rest
-on the layout are given in the run records.
+``cumin_mrx`` is a hard block with one instance in the chip. It routes on
+Metal1 to Metal5, takes TopMetal1 for its supply pins and leaves TopMetal2
+to the chip. Its function, floorplan and targets are given in *Cumin-MRX
+specification*, and its ports, registers and links in *Cumin-MRX
+interface*. These notes give what the chip must provide and observe.
+
+Figures taken from a layout name their run. Run 014 is a routed layout
+made before commit 13e1461 took the lockup latch out of scan chain 5, and
+sign-off judged only its slack, electrical limits and clocks. Run 013 is
+the last layout with a whole sign-off run. Figures marked with a dagger
+(†) depend on the floorplan and will change with the final layout.
+
+1.1 Outline
+-----------
+
+The outline of the abstract is given below.
+
+===========================  ================================================
+Item                         Value
+===========================  ================================================
+Size (LEF ``SIZE``)          2,672.64 x 1,576.26 um, origin at the lower left
+Class                        ``BLOCK``, no symmetry given
+Core                         (5.28, 3.78) to (2,667.36, 1,572.48) um
+Placement grid               origin on a multiple of 0.42 um in y
+Orientation                  R0, for which the pin table of section 3 holds
+===========================  ================================================
+
+The y grid keeps the block's Metal5 tracks on the chip's, so that the
+reserved tracks of section 5 can carry chip nets. The die height is a
+multiple of 0.42 um too, so a mirrored copy also stays on that grid, but
+the pin edges then change.
 
 2. Views
 ========
 
-The block's make flow builds the views below from a clean checkout. They
-are listed with their use at chip level.
+``make views`` builds the hand-off set from the routed database into
+``views/`` beside the layout's results. It is also the last step of
+``make signoff``. The files are listed below.
 
-==================  ==================================================  ===============================
-View                Content                                             Used for
-==================  ==================================================  ===============================
-Routed database     placed and routed block, with its DEF               chip assembly, ECOs, reports
-GDS                 full layout with the ten SRAM macros merged in      chip GDS merge, DRC, LVS
-LEF abstract        outline, signal pins (the 144 feedthrough pins on   chip floorplan and routing
-                    each side among them), TopMetal1 supply pins,
-                    obstructions
-Netlist             Verilog of the routed block, macros as instances    chip LVS, simulation, timing
-SPEF                parasitics at the slow, typical and fast corners    chip timing
-SDC                 one file each for modes func and shift              chip constraints and budgets
-Liberty             timing model at the slow, typical and fast corners  chip timing
-Rule reports        the three manufacturability figures                 chip rule sign-off
-==================  ==================================================  ===============================
+===================================  ===========================================================
+File                                 Content
+===================================  ===========================================================
+``cumin_mrx.odb``                    routed database
+``cumin_mrx.def``                    routed block
+``cumin_mrx.gds``                    full layout, SRAMs merged in
+``cumin_mrx.lef``                    abstract with pins, antenna data and obstructions
+``cumin_mrx.v``                      netlist for simulation and timing, without fill and antenna
+                                     cells
+``cumin_mrx_physical.v``             netlist with every cell and its supply pins, for LVS
+``cumin_mrx_func.sdc``               constraints of the functional mode
+``cumin_mrx_shift.sdc``              constraints of scan shift and capture
+``cumin_mrx_CORNER.spef``            parasitics, one file a corner
+``cumin_mrx_CORNER.lib``             timing model of the functional mode, one file a corner
+``cumin_mrx_rule_trunk.txt``         clock trunk length by layer
+``cumin_mrx_rule_padding.txt``       pin-dense cells without their padding
+``cumin_mrx_rule_reserved.txt``      block shapes on the reserved Metal5 tracks
+``manifest.txt``                     sha256 sum of every file, source of each SPEF, check verdicts
+===================================  ===========================================================
 
-The LEF abstract obstructs Metal1 to Metal4 over the whole block and
-Metal5 everywhere except the reserved tracks (section 5). It leaves
-TopMetal2 open.
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
+SPEF files are sign-off's extraction of the same DEF, found by its digest
+in the sign-off run's report, and the flow's own extraction where no
+sign-off run has judged the DEF. In that case the port check of section 10
+fails, because it compares against sign-off.
 
-3. Clocks
-=========
+The target checks the views before it writes the manifest. Each check
+must first fail on a deliberately bad input, as listed below.
 
-The three clocks enter on Metal4 pins at the middle of the north edge,
-clk_cfg 20 um west of clk_core and clk_bus 20 um east of it.
+============================  =============================================  ==========================================
+Check                         Passes when                                    Bad input that must fail
+============================  =============================================  ==========================================
+Abstract                      every port has one pin of its direction, with  the router's own abstract, which obstructs
+                              the database's shape, Metal1 to Metal4 and     the reserved tracks
+                              Metal5 outside the tracks obstructed
+Pin placement                 each port group on its edge, layer and place   seven pins moved off their edge, layer or
+                              of section 3, with its pin count               place, one dropped
+Netlists                      no fill, decap or antenna cell in the netlist  the physical netlist
+                              for simulation
+Corner order                  each clock-to-output arc fastest at fast and   the slow and fast models swapped
+                              slowest at slow
+Port timing                   section 10.3                                   the fast model against the slow block
+Rule reports                  the three reports pass                         cases of ``make rules-bad``
+============================  =============================================  ==========================================
 
-3.1 clk_core and clk_cfg
-------------------------
+3. Pins
+=======
 
-clk_cfg is clk_core divided by two outside the block, with rising edges
-aligned. Inside the block, paths between the two domains are timed as
-synchronous paths with both clocks starting at time 0 at their ports, and
-the clk_cfg tree is built to the insertion delay of the clk_core leaves it
-exchanges data with. Any skew between the two ports at chip level
-therefore adds straight to every path between the domains. When clk_cfg
-arrives late, the paths from clk_core into clk_cfg lose hold margin by the
-skew, and when clk_core arrives late, the paths from clk_cfg into clk_core
-do.
+3.1 Signal pins
+---------------
 
-The block's hold analysis carries 50 ps of uncertainty, which stands for
-the clock's jitter and the error of the model at a single edge. Half of it
-is left for that purpose, and the chip may use the other half. **The chip
-must hold the rising edges of clk_core and clk_cfg at the block's two
-clock pins within 25 ps of each other, in either direction, at every
-corner.** The divider's delay must be balanced in the chip's tree for
-this, for example by taking both ports from one balanced tree with the
-divider inside the clk_cfg branch. Against the 260 ps setup uncertainty
-the 25 ps is small. The smallest hold slack between the two domains is
-given in the run records, and a chip that cannot hold 25 ps must stay
-within that slack.
+Every signal pin is a single rectangle at the die edge. The groups lie
+as given below, for run 014 (†). Spans are the pin centres along the
+edge, measured from the die origin.
 
-3.2 Port budgets
-----------------
+=====  ===============================================  =====  =======  ==============  ===========  ==========================
+Edge   Ports                                            Pins   Layer    Pin size (um)   Min. pitch   Span (um)
+=====  ===============================================  =====  =======  ==============  ===========  ==========================
+West   ``ds_``                                          62     Metal3   0.72 x 0.20     0.84 um      y = 1,017.66 to 1,104.18
+West   ``bus_in_data``, ``bus_in_ctrl``                 144    Metal3   0.72 x 0.20     0.84 um      y = 1,144.50 to 1,556.10
+East   ``so_``, ``re_``                                 114    Metal3   0.72 x 0.20     0.84 um      y = 23.94 to 1,103.34
+East   ``bus_out_data``, ``bus_out_ctrl``               144    Metal3   0.72 x 0.20     0.84 um      y = 1,144.50 to 1,556.10
+North  ``clk_cfg``, ``clk_core``, ``clk_bus``           3      Metal4   0.40 x 2.00     20.16 um     x = 1,316.16 to 1,356.48
+North  ``rst_``, ``s_axi_``, ``mbist_``, ``scan_``      122    Metal2   0.20 x 0.72     0.96 um      x = 736.80 to 1,935.84
+=====  ===============================================  =====  =======  ==============  ===========  ==========================
 
-Port budgets count from the mean arrival of the port's clock at the
-block's port registers, not from the clock pin. The chip times each port
-against the block's insertion delay of that clock, which is given in the
-run records. The budgets themselves are listed in section 10 of
-*Cumin-MRX specification*. Ports are characterized with a
-``sg13g2_buf_4`` driver and a 20 fF load.
+The north band starts at y = 1,124.48 um, so the side groups of the
+datapath lie below it and the bus pins level with it. clk_core sits at
+mid-width (x = 1,336.32 um), with clk_cfg 20.16 um west and clk_bus
+20.16 um east of it. The south edge has no pins.
 
-clk_bus is asynchronous to the other two clocks, and no signal crosses
-between them. The chip needs no relation between clk_bus and clk_core.
+Each pin of the abstract carries the antenna data of its net inside the
+block (gate area for inputs, diffusion area for outputs). The chip's
+router must take them into account on nets that it routes to the pins.
+``re_data[31:30]`` reach no register and may be tied.
+
+3.2 Supply pins
+---------------
+
+The supply pins are the block's vertical TopMetal1 straps, which run the
+full height of the die. They are listed below for run 014 (†).
+
+======  ======  =========  ==========  ==========  ================
+Net     Straps  Layer      Width       Pitch       First strap at
+======  ======  =========  ==========  ==========  ================
+VDD     36      TopMetal1  2.2 um      75.6 um     x = 17.78 um
+VSS     35      TopMetal1  2.2 um      75.6 um     x = 55.58 um
+======  ======  =========  ==========  ==========  ================
 
 4. Supply
 =========
 
-4.1 Pins and feed
------------------
+4.1 Feed
+--------
 
-The supply pins are the block's vertical TopMetal1 straps, which run the
-full height of the die. Each strap is 2.2 um wide, with a pitch of
-75.6 um for each net and VDD and VSS 37.8 um apart. The chip feeds them
-through TopVia2 where its own horizontal TopMetal2 straps cross them.
+The chip feeds the straps through TopVia2 where its own horizontal
+TopMetal2 straps cross them. **The chip's TopMetal2 straps of each net
+must cross the block at a pitch of at most 400 um, with at least four
+TopVia2 cuts at every crossing.** A TopMetal2 strap at least 8 um wide
+gives four cuts over a 2.2 um pin.
 
 4.2 Sharing the drop
 --------------------
 
 The static drop limit is 3% on each rail, which is 36 mV at 1.20 V. The
 drops of the block and of the chip add, so the limit is shared between the
-two levels. The block's analysis feeds each net over its TopMetal1 pins as
-ideal sources, and so measures only the drop inside the block. The shares
-are given below.
+two levels as given below.
 
 =================================================  ==========  ========
 Part                                               Share       Drop
@@ -110,78 +165,169 @@ Chip grid, from the supply to the crossings        0.75 %      9 mV
 Total                                              3.00 %      36 mV
 =================================================  ==========  ========
 
-The block's own figure is given in the run records.
+The block's own drop was 0.27% (3.3 mV) on the worst rail in run 013,
+with one ideal feed at every crossing of the pitch above: the VDD
+straps at 200 um plus multiples of 400 um above the south edge and the
+VSS straps at 400 um plus multiples of 400 um.
 
 4.3 Crossing pitch
 ------------------
 
 The run along the pins depends on the pitch p of the chip's straps of
-each net. A pin carries the current of a 75.6 um wide strip of the block.
-With the current density J, that is i = 75.6 J per um of length, and the
-pin's resistance is r = 0.021 / 2.2 = 0.0095 ohm per um. The worst segment
-is an end of the pin beyond its last crossing, of length up to p and fed
-from one side, where the drop is i r p^2 / 2. Each crossing also carries
-i p through its TopVia2 array of n cuts of 2.2 ohm each.
+each net. A pin carries the current of a 75.6 um wide strip of the block,
+i = 75.6 J per um of length at the current density J, and has a
+resistance of r = 0.021 / 2.2 = 0.0095 ohm per um. The worst segment is an
+end of the pin beyond its last crossing, of length up to p and fed from
+one side, where the drop is i r p^2 / 2. Each crossing also carries i p
+through its TopVia2 array of n cuts of 2.2 ohm each.
 
-Until the workload's power is measured, the derivation takes 100 mW, well
-above a first estimate from the cell count. At 1.20 V over the block's
-3.14 mm2 that is J = 26.5 mA/mm2, so i = 2.0 uA per um. The drops at three
-pitches, with four cuts per crossing, are given below.
+The derivation takes 100 mW, about twice the 48.4 mW of the workload in
+run 013. At 1.20 V over the block's 4.21 mm2 that is J = 19.8 mA/mm2, so
+i = 1.5 uA per um. The drops at three pitches, with four cuts per
+crossing, are given below.
 
 =========  ============  ============  ============  ============
 Pitch p    End segment   Crossing      Sum           Share
 =========  ============  ============  ============  ============
-300 um     0.86 mV       0.33 mV       1.19 mV       0.10 %
-400 um     1.53 mV       0.44 mV       1.97 mV       0.16 %
-500 um     2.39 mV       0.55 mV       2.94 mV       0.25 %
+300 um     0.64 mV       0.25 mV       0.89 mV       0.07 %
+400 um     1.14 mV       0.33 mV       1.47 mV       0.12 %
+500 um     1.78 mV       0.41 mV       2.19 mV       0.18 %
 =========  ============  ============  ============  ============
 
-**The chip's TopMetal2 straps of each net must cross the block at a pitch
-of at most 400 um, with at least four TopVia2 cuts at every crossing.** A
-TopMetal2 strap at least 8 um wide gives four cuts over a 2.2 um pin. At
-400 um the run stays within its 0.25% up to about 150 mW. The drop scales
-with the power, so the bound is checked again against the measured power
-in the run records.
-
-The block's own drop is judged with exactly these feeds: one at every
-TopMetal1 pin where a chip strap crosses it, the VDD straps at 200 um plus
-multiples of 400 um above the block's south edge and the VSS straps at
-400 um plus multiples of 400 um (``signoff/cumin_mrx.power.toml``, written by
-``scripts/power_sources.py``).
+At 400 um the run stays within its 0.25% up to about 200 mW.
 
 5. Routing over the block
 =========================
 
+5.1 Reserved Metal5 tracks
+--------------------------
+
 One Metal5 track in five is left empty across the whole block for chip
-nets. In the block's coordinates the reserved tracks lie at y = 2.10k um,
-every fifth track of the 0.42 um Metal5 pitch. The chip must place the
-block with its origin on a multiple of 0.42 um in y, so that these tracks
-coincide with chip tracks. The chip can then route its own nets across the
-block on them, east to west. No block wire or grid shape lies on a
-reserved track, which the block's rule report shows.
+nets, at y = 2.10k um in the block's coordinates. Run 014 has 751 such
+tracks, from y = 0 to 1,575.00 um. In the abstract each is a gap of
+0.20 um in the Metal5 obstruction, as wide as a Metal5 wire of the least
+width, and no obstruction covers any part of a track (0.0000 um2 in run
+014). The block's own Metal5 wires keep the spacing that a chip wire on
+the track needs, and its rule report shows no block shape on a track.
+Chip nets may cross the block east to west on these tracks.
 
-TopMetal2 is free over the whole block. TopMetal1 is the block's own and
-must not carry chip wiring over it.
+5.2 Keep-outs
+-------------
 
-6. Bus feedthrough
-==================
+The layers over the block are used as given below.
+
+==========  =============================================  ====================================
+Layer       Abstract                                       Chip use over the block
+==========  =============================================  ====================================
+Metal1-4    obstructed over the whole outline              none
+Metal5      obstructed except the reserved tracks          wires on the reserved tracks only
+TopMetal1   supply pins, obstructed between them           none
+TopMetal2   open                                           supply straps and signal wiring
+==========  =============================================  ====================================
+
+The chip places no cell inside the outline. Pins are reached from outside
+the outline on their own layer.
+
+6. Clocks
+=========
+
+6.1 clk_core and clk_cfg
+------------------------
+
+clk_cfg is clk_core divided by two outside the block, with rising edges
+aligned. Inside the block, paths between the two domains are timed as
+synchronous paths with both clocks starting at time 0 at their ports, and
+the clk_cfg tree is built to the insertion delay of the clk_core leaves
+that it exchanges data with. Any skew between the two ports at chip level
+therefore adds to every path between the domains. When clk_cfg arrives
+late, the paths from clk_core into clk_cfg lose hold margin, and when
+clk_core arrives late, the paths from clk_cfg into clk_core do.
+
+The block's hold analysis carries 50 ps of uncertainty for jitter and
+model error at a single edge. Half of it is left for that purpose, and
+the chip may use the other half. **The chip must hold the rising edges of
+clk_core and clk_cfg at the block's two clock pins within 25 ps of each
+other, in either direction, at every corner.** The divider's delay must
+be balanced in the chip's tree for this, for example by taking both ports
+from one balanced tree with the divider inside the clk_cfg branch.
+
+The smallest hold slacks between the two domains in run 014 at the fast
+corner, with sign-off's extraction, are 0.17 ns from clk_core into
+clk_cfg and 0.22 ns from clk_cfg into clk_core (a scan path, 0.37 ns on
+functional data). A chip that cannot hold 25 ps must stay within these.
+
+6.2 Insertion delay
+-------------------
+
+The port budgets of *Cumin-MRX specification*, section 10, count from the
+mean arrival of the port's clock at the block's registers, not from the
+clock pin. The mean arrivals of run 014 (†) are given below, with the
+clock pins driven by ``sg13g2_buf_4``.
+
+==========  ==========  ==========  ==========
+Clock       Slow        Typical     Fast
+==========  ==========  ==========  ==========
+clk_core    1.464 ns    0.994 ns    0.720 ns
+clk_cfg     1.519 ns    0.969 ns    0.671 ns
+clk_bus     0.689 ns    0.455 ns    0.322 ns
+==========  ==========  ==========  ==========
+
+clk_bus is asynchronous to the other two clocks, and no functional signal
+crosses between them. The chip needs no relation between clk_bus and
+clk_core in functional operation.
+
+6.3 Clocks in test
+------------------
+
+In scan shift and capture all three clock pins take one 25 MHz clock
+(40.0 ns) in phase, so the chip must bypass its clk_cfg divider in test
+and deliver the three clocks from one source.
+
+7. Port timing
+==============
+
+7.1 Figures
+-----------
+
+The table gives the block's share of each port path in run 014 (†), from
+the clock edge at the clock pin to the output pin (clock-to-output) and
+from the input pin to the capturing edge (setup). The figures include the
+block's setup uncertainty (260 ps, 300 ps on clk_bus), its 5% on-chip
+variation, an ``sg13g2_buf_4`` driver on every input and 20 fF on every
+output. Each is the worst port of its group.
+
+=================  ========  ================  ================  ================  ================
+Group              Clock     Clock-to-output   Setup             Clock-to-output   Setup
+                             slow              slow              fast              fast
+=================  ========  ================  ================  ================  ================
+``ds_``            clk_core  2.357 ns          1.263 ns          1.077 ns          0.512 ns
+``so_``            clk_core  2.910 ns          2.228 ns          1.290 ns          0.859 ns
+``re_``            clk_core  2.426 ns          1.378 ns          1.068 ns          0.518 ns
+``s_axi_``         clk_cfg   2.652 ns          1.088 ns          1.101 ns          0.481 ns
+``bus_``           clk_bus   3.478 ns          1.757 ns          1.404 ns          0.827 ns
+``mbist_``         clk_core  2.850 ns          -0.122 ns         1.193 ns          -0.019 ns
+=================  ========  ================  ================  ================  ================
+
+7.2 Bus feedthrough
+-------------------
 
 The modem's system bus (``bus_in_data[127:0]`` and ``bus_in_ctrl[15:0]``)
-enters at the west edge, level with the north band, passes one rank of
-144 flip-flops on clk_bus at mid-width and leaves at the east edge
-(``bus_out_data``, ``bus_out_ctrl``) at the same height. It crosses no
-macro. The bus team owns its function, and the block places and times it.
+enters at the west edge, passes one rank of 144 flip-flops on clk_bus at
+mid-width and leaves at the east edge (``bus_out_data``, ``bus_out_ctrl``)
+at the same height. It crosses no macro. The bus team owns its function,
+and the block places and times it.
 
 The budget is 5.2 ns on each side of the 10.416 ns period. The chip's path
 into ``bus_in_`` must arrive within 5.2 ns of the clk_bus edge at the
-block's rank, and the path from ``bus_out_`` to the next rank must take at
-most 5.2 ns including that rank's setup. Inside the block each side has
-10.416 - 5.2 - 0.30 = 4.916 ns for about 1,150 um of wire. The minimum
+block's rank, and the path from ``bus_out_`` to the next rank must take
+at most 5.2 ns including that rank's setup. Inside the block each side
+has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 014 uses at
+most 1.757 ns in and 3.478 ns out at the slow corner (†). The minimum
 delay is 0 ns on each side, so the chip needs no hold padding at the
 block's edge. The rank has no reset, and ``bus_out_`` always follows
 ``bus_in_`` one clk_bus edge later.
 
-7. Resets
+8. Resets
 =========
 
 The chip must follow these rules for the two resets.
@@ -192,10 +338,15 @@ The chip must follow these rules for the two resets.
 * Both the assertion and the release are synchronized inside the block by
   two stages of the domain's own clock, so the clock must run while a reset
   is asserted, and a reset acts from the second rising edge at which it is
-  sampled low. At power-up each reset must be held for at least three
-  edges of its clock, and the block's outputs are undefined until the
+  sampled low. **At power-up each reset must be held for at least three
+  edges of its clock**, and the block's outputs are undefined until the
   second of them. A port accepts its first transfer no earlier than the
   third edge after the release.
+* The assertion must reach the block's synchronizers within one period of
+  the domain's clock, and the release carries no removal check. In run
+  014 the block's own path from the pin to the first stage takes 0.54 ns
+  of it for ``rst_core_n`` and 0.51 ns for ``rst_cfg_n`` at the slow
+  corner, as the functional SDC times it.
 * From the second edge of a core reset until its release, ``ds_ready``,
   ``re_ready`` and ``so_valid`` are low. Likewise the AXI ready and valid
   outputs during a register reset. The neighbours see no transfer then.
@@ -205,57 +356,169 @@ The chip must follow these rules for the two resets.
   ``scan_mode`` at 1 bypasses the reset synchronizers, so that the resets
   come straight from the ports, which is only for test.
 
-The behaviour of each domain after its reset is given in section 6 of
-*Cumin-MRX specification*.
-
-8. Test access
+9. Test access
 ==============
 
-In functional mode the memory BIST ports (``mbist_``) and the scan ports
-are timed on clk_core, with half the period given to the chip. In scan
-shift all three clocks run at 25 MHz (40.0 ns) in phase, and every port
-has 10 ns of input and output delay. The eight chains run from
-``scan_in[k]`` to ``scan_out[k]``, and their lengths are given in the run
-records.
+9.1 Scan
+--------
 
-9. Hand-off views
+The block has eight scan chains, each from ``scan_in[k]`` to
+``scan_out[k]``. The protocol is as follows.
+
+* ``scan_mode`` is held at 1 for the whole test, in shift and in capture.
+* ``scan_en`` at 1 shifts and at 0 captures. It is timed in both states.
+* Shift and capture run at 25 MHz with the three clocks in phase
+  (section 6.3). Every scan port has 10 ns of input and output delay
+  against that clock.
+* Clock gates pass every shift edge, because their test enable is
+  ``scan_en``.
+
+In each chain the falling-edge flip-flops of the SRAM input registers come
+first after ``scan_in``. A chain that changes clock domain does so
+through a lockup latch (``sg13g2_dllrq_1``). The chains of run 014 are
+listed below (†). The final layout puts no latch between the falling and
+rising edge of clk_core, so chain 5 loses its latch and the block has two.
+
+=======  ===========  ====================================  ============
+Chain    Flip-flops   Clock domains in shift order          Lockups
+=======  ===========  ====================================  ============
+0        1,488        clk_core rising                       0
+1        1,488        clk_core rising                       0
+2        1,488        clk_core rising                       0
+3        1,488        clk_cfg rising, clk_core rising       1
+4        1,488        clk_core rising                       0
+5        1,488        clk_core falling, clk_core rising     1
+6        1,488        clk_bus rising, clk_core rising       1
+7        1,487        clk_core rising                       0
+=======  ===========  ====================================  ============
+
+A pattern therefore needs 1,488 shift cycles, 59.5 us at 25 MHz.
+
+9.2 Memory BIST
+---------------
+
+A run tests all ten macros at once with March C-. It is started and read
+as follows.
+
+* ``mbist_start`` is sampled on clk_core. A change from 0 to 1 between
+  two samples starts a run, so the chip holds it at 1 for at least one
+  clk_core edge after having held it at 0. A level that is already high
+  when the core reset is released starts nothing.
+* ``mbist_busy`` rises at the start. The block then stops its inputs,
+  lets a pending solve end (up to 184 cycles) and empties its pipelines
+  before the March test, which takes 10 operations on each of the 512
+  words, 5,120 clk_core cycles (44.4 us), plus a few cycles to enter and
+  leave the macros' test mode.
+* At the end ``mbist_busy`` falls and ``mbist_done`` rises. ``mbist_fail``
+  is 1 if any macro read a wrong value and is valid from the rise of
+  ``mbist_done``. Both hold until the next run starts or a core reset.
+* The run drops the TTIs held in the buffer, as *Cumin-MRX interface*,
+  section 4.6, describes. ``STATUS`` shows the three result bits on the
+  register bus as well.
+
+The run length is counted from the controller's sequence and has not been
+measured at the pins.
+
+10. Timing models
 =================
 
-``make views`` builds the hand-off set from the routed database into
-``views/`` beside the layout's results. The set is listed below.
+10.1 Content
+------------
 
-===================================  =================================================
-File                                 Content
-===================================  =================================================
-``cumin_mrx.gds``                    full layout, SRAMs merged in
-``cumin_mrx.def``                    routed block
-``cumin_mrx.v``                      netlist of the routed block
-``cumin_mrx.lef``                    abstract with pins and obstructions
-``cumin_mrx_func.sdc``               constraints of the functional mode
-``cumin_mrx_shift.sdc``              constraints of scan shift and capture
-``cumin_mrx_CORNER.spef``            parasitics, one file a corner
-``cumin_mrx_CORNER.lib``             timing model, one file a corner
-``manifest.txt``                     sha256 sum of every file, sources of the SPEF
-===================================  =================================================
+The Liberty models hold the functional mode, one corner per file. Each is
+written in a session of its own from the routed database, sign-off's
+extraction of the corner and the functional SDC without its driving cell,
+so that the chip's own drivers are counted once. ``scan_en`` and
+``scan_mode`` are held at 0 in the models and have no arcs.
 
-The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
-SPEF files are the sign-off extraction of the same layout where a sign-off
-run has judged it, and the flow's own extraction otherwise. The manifest
-says which.
+The clock-to-output arcs carry no on-chip variation. The chip's own cell
+derate scales them as it scales any cell, which gives the block's
+sign-off figure (so_valid, slow: 2.301 ns from the model with a 5% late
+derate, 2.299 ns at sign-off). The setup arcs are checks, which a cell
+derate leaves as they are, and they already carry the block's 5%. The
+hold arcs have not been examined in this way.
 
-Each signal pin of the abstract carries its real shape and layer, and
-``VDD`` and ``VSS`` carry their TopMetal1 straps. Metal1 to Metal4 are
-obstructed over the whole block. Metal5 is obstructed in strips between
-the reserved tracks of section 5, so each reserved track is an open gap
-0.20 um wide across the whole block, as wide as a Metal5 wire of the least
-width. The router held each track with a blockage of that width, so the
-block's own Metal5 wires keep the spacing that a chip wire on the track
-needs. TopMetal1 is obstructed between the supply pins, and TopMetal2 is
-open.
+10.2 Exceptions left out
+------------------------
 
-The timing models are written for the functional mode, one corner at a
-time, from the routed database with that corner's parasitics. Inputs carry
-no driving cell in the models, so the chip's own drivers are counted once.
-Exceptions that the functional SDC gives with ``-to`` (the bound on
-``scan_out`` and the bound between clk_bus and the other two clocks) are
-left out of the models, which makes those arcs pessimistic.
+The models drop every exception of the SDC that names a ``-to`` point and
+do not reproduce the bounds that ignore clock latency. The chip must time
+the affected ports as given below.
+
+==========================  ==============================================  =============================================
+Ports                       Functional SDC                                  Chip timing
+==========================  ==============================================  =============================================
+``rst_core_n``              at most 8.680 ns, clock latency ignored, no     the same bound from the chip's reset source,
+                            hold                                            less the block's 0.54 ns (section 8)
+``rst_cfg_n``               at most 17.360 ns, clock latency ignored, no    the same bound, less the block's 0.51 ns
+                            hold
+``scan_in``                 at most 8.680 ns, clock latency ignored, no     static in functional operation, false path;
+                            hold                                            shift by ``cumin_mrx_shift.sdc``
+``scan_out``                at most 8.680 ns, clock latency ignored, no     as ``scan_in``
+                            hold
+``scan_en``, ``scan_mode``  held at 0                                       held at 0; shift by ``cumin_mrx_shift.sdc``
+==========================  ==============================================  =============================================
+
+The models have no shift mode. The chip times scan shift and capture by
+the budgets of ``cumin_mrx_shift.sdc``, 10 ns in and out of each 40 ns
+period, which the block meets on its side. The bounds between clk_bus and
+the other two clocks concern only paths inside the block and need nothing
+at chip level.
+
+10.3 Check against the routed block
+-----------------------------------
+
+``make views`` times each model in a wrapper, as the chip will, and the
+routed block from its netlist with sign-off's extraction, both under the
+functional SDC and one corner per session in OpenSTA. The block's figures
+match sign-off's slack at every output port within 1 ps. The check compares every
+port figure except ``scan_in`` and the resets. The model may be at most
+0.015 ns more optimistic than the block, and at most 0.015 ns more
+pessimistic at an output and 0.200 ns at an input. A clock-to-output arc
+is the block's own arrival with the output driver tabled over the load,
+so only interpolation separates the two. The setup arcs come out up to
+0.15 ns larger than the block's requirement at the slow corner, which
+costs the chip margin but hides no path.
+
+The measured differences of run 014 are given below over all compared
+ports, positive where the model is pessimistic.
+
+==========  ===================  =====================  ================================
+Corner      Figures compared     Clock-to-output        Setup
+==========  ===================  =====================  ================================
+slow        1,144                -0.005 to +0.006 ns    -0.003 to +0.144 ns
+typical     1,144                -0.005 to +0.004 ns    -0.002 to +0.079 ns
+fast        1,144                -0.001 to +0.003 ns    -0.002 to +0.048 ns
+==========  ===================  =====================  ================================
+
+The hold arcs are not compared.
+
+11. Re-encoded link
+===================
+
+The decoder is the source of the ``re_`` link and must keep its rule,
+given in *Cumin-MRX interface*, section 4.3. **``re_valid`` must not wait
+for ``re_ready``.** Once ``re_valid`` is high, it and ``re_data``,
+``re_first`` and ``re_tti`` stay unchanged until the beat is transferred,
+except across a core reset. The block reads ``re_first`` and ``re_tti`` of
+an offered beat a cycle before it raises ``re_ready``, so a decoder that
+waits for ``re_ready`` stalls the link, and one that changes an offered
+beat may have it taken for the wrong TTI.
+
+12. Known limits
+================
+
+The limits that concern the chip are listed below.
+
+* The block is 2.4 times the size that the plan estimated, and the
+  sign-off size goal stays open (run 013).
+* In run 014 the worst setup slack of both modes is exactly 0.000 ns,
+  from the lockup latch of chain 5, which the final layout removes.
+* The setup arcs of the models are up to 0.15 ns pessimistic (section
+  10.3), and the hold arcs are not checked against the block.
+* The models leave out the exceptions of section 10.2 and hold no shift
+  mode.
+* The clk_core to clk_cfg alignment of section 6.1 is a requirement on
+  the chip that the block cannot check.
+* The weaknesses left by the fixes of the second review are listed in
+  *Cumin-MRX plan review*, section 3.
