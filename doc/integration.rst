@@ -128,7 +128,8 @@ router must take them into account on nets that it routes to the pins.
 ---------------
 
 The supply pins are the block's vertical TopMetal1 straps, which run the
-full height of the die. They are listed below for run 014 (†).
+full height of the die. They are listed below for run 014. Their places
+follow from the outline and the grid settings alone.
 
 ======  ======  =========  ==========  ==========  ================
 Net     Straps  Layer      Width       Pitch       First strap at
