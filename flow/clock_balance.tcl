@@ -117,8 +117,11 @@ proc balance_walk {name shift low_target high_target} {
 }
 
 set ::balance_dbu $dbu
+if {![info exists ::balance_parasitics]} {
+  set ::balance_parasitics -placement
+}
 set ::balance_index 0
-estimate_parasitics -placement
+estimate_parasitics $::balance_parasitics
 foreach pass {1 2 3 4 5} {
   foreach clock $::env(CLOCK_BALANCE_CLOCKS) {
     set ::balance_half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
@@ -153,6 +156,6 @@ foreach pass {1 2 3 4 5} {
     }
     utl::info FLW 957 [format "%s pass %d: leaves %.3f to %.3f ns at %s, %d buffers ahead of %d branches" \
       $clock $pass $earliest $latest $balance_corner $added [llength $::balance_plan]]
-    estimate_parasitics -placement
+    estimate_parasitics $::balance_parasitics
   }
 }

@@ -162,7 +162,7 @@ export CFG_DELAY_CELL         = sg13g2_buf_2
 export CLOCK_BALANCE_CLOCKS   = clk_core clk_bus
 export CLOCK_BALANCE_CELL     = sg13g2_buf_8
 export CLOCK_BALANCE_STEP     = 0.10
-export CLOCK_BALANCE_WINDOW   = 0.22
+export CLOCK_BALANCE_WINDOW   = 0.20
 export CFG_DELAY_MAX_CELLS    = 16
 
 # Sign-off extracts the slow corner with 1.12 times the nominal wire

@@ -155,7 +155,7 @@ check-bad: $(PNR_DIR)/settings.env
 # =============================================================================
 
 $(eval $(call pnr_stage_hooks,4_1_cts,$(PNR_FLOW)/sram_clocks.tcl $(PNR_FLOW)/clock_trunk.tcl $(PNR_FLOW)/cts.tcl $(PNR_FLOW)/clock_balance.tcl))
-$(eval $(call pnr_stage_hooks,5_1_grt,$(PNR_FLOW)/global_route.tcl $(PNR_FLOW)/route.tcl $(PNR_ROOT)/tools/trunk_layers.tcl))
+$(eval $(call pnr_stage_hooks,5_1_grt,$(PNR_FLOW)/global_route.tcl $(PNR_FLOW)/route.tcl $(PNR_FLOW)/clock_balance.tcl $(PNR_ROOT)/tools/trunk_layers.tcl))
 
 PNR_CORNER_LIBS = \
   SLOW_LIB_FILES="$(PNR_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \

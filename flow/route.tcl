@@ -2,6 +2,22 @@
 # route.tcl  antenna repair, trunk pin stacks and global route checks
 # -----------------------------------------------------------------------------
 
+# Clock skew on the global routes
+# The placement estimate of the tree step missed the routed insertion
+# delays by up to 0.15 ns a tap, and the leaves spread over 0.41 ns once
+# extracted (run 015). The early branches are padded again on the global
+# routes, and the new trunk nets are held to the trunk layers before they
+# are routed.
+set ::balance_parasitics -global_routing
+estimate_parasitics -global_routing
+global_route -start_incremental
+source $::env(LAYOUT_DIR)clock_balance.tcl
+source $::env(LAYOUT_DIR)padding.tcl
+detailed_placement
+set ::clock_trunks [clock_trunk_nets]
+source $::env(LAYOUT_DIR)../tools/trunk_layers.tcl
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_balance.rpt
+
 # Antenna repair
 # Diodes are legalized beside their gates, so the padding holds for them too.
 source $::env(LAYOUT_DIR)padding.tcl
