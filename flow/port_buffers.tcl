@@ -34,7 +34,11 @@ foreach bterm [$block getBTerms] {
         set logic 1
       }
     }
+    # A port that global placement left with buffers alone keeps them, and
+    # its net is held as well: run 015 found the reset synchronizer's mux
+    # moved onto rst_cfg_n by the setup repair that followed.
     if {!$logic} {
+      $net setDoNotTouch 1
       continue
     }
   } elseif {[$bterm getIoType] == "OUTPUT"} {
@@ -44,7 +48,11 @@ foreach bterm [$block getBTerms] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver == "" || ([is_buffer $driver] && [llength [$net getITerms]] == 1)} {
+    if {$driver == ""} {
+      continue
+    }
+    if {[is_buffer $driver] && [llength [$net getITerms]] == 1} {
+      $net setDoNotTouch 1
       continue
     }
   } else {
