@@ -7,11 +7,15 @@
 # delays by up to 0.15 ns a tap, and the leaves spread over 0.41 ns once
 # extracted (run 015). The early branches are padded again on the global
 # routes, and the new trunk nets are held to the trunk layers before they
-# are routed.
+# are routed. The padding moves clock arrivals after the stage's repair,
+# which left setup at -0.42 ns for the ECO to mend, so the repair runs
+# again.
 set ::balance_parasitics -global_routing
 estimate_parasitics -global_routing
 global_route -start_incremental
 source $::env(LAYOUT_DIR)clock_balance.tcl
+estimate_parasitics -global_routing
+repair_timing_helper
 source $::env(LAYOUT_DIR)padding.tcl
 detailed_placement
 set ::clock_trunks [clock_trunk_nets]
