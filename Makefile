@@ -263,7 +263,10 @@ scan-shift:
 # From a clean checkout: synthesis and the layout to GDS with its ECO, then
 # the project's own checks on it, the sign-off command and the hand-off
 # views, which take sign-off's extraction. A failing check does not stop the
-# others; the target fails at the end if any did.
+# others; the target fails at the end if any did. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS  ?= $(CI_JOBS)
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -272,6 +275,6 @@ signoff:
 	for check in fp-check supply-check check-bad xprop cases-check scan-shift rules; do \
 	  $(MAKE) --no-print-directory $$check PNR_CHECK_STAGE=3_place || { echo "FAILED $$check"; status=1; }; \
 	done; \
-	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(CI_JOBS) || status=1; \
+	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views || { echo "FAILED views"; status=1; }; \
 	exit $$status
