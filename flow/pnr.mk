@@ -252,6 +252,35 @@ route-image:
 	  > $(PNR_DIR)/image_$(PNR_IMAGE_STAGE).log 2>&1
 	! grep ERROR $(PNR_DIR)/image_$(PNR_IMAGE_STAGE).log
 
+# Clock insertion delay per clock and tap on the final database, with the
+# ECO's slow extraction. The target fails when the clk_core register leaves
+# spread over CLOCK_SKEW_GOAL; clock-report-bad shows that on a goal of
+# 0.1 ns.
+.PHONY: clock-report clock-report-bad
+CLOCK_SKEW_GOAL ?= 0.35
+CLOCK_REPORT = $(PNR_DIR)/clock_report.txt
+
+$(CLOCK_REPORT): $(PNR_RESULTS)/6_final.odb $(PNR_FLOW)/clock_report.tcl
+	FLOW_HOME=$(FLOW_HOME) CLOCK_CORNER=slow $(PNR_CORNER_LIBS) ODB_FILE=$(PNR_RESULTS)/6_final.odb \
+	  SDC_FILE=$(PNR_RESULTS)/6_final.sdc SPEF_FILE=$(PNR_ECO_DIR)/eco_slow.spef \
+	  SRAM_MASTER=$(VIEWS_SRAM) CTS_GATE_PATTERN='sg13g2_*lgcp_*' \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/clock_report.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep -v -E '^(\[INFO|read |generated-by|wrote )' $@.log > $@
+
+CLOCK_SKEW_CHECK = awk -v goal=$(1) '/^== / {clock = $$2} \
+  clock == "clk_core" && /^leaf registers/ {found = 1; spread = $$NF} \
+  END {if (!found) {print "clock skew: no clk_core leaf line"; exit 1} \
+  printf "FIGURE clk_core_leaf_spread_ns %s (goal %s)\n", spread, goal; exit (spread + 0 > goal + 0)}' $(CLOCK_REPORT)
+
+clock-report: $(CLOCK_REPORT)
+	sed -n '/^== clk_core/,/^$$/p' $(CLOCK_REPORT)
+	$(call CLOCK_SKEW_CHECK,$(CLOCK_SKEW_GOAL))
+
+clock-report-bad: $(CLOCK_REPORT)
+	! $(call CLOCK_SKEW_CHECK,0.1) > $(PNR_DIR)/clock_report_bad.txt
+	grep -q "^FIGURE clk_core_leaf_spread_ns .* (goal 0.1)" $(PNR_DIR)/clock_report_bad.txt
+
 # =============================================================================
 # Hand-off views
 # =============================================================================
