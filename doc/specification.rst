@@ -70,29 +70,29 @@ and the digit names the floorplan row (0 to 4, south to north).
 
 The requirements give about 31,000 standard cells as an estimate until
 trial synthesis. With ``NUM_FINGERS`` at 8 the design synthesizes to
-75,455 cells and 11,903 registers, and this is the planned size. The
-finger count moves it little, since the per-finger storage is a small part
-of it (72,692 cells at 8 fingers and 75,110 at 12 in the first synthesis).
-Most cells are storage that the pipeline needs and the arithmetic of the
-combiner, the solver and the canceller. The next table gives the cells of
-each unit in the synthesized netlist of the RTL at commit 11e615f
-(``scripts/cell_count.py``).
+75,928 standard cells and 11,906 registers, besides the ten SRAMs, and
+this is the planned size. The finger count moves it little, since the
+per-finger storage is a small part of it (72,692 cells at 8 fingers and
+75,110 at 12 in the first synthesis). Most cells are storage that the
+pipeline needs and the arithmetic of the combiner, the solver and the
+canceller. The next table gives the cells of each unit in the synthesized
+netlist of the RTL at commit fc65163 (``scripts/cell_count.py``).
 
 ==================  ========  ==========  ===========  =========
 Unit                Cells     Registers   Area (um2)   Share
 ==================  ========  ==========  ===========  =========
-``u_combiner``      22,005    3,264       339,666      28.5%
-``u_canceller``     19,430    859         228,440      19.1%
-``u_precoder``      17,843    2,629       269,655      22.6%
-``u_symbuf``        6,444     2,312       152,810      12.8%
-``u_chest``         5,733     1,882       129,955      10.9%
-``u_ingress``       1,740     450         33,141       2.8%
-``u_egress``        750       141         12,288       1.0%
-``u_regs``          703       154         12,283       1.0%
-``u_mbist``         328       64          5,498        0.5%
+``u_combiner``      21,996    3,264       339,591      28.4%
+``u_canceller``     19,914    862         230,829      19.3%
+``u_precoder``      17,756    2,629       269,121      22.5%
+``u_symbuf``        6,516     2,312       153,241      12.8%
+``u_chest``         5,753     1,882       130,088      10.9%
+``u_ingress``       1,750     450         33,234       2.8%
+``u_egress``        747       141         12,160       1.0%
+``u_regs``          700       154         12,232       1.0%
+``u_mbist``         332       64          5,528        0.5%
 ``u_feedthrough``   160       144         7,171        0.6%
-other               319       4           2,484        0.2%
-total               75,455    11,903      1,193,392    100.0%
+other               304       4           2,299        0.2%
+total               75,928    11,906      1,195,493    100.0%
 ==================  ========  ==========  ===========  =========
 
 The share is that of the standard-cell area. The ten SRAMs add
@@ -892,7 +892,7 @@ Port environment                 driven by ``sg13g2_buf_4``, loaded with 20 fF
 Throughput                       ``cycles_per_beat`` at most 2.0
 Cancellation latency             ``cancel_latency_cycles`` at most 7, with ``so_ready`` high
 Static IR drop                   3% on each rail
-Size                             75,455 synthesized cells and ten SRAMs (section 2.1)
+Size                             75,928 synthesized cells and ten SRAMs (section 2.1)
 Utilization                      52% at RTL freeze
 Routing layers                   signals Metal1 to Metal5, grid on Metal5 and TopMetal1
 Manufacturability                all trunk length on Metal4 and Metal5, no unpadded
