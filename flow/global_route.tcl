@@ -37,6 +37,26 @@ utl::info FLW 961 "$reserved reserved Metal5 tracks held by obstructions"
 
 # Nets from a clock port through buffers and inverters whose loads are all
 # buffers or inverters, as the trunk rule counts them
+# The inverter that a falling-edge register has of its own belongs to that
+# register's leaf, so a net that drives only such inverters is a leaf net.
+proc leaf_inverter {inst} {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net == "NULL"} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1
+    && ![regexp {^sg13g2_(buf|inv)_} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+}
+
 proc clock_trunk_nets {} {
   set block [ord::get_db_block]
   set pending {}
@@ -63,7 +83,8 @@ proc clock_trunk_nets {} {
       }
     }
     set repeaters [lmap iterm $loads {
-      expr {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+      expr {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]
+        && ![leaf_inverter [$iterm getInst]] ? $iterm : [continue]}
     }]
     if {[llength $loads] == 0 || [llength $repeaters] != [llength $loads]} {
       continue

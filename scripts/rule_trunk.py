@@ -23,6 +23,17 @@ def is_repeater(master):
     return name.startswith(("sg13g2_buf", "sg13g2_inv"))
 
 
+def is_leaf_inverter(inst):
+    """The inverter of one falling-edge register belongs to its leaf."""
+    if not inst.getMaster().getName().startswith("sg13g2_inv"):
+        return False
+    for output in inst.getITerms():
+        if output.getIoType() == "OUTPUT" and output.getNet() is not None:
+            loads = [iterm for iterm in output.getNet().getITerms() if iterm.getIoType() == "INPUT"]
+            return len(loads) == 1 and not is_repeater(loads[0].getInst().getMaster())
+    return False
+
+
 def segment_lengths(wire):
     """Wire length per layer of one routed net, vias left out."""
     lengths = {}
@@ -54,7 +65,7 @@ def segment_lengths(wire):
 
 
 def trunk_nets(block, port_name):
-    """Nets from the clock port through repeaters that drive no sink."""
+    """Nets from the clock port through repeaters up to the leaf drivers."""
     port = block.findBTerm(port_name)
     if port is None or port.getNet() is None:
         return None
@@ -67,7 +78,8 @@ def trunk_nets(block, port_name):
             continue
         seen.add(net.getId())
         loads = [iterm for iterm in net.getITerms() if iterm.getIoType() == "INPUT"]
-        repeaters = [iterm for iterm in loads if is_repeater(iterm.getInst().getMaster())]
+        repeaters = [iterm for iterm in loads if is_repeater(iterm.getInst().getMaster())
+                     and not is_leaf_inverter(iterm.getInst())]
         if not loads or len(repeaters) != len(loads):
             continue
         trunks.append(net)
@@ -107,13 +119,18 @@ def main():
             continue
         lengths = {}
         unrouted = 0
+        offenders = []
         for net in nets:
             wire = net.getWire()
             if wire is None:
                 unrouted += 1
                 continue
+            off = 0
             for layer, length in segment_lengths(wire).items():
                 lengths[layer] = lengths.get(layer, 0) + length
+                off += length if layer not in TRUNK_LAYERS else 0
+            if off:
+                offenders.append((off, net.getName()))
         on_trunk = sum(v for k, v in lengths.items() if k in TRUNK_LAYERS) / dbu
         elsewhere = sum(v for k, v in lengths.items() if k not in TRUNK_LAYERS) / dbu
         total_trunk += on_trunk
@@ -123,6 +140,8 @@ def main():
         failures += 0 if passed else 1
         print(f"{'PASS' if passed else 'FAIL'}  {clock:10} {len(nets)} trunk nets, {unrouted} unrouted, "
               f"{on_trunk:.1f} um on Metal4/Metal5, {elsewhere:.1f} um elsewhere ({detail or 'no wires'})")
+        for off, name in sorted(offenders, reverse=True)[:5]:
+            print(f"      {name}: {off / dbu:.2f} um off Metal4/Metal5")
 
     share = total_trunk / (total_trunk + total_other) if total_trunk + total_other > 0 else 0.0
     print(f"FIGURE trunk_on_metal4_metal5 {100 * share:.2f} %")
