@@ -105,6 +105,18 @@ proc clock_trunk_nets {} {
 # Metal2 and Metal3 once congestion grew. The trunk nets therefore keep to
 # the trunk layers by name as well, and route.tcl draws their ways into the
 # pins.
-set ::clock_trunks [clock_trunk_nets]
-source $::env(LAYOUT_DIR)../tools/trunk_layers.tcl
-utl::info FLW 962 "[llength $::clock_trunks] clock trunk nets held to $::env(CLOCK_TRUNK_LAYERS)"
+#
+# The tree builder's rule of double spacing kept a trunk wire from passing
+# the Metal4 jog of a rail stack, and the router stepped down to Metal3
+# there (0.41 um on one net of run 016's trial). Trunk nets take the
+# default spacing, which the Metal4 and Metal5 tracks between the straps
+# leave them.
+proc hold_clock_trunks {} {
+  set ::clock_trunks [clock_trunk_nets]
+  foreach net $::clock_trunks {
+    $net setNonDefaultRule NULL
+  }
+  source $::env(LAYOUT_DIR)../tools/trunk_layers.tcl
+  utl::info FLW 962 "[llength $::clock_trunks] clock trunk nets held to $::env(CLOCK_TRUNK_LAYERS)"
+}
+hold_clock_trunks

@@ -18,8 +18,7 @@ estimate_parasitics -global_routing
 repair_timing_helper
 source $::env(LAYOUT_DIR)padding.tcl
 detailed_placement
-set ::clock_trunks [clock_trunk_nets]
-source $::env(LAYOUT_DIR)../tools/trunk_layers.tcl
+hold_clock_trunks
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_balance.rpt
 
 # Antenna repair
