@@ -17,7 +17,8 @@ and minor ones cost accuracy or margin. Bench runs are named by their
 
 The findings, their fixes and the runs that cover them are listed in the
 next table. The status gives the result of the bench through the sign-off
-command and the layout and sign-off of run 013.
+command and the layout and sign-off of run 017, the clean rebuild of the
+release.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +100,7 @@ command and the layout and sign-off of run 013.
        holds only ``scan_mode`` at 1 and leaves ``scan_en`` free.
      - ``signoff run`` timing and constrained checks in func and shift,
        and the scan shift simulation through every chain
-     - run 013 sign-off: constrained passes in both modes, setup and hold met in func and shift at every corner
+     - run 017 sign-off: constrained passes in both modes, setup and hold met in func and shift at every corner
    * - R7
      - A reset of the bus rank, released through a synchronizer, turned
        every transfer during the reset and the two edges after it into
@@ -132,7 +133,7 @@ command and the layout and sign-off of run 013.
        carry no grid straps.
      - the first global route's congestion map and overflow in the pin
        channels
-     - run 013: 11,068 tracks of global-route overflow, vertical in the column gap and horizontal in channel 2; detailed routing closes with no violation
+     - open: run 013 had 11,068 tracks of global-route overflow; with the 80 um column gap of run 015 the gap is clear and run 017 ends global routing with 6,714 tracks in the two pin channels, which detailed routing closes with no violation (runs 015 and 017)
    * - R10
      - The macros need 0.99 ns of hold on ``A_DIN`` and 0.85 ns on
        ``A_ADDR`` at the slow corner, against about 0.34 ns from a
@@ -143,7 +144,7 @@ command and the layout and sign-off of run 013.
        a register at the pins.
      - ``signoff run`` hold slack into the macros at the slow and fast
        corners
-     - run 013 sign-off: no hold miss at any macro pin at the slow, typical or fast corner
+     - run 017 sign-off: no hold miss at any macro pin at the slow, typical or fast corner
    * - R11
      - The macro has 1,288 Metal2 shapes ending 0.025 um below its top
        edge. Abutted mirrored rows leave 0.05 um against a 0.21 um spacing
@@ -151,7 +152,7 @@ command and the layout and sign-off of run 013.
      - serious
      - Back-to-back rows are 2 um apart under a placement blockage.
      - DRC of the GDS in ``signoff run``
-     - passes: run 013 sign-off DRC of the GDS, no marker
+     - passes: run 017 sign-off DRC of the GDS, no marker
    * - R12
      - A row is nine Metal5 tracks high, so rails fall on every offset of
        the one-in-five pattern, and a straight stack from a rail to
@@ -161,7 +162,7 @@ command and the layout and sign-off of run 013.
        before it reaches Metal5.
      - the reserved-track report on the grid alone before placement and
        on the routed database
-     - 0 on the grid alone and 0 on the routed database (run 013)
+     - 0 on the grid alone and 0 on the routed database (run 017)
    * - m1
      - Groups 53 and 106 hold symbols 159 to 161 and 318 to 320 and
        straddle slot boundaries. One set of terms per word mis-cancels 45
@@ -200,7 +201,7 @@ command and the layout and sign-off of run 013.
        leaves that it exchanges data with.
      - ``signoff run`` hold slack between clk_cfg and clk_core at the
        slow and fast corners
-     - run 013 sign-off: no hold miss between the two clocks at any corner
+     - run 017 sign-off: no hold miss between the two clocks at any corner
 
 3. Second review
 ================

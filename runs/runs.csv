@@ -17,3 +17,7 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 011,0a361ff,ECO a session a mode on run 010 and partial sign-off,0.000,0.000,0.081,,0,,,shift setup and loads closed
 012,f474dfc,detailed route and sign-off,0.000,0.000,0.078,10632,0,1522147,88732,designed trunks 100% on Metal4/Metal5; two tap buffers over the fanout limit (11 and 10)
 013,8ef44e6,clock tree to sign-off,0.000,0.000,0.062,11068,0,1523706,88838,SIGNOFF OPEN on the size goal alone; 28 checks pass; rule reports 100% / 0 / 0
+014,7990781,synthesis to fill and partial sign-off,0.000,0.000,0.062,11068,,,,baseline rebuilt on a new host; zero setup slack at a lockup latch; clk_core leaf spread 0.80 ns
+015,9d9bc0b,floorplan and clock trials to fill (F3),0.173,0.000,0.091,7262,,,,column gap 80 um; clock padding after the tree and after global routing; clk_core leaf spread 0.34 ns
+016,ed571ad,clean-checkout make signoff,0.173,0.000,0.091,7262,0,1544256,90498,SIGNOFF PASS with 29 checks; the target failed on the trunk rule (a leaf net taken for a trunk)
+017,3dc4fcc,clean-checkout make signoff,0.148,0.000,0.097,6714,0,1536051,90237,SIGNOFF PASS with 29 checks and every project check; clk_core leaf spread 0.314 ns; rule reports 100% / 0 / 0
