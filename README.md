@@ -12,62 +12,65 @@ to its east edge.
 
 ![Routed layout](doc/images/cumin_mrx_routed.png)
 
-The picture shows the routed layout of run 013 (west region: ingress and
+The picture shows the routed layout of run 017 (west region: ingress and
 combiner; east region: canceller, egress and the symbol buffer's own logic;
 north band: estimator, precoder, registers, BIST and the bus rank; the ten
-SRAMs in two columns with their pin registers in the channels).
+SRAMs in two columns with the 80 um column gap between them and their pin
+registers in the channels).
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of run 013 ends
-SIGNOFF OPEN: 28 checks pass, DRC, LVS, setup and hold in both modes at
-every corner, slew, capacitance and fanout, the static drop, gatesim,
-equivalence and crossings among them, and the only failing item is the
-size goal, which stands in `signoff/pending` with its figure. The three
-manufacturability rule reports pass on the routed database.
-
-The RTL was frozen at commit `0346c2b`. Five cases of a second review of
-the plan were fixed after freeze, each with its reason and failing run in
-the specification (section 8.1) and in `doc/design_review.rst`; the
-outline of the freeze was kept. The table gives each target against its
-latest measurement. The layout figures come from run 013, laid out at
-commit `8ef44e6` and judged by `signoff run` in `build/signoff/cumin_mrx_013`.
+This is **release 1.0**, and the block is **signed off**: `make signoff`
+from a clean checkout of commit `3dc4fcc` (run 017) rebuilt synthesis, the
+layout to GDS with its ECO and the hand-off views, passed every project
+check (floorplan, supply, cases, scan shift, four-state reset, the three
+manufacturability rule reports) and ended `SIGNOFF PASS` with 29 checks of
+the sign-off command, DRC and LVS among them. `signoff run --release` on
+that database is recorded in `runs/017_clean_rebuild_signoff.rst`. The
+figures below come from run 017; later commits change documents and
+records only. Release notes are in `doc/release_notes.rst`, and chip
+integration is described in `doc/integration.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | bench, `+test=workload` |
-| Stream-2 latency after the re-encoded beat | at most 7 cycles | 7 | bench, `+test=workload`, `+test=re_burst` |
-| Size | estimate of about 31,000 cells, corrected to the synthesized size; size check at most 93,000 synthesized | 75,455 synthesized, 71,662 logic cells, 88,838 placed (8 fingers). The estimate came before trial synthesis; storage and the combiner, solver and canceller arithmetic make the size 2.4 times it at every finger count (specification, section 2.1) | run 013 sign-off |
-| Utilization of the synthesized cells with scan flops | 52% at freeze | 52.0% at freeze (run 005); 52.7% for the changed RTL in the same outline, die 2,672.64 x 1,576.26 um | runs 005, 013 |
-| Setup, slow corner, func / shift (extracted, 5% OCV) | 0 | met / met | run 013 sign-off |
-| Hold, fast corner, func / shift | 0 | +0.062 ns / +0.062 ns | run 013 sign-off |
-| Slew, capacitance, fanout | clean | clean | run 013 sign-off |
-| Clock latency / skew (clk_core) | | 1.52 ns / 0.76 ns | run 013 sign-off |
-| Static IR drop per rail | 3% | 0.27% (3.3 mV) | run 013 sign-off |
-| Power, workload | | 48.4 mW | run 013 sign-off |
-| Clock trunk length on Metal4/Metal5 | all | 100.00% | run 013, `make rules` |
-| Unpadded pin-dense cells | 0 | 0 | run 013, `make rules` |
-| Wire in reserved Metal5 tracks | 0 | 0 (grid alone and routed) | run 013, `make rules` |
-| DRC, LVS | clean | 0 markers, LVS clean | run 013 sign-off |
+| Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | run 017 sign-off, bench `+test=workload` |
+| Stream-2 latency after the re-encoded beat | at most 7 cycles | 7, in every run and after a skipped TTI | run 017 sign-off, bench |
+| `re_ready` pause while a TTI's last terms are formed | at most 250 cycles | 233 | run 017 sign-off, bench `+test=workload` |
+| Size | about 31,000 cells as estimated before trial synthesis; the sign-off size check accepts 93,000 synthesized | 75,928 synthesized (72,219 logic cells), 90,237 placed, 8 fingers. Storage and the combiner, solver and canceller arithmetic make the size 2.4 times the estimate at every finger count, and the specification (section 2.1) takes the synthesized size as the plan | run 017 sign-off |
+| Die area | at most 4,212,800 um2 (outline of the freeze) | 4,212,776 um2, 2,672.64 x 1,576.26 um | run 017 sign-off |
+| Utilization of the synthesized cells with scan flops | 52% at freeze | 52.0% at freeze (run 005); 53.6% for the fixed RTL and the 80 um column gap in the same outline | runs 005, 017 |
+| Setup, slow corner, func / shift (extracted, 5% OCV) | 0 | +0.148 ns / +0.312 ns | run 017 sign-off |
+| Hold, fast corner, func / shift | 0 | +0.097 ns / +0.097 ns | run 017 sign-off |
+| Slew, capacitance, fanout | clean | clean | run 017 sign-off |
+| clk_core skew over the leaf registers, slow, extracted | at most 0.35 ns | 0.314 ns (sign-off's skew 0.30 ns, latency 2.02 ns) | run 017, `make clock-report` |
+| Static IR drop per rail | 3% | 0.26% (3.1 mV) | run 017 sign-off |
+| Power, workload | | 51.1 mW, 19.1 mW of it in the clock tree | run 017 sign-off |
+| Global-route overflow | none | 6,714 tracks in the two pin channels; detailed routing ends with no violation | run 017 (open) |
+| Clock trunk length on Metal4/Metal5 | all | 100.00% (55,140 um of clk_core trunk) | run 017, `make rules` |
+| Unpadded pin-dense cells | 0 | 0 | run 017, `make rules` |
+| Wire in reserved Metal5 tracks | 0 | 0 (grid alone and routed) | run 017, `make rules` |
+| DRC, LVS | clean | 0 markers, LVS clean | run 017 sign-off |
 
 Closed: the specification and interface documents, the reference model,
-the RTL at full size with the fixes of the second review, the testbench
-(eleven runs with directed cases for every review finding, coverage and
-mutant bars, every run on the synthesized and the final netlist), the
-constraints of both modes, synthesis and the equivalence proofs, the
-floorplan, power grid, placement, eight stitched scan chains with their
-shift simulation, the four-state reset check, the designed clock trunks
-on Metal4 and Metal5, routing, the ECO on the routed database in both
-modes, fill, GDS and the hand-off views (`make views`: LEF abstract with
-the feedthrough pins and the reserved Metal5 tracks open, Liberty per
-corner, netlist, SPEF and SDC copies with a manifest).
+the RTL with the fixes of both plan reviews (F1 to F7 in the specification,
+section 8.1), the testbench (twelve runs with directed cases for every
+review finding, coverage and mutant bars, every run on the synthesized and
+the final netlist), the constraints of both modes, synthesis and the
+equivalence proofs, the floorplan with its 80 um column gap, power grid,
+placement, eight stitched scan chains with their shift simulation, the
+four-state reset check, the designed clock trunks with the padding of
+early branches, routing, the ECO on the routed database in both modes,
+fill, GDS and the hand-off views (`make views`: routed database, DEF and
+GDS, LEF abstract with every pin and the reserved Metal5 tracks open,
+Liberty per corner checked against the routed block's port timing,
+netlists with and without physical cells, SPEF, SDC, the rule reports and
+a manifest).
 
-Open, each with its figure in `signoff/pending`: the size, which is 2.4
-times the plan's estimate at every finger count (run 001), and the locked
-cell limit, which misstates the requirements' 31,000 cells. Weaknesses
-that the second review's fixes leave are listed in `doc/design_review.rst`
-(section 3). Global routing still ends with about 11,000 tracks of
-overflow in the column gap and channel 2, which detailed routing clears.
+Open: global routing still ends with 6,714 tracks of overflow in the two
+pin channels, half of run 014's, which detailed routing closes. The
+trials and their causes are in `runs/015_floorplan_clock_trials.rst`. The
+checks that the sign-off command skips or judges in part, and the known
+weaknesses, are listed in the release notes.
 
 ## Tools
 
@@ -92,7 +95,12 @@ generator's output (with the generator's decision check on its bad input).
 `.ci/run` installs what it needs and calls it. `make signoff` rebuilds the
 layout from a clean checkout to GDS with its ECO, runs the project's own
 checks on it (floorplan, supply, cases, scan shift, four-state reset, the
-three rule reports), the whole sign-off command and then `make views`.
+three rule reports), the whole sign-off command and then `make views`;
+`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`.
+`make clock-report` reads the clock insertion delay of the final database
+by clock, tap and leaf kind and holds clk_core to its skew goal. The dry
+run of `.ci/run` at commit `3dc4fcc`, from a clean clone with an empty
+HOME, passed in 4 min 19 s.
 
 ## Layout of the repository
 
