@@ -845,7 +845,12 @@ left empty for chip-level nets              grid straps between reserved tracks,
                                             stacks jogged on Metal4
 ==========================================  ================================================  =============================================
 
-The reported figures are given in the run records.
+A falling-edge register has an inverter of its own ahead of its clock
+pin. That inverter belongs to the register's leaf, so a net that drives
+only such inverters is a leaf net and not part of the trunk. The trunk
+nets take the default spacing rather than the tree's double spacing, so
+that their Metal4 wires pass the Metal4 jogs of the rail stacks. The
+reported figures are given in the run records.
 
 9. Scan
 =======
