@@ -15,11 +15,9 @@ to the chip. Its function, floorplan and targets are given in *Cumin-MRX
 specification*, and its ports, registers and links in *Cumin-MRX
 interface*. These notes give what the chip must provide and observe.
 
-Figures taken from a layout name their run. Run 014 is a routed layout
-made before commit 13e1461 took the lockup latch out of scan chain 5, and
-sign-off judged only its slack, electrical limits and clocks. Run 013 is
-the last layout with a whole sign-off run. Figures marked with a dagger
-(†) depend on the floorplan and will change with the final layout.
+Figures taken from a layout name their run. Run 017 is the final layout,
+a clean-checkout build of commit 3dc4fcc that passed the whole sign-off
+run.
 
 1.1 Outline
 -----------
@@ -100,13 +98,13 @@ Rule reports                  the three reports pass                         cas
 ---------------
 
 Every signal pin is a single rectangle at the die edge. The groups lie
-as given below, for run 014 (†). Spans are the pin centres along the
-edge, measured from the die origin.
+as given below, for run 017. Spans are the pin centres along the edge,
+measured from the die origin.
 
 =====  ===============================================  =====  =======  ==============  ===========  ==========================
 Edge   Ports                                            Pins   Layer    Pin size (um)   Min. pitch   Span (um)
 =====  ===============================================  =====  =======  ==============  ===========  ==========================
-West   ``ds_``                                          62     Metal3   0.72 x 0.20     0.84 um      y = 1,017.66 to 1,104.18
+West   ``ds_``                                          62     Metal3   0.72 x 0.20     0.84 um      y = 1,032.78 to 1,104.18
 West   ``bus_in_data``, ``bus_in_ctrl``                 144    Metal3   0.72 x 0.20     0.84 um      y = 1,144.50 to 1,556.10
 East   ``so_``, ``re_``                                 114    Metal3   0.72 x 0.20     0.84 um      y = 23.94 to 1,103.34
 East   ``bus_out_data``, ``bus_out_ctrl``               144    Metal3   0.72 x 0.20     0.84 um      y = 1,144.50 to 1,556.10
@@ -128,7 +126,7 @@ router must take them into account on nets that it routes to the pins.
 ---------------
 
 The supply pins are the block's vertical TopMetal1 straps, which run the
-full height of the die. They are listed below for run 014. Their places
+full height of the die. They are listed below for run 017. Their places
 follow from the outline and the grid settings alone.
 
 ======  ======  =========  ==========  ==========  ================
@@ -166,7 +164,7 @@ Chip grid, from the supply to the crossings        0.75 %      9 mV
 Total                                              3.00 %      36 mV
 =================================================  ==========  ========
 
-The block's own drop was 0.27% (3.3 mV) on the worst rail in run 013,
+The block's own drop was 0.26% (3.1 mV) on the worst rail in run 017,
 with one ideal feed at every crossing of the pitch above: the VDD
 straps at 200 um plus multiples of 400 um above the south edge and the
 VSS straps at 400 um plus multiples of 400 um.
@@ -182,8 +180,8 @@ end of the pin beyond its last crossing, of length up to p and fed from
 one side, where the drop is i r p^2 / 2. Each crossing also carries i p
 through its TopVia2 array of n cuts of 2.2 ohm each.
 
-The derivation takes 100 mW, about twice the 48.4 mW of the workload in
-run 013. At 1.20 V over the block's 4.21 mm2 that is J = 19.8 mA/mm2, so
+The derivation takes 100 mW, about twice the 51.1 mW of the workload in
+run 017. At 1.20 V over the block's 4.21 mm2 that is J = 19.8 mA/mm2, so
 i = 1.5 uA per um. The drops at three pitches, with four cuts per
 crossing, are given below.
 
@@ -204,11 +202,11 @@ At 400 um the run stays within its 0.25% up to about 200 mW.
 --------------------------
 
 One Metal5 track in five is left empty across the whole block for chip
-nets, at y = 2.10k um in the block's coordinates. Run 014 has 751 such
+nets, at y = 2.10k um in the block's coordinates. Run 017 has 751 such
 tracks, from y = 0 to 1,575.00 um. In the abstract each is a gap of
 0.20 um in the Metal5 obstruction, as wide as a Metal5 wire of the least
 width, and no obstruction covers any part of a track (0.0000 um2 in run
-014). The block's own Metal5 wires keep the spacing that a chip wire on
+017). The block's own Metal5 wires keep the spacing that a chip wire on
 the track needs, and its rule report shows no block shape on a track.
 Chip nets may cross the block east to west on these tracks.
 
@@ -252,9 +250,9 @@ other, in either direction, at every corner.** The divider's delay must
 be balanced in the chip's tree for this, for example by taking both ports
 from one balanced tree with the divider inside the clk_cfg branch.
 
-The smallest hold slacks between the two domains in run 014 at the fast
-corner, with sign-off's extraction, are 0.17 ns from clk_core into
-clk_cfg and 0.22 ns from clk_cfg into clk_core (a scan path, 0.37 ns on
+The smallest hold slacks between the two domains in run 017 at the fast
+corner, with sign-off's extraction, are 0.15 ns from clk_core into
+clk_cfg and 0.16 ns from clk_cfg into clk_core (a scan path, 0.17 ns on
 functional data). A chip that cannot hold 25 ps must stay within these.
 
 6.2 Insertion delay
@@ -262,16 +260,19 @@ functional data). A chip that cannot hold 25 ps must stay within these.
 
 The port budgets of *Cumin-MRX specification*, section 10, count from the
 mean arrival of the port's clock at the block's registers, not from the
-clock pin. The mean arrivals of run 014 (†) are given below, with the
-clock pins driven by ``sg13g2_buf_4``.
+clock pin. The mean arrivals of run 017 are given below, with the clock
+pins driven by ``sg13g2_buf_4``.
 
 ==========  ==========  ==========  ==========
 Clock       Slow        Typical     Fast
 ==========  ==========  ==========  ==========
-clk_core    1.464 ns    0.994 ns    0.720 ns
-clk_cfg     1.519 ns    0.969 ns    0.671 ns
-clk_bus     0.689 ns    0.455 ns    0.322 ns
+clk_core    1.991 ns    1.311 ns    0.929 ns
+clk_cfg     2.024 ns    1.277 ns    0.874 ns
+clk_bus     0.639 ns    0.432 ns    0.311 ns
 ==========  ==========  ==========  ==========
+
+The register leaves of clk_core lie within 0.314 ns of each other at the
+slow corner in run 017, against the block's skew goal of 0.35 ns.
 
 clk_bus is asynchronous to the other two clocks, and no functional signal
 crosses between them. The chip needs no relation between clk_bus and
@@ -290,8 +291,8 @@ and deliver the three clocks from one source.
 7.1 Figures
 -----------
 
-The table gives the block's share of each port path in run 014 (†), from
-the clock edge at the clock pin to the output pin (clock-to-output) and
+The table gives the block's share of each port path in run 017, from the
+clock edge at the clock pin to the output pin (clock-to-output) and
 from the input pin to the capturing edge (setup). The figures include the
 block's setup uncertainty (260 ps, 300 ps on clk_bus), its 5% on-chip
 variation, an ``sg13g2_buf_4`` driver on every input and 20 fF on every
@@ -301,12 +302,12 @@ output. Each is the worst port of its group.
 Group              Clock     Clock-to-output   Setup             Clock-to-output   Setup
                              slow              slow              fast              fast
 =================  ========  ================  ================  ================  ================
-``ds_``            clk_core  2.357 ns          1.263 ns          1.077 ns          0.512 ns
-``so_``            clk_core  2.910 ns          2.228 ns          1.290 ns          0.859 ns
-``re_``            clk_core  2.426 ns          1.378 ns          1.068 ns          0.518 ns
-``s_axi_``         clk_cfg   2.652 ns          1.088 ns          1.101 ns          0.481 ns
-``bus_``           clk_bus   3.478 ns          1.757 ns          1.404 ns          0.827 ns
-``mbist_``         clk_core  2.850 ns          -0.122 ns         1.193 ns          -0.019 ns
+``ds_``            clk_core  3.011 ns          0.530 ns          1.385 ns          0.176 ns
+``so_``            clk_core  2.931 ns          1.675 ns          1.318 ns          0.640 ns
+``re_``            clk_core  3.155 ns          1.388 ns          1.380 ns          0.509 ns
+``s_axi_``         clk_cfg   2.903 ns          0.961 ns          1.226 ns          0.445 ns
+``bus_``           clk_bus   4.004 ns          1.998 ns          1.537 ns          1.072 ns
+``mbist_``         clk_core  2.967 ns          -0.623 ns         1.287 ns          -0.249 ns
 =================  ========  ================  ================  ================  ================
 
 7.2 Bus feedthrough
@@ -322,8 +323,8 @@ The budget is 5.2 ns on each side of the 10.416 ns period. The chip's path
 into ``bus_in_`` must arrive within 5.2 ns of the clk_bus edge at the
 block's rank, and the path from ``bus_out_`` to the next rank must take
 at most 5.2 ns including that rank's setup. Inside the block each side
-has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 014 uses at
-most 1.757 ns in and 3.478 ns out at the slow corner (†). The minimum
+has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 017 uses at
+most 1.998 ns in and 4.004 ns out at the slow corner. The minimum
 delay is 0 ns on each side, so the chip needs no hold padding at the
 block's edge. The rank has no reset, and ``bus_out_`` always follows
 ``bus_in_`` one clk_bus edge later.
@@ -345,8 +346,8 @@ The chip must follow these rules for the two resets.
   third edge after the release.
 * The assertion must reach the block's synchronizers within one period of
   the domain's clock, and the release carries no removal check. In run
-  014 the block's own path from the pin to the first stage takes 0.54 ns
-  of it for ``rst_core_n`` and 0.51 ns for ``rst_cfg_n`` at the slow
+  017 the block's own path from the pin to the first stage takes 1.90 ns
+  of it for ``rst_core_n`` and 0.48 ns for ``rst_cfg_n`` at the slow
   corner, as the functional SDC times it.
 * From the second edge of a core reset until its release, ``ds_ready``,
   ``re_ready`` and ``so_valid`` are low. Likewise the AXI ready and valid
@@ -376,24 +377,25 @@ The block has eight scan chains, each from ``scan_in[k]`` to
 
 In each chain the falling-edge flip-flops of the SRAM input registers come
 first after ``scan_in``. A chain that changes clock domain does so
-through a lockup latch (``sg13g2_dllrq_1``). The chains of run 014 are
-listed below (†). The final layout puts no latch between the falling and
-rising edge of clk_core, so chain 5 loses its latch and the block has two.
+through a lockup latch (``sg13g2_dllrq_1``). From the falling to the
+rising edge of clk_core the bit arrives half a period before it is taken,
+so chain 5 needs no latch there and the block has two. The chains of run
+017 are listed below.
 
 =======  ===========  ====================================  ============
 Chain    Flip-flops   Clock domains in shift order          Lockups
 =======  ===========  ====================================  ============
-0        1,488        clk_core rising                       0
-1        1,488        clk_core rising                       0
+0        1,489        clk_core rising                       0
+1        1,489        clk_core rising                       0
 2        1,488        clk_core rising                       0
 3        1,488        clk_cfg rising, clk_core rising       1
 4        1,488        clk_core rising                       0
-5        1,488        clk_core falling, clk_core rising     1
+5        1,488        clk_core falling, clk_core rising     0
 6        1,488        clk_bus rising, clk_core rising       1
-7        1,487        clk_core rising                       0
+7        1,488        clk_core rising                       0
 =======  ===========  ====================================  ============
 
-A pattern therefore needs 1,488 shift cycles, 59.5 us at 25 MHz.
+A pattern therefore needs 1,489 shift cycles, 59.6 us at 25 MHz.
 
 9.2 Memory BIST
 ---------------
@@ -434,10 +436,10 @@ so that the chip's own drivers are counted once. ``scan_en`` and
 
 The clock-to-output arcs carry no on-chip variation. The chip's own cell
 derate scales them as it scales any cell, which gives the block's
-sign-off figure (so_valid, slow: 2.301 ns from the model with a 5% late
-derate, 2.299 ns at sign-off). The setup arcs are checks, which a cell
-derate leaves as they are, and they already carry the block's 5%. The
-hold arcs have not been examined in this way.
+sign-off figure (``so_valid`` in run 017, slow: 2.868 ns from the model
+with a 5% late derate, 2.865 ns at sign-off). The setup arcs are checks,
+which a cell derate leaves as they are, and they already carry the
+block's 5%. The hold arcs have not been examined in this way.
 
 10.2 Exceptions left out
 ------------------------
@@ -450,8 +452,8 @@ the affected ports as given below.
 Ports                       Functional SDC                                  Chip timing
 ==========================  ==============================================  =============================================
 ``rst_core_n``              at most 8.680 ns, clock latency ignored, no     the same bound from the chip's reset source,
-                            hold                                            less the block's 0.54 ns (section 8)
-``rst_cfg_n``               at most 17.360 ns, clock latency ignored, no    the same bound, less the block's 0.51 ns
+                            hold                                            less the block's 1.90 ns (section 8)
+``rst_cfg_n``               at most 17.360 ns, clock latency ignored, no    the same bound, less the block's 0.48 ns
                             hold
 ``scan_in``                 at most 8.680 ns, clock latency ignored, no     static in functional operation, false path;
                             hold                                            shift by ``cumin_mrx_shift.sdc``
@@ -478,18 +480,18 @@ port figure except ``scan_in`` and the resets. The model may be at most
 pessimistic at an output and 0.200 ns at an input. A clock-to-output arc
 is the block's own arrival with the output driver tabled over the load,
 so only interpolation separates the two. The setup arcs come out up to
-0.15 ns larger than the block's requirement at the slow corner, which
+0.16 ns larger than the block's requirement at the slow corner, which
 costs the chip margin but hides no path.
 
-The measured differences of run 014 are given below over all compared
+The measured differences of run 017 are given below over all compared
 ports, positive where the model is pessimistic.
 
 ==========  ===================  =====================  ================================
 Corner      Figures compared     Clock-to-output        Setup
 ==========  ===================  =====================  ================================
-slow        1,144                -0.005 to +0.006 ns    -0.003 to +0.144 ns
-typical     1,144                -0.005 to +0.004 ns    -0.002 to +0.079 ns
-fast        1,144                -0.001 to +0.003 ns    -0.002 to +0.048 ns
+slow        1,144                -0.002 to +0.005 ns    -0.003 to +0.162 ns
+typical     1,144                -0.003 to +0.004 ns    -0.003 to +0.090 ns
+fast        1,144                -0.001 to +0.003 ns    -0.002 to +0.054 ns
 ==========  ===================  =====================  ================================
 
 The hold arcs are not compared.
@@ -511,11 +513,14 @@ beat may have it taken for the wrong TTI.
 
 The limits that concern the chip are listed below.
 
-* The block is 2.4 times the size that the plan estimated, and the
-  sign-off size goal stays open (run 013).
-* In run 014 the worst setup slack of both modes is exactly 0.000 ns,
-  from the lockup latch of chain 5, which the final layout removes.
-* The setup arcs of the models are up to 0.15 ns pessimistic (section
+* The block is about 2.4 times the size that the plan estimated (75,928
+  synthesized cells in run 017). Sign-off holds it to the outline of the
+  RTL freeze instead, which run 017 meets.
+* The worst setup slack of run 017 is 0.148 ns in the functional mode at
+  the slow corner (``u_precoder.u_solver.toint_value[1]`` to
+  ``u_precoder.u_solver.m12_re[0]``), and the worst hold slack is
+  0.097 ns at the fast corner (from ``s_axi_wdata[3]``).
+* The setup arcs of the models are up to 0.16 ns pessimistic (section
   10.3), and the hold arcs are not checked against the block.
 * The models leave out the exceptions of section 10.2 and hold no shift
   mode.
