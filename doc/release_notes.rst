@@ -43,7 +43,8 @@ Run        Use
 =========  ======================================================================
 017        clean-checkout ``make signoff`` at the release commit: layout,
            project checks, whole sign-off (``SIGNOFF PASS``, 29 checks), views
-017        ``signoff run --release`` on the same database
+017        ``signoff run --release`` on the same database: ``SIGNOFF PASS``, 30
+           checks, its figures equal to ``runs/signoff.csv``
 016        first clean rebuild, which found the trunk rule miss fixed before 017
 015        floorplan, clock and margin trials
 014        baseline of the run 013 layout on this host
@@ -67,7 +68,7 @@ DRC                                       the kit's extra rules and the density 
                                           at every release of over 10,000 cells; the SRAMs are black
                                           boxes
 LVS                                       the SRAMs are black boxes (the kit's macro)
-``rtl``                                   not a full proof: 1,757 of 38,818 compare points rest on
+``rtl``                                   not a full proof: 1,751 of 38,818 compare points rest on
                                           20,000 random cycles
 ``equiv``, ``rtl``                        compared with ``scan_en`` at 0; ``scan_out`` is not compared,
                                           since the chains are stitched in layout

@@ -199,7 +199,19 @@ this database, and each of their checks failed first on its bad input::
     FIGURE typ   clk_core  rising_edge    1.680   2.852
     FIGURE fast  clk_core  rising_edge    1.173   1.959
 
-5. What stays open
+5. Release run
+==============
+
+``signoff run signoff/cumin_mrx.toml --release`` on the same database,
+with the release bars, passed as well, and its ``record`` check found the
+figures equal to those of ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 1094 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cumin_mrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+6. What stays open
 ==================
 
 The global-route overflow is half of run 014's, but not zero; the trials

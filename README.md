@@ -26,7 +26,8 @@ layout to GDS with its ECO and the hand-off views, passed every project
 check (floorplan, supply, cases, scan shift, four-state reset, the three
 manufacturability rule reports) and ended `SIGNOFF PASS` with 29 checks of
 the sign-off command, DRC and LVS among them. `signoff run --release` on
-that database is recorded in `runs/017_clean_rebuild_signoff.rst`. The
+that database passed 30 checks, its figures equal to `runs/signoff.csv`
+(`runs/017_clean_rebuild_signoff.rst`). The
 figures below come from run 017; later commits change documents and
 records only. Release notes are in `doc/release_notes.rst`, and chip
 integration is described in `doc/integration.rst`.
