@@ -45,6 +45,8 @@ Run        Use
            project checks, whole sign-off (``SIGNOFF PASS``, 29 checks), views
 017        ``signoff run --release`` on the same database: ``SIGNOFF PASS``, 30
            checks, its figures equal to ``runs/signoff.csv``
+018        clean-checkout ``make signoff`` at the release commit bf1d7d9: the
+           same layout and figures as run 017
 016        first clean rebuild, which found the trunk rule miss fixed before 017
 015        floorplan, clock and margin trials
 014        baseline of the run 013 layout on this host

@@ -21,3 +21,4 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 015,9d9bc0b,floorplan and clock trials to fill (F3),0.173,0.000,0.091,7262,,,,column gap 80 um; clock padding after the tree and after global routing; clk_core leaf spread 0.34 ns
 016,ed571ad,clean-checkout make signoff,0.173,0.000,0.091,7262,0,1544256,90498,SIGNOFF PASS with 29 checks; the target failed on the trunk rule (a leaf net taken for a trunk)
 017,3dc4fcc,clean-checkout make signoff,0.148,0.000,0.097,6714,0,1536051,90237,SIGNOFF PASS with 29 checks and every project check; clk_core leaf spread 0.314 ns; rule reports 100% / 0 / 0
+018,bf1d7d9,clean-checkout make signoff at release 1.0,0.148,0.000,0.097,6714,0,1536051,90237,repeats run 017 exactly; SIGNOFF PASS with 29 checks and every project check

@@ -27,7 +27,9 @@ check (floorplan, supply, cases, scan shift, four-state reset, the three
 manufacturability rule reports) and ended `SIGNOFF PASS` with 29 checks of
 the sign-off command, DRC and LVS among them. `signoff run --release` on
 that database passed 30 checks, its figures equal to `runs/signoff.csv`
-(`runs/017_clean_rebuild_signoff.rst`). The
+(`runs/017_clean_rebuild_signoff.rst`). Run 018 repeated `make signoff`
+from a clean checkout of the release commit `bf1d7d9` (tag `v1.0`) with
+the same result and the same layout (`runs/018_release_rebuild.rst`). The
 figures below come from run 017; later commits change documents and
 records only. Release notes are in `doc/release_notes.rst`, and chip
 integration is described in `doc/integration.rst`.
