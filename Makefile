@@ -257,14 +257,32 @@ scan-shift:
 	grep -q "VERDICT PASS" build/scan_shift.log
 
 # ===========================================================================
+# Power breakdown
+# ===========================================================================
+
+# Sign-off's power of the workload by group, unit and clock gate. The script
+# must first stop on a cut-down run that lacks a clock gate's activity.
+POWER_RUN ?= build/signoff/cumin_mrx
+POWER_DIR ?= build/power
+
+.PHONY: power-report power-report-bad
+power-report: power-report-bad
+	python3 scripts/power_report.py $(POWER_RUN) $(POWER_DIR)
+
+power-report-bad:
+	mkdir -p $(POWER_DIR)
+	! python3 scripts/power_report.py tests/cases/bad_power $(POWER_DIR)/bad > $(POWER_DIR)/bad.log 2>&1
+	grep -q -F "$$(cat tests/cases/bad_power/expected.txt)" $(POWER_DIR)/bad.log
+
+# ===========================================================================
 # Whole sign-off
 # ===========================================================================
 
 # From a clean checkout: synthesis and the layout to GDS with its ECO, then
-# the project's own checks on it, the sign-off command and the hand-off
-# views, which take sign-off's extraction. A failing check does not stop the
-# others; the target fails at the end if any did. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# the project's own checks on it, the sign-off command, the clock and power
+# reports and the hand-off views, which take sign-off's extraction. A
+# failing check does not stop the others; the target fails at the end if any
+# did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= $(CI_JOBS)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -276,5 +294,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$check PNR_CHECK_STAGE=3_place || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory views || { echo "FAILED views"; status=1; }; \
+	for check in clock-report clock-report-bad power-report views; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
+	done; \
 	exit $$status
