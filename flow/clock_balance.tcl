@@ -74,6 +74,13 @@ proc balance_collect {inst inverted} {
   return [list $low $high]
 }
 
+# A tap net that drives one padding buffer was padded in an earlier pass,
+# and that buffer already drives the tap's loads.
+proc balance_padded {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  return [expr {[llength $loads] == 1 && [string match clock_pad_* [[lindex $loads 0] getName]]}]
+}
+
 # Buffers ahead of a node: a tap is padded at its output, since its input
 # hangs on the fixed trunk, and any other node at its clock input.
 proc balance_pad {inst count} {
@@ -84,7 +91,7 @@ proc balance_pad {inst count} {
     incr ::balance_index
     if {[string match *_tap_*_buffer $name]} {
       set net [[$inst findITerm X] getNet]
-      set cell [expr {$k == 0 ? $::env(CTS_TAP_BUFFER) : $::env(CLOCK_BALANCE_CELL)}]
+      set cell [expr {$k == 0 && ![balance_padded $net] ? $::env(CTS_TAP_BUFFER) : $::env(CLOCK_BALANCE_CELL)}]
       unset_dont_touch [get_cells $name]
       insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
         -buffer_name clock_pad_$::balance_index -net_name clock_pad_net_$::balance_index

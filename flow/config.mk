@@ -158,10 +158,12 @@ export CFG_DELAY_CELL         = sg13g2_buf_2
 
 # Early branches get buffers of at most CLOCK_BALANCE_STEP each until their
 # leaves lie within CLOCK_BALANCE_WINDOW of the latest, which leaves room
-# below the 0.35 ns skew goal for routing and extraction.
+# below the 0.35 ns skew goal for routing and extraction. A padding buffer
+# drives one buffer input, so a 2x buffer gives about the delay of an 8x one
+# there for a fifth of its power (run 020).
 export CLOCK_BALANCE_CLOCKS   = clk_core clk_bus
-export CLOCK_BALANCE_CELL     = sg13g2_buf_8
-export CLOCK_BALANCE_STEP     = 0.10
+export CLOCK_BALANCE_CELL     = sg13g2_buf_2
+export CLOCK_BALANCE_STEP     = 0.18
 export CLOCK_BALANCE_WINDOW   = 0.20
 export CFG_DELAY_MAX_CELLS    = 16
 
