@@ -214,10 +214,14 @@ PNR_EXTRACT = EXTRACT_LEFS="$(PNR_LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2).spef
 PNR_ECO_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(PNR_FLOW)/ $(PNR_CORNER_LIBS)
 
 # One session for each mode, each with its incremental route: shift first,
-# whose scan enable tree is constant in func, then func with the fill.
-PNR_ECO_SESSION = $(PNR_ECO_ENV) ECO_MODE=$(1) ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_$(1).sdc \
-  ECO_INPUT=$(2) ECO_SLOW_SPEF=$(3)_slow.spef ECO_FAST_SPEF=$(3)_fast.spef \
-  ECO_OUTPUT=$(4) ECO_OUTPUT_DEF=$(PNR_ECO_DIR)/$(1).def ECO_FILL=$(5) \
+# whose scan enable tree is constant in func, then func. The nets that the
+# func session routes again can come out longer in the crowded channels, so
+# a last func session repairs what that route left and adds the fill
+# (run 020, trial P1: a reset recovery path lost 0.06 ns in that route).
+# Arguments: session, mode, input, SPEF, output, fill.
+PNR_ECO_SESSION = $(PNR_ECO_ENV) ECO_MODE=$(2) ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_$(2).sdc \
+  ECO_INPUT=$(3) ECO_SLOW_SPEF=$(4)_slow.spef ECO_FAST_SPEF=$(4)_fast.spef \
+  ECO_OUTPUT=$(5) ECO_OUTPUT_DEF=$(PNR_ECO_DIR)/$(1).def ECO_FILL=$(6) \
   ECO_DRC_REPORT=$(PNR_ECO_DIR)/$(1)_route_drc.rpt \
   $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/eco.tcl > $(PNR_ECO_DIR)/$(1).log 2>&1
 
@@ -228,14 +232,16 @@ eco: route $(PNR_DIR)/settings.env $(PNR_DIR)/stamps/6_1_fill
 	if [ ! -f $(PNR_RESULTS)/6_1_fill.odb ] || [ $(PNR_RESULTS)/5_route.odb -nt $(PNR_RESULTS)/6_1_fill.odb ]; then \
 	  $(PNR_CHECK_ENV) && \
 	  $(call PNR_EXTRACT,$(PNR_RESULTS)/5_route.def,$(PNR_ECO_DIR)/routed) && \
-	  $(call PNR_ECO_SESSION,shift,$(PNR_RESULTS)/5_route.odb,$(PNR_ECO_DIR)/routed,$(PNR_ECO_DIR)/shift.odb,0) && \
+	  $(call PNR_ECO_SESSION,shift,shift,$(PNR_RESULTS)/5_route.odb,$(PNR_ECO_DIR)/routed,$(PNR_ECO_DIR)/shift.odb,0) && \
 	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/shift.def,$(PNR_ECO_DIR)/shift) && \
-	  $(call PNR_ECO_SESSION,func,$(PNR_ECO_DIR)/shift.odb,$(PNR_ECO_DIR)/shift,$(PNR_RESULTS)/6_1_fill.odb,1) && \
+	  $(call PNR_ECO_SESSION,func,func,$(PNR_ECO_DIR)/shift.odb,$(PNR_ECO_DIR)/shift,$(PNR_ECO_DIR)/func.odb,0) && \
+	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/func.def,$(PNR_ECO_DIR)/func) && \
+	  $(call PNR_ECO_SESSION,final,func,$(PNR_ECO_DIR)/func.odb,$(PNR_ECO_DIR)/func,$(PNR_RESULTS)/6_1_fill.odb,1) && \
 	  cp $(PNR_RESULTS)/5_route.sdc $(PNR_RESULTS)/6_1_fill.sdc && \
-	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/func.def,$(PNR_ECO_DIR)/eco); \
+	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/final.def,$(PNR_ECO_DIR)/eco); \
 	fi
 	test -f $(PNR_RESULTS)/6_1_fill.odb
-	grep -h -A3 "Before the ECO" $(PNR_ECO_DIR)/shift.log $(PNR_ECO_DIR)/func.log
+	grep -h -A3 "Before the ECO" $(PNR_ECO_DIR)/shift.log $(PNR_ECO_DIR)/func.log $(PNR_ECO_DIR)/final.log
 	$(call PNR_STAGE_REPORT,6_1_fill,6_1_fill,spef SLOW_SPEF=$(PNR_ECO_DIR)/eco_slow.spef FAST_SPEF=$(PNR_ECO_DIR)/eco_fast.spef)
 
 # The sign-off configuration reads the final DEF and GDS where the flow
