@@ -271,10 +271,12 @@ dict for {region head} $region_heads {
     }
   }
 }
-# More nodes than the fanout limit get a level of spine buffers between
-# them and the root, in groups from west to east, so that every node still
-# sees the same number of stages.
-if {$nodes > 8} {
+# The nodes get a level of spine buffers between them and the root, in
+# groups from west to east, so that every node sees the same number of
+# stages. Two groups at least keep each net short: with the nodes on the
+# root alone, its die-wide net was estimated on the global routes up to
+# 0.22 ns later than it routed, and the padding missed by as much (run 020).
+if {$nodes > 1} {
   set node_points {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -282,7 +284,7 @@ if {$nodes > 8} {
     }
   }
   set node_points [lsort -integer -index 0 $node_points]
-  set groups [expr {int(ceil([llength $node_points] / 8.0))}]
+  set groups [expr {max(2, int(ceil([llength $node_points] / 8.0)))}]
   for {set g 0} {$g < $groups} {incr g} {
     set share [lrange $node_points [expr {$g * [llength $node_points] / $groups}] \
       [expr {($g + 1) * [llength $node_points] / $groups - 1}]]
