@@ -224,7 +224,16 @@ module mrx_combiner (
     endgenerate
 
     // A drain read marks the accumulator so that the next beat overwrites it.
-    always @(posedge clk or negedge rst_n) begin
+    wire fresh_clock;
+
+    mrx_clock_gate u_fresh_gate (
+        .clk     (clk),
+        .enable  (clear || add_write || read_now),
+        .scan_en (scan_en),
+        .gclk    (fresh_clock)
+    );
+
+    always @(posedge fresh_clock or negedge rst_n) begin
         if (!rst_n) begin
             fresh <= {30{1'b1}};
         end else if (clear) begin
@@ -250,18 +259,31 @@ module mrx_combiner (
     reg [7:0]  context_tti;
 
     wire context_capture = second_capture && beat_last;
+    wire context_clock;
 
+    mrx_clock_gate u_context_gate (
+        .clk     (clk),
+        .enable  (context_capture),
+        .scan_en (scan_en),
+        .gclk    (context_clock)
+    );
+
+    always @(posedge context_clock) begin
+        context_codes      <= beat_codes;
+        context_s2         <= beat_s2;
+        context_s2_next    <= beat_s2_next;
+        context_modulation <= beat_modulation;
+        context_symbol     <= beat_symbol;
+        context_slot       <= beat_slot;
+        context_tti        <= beat_tti;
+    end
+
+    // Group and position stay on the ungated clock. They launch the symbol
+    // buffer's SRAM address paths, which have the least slack out of the unit.
     always @(posedge clk) begin
         if (context_capture) begin
-            context_codes      <= beat_codes;
-            context_s2         <= beat_s2;
-            context_s2_next    <= beat_s2_next;
-            context_modulation <= beat_modulation;
-            context_symbol     <= beat_symbol;
-            context_slot       <= beat_slot;
-            context_group      <= beat_group;
-            context_position   <= beat_position;
-            context_tti        <= beat_tti;
+            context_group    <= beat_group;
+            context_position <= beat_position;
         end
     end
 
@@ -308,19 +330,40 @@ module mrx_combiner (
     assign read_now   = read_first || drain_second;
     assign read_index = drain_second ? {drain_code, 1'b1} : {next_code, 1'b0};
 
+    // Codes left to drain
+    wire undrained_clock;
+
+    mrx_clock_gate u_undrained_gate (
+        .clk     (clk),
+        .enable  (clear || read_first || (drain_idle && drain_start)),
+        .scan_en (scan_en),
+        .gclk    (undrained_clock)
+    );
+
+    always @(posedge undrained_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_code <= 4'd0;
+            undrained  <= 15'd0;
+        end else if (clear) begin
+            undrained <= 15'd0;
+        end else if (read_first) begin
+            drain_code           <= next_code;
+            undrained[next_code] <= 1'b0;
+        end else begin
+            undrained <= context_codes;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_state   <= DRAIN_IDLE;
             drain_second  <= 1'b0;
-            drain_code    <= 4'd0;
-            undrained     <= 15'd0;
             solve_wait    <= 1'b0;
             solve_request <= 1'b0;
             symbol_busy   <= 1'b0;
         end else if (clear) begin
             drain_state   <= DRAIN_IDLE;
             drain_second  <= 1'b0;
-            undrained     <= 15'd0;
             solve_wait    <= 1'b0;
             solve_request <= 1'b0;
             symbol_busy   <= 1'b0;
@@ -335,14 +378,9 @@ module mrx_combiner (
             // A beat may write stream 1 of a code once its stream-1 read is
             // done, since its stream-2 write comes a cycle after that read.
             drain_second <= read_first;
-            if (read_first) begin
-                drain_code            <= next_code;
-                undrained[next_code] <= 1'b0;
-            end
             case (drain_state)
                 DRAIN_IDLE: begin
                     if (drain_start) begin
-                        undrained   <= context_codes;
                         drain_state <= DRAIN_WAIT;
                     end
                 end
@@ -399,12 +437,19 @@ module mrx_combiner (
         end
     end
 
-    always @(posedge clk) begin
-        if (read_now) begin
-            d1_stream <= drain_second;
-            d1_code   <= drain_second ? drain_code : next_code;
-            d1_value  <= read_value;
-        end
+    wire read_clock;
+
+    mrx_clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (read_now),
+        .scan_en (scan_en),
+        .gclk    (read_clock)
+    );
+
+    always @(posedge read_clock) begin
+        d1_stream <= drain_second;
+        d1_code   <= drain_second ? drain_code : next_code;
+        d1_value  <= read_value;
     end
 
     // rshr(x, k) = (floor(2x / 2^k) + 1) >> 1, and rshr(x, k + 3) follows
@@ -493,19 +538,35 @@ module mrx_combiner (
         end
     end
 
-    always @(posedge clk) begin
-        if (d1_valid) begin
-            d2_stream     <= d1_stream;
-            d2_code       <= d1_code;
-            d2_normal_re  <= saturate_18(round_half(floor_re));
-            d2_normal_im  <= saturate_18(round_half(floor_im));
-            d2_power_re   <= saturate_16(round_half(floor_power_re));
-            d2_power_im   <= saturate_16(round_half(floor_power_im));
-        end
-        if (d1_valid && d1_stream) begin
-            s2_write_code <= d1_code;
-            s2_write_data <= {saturate_10(round_half(floor_store_re)), saturate_10(round_half(floor_store_im))};
-        end
+    wire scale_clock;
+    wire store_clock;
+
+    mrx_clock_gate u_scale_gate (
+        .clk     (clk),
+        .enable  (d1_valid),
+        .scan_en (scan_en),
+        .gclk    (scale_clock)
+    );
+
+    mrx_clock_gate u_store_gate (
+        .clk     (clk),
+        .enable  (d1_valid && d1_stream),
+        .scan_en (scan_en),
+        .gclk    (store_clock)
+    );
+
+    always @(posedge scale_clock) begin
+        d2_stream    <= d1_stream;
+        d2_code      <= d1_code;
+        d2_normal_re <= saturate_18(round_half(floor_re));
+        d2_normal_im <= saturate_18(round_half(floor_im));
+        d2_power_re  <= saturate_16(round_half(floor_power_re));
+        d2_power_im  <= saturate_16(round_half(floor_power_im));
+    end
+
+    always @(posedge store_clock) begin
+        s2_write_code <= d1_code;
+        s2_write_data <= {saturate_10(round_half(floor_store_re)), saturate_10(round_half(floor_store_im))};
     end
 
     // MMSE products: real part with the stream-2 read, imaginary part next
@@ -520,15 +581,31 @@ module mrx_combiner (
     reg [33:0] p_b;
     reg [33:0] p_c;
 
-    always @(posedge clk) begin
-        if (d2_valid && !d2_stream) begin
-            z1_re <= d2_normal_re;
-            z1_im <= d2_normal_im;
-        end
-        if (d2_valid && d2_stream) begin
-            z2_re <= d2_normal_re;
-            z2_im <= d2_normal_im;
-        end
+    wire z1_clock;
+    wire z2_clock;
+
+    mrx_clock_gate u_z1_gate (
+        .clk     (clk),
+        .enable  (d2_valid && !d2_stream),
+        .scan_en (scan_en),
+        .gclk    (z1_clock)
+    );
+
+    mrx_clock_gate u_z2_gate (
+        .clk     (clk),
+        .enable  (d2_valid && d2_stream),
+        .scan_en (scan_en),
+        .gclk    (z2_clock)
+    );
+
+    always @(posedge z1_clock) begin
+        z1_re <= d2_normal_re;
+        z1_im <= d2_normal_im;
+    end
+
+    always @(posedge z2_clock) begin
+        z2_re <= d2_normal_re;
+        z2_im <= d2_normal_im;
     end
 
     wire real_now = d2_valid && d2_stream;
@@ -554,12 +631,19 @@ module mrx_combiner (
         end
     end
 
-    always @(posedge clk) begin
-        if (real_now || p_real) begin
-            p_a <= product_a;
-            p_b <= product_b;
-            p_c <= product_c;
-        end
+    wire product_clock;
+
+    mrx_clock_gate u_product_gate (
+        .clk     (clk),
+        .enable  (real_now || p_real),
+        .scan_en (scan_en),
+        .gclk    (product_clock)
+    );
+
+    always @(posedge product_clock) begin
+        p_a <= product_a;
+        p_b <= product_b;
+        p_c <= product_c;
         if (real_now) begin
             p_code <= d2_code;
         end
@@ -586,11 +670,18 @@ module mrx_combiner (
         end
     end
 
-    always @(posedge clk) begin
-        if (d2_valid) begin
-            q_stream <= d2_stream;
-            q_power  <= power_now;
-        end
+    wire square_clock;
+
+    mrx_clock_gate u_square_gate (
+        .clk     (clk),
+        .enable  (d2_valid),
+        .scan_en (scan_en),
+        .gclk    (square_clock)
+    );
+
+    always @(posedge square_clock) begin
+        q_stream <= d2_stream;
+        q_power  <= power_now;
     end
 
     // Soft symbol: sat8(rshr(sum, ms))
@@ -624,14 +715,30 @@ module mrx_combiner (
 
     // The finished symbol is registered before it fans out to the 45 word
     // fields, which keeps the rounding and saturation off that wide load.
-    always @(posedge clk) begin
-        if (p_real) begin
-            soft_re <= soft_now;
-        end
-        if (p_imag) begin
-            soft_im    <= soft_now;
-            word_index <= p_code;
-        end
+    wire soft_re_clock;
+    wire soft_im_clock;
+
+    mrx_clock_gate u_soft_re_gate (
+        .clk     (clk),
+        .enable  (p_real),
+        .scan_en (scan_en),
+        .gclk    (soft_re_clock)
+    );
+
+    mrx_clock_gate u_soft_im_gate (
+        .clk     (clk),
+        .enable  (p_imag),
+        .scan_en (scan_en),
+        .gclk    (soft_im_clock)
+    );
+
+    always @(posedge soft_re_clock) begin
+        soft_re <= soft_now;
+    end
+
+    always @(posedge soft_im_clock) begin
+        soft_im    <= soft_now;
+        word_index <= p_code;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -650,22 +757,43 @@ module mrx_combiner (
     // Slot powers
     // =======================================================================
 
-    always @(posedge clk or negedge rst_n) begin
+    wire power_1_clock;
+    wire power_2_clock;
+
+    mrx_clock_gate u_power_1_gate (
+        .clk     (clk),
+        .enable  (clear || solve_done || (q_valid && !q_stream)),
+        .scan_en (scan_en),
+        .gclk    (power_1_clock)
+    );
+
+    mrx_clock_gate u_power_2_gate (
+        .clk     (clk),
+        .enable  (clear || solve_done || (q_valid && q_stream)),
+        .scan_en (scan_en),
+        .gclk    (power_2_clock)
+    );
+
+    always @(posedge power_1_clock or negedge rst_n) begin
         if (!rst_n) begin
-            power_1     <= 43'd0;
+            power_1 <= 43'd0;
+        end else if (clear || solve_done) begin
+            power_1 <= 43'd0;
+        end else begin
+            power_1 <= power_1 + {10'd0, q_power};
+        end
+    end
+
+    always @(posedge power_2_clock or negedge rst_n) begin
+        if (!rst_n) begin
             power_2     <= 43'd0;
             power_count <= 12'd0;
         end else if (clear || solve_done) begin
-            power_1     <= 43'd0;
             power_2     <= 43'd0;
             power_count <= 12'd0;
-        end else if (q_valid) begin
-            if (q_stream) begin
-                power_2     <= power_2 + {10'd0, q_power};
-                power_count <= power_count + 12'd1;
-            end else begin
-                power_1 <= power_1 + {10'd0, q_power};
-            end
+        end else begin
+            power_2     <= power_2 + {10'd0, q_power};
+            power_count <= power_count + 12'd1;
         end
     end
 
@@ -698,19 +826,37 @@ module mrx_combiner (
         end
     endgenerate
 
-    wire       complete  = word_write && (context_position == 2'd2);
-    wire [3:0] take_code = lowest(pending);
-    wire       take      = (pending != 15'd0) && (!s1_valid || s1_ready);
+    wire       complete    = word_write && (context_position == 2'd2);
+    wire       any_pending = (pending != 15'd0);
+    wire [3:0] take_code   = lowest(pending);
+    wire       take        = any_pending && (!s1_valid || s1_ready);
 
-    always @(posedge clk or negedge rst_n) begin
+    // The pending list and the output word are clocked while any word is
+    // pending, which covers every take and keeps s1_ready off both enables.
+    wire pending_clock;
+    wire output_clock;
+
+    mrx_clock_gate u_pending_gate (
+        .clk     (clk),
+        .enable  (clear || complete || any_pending),
+        .scan_en (scan_en),
+        .gclk    (pending_clock)
+    );
+
+    mrx_clock_gate u_output_gate (
+        .clk     (clk),
+        .enable  (any_pending),
+        .scan_en (scan_en),
+        .gclk    (output_clock)
+    );
+
+    always @(posedge pending_clock or negedge rst_n) begin
         if (!rst_n) begin
             pending       <= 15'd0;
             pending_group <= 8'd0;
             pending_tti   <= 8'd0;
-            s1_valid      <= 1'b0;
         end else if (clear) begin
-            pending  <= 15'd0;
-            s1_valid <= 1'b0;
+            pending <= 15'd0;
         end else begin
             pending <= (pending & ~(take ? (15'd1 << take_code) : 15'd0)) |
                        (complete ? (15'd1 << word_index) : 15'd0);
@@ -718,11 +864,18 @@ module mrx_combiner (
                 pending_group <= context_group;
                 pending_tti   <= context_tti;
             end
-            if (take) begin
-                s1_valid <= 1'b1;
-            end else if (s1_ready) begin
-                s1_valid <= 1'b0;
-            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+        end else if (clear) begin
+            s1_valid <= 1'b0;
+        end else if (take) begin
+            s1_valid <= 1'b1;
+        end else if (s1_ready) begin
+            s1_valid <= 1'b0;
         end
     end
 
@@ -735,7 +888,7 @@ module mrx_combiner (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge output_clock) begin
         if (take) begin
             s1_data  <= take_word;
             s1_code  <= take_code + 4'd1;
