@@ -4,6 +4,8 @@
 
 module mrx_float_add (
     input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        start,
     input  wire        subtract,
     input  wire [36:0] operand_a,
@@ -17,11 +19,29 @@ module mrx_float_add (
 
     reg [36:0] a_q;
     reg [36:0] b_q;
+    reg        loaded_q;
+    wire       operand_clock;
 
-    always @(posedge clk) begin
-        if (start) begin
-            a_q <= operand_a;
-            b_q <= {operand_b[36] ^ subtract, operand_b[35:0]};
+    mrx_clock_gate u_operand_gate (
+        .clk     (clk),
+        .enable  (start),
+        .scan_en (scan_en),
+        .gclk    (operand_clock)
+    );
+
+    always @(posedge operand_clock) begin
+        a_q <= operand_a;
+        b_q <= {operand_b[36] ^ subtract, operand_b[35:0]};
+    end
+
+    // Stage 1 depends on the operand registers alone, so it can only change
+    // in the cycle after they load. The flag resets high so that stage 1
+    // still follows them through reset.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded_q <= 1'b1;
+        end else begin
+            loaded_q <= start;
         end
     end
 
@@ -50,8 +70,16 @@ module mrx_float_add (
     reg [11:0] exponent_q;
     reg [23:0] larger_mantissa_q;
     reg [23:0] aligned_q;
+    wire       stage_clock;
 
-    always @(posedge clk) begin
+    mrx_clock_gate u_stage_gate (
+        .clk     (clk),
+        .enable  (loaded_q),
+        .scan_en (scan_en),
+        .gclk    (stage_clock)
+    );
+
+    always @(posedge stage_clock) begin
         pass_q         <= a_zero || b_zero;
         pass_value_q   <= a_zero ? (b_zero ? 37'd0 : b_q) : a_q;
         same_sign_q    <= (a_q[36] == b_q[36]);

@@ -4,6 +4,7 @@
 
 module mrx_float_divsqrt (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        start,
     input  wire        root,
     input  wire [36:0] operand_a,
@@ -30,21 +31,36 @@ module mrx_float_divsqrt (
     wire [11:0] b_exponent = operand_b[35:24];
     wire [47:0] radicand   = a_exponent[0] ? {operand_a[23:0], 24'd0} : {1'b0, operand_a[23:0], 23'd0};
 
+    wire operand_clock;
+
+    mrx_clock_gate u_operand_gate (
+        .clk     (clk),
+        .enable  (start),
+        .scan_en (scan_en),
+        .gclk    (operand_clock)
+    );
+
+    always @(posedge operand_clock) begin
+        root_q    <= root;
+        divisor_q <= operand_b[23:0];
+        if (root) begin
+            zero_q     <= (operand_a[23:0] == 24'd0) || operand_a[36];
+            sign_q     <= 1'b0;
+            exponent_q <= {a_exponent[11], a_exponent[11:1]};
+        end else begin
+            zero_q     <= (operand_a[23:0] == 24'd0) || (operand_b[23:0] == 24'd0);
+            sign_q     <= operand_a[36] ^ operand_b[36];
+            exponent_q <= a_exponent - b_exponent;
+        end
+    end
+
     always @(posedge clk) begin
         if (start) begin
-            root_q      <= root;
-            divisor_q   <= operand_b[23:0];
-            quotient_q  <= 25'd0;
+            quotient_q <= 25'd0;
             if (root) begin
-                zero_q      <= (operand_a[23:0] == 24'd0) || operand_a[36];
-                sign_q      <= 1'b0;
-                exponent_q  <= {a_exponent[11], a_exponent[11:1]};
                 source_q    <= radicand;
                 remainder_q <= 25'd0;
             end else begin
-                zero_q      <= (operand_a[23:0] == 24'd0) || (operand_b[23:0] == 24'd0);
-                sign_q      <= operand_a[36] ^ operand_b[36];
-                exponent_q  <= a_exponent - b_exponent;
                 source_q    <= {operand_a[1:0], 46'd0};
                 remainder_q <= {3'd0, operand_a[23:2]};
             end

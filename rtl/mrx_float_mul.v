@@ -5,6 +5,7 @@
 module mrx_float_mul (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        start,
     input  wire [36:0] operand_a,
     input  wire [36:0] operand_b,
@@ -23,15 +24,38 @@ module mrx_float_mul (
     reg        low_pass_q;
     reg        high_pass_q;
 
+    wire operand_clock;
+    wire product_clock;
+    wire result_clock;
+
+    mrx_clock_gate u_operand_gate (
+        .clk     (clk),
+        .enable  (start),
+        .scan_en (scan_en),
+        .gclk    (operand_clock)
+    );
+
+    mrx_clock_gate u_product_gate (
+        .clk     (clk),
+        .enable  (low_pass_q || high_pass_q),
+        .scan_en (scan_en),
+        .gclk    (product_clock)
+    );
+
+    mrx_clock_gate u_result_gate (
+        .clk     (clk),
+        .enable  (high_pass_q),
+        .scan_en (scan_en),
+        .gclk    (result_clock)
+    );
+
     // Operands
-    always @(posedge clk) begin
-        if (start) begin
-            zero_q       <= (operand_a[23:0] == 24'd0) || (operand_b[23:0] == 24'd0);
-            sign_q       <= operand_a[36] ^ operand_b[36];
-            exponent_q   <= operand_a[35:24] + operand_b[35:24];
-            a_mantissa_q <= operand_a[23:0];
-            b_mantissa_q <= operand_b[23:0];
-        end
+    always @(posedge operand_clock) begin
+        zero_q       <= (operand_a[23:0] == 24'd0) || (operand_b[23:0] == 24'd0);
+        sign_q       <= operand_a[36] ^ operand_b[36];
+        exponent_q   <= operand_a[35:24] + operand_b[35:24];
+        a_mantissa_q <= operand_a[23:0];
+        b_mantissa_q <= operand_b[23:0];
     end
 
     // Pass control
@@ -49,21 +73,19 @@ module mrx_float_mul (
     wire [11:0] multiplier_half = high_pass_q ? b_mantissa_q[23:12] : b_mantissa_q[11:0];
     wire [35:0] partial         = a_mantissa_q * multiplier_half;
 
-    always @(posedge clk) begin
+    always @(posedge product_clock) begin
         if (low_pass_q) begin
             product_q <= {12'd0, partial};
-        end else if (high_pass_q) begin
+        end else begin
             product_q <= {partial + {12'd0, product_q[35:12]}, product_q[11:0]};
         end
     end
 
     // The next operation can load its operands during the high pass.
-    always @(posedge clk) begin
-        if (high_pass_q) begin
-            result_zero_q     <= zero_q;
-            result_sign_q     <= sign_q;
-            result_exponent_q <= exponent_q;
-        end
+    always @(posedge result_clock) begin
+        result_zero_q     <= zero_q;
+        result_sign_q     <= sign_q;
+        result_exponent_q <= exponent_q;
     end
 
     // Normalize

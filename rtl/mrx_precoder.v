@@ -88,16 +88,22 @@ module mrx_precoder #(
     reg [1:0]  h_pci;
     reg [1:0]  form_pci;
     reg [103:0] h;
+    wire        h_clock;
 
-    always @(posedge clk) begin
-        if (form_now || last_pilot) begin
-            h_finger <= beat_finger;
-            h_pci    <= beat_pci;
-            h        <= {round_5(pilot_sum[143:126]), round_5(pilot_sum[125:108]),
-                         round_5(pilot_sum[107:90]),  round_5(pilot_sum[89:72]),
-                         round_5(pilot_sum[71:54]),   round_5(pilot_sum[53:36]),
-                         round_5(pilot_sum[35:18]),   round_5(pilot_sum[17:0])};
-        end
+    mrx_clock_gate u_h_gate (
+        .clk     (clk),
+        .enable  (form_now || last_pilot),
+        .scan_en (scan_en),
+        .gclk    (h_clock)
+    );
+
+    always @(posedge h_clock) begin
+        h_finger <= beat_finger;
+        h_pci    <= beat_pci;
+        h        <= {round_5(pilot_sum[143:126]), round_5(pilot_sum[125:108]),
+                     round_5(pilot_sum[107:90]),  round_5(pilot_sum[89:72]),
+                     round_5(pilot_sum[71:54]),   round_5(pilot_sum[53:36]),
+                     round_5(pilot_sum[35:18]),   round_5(pilot_sum[17:0])};
     end
 
     // G = H W with w1 = 181/256 and w2 = (+-1 +-j)/2
@@ -195,8 +201,16 @@ module mrx_precoder #(
 
     wire [NUM_FINGERS-1:0] formed_mask = form_now ? beat_select : {NUM_FINGERS{1'b0}};
     wire [NUM_FINGERS-1:0] pilot_mask  = last_pilot ? beat_select : {NUM_FINGERS{1'b0}};
+    wire                   finger_clock;
 
-    always @(posedge clk or negedge rst_n) begin
+    mrx_clock_gate u_finger_gate (
+        .clk     (clk),
+        .enable  (clear || g_swap || last_pilot || form_now),
+        .scan_en (scan_en),
+        .gclk    (finger_clock)
+    );
+
+    always @(posedge finger_clock or negedge rst_n) begin
         if (!rst_n) begin
             estimated    <= {NUM_FINGERS{1'b0}};
             unformed     <= {NUM_FINGERS{1'b0}};
@@ -250,11 +264,18 @@ module mrx_precoder #(
     reg [31:0]  r21_im_current;
     reg [32:0]  noise_sum;
     reg [3:0]   noise_fingers;
+    reg         factors_moved;
+    wire        weights_clock;
 
-    always @(posedge clk) begin
-        if (h_valid) begin
-            gram_weights <= g_new;
-        end
+    mrx_clock_gate u_weights_gate (
+        .clk     (clk),
+        .enable  (h_valid),
+        .scan_en (scan_en),
+        .gclk    (weights_clock)
+    );
+
+    always @(posedge weights_clock) begin
+        gram_weights <= g_new;
     end
 
     // Step order per antenna: G1re G1re, G1im G1im, G2re G2re, G2im G2im,
@@ -284,7 +305,28 @@ module mrx_precoder #(
 
     wire signed [25:0] step_product = $signed(factor_a) * $signed(factor_b);
 
-    always @(posedge clk) begin
+    // The factors move only at an edge after h_valid or gram_running. A clear
+    // can move gram_step only while gram_running is set, because the step
+    // rests at 0 otherwise. The flag resets high so that the product
+    // registers still track their inputs through reset.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            factors_moved <= 1'b1;
+        end else begin
+            factors_moved <= h_valid || gram_running;
+        end
+    end
+
+    wire product_clock;
+
+    mrx_clock_gate u_product_gate (
+        .clk     (clk),
+        .enable  (factors_moved),
+        .scan_en (scan_en),
+        .gclk    (product_clock)
+    );
+
+    always @(posedge product_clock) begin
         product        <= step_product;
         product_target <= step_target;
         product_negate <= (gram_step[2:0] == 3'd7);
@@ -351,12 +393,19 @@ module mrx_precoder #(
 
     // The beats of symbol 159 give the set of the closing slot's TTI and
     // the amplitude settings of the slot that follows.
-    always @(posedge clk) begin
-        if (beat_valid && (beat_symbol == 8'd159)) begin
-            closing_set  <= beat_set;
-            closing_amp1 <= beat_amp1;
-            closing_amp2 <= beat_amp2;
-        end
+    wire closing_clock;
+
+    mrx_clock_gate u_closing_gate (
+        .clk     (clk),
+        .enable  (beat_valid && (beat_symbol == 8'd159)),
+        .scan_en (scan_en),
+        .gclk    (closing_clock)
+    );
+
+    always @(posedge closing_clock) begin
+        closing_set  <= beat_set;
+        closing_amp1 <= beat_amp1;
+        closing_amp2 <= beat_amp2;
     end
 
     always @(posedge clk) begin
@@ -374,37 +423,13 @@ module mrx_precoder #(
             solve_running   <= 1'b0;
             solve_done      <= 1'b0;
             term_valid      <= 1'b0;
-            term_set        <= 1'b0;
-            term_slot       <= 2'd0;
             last_terms_busy <= 1'b0;
-            shift           <= 5'd0;
-            r11_next        <= 32'd0;
-            r22_next        <= 32'd0;
-            r21_re_next     <= 32'd0;
-            r21_im_next     <= 32'd0;
-            r11_current     <= 32'd0;
-            r22_current     <= 32'd0;
-            r21_re_current  <= 32'd0;
-            r21_im_current  <= 32'd0;
-            noise_sum       <= 33'd0;
-            noise_fingers   <= 4'd0;
         end else if (clear) begin
             solve_waiting   <= 1'b0;
             solve_running   <= 1'b0;
             solve_done      <= 1'b0;
             term_valid      <= 1'b0;
             last_terms_busy <= 1'b0;
-            shift           <= 5'd0;
-            r11_next        <= 32'd0;
-            r22_next        <= 32'd0;
-            r21_re_next     <= 32'd0;
-            r21_im_next     <= 32'd0;
-            r11_current     <= 32'd0;
-            r22_current     <= 32'd0;
-            r21_re_current  <= 32'd0;
-            r21_im_current  <= 32'd0;
-            noise_sum       <= 33'd0;
-            noise_fingers   <= 4'd0;
         end else begin
             solve_done <= solver_done;
             term_valid <= solver_done && context_s2_now;
@@ -425,37 +450,142 @@ module mrx_precoder #(
                 solve_running <= 1'b1;
             end
 
-            // Gram and noise sums of the slot being estimated
-            if (product_valid) begin
-                case (product_target)
-                    2'd0:    r11_next    <= r11_next + product_term;
-                    2'd1:    r22_next    <= r22_next + product_term;
-                    2'd2:    r21_re_next <= r21_re_next + product_term;
-                    default: r21_im_next <= r21_im_next + product_term;
-                endcase
-            end
-            if (noise_valid) begin
-                noise_sum     <= noise_sum + {4'd0, noise_value};
-                noise_fingers <= noise_fingers + 4'd1;
-            end
-
-            // Hand over to the next slot
             if (solver_done) begin
-                solve_running   <= 1'b0;
-                term_set        <= closing_set;
-                term_slot       <= context_slot;
-                shift           <= shift_next;
-                r11_current     <= r11_next;
-                r22_current     <= r22_next;
-                r21_re_current  <= r21_re_next;
-                r21_im_current  <= r21_im_next;
-                r11_next        <= 32'd0;
-                r22_next        <= 32'd0;
-                r21_re_next     <= 32'd0;
-                r21_im_next     <= 32'd0;
-                noise_sum       <= 33'd0;
-                noise_fingers   <= 4'd0;
+                solve_running <= 1'b0;
             end
+        end
+    end
+
+    // Gram and noise sums of the slot being estimated
+    wire       sums_restart = clear || solver_done;
+    wire [3:0] sum_select   = product_valid ? (4'd1 << product_target) : 4'd0;
+    wire       r11_clock;
+    wire       r22_clock;
+    wire       r21_re_clock;
+    wire       r21_im_clock;
+    wire       noise_clock;
+
+    mrx_clock_gate u_r11_gate (
+        .clk     (clk),
+        .enable  (sums_restart || sum_select[0]),
+        .scan_en (scan_en),
+        .gclk    (r11_clock)
+    );
+
+    mrx_clock_gate u_r22_gate (
+        .clk     (clk),
+        .enable  (sums_restart || sum_select[1]),
+        .scan_en (scan_en),
+        .gclk    (r22_clock)
+    );
+
+    mrx_clock_gate u_r21_re_gate (
+        .clk     (clk),
+        .enable  (sums_restart || sum_select[2]),
+        .scan_en (scan_en),
+        .gclk    (r21_re_clock)
+    );
+
+    mrx_clock_gate u_r21_im_gate (
+        .clk     (clk),
+        .enable  (sums_restart || sum_select[3]),
+        .scan_en (scan_en),
+        .gclk    (r21_im_clock)
+    );
+
+    mrx_clock_gate u_noise_gate (
+        .clk     (clk),
+        .enable  (sums_restart || noise_valid),
+        .scan_en (scan_en),
+        .gclk    (noise_clock)
+    );
+
+    always @(posedge r11_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            r11_next <= 32'd0;
+        end else if (sums_restart) begin
+            r11_next <= 32'd0;
+        end else begin
+            r11_next <= r11_next + product_term;
+        end
+    end
+
+    always @(posedge r22_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            r22_next <= 32'd0;
+        end else if (sums_restart) begin
+            r22_next <= 32'd0;
+        end else begin
+            r22_next <= r22_next + product_term;
+        end
+    end
+
+    always @(posedge r21_re_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            r21_re_next <= 32'd0;
+        end else if (sums_restart) begin
+            r21_re_next <= 32'd0;
+        end else begin
+            r21_re_next <= r21_re_next + product_term;
+        end
+    end
+
+    always @(posedge r21_im_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            r21_im_next <= 32'd0;
+        end else if (sums_restart) begin
+            r21_im_next <= 32'd0;
+        end else begin
+            r21_im_next <= r21_im_next + product_term;
+        end
+    end
+
+    always @(posedge noise_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            noise_sum     <= 33'd0;
+            noise_fingers <= 4'd0;
+        end else if (sums_restart) begin
+            noise_sum     <= 33'd0;
+            noise_fingers <= 4'd0;
+        end else begin
+            noise_sum     <= noise_sum + {4'd0, noise_value};
+            noise_fingers <= noise_fingers + 4'd1;
+        end
+    end
+
+    // Hand over to the next slot
+    wire handover_clock;
+
+    mrx_clock_gate u_handover_gate (
+        .clk     (clk),
+        .enable  (sums_restart),
+        .scan_en (scan_en),
+        .gclk    (handover_clock)
+    );
+
+    always @(posedge handover_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            term_set       <= 1'b0;
+            term_slot      <= 2'd0;
+            shift          <= 5'd0;
+            r11_current    <= 32'd0;
+            r22_current    <= 32'd0;
+            r21_re_current <= 32'd0;
+            r21_im_current <= 32'd0;
+        end else if (clear) begin
+            shift          <= 5'd0;
+            r11_current    <= 32'd0;
+            r22_current    <= 32'd0;
+            r21_re_current <= 32'd0;
+            r21_im_current <= 32'd0;
+        end else begin
+            term_set       <= closing_set;
+            term_slot      <= context_slot;
+            shift          <= shift_next;
+            r11_current    <= r11_next;
+            r22_current    <= r22_next;
+            r21_re_current <= r21_re_next;
+            r21_im_current <= r21_im_next;
         end
     end
 

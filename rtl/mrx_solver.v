@@ -463,13 +463,19 @@ module mrx_solver (
     reg [4:0]  convert_destination;
     reg        convert_sign;
     reg [43:0] convert_magnitude;
+    wire       convert_clock;
 
-    always @(posedge clk) begin
-        if (issue && (op == OP_FROMINT)) begin
-            convert_destination <= destination;
-            convert_sign        <= integer_source[43];
-            convert_magnitude   <= integer_source[43] ? (44'd0 - integer_source) : integer_source;
-        end
+    mrx_clock_gate u_convert_gate (
+        .clk     (clk),
+        .enable  (issue && (op == OP_FROMINT)),
+        .scan_en (scan_en),
+        .gclk    (convert_clock)
+    );
+
+    always @(posedge convert_clock) begin
+        convert_destination <= destination;
+        convert_sign        <= integer_source[43];
+        convert_magnitude   <= integer_source[43] ? (44'd0 - integer_source) : integer_source;
     end
 
     function [5:0] leading_zeros_44;
@@ -509,6 +515,8 @@ module mrx_solver (
 
     mrx_float_add u_add (
         .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .start     (issue && ((op == OP_ADD) || (op == OP_SUB))),
         .subtract  (op == OP_SUB),
         .operand_a (value_a),
@@ -519,6 +527,7 @@ module mrx_solver (
     mrx_float_mul u_multiply (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .start     (issue && (op == OP_MUL)),
         .operand_a (value_a),
         .operand_b (value_b),
@@ -527,6 +536,7 @@ module mrx_solver (
 
     mrx_float_divsqrt u_divide (
         .clk       (clk),
+        .scan_en   (scan_en),
         .start     (issue && ((op == OP_DIV) || (op == OP_SQRT))),
         .root      (op == OP_SQRT),
         .operand_a (value_a),
@@ -548,12 +558,38 @@ module mrx_solver (
     reg       multiply_due_3;
     reg       divide_due;
 
-    always @(posedge clk) begin
+    // An idle sequencer rests at step 0 or 114, where destination and
+    // source_a are both register 0, so write-back loads the same word every
+    // cycle once no result is due and the last write has passed. The
+    // history covers the three stages of the destination pipes.
+    reg [2:0] engine_history;
+    wire      engine_busy = running || convert_valid || add_due_2 || multiply_due_3 || divide_due || writeback_write;
+    wire      engine_clock;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            engine_history <= 3'b111;
+        end else begin
+            engine_history <= {engine_history[1:0], engine_busy};
+        end
+    end
+
+    mrx_clock_gate u_engine_gate (
+        .clk     (clk),
+        .enable  (engine_busy || (engine_history != 3'd0)),
+        .scan_en (scan_en),
+        .gclk    (engine_clock)
+    );
+
+    always @(posedge engine_clock) begin
         add_destination_1      <= destination;
         add_destination_2      <= add_destination_1;
         multiply_destination_1 <= destination;
         multiply_destination_2 <= multiply_destination_1;
         multiply_destination_3 <= multiply_destination_2;
+    end
+
+    always @(posedge clk) begin
         if (issue && ((op == OP_DIV) || (op == OP_SQRT))) begin
             divide_destination <= destination;
         end
@@ -561,8 +597,6 @@ module mrx_solver (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            reserved          <= 15'd0;
-            pending           <= {REGISTERS{1'b0}};
             multiplier_busy   <= 1'b0;
             divider_remaining <= 4'd0;
             convert_valid     <= 1'b0;
@@ -575,7 +609,6 @@ module mrx_solver (
             writeback_valid   <= 1'b0;
             writeback_write   <= 1'b0;
         end else begin
-            reserved        <= (reserved | reserve_now) >> 1;
             multiplier_busy <= issue && (op == OP_MUL);
             if (issue && (op == OP_DIV)) begin
                 divider_remaining <= 4'd13;
@@ -593,7 +626,26 @@ module mrx_solver (
             divide_due      <= (divider_remaining == 4'd1);
             writeback_valid <= writeback_next_valid;
             writeback_write <= writeback_next_write;
-            pending         <= (pending & ~clear_mask) | set_mask;
+        end
+    end
+
+    // Reservations and pending writes
+    wire tracking_clock;
+
+    mrx_clock_gate u_tracking_gate (
+        .clk     (clk),
+        .enable  ((issue && writes) || (reserved != 15'd0) || writeback_valid),
+        .scan_en (scan_en),
+        .gclk    (tracking_clock)
+    );
+
+    always @(posedge tracking_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            reserved <= 15'd0;
+            pending  <= {REGISTERS{1'b0}};
+        end else begin
+            reserved <= (reserved | reserve_now) >> 1;
+            pending  <= (pending & ~clear_mask) | set_mask;
         end
     end
 
@@ -632,7 +684,7 @@ module mrx_solver (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge engine_clock) begin
         writeback_destination <= writeback_next_destination;
         writeback_value       <= writeback_next_value;
     end
@@ -678,7 +730,16 @@ module mrx_solver (
     wire signed [11:0] after_b      = b_zero ? after_a :
                                       (!found_a || (b_exponent > after_a)) ? b_exponent : after_a;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire exponent_clock;
+
+    mrx_clock_gate u_exponent_gate (
+        .clk     (clk),
+        .enable  (clear || (issue && ((op == OP_EXPACC) || (op == OP_SETB2)))),
+        .scan_en (scan_en),
+        .gclk    (exponent_clock)
+    );
+
+    always @(posedge exponent_clock or negedge rst_n) begin
         if (!rst_n) begin
             exponent_found   <= 1'b0;
             exponent_largest <= 12'sd0;
@@ -721,11 +782,18 @@ module mrx_solver (
         end
     end
 
-    always @(posedge clk) begin
-        if (issue && (op == OP_TOINT)) begin
-            toint_value  <= value_a;
-            toint_target <= aux[2:0];
-        end
+    wire toint_clock;
+
+    mrx_clock_gate u_toint_gate (
+        .clk     (clk),
+        .enable  (issue && (op == OP_TOINT)),
+        .scan_en (scan_en),
+        .gclk    (toint_clock)
+    );
+
+    always @(posedge toint_clock) begin
+        toint_value  <= value_a;
+        toint_target <= aux[2:0];
     end
 
     wire               toint_zero     = (toint_value[23:0] == 24'd0);
@@ -749,40 +817,87 @@ module mrx_solver (
     wire [15:0] unsigned_fixed = (toint_zero || toint_value[36]) ? 16'd0 :
                                  (oversize || (magnitude > 24'd65535)) ? 16'hFFFF : magnitude[15:0];
 
-    always @(posedge clk or negedge rst_n) begin
+    // Each result has a gate of its own, which keeps the load select out of
+    // the path from toint_value.
+    wire [5:0] result_load = !toint_valid           ? 6'd0 :
+                             (toint_target >= 3'd5) ? 6'b100000 : (6'd1 << toint_target);
+    wire [5:0] result_clock;
+
+    genvar result;
+    generate
+        for (result = 0; result < 6; result = result + 1) begin : g_result
+            mrx_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (clear || result_load[result]),
+                .scan_en (scan_en),
+                .gclk    (result_clock[result])
+            );
+        end
+    endgenerate
+
+    always @(posedge result_clock[0] or negedge rst_n) begin
         if (!rst_n) begin
-            m11    <= 16'd0;
-            m12_re <= 16'd0;
-            m12_im <= 16'd0;
-            ms     <= 6'd0;
-            t21_re <= 16'd0;
-            t21_im <= 16'd0;
-            c2     <= 16'd0;
-            cs     <= 5'd0;
+            m11 <= 16'd0;
+            ms  <= 6'd0;
         end else if (clear) begin
-            m11    <= 16'd0;
+            m11 <= 16'd0;
+            ms  <= 6'd0;
+        end else begin
+            m11 <= signed_fixed;
+            ms  <= block_shift;
+        end
+    end
+
+    always @(posedge result_clock[1] or negedge rst_n) begin
+        if (!rst_n) begin
             m12_re <= 16'd0;
+        end else if (clear) begin
+            m12_re <= 16'd0;
+        end else begin
+            m12_re <= signed_fixed;
+        end
+    end
+
+    always @(posedge result_clock[2] or negedge rst_n) begin
+        if (!rst_n) begin
             m12_im <= 16'd0;
-            ms     <= 6'd0;
+        end else if (clear) begin
+            m12_im <= 16'd0;
+        end else begin
+            m12_im <= signed_fixed;
+        end
+    end
+
+    always @(posedge result_clock[3] or negedge rst_n) begin
+        if (!rst_n) begin
             t21_re <= 16'd0;
+        end else if (clear) begin
+            t21_re <= 16'd0;
+        end else begin
+            t21_re <= signed_fixed;
+        end
+    end
+
+    always @(posedge result_clock[4] or negedge rst_n) begin
+        if (!rst_n) begin
             t21_im <= 16'd0;
-            c2     <= 16'd0;
-            cs     <= 5'd0;
-        end else if (toint_valid) begin
-            case (toint_target)
-                3'd0: begin
-                    m11 <= signed_fixed;
-                    ms  <= block_shift;
-                end
-                3'd1:    m12_re <= signed_fixed;
-                3'd2:    m12_im <= signed_fixed;
-                3'd3:    t21_re <= signed_fixed;
-                3'd4:    t21_im <= signed_fixed;
-                default: begin
-                    c2 <= unsigned_fixed;
-                    cs <= c2_shift;
-                end
-            endcase
+        end else if (clear) begin
+            t21_im <= 16'd0;
+        end else begin
+            t21_im <= signed_fixed;
+        end
+    end
+
+    always @(posedge result_clock[5] or negedge rst_n) begin
+        if (!rst_n) begin
+            c2 <= 16'd0;
+            cs <= 5'd0;
+        end else if (clear) begin
+            c2 <= 16'd0;
+            cs <= 5'd0;
+        end else begin
+            c2 <= unsigned_fixed;
+            cs <= c2_shift;
         end
     end
 
