@@ -134,13 +134,20 @@ module mrx_chest #(
         end
     endfunction
 
-    always @(posedge clk) begin
-        if (update) begin
-            difference <= {delta(beat_rx[39:30], old_previous[39:30]),
-                           delta(beat_rx[29:20], old_previous[29:20]),
-                           delta(beat_rx[19:10], old_previous[19:10]),
-                           delta(beat_rx[9:0],   old_previous[9:0])};
-        end
+    wire difference_clock;
+
+    mrx_clock_gate u_difference_gate (
+        .clk     (clk),
+        .enable  (update),
+        .scan_en (scan_en),
+        .gclk    (difference_clock)
+    );
+
+    always @(posedge difference_clock) begin
+        difference <= {delta(beat_rx[39:30], old_previous[39:30]),
+                       delta(beat_rx[29:20], old_previous[29:20]),
+                       delta(beat_rx[19:10], old_previous[19:10]),
+                       delta(beat_rx[9:0],   old_previous[9:0])};
     end
 
     wire signed [10:0] square_in_re = noise_valid_1 ? difference[10:0]  : difference[32:22];
@@ -149,13 +156,29 @@ module mrx_chest #(
     wire signed [21:0] square_im    = square_in_im * square_in_im;
     wire [21:0]        square_sum   = square_re + square_im;
 
-    always @(posedge clk) begin
-        if (noise_valid_1) begin
-            partial_term <= square_sum;
-        end
-        if (noise_valid_2) begin
-            term <= {1'b0, partial_term} + {1'b0, square_sum};
-        end
+    wire partial_clock;
+    wire term_clock;
+
+    mrx_clock_gate u_partial_gate (
+        .clk     (clk),
+        .enable  (noise_valid_1),
+        .scan_en (scan_en),
+        .gclk    (partial_clock)
+    );
+
+    mrx_clock_gate u_term_gate (
+        .clk     (clk),
+        .enable  (noise_valid_2),
+        .scan_en (scan_en),
+        .gclk    (term_clock)
+    );
+
+    always @(posedge partial_clock) begin
+        partial_term <= square_sum;
+    end
+
+    always @(posedge term_clock) begin
+        term <= {1'b0, partial_term} + {1'b0, square_sum};
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -242,12 +265,23 @@ module mrx_chest #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    // The gate also opens during reset, because the synchronized reset can
+    // start low in a two-state simulation and then acts only at clock edges.
+    wire known_clock;
+
+    mrx_clock_gate u_known_gate (
+        .clk     (clk),
+        .enable  (clear || update || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (known_clock)
+    );
+
+    always @(posedge known_clock or negedge rst_n) begin
         if (!rst_n) begin
             previous_valid <= {NUM_FINGERS{1'b0}};
         end else if (clear) begin
             previous_valid <= {NUM_FINGERS{1'b0}};
-        end else if (update) begin
+        end else begin
             previous_valid <= previous_valid | beat_select;
         end
     end

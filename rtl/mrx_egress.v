@@ -5,10 +5,7 @@
 module mrx_egress (
     input  wire        clk,
     input  wire        rst_n,
-    // The unit has no clock gate.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        scan_en,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // Stream-2 words from the canceller
     input  wire        cancel_valid,
@@ -82,13 +79,29 @@ module mrx_egress (
         end
     end
 
-    always @(posedge clk) begin
-        if (output_load) begin
-            {so_stream, so_tti, so_code, so_group, so_data} <= skid_valid ? skid_word : offered;
-        end
-        if (skid_load) begin
-            skid_word <= offered;
-        end
+    wire output_clk;
+    wire skid_clk;
+
+    mrx_clock_gate u_output_gate (
+        .clk     (clk),
+        .enable  (output_load),
+        .scan_en (scan_en),
+        .gclk    (output_clk)
+    );
+
+    mrx_clock_gate u_skid_gate (
+        .clk     (clk),
+        .enable  (skid_load),
+        .scan_en (scan_en),
+        .gclk    (skid_clk)
+    );
+
+    always @(posedge output_clk) begin
+        {so_stream, so_tti, so_code, so_group, so_data} <= skid_valid ? skid_word : offered;
+    end
+
+    always @(posedge skid_clk) begin
+        skid_word <= offered;
     end
 
 endmodule

@@ -261,29 +261,36 @@ module mrx_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (issue) begin
-            beat_pilot      <= head_pilot;
-            beat_data       <= !head_known;
-            beat_finger     <= head_finger;
-            beat_code       <= head_code;
-            beat_rx         <= head_rx;
-            beat_last       <= head_symbol_last;
-            beat_symbol     <= symbol_new;
-            beat_slot       <= slot_new;
-            beat_group      <= group_new;
-            beat_position   <= position_new;
-            beat_codes      <= now_valid ? now_codes : 15'd0;
-            beat_s2         <= now_valid && now_s2;
-            beat_s2_next    <= last_slot ? (later_valid && copied_s2) : (now_valid && now_s2);
-            beat_modulation <= now_valid ? (now_mod1[1] ? 2'd2 : now_mod1) : 2'd0;
-            beat_pci        <= last_slot ? (later_valid ? copied_pci : 2'd0) : (now_valid ? now_pci : 2'd0);
-            beat_tti        <= now_tti;
-            beat_set        <= now_set;
-            beat_pilot_sign <= head_pilot_sign;
-            beat_amp1       <= (last_slot && later_valid) ? copied_amp1 : 16'd0;
-            beat_amp2       <= (last_slot && later_valid) ? copied_amp2 : 16'd0;
-        end
+    wire beat_clock;
+
+    mrx_clock_gate u_beat_gate (
+        .clk     (clk),
+        .enable  (issue),
+        .scan_en (scan_en),
+        .gclk    (beat_clock)
+    );
+
+    always @(posedge beat_clock) begin
+        beat_pilot      <= head_pilot;
+        beat_data       <= !head_known;
+        beat_finger     <= head_finger;
+        beat_code       <= head_code;
+        beat_rx         <= head_rx;
+        beat_last       <= head_symbol_last;
+        beat_symbol     <= symbol_new;
+        beat_slot       <= slot_new;
+        beat_group      <= group_new;
+        beat_position   <= position_new;
+        beat_codes      <= now_valid ? now_codes : 15'd0;
+        beat_s2         <= now_valid && now_s2;
+        beat_s2_next    <= last_slot ? (later_valid && copied_s2) : (now_valid && now_s2);
+        beat_modulation <= now_valid ? (now_mod1[1] ? 2'd2 : now_mod1) : 2'd0;
+        beat_pci        <= last_slot ? (later_valid ? copied_pci : 2'd0) : (now_valid ? now_pci : 2'd0);
+        beat_tti        <= now_tti;
+        beat_set        <= now_set;
+        beat_pilot_sign <= head_pilot_sign;
+        beat_amp1       <= (last_slot && later_valid) ? copied_amp1 : 16'd0;
+        beat_amp2       <= (last_slot && later_valid) ? copied_amp2 : 16'd0;
     end
 
     // =======================================================================
@@ -292,7 +299,19 @@ module mrx_ingress (
 
     wire tti_begin = issue && head_tti_first;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Gates of registers with an asynchronous reset also open during reset,
+    // because the synchronized reset can start low in a two-state simulation
+    // and then acts only at clock edges.
+    wire state_clock;
+
+    mrx_clock_gate u_state_gate (
+        .clk     (clk),
+        .enable  (issue || bist_drop || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (state_clock)
+    );
+
+    always @(posedge state_clock or negedge rst_n) begin
         if (!rst_n) begin
             first_tti      <= 1'b1;
             waiting_tti    <= 1'b1;
@@ -317,7 +336,7 @@ module mrx_ingress (
             position       <= 2'd0;
             current_valid  <= 1'b0;
             upcoming_valid <= 1'b0;
-        end else if (issue) begin
+        end else begin
             slot     <= slot_new;
             symbol   <= symbol_new;
             group    <= group_new;
@@ -343,21 +362,38 @@ module mrx_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (tti_begin) begin
-            current_codes <= copied_codes;
-            current_mod1  <= copied_mod1;
-            current_s2    <= copied_s2;
-            current_pci   <= copied_pci;
-            current_tti   <= head_tti;
-        end else if (issue && copy_new) begin
-            upcoming_codes <= next_codes;
-            upcoming_mod1  <= next_mod1;
-            upcoming_s2    <= next_s2_enable;
-            upcoming_pci   <= next_pci;
-            upcoming_amp1  <= next_amp1;
-            upcoming_amp2  <= next_amp2;
-        end
+    wire current_clock;
+    wire upcoming_clock;
+
+    mrx_clock_gate u_current_gate (
+        .clk     (clk),
+        .enable  (tti_begin),
+        .scan_en (scan_en),
+        .gclk    (current_clock)
+    );
+
+    mrx_clock_gate u_upcoming_gate (
+        .clk     (clk),
+        .enable  (issue && copy_new && !head_tti_first),
+        .scan_en (scan_en),
+        .gclk    (upcoming_clock)
+    );
+
+    always @(posedge current_clock) begin
+        current_codes <= copied_codes;
+        current_mod1  <= copied_mod1;
+        current_s2    <= copied_s2;
+        current_pci   <= copied_pci;
+        current_tti   <= head_tti;
+    end
+
+    always @(posedge upcoming_clock) begin
+        upcoming_codes <= next_codes;
+        upcoming_mod1  <= next_mod1;
+        upcoming_s2    <= next_s2_enable;
+        upcoming_pci   <= next_pci;
+        upcoming_amp1  <= next_amp1;
+        upcoming_amp2  <= next_amp2;
     end
 
     assign tti_number = tti_seen ? tti_count : 16'd0;
@@ -376,20 +412,43 @@ module mrx_ingress (
     // edge, so that a core reset never changes them between clk_cfg edges.
     always @(posedge clk) begin
         if (!rst_n) begin
-            pending_clear   <= 1'b0;
-            event_missed    <= 1'b0;
-            clear_tail      <= 1'b0;
-            missed_tail     <= 1'b0;
-            missed_count    <= 16'd0;
-            tti_taken       <= 16'd0;
-            tti_taken_valid <= 1'b0;
-            tti_count       <= 16'hFFFF;
-            tti_seen        <= 1'b0;
+            pending_clear <= 1'b0;
+            event_missed  <= 1'b0;
+            clear_tail    <= 1'b0;
+            missed_tail   <= 1'b0;
         end else begin
             clear_tail    <= tti_begin;
             missed_tail   <= missed_now;
             pending_clear <= tti_begin || (pending_clear && clear_tail);
             event_missed  <= missed_now || (event_missed && missed_tail);
+        end
+    end
+
+    // The counters' gates also open while the reset is asserted, so the
+    // counters still clear at a clock edge.
+    wire record_clock;
+    wire number_clock;
+
+    mrx_clock_gate u_record_gate (
+        .clk     (clk),
+        .enable  (!rst_n || tti_begin),
+        .scan_en (scan_en),
+        .gclk    (record_clock)
+    );
+
+    mrx_clock_gate u_number_gate (
+        .clk     (clk),
+        .enable  (!rst_n || (tti_begin && !bist_drop)),
+        .scan_en (scan_en),
+        .gclk    (number_clock)
+    );
+
+    always @(posedge record_clock) begin
+        if (!rst_n) begin
+            missed_count    <= 16'd0;
+            tti_taken       <= 16'd0;
+            tti_taken_valid <= 1'b0;
+        end else begin
             if (missed_now && (missed_count != 16'hFFFF)) begin
                 missed_count <= missed_count + 16'd1;
             end
@@ -397,34 +456,53 @@ module mrx_ingress (
                 tti_taken       <= tti_count + 16'd1;
                 tti_taken_valid <= 1'b1;
             end
-            if (tti_begin && !bist_drop) begin
-                tti_count <= tti_count + 16'd1;
-                tti_seen  <= 1'b1;
-            end
+        end
+    end
+
+    always @(posedge number_clock) begin
+        if (!rst_n) begin
+            tti_count <= 16'hFFFF;
+            tti_seen  <= 1'b0;
+        end else begin
+            tti_count <= tti_count + 16'd1;
+            tti_seen  <= 1'b1;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tti_start     <= 1'b0;
+            tti_start  <= 1'b0;
+            front_idle <= 1'b0;
+        end else begin
+            tti_start  <= tti_begin;
+            front_idle <= (count == 2'd0) && !push && !beat_valid && chest_idle && precoder_idle && combiner_idle;
+        end
+    end
+
+    wire tti_clock;
+
+    mrx_clock_gate u_tti_gate (
+        .clk     (clk),
+        .enable  (tti_begin || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (tti_clock)
+    );
+
+    always @(posedge tti_clock or negedge rst_n) begin
+        if (!rst_n) begin
             tti_set       <= 1'b0;
             tti_scheduled <= 1'b0;
             tti_codes     <= 15'd0;
             tti_mod1      <= 2'd0;
             tti_s2_enable <= 1'b0;
             tti_id        <= 8'd0;
-            front_idle    <= 1'b0;
         end else begin
-            tti_start <= tti_begin;
-            if (tti_begin) begin
-                tti_set       <= ~tti_count[0];
-                tti_scheduled <= copied_valid;
-                tti_codes     <= copied_valid ? copied_codes : 15'd0;
-                tti_mod1      <= copied_mod1[1] ? 2'd2 : copied_mod1;
-                tti_s2_enable <= copied_valid && copied_s2;
-                tti_id        <= head_tti;
-            end
-            front_idle <= (count == 2'd0) && !push && !beat_valid && chest_idle && precoder_idle && combiner_idle;
+            tti_set       <= ~tti_count[0];
+            tti_scheduled <= copied_valid;
+            tti_codes     <= copied_valid ? copied_codes : 15'd0;
+            tti_mod1      <= copied_mod1[1] ? 2'd2 : copied_mod1;
+            tti_s2_enable <= copied_valid && copied_s2;
+            tti_id        <= head_tti;
         end
     end
 
