@@ -106,6 +106,8 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory gate-activity-bad
+	$(MAKE) --no-print-directory power-report-bad
 
 ci-function:
 	signoff run signoff/cumin_mrx.toml --only lock,design,bench,coverage,mutants \
@@ -255,6 +257,59 @@ SCAN_SHIFT  = python3 scripts/scan_shift_sim.py --def $(SCAN_DEF) --lef $(PNR_LE
 scan-shift:
 	$(SCAN_SHIFT) --work build/scan_shift/good | tee build/scan_shift.log
 	grep -q "VERDICT PASS" build/scan_shift.log
+
+# ===========================================================================
+# Clock gate activity
+# ===========================================================================
+
+# Each run's table holds the rising edges of every clock gate and must be
+# recorded again after any RTL change. The bad table is the table of
+# GATE_BAD_RUN with the first active gate given one edge more, and the
+# bench must fail on it with exactly that gate.
+GATE_RUNS    := $(shell python3 -c "import tomllib; print(' '.join(p.split('=')[1] for b in tomllib.load(open('signoff/cumin_mrx.toml', 'rb')).get('extra_bench', []) if b['top'] == 'gate_activity_tb' for p in b['plusargs']))")
+GATE_PERIOD  := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+GATE_DIR     ?= build/gate_activity
+GATE_TABLES  := tests/gate_activity
+GATE_BAD_RUN ?= reset_cfg
+
+.PHONY: gate-activity-record gate-activity-bad
+gate-activity-record:
+	@test -n "$(GATE_RUNS)" || { echo "gate-activity-record: signoff/cumin_mrx.toml has no runs of gate_activity_tb"; exit 1; }
+	mkdir -p $(GATE_DIR) $(GATE_TABLES)/bad
+	printf '%s\n' tb/cumin_mrx_tb.sv tb/gate_activity_tb.sv $(RTL_FILES) $(KIT_MODELS) > $(GATE_DIR)/files.f
+	for run in $(GATE_RUNS); do \
+	  $(call BENCH_SIM,$(GATE_DIR)/files.f,gate_activity_tb,+test=$$run +record +period_ns=$(GATE_PERIOD)) > $(GATE_DIR)/$$run.log 2>&1 \
+	    && grep -q "^BENCH PASS" $(GATE_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(GATE_DIR)/$$run.log \
+	    && grep -q "^GATE_ACTIVITY " $(GATE_DIR)/$$run.log \
+	    || { echo "gate-activity-record: $$run failed, see $(GATE_DIR)/$$run.log"; exit 1; }; \
+	  { printf '%s\n' \
+	      "# Rising edges of each clock gate's gclk with scan_en low in run $$run," \
+	      "# counted by gate_activity_tb from the end of the bench's reset sequence" \
+	      "# to the end of the run, clk_core $(GATE_PERIOD) ns. Written from the RTL by" \
+	      "# make gate-activity-record, which must be run again after an RTL change."; \
+	    grep "^GATE_ACTIVITY " $(GATE_DIR)/$$run.log | sort -V -k 2,2 | awk '{ printf "%-48s %8d\n", $$2, $$3 }'; \
+	  } > $(GATE_TABLES)/$$run.txt; \
+	  echo "gate-activity-record: $(GATE_TABLES)/$$run.txt, $$(grep -c '^u_' $(GATE_TABLES)/$$run.txt) gates"; \
+	done
+	awk 'NR == 1 { print "# The table of run $(GATE_BAD_RUN) with the first active gate given one edge"; \
+	               print "# more, on which gate_activity_tb must fail. Written by make gate-activity-record." } \
+	     /^#/ { next } \
+	     !changed && $$2 > 0 { $$2 = $$2 + 1; changed = 1 } \
+	     { printf "%-48s %8d\n", $$1, $$2 }' \
+	  $(GATE_TABLES)/$(GATE_BAD_RUN).txt > $(GATE_TABLES)/bad/$(GATE_BAD_RUN).txt
+
+gate-activity-bad:
+	mkdir -p $(GATE_DIR)
+	printf '%s\n' tb/cumin_mrx_tb.sv tb/gate_activity_tb.sv $(RTL_FILES) $(KIT_MODELS) > $(GATE_DIR)/files.f
+	$(call BENCH_SIM,$(GATE_DIR)/files.f,gate_activity_tb,+test=$(GATE_BAD_RUN) +gate_table_dir=$(GATE_TABLES)/bad +period_ns=$(GATE_PERIOD)) \
+	  > $(GATE_DIR)/bad.log 2>&1 || { tail -5 $(GATE_DIR)/bad.log; exit 1; }
+	expected="$$(awk '/^#/ { next } NR == FNR { good[$$1] = $$2; next } good[$$1] != $$2 { print $$1 ": " good[$$1] " edges, expected " $$2 }' \
+	  $(GATE_TABLES)/$(GATE_BAD_RUN).txt $(GATE_TABLES)/bad/$(GATE_BAD_RUN).txt)"; \
+	test -n "$$expected" || { echo "gate-activity-bad: the bad table equals the table of $(GATE_BAD_RUN)"; exit 1; }; \
+	grep -q "^BENCH PASS" $(GATE_DIR)/bad.log && test "$$(grep -c 'BENCH FAIL' $(GATE_DIR)/bad.log)" = 1 \
+	  && grep -q -F "BENCH FAIL gate_activity $(GATE_BAD_RUN): $$expected" $(GATE_DIR)/bad.log \
+	  || { echo "gate-activity-bad: no single failure on $$expected, see $(GATE_DIR)/bad.log"; exit 1; }; \
+	echo "gate-activity-bad: $(GATE_BAD_RUN) fails on its bad table with $$expected"
 
 # ===========================================================================
 # Power breakdown

@@ -80,3 +80,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+# ===========================================================================
+# Benches
+# ===========================================================================
+
+# Counts each clock gate's edges against tests/gate_activity/RUN.txt, which
+# must be recorded again after an RTL change (make gate-activity-record).
+# The locked bench can't see a gate that opens too often, or one that
+# misses a rare term such as the BIST clear.
+[[extra_bench]]
+top      = "gate_activity_tb"
+files    = ["tb/gate_activity_tb.sv"]
+plusargs = ["+test=workload", "+test=bist", "+test=reset_core", "+test=reset_cfg", "+test=tti_change"]
+
+# ===========================================================================
+# Goals
+# ===========================================================================
+
+# Workload power of release 1.1, held since the clock gates and padding
+# took it from 51.1 mW to 34.2 mW (run 020)
+[[goal]]
+figure = "power_mw"
+max    = 46.0
