@@ -441,3 +441,111 @@ fc65163 and the bench of commit 3c02b94 it gives 233 cycles in
 ``+test=workload`` (8 fingers, 15 codes) and 207 to 219 in the other runs.
 The bound's extra cycles for a single finger at full rate and for a
 restarted fetch at the end of the pause are derived, not measured.
+
+4. Clock gates for power
+========================
+
+Release 1.1 puts registers that hold their value in most cycles behind
+clock gates (specification, section 8.3). Each of the three changes was
+read, before it reached layout, by a reviewer with no part in it, who
+worked the cases below through the changed RTL against the RTL of release
+1.0 and reported only faults with a failing case. None was found. The
+evidence is the locked bench through the sign-off command, a copy of the
+unit run in lockstep beside the released one on the same inputs with
+every output and register compared in every cycle, directed or random
+benches of the unit with clears and resets at any point, and proofs with
+the equivalence checker where its register pairing allowed them.
+
+4.1 Cases
+---------
+
+The next table gives each case and its outcome for the three changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - Worked through
+     - Outcome
+   * - Core reset in mid-traffic
+     - ``rst_core_n`` asserted while the drain, pending words, the power
+       pipeline, a solve or a Gram run were busy. Registers with an
+       asynchronous reset clear behind closed gates. Gates of registers
+       with a synchronous reset open while the unit's reset is asserted
+       (ingress record and number gates), so those load at the same edge
+       as before.
+     - holds in every unit, in lockstep over 6.6 million random combiner
+       cycles and 30 random precoder runs of 200,000 cycles
+   * - First cycles after reset release
+     - No gated register needs an edge after reset. The gate's latch is
+       transparent while the clock is low and loads its enable in the
+       first low phase. The five new precoder flags reset high, so the
+       registers behind them follow their inputs through reset.
+     - holds
+   * - Scan shift and capture
+     - Every new gate has its scan enable on ``scan_en`` (91 of 91 gates in
+       a synthesized combiner, 28 in the precoder and solver, 13 in the
+       ingress, egress and estimator), and each passed 50 of 50 edges
+       with ``scan_en`` high and its enable low. Section 9 of the
+       specification asks only that gates pass every shift edge, and the
+       released gates already close in capture.
+     - holds; shift through the stitched netlist is judged by the scan
+       shift simulation of the layout
+   * - BIST start, end and clear
+     - ``clear`` (``bist_drop``) is in the enable of every gate whose
+       registers it writes. The precoder's clear comes only after its
+       drain, so it never lands in a solve in the block, and the random
+       precoder bench forced it at any point instead.
+     - holds
+   * - The 7-cycle cancel path
+     - Only the egress output rank lies on it. It loads at the same edge,
+       with its gate's enable equal to the released load condition, and
+       ``s1_valid`` stays on the free clock.
+     - holds, 7 cycles in every run
+   * - Back-pressure and mode changes
+     - ``so_ready`` low with the skid full, stalled stream-1 words, TTI
+       changes, NEXT_AMPLITUDE commits, modulation and slot boundaries,
+       back-to-back solves and a solve that ends as a clear arrives.
+     - holds
+   * - A register read while its gate is closed
+     - Every internal register compared in every cycle, including the
+       solver's result registers that lost their hold multiplexer and the
+       write-back, which reloads register 0 while the sequencer idles at
+       program counter 0 or 114.
+     - holds
+   * - Enables, loops and glitches
+     - Every enable comes from registers or shallow logic and reaches the
+       clock only through the gate's latch. No combinational loop.
+     - holds; the enables' setup is judged by sign-off timing
+
+The symbol buffer and its SRAM wrappers were gated and reviewed in the same
+way, with the address, data and mask pins proved equal wherever the macro
+samples them. Those gates are not in release 1.1, because in layout they
+added nets across pin channel 2 and global routing failed (run 020, P5).
+
+4.2 Weaknesses
+--------------
+
+* The locked bench does not see a gate that opens too often, since only
+  power changes, nor every gate that misses a rare term: the combiner's
+  ``fresh`` and slot-power gates without ``clear``, the precoder's result
+  and exponent gates without ``clear`` and the engine gate without its
+  history passed all twelve runs, because the stale value is overwritten
+  before it is read. The clock-gate activity bench (``tb/gate_activity_tb.sv``)
+  compares every gate's edges in five runs with a recorded table, and
+  catches a widened enable in every run and the missing BIST clear of
+  ``fresh`` in ``+test=bist``. A term that matters only in a case that
+  none of its runs reaches can still pass it.
+* Registers with an asynchronous reset behind a gate reset in a two-state
+  simulation only on a falling edge of the reset. A bench that holds the
+  reset low from time zero leaves them unknown there, which the silicon,
+  with a level-sensitive reset, does not do. The core reset synchronizer
+  gives every bench a real edge.
+* ``~rst_n`` in the enables of gates whose registers have only an
+  asynchronous reset is redundant in silicon, and brings the reset tree
+  into setup-timed enable paths. It is kept for sign-off's two-state
+  power simulation.
+* Some enable terms are redundant (the combiner's ``drain_idle`` in the
+  drain gate, two of the three bits of the precoder's engine history), and
+  a mutant of them is equivalent.

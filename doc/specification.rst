@@ -70,29 +70,31 @@ and the digit names the floorplan row (0 to 4, south to north).
 
 The requirements give about 31,000 standard cells as an estimate until
 trial synthesis. With ``NUM_FINGERS`` at 8 the design synthesizes to
-75,928 standard cells and 11,906 registers, besides the ten SRAMs, and
+71,693 standard cells and 11,911 registers, besides the ten SRAMs, and
 this is the planned size. The finger count moves it little, since the
 per-finger storage is a small part of it (72,692 cells at 8 fingers and
 75,110 at 12 in the first synthesis). Most cells are storage that the
 pipeline needs and the arithmetic of the combiner, the solver and the
 canceller. The next table gives the cells of each unit in the synthesized
-netlist of the RTL at commit fc65163 (``scripts/cell_count.py``).
+netlist of the RTL at commit 5149ace (``scripts/cell_count.py``). The
+clock gates of section 8.3 took the size from 75,928 cells, because a
+gated register needs no hold multiplexer.
 
 ==================  ========  ==========  ===========  =========
 Unit                Cells     Registers   Area (um2)   Share
 ==================  ========  ==========  ===========  =========
-``u_combiner``      21,996    3,264       339,591      28.4%
-``u_canceller``     19,914    862         230,829      19.3%
-``u_precoder``      17,756    2,629       269,121      22.5%
-``u_symbuf``        6,516     2,312       153,241      12.8%
-``u_chest``         5,753     1,882       130,088      10.9%
-``u_ingress``       1,750     450         33,234       2.8%
-``u_egress``        747       141         12,160       1.0%
-``u_regs``          700       154         12,232       1.0%
-``u_mbist``         332       64          5,528        0.5%
+``u_combiner``      21,113    3,264       330,211      28.5%
+``u_canceller``     19,464    862         225,034      19.4%
+``u_precoder``      15,857    2,634       254,422      22.0%
+``u_symbuf``        6,505     2,312       153,397      13.3%
+``u_chest``         5,556     1,882       128,582      11.1%
+``u_ingress``       1,231     450         28,921       2.5%
+``u_egress``        484       141         9,796        0.8%
+``u_regs``          702       154         12,231       1.1%
+``u_mbist``         329       64          5,500        0.5%
 ``u_feedthrough``   160       144         7,171        0.6%
-other               304       4           2,299        0.2%
-total               75,928    11,906      1,195,493    100.0%
+other               292       4           2,190        0.2%
+total               71,693    11,911      1,157,454    100.0%
 ==================  ========  ==========  ===========  =========
 
 The share is that of the standard-cell area. The ten SRAMs add
@@ -750,6 +752,11 @@ F6     ``re_first`` beat probed and the fetch restarted   ``re_skip``, ``overrun
 F7     slot terms cleared when a TTI takes its set        ``tti_change``
 =====  =================================================  ============================
 
+The clock gates of section 8.3 on registers that hold their value in most
+cycles were added for release 1.1, with the power report of the released
+layout as their reason (run 019). They change no port in any cycle, and
+*Cumin-MRX design review*, section 4, holds the cases worked through them.
+
 8.2 Pins
 --------
 
@@ -777,17 +784,31 @@ The 144 bus pins of each side fit the band's 240 um at a pitch of at least
 clk_core has a designed trunk on Metal4 and Metal5 only. It runs from the
 port along the north band on Metal5, drops on Metal4 in the west region,
 in the column gap and in the east region, and runs on Metal5 along each
-pin channel. The tree builder then makes the leaf clusters below the trunk
-taps. clk_cfg and clk_bus have short trunks to their sinks in the north
-band. The macros' clock pins hang on the register tree of their channel,
-so that the capture registers see the macro clock with little skew. Clock
-gates use ``sg13g2_slgcp_1`` with their scan enable tied to ``scan_en``.
+pin channel. A level of at least two spine buffers lies between the root
+and the trunk nodes, so that no trunk net spans the die. The tree builder
+then makes the leaf clusters below the trunk taps. clk_cfg and clk_bus
+have short trunks to their sinks in the north band. The macros' clock pins
+hang on the register tree of their channel, so that the capture registers
+see the macro clock with little skew.
+
+Clock gates use ``sg13g2_slgcp_1`` with their scan enable tied to
+``scan_en``, so every gated register shifts. A register that holds its
+value in most cycles sits behind a gate that opens only in the cycles in
+which the register can take a new value, and every clear or synchronous
+reset that writes it is part of the gate's enable. Of the 11,611 clk_core
+registers about 1,700 stay on the free clock: those that load in nearly
+every cycle, the symbol buffer's and its SRAM wrappers' registers, whose
+gates would add nets across the pin channels, and registers of fewer than
+eight bits. The counts and the power are given in the run records.
+
 The taps lie at different distances from the root, and a branch behind a
 clock gate has one or two stages more than a free one. Every branch whose
-leaves all arrive early therefore gets buffers ahead of it, from the taps
-down to the leaf drivers, until all register leaves of clk_core lie within
-0.35 ns of each other at the slow corner, the skew goal of the block. The
-measured insertion delays and skews are given in the run records.
+leaves all arrive early therefore gets 2x buffers ahead of it, from the
+taps down to the leaf drivers, until all register leaves of clk_core lie
+within 0.35 ns of each other at the slow corner, the skew goal of the
+block. A padding buffer drives one buffer input, where a 2x buffer gives
+about the delay of an 8x one. The measured insertion delays and skews are
+given in the run records.
 
 8.4 Power grid
 --------------
@@ -897,7 +918,9 @@ Port environment                 driven by ``sg13g2_buf_4``, loaded with 20 fF
 Throughput                       ``cycles_per_beat`` at most 2.0
 Cancellation latency             ``cancel_latency_cycles`` at most 7, with ``so_ready`` high
 Static IR drop                   3% on each rail
-Size                             75,928 synthesized cells and ten SRAMs (section 2.1)
+Workload power                   46.0 mW at most in sign-off's power run
+clk_core skew                    0.35 ns over the register leaves, slow corner
+Size                             71,693 synthesized cells and ten SRAMs (section 2.1)
 Utilization                      52% at RTL freeze
 Routing layers                   signals Metal1 to Metal5, grid on Metal5 and TopMetal1
 Manufacturability                all trunk length on Metal4 and Metal5, no unpadded

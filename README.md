@@ -34,6 +34,11 @@ figures below come from run 017; later commits change documents and
 records only. Release notes are in `doc/release_notes.rst`, and chip
 integration is described in `doc/integration.rst`.
 
+Work toward release 1.1, which recovers workload power to at most 46.0 mW:
+trial P7 of run 020 (clock gates on idle registers and 2x padding buffers)
+reached 34.2 mW with sign-off's power, slack and clock checks passing
+(`runs/020_power_trials.rst`).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | run 017 sign-off, bench `+test=workload` |
