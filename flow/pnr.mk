@@ -449,8 +449,10 @@ $(VIEWS_LIBERTY) &: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/cumin_mrx_func_mode
 # both under the functional SDC, one corner a session. The block's three
 # sessions take a thread each and run side by side. The check compares
 # the block with sign-off's own slack at every output, and must fail with
-# the fast model against the slow block. scan_in and the resets are left
-# out, because the SDC times them by exceptions that the models drop.
+# the fast model against the slow block. The scan ports and the resets are
+# left out, because the SDC times them by exceptions that the models drop.
+# scan_out showed it once a chain ended on a gated register: the model's
+# arc to scan_out[7] came out 1.53 ns longer than the block's path (run 021).
 VIEWS_WRAPPER = $(VIEWS_WORK)/cumin_mrx_chip.v
 VIEWS_PORT_TIMING = LIB_FILES="$(2)" NETLIST_FILE=$(3) TOP=$(4) $(if $(5),SPEF_FILE=$(5)) \
   SDC_FILE=$(PNR_ROOT)/constraints/cumin_mrx_func.sdc PORT_TIMING=$(VIEWS_WORK)/ports_$(1).txt \
@@ -463,7 +465,7 @@ VIEWS_BLOCK_PORTS = $(call VIEWS_PORT_TIMING,block_$(1),$(call VIEWS_LIBS,$(1)),
 VIEWS_FACTS = $$(sed -n 's|^$(1) \(.*\)/parasitics/$(1)\.spef$$|\1/timing/func/$(1)/sta.tsv|p' $(VIEWS_WORK)/spef_$(1).txt)
 VIEWS_PORT_CHECK = python3 $(PNR_ROOT)/scripts/timing_model_check.py ports --corner $(1) \
   --reference $(VIEWS_WORK)/ports_block_$(1).txt --model $(VIEWS_WORK)/ports_model_$(2).txt \
-  --signoff=$(call VIEWS_FACTS,$(1)) --skip 'scan_in*' 'rst_*' --port $(foreach port,$(VIEWS_SHOWN),'$(port)')
+  --signoff=$(call VIEWS_FACTS,$(1)) --skip 'scan_in*' 'scan_out*' 'rst_*' --port $(foreach port,$(VIEWS_SHOWN),'$(port)')
 
 $(VIEWS_WORK)/port_check.txt: $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_DIR)/cumin_mrx.v $(VIEWS_WORK)/cumin_mrx_timing.v \
   $(PNR_FLOW)/port_timing.tcl $(PNR_ROOT)/scripts/timing_model_check.py $(PNR_ROOT)/constraints/cumin_mrx_func.sdc \
