@@ -94,6 +94,13 @@ top      = "gate_activity_tb"
 files    = ["tb/gate_activity_tb.sv"]
 plusargs = ["+test=workload", "+test=bist", "+test=reset_core", "+test=reset_cfg", "+test=tti_change"]
 
+# Two FULL sets that hold one ds_tti number, which no generated case
+# reaches; re_first must take the older set.
+[[extra_bench]]
+top      = "repeat_tti_tb"
+files    = ["tb/repeat_tti_tb.sv"]
+plusargs = ["+test=repeat_tti"]
+
 # ===========================================================================
 # Goals
 # ===========================================================================
