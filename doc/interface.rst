@@ -574,7 +574,9 @@ Each buffer set moves through four states:
 
 At ``re_first`` the canceller takes the FULL set whose TTI number equals
 ``re_tti``, judged in the cycle before ``re_ready`` rises for the beat
-(section 4.3). A set that turns FULL only after that cycle is not taken,
+(section 4.3). When both sets are FULL with that number, which happens
+only when two buffered TTIs were given the same ``ds_tti``, it takes the
+older one. A set that turns FULL only after that cycle is not taken,
 and the beats are dropped as for a TTI that no set holds. A TTI with
 stream 2 off, or with no set, writes no words and never takes a set, so
 the older TTI in the set of its parity stays readable. The decoder sends
