@@ -15,9 +15,10 @@ to the chip. Its function, floorplan and targets are given in *Cumin-MRX
 specification*, and its ports, registers and links in *Cumin-MRX
 interface*. These notes give what the chip must provide and observe.
 
-Figures taken from a layout name their run. Run 017 is the final layout,
-a clean-checkout build of commit 3dc4fcc that passed the whole sign-off
-run.
+Figures taken from a layout name their run. Run 022 is the final layout
+of release 1.1, a clean-checkout build of commit dd70857 that passed the
+whole sign-off run. Run 017 was that of release 1.0. Release 1.1 keeps its
+outline, ports, pin groups and supply pins.
 
 1.1 Outline
 -----------
@@ -98,7 +99,8 @@ Rule reports                  the three reports pass                         cas
 ---------------
 
 Every signal pin is a single rectangle at the die edge. The groups lie
-as given below, for run 017. Spans are the pin centres along the edge,
+as given below, for run 017. In run 022 the check of ``make views`` found
+every pin in its group's edge, layer and span again. Spans are the pin centres along the edge,
 measured from the die origin.
 
 =====  ===============================================  =====  =======  ==============  ===========  ==========================
@@ -126,8 +128,8 @@ router must take them into account on nets that it routes to the pins.
 ---------------
 
 The supply pins are the block's vertical TopMetal1 straps, which run the
-full height of the die. They are listed below for run 017. Their places
-follow from the outline and the grid settings alone.
+full height of the die. They are listed below for run 022, as in run 017.
+Their places follow from the outline and the grid settings alone.
 
 ======  ======  =========  ==========  ==========  ================
 Net     Straps  Layer      Width       Pitch       First strap at
@@ -164,7 +166,8 @@ Chip grid, from the supply to the crossings        0.75 %      9 mV
 Total                                              3.00 %      36 mV
 =================================================  ==========  ========
 
-The block's own drop was 0.26% (3.1 mV) on the worst rail in run 017,
+The block's own drop was 0.26% (3.1 mV) on the worst rail in run 022,
+as in run 017,
 with one ideal feed at every crossing of the pitch above: the VDD
 straps at 200 um plus multiples of 400 um above the south edge and the
 VSS straps at 400 um plus multiples of 400 um.
@@ -180,9 +183,9 @@ end of the pin beyond its last crossing, of length up to p and fed from
 one side, where the drop is i r p^2 / 2. Each crossing also carries i p
 through its TopVia2 array of n cuts of 2.2 ohm each.
 
-The derivation takes 100 mW, about twice the 51.1 mW of the workload in
-run 017. At 1.20 V over the block's 4.21 mm2 that is J = 19.8 mA/mm2, so
-i = 1.5 uA per um. The drops at three pitches, with four cuts per
+The derivation takes 100 mW, about three times the 34.2 mW of the
+workload in run 022 (51.1 mW in run 017). At 1.20 V over the block's
+4.21 mm2 that is J = 19.8 mA/mm2, so i = 1.5 uA per um. The drops at three pitches, with four cuts per
 crossing, are given below.
 
 =========  ============  ============  ============  ============
@@ -250,29 +253,29 @@ other, in either direction, at every corner.** The divider's delay must
 be balanced in the chip's tree for this, for example by taking both ports
 from one balanced tree with the divider inside the clk_cfg branch.
 
-The smallest hold slacks between the two domains in run 017 at the fast
-corner, with sign-off's extraction, are 0.15 ns from clk_core into
-clk_cfg and 0.16 ns from clk_cfg into clk_core (a scan path, 0.17 ns on
-functional data). A chip that cannot hold 25 ps must stay within these.
+The smallest hold slacks between the two domains in run 022 at the fast
+corner, with sign-off's extraction, are 0.25 ns from clk_core into
+clk_cfg and 0.14 ns from clk_cfg into clk_core, both on functional data. A chip that cannot hold 25 ps must stay within these.
 
 6.2 Insertion delay
 -------------------
 
 The port budgets of *Cumin-MRX specification*, section 10, count from the
 mean arrival of the port's clock at the block's registers, not from the
-clock pin. The mean arrivals of run 017 are given below, with the clock
-pins driven by ``sg13g2_buf_4``.
+clock pin. The mean arrivals of run 022 are given below, with the clock
+pins driven by ``sg13g2_buf_4``. Release 1.1 shortened clk_core's by
+0.25 ns at the slow corner (1.991 ns in run 017).
 
 ==========  ==========  ==========  ==========
 Clock       Slow        Typical     Fast
 ==========  ==========  ==========  ==========
-clk_core    1.991 ns    1.311 ns    0.929 ns
-clk_cfg     2.024 ns    1.277 ns    0.874 ns
-clk_bus     0.639 ns    0.432 ns    0.311 ns
+clk_core    1.744 ns    1.147 ns    0.807 ns
+clk_cfg     1.643 ns    1.043 ns    0.718 ns
+clk_bus     0.674 ns    0.465 ns    0.341 ns
 ==========  ==========  ==========  ==========
 
-The register leaves of clk_core lie within 0.314 ns of each other at the
-slow corner in run 017, against the block's skew goal of 0.35 ns.
+The register leaves of clk_core lie within 0.346 ns of each other at the
+slow corner in run 022, against the block's skew goal of 0.35 ns.
 
 clk_bus is asynchronous to the other two clocks, and no functional signal
 crosses between them. The chip needs no relation between clk_bus and
@@ -291,7 +294,7 @@ and deliver the three clocks from one source.
 7.1 Figures
 -----------
 
-The table gives the block's share of each port path in run 017, from the
+The table gives the block's share of each port path in run 022, from the
 clock edge at the clock pin to the output pin (clock-to-output) and
 from the input pin to the capturing edge (setup). The figures include the
 block's setup uncertainty (260 ps, 300 ps on clk_bus), its 5% on-chip
@@ -302,12 +305,12 @@ output. Each is the worst port of its group.
 Group              Clock     Clock-to-output   Setup             Clock-to-output   Setup
                              slow              slow              fast              fast
 =================  ========  ================  ================  ================  ================
-``ds_``            clk_core  3.011 ns          0.530 ns          1.385 ns          0.176 ns
-``so_``            clk_core  2.931 ns          1.675 ns          1.318 ns          0.640 ns
-``re_``            clk_core  3.155 ns          1.388 ns          1.380 ns          0.509 ns
-``s_axi_``         clk_cfg   2.903 ns          0.961 ns          1.226 ns          0.445 ns
-``bus_``           clk_bus   4.004 ns          1.998 ns          1.537 ns          1.072 ns
-``mbist_``         clk_core  2.967 ns          -0.623 ns         1.287 ns          -0.249 ns
+``ds_``            clk_core  2.499 ns          0.494 ns          1.114 ns          0.225 ns
+``so_``            clk_core  2.878 ns          1.202 ns          1.275 ns          0.439 ns
+``re_``            clk_core  2.630 ns          1.019 ns          1.189 ns          0.410 ns
+``s_axi_``         clk_cfg   2.551 ns          1.043 ns          1.073 ns          0.472 ns
+``bus_``           clk_bus   3.542 ns          2.029 ns          1.458 ns          1.089 ns
+``mbist_``         clk_core  3.273 ns          0.409 ns          1.353 ns          0.108 ns
 =================  ========  ================  ================  ================  ================
 
 7.2 Bus feedthrough
@@ -323,8 +326,8 @@ The budget is 5.2 ns on each side of the 10.416 ns period. The chip's path
 into ``bus_in_`` must arrive within 5.2 ns of the clk_bus edge at the
 block's rank, and the path from ``bus_out_`` to the next rank must take
 at most 5.2 ns including that rank's setup. Inside the block each side
-has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 017 uses at
-most 1.998 ns in and 4.004 ns out at the slow corner. The minimum
+has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 022 uses at
+most 2.029 ns in and 3.542 ns out at the slow corner. The minimum
 delay is 0 ns on each side, so the chip needs no hold padding at the
 block's edge. The rank has no reset, and ``bus_out_`` always follows
 ``bus_in_`` one clk_bus edge later.
@@ -475,23 +478,26 @@ at chip level.
 routed block from its netlist with sign-off's extraction, both under the
 functional SDC and one corner per session in OpenSTA. The block's figures
 match sign-off's slack at every output port within 1 ps. The check compares every
-port figure except ``scan_in`` and the resets. The model may be at most
+port figure except the scan ports and the resets, which the SDC times by
+exceptions that the models drop (section 10.2). The model's arc to
+``scan_out[7]``, whose chain ends on a gated register, came out up to
+1.53 ns longer than the block's path in run 021. The model may be at most
 0.015 ns more optimistic than the block, and at most 0.015 ns more
 pessimistic at an output and 0.200 ns at an input. A clock-to-output arc
 is the block's own arrival with the output driver tabled over the load,
 so only interpolation separates the two. The setup arcs come out up to
-0.16 ns larger than the block's requirement at the slow corner, which
+0.15 ns larger than the block's requirement at the slow corner, which
 costs the chip margin but hides no path.
 
-The measured differences of run 017 are given below over all compared
+The measured differences of run 022 are given below over all compared
 ports, positive where the model is pessimistic.
 
 ==========  ===================  =====================  ================================
 Corner      Figures compared     Clock-to-output        Setup
 ==========  ===================  =====================  ================================
-slow        1,144                -0.002 to +0.005 ns    -0.003 to +0.162 ns
-typical     1,144                -0.003 to +0.004 ns    -0.003 to +0.090 ns
-fast        1,144                -0.001 to +0.003 ns    -0.002 to +0.054 ns
+slow        1,128                -0.006 to +0.006 ns    -0.003 to +0.152 ns
+typical     1,128                -0.001 to +0.005 ns    -0.002 to +0.090 ns
+fast        1,128                -0.001 to +0.003 ns    -0.002 to +0.055 ns
 ==========  ===================  =====================  ================================
 
 The hold arcs are not compared.
@@ -513,14 +519,16 @@ beat may have it taken for the wrong TTI.
 
 The limits that concern the chip are listed below.
 
-* The block is about 2.4 times the size that the plan estimated (75,928
-  synthesized cells in run 017). Sign-off holds it to the outline of the
-  RTL freeze instead, which run 017 meets.
-* The worst setup slack of run 017 is 0.148 ns in the functional mode at
-  the slow corner (``u_precoder.u_solver.toint_value[1]`` to
-  ``u_precoder.u_solver.m12_re[0]``), and the worst hold slack is
-  0.097 ns at the fast corner (from ``s_axi_wdata[3]``).
-* The setup arcs of the models are up to 0.16 ns pessimistic (section
+* The block is about 2.3 times the size that the plan estimated (71,693
+  synthesized cells in run 022). Sign-off holds it to the outline of the
+  RTL freeze instead, which run 022 meets.
+* The worst setup slack of run 022 is 0.336 ns in the functional mode at
+  the slow corner (``u_canceller.beat_tti[1]`` to
+  ``u_canceller.stage_e[178]``), and the worst hold slack is 0.087 ns at
+  the fast corner (between two registers of ``u_chest``).
+* The workload power of run 022 is 34.2 mW at the typical corner, 11.7 mW
+  of it in the clock network.
+* The setup arcs of the models are up to 0.15 ns pessimistic (section
   10.3), and the hold arcs are not checked against the block.
 * The models leave out the exceptions of section 10.2 and hold no shift
   mode.

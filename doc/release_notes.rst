@@ -1,13 +1,150 @@
 .. ---------------------------------------------------------------------------
-.. release_notes.rst  contents and limits of release 1.0
+.. release_notes.rst  contents and limits of each release
 .. ---------------------------------------------------------------------------
 
-===============================
-Cumin-MRX release notes, 1.0
-===============================
+=========================
+Cumin-MRX release notes
+=========================
 
-1. Contents
-===========
+1. Release 1.1
+==============
+
+Release 1.1 of ``cumin_mrx`` recovers workload power with the function,
+outline, ports and targets of release 1.0. It is the routed block of run
+022, laid out from a clean checkout of commit dd70857 by ``make
+signoff``, and the sources that build it. Its changes from release 1.0
+are listed below.
+
+====================  ==========================================================
+Item                  Change
+====================  ==========================================================
+RTL                   clock gates on registers that hold their value in most
+                      cycles, in the combiner, precoder, solver, ingress,
+                      egress and channel estimator (*Cumin-MRX specification*,
+                      section 8.3); five one-bit flags in the solver
+Testbench             the locked bench unchanged; the clock-gate activity bench
+                      ``gate_activity_tb`` as an extra bench with its tables
+Flow                  2x padding buffers on early clock branches, a spine level
+                      in every clk_core trunk, and a last functional ECO session
+Sign-off              workload power held at 46.0 mW as a goal
+Scripts               ``scripts/power_report.py``, power by group, unit and
+                      clock gate; ``make signoff`` also runs the clock and
+                      power reports
+Documents             specification, design review (section 4), testbench notes,
+                      integration notes and these notes
+====================  ==========================================================
+
+2. Figures
+==========
+
+The next table compares the sign-off figures of release 1.1 (run 022) with
+those of release 1.0 (run 017).
+
+.. list-table:: Sign-off figures of the two releases
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 017)
+     - Release 1.1 (run 022)
+   * - Workload power, typical corner (mW)
+     - 51.11
+     - 34.16
+   * - Clock network, registers, other logic and SRAMs (mW)
+     - 19.14, 25.44, 6.24, 0.28
+     - 11.68, 15.63, 6.57, 0.28
+   * - clk_core registers on the free clock
+     - 4,130
+     - 1,673
+   * - Worst setup, func / shift, slow (ns)
+     - 0.148 / 0.312
+     - 0.336 / 2.817
+   * - Worst hold, fast (ns)
+     - 0.097
+     - 0.087
+   * - clk_core latency / sign-off skew (ns)
+     - 2.02 / 0.30
+     - 1.74 / 0.33
+   * - clk_core leaf spread, slow, extracted (ns)
+     - 0.314
+     - 0.346
+   * - Global-route overflow (tracks)
+     - 6,714
+     - 6,304
+   * - Synthesized cells, registers
+     - 75,928, 11,906
+     - 71,693, 11,911
+   * - Placed cells, cell area
+     - 90,237, 1.536 mm2
+     - 85,430, 1.503 mm2
+   * - Static IR drop, worst rail
+     - 0.26% (3.1 mV)
+     - 0.26% (3.1 mV)
+
+3. Runs
+=======
+
+Release 1.1 rests on the runs below.
+
+=========  ======================================================================
+Run        Use
+=========  ======================================================================
+022        clean-checkout ``make signoff`` of commit dd70857: layout, project
+           checks, whole sign-off, clock and power reports, views
+022        ``signoff run --release`` on the same database
+021        clean-checkout ``make signoff`` of commit 4f2a9d1: the same layout,
+           signed off, but the view check failed on ``scan_out[7]``
+020        trials P1 to P7 of the power changes
+019        power baseline of release 1.0 by group and unit
+=========  ======================================================================
+
+4. Checks skipped, waived or unmet
+==================================
+
+The items of release 1.0 (section 6.3) hold for release 1.1 with the
+changes below.
+
+========================================  ==================================================================
+Item                                      Status and reason
+========================================  ==================================================================
+Global-route overflow                     open: 6,304 tracks in the two pin channels (run 022), under
+                                          release 1.0's 6,714; detailed routing closes them with no
+                                          violation
+Clock skew goal                           met, 0.346 ns against 0.35 ns, and now judged by
+                                          ``make signoff``
+Port check of the timing models           leaves out the scan ports as well as the resets, since the
+                                          SDC times them by exceptions that the models drop (run 021)
+``mutants``                               ``unformed`` and ``low_pass_q`` without reset survive, argued
+                                          in ``tb/README.rst``; ``repeat_tti_tb`` kills a third of run
+                                          022's draw, as an extra bench that a release does not count
+Clock-gate activity bench                 an extra bench, so it counts for coverage and mutants but
+                                          not at a release; its tables record the RTL's own gating
+========================================  ==================================================================
+
+5. Known weaknesses
+===================
+
+The weaknesses of release 1.0 (section 6.4) hold, but for the clock
+padding's cost, and the ones below are added.
+
+* The clk_core leaf spread meets its goal by 4 ps. The padding is set on
+  the global-route estimate, whose error on the north band's trunk and
+  leaf nets is what remains (run 020).
+* The locked bench sees no clock gate that opens too often, and passes
+  some gates without a rarely used term (*Cumin-MRX design review*,
+  section 4.2). The activity bench covers its five runs only.
+* ``~rst_n`` in some gate enables is redundant in silicon and brings the
+  reset tree into setup-timed paths. It is kept for the two-state power
+  simulation.
+* The symbol buffer and its SRAM wrappers stay on the free clock, because
+  their gates broke global routing in channel 2. In run 022 they draw
+  10.9 mW, a third of the block's power, 5.1 mW of it in registers and
+  5.5 mW in their clock network.
+
+6. Release 1.0
+==============
+
+6.1 Contents
+------------
 
 Release 1.0 of ``cumin_mrx`` is the routed block of run 017, laid out from
 a clean checkout of commit 3dc4fcc by ``make signoff``, and the sources
@@ -33,8 +170,8 @@ Run records           ``runs/`` with the table of runs and the sign-off figures
 The views are built by ``make views`` into ``build/pnr/views`` and are not
 committed. They are listed in *Cumin-MRX integration notes*, section 2.
 
-2. Runs
-=======
+6.2 Runs
+--------
 
 The release rests on the runs below.
 
@@ -52,8 +189,8 @@ Run        Use
 014        baseline of the run 013 layout on this host
 =========  ======================================================================
 
-3. Checks skipped, waived or unmet
-==================================
+6.3 Checks skipped, waived or unmet
+-----------------------------------
 
 The sign-off command marks some checks as not applicable or partial, and
 the project leaves some of its own goals open. They are listed below with
@@ -94,8 +231,8 @@ Clock skew goal                           checked by ``make clock-report``, whic
                                           not run; 0.314 ns against 0.35 ns in run 017
 ========================================  ==================================================================
 
-4. Known weaknesses
-===================
+6.4 Known weaknesses
+--------------------
 
 The weaknesses below are known and not fixed. The design review
 (*Cumin-MRX design review*, section 3) and the testbench notes

@@ -22,3 +22,13 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 016,ed571ad,clean-checkout make signoff,0.173,0.000,0.091,7262,0,1544256,90498,SIGNOFF PASS with 29 checks; the target failed on the trunk rule (a leaf net taken for a trunk)
 017,3dc4fcc,clean-checkout make signoff,0.148,0.000,0.097,6714,0,1536051,90237,SIGNOFF PASS with 29 checks and every project check; clk_core leaf spread 0.314 ns; rule reports 100% / 0 / 0
 018,bf1d7d9,clean-checkout make signoff at release 1.0,0.148,0.000,0.097,6714,0,1536051,90237,repeats run 017 exactly; SIGNOFF PASS with 29 checks and every project check
+019,99deb68,power breakdown of run 018's sign-off,0.148,0.000,0.097,6714,0,1536051,90237,baseline of release 1.1: 51.1 mW; 4432 registers on full-rate clocks draw 20.9 mW; padding 3.5 mW
+020,99deb68+P1,trial P1 to fill and partial sign-off,-0.010,-0.043,0.064,6927,,,,2x padding buffers; 48.74 mW; leaf spread 0.244 ns; recovery miss after the ECO route
+020,99deb68+P2,trial P2 to fill and power,,,,7204,,,,leaf drivers without 16x cells; 47.99 mW; leaves 0.416 ns apart on the global routes
+020,99deb68+P3,trial P3 to fill and partial sign-off,0.040,0.000,0.086,6911,,,,combiner gates and last ECO session; 45.34 mW; leaf spread 0.412 ns (root net without spine)
+020,99deb68+P4,trial P4 to global route,,,,6911,,,,stock repair on the global routes left out; routes equal to P3's
+020,99deb68+P5,trial P5 global route failed,,,,7742,,,,gates in symbol buffer and SRAM wrappers; 697 nets across channel 2's cut of 404 tracks
+020,99deb68+P6,trial P6 to global route (4 threads),,,,7228,,,,hold margin 0.05 ns on the global routes
+020,99deb68+P7,trial P7 to fill and partial sign-off,0.336,0.000,0.087,6304,,,,precoder solver ingress egress estimator gates added to P3; 34.16 mW; leaf spread 0.346 ns
+021,4f2a9d1,clean-checkout make signoff,0.336,0.000,0.087,6304,0,1502855,85430,SIGNOFF PASS with 28 checks (lock not applicable); make views failed on the model arc of scan_out[7]
+022,dd70857,clean-checkout make signoff,0.336,0.000,0.087,6304,0,1502855,85430,SIGNOFF PASS with 29 checks and every project check; 34.16 mW; clk_core leaf spread 0.346 ns; layout equal to run 021

@@ -12,7 +12,7 @@ to its east edge.
 
 ![Routed layout](doc/images/cumin_mrx_routed.png)
 
-The picture shows the routed layout of run 017 (west region: ingress and
+The picture shows the routed layout of run 022 (west region: ingress and
 combiner; east region: canceller, egress and the symbol buffer's own logic;
 north band: estimator, precoder, registers, BIST and the bus rank; the ten
 SRAMs in two columns with the 80 um column gap between them and their pin
@@ -20,63 +20,61 @@ registers in the channels).
 
 ## Status
 
-This is **release 1.0**, and the block is **signed off**: `make signoff`
-from a clean checkout of commit `3dc4fcc` (run 017) rebuilt synthesis, the
+This is **release 1.1**, and the block is **signed off**: `make signoff`
+from a clean checkout of commit `dd70857` (run 022) rebuilt synthesis, the
 layout to GDS with its ECO and the hand-off views, passed every project
 check (floorplan, supply, cases, scan shift, four-state reset, the three
-manufacturability rule reports) and ended `SIGNOFF PASS` with 29 checks of
-the sign-off command, DRC and LVS among them. `signoff run --release` on
-that database passed 30 checks, its figures equal to `runs/signoff.csv`
-(`runs/017_clean_rebuild_signoff.rst`). Run 018 repeated `make signoff`
-from a clean checkout of the release commit `bf1d7d9` (tag `v1.0`) with
-the same result and the same layout (`runs/018_release_rebuild.rst`). The
-figures below come from run 017; later commits change documents and
-records only. Release notes are in `doc/release_notes.rst`, and chip
-integration is described in `doc/integration.rst`.
-
-Work toward release 1.1, which recovers workload power to at most 46.0 mW:
-trial P7 of run 020 (clock gates on idle registers and 2x padding buffers)
-reached 34.2 mW with sign-off's power, slack and clock checks passing
-(`runs/020_power_trials.rst`).
+manufacturability rule reports, the clock and power reports) and ended
+`SIGNOFF PASS` with 29 checks of the sign-off command, DRC and LVS among
+them. Release 1.1 recovers workload power from 51.1 mW to 34.2 mW with
+clock gates on idle registers and smaller clock padding, with the
+function, outline and targets of release 1.0
+(`runs/022_release_1_1_signoff.rst`, trials in `runs/020_power_trials.rst`).
+The figures below come from run 022; later commits change documents,
+records and benches only. Release notes are in `doc/release_notes.rst`,
+and chip integration is described in `doc/integration.rst`. Release 1.0
+(tag `v1.0`, run 017) stays buildable from its tag.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | run 017 sign-off, bench `+test=workload` |
-| Stream-2 latency after the re-encoded beat | at most 7 cycles | 7, in every run and after a skipped TTI | run 017 sign-off, bench |
-| `re_ready` pause while a TTI's last terms are formed | at most 250 cycles | 233 | run 017 sign-off, bench `+test=workload` |
-| Size | about 31,000 cells as estimated before trial synthesis; the sign-off size check accepts 93,000 synthesized | 75,928 synthesized (72,219 logic cells), 90,237 placed, 8 fingers. Storage and the combiner, solver and canceller arithmetic make the size 2.4 times the estimate at every finger count, and the specification (section 2.1) takes the synthesized size as the plan | run 017 sign-off |
-| Die area | at most 4,212,800 um2 (outline of the freeze) | 4,212,776 um2, 2,672.64 x 1,576.26 um | run 017 sign-off |
-| Utilization of the synthesized cells with scan flops | 52% at freeze | 52.0% at freeze (run 005); 53.6% for the fixed RTL and the 80 um column gap in the same outline | runs 005, 017 |
-| Setup, slow corner, func / shift (extracted, 5% OCV) | 0 | +0.148 ns / +0.312 ns | run 017 sign-off |
-| Hold, fast corner, func / shift | 0 | +0.097 ns / +0.097 ns | run 017 sign-off |
-| Slew, capacitance, fanout | clean | clean | run 017 sign-off |
-| clk_core skew over the leaf registers, slow, extracted | at most 0.35 ns | 0.314 ns (sign-off's skew 0.30 ns, latency 2.02 ns) | run 017, `make clock-report` |
-| Static IR drop per rail | 3% | 0.26% (3.1 mV) | run 017 sign-off |
-| Power, workload | | 51.1 mW, 19.1 mW of it in the clock tree | run 017 sign-off |
-| Global-route overflow | none | 6,714 tracks in the two pin channels; detailed routing ends with no violation | run 017 (open) |
-| Clock trunk length on Metal4/Metal5 | all | 100.00% (55,140 um of clk_core trunk) | run 017, `make rules` |
-| Unpadded pin-dense cells | 0 | 0 | run 017, `make rules` |
-| Wire in reserved Metal5 tracks | 0 | 0 (grid alone and routed) | run 017, `make rules` |
-| DRC, LVS | clean | 0 markers, LVS clean | run 017 sign-off |
+| Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | run 022 sign-off, bench `+test=workload` |
+| Stream-2 latency after the re-encoded beat | at most 7 cycles | 7, in every run and after a skipped TTI | run 022 sign-off, bench |
+| `re_ready` pause while a TTI's last terms are formed | at most 250 cycles | 233 | run 022 sign-off, bench `+test=workload` |
+| Size | about 31,000 cells as estimated before trial synthesis; the sign-off size check accepts 93,000 synthesized | 71,693 synthesized (68,355 logic cells), 85,430 placed, 8 fingers. Storage and the combiner, solver and canceller arithmetic make the size 2.3 times the estimate, and the specification (section 2.1) takes the synthesized size as the plan | run 022 sign-off |
+| Die area | at most 4,212,800 um2 (outline of the freeze) | 4,212,776 um2, 2,672.64 x 1,576.26 um | run 022 sign-off |
+| Utilization of the synthesized cells with scan flops | 52% at freeze | 52.0% at freeze (run 005); 52.1% for the RTL of release 1.1 in the same outline | runs 005, 022 |
+| Setup, slow corner, func / shift (extracted, 5% OCV) | 0 | +0.336 ns / +2.817 ns | run 022 sign-off |
+| Hold, fast corner, func / shift | 0 | +0.087 ns / +0.087 ns | run 022 sign-off |
+| Slew, capacitance, fanout | clean | clean | run 022 sign-off |
+| Workload power, typical corner | at most 46.0 mW | 34.2 mW, 11.7 mW of it in the clock network (51.1 mW in release 1.0) | run 022 sign-off, `make power-report` |
+| clk_core skew over the leaf registers, slow, extracted | at most 0.35 ns | 0.346 ns (sign-off's skew 0.33 ns, latency 1.74 ns) | run 022, `make clock-report` |
+| Static IR drop per rail | 3% | 0.26% (3.1 mV) | run 022 sign-off |
+| Global-route overflow | none; release 1.1 no worse than 6,714 tracks | 6,304 tracks in the two pin channels; detailed routing ends with no violation | run 022 (open) |
+| Clock trunk length on Metal4/Metal5 | all | 100.00% | run 022, `make rules` |
+| Unpadded pin-dense cells | 0 | 0 | run 022, `make rules` |
+| Wire in reserved Metal5 tracks | 0 | 0 (grid alone and routed) | run 022, `make rules` |
+| DRC, LVS | clean | 0 markers, LVS clean | run 022 sign-off |
 
 Closed: the specification and interface documents, the reference model,
 the RTL with the fixes of both plan reviews (F1 to F7 in the specification,
-section 8.1), the testbench (twelve runs with directed cases for every
-review finding, coverage and mutant bars, every run on the synthesized and
-the final netlist), the constraints of both modes, synthesis and the
-equivalence proofs, the floorplan with its 80 um column gap, power grid,
-placement, eight stitched scan chains with their shift simulation, the
-four-state reset check, the designed clock trunks with the padding of
-early branches, routing, the ECO on the routed database in both modes,
-fill, GDS and the hand-off views (`make views`: routed database, DEF and
-GDS, LEF abstract with every pin and the reserved Metal5 tracks open,
-Liberty per corner checked against the routed block's port timing,
-netlists with and without physical cells, SPEF, SDC, the rule reports and
-a manifest).
+section 8.1) and the clock gates of release 1.1, the testbench (twelve runs
+with directed cases for every review finding, coverage and mutant bars,
+every run on the synthesized and the final netlist) with two extra benches
+(clock-gate activity and a repeated TTI number), the constraints of both
+modes, synthesis and the equivalence proofs, the floorplan with its 80 um
+column gap, power grid, placement, eight stitched scan chains with their
+shift simulation, the four-state reset check, the designed clock trunks
+with the padding of early branches, routing, the ECO on the routed
+database in both modes, fill, GDS, the power breakdown and the hand-off
+views (`make views`: routed database, DEF and GDS, LEF abstract with every
+pin and the reserved Metal5 tracks open, Liberty per corner checked
+against the routed block's port timing, netlists with and without
+physical cells, SPEF, SDC, the rule reports and a manifest).
 
-Open: global routing still ends with 6,714 tracks of overflow in the two
-pin channels, half of run 014's, which detailed routing closes. The
-trials and their causes are in `runs/015_floorplan_clock_trials.rst`. The
+Open: global routing still ends with 6,304 tracks of overflow in the two
+pin channels, which detailed routing closes. The clk_core leaf spread
+meets its goal by 4 ps. The symbol buffer and its SRAM wrappers stay
+ungated, because their gates broke global routing in channel 2. The
 checks that the sign-off command skips or judges in part, and the known
 weaknesses, are listed in the release notes.
 
@@ -103,10 +101,14 @@ generator's output (with the generator's decision check on its bad input).
 `.ci/run` installs what it needs and calls it. `make signoff` rebuilds the
 layout from a clean checkout to GDS with its ECO, runs the project's own
 checks on it (floorplan, supply, cases, scan shift, four-state reset, the
-three rule reports), the whole sign-off command and then `make views`;
-`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`.
-`make clock-report` reads the clock insertion delay of the final database
-by clock, tap and leaf kind and holds clk_core to its skew goal. The dry
+three rule reports), the whole sign-off command, the clock and power
+reports and then `make views`; `SIGNOFF_FLAGS=--record` writes the run's
+figures to `runs/signoff.csv`. `make clock-report` reads the clock
+insertion delay of the final database by clock, tap and leaf kind and holds
+clk_core to its skew goal, and `make power-report` splits sign-off's
+workload power by group, unit and clock gate. `make ci` also shows the
+clock-gate activity bench and the power report failing on their bad
+inputs. The dry
 run of `.ci/run` at commit `3dc4fcc`, from a clean clone with an empty
 HOME, passed in 4 min 19 s.
 
