@@ -90,7 +90,8 @@ Run        Use
 =========  ======================================================================
 022        clean-checkout ``make signoff`` of commit dd70857: layout, project
            checks, whole sign-off, clock and power reports, views
-022        ``signoff run --release`` on the same database
+022        ``signoff run --release`` on the same database at commit 4c93d6d:
+           ``SIGNOFF PASS``, 30 checks, its figures equal to ``runs/signoff.csv``
 021        clean-checkout ``make signoff`` of commit 4f2a9d1: the same layout,
            signed off, but the view check failed on ``scan_out[7]``
 020        trials P1 to P7 of the power changes

@@ -26,6 +26,16 @@ commits 4f2a9d1 and dd70857 only the models' port check changed (run
 021). The view check compared 1,128 port figures at each corner and
 passed, with the block within 0.1 ps of sign-off's slack at every output.
 
+The release run, ``signoff run signoff/cumin_mrx.toml --release`` on run
+022's database from a clone of commit 4c93d6d, passed with the release
+bars, its recorded figures equal to ``runs/signoff.csv``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cumin_mrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A dry run of ``.ci/run`` from a clean clone of the same commit, with an
+empty HOME, passed in 6 min 3 s.
+
 1. Before and after
 ===================
 

@@ -109,8 +109,8 @@ clk_core to its skew goal, and `make power-report` splits sign-off's
 workload power by group, unit and clock gate. `make ci` also shows the
 clock-gate activity bench and the power report failing on their bad
 inputs. The dry
-run of `.ci/run` at commit `3dc4fcc`, from a clean clone with an empty
-HOME, passed in 4 min 19 s.
+run of `.ci/run` at commit `4c93d6d`, from a clean clone with an empty
+HOME, passed in 6 min 3 s.
 
 ## Layout of the repository
 
