@@ -1,0 +1,130 @@
+# ---------------------------------------------------------------------------
+# cumin_mrx_eco.toml  sign-off of the release 1.2 functional ECO
+# ---------------------------------------------------------------------------
+
+include = ["signoff/cumin_mrx.limits.toml", "signoff/cumin_mrx.power.toml"]
+name    = "cumin_mrx-eco"
+design  = "eco/design.json"
+
+# The frozen layout of release 1.1 and the ECO's own work folder
+[vars]
+frozen = "build/pnr/results/ihp-sg13g2/cumin_mrx/base"
+layout = "build/eco/pnr"
+
+[files]
+synth = "build/eco/synth/cumin_mrx.v"
+def   = "$layout/results/ihp-sg13g2/cumin_mrx/base/6_final.def"
+gds   = "$layout/results/ihp-sg13g2/cumin_mrx/base/6_final.gds"
+
+[decks]
+extra_rules = false
+
+# ===========================================================================
+# Frozen layout
+# ===========================================================================
+
+[frozen]
+start  = "$frozen/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the ECO removes the gates that its new logic no longer needs and adds a flip-flop on a clk_core leaf net"
+
+# ===========================================================================
+# Modes
+# ===========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cumin_mrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cumin_mrx_shift.sdc"]
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ===========================================================================
+# Crossings
+# ===========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, asserted and released through the two-stage synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+modes  = ["func"]
+reason = "asynchronous configuration reset, asserted and released through the two-stage synchronizer on clk_cfg"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers so that the tester drives the resets directly"
+
+# ===========================================================================
+# Test logic added after synthesis
+# ===========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["re_data[30]", "re_data[31]"]
+reason = "a re-encoded beat carries at most 30 bits (15 QPSK symbols), so its two top bits are ignored"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock or edge, transparent while the launching clock is low"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+# ===========================================================================
+# Benches
+# ===========================================================================
+
+[[extra_bench]]
+top      = "gate_activity_tb"
+files    = ["tb/gate_activity_tb.sv"]
+plusargs = ["+test=workload", "+test=bist", "+test=reset_core", "+test=reset_cfg", "+test=tti_change"]
+
+[[extra_bench]]
+top      = "repeat_tti_tb"
+files    = ["tb/repeat_tti_tb.sv"]
+plusargs = ["+test=repeat_tti"]
+
+# Pauses in the despread stream, cut TTIs, races with the instant a set
+# turns FULL, resets and BIST runs in a pause; cases from the patched model
+[[extra_bench]]
+top      = "pause_tb"
+files    = ["eco/tb/pause_tb.sv"]
+plusargs = ["+test=f1_pause", "+test=f2_cut", "+test=pause_mod", "+test=cut_slot", "+test=race_terms",
+            "+test=race_first", "+test=pause_core_reset", "+test=pause_cfg_reset", "+test=pause_bist",
+            "+test=bist_slot2", "+test=set_taken"]
+
+# ===========================================================================
+# Goals
+# ===========================================================================
+
+[[goal]]
+figure = "power_mw"
+max    = 46.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.03
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.03
