@@ -41,6 +41,17 @@ next ``ds_tti_first``. Each run prints ``FIGURE`` lines and ends with
 ``BENCH PASS`` or ``BENCH FAIL`` lines. The runs are given in the next
 table.
 
+``f1_pause`` also prints ``FIGURE cycles_per_beat``, the sustained despread
+rate that the locked testbench gives for its workload run. It is measured
+over the beats of the first full TTI, from its ``ds_tti_first`` beat to the
+last beat before the pause, as the cycles between the first and the last
+transfer divided by the beats less one. The run fails if any of these beats
+was not offered in the cycle after the one before it was taken. The TTI
+has one finger and two codes, three beats per symbol period, and gives
+5.707 cycles per beat on both the patched and the release 1.1 RTL. The
+limit of 2.0 is met by the locked testbench's workload, with 128 beats per
+symbol period, and not by this run.
+
 ==================== =========================================================
 Run                  Content
 ==================== =========================================================
@@ -88,3 +99,88 @@ From the project root, with the patched tree in ``build/p``::
 ``+latency_limit=N`` and ``+pause_limit=N`` tighten the two limits, and a
 run of ``f2_cut`` with ``+latency_limit=6`` or ``+pause_limit=200`` must
 fail, as must the case ``bad_drop``.
+
+4. Surviving mutants
+====================
+
+The mutant draw of the pause configuration takes its mutants from the
+symbol buffer and the precoder alone. On the patched RTL it caught 29 of
+30 in all and 18 of 20 in control logic, and left the three survivors in
+the next table.
+
+======  ===============================================  ====================================
+Number  Mutant                                           Outcome
+======  ===============================================  ====================================
+1       ``unformed`` without reset                       argued for release 1.1 in *Cumin-MRX
+                                                         testbench*, section 5
+95      ``solve_request`` inverted as the load enable     no output can differ (section 4.1)
+        of the solve context (``context_slot``,
+        ``context_s2_now``, ``context_s2_next``,
+        ``context_modulation``)
+110     ``h_valid`` without reset                         no output can differ (section 4.2)
+======  ===============================================  ====================================
+
+Mutants 95 and 110 were applied by hand to copies of the patched RTL, 110
+as a flip-flop that keeps taking its next value through a reset. Every
+pause run was dumped with all signals in the simulator (seed 1, all-ones
+start, clk_core 8.680 ns) and compared with the same run of the patched
+RTL. For mutant 110 a trial copy of ``pause_mod`` also asserted the core
+reset so that it acts at the edge after the training slot's pilot of
+symbol 159 reaches the precoder. The results are given in the next table.
+
+=======  ===================================  =====================================  ===========
+Mutant   Runs                                 Signals that differ                    Ports
+=======  ===================================  =====================================  ===========
+95       all 11                               the solve context and the solver's     same values
+                                              inputs from it, for the cycle after
+                                              each ``solve_request``
+110      all 11                               none                                   same values
+110      ``pause_mod`` with the trial reset   ``h_valid``, ``busy``, ``idle``, the   same values
+                                              weights gate, ``gram_weights``, the
+                                              factors and ``product``, for one to
+                                              two cycles in the reset
+=======  ===================================  =====================================  ===========
+
+The trial run fails its own word checks after the reset, because its case
+has no reset there, and its log is the same with and without the mutant.
+
+4.1 Solve context loaded every cycle
+------------------------------------
+
+The combiner loads ``solve_slot``, ``solve_s2_now``, ``solve_s2_next`` and
+``solve_modulation`` only at the edge at which it raises the one-cycle
+``solve_request`` pulse, and the precoder copies them into its context at
+the next edge. With the mutant the context loads at every edge without the
+pulse, so it takes the new values one edge late. It holds the previous
+solve's values in the one cycle after the pulse and equals the RTL in
+every other cycle.
+
+Nothing reads the context in that cycle. Its readers are the solver while
+it runs, and ``term_valid`` and ``term_slot`` in the cycle of
+``solver_done``. The release 1.2 logic adds none. ``solve_waiting`` rises
+at the edge that takes the pulse, so the solver starts at the earliest in
+that cycle and issues its first instruction after the next edge, when the
+context is loaded with the mutant too. No ``solver_done`` can fall in that
+cycle, because the combiner starts no drain while a solve waits or runs
+(its ``solve_wait`` clears at ``solve_done``), and the pulse comes at the
+end of the drain of symbol 159. A BIST clear or a core reset that acts at
+the edge of the pulse leaves the context unloaded in the RTL and loaded
+with the mutant. Both clear the solver, and the next pulse loads the
+context again before it is read.
+
+4.2 ``h_valid`` without reset
+-----------------------------
+
+``h_valid`` marks the cycle after a pilot of symbol 159, or after
+``gram_late``, and takes ``(last_pilot && !form_now) || gram_late`` at
+every edge. The ingress's ``beat_valid`` and ``gram_late`` are held at 0 by
+the core reset, so without its own reset ``h_valid`` differs from the RTL
+only in the first cycle of a reset that acts one edge after such a pilot
+reaches the precoder. In that cycle it opens the clock gate of
+``gram_weights`` and raises ``busy``. ``gram_running``, ``solve_waiting``
+and the ingress are held in reset, so ``busy`` changes no register.
+``gram_weights`` has no reset, and every ``h_valid`` loads it at the edge
+at which ``gram_running`` starts, before any product that enters the sums
+is formed. The product registers follow the new factors while
+``factors_moved`` is high, but ``product_valid`` stays low, so nothing is
+added. Before the first reset acts no output is judged.
