@@ -60,6 +60,7 @@
       "eco/cases"
     ],
     "plusargs": [
+      "+test=pause_full",
       "+test=f1_pause",
       "+test=f2_cut",
       "+test=pause_mod",

@@ -20,7 +20,7 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 [ "${1:-}" = "--" ] && shift
 extra=("$@")
-[ ${#runs[@]} -gt 0 ] || runs=(f1_pause f2_cut pause_mod cut_slot race_terms race_first
+[ ${#runs[@]} -gt 0 ] || runs=(pause_full f1_pause f2_cut pause_mod cut_slot race_terms race_first
                                 pause_core_reset pause_cfg_reset pause_bist bist_slot2 set_taken)
 
 rtl=(mrx_sram_512x64 mrx_symbuf mrx_canceller mrx_egress mrx_mbist mrx_ingress mrx_chest

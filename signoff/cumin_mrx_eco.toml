@@ -109,9 +109,9 @@ plusargs = ["+test=repeat_tti"]
 [[extra_bench]]
 top      = "pause_tb"
 files    = ["eco/tb/pause_tb.sv"]
-plusargs = ["+test=f1_pause", "+test=f2_cut", "+test=pause_mod", "+test=cut_slot", "+test=race_terms",
-            "+test=race_first", "+test=pause_core_reset", "+test=pause_cfg_reset", "+test=pause_bist",
-            "+test=bist_slot2", "+test=set_taken"]
+plusargs = ["+test=pause_full", "+test=f1_pause", "+test=f2_cut", "+test=pause_mod", "+test=cut_slot",
+            "+test=race_terms", "+test=race_first", "+test=pause_core_reset", "+test=pause_cfg_reset",
+            "+test=pause_bist", "+test=bist_slot2", "+test=set_taken"]
 
 # ===========================================================================
 # Goals

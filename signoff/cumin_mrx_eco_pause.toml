@@ -103,11 +103,11 @@ plusargs = ["+test=workload", "+test=re_burst", "+test=re_skip", "+test=tti_chan
 # Goals of the pause runs
 # ===========================================================================
 
-# Every stream-2 word of f1_pause sent, none wrong in any run
+# Every stream-2 word of pause_full sent, none wrong in any run
 [[goal]]
 figure = "bench_stream2_words"
-min    = 320
-max    = 320
+min    = 2400
+max    = 2400
 
 [[goal]]
 figure = "bench_max_stream2_wrong_words"
