@@ -41,20 +41,11 @@ next ``ds_tti_first``. Each run prints ``FIGURE`` lines and ends with
 ``BENCH PASS`` or ``BENCH FAIL`` lines. The runs are given in the next
 table.
 
-``f1_pause`` also prints ``FIGURE cycles_per_beat``, the sustained despread
-rate that the locked testbench gives for its workload run. It is measured
-over the beats of the first full TTI, from its ``ds_tti_first`` beat to the
-last beat before the pause, as the cycles between the first and the last
-transfer divided by the beats less one. The run fails if any of these beats
-was not offered in the cycle after the one before it was taken. The TTI
-has one finger and two codes, three beats per symbol period, and gives
-5.707 cycles per beat on both the patched and the release 1.1 RTL. The
-limit of 2.0 is met by the locked testbench's workload, with 128 beats per
-symbol period, and not by this run.
-
 ==================== =========================================================
 Run                  Content
 ==================== =========================================================
+``pause_full``       ``f1_pause`` with eight fingers and fifteen codes, the
+                     despread input offered every cycle
 ``f1_pause``         a full TTI, then 20,000 cycles without despread beats,
                      its bits returned after its last stream-1 word
 ``f2_cut``           a TTI cut after slot 0 by an early ``ds_tti_first``, its
@@ -79,6 +70,20 @@ Run                  Content
 ``set_taken``        TTI n+2 takes the set of a TTI n that turned FULL in a
                      pause, and its remaining beats are dropped and counted
 ==================== =========================================================
+
+``pause_full`` is ``f1_pause`` at the size of the locked testbench's
+workload run: eight fingers and fifteen codes, 128 beats per symbol period,
+stream 1 in QPSK and stream 2 on, with the despread input offered every
+cycle. It is the only run that prints ``FIGURE cycles_per_beat``, the
+sustained despread rate, which must be at most 2.0. The rate is measured
+over the beats of the full TTI, from its ``ds_tti_first`` beat to the last
+beat before the pause, as the cycles between the first and the last
+transfer divided by the beats less one. The run fails if any of these beats
+was not offered in the cycle after the one before it was taken. Because the
+sign-off command takes a figure from the first run that prints it,
+``pause_full`` is placed first in the runs of the sign-off configurations
+and of ``run_bench.sh``, and its 2,400 stream-2 words are the goal on
+``stream2_words``.
 
 3. Commands
 ===========
