@@ -88,6 +88,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 equivalence: $(EQUIV_DIR)/pass
 
 include flow/pnr.mk
+include eco/eco.mk
 
 # ===========================================================================
 # Continuous integration
