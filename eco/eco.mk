@@ -38,3 +38,88 @@ eco-rtl: $(ECO_RTL)/patched
 
 eco-synth: eco-rtl
 	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH)
+
+# =============================================================================
+# Netlist patch
+# =============================================================================
+
+# The changed registers' cones of the new netlist, with every start net of
+# the same function reused, and the start's cells that then drive nothing
+ECO_LIBERTY := $(PNR_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO_WORK)/start.tsv: $(ECO_START) $(ECO_SCRIPTS)/netlist_dump.tcl
+	mkdir -p $(ECO_WORK)
+	ECO_INPUT=$(ECO_START) ECO_DUMP=$@.new $(OPENROAD_EXE) -exit -no_splash $(ECO_SCRIPTS)/netlist_dump.tcl \
+	  > $(ECO_WORK)/start_dump.log 2>&1 || { tail -20 $(ECO_WORK)/start_dump.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_WORK)/patch.tsv: $(ECO_WORK)/start.tsv $(ECO_NETLIST) $(ECO_SCRIPTS)/eco_patch.py
+	python3 $(ECO_SCRIPTS)/eco_patch.py --start $(ECO_WORK)/start.tsv --netlist $(ECO_NETLIST) \
+	  --liberty $(ECO_LIBERTY) --inserted-port 'scan_out*' --patch $@.new --report $(ECO_WORK)/patch.txt \
+	  > $(ECO_WORK)/patch.log 2>&1 || { tail -20 $(ECO_WORK)/patch.log; exit 1; }
+	mv $@.new $@
+	grep -E "^(changed|new|cells|nets|start|clock|solver)" $(ECO_WORK)/patch.txt
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# A session a step, each from the database of the step before
+ECO_SESSION = $(PNR_CHECK_ENV) && FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(PNR_FLOW)/ $(PNR_CORNER_LIBS) \
+  ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_func.sdc \
+  ECO_SLOW_SPEF=$(2)_slow.spef ECO_FAST_SPEF=$(2)_fast.spef ECO_INPUT=$(3) ECO_OUTPUT=$(4).new $(5) \
+  $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(ECO_SCRIPTS)/$(1).tcl > $(ECO_WORK)/$(1).log 2>&1 \
+  || { tail -20 $(ECO_WORK)/$(1).log; exit 1; }; mv $(4).new $(4)
+
+$(ECO_WORK)/1_place.odb: $(ECO_WORK)/patch.tsv $(ECO_START) $(ECO_SCRIPTS)/place.tcl $(PNR_FLOW)/padding.tcl
+	$(call ECO_SESSION,place,$(ECO_START_DIR)/eco/eco,$(ECO_START),$@,ECO_PATCH=$< ECO_RECORD=$(ECO_WORK)/place.tsv)
+	grep -E "FLW-098[6-9]" $(ECO_WORK)/place.log
+
+$(ECO_WORK)/2_route.odb: $(ECO_WORK)/1_place.odb $(ECO_SCRIPTS)/route.tcl
+	$(call ECO_SESSION,route,$(ECO_START_DIR)/eco/eco,$<,$@,ECO_DRC_REPORT=$(ECO_WORK)/route_drc.rpt)
+	grep -E "FLW-0991|ANT-000" $(ECO_WORK)/route.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/2_route.odb $(ECO_SCRIPTS)/fill.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(call ECO_SESSION,fill,$(ECO_START_DIR)/eco/eco,$<,$(ECO_WORK)/3_fill.odb)
+	cp $(ECO_WORK)/3_fill.odb $@
+	cp $(ECO_START_DIR)/results/ihp-sg13g2/cumin_mrx/base/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# =============================================================================
+# Final views, extraction and timing
+# =============================================================================
+
+# The flow's own finish stage writes the final database, DEF, netlist and
+# GDS from 6_1_fill.odb, as for the release layout. The checks of the flow
+# read the settings and scan chains of the start, which the ECO keeps.
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_PNR) NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) SDC_FILE=$(PNR_SDC) OPENROAD_EXE=$(OPENROAD_EXE)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }
+	mkdir -p $(ECO_PNR)/synth $(ECO_PNR)/reports/ihp-sg13g2/cumin_mrx/base
+	cp $(ECO_NETLIST) $(ECO_PNR)/synth/cumin_mrx.v
+	cp $(ECO_START_DIR)/settings.env $(ECO_PNR)/settings.env
+	cp $(ECO_START_DIR)/reports/ihp-sg13g2/cumin_mrx/base/scan_chains.txt $(ECO_PNR)/reports/ihp-sg13g2/cumin_mrx/base/
+	test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.def
+
+# The wires of the final DEF, extracted as at sign-off, and the flow's
+# report of both modes on them
+$(ECO_PNR)/eco/eco_slow.spef: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(ECO_PNR)/eco
+	$(PNR_CHECK_ENV) && $(call PNR_EXTRACT,$(ECO_RESULTS)/6_final.def,$(ECO_PNR)/eco/eco)
+
+# The flow's report reads each mode's constraints as written on the final
+# tree, where the port budgets follow the clock arrivals.
+$(ECO_WORK)/6_final_%.sdc: $(ECO_PNR)/eco/eco_slow.spef $(PNR_ROOT)/constraints/cumin_mrx_%.sdc $(ECO_SCRIPTS)/write_sdc.tcl
+	$(call ECO_SESSION,write_sdc,$(ECO_PNR)/eco/eco,$(ECO_RESULTS)/6_final.odb,$@,ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_$*.sdc)
+
+ECO_REPORT = FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(ECO_WORK)/6_final_$(1).sdc \
+  PARASITICS=spef SLOW_SPEF=$(ECO_PNR)/eco/eco_slow.spef FAST_SPEF=$(ECO_PNR)/eco/eco_fast.spef $(PNR_CORNER_LIBS) \
+  $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/report_timing.tcl > $(ECO_PNR)/6_final_$(1)_timing.rpt 2>&1 \
+  && grep -B1 -A7 "WNS (ns)" $(ECO_PNR)/6_final_$(1)_timing.rpt
+
+eco-layout: eco-synth $(ECO_WORK)/6_final_func.sdc $(ECO_WORK)/6_final_shift.sdc
+	$(call ECO_REPORT,func)
+	$(call ECO_REPORT,shift)
