@@ -98,6 +98,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	mkdir -p $(ECO_PNR)/synth $(ECO_PNR)/reports/ihp-sg13g2/cumin_mrx/base
 	cp $(ECO_NETLIST) $(ECO_PNR)/synth/cumin_mrx.v
 	cp $(ECO_START_DIR)/settings.env $(ECO_PNR)/settings.env
@@ -120,6 +121,11 @@ ECO_REPORT = FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE
   $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/report_timing.tcl > $(ECO_PNR)/6_final_$(1)_timing.rpt 2>&1 \
   && grep -B1 -A7 "WNS (ns)" $(ECO_PNR)/6_final_$(1)_timing.rpt
 
+# Cells added, removed and moved, and nets routed again, against the start
+ECO_SIZE = python3 $(ECO_SCRIPTS)/eco_size.py --start $(ECO_START_DIR)/results/ihp-sg13g2/cumin_mrx/base/6_final.def \
+  --final $(ECO_RESULTS)/6_final.def --list $(ECO_PNR)/eco_size.tsv > $(ECO_PNR)/eco_size.txt
+
 eco-layout: eco-synth $(ECO_WORK)/6_final_func.sdc $(ECO_WORK)/6_final_shift.sdc
 	$(call ECO_REPORT,func)
 	$(call ECO_REPORT,shift)
+	$(ECO_SIZE) && cat $(ECO_PNR)/eco_size.txt
