@@ -53,9 +53,14 @@ $(ECO_WORK)/start.tsv: $(ECO_START) $(ECO_SCRIPTS)/netlist_dump.tcl
 	  > $(ECO_WORK)/start_dump.log 2>&1 || { tail -20 $(ECO_WORK)/start_dump.log; exit 1; }
 	mv $@.new $@
 
-$(ECO_WORK)/patch.tsv: $(ECO_WORK)/start.tsv $(ECO_NETLIST) $(ECO_SCRIPTS)/eco_patch.py
+# A new register joins the scan chain of its nearest scanned neighbour, and
+# the chain report that the shift simulation reads is written anew.
+ECO_CHAINS := $(ECO_START_DIR)/reports/ihp-sg13g2/cumin_mrx/base/scan_chains.txt
+
+$(ECO_WORK)/patch.tsv: $(ECO_WORK)/start.tsv $(ECO_NETLIST) $(ECO_CHAINS) $(ECO_SCRIPTS)/eco_patch.py
 	python3 $(ECO_SCRIPTS)/eco_patch.py --start $(ECO_WORK)/start.tsv --netlist $(ECO_NETLIST) \
-	  --liberty $(ECO_LIBERTY) --inserted-port 'scan_out*' --patch $@.new --report $(ECO_WORK)/patch.txt \
+	  --liberty $(ECO_LIBERTY) --inserted-port 'scan_out*' --chains $(ECO_CHAINS) \
+	  --chains-out $(ECO_WORK)/scan_chains.txt --patch $@.new --report $(ECO_WORK)/patch.txt \
 	  > $(ECO_WORK)/patch.log 2>&1 || { tail -20 $(ECO_WORK)/patch.log; exit 1; }
 	mv $@.new $@
 	grep -E "^(changed|new|cells|nets|start|clock|solver)" $(ECO_WORK)/patch.txt
@@ -81,7 +86,8 @@ $(ECO_WORK)/2_route.odb: $(ECO_WORK)/1_place.odb $(ECO_SCRIPTS)/route.tcl
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/2_route.odb $(ECO_SCRIPTS)/fill.tcl
 	mkdir -p $(ECO_RESULTS)
-	$(call ECO_SESSION,fill,$(ECO_START_DIR)/eco/eco,$<,$(ECO_WORK)/3_fill.odb)
+	$(call ECO_SESSION,fill,$(ECO_START_DIR)/eco/eco,$<,$(ECO_WORK)/3_fill.odb,ECO_DRC_REPORT=$(ECO_WORK)/fill_drc.rpt)
+	test -f $(ECO_WORK)/fill_drc.rpt && test ! -s $(ECO_WORK)/fill_drc.rpt || { echo "ECO fill: rule violations in $(ECO_WORK)/fill_drc.rpt"; exit 1; }
 	cp $(ECO_WORK)/3_fill.odb $@
 	cp $(ECO_START_DIR)/results/ihp-sg13g2/cumin_mrx/base/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
@@ -91,7 +97,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/2_route.odb $(ECO_SCRIPTS)/fill.tcl
 
 # The flow's own finish stage writes the final database, DEF, netlist and
 # GDS from 6_1_fill.odb, as for the release layout. The checks of the flow
-# read the settings and scan chains of the start, which the ECO keeps.
+# read the settings of the start and the ECO's scan chain report.
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_PNR) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) SDC_FILE=$(PNR_SDC) OPENROAD_EXE=$(OPENROAD_EXE)
@@ -102,7 +108,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	mkdir -p $(ECO_PNR)/synth $(ECO_PNR)/reports/ihp-sg13g2/cumin_mrx/base
 	cp $(ECO_NETLIST) $(ECO_PNR)/synth/cumin_mrx.v
 	cp $(ECO_START_DIR)/settings.env $(ECO_PNR)/settings.env
-	cp $(ECO_START_DIR)/reports/ihp-sg13g2/cumin_mrx/base/scan_chains.txt $(ECO_PNR)/reports/ihp-sg13g2/cumin_mrx/base/
+	cp $(ECO_WORK)/scan_chains.txt $(ECO_PNR)/reports/ihp-sg13g2/cumin_mrx/base/
 	test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.def
 
 # The wires of the final DEF, extracted as at sign-off, and the flow's
@@ -125,7 +131,23 @@ ECO_REPORT = FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE
 ECO_SIZE = python3 $(ECO_SCRIPTS)/eco_size.py --start $(ECO_START_DIR)/results/ihp-sg13g2/cumin_mrx/base/6_final.def \
   --final $(ECO_RESULTS)/6_final.def --list $(ECO_PNR)/eco_size.tsv > $(ECO_PNR)/eco_size.txt
 
+# Every setup and hold slack of the reports against the goal. The layout
+# steps repair nothing, so a miss stops the target here, and the check is
+# shown to fail on a goal of 1 ns first.
+ECO_TIMING_GOAL ?= 0.03
+ECO_TIMING_REPORTS = $(ECO_PNR)/6_final_func_timing.rpt $(ECO_PNR)/6_final_shift_timing.rpt
+ECO_TIMING_CHECK = awk -v goal=$(1) 'FNR == 1 {table = ""} \
+  /^(Setup|Hold) at the/ {table = $$1; next} /^clock +WNS/ {next} \
+  table != "" && NF >= 3 && $$(NF-1) ~ /^-?[0-9]+[.][0-9]+$$/ {found[FILENAME " " table]++; \
+    if ($$(NF-1) + 0 < goal + 0) {print "FAIL  " FILENAME " " table ": " $$0; bad = 1}; next} {table = ""} \
+  END {for (i = 1; i < ARGC; i++) if (!found[ARGV[i] " Setup"] || !found[ARGV[i] " Hold"]) \
+    {print "timing check: no setup or hold table in " ARGV[i]; bad = 1}; \
+    if (!bad) print "PASS  every setup and hold slack of both modes >= " goal " ns"; exit bad}' $(ECO_TIMING_REPORTS)
+
 eco-layout: eco-synth $(ECO_WORK)/6_final_func.sdc $(ECO_WORK)/6_final_shift.sdc
 	$(call ECO_REPORT,func)
 	$(call ECO_REPORT,shift)
 	$(ECO_SIZE) && cat $(ECO_PNR)/eco_size.txt
+	! $(call ECO_TIMING_CHECK,1.0) > $(ECO_PNR)/timing_check_bad.txt
+	grep -q "^FAIL" $(ECO_PNR)/timing_check_bad.txt
+	$(call ECO_TIMING_CHECK,$(ECO_TIMING_GOAL))

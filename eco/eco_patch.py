@@ -127,6 +127,7 @@ class Netlist:
         self.ports = {}                   # port -> direction
         self.port_nets = {}               # port -> net
         self.net_type = {}                # net -> SIGNAL or CLOCK
+        self.held = set()                 # dont_touch nets
 
     def direction(self, cell, pin):
         return self.masters.get(self.cells.get(cell), {}).get(pin, 'INPUT')
@@ -172,6 +173,8 @@ def read_dump(path):
             netlist.places[name] = (int(x), int(y))
         elif fields[0] == 'P':
             netlist.ports[fields[1]] = fields[2]
+        elif fields[0] == 'D':
+            netlist.held.add(fields[1])
         elif fields[0] == 'N':
             net = fields[1]
             netlist.net_type[net] = fields[2]
@@ -428,9 +431,10 @@ class Patch:
         self.clocks = []         # new registers, whose clock is chosen last
         self.count = defaultdict(int)
         self.solver_calls = 0
+        self.extra_loads = defaultdict(int)
         self.by_word = defaultdict(list)
         for net in start.driver:
-            if start.net_type.get(net) != 'CLOCK':
+            if start.net_type.get(net) != 'CLOCK' and net not in start.held:
                 self.by_word[self.old_words.net(net)].append(net)
 
     def registers(self, netlist, words):
@@ -508,11 +512,49 @@ class Patch:
             penalty = 1e9 if 'dlygate' in self.start.cells.get(cell, '') else 0
             return math.hypot(place[0] - anchor[0], place[1] - anchor[1]) + penalty
 
-        ranked = sorted(self.by_word.get(target, []), key=cost)
+        ranked = sorted((n for n in self.by_word.get(target, []) if not self.full(n)), key=cost)
         for candidate in ranked[:self.args.candidates]:
             if random_only or self.equal(net, candidate, invert):
                 return candidate
         return None
+
+    def full(self, net):
+        """A start net that takes no further load within the fanout limit"""
+        loads = sum(1 for cell, _ in self.start.loads.get(net, [])
+                    if cell == 'PORT' or 'antenna' not in self.start.cells[cell])
+        return loads + self.extra_loads[net] >= self.args.fanout
+
+    def link(self, cell, pin, net, anchor):
+        """Connects a pin to the database net of a new netlist net. A start
+        net that earlier links filled up gives way to another one."""
+        target = self.realize(net, anchor)
+        if target in self.start.driver and self.full(target):
+            target = self.choose(net, anchor)
+            if target is None:
+                sys.exit(f'eco_patch: every start net of {net} is at the fanout limit')
+            self.nets[net] = target
+        self.attach(cell, pin, target)
+
+    def attach(self, cell, pin, target):
+        self.edits.append(['connect', cell, pin, target])
+        if target in self.start.driver:
+            self.extra_loads[target] += 1
+
+    def nearest_with_room(self, like, anchor):
+        """The nearest start net of the same word as a given start net, with room"""
+        word = self.old_words.net(like)
+        best = None
+        for candidate in self.by_word.get(word, []):
+            if self.full(candidate):
+                continue
+            cell, _ = self.start.driver[candidate]
+            place = self.start.places.get(cell, anchor)
+            cost = math.hypot(place[0] - anchor[0], place[1] - anchor[1])
+            if best is None or cost < best[0]:
+                best = (cost, candidate)
+        if best is None:
+            sys.exit(f'eco_patch: no net like {like} with room')
+        return best[1]
 
     def realize(self, net, anchor):
         """Database net of a new netlist net: a start net of the same
@@ -532,7 +574,8 @@ class Patch:
             self.anchors[name] = anchor
             self.nets[net] = database_net
             self.edits += [['cell', name, self.args.inverter], ['net', database_net],
-                           ['connect', name, 'Y', database_net], ['connect', name, 'A', complement]]
+                           ['connect', name, 'Y', database_net]]
+            self.attach(name, 'A', complement)
             return database_net
         if cell == 'PORT':
             sys.exit(f'eco_patch: no start net for port {pin}')
@@ -552,7 +595,7 @@ class Patch:
             if register and input_pin == 'CLK':
                 self.clocks.append(name)
                 continue
-            self.edits.append(['connect', name, input_pin, self.realize(input_net, anchor)])
+            self.link(name, input_pin, input_net, anchor)
         return database_net
 
     def sweep(self, lost):
@@ -615,6 +658,65 @@ class Patch:
                     places[cell] = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around))
         return places
 
+    def clock_root(self, net):
+        """Port and edge that clock a net, through buffers, inverters and gates"""
+        start = self.start
+        inverted = False
+        for _ in range(64):
+            driver = start.driver.get(net)
+            if driver is None:
+                return None
+            cell, pin = driver
+            if cell == 'PORT':
+                return (pin, 'fall' if inverted else 'rise')
+            master = start.cells[cell]
+            inputs = dict(start.inputs(cell))
+            if re.match(r'sg13g2_inv_', master):
+                inverted = not inverted
+            net = inputs.get('A', inputs.get('CLK'))
+            if net is None:
+                return None
+        return None
+
+    def stitch(self, name, leaf, chains):
+        """A new register into the chain of its nearest scanned register of
+        the same clock and edge, right after that register, whose next stage
+        then shifts from the new one"""
+        start = self.start
+        domain = self.clock_root(leaf)
+        place = self.start_place(name)
+        best = None
+        for chain, order in chains.items():
+            for index, previous in enumerate(order[:-1]):
+                following = order[index + 1]
+                if start.pins[following].get('SCD') != start.pins[previous].get('Q'):
+                    continue
+                if self.clock_root(start.pins[previous]['CLK']) != domain:
+                    continue
+                x, y = start.places[previous]
+                cost = math.hypot(x - place[0], y - place[1])
+                if best is None or cost < best[0]:
+                    best = (cost, chain, index)
+        if best is None:
+            sys.exit(f'eco_patch: no chain stage of {domain} for {name}')
+        _, chain, index = best
+        previous, following = chains[chain][index], chains[chain][index + 1]
+        output = next(e[3] for e in self.edits if e[:3] == ['connect', name, 'Q'])
+        for edit in self.edits:
+            if edit[:2] == ['cell', name]:
+                edit[2] = re.sub(r'^sg13g2_df', 'sg13g2_sdf', edit[2])
+                if edit[2] not in start.masters:
+                    sys.exit(f'eco_patch: no scan cell {edit[2]} for {name}')
+        self.attach(name, 'SCE', self.nearest_with_room(start.pins[previous]['SCE'], place))
+        self.edits += [['connect', name, 'SCD', start.pins[previous]['Q']],
+                       ['disconnect', following, 'SCD'],
+                       ['connect', following, 'SCD', output]]
+        chains[chain].insert(index + 1, name)
+        return chain, previous, following
+
+    def start_place(self, name):
+        return self.placed[name]
+
     def free_leaf(self, anchor):
         """Nearest leaf net of the clock with room for one more register,
         whose way up to the port passes no clock gate"""
@@ -650,6 +752,34 @@ class Patch:
         return best[1]
 
 
+def read_chains(path):
+    chains, chain = {}, None
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r'chain (\d+) length (\d+)', line)
+            if found:
+                chain = int(found.group(1))
+                chains[chain] = []
+            elif line.strip():
+                chains[chain].append(line.strip())
+    return chains
+
+
+def write_chains(path, chains, source):
+    """The chain report with the new registers in place; the changes of
+    clock are those of the start"""
+    changes = {}
+    with open(source) as handle:
+        for line in handle:
+            found = re.match(r'chain (\d+) length \d+ changes (\d+)', line)
+            if found:
+                changes[int(found.group(1))] = found.group(2)
+    with open(path, 'w') as handle:
+        for chain, order in sorted(chains.items()):
+            handle.write(f'chain {chain} length {len(order)} changes {changes[chain]}\n')
+            handle.writelines(f'  {name}\n' for name in order)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--start', required=True, help='dump of the start database')
@@ -657,6 +787,7 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--clock', default='clk_core')
     parser.add_argument('--clock-fanout', type=int, default=8)
+    parser.add_argument('--fanout', type=int, default=8, help='most loads of a start net, as the Liberty limit')
     parser.add_argument('--width', type=int, default=16384)
     parser.add_argument('--floor', type=int, default=16,
                         help='fewest ones or zeros of a random word that is matched without an exact check')
@@ -668,6 +799,8 @@ def main():
     parser.add_argument('--seed', default='eco')
     parser.add_argument('--inserted-port', action='append', default=[],
                         help='output that the layout added or rewired, left out of the comparison')
+    parser.add_argument('--chains', help='scan chain report of the start; new registers join the chains')
+    parser.add_argument('--chains-out', help='scan chain report with the new registers')
     parser.add_argument('--patch', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -681,12 +814,10 @@ def main():
     # Changed endpoints take their new cones
     lost = []
     for cell, pin, net in changed:
-        target = patch.realize(net, start.places[cell])
         old_net = start.pins[cell][pin]
-        if target != old_net:
-            patch.edits.append(['disconnect', cell, pin])
-            patch.edits.append(['connect', cell, pin, target])
-            lost.append(old_net)
+        patch.edits.append(['disconnect', cell, pin])
+        patch.link(cell, pin, net, start.places[cell])
+        lost.append(old_net)
     for cell in added:
         if cell not in patch.cells:
             sys.exit(f'eco_patch: new register {cell} reaches no changed register')
@@ -694,11 +825,18 @@ def main():
     removed_cells, removed_nets = patch.sweep(lost)
     places = patch.places(set(removed_cells))
 
-    # Clocks of new registers
+    # Clocks of new registers, and their places in the scan chains
     leaves = {}
+    stitched = []
+    chains = read_chains(args.chains) if args.chains else None
+    patch.placed = places
     for name in patch.clocks:
         leaves[name] = patch.free_leaf(places[name])
         patch.edits.append(['connect', name, 'CLK', leaves[name]])
+        if chains is not None:
+            stitched.append((name,) + patch.stitch(name, leaves[name], chains))
+    if chains is not None:
+        write_chains(args.chains_out, chains, args.chains)
 
     with open(args.patch, 'w') as handle:
         for edit in patch.edits:
@@ -721,6 +859,8 @@ def main():
     lines += [f'cells removed {len(removed_cells)}'] + [f'  {c} {start.cells[c]}' for c in removed_cells]
     lines += [f'nets removed {len(removed_nets)}'] + [f'  {n}' for n in removed_nets]
     lines += [f'clock leaf of {name} {leaf}' for name, leaf in leaves.items()]
+    lines += [f'scan chain {chain} of {name}: after {previous}, before {following}'
+              for name, chain, previous, following in stitched]
     lines += [f'solver checks {patch.solver_calls}']
     with open(args.report, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')

@@ -43,5 +43,8 @@ foreach net [$block getNets] {
     lappend line PORT [$bterm getName]
   }
   puts $out [join $line \t]
+  if {[$net isDoNotTouch]} {
+    puts $out "D\t[$net getName]"
+  }
 }
 close $out
