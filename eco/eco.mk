@@ -36,8 +36,11 @@ $(ECO_RTL)/patched: $(ECO_RTL)/inputs.sha
 
 eco-rtl: $(ECO_RTL)/patched
 
-eco-synth: eco-rtl
+# The synthesis stamps decide whether the netlist is built again.
+$(ECO_NETLIST): $(ECO_RTL)/patched FORCE
 	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH)
+
+eco-synth: $(ECO_NETLIST)
 
 # =============================================================================
 # Netlist patch
@@ -63,7 +66,7 @@ $(ECO_WORK)/patch.tsv: $(ECO_WORK)/start.tsv $(ECO_NETLIST) $(ECO_CHAINS) $(ECO_
 	  --chains-out $(ECO_WORK)/scan_chains.txt --patch $@.new --report $(ECO_WORK)/patch.txt \
 	  > $(ECO_WORK)/patch.log 2>&1 || { tail -20 $(ECO_WORK)/patch.log; exit 1; }
 	mv $@.new $@
-	grep -E "^(changed|new|cells|nets|start|clock|solver)" $(ECO_WORK)/patch.txt
+	grep -E "^(changed|new|cells|nets|start|clock|scan|exact)" $(ECO_WORK)/patch.txt
 
 # =============================================================================
 # Layout
@@ -144,7 +147,7 @@ ECO_TIMING_CHECK = awk -v goal=$(1) 'FNR == 1 {table = ""} \
     {print "timing check: no setup or hold table in " ARGV[i]; bad = 1}; \
     if (!bad) print "PASS  every setup and hold slack of both modes >= " goal " ns"; exit bad}' $(ECO_TIMING_REPORTS)
 
-eco-layout: eco-synth $(ECO_WORK)/6_final_func.sdc $(ECO_WORK)/6_final_shift.sdc
+eco-layout: $(ECO_WORK)/6_final_func.sdc $(ECO_WORK)/6_final_shift.sdc
 	$(call ECO_REPORT,func)
 	$(call ECO_REPORT,shift)
 	$(ECO_SIZE) && cat $(ECO_PNR)/eco_size.txt

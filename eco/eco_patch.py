@@ -259,6 +259,7 @@ class Signatures:
         self.sources = sources
         self.value = {}
         self.code = {}
+        self.numbers = {}
 
     def source(self, key):
         if self.sources is not None:
@@ -343,8 +344,6 @@ class Signatures:
         return f'{prefix}{self.index(net)}'
 
     def index(self, net):
-        if not hasattr(self, 'numbers'):
-            self.numbers = {}
         return self.numbers.setdefault(net, len(self.numbers))
 
     def start_word(self, net):
@@ -414,8 +413,6 @@ def every_value(count):
     return width, words
 
 
-
-
 class Patch:
     def __init__(self, start, new, liberty, args):
         self.start = start
@@ -431,6 +428,7 @@ class Patch:
         self.clocks = []         # new registers, whose clock is chosen last
         self.count = defaultdict(int)
         self.solver_calls = 0
+        self.exhaustive_checks = 0
         self.extra_loads = defaultdict(int)
         self.by_word = defaultdict(list)
         for net in start.driver:
@@ -489,6 +487,7 @@ class Patch:
             result = subprocess.run([self.args.solver, '-in', '-T:20'], input=script, capture_output=True, text=True)
             self.solver_calls += 1
             return result.stdout.strip() == 'unsat'
+        self.exhaustive_checks += 1
         support = sorted(new_support | old_support)
         width, words = every_value(len(support))
         sources = dict(zip(support, words))
@@ -498,12 +497,10 @@ class Patch:
 
     def choose(self, net, anchor, invert=False):
         """The nearest start net of the same function, or of its complement.
-        Random words with few ones or few zeros stand for rare terms, which
-        different wide gates share, so such a match must also hold over
-        every value of the sources."""
+        Equal random words only nominate a net: functions that differ in a
+        rare term, such as a wide comparison, get equal words too, so every
+        match is also checked exactly."""
         word = self.new_words.net(net)
-        ones = bin(word).count('1')
-        random_only = self.args.floor <= ones <= self.args.width - self.args.floor
         target = (~word & self.new_words.mask) if invert else word
 
         def cost(candidate):
@@ -514,7 +511,7 @@ class Patch:
 
         ranked = sorted((n for n in self.by_word.get(target, []) if not self.full(n)), key=cost)
         for candidate in ranked[:self.args.candidates]:
-            if random_only or self.equal(net, candidate, invert):
+            if self.equal(net, candidate, invert):
                 return candidate
         return None
 
@@ -678,13 +675,12 @@ class Patch:
                 return None
         return None
 
-    def stitch(self, name, leaf, chains):
+    def stitch(self, name, place, leaf, chains):
         """A new register into the chain of its nearest scanned register of
         the same clock and edge, right after that register, whose next stage
         then shifts from the new one"""
         start = self.start
         domain = self.clock_root(leaf)
-        place = self.start_place(name)
         best = None
         for chain, order in chains.items():
             for index, previous in enumerate(order[:-1]):
@@ -713,9 +709,6 @@ class Patch:
                        ['connect', following, 'SCD', output]]
         chains[chain].insert(index + 1, name)
         return chain, previous, following
-
-    def start_place(self, name):
-        return self.placed[name]
 
     def free_leaf(self, anchor):
         """Nearest leaf net of the clock with room for one more register,
@@ -789,8 +782,6 @@ def main():
     parser.add_argument('--clock-fanout', type=int, default=8)
     parser.add_argument('--fanout', type=int, default=8, help='most loads of a start net, as the Liberty limit')
     parser.add_argument('--width', type=int, default=16384)
-    parser.add_argument('--floor', type=int, default=16,
-                        help='fewest ones or zeros of a random word that is matched without an exact check')
     parser.add_argument('--exhaustive', type=int, default=22, help='most sources of an exact check')
     parser.add_argument('--candidates', type=int, default=64, help='most start nets tried for one net')
     parser.add_argument('--solver-limit', type=int, default=400, help='most sources of a check by the solver')
@@ -829,12 +820,11 @@ def main():
     leaves = {}
     stitched = []
     chains = read_chains(args.chains) if args.chains else None
-    patch.placed = places
     for name in patch.clocks:
         leaves[name] = patch.free_leaf(places[name])
         patch.edits.append(['connect', name, 'CLK', leaves[name]])
         if chains is not None:
-            stitched.append((name,) + patch.stitch(name, leaves[name], chains))
+            stitched.append((name,) + patch.stitch(name, places[name], leaves[name], chains))
     if chains is not None:
         write_chains(args.chains_out, chains, args.chains)
 
@@ -861,7 +851,7 @@ def main():
     lines += [f'clock leaf of {name} {leaf}' for name, leaf in leaves.items()]
     lines += [f'scan chain {chain} of {name}: after {previous}, before {following}'
               for name, chain, previous, following in stitched]
-    lines += [f'solver checks {patch.solver_calls}']
+    lines += [f'exact checks {patch.exhaustive_checks} by every value, {patch.solver_calls} by the solver']
     with open(args.report, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
     print('\n'.join(lines))

@@ -59,10 +59,22 @@ index 4697fa9..7516248 100644
                  solve_waiting <= 1'b1;
              end else if (solve_start) begin
 diff --git a/rtl/mrx_symbuf.v b/rtl/mrx_symbuf.v
-index b7c39ec..cb0de25 100644
+index b7c39ec..8f86ddd 100644
 --- a/rtl/mrx_symbuf.v
 +++ b/rtl/mrx_symbuf.v
-@@ -190,6 +190,12 @@ module mrx_symbuf (
+@@ -155,6 +155,11 @@ module mrx_symbuf (
+     reg        write_set;
+     reg        current_scheduled;
+ 
++    // Slot 2's terms close a set still being written, since a TTI whose
++    // stream pauses gets no ds_tti_first to close it.
++    wire       last_term_a;
++    wire       last_term_b;
++
+     wire write_claim    = s2_write_valid & pending_valid & (s2_write_group == 8'd0) & ~bist_active;
+     wire write_go       = s2_write_valid & (write_claim | write_active) & ~bist_active;
+     wire write_to_set   = write_claim ? pending_set : write_set;
+@@ -190,6 +195,12 @@ module mrx_symbuf (
                  pending_valid     <= 1'b0;
              end
  
@@ -75,18 +87,6 @@ index b7c39ec..cb0de25 100644
              if (write_claim) begin
                  write_active <= 1'b1;
                  write_set    <= pending_set;
-@@ -201,6 +207,11 @@ module mrx_symbuf (
-     // Set states
-     // -----------------------------------------------------------------------
- 
-+    // Slot 2's terms close a set still being written, since a TTI whose
-+    // stream pauses gets no ds_tti_first to close it.
-+    wire last_term_a;
-+    wire last_term_b;
-+
-     always @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
-             state_a   <= EMPTY;
 @@ -212,7 +223,7 @@ module mrx_symbuf (
          end else begin
              if (claim_a) begin
@@ -105,13 +105,14 @@ index b7c39ec..cb0de25 100644
                  state_b <= FULL;
              end else if (select_b && state_b == FULL) begin
                  state_b <= READING;
-@@ -339,6 +350,9 @@ module mrx_symbuf (
+@@ -339,6 +350,10 @@ module mrx_symbuf (
      wire terms_open_b = owned_b & ((state_b == WRITING) | (state_b == FULL));
      wire term_to_a    = term_valid & ~term_set & terms_open_a;
      wire term_to_b    = term_valid & term_set & terms_open_b;
 +
 +    assign last_term_a = term_to_a & (term_slot == 2'd2) & (state_a == WRITING);
 +    assign last_term_b = term_to_b & (term_slot == 2'd2) & (state_b == WRITING);
++
      wire load_a0      = (term_to_a & (term_slot == 2'd0)) | claim_a;
      wire load_a1      = (term_to_a & (term_slot == 2'd1)) | claim_a;
      wire load_a2      = (term_to_a & (term_slot == 2'd2)) | claim_a;
