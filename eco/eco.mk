@@ -36,9 +36,12 @@ $(ECO_RTL)/patched: $(ECO_RTL)/inputs.sha
 
 eco-rtl: $(ECO_RTL)/patched
 
-# The synthesis stamps decide whether the netlist is built again.
+# The synthesis stamps decide whether the netlist is built again. The rule
+# stays out of that synthesis call, which has its own rule for the file.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH))
 $(ECO_NETLIST): $(ECO_RTL)/patched FORCE
 	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH)
+endif
 
 eco-synth: $(ECO_NETLIST)
 
