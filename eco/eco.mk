@@ -7,7 +7,7 @@
 # cones of that netlist are copied into the start database.
 ECO_DIR       ?= build/eco
 ECO_PATCH     ?= eco/rtl.patch
-ECO_START_DIR ?= $(PNR_DIR)
+ECO_START_DIR ?= $(PNR_ROOT)/build/pnr
 ECO_START     := $(ECO_START_DIR)/results/ihp-sg13g2/cumin_mrx/base/6_final.odb
 ECO_RTL       := $(ECO_DIR)/rtl
 ECO_SYNTH     := $(ECO_DIR)/synth
@@ -44,6 +44,10 @@ $(ECO_NETLIST): $(ECO_RTL)/patched FORCE
 endif
 
 eco-synth: $(ECO_NETLIST)
+
+# The checks of the flow are pointed at the ECO's layout with PNR_DIR, and
+# then take its files as they are.
+ifneq ($(abspath $(PNR_DIR)),$(ECO_PNR))
 
 # =============================================================================
 # Netlist patch
@@ -132,6 +136,8 @@ ECO_REPORT = FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE
   PARASITICS=spef SLOW_SPEF=$(ECO_PNR)/eco/eco_slow.spef FAST_SPEF=$(ECO_PNR)/eco/eco_fast.spef $(PNR_CORNER_LIBS) \
   $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/report_timing.tcl > $(ECO_PNR)/6_final_$(1)_timing.rpt 2>&1 \
   && grep -B1 -A7 "WNS (ns)" $(ECO_PNR)/6_final_$(1)_timing.rpt
+
+endif
 
 # Cells added, removed and moved, and nets routed again, against the start
 ECO_SIZE = python3 $(ECO_SCRIPTS)/eco_size.py --start $(ECO_START_DIR)/results/ihp-sg13g2/cumin_mrx/base/6_final.def \
