@@ -17,7 +17,7 @@ ECO_PNR       := $(abspath $(ECO_DIR))/pnr
 ECO_RESULTS   := $(ECO_PNR)/results/ihp-sg13g2/cumin_mrx/base
 ECO_SCRIPTS   := $(PNR_ROOT)/eco
 
-.PHONY: eco-rtl eco-synth eco-layout
+.PHONY: eco-rtl eco-synth eco-layout eco-reference
 
 # =============================================================================
 # Patched RTL and its synthesis
@@ -57,9 +57,9 @@ ifneq ($(abspath $(PNR_DIR)),$(ECO_PNR))
 # the same function reused, and the start's cells that then drive nothing
 ECO_LIBERTY := $(PNR_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO_WORK)/start.tsv: $(ECO_START) $(ECO_SCRIPTS)/netlist_dump.tcl
+$(ECO_WORK)/start.tsv: $(ECO_START) $(ECO_SCRIPTS)/netlist_dump.tcl $(ECO_SCRIPTS)/load_design.tcl
 	mkdir -p $(ECO_WORK)
-	ECO_INPUT=$(ECO_START) ECO_DUMP=$@.new $(OPENROAD_EXE) -exit -no_splash $(ECO_SCRIPTS)/netlist_dump.tcl \
+	ECO_SCRIPTS=$(ECO_SCRIPTS)/ ECO_INPUT=$(ECO_START) ECO_DUMP=$@.new $(OPENROAD_EXE) -exit -no_splash $(ECO_SCRIPTS)/netlist_dump.tcl \
 	  > $(ECO_WORK)/start_dump.log 2>&1 || { tail -20 $(ECO_WORK)/start_dump.log; exit 1; }
 	mv $@.new $@
 
@@ -80,13 +80,14 @@ $(ECO_WORK)/patch.tsv: $(ECO_WORK)/start.tsv $(ECO_NETLIST) $(ECO_CHAINS) $(ECO_
 # =============================================================================
 
 # A session a step, each from the database of the step before
-ECO_SESSION = $(PNR_CHECK_ENV) && FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(PNR_FLOW)/ $(PNR_CORNER_LIBS) \
+ECO_SESSION = $(PNR_CHECK_ENV) && FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(PNR_FLOW)/ ECO_SCRIPTS=$(ECO_SCRIPTS)/ $(PNR_CORNER_LIBS) \
   ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_func.sdc \
   ECO_SLOW_SPEF=$(2)_slow.spef ECO_FAST_SPEF=$(2)_fast.spef ECO_INPUT=$(3) ECO_OUTPUT=$(4).new $(5) \
   $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(ECO_SCRIPTS)/$(1).tcl > $(ECO_WORK)/$(1).log 2>&1 \
   || { tail -20 $(ECO_WORK)/$(1).log; exit 1; }; mv $(4).new $(4)
 
-$(ECO_WORK)/1_place.odb: $(ECO_WORK)/patch.tsv $(ECO_START) $(ECO_SCRIPTS)/place.tcl $(PNR_FLOW)/padding.tcl
+$(ECO_WORK)/1_place.odb: $(ECO_WORK)/patch.tsv $(ECO_START) $(ECO_SCRIPTS)/place.tcl $(ECO_SCRIPTS)/apply_patch.tcl \
+  $(PNR_FLOW)/padding.tcl
 	$(call ECO_SESSION,place,$(ECO_START_DIR)/eco/eco,$(ECO_START),$@,ECO_PATCH=$< ECO_RECORD=$(ECO_WORK)/place.tsv)
 	grep -E "FLW-098[6-9]" $(ECO_WORK)/place.log
 
@@ -163,3 +164,43 @@ eco-layout: $(ECO_WORK)/6_final_func.sdc $(ECO_WORK)/6_final_shift.sdc
 	! $(call ECO_TIMING_CHECK,1.0) > $(ECO_PNR)/timing_check_bad.txt
 	grep -q "^FAIL" $(ECO_PNR)/timing_check_bad.txt
 	$(call ECO_TIMING_CHECK,$(ECO_TIMING_GOAL))
+
+# =============================================================================
+# Patched release netlist
+# =============================================================================
+
+# The same patch applied to the netlist that the release layout read.
+# Synthesis of the patched RTL also restructures units that the change
+# leaves alone (the canceller comes out 848 cells smaller), and sign-off's
+# equivalence leaves 206 of their registers undecided between that netlist
+# and the layout. Outside the patch this netlist holds the layout's own
+# logic, so its proof is gate to gate. Both patches must name the same
+# registers.
+ECO_REFERENCE     := $(abspath $(ECO_DIR))/reference
+ECO_RELEASE_SYNTH ?= $(ECO_START_DIR)/synth/cumin_mrx.v
+ECO_NETLIST_ENV    = ECO_SCRIPTS=$(ECO_SCRIPTS)/ ECO_LEFS="$(PNR_LEFS)" \
+  ECO_LIBS="$(ECO_LIBERTY) $(PNR_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+
+$(ECO_REFERENCE)/start.tsv: $(ECO_RELEASE_SYNTH) $(ECO_SCRIPTS)/netlist_dump.tcl $(ECO_SCRIPTS)/load_design.tcl
+	mkdir -p $(ECO_REFERENCE)
+	$(ECO_NETLIST_ENV) ECO_INPUT=$(ECO_RELEASE_SYNTH) ECO_DUMP=$@.new $(OPENROAD_EXE) -exit -no_splash \
+	  $(ECO_SCRIPTS)/netlist_dump.tcl > $(ECO_REFERENCE)/start_dump.log 2>&1 || { tail -20 $(ECO_REFERENCE)/start_dump.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_REFERENCE)/patch.tsv: $(ECO_REFERENCE)/start.tsv $(ECO_NETLIST) $(ECO_SCRIPTS)/eco_patch.py
+	python3 $(ECO_SCRIPTS)/eco_patch.py --start $(ECO_REFERENCE)/start.tsv --netlist $(ECO_NETLIST) \
+	  --liberty $(ECO_LIBERTY) --netlist-only --fanout 1000000 --patch $@.new --report $(ECO_REFERENCE)/patch.txt \
+	  > $(ECO_REFERENCE)/patch.log 2>&1 || { tail -20 $(ECO_REFERENCE)/patch.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_REFERENCE)/cumin_mrx.v: $(ECO_REFERENCE)/patch.tsv $(ECO_SCRIPTS)/patch_netlist.tcl $(ECO_SCRIPTS)/apply_patch.tcl
+	$(ECO_NETLIST_ENV) ECO_INPUT=$(ECO_RELEASE_SYNTH) ECO_PATCH=$< ECO_OUTPUT=$@.new $(OPENROAD_EXE) -exit -no_splash \
+	  $(ECO_SCRIPTS)/patch_netlist.tcl > $(ECO_REFERENCE)/patch_netlist.log 2>&1 || { tail -20 $(ECO_REFERENCE)/patch_netlist.log; exit 1; }
+	mv $@.new $@
+
+ECO_REGISTERS = sed -n '/^changed endpoints/,/^cells added/p' $(1)
+
+eco-reference: $(ECO_REFERENCE)/cumin_mrx.v $(ECO_WORK)/patch.tsv
+	$(call ECO_REGISTERS,$(ECO_REFERENCE)/patch.txt) > $(ECO_REFERENCE)/registers.txt
+	$(call ECO_REGISTERS,$(ECO_WORK)/patch.txt) | diff - $(ECO_REFERENCE)/registers.txt
+	grep -E "^(changed|new|cells|nets|exact)" $(ECO_REFERENCE)/patch.txt

@@ -589,7 +589,7 @@ class Patch:
         self.edits.append(['net', database_net])
         self.edits.append(['connect', name, pin, database_net])
         for input_pin, input_net in self.new.inputs(cell):
-            if register and input_pin == 'CLK':
+            if register and input_pin == 'CLK' and not self.args.netlist_only:
                 self.clocks.append(name)
                 continue
             self.link(name, input_pin, input_net, anchor)
@@ -792,6 +792,8 @@ def main():
                         help='output that the layout added or rewired, left out of the comparison')
     parser.add_argument('--chains', help='scan chain report of the start; new registers join the chains')
     parser.add_argument('--chains-out', help='scan chain report with the new registers')
+    parser.add_argument('--netlist-only', action='store_true',
+                        help='the start is a synthesized netlist: clocks join like data, and nothing is placed')
     parser.add_argument('--patch', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -807,7 +809,7 @@ def main():
     for cell, pin, net in changed:
         old_net = start.pins[cell][pin]
         patch.edits.append(['disconnect', cell, pin])
-        patch.link(cell, pin, net, start.places[cell])
+        patch.link(cell, pin, net, start.places.get(cell, (0, 0)))
         lost.append(old_net)
     for cell in added:
         if cell not in patch.cells:

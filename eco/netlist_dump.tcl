@@ -2,7 +2,7 @@
 # netlist_dump.tcl  cells, places and connections of a database
 # -----------------------------------------------------------------------------
 
-read_db $::env(ECO_INPUT)
+source $::env(ECO_SCRIPTS)load_design.tcl
 set block [ord::get_db_block]
 set out [open $::env(ECO_DUMP) w]
 
