@@ -11,8 +11,13 @@ design  = "eco/design.json"
 frozen = "build/pnr/results/ihp-sg13g2/cumin_mrx/base"
 layout = "build/eco/pnr"
 
+# The ECO's netlist is the frozen synthesis with the patched RTL's changed
+# cones (make eco-reference). A fresh synthesis of the patched RTL also
+# restructures the canceller and solver arithmetic that the change leaves
+# alone, and equivalence leaves 206 of those registers undecided against
+# the layout; the rtl check compares the layout with the patched RTL.
 [files]
-synth = "build/eco/synth/cumin_mrx.v"
+synth = "build/eco/reference/cumin_mrx.v"
 def   = "$layout/results/ihp-sg13g2/cumin_mrx/base/6_final.def"
 gds   = "$layout/results/ihp-sg13g2/cumin_mrx/base/6_final.gds"
 
@@ -26,8 +31,17 @@ extra_rules = false
 [frozen]
 start  = "$frozen/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO removes the gates that its new logic no longer needs and adds a flip-flop on a clk_core leaf net"
+except = [
+    # gates of the old next-state logic that drive nothing after the patch
+    "u_precoder._06654_", "u_precoder._08282_", "u_symbuf._04960_", "u_symbuf._05968_",
+    "u_symbuf._05988_", "u_symbuf._07776_", "u_symbuf._07777_", "u_symbuf._08135_",
+    "u_symbuf._08136_", "u_symbuf._08137_", "u_symbuf._08155_", "u_symbuf._08156_",
+    "u_symbuf._08193_", "u_symbuf._08225_", "u_symbuf._08226_", "u_symbuf._08227_",
+    "u_symbuf._08228_",
+    # the new flip-flop, a sink of an ungated clk_core leaf net
+    "u_precoder.slot_solve_open$_DFFE_PN0P_",
+]
+reason = "the ECO removes 17 gates of the old next-state logic of the set states, current_scheduled and last_terms_busy, which drive nothing after the patch, and adds the flip-flop slot_solve_open on an existing ungated clk_core leaf net; no other cell moves, and the tree's cells stay in place"
 
 # ===========================================================================
 # Modes
@@ -128,3 +142,24 @@ min    = 0.03
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.03
+
+# Size of the ECO against the frozen layout (run 024)
+[[goal]]
+figure = "cells_added"
+max    = 31
+
+[[goal]]
+figure = "cells_removed"
+max    = 17
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 144

@@ -13,7 +13,7 @@ design  = "eco/design_pause.json"
 layout = "build/eco/pnr"
 
 [files]
-synth = "build/eco/synth/cumin_mrx.v"
+synth = "build/eco/reference/cumin_mrx.v"
 def   = "$layout/results/ihp-sg13g2/cumin_mrx/base/6_final.def"
 gds   = "$layout/results/ihp-sg13g2/cumin_mrx/base/6_final.gds"
 
