@@ -549,3 +549,155 @@ added nets across pin channel 2 and global routing failed (run 020, P5).
 * Some enable terms are redundant (the combiner's ``drain_idle`` in the
   drain gate, two of the three bits of the precoder's engine history), and
   a mutant of them is equivalent.
+
+5. Functional ECO of release 1.2
+================================
+
+Release 1.2 changes one behaviour of release 1.1 as a functional ECO on
+its routed database. A buffer set turns FULL when its TTI's slot-2 cancel
+terms are stored or at the next ``ds_tti_first``, whichever comes first,
+and ``re_ready`` is also held through the closing solve of a TTI that an
+early ``ds_tti_first`` cuts short at a slot's end (*Cumin-MRX interface*,
+sections 4.3 and 7.6). Two faults of release 1.1 led to it, and both were
+first run as bench cases that fail on the RTL and on the final netlist of
+release 1.1. A TTI received in full and followed by a pause in the
+despread stream stayed WRITING, so all its re-encoded beats were dropped
+and counted (``pause_tb +test=f1_pause``: 64 beats counted, no stream-2
+word). A TTI cut after slot 0 and followed at once by the next TTI let its
+first re-encoded beat select the set before the slot-0 terms were stored,
+so all its stream-2 symbols were 0 (``+test=f2_cut``: 320 words of 0, 108
+of them wrong).
+
+5.1 Findings
+------------
+
+The plan of the change was reviewed before the RTL was written, and the
+patch was reviewed before the ECO was built. The findings, their fixes and
+the runs that cover them are listed in the next table. The runs are those
+of ``pause_tb`` on the patched RTL, its synthesis and the ECO's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - TTI 0 is received in full and the stream pauses. Its slot-2
+       terms turn its set FULL, while the symbol buffer still counts it
+       as the TTI in progress until the next TTI starts. A BIST run then
+       adds 2 to DROP_COUNT for one TTI. A BIST run started in symbol 159
+       of slot 2 with continuous traffic does the same, because the drain
+       lets the closing solve store its terms.
+     - serious
+     - A TTI whose set turns FULL by its terms stops counting as the TTI
+       in progress, in the RTL and in the model.
+     - ``+test=pause_bist`` (five BIST runs in pauses and in a cut TTI's
+       hold) and ``+test=bist_slot2``, each with DROP_COUNT rising by
+       exactly 1
+   * - E2
+     - TTI n ends after slot 0 and TTI n+1 follows at once, so the set
+       turns FULL at ``tti_start``. Nothing holds ``re_ready``, a first
+       beat of TTI n selects the set, and the slot-0 terms stored about
+       240 cycles later are refused. Every stream-2 symbol is 0 though
+       slot 0 was solved. Present in release 1.1.
+     - serious
+     - ``re_ready`` is held from the next TTI's first beat until the terms
+       of the cut TTI's last slot are stored. The hold and the set's FULL
+       take effect at the same edge.
+     - ``+test=f2_cut`` (first beat offered at once, checked against the
+       model) and ``+test=race_first`` (offer swept around the next
+       ``ds_tti_first``, cuts after slot 0 and inside slot 1)
+   * - E3
+     - A TTI that ends before slot 2 and is followed by a pause keeps the
+       fault, because only a full TTI's slot-2 terms can mark its end: a
+       pause inside a TTI is legal.
+     - minor
+     - None in the RTL. The interface states that such a TTI turns FULL
+       only at the next ``ds_tti_first`` and that its earlier beats are
+       dropped and counted, and the release notes keep the weakness for
+       cut TTIs.
+     - ``+test=cut_slot`` (a cut TTI followed by a pause, 160 beats dropped
+       and counted)
+   * - E4
+     - The patch declared the two slot-2 term signals of the symbol
+       buffer after their first use. The simulator and Verilator accept
+       it, but a stricter simulator refuses to elaborate the module.
+     - minor
+     - Declarations moved ahead of their first use.
+     - elaboration in a second simulator
+
+5.2 Cases
+---------
+
+The patch was read and simulated by a reviewer with no part in it, with
+the patched and the frozen RTL side by side on the same inputs and the
+stream-2 words of each pause or cut compared with a run of the same beats
+in continuous traffic. No functional fault was found. The next table gives
+the cases and their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - Worked through
+     - Outcome
+   * - Pause after a full TTI
+     - QPSK, 16QAM and 64QAM on stream 1. The set turns FULL, the hold
+       ends and the TTI stops counting as in progress at one edge, and
+       the first beat is taken one cycle later. After a TTI with stream 2
+       off, the older TTI in the other set stays readable.
+     - every word equal to continuous traffic; release 1.1 counts 64, 160
+       or 320 beats as overrun and sends none
+   * - Cut TTI
+     - Cuts after slot 0 and slot 1 with the first beat offered 0 to 260
+       cycles after the next TTI's first beat, a cut followed by a pause,
+       and cuts in mid-slot of slots 0, 1 and 2.
+     - solved slots cancelled, unsolved slots 0; offers in the first
+       cycles after the cut dropped whole (section 5.3)
+   * - FULL between probe and handshake
+     - FULL at ``ds_tti_first`` after a cut and a pause, and FULL by the
+       slot-2 terms, with the offer swept over the instant.
+     - each TTI sent whole or dropped whole; the hold covers every legal
+       offer against FULL by terms
+   * - BIST and resets in a pause
+     - BIST runs in the pause, around symbol 159 of slot 2 at 17 offsets,
+       and with ``tti_start`` and the slot-2 term in the same cycle; core
+       and register resets with an access in the first cycle after.
+     - DROP_COUNT one per dropped TTI; resets as in release 1.1
+   * - TTI n+2 and late bits
+     - TTI n offered after TTI n+1 started, and after TTI n+2 took its
+       set.
+     - cancelled, or dropped and counted as in section 7.6 of the
+       interface
+   * - Mode changes
+     - ``so_ready`` low in a quarter of the cycles, a cut first beat in
+       the cycle of ``solve_done``; scan, commits, stream 2 switched
+       between TTIs and the BIST clear by reading.
+     - holds; the BIST drain waits for the solve and the input, so the
+       clear never meets a term
+   * - Link bounds
+     - The twelve locked runs and the pause runs; a hold that never
+       clears.
+     - latency 7, pause at most 233 cycles; the flag that starts the
+       cut hold is cleared by the solve that every slot end requests
+
+5.3 Weaknesses
+--------------
+
+* A first re-encoded beat of a cut TTI handed over within about 12
+  cycles of the next ``ds_tti_first`` is still dropped with its TTI,
+  because its probe ran before the set turned FULL (``+test=race_first``
+  gives the boundary). A TTI cut before slot 2 and followed by a pause is
+  dropped and counted (E3).
+* The cut hold also applies to a cut TTI with stream 2 off or with no set,
+  where it is not needed. It stays within the 250-cycle bound.
+* The pause runs use one finger, one or two codes and ``so_ready`` high.
+  The eight-finger, fifteen-code pause and back-pressure during the hold
+  are covered by the review's runs only.
+* The model has no timing, so a race run judges each TTI as sent or
+  dropped whole and does not check the cycle of the boundary.

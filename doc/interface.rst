@@ -283,6 +283,8 @@ first beat of a TTI, the TTI fetched ahead          2 more
 first beat of a TTI after a skipped TTI             about 9 more
 beat dropped and counted                            3
 beat offered to an idle canceller                   2 from the offer
+beat offered while a TTI's last terms are formed    held to the pause's
+                                                    end (see below)
 =================================================== ==================
 
 The workload run
@@ -309,6 +311,14 @@ bench reports the longest wait of an offered beat in this pause
 (``FIGURE re_ready_pause_cycles``). The decoder can't return a TTI's
 bits before it has received the TTI's last stream-1 word, so this pause
 only delays beats of an older TTI.
+
+A TTI that an early ``ds_tti_first`` cuts short at the end of slot 0 or
+slot 1 turns FULL at that ``ds_tti_first``, while the solve of its last
+slot may still run. ``re_ready`` is then also held low, from the first beat
+of the next TTI until those terms are stored, so a first beat offered at
+once still takes the terms of every slot that was solved. This pause ends
+within the same bound, counted from the ``ds_`` transfer of the cut TTI's
+last beat.
 
 The re-encoded bits of TTI n must arrive before TTI n+2 starts writing the
 same buffer set (section 7.6).
@@ -366,7 +376,8 @@ wrong value. Both hold until the next run starts, when they fall.
 
 When the run ends, the TTI that was being received and every TTI held in
 the buffer are dropped. Each dropped TTI adds one to DROP_COUNT, and the
-``bist_drop`` flag is set. The despread input is then accepted again, but
+``bist_drop`` flag is set. A TTI whose set has turned FULL by its slot-2
+terms (section 7.6) is held, no longer being received, so it adds one. The despread input is then accepted again, but
 its beats are discarded up to the next ``ds_slot_first``. From there up to
 the next ``ds_tti_first`` the pilot beats train the channel estimate, as
 after a core reset (section 8.1), and the data beats are discarded.
@@ -568,7 +579,8 @@ of one group leave in ascending code order.
 Each buffer set moves through four states:
 
 - EMPTY to WRITING at the first stream-2 write of a TTI;
-- WRITING to FULL at the next ``ds_tti_first``;
+- WRITING to FULL when the cancel terms of the TTI's slot 2 are stored or
+  at the next ``ds_tti_first``, whichever comes first;
 - FULL to READING when the canceller selects the set at ``re_first``;
 - READING to EMPTY when the last word of the TTI has been sent.
 
@@ -580,8 +592,17 @@ older one. A set that turns FULL only after that cycle is not taken,
 and the beats are dropped as for a TTI that no set holds. A TTI with
 stream 2 off, or with no set, writes no words and never takes a set, so
 the older TTI in the set of its parity stays readable. The decoder sends
-re-encoded bits only for TTIs with stream 2 on. The beats from one
-``re_first`` to the next are handled as follows.
+re-encoded bits only for TTIs with stream 2 on.
+
+With continuous traffic the next ``ds_tti_first`` comes first. A TTI
+received in full and followed by a pause in the despread stream (the end
+of a reception, a downlink reception gap) turns FULL when its slot-2 terms
+are stored, so its bits are cancelled during the pause. A pause inside a
+TTI is legal, so only the terms of slot 2 can mark a TTI's end. A TTI that
+ends before slot 2 and is followed by a pause therefore turns FULL only at
+the next ``ds_tti_first``, and its beats offered before then are dropped
+and counted as overrun. The beats from one ``re_first`` to the next are
+handled as follows.
 
 =========================================================== ==================================== =============
 Case                                                        Outcome                              Counted

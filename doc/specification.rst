@@ -284,10 +284,13 @@ and a 64QAM beat at t0 + 3. Stage B writes the output register directly,
 since a separate egress register would add a cycle.
 
 The cancel terms of a TTI's last slot are formed after its last symbol
-has been combined, while the next TTI is already arriving. ``re_ready`` is
-therefore held low from the start of the combine of a TTI's last symbol
-until those terms are stored, once per TTI and for at most the time given
-in *Cumin-MRX interface*, section 4.3. The decoder
+has been combined, usually while the next TTI is already arriving.
+``re_ready`` is therefore held low from the start of the combine of a TTI's
+last symbol until those terms are stored, once per TTI and for at most the
+time given in *Cumin-MRX interface*, section 4.3. A TTI that an early
+``ds_tti_first`` cuts short after slot 0 or slot 1 gets the same hold from
+the next TTI's first beat, if the solve of its last slot is still open
+then, because its set turns FULL at that ``ds_tti_first``. The decoder
 can't return a TTI's bits before it has its last stream-1 word, so only
 beats of an older TTI can meet this pause, and the latency count starts at
 the transfer in any case.
@@ -341,7 +344,11 @@ has a context written with its TTI (the ``ds_tti`` number, code set,
 stream-1 modulation, stream-2 switch and the cancel terms of its three
 slots), and the canceller uses only the context of the set that it reads.
 Each slot's terms are written into the context of its own TTI when the
-slot's solve ends, the last slot's after the next TTI has begun. When a TTI
+slot's solve ends, the last slot's usually after the next TTI has begun.
+A set whose TTI is still being written turns FULL when its slot-2 terms
+are stored, so a TTI that a pause in the despread stream follows can be
+cancelled before the next ``ds_tti_first``, and it then counts as held,
+not as the TTI in progress. When a TTI
 takes its set, the three slots of the context are cleared to c2 = 0, and
 with it t21 c2 = 0. A slot whose solve never ran, as in a TTI that an early
 ``ds_tti_first`` cuts short, therefore gives stream-2 soft symbols of 0,
