@@ -29,7 +29,7 @@ extra_rules = false
 # ===========================================================================
 
 [frozen]
-start  = "$frozen/6_final.odb"
+start  = "$frozen/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     # gates of the old next-state logic that drive nothing after the patch
