@@ -12,7 +12,7 @@ KIT_MODELS := $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-NETLIST  ?= /var/cache/cumin_mrx/rel11_build/pnr/views/cumin_mrx.v
+NETLIST  ?= build/eco/frozen/cumin_mrx.v
 WORK     ?= build/netlist
 RUNS     ?= f1_pause f2_cut
 PLUSARGS ?=
