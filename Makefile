@@ -364,7 +364,8 @@ eco-bench: eco-sources
 	signoff run signoff/cumin_mrx_eco_pause.toml --only lock,design,bench --out build/signoff/eco_pause_bench -j $(CI_JOBS)
 
 # The two fault cases must fail on the frozen RTL and on the frozen final
-# netlist, as they did in run 023.
+# netlist, as they did in run 023. The runs go on past their first miss, so
+# that the missing stream-2 words and the zero words are printed.
 ECO_FROZEN_NETLIST := build/eco/frozen/cumin_mrx.v
 ECO_FAULT_RUNS     := f1_pause f2_cut
 
@@ -373,9 +374,9 @@ $(ECO_FROZEN_NETLIST): $(PNR_RESULTS)/6_final.odb
 	ODB_FILE=$< NETLIST_FILE=$@ $(OPENROAD_EXE) -exit -no_splash flow/save_netlist.tcl > $(@D)/save_netlist.log 2>&1
 
 eco-fault-runs: $(ECO_FROZEN_NETLIST)
-	! eco/run_bench.sh . build/eco/fault_rtl $(ECO_FAULT_RUNS) > build/eco/fault_rtl.log 2>&1
+	! eco/run_bench.sh . build/eco/fault_rtl $(ECO_FAULT_RUNS) -- +report_all > build/eco/fault_rtl.log 2>&1
 	! $(MAKE) --no-print-directory -f eco/netlist.mk NETLIST=$(ECO_FROZEN_NETLIST) WORK=build/eco/fault_netlist \
-	  RUNS="$(ECO_FAULT_RUNS)" > build/eco/fault_netlist.log 2>&1
+	  RUNS="$(ECO_FAULT_RUNS)" PLUSARGS=+report_all > build/eco/fault_netlist.log 2>&1
 	for work in fault_rtl fault_netlist; do \
 	  grep -q "stream 2 0 of 320" build/eco/$$work/f1_pause.log && \
 	  grep -q "data 000000000000, expected" build/eco/$$work/f2_cut.log || { echo "eco-fault-runs: $$work does not show both faults"; exit 1; }; \
