@@ -15,10 +15,16 @@ to the chip. Its function, floorplan and targets are given in *Cumin-MRX
 specification*, and its ports, registers and links in *Cumin-MRX
 interface*. These notes give what the chip must provide and observe.
 
-Figures taken from a layout name their run. Run 022 is the final layout
-of release 1.1, a clean-checkout build of commit dd70857 that passed the
-whole sign-off run. Run 017 was that of release 1.0. Release 1.1 keeps its
-outline, ports, pin groups and supply pins.
+Figures taken from a layout name their run. Run 024 is the final layout
+of release 1.2, the functional ECO of release 1.1's routed database, built
+from a clean checkout of commit 65af84f and signed off with the ECO's
+configuration. Run 022 was the final layout of release 1.1 and run 017
+that of release 1.0. Release 1.2 keeps the outline, ports, pins, pin order,
+supply pins, placement and clock tree of release 1.1. Section 1.2 lists
+what the chip sees change. The figures of sections 4, 6, 7 and 10 were
+taken from run 022. Run 024's sign-off of the ECO'd layout gave the same
+IR drop and clock arrivals, slacks within 1 ps and 34.17 mW of workload
+power against 34.16 mW.
 
 1.1 Outline
 -----------
@@ -39,6 +45,31 @@ The y grid keeps the block's Metal5 tracks on the chip's, so that the
 reserved tracks of section 5 can carry chip nets. The die height is a
 multiple of 0.42 um too, so a mirrored copy also stays on that grid, but
 the pin edges then change.
+
+1.2 Changes in release 1.2
+--------------------------
+
+The ECO changes the behaviour of the ``re_`` link after a pause in the
+despread stream and after a TTI cut short at a slot's end (*Cumin-MRX
+interface*, sections 4.3 and 7.6). Its effect on integration is listed
+below.
+
+====================  ==========================================================
+Item                  Change from release 1.1
+====================  ==========================================================
+Ports and pins        none: the same ports, pin shapes, layers and order
+LEF abstract          none: the same pins and obstructions
+Netlists              31 cells added and 17 removed, none moved; the new
+                      flip-flop ``u_precoder.slot_solve_open`` on a clk_core
+                      leaf net
+Scan                  chain 3 is one flip-flop longer (section 9.1), so a
+                      pattern needs 1,490 shift cycles
+Timing models         rebuilt from the ECO'd database; port timing within the
+                      check of section 10.3
+SPEF, GDS             rebuilt; 96 nets of the frozen layout routed again
+Link behaviour        a TTI that a pause follows is cancelled in the pause;
+                      ``re_ready`` is held through a cut TTI's closing solve
+====================  ==========================================================
 
 2. Views
 ========
@@ -382,23 +413,25 @@ In each chain the falling-edge flip-flops of the SRAM input registers come
 first after ``scan_in``. A chain that changes clock domain does so
 through a lockup latch (``sg13g2_dllrq_1``). From the falling to the
 rising edge of clk_core the bit arrives half a period before it is taken,
-so chain 5 needs no latch there and the block has two. The chains of run
-017 are listed below.
+so that change needs no latch and the block has two. The chains of run
+024 are listed below, from the chain report of the ECO'd layout. The ECO
+put its new flip-flop into chain 3, between ``u_mbist.drop_count[13]`` and
+``u_mbist.drop_count[15]``.
 
-=======  ===========  ====================================  ============
-Chain    Flip-flops   Clock domains in shift order          Lockups
-=======  ===========  ====================================  ============
-0        1,489        clk_core rising                       0
-1        1,489        clk_core rising                       0
-2        1,488        clk_core rising                       0
-3        1,488        clk_cfg rising, clk_core rising       1
-4        1,488        clk_core rising                       0
-5        1,488        clk_core falling, clk_core rising     0
-6        1,488        clk_bus rising, clk_core rising       1
-7        1,488        clk_core rising                       0
-=======  ===========  ====================================  ============
+=======  ===========  ==============  ============
+Chain    Flip-flops   Clock changes   Lockups
+=======  ===========  ==============  ============
+0        1,489        0               0
+1        1,489        0               0
+2        1,489        0               0
+3        1,490        1               1
+4        1,489        1               0
+5        1,489        0               0
+6        1,489        1               1
+7        1,488        0               0
+=======  ===========  ==============  ============
 
-A pattern therefore needs 1,489 shift cycles, 59.6 us at 25 MHz.
+A pattern therefore needs 1,490 shift cycles, 59.6 us at 25 MHz.
 
 9.2 Memory BIST
 ---------------

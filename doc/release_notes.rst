@@ -6,7 +6,163 @@
 Cumin-MRX release notes
 =========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 of ``cumin_mrx`` changes one behaviour of release 1.1 as a
+functional ECO on its routed database. A buffer set now turns FULL when
+its TTI's slot-2 cancel terms are stored or at the next ``ds_tti_first``,
+whichever comes first, so a TTI that a pause in the despread stream
+follows is cancelled during the pause. ``re_ready`` is also held through
+the closing solve of a TTI that an early ``ds_tti_first`` cuts short at a
+slot's end, so its solved slots are cancelled (*Cumin-MRX interface*,
+sections 4.3, 4.6 and 7.6). Ports, pins, outline, placement, the clock
+tree and every target of release 1.1 are kept. The release is the ECO'd
+block of run 024, built from a clean checkout by ``make signoff``, which
+rebuilds release 1.1 as the frozen design and applies the ECO to it. Its changes from release 1.1 are listed below.
+
+====================  ==========================================================
+Item                  Change
+====================  ==========================================================
+RTL                   ``eco/rtl.patch`` on a copy of ``rtl/``: the symbol
+                      buffer's set states and TTI count, and the precoder's
+                      hold of a cut TTI (one new flip-flop); ``rtl/`` stays
+                      release 1.1
+Model                 ``eco/model.patch`` on a copy of ``model/``
+Testbench             the locked bench unchanged; ``eco/tb/pause_tb.sv`` with
+                      twelve runs and its cases in ``eco/cases``
+Layout                the ECO scripts in ``eco/`` on the frozen database: 31
+                      cells added, 17 removed, none moved, the new flip-flop
+                      on scan chain 3
+Sign-off              ``signoff/cumin_mrx_eco.toml`` with the locked limits, a
+                      [frozen] table and goals on the ECO's size;
+                      ``signoff/cumin_mrx_eco_pause.toml`` for the pause runs
+                      and their goals
+Documents             interface 4.3, 4.6 and 7.6, specification 3.4 and 3.5,
+                      design review section 5, integration notes 9.1
+====================  ==========================================================
+
+The release commit is d30ce40. It differs from the commit of run 024 only
+in the make recipe of the fault runs and in the recorded figures. The
+frozen design, release 1.1, stays buildable at commit d43714a, and
+release 1.0 at commit bf1d7d9.
+
+2. Figures
+==========
+
+The next table compares the ECO'd layout (run 024) with the frozen layout
+of release 1.1 (run 022).
+
+.. list-table:: Sign-off figures of the frozen and the ECO'd layout
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 022)
+     - Release 1.2 (run 024)
+   * - Cells added, removed, moved, resized by the ECO
+     - 
+     - 31, 17, 0, 0
+   * - Nets routed again (sign-off's count)
+     - 
+     - 144
+   * - Worst setup, func / shift, slow (ns)
+     - 0.336 / 2.817
+     - 0.336 / 2.817
+   * - Worst hold, fast (ns)
+     - 0.087
+     - 0.087
+   * - clk_core leaf spread, slow, extracted (ns)
+     - 0.346
+     - 0.346
+   * - clk_core latency / sign-off skew (ns)
+     - 1.74 / 0.33
+     - 1.74 / 0.33
+   * - Workload power, typical corner (mW)
+     - 34.16
+     - 34.17
+   * - Global-route overflow (tracks)
+     - 6,304
+     - 13 gcell edges over the adjusted capacity after the incremental
+       route, all with free tracks
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - Synthesized cells, registers
+     - 71,693, 11,911
+     - 71,707, 11,912 (the ECO's netlist)
+   * - Placed cells, cell area
+     - 85,430, 1.503 mm2
+     - 85,444, 1.503 mm2
+   * - Static IR drop, worst rail
+     - 0.26% (3.1 mV)
+     - 0.26% (3.1 mV)
+
+3. Runs
+=======
+
+Release 1.2 rests on the runs below.
+
+=========  ======================================================================
+Run        Use
+=========  ======================================================================
+024        clean-checkout ``make signoff`` of commit 65af84f: release 1.1
+           rebuilt and signed off, the ECO, its sign-off, pause runs, project
+           checks, clock and power reports, views
+024        ``signoff run signoff/cumin_mrx_eco.toml --release`` on the same
+           database at commit d30ce40, the release commit
+023        the fault cases ``f1_pause`` and ``f2_cut`` failing on release
+           1.1's RTL and final netlist
+=========  ======================================================================
+
+4. Checks skipped, waived or unmet
+==================================
+
+The items of release 1.1 (section 6.3) hold for the ECO'd layout, with the
+changes below.
+
+========================================  ==================================================================
+Item                                      Status and reason
+========================================  ==================================================================
+``equiv``                                 compares the layout with the ECO's netlist, the frozen
+                                          synthesis with the patched RTL's changed cones. A fresh
+                                          synthesis of the patched RTL restructures the canceller and
+                                          solver arithmetic, and against it 206 registers stay
+                                          undecided. The project's own proof takes the patched RTL
+                                          against that fresh synthesis, and ``rtl`` the layout
+                                          against the patched RTL
+``frozen``                                placement and clock tree kept but for 17 removed gates and the
+                                          new flip-flop, named with their reason; base layers and the
+                                          netlist are not kept, because the change is functional
+Pause runs                                judged in a second configuration, since the sign-off command
+                                          takes figures and netlist runs from the design's bench
+                                          alone; its figures are held as goals there
+``mutants`` of the patched units          29 of 30 and 18 of 20 with every bench; ``unformed``, 95 and
+                                          110 survive, argued in ``eco/README.rst``
+========================================  ==================================================================
+
+5. Known weaknesses
+===================
+
+The weaknesses of release 1.1 (section 6.4) hold, with the changes below.
+
+* The first-beat weakness of release 1.0 (section 7.4) is removed for
+  TTIs received in full. A first re-encoded beat of a TTI that an early
+  ``ds_tti_first`` cuts short is still dropped with its TTI when it is
+  handed over within about 12 cycles of that ``ds_tti_first``
+  (``+test=race_first``).
+* A TTI that ends before slot 2 and is followed by a pause turns FULL only
+  at the next ``ds_tti_first``, and its re-encoded beats offered in the
+  pause are dropped and counted as overrun (``+test=cut_slot``).
+* The cut hold also applies to a cut TTI with stream 2 off or with no set,
+  where it is not needed.
+* The new flip-flop lies on scan chain 3, which is one flip-flop longer.
+* Fifty-one nets that the ECO did not touch were routed again by the
+  router, which moves neighbours of the nets it routes.
+* The pause runs other than ``pause_full`` use one finger and one or two
+  codes, and every run keeps ``so_ready`` high. The testbench reads
+  failures from its printed lines, and its exit status stays 0.
+
+6. Release 1.1
 ==============
 
 Release 1.1 of ``cumin_mrx`` recovers workload power with the function,
@@ -34,8 +190,8 @@ Documents             specification, design review (section 4), testbench notes,
                       integration notes and these notes
 ====================  ==========================================================
 
-2. Figures
-==========
+6.1 Figures
+-----------
 
 The next table compares the sign-off figures of release 1.1 (run 022) with
 those of release 1.0 (run 017).
@@ -80,8 +236,8 @@ those of release 1.0 (run 017).
      - 0.26% (3.1 mV)
      - 0.26% (3.1 mV)
 
-3. Runs
-=======
+6.2 Runs
+--------
 
 Release 1.1 rests on the runs below.
 
@@ -98,10 +254,10 @@ Run        Use
 019        power baseline of release 1.0 by group and unit
 =========  ======================================================================
 
-4. Checks skipped, waived or unmet
-==================================
+6.3 Checks skipped, waived or unmet
+-----------------------------------
 
-The items of release 1.0 (section 6.3) hold for release 1.1 with the
+The items of release 1.0 (section 7.3) hold for release 1.1 with the
 changes below.
 
 ========================================  ==================================================================
@@ -121,10 +277,10 @@ Clock-gate activity bench                 an extra bench, so it counts for cover
                                           not at a release; its tables record the RTL's own gating
 ========================================  ==================================================================
 
-5. Known weaknesses
-===================
+6.4 Known weaknesses
+--------------------
 
-The weaknesses of release 1.0 (section 6.4) hold, but for the clock
+The weaknesses of release 1.0 (section 7.4) hold, but for the clock
 padding's cost, and the ones below are added.
 
 * The clk_core leaf spread meets its goal by 4 ps. The padding is set on
@@ -141,10 +297,10 @@ padding's cost, and the ones below are added.
   10.9 mW, a third of the block's power, 5.1 mW of it in registers and
   5.5 mW in their clock network.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Contents
+7.1 Contents
 ------------
 
 Release 1.0 of ``cumin_mrx`` is the routed block of run 017, laid out from
@@ -171,7 +327,7 @@ Run records           ``runs/`` with the table of runs and the sign-off figures
 The views are built by ``make views`` into ``build/pnr/views`` and are not
 committed. They are listed in *Cumin-MRX integration notes*, section 2.
 
-6.2 Runs
+7.2 Runs
 --------
 
 The release rests on the runs below.
@@ -190,7 +346,7 @@ Run        Use
 014        baseline of the run 013 layout on this host
 =========  ======================================================================
 
-6.3 Checks skipped, waived or unmet
+7.3 Checks skipped, waived or unmet
 -----------------------------------
 
 The sign-off command marks some checks as not applicable or partial, and
@@ -232,7 +388,7 @@ Clock skew goal                           checked by ``make clock-report``, whic
                                           not run; 0.314 ns against 0.35 ns in run 017
 ========================================  ==================================================================
 
-6.4 Known weaknesses
+7.4 Known weaknesses
 --------------------
 
 The weaknesses below are known and not fixed. The design review
@@ -248,7 +404,8 @@ The weaknesses below are known and not fixed. The design review
   decoder must offer its beats without waiting for ``re_ready``.
 * A re-encoded first beat handed over within about 14 cycles of the next
   ``ds_tti_first`` is dropped, because its set is not yet full (interface,
-  section 7.6).
+  section 7.6). Release 1.2 removes this for TTIs received in full
+  (section 5).
 * No bench run covers a set that turns full between the probe of a first
   beat and its handshake, or a TTI cut exactly at a slot boundary. Two
   parts of the 250-cycle pause bound are derived and not measured.
