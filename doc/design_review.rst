@@ -696,8 +696,8 @@ the cases and their outcome.
   dropped and counted (E3).
 * The cut hold also applies to a cut TTI with stream 2 off or with no set,
   where it is not needed. It stays within the 250-cycle bound.
-* The pause runs use one finger, one or two codes and ``so_ready`` high.
-  The eight-finger, fifteen-code pause and back-pressure during the hold
-  are covered by the review's runs only.
+* Every pause run but ``pause_full`` (eight fingers, fifteen codes) uses
+  one finger and one or two codes, and every run keeps ``so_ready`` high.
+  Back-pressure during the hold is covered by the review's runs only.
 * The model has no timing, so a race run judges each TTI as sent or
   dropped whole and does not check the cycle of the boundary.

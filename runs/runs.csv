@@ -32,3 +32,5 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 020,99deb68+P7,trial P7 to fill and partial sign-off,0.336,0.000,0.087,6304,,,,precoder solver ingress egress estimator gates added to P3; 34.16 mW; leaf spread 0.346 ns
 021,4f2a9d1,clean-checkout make signoff,0.336,0.000,0.087,6304,0,1502855,85430,SIGNOFF PASS with 28 checks (lock not applicable); make views failed on the model arc of scan_out[7]
 022,dd70857,clean-checkout make signoff,0.336,0.000,0.087,6304,0,1502855,85430,SIGNOFF PASS with 29 checks and every project check; 34.16 mW; clk_core leaf spread 0.346 ns; layout equal to run 021
+023,d43714a,fault runs on release 1.1,,,,,,,,f1_pause and f2_cut fail on release 1.1's RTL and final netlist: no stream-2 word after a pause; all stream-2 words 0 after a cut TTI
+024,65af84f,clean-checkout make signoff with the functional ECO,0.336,0.000,0.087,6304,0,1503024,85444,release 1.1 SIGNOFF PASS 29; ECO'd layout SIGNOFF PASS 30; 31 cells added 17 removed 144 nets rerouted; 34.17 mW; leaf spread 0.346 ns; eco-fault-runs failed on its own pattern (fixed in 9d5b36b)
