@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. README.rst  release 1.2 model change and pause testbench
+.. README.rst  release 1.2 functional ECO and pause testbench
 .. ---------------------------------------------------------------------------
 
-======================================
-Cumin-MRX Release 1.2 Pause Testbench
-======================================
+===========================================
+Cumin-MRX Release 1.2 Functional ECO
+===========================================
 
 1. Design
 =========
@@ -13,15 +13,32 @@ Release 1.2 lets a buffer set turn FULL when its TTI's slot-2 cancel terms
 are stored, so that a TTI which a pause in the despread stream follows can
 be cancelled before the next ``ds_tti_first``. It also holds ``re_ready``
 through the closing solve of a TTI cut at a slot's end. The frozen design
-of release 1.1 stays as it is, and this folder holds the model change,
-the testbench ``pause_tb`` and its cases.
+of release 1.1 stays as it is, and this folder holds the RTL and model
+changes as patches, the ECO's scripts on the frozen routed database, the
+testbench ``pause_tb`` and its cases.
 
 The files are listed below.
 
 ============================ ===================================================
 File                         Content
 ============================ ===================================================
+``rtl.patch``                RTL change, applied to a copy of ``rtl/`` by
+                             ``make eco-rtl``
 ``model.patch``              reference model change, for ``patch -p1`` on a copy
+``eco.mk``                   make targets of the ECO (``eco-synth``,
+                             ``eco-layout``, ``eco-reference``)
+``eco_patch.py``             changed registers found by net signatures, their
+                             cones against the frozen netlist, dead gates
+``netlist_dump.tcl``,        the frozen netlist read out, the patch applied to
+``patch_netlist.tcl``,       the database or to the frozen synthesis
+``apply_patch.tcl``,
+``load_design.tcl``
+``place.tcl``,               placement with every old cell held, incremental
+``route.tcl``, ``fill.tcl``  routing, fill
+``write_sdc.tcl``,           constraints on the final tree, and the ECO's size
+``eco_size.py``              against the frozen DEF
+``design.json``,             the patched design for the ECO's sign-off and for
+``design_pause.json``        the pause runs
 ``gen_pause_cases.py``       case generator on the patched model
 ``cases/``                   generated cases, one folder per run
 ``tb/pause_tb.sv``           testbench, the locked testbench's engine with pauses,
