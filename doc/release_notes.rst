@@ -109,7 +109,8 @@ Run        Use
            rebuilt and signed off, the ECO, its sign-off, pause runs, project
            checks, clock and power reports, views
 024        ``signoff run signoff/cumin_mrx_eco.toml --release`` on the same
-           database at commit d30ce40, the release commit
+           database at commit d30ce40, the release commit: ``SIGNOFF PASS``,
+           31 checks, its figures equal to ``runs/signoff.csv``
 023        the fault cases ``f1_pause`` and ``f2_cut`` failing on release
            1.1's RTL and final netlist
 =========  ======================================================================

@@ -32,6 +32,16 @@ layout::
     PASS  every setup and hold slack of both modes >= 0.03 ns
     FIGURE clk_core_leaf_spread_ns 0.346 (goal 0.35)
 
+The release run, ``signoff run signoff/cumin_mrx_eco.toml --release`` on
+run 024's database from a clone of the release commit d30ce40, passed
+with the release bars, its recorded figures equal to ``runs/signoff.csv``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cumin_mrx-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+A dry run of ``.ci/run`` from a clean clone of commit ca44d57, with an
+empty HOME, passed in 6 min 54 s, the patched design's benches included.
+
 Release 1.1's layout came out equal to run 022's: the same figures, and
 ``--record`` left its rows of ``runs/signoff.csv`` unchanged. The rows of
 ``cumin_mrx-eco`` were written by this run.

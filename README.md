@@ -28,7 +28,8 @@ pause, and `re_ready` is held through the closing solve of a TTI cut short
 at a slot's end. The ECO'd layout is **signed off**: `SIGNOFF PASS` with
 30 checks of its configuration (run 024). Every project check passed but
 `make eco-fault-runs`, which missed its own pattern in run 024 and passed
-once fixed (`runs/024_release_1_2_eco.rst`).
+once fixed (`runs/024_release_1_2_eco.rst`). The release run of the ECO's
+configuration on that database passed with 31 checks at commit d30ce40.
 
 `make signoff` from a clean checkout (run 024, commit 65af84f) rebuilt
 release 1.1 as the frozen design and signed it off, applied the ECO to its
