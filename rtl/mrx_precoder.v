@@ -373,6 +373,7 @@ module mrx_precoder #(
 
     reg        solve_waiting;
     reg        solve_running;
+    reg        slot_solve_open;
     reg [1:0]  context_slot;
     reg        context_s2_now;
     reg        context_s2_next;
@@ -390,6 +391,12 @@ module mrx_precoder #(
     wire solve_start = solve_waiting && !busy && !noise_valid;
 
     wire closing_beat = beat_valid && beat_last && (beat_symbol == 8'd159) && (beat_slot == 2'd2);
+
+    // A TTI cut short after slot 0 or 1 is closed by the next TTI's first
+    // beat while that slot's solve may still be open, and its set turns
+    // FULL then, so re_ready is held until the slot's terms are stored.
+    wire slot_closing = beat_valid && beat_last && (beat_symbol == 8'd159) && (beat_slot != 2'd2);
+    wire cut_closing  = beat_valid && slot_solve_open && (beat_slot == 2'd0) && !solve_done;
 
     // The beats of symbol 159 give the set of the closing slot's TTI and
     // the amplitude settings of the slot that follows.
@@ -424,12 +431,14 @@ module mrx_precoder #(
             solve_done      <= 1'b0;
             term_valid      <= 1'b0;
             last_terms_busy <= 1'b0;
+            slot_solve_open <= 1'b0;
         end else if (clear) begin
             solve_waiting   <= 1'b0;
             solve_running   <= 1'b0;
             solve_done      <= 1'b0;
             term_valid      <= 1'b0;
             last_terms_busy <= 1'b0;
+            slot_solve_open <= 1'b0;
         end else begin
             solve_done <= solver_done;
             term_valid <= solver_done && context_s2_now;
@@ -437,10 +446,16 @@ module mrx_precoder #(
             // The last slot's terms are stored some hundreds of cycles
             // after the TTI's last beat, so the canceller holds re_ready low
             // from that beat until they are in the context.
-            if (closing_beat) begin
+            if (closing_beat || cut_closing) begin
                 last_terms_busy <= 1'b1;
             end else if (solve_done) begin
                 last_terms_busy <= 1'b0;
+            end
+
+            if (slot_closing) begin
+                slot_solve_open <= 1'b1;
+            end else if (solve_done) begin
+                slot_solve_open <= 1'b0;
             end
 
             if (solve_request) begin
