@@ -119,6 +119,43 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export WIDE_NET_FANOUT                    = 500
 
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# Groups of spare cells for metal-only ECOs, inserted by spares.tcl after
+# global placement. Each region's lattice is given as lines and segments
+# (specification, section 8.6), so that every site lies within 140 um of a
+# group's site, 10 um inside the 150 um rule for the group's own extent.
+export SPARE_INSET          = 8
+export SPARE_LATTICE_WEST   = 10 2
+export SPARE_LATTICE_EAST   = 8 2
+export SPARE_LATTICE_BAND   = 4 11
+export SPARE_CHANNEL_GROUPS = 4
+export SPARE_CFG_GROUPS     = 4
+export SPARE_TIE_FANOUT     = 8
+
+export SPARE_FLOPS     = ff0 sg13g2_sdfrbpq_1 ff1 sg13g2_sdfrbpq_1
+export SPARE_CFG_FLOPS = cfg0 sg13g2_sdfrbpq_1 cfg1 sg13g2_sdfrbpq_1
+export SPARE_GATES     = inv1 sg13g2_inv_1 inv4 sg13g2_inv_4 buf1 sg13g2_buf_1 buf4 sg13g2_buf_4 \
+                         nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi0 sg13g2_a21oi_1 aoi1 sg13g2_a21oi_1 \
+                         oai sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xnor2 sg13g2_xnor2_1
+export SPARE_TIES      = tielo0 sg13g2_tielo tielo1 sg13g2_tielo tiehi sg13g2_tiehi
+export SPARE_CFG_TIES  = tielo2 sg13g2_tielo
+export SPARE_DIODES    = diode0 sg13g2_antennanp diode1 sg13g2_antennanp
+
+# Input pins by tie net. NAND and the AND inputs of the AOI gates sit high,
+# so that a gate taken into use keeps its unused inputs at the value that
+# passes the others.
+export SPARE_TIE_MAP = \
+  nand2 A tiehi   nand2 B tiehi   aoi0 A1 tiehi   aoi0 A2 tiehi \
+  aoi1 A1 tiehi   aoi1 A2 tiehi   xnor2 A tiehi   xnor2 B tiehi \
+  inv1 A tielo0   inv4 A tielo0   buf1 A tielo0   buf4 A tielo0 \
+  nor2 A tielo0   nor2 B tielo0   aoi0 B1 tielo0  aoi1 B1 tielo0 \
+  oai A1 tielo1   oai A2 tielo1   oai B1 tielo1   mux2 A0 tielo1 \
+  mux2 A1 tielo1  mux2 S tielo1   ff0 D tielo1    ff1 D tielo1 \
+  cfg0 D tielo2   cfg1 D tielo2
+
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -180,6 +217,8 @@ export HOLD_SLACK_MARGIN  = 0.1
 # Antenna repair with a margin runs in route.tcl instead of the stock call.
 export PRE_GLOBAL_ROUTE_TCL         = $(LAYOUT_DIR)global_route.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(LAYOUT_DIR)route.tcl
+# The router's antenna diodes are legalized with the padding as well
+export PRE_DETAIL_ROUTE_TCL         = $(LAYOUT_DIR)padding.tcl
 export CLOCK_TRUNK_LAYERS           = Metal4-Metal5
 export SKIP_ANTENNA_REPAIR          = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

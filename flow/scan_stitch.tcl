@@ -65,6 +65,9 @@ proc scan_clock {net} {
   return [list "$port [expr {$inverted ? {fall} : {rise}}]" $latch_net]
 }
 
+# Spare groups join the chains like every other scan flip-flop
+source $::env(LAYOUT_DIR)/spares.tcl
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
