@@ -8,10 +8,11 @@ threads. It is the reference for the closure work that followed. Sign-off
 judged it with ``--only slack,electrical,clocks`` and ``--only power``; no
 whole sign-off run was made on it.
 
-Global routing ended as in run 013::
-
-    [INFO GRT-9038] Overflow: 11068 tracks on 6397 gcell edges, 1313 edges short of tracks.
-    [INFO GRT-9011] Tightest area (2232.0, 633.6) (2260.8, 662.4) um: 167% of what detailed routing can fill; 4.2% of the die is above 100%.
+Global routing ended as in run 013, with 11,068 tracks of overflow on
+6,397 gcell edges and 1,313 edges short of tracks. Its tightest area, from
+(2232.0, 633.6) to (2260.8, 662.4) um, held 167% of what detailed routing
+can fill, and 4.2% of the die was above 100%. The router's lines are kept
+with the tool notes.
 
 Both ECO sessions routed their changes in seconds, not minutes as in runs
 010 to 013. The functional session inserted 22 hold buffers and its
@@ -20,11 +21,11 @@ second::
 
     [INFO DRT-0199]   Number of violations = 259.
     [INFO DRT-0199]   Number of violations = 0.
-    [INFO LPN-0001] detailed_route: wall 6.66 s, cpu 14.15 s, peak 1425 MB
 
-The shift session took 12.5 s. The slow routes of the earlier runs did
-not come back on this host and router build, so their cause could not be
-examined further.
+That detailed routing took 6.66 s of wall time and 14.15 s of CPU time,
+with a peak of 1,425 MB. The shift session took 12.5 s. The slow routes of
+the earlier runs did not come back on this host and router build, so their
+cause could not be examined further.
 
 1. Worst paths
 ==============

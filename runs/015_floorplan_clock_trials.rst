@@ -17,10 +17,9 @@ and F1 to F3 the RTL of commit fc65163 (75,938 cells).
 
 The overflow of run 014 lay in the 40 um column gap (vertical) and along
 channel 2 (horizontal), and the east region was placed at 81% of its
-area. The router's own diagnosis on one trial named a cut of the channel::
-
-    [WARNING GRT-1285] 673 nets must cross the edge of the area from (1447.2, 648.0)
-    to (2030.4, 741.6) um, but at these settings the router counts 404 tracks across it
+area. The router's own diagnosis on one trial named a cut of the channel.
+It found that 673 nets must cross the edge of the area from (1447.2, 648.0)
+to (2030.4, 741.6) um, where it counted 404 tracks at the trial's settings.
 
 The nets in the congested edges of channel 2 were sorted by driver and
 load. In run 014 and the first trials most of them were the SRAM

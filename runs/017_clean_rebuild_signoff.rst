@@ -27,10 +27,11 @@ reset check passed. The sign-off figures are in ``runs/signoff.csv``.
 =========
 
 Global routing ended with 6,714 tracks of overflow, all in the two pin
-channels, and detailed routing took 148 s with no violation::
-
-    [INFO GRT-9038] Overflow: 6714 tracks on 4430 gcell edges, 792 edges short of tracks.
-    [INFO GRT-9011] Tightest area (1454.4, 648.0) (1483.2, 676.8) um: 136% of what detailed routing can fill; 2.2% of the die is above 100%.
+channels, on 4,430 gcell edges and with 792 edges short of tracks. Its
+tightest area, from (1454.4, 648.0) to (1483.2, 676.8) um, held 136% of
+what detailed routing can fill, and 2.2% of the die was above 100%.
+Detailed routing took 148 s with no violation. The router's lines are kept
+with the tool notes.
 
 The ECO's shift session changed 394 cells and routed 166 nets again in
 7.0 s, the functional session 57 cells and 30 nets in 3.9 s. The clk_core

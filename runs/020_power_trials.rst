@@ -126,10 +126,8 @@ has nine nodes on two spine buffers in any case.
 The gates of the symbol buffer and its SRAM wrappers (P5) put a gate and
 its enable in each wrapper along the pin channels. Global routing then
 found 697 nets across the cut of channel 2, against 673 in a trial of
-run 015, for 404 tracks, and stopped::
-
-    [WARNING GRT-1285] 697 nets must cross the edge of the area from (1447.2, 648.0)
-    to (2217.6, 741.6) um, but at these settings the router counts 404 tracks across it
+run 015, for 404 tracks, and stopped. The cut was the edge of the area from
+(1447.2, 648.0) to (2217.6, 741.6) um.
 
 Those two units stay as released. P7 adds the precoder's and solver's
 gates and those of the ingress, egress and estimator to P3. Its clk_core

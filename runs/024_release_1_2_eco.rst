@@ -28,9 +28,11 @@ layout::
     SIGNOFF PASS cumin_mrx-eco: 30 passed; not applicable: rebuilt, levels, faults, record
     PASS  gatesim      24 of 24 items passed, 250 s
     SIGNOFF PARTIAL cumin_mrx-eco_pause (not signed off): 7 passed; not run: coverage, size, ...
-    eqcheck_job: RTL against build/eco/synth/cumin_mrx.v, exit 0
     PASS  every setup and hold slack of both modes >= 0.03 ns
     FIGURE clk_core_leaf_spread_ns 0.346 (goal 0.35)
+
+The proof of the patched RTL against its synthesis
+(``build/eco/synth/cumin_mrx.v``) ended with exit status 0.
 
 The release run, ``signoff run signoff/cumin_mrx_eco.toml --release`` on
 run 024's database from a clone of the release commit d30ce40, passed
@@ -60,9 +62,12 @@ drive nothing after the patch::
     [INFO FLW-0986] ECO patch: 31 cells added, 17 removed
     [INFO FLW-0988] ECO placement: 0 old cells moved
     [INFO FLW-0989] ECO route: 76 nets touched, 45 of them had wires
-    [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 13 tracks; all have free tracks.
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
+
+In the incremental global route, 13 gcell edges exceeded the adjusted
+capacity by 13 tracks, and all of them had free tracks. The router's lines
+are kept with the tool notes.
 
 The new flip-flop takes its clock from an ungated clk_core leaf net near
 it and joins scan chain 3 between ``u_mbist.drop_count[13]`` and
