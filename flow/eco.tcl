@@ -79,11 +79,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Diodes that the router added sit in some padding sites, which the check
-# counts, so its verdict is logged and the rule report judges the padding.
-if {[catch {check_placement -verbose} message]} {
-  utl::warn FLW 973 "placement check: $message"
-}
+# The router legalizes its diodes with the padding set, so a cell in a
+# padding site is a fault here like any other, and every fault stops the
+# session.
+source $::env(LAYOUT_DIR)placement_check.tcl
 
 # Nets of every new, resized or moved cell lose their wires and are routed again.
 set nets [dict create]

@@ -244,6 +244,8 @@ eco: route $(PNR_DIR)/settings.env $(PNR_DIR)/stamps/6_1_fill
 	grep -h -A3 "Before the ECO" $(PNR_ECO_DIR)/shift.log $(PNR_ECO_DIR)/func.log $(PNR_ECO_DIR)/final.log
 	$(call PNR_STAGE_REPORT,6_1_fill,6_1_fill,spef SLOW_SPEF=$(PNR_ECO_DIR)/eco_slow.spef FAST_SPEF=$(PNR_ECO_DIR)/eco_fast.spef)
 
+include $(PNR_FLOW)/placement_check.mk
+
 # The sign-off configuration reads the final DEF and GDS where the flow
 # writes them, and the synthesized netlist from synth/ below PNR_DIR.
 finish: eco

@@ -11,7 +11,7 @@ import odb
 
 MIN_SIGNAL_PINS = 5
 PAD_SITES = 1
-PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+PHYSICAL = ("sg13g2_fill", "sg13g2_decap")
 
 
 def fail(message):
