@@ -132,7 +132,8 @@ export SPARE_LATTICE_WEST   = 10 2
 export SPARE_LATTICE_EAST   = 8 2
 export SPARE_LATTICE_BAND   = 4 11
 export SPARE_CHANNEL_GROUPS = 4
-export SPARE_CFG_GROUPS     = 4
+export SPARE_CFG_GROUPS     = 6
+export SPARE_LANES          = 5
 export SPARE_TIE_FANOUT     = 8
 
 export SPARE_FLOPS     = ff0 sg13g2_sdfrbpq_1 ff1 sg13g2_sdfrbpq_1

@@ -491,3 +491,4 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	  grep -h "^VERDICT" $(VIEWS_CHECKS) | sort | uniq -c | sed 's|^ *|# checks |'; \
 	  cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_FILES)); } > $@.new
 	mv $@.new $@
+include $(PNR_ROOT)/flow/spares.mk

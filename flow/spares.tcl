@@ -187,16 +187,17 @@ proc spare_net {block name} {
   return $net
 }
 
-# Cells of a group are laid out from the site in three rows, west to east,
-# and detailed placement legalizes them.
+# Cells of a group are shared over SPARE_LANES rows centred on the site,
+# each row centred on it too, and detailed placement legalizes them. Laid
+# out from the site eastward, the groups' centres ended up to 28 um east of
+# their sites, and the farthest site lay 162 um from a group.
+set lanes $::env(SPARE_LANES)
 set row_height [expr {round($::env(ROW_HEIGHT) * $dbu)}]
 set site_width [expr {round($::env(SITE_WIDTH) * $dbu)}]
 set groups 0
 set cells 0
 foreach site $sites {
   lassign $site group x y
-  set cursor [list $x $x $x]
-  set slot 0
   set members {}
 
   set roles {}
@@ -214,20 +215,28 @@ foreach site $sites {
     lappend roles $role $master ""
   }
 
-  # Tie nets first, then every other cell of the group
-  set tie_nets {}
+  # Each cell goes to the row with the least width so far
+  set widths [lrepeat $lanes 0]
+  set lane_of {}
   foreach {role master clock} $roles {
     set cell_master [$db findMaster $master]
     if {$cell_master == "NULL"} {
       utl::error FLW 983 "spare master $master not found"
     }
+    set lane [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+    dict set lane_of $role [list $lane [lindex $widths $lane]]
+    lset widths $lane [expr {[lindex $widths $lane] + [$cell_master getWidth] + 2 * $site_width}]
+  }
+
+  set tie_nets {}
+  foreach {role master clock} $roles {
+    set cell_master [$db findMaster $master]
+    lassign [dict get $lane_of $role] lane offset
     set inst [odb::dbInst_create $block $cell_master ${group}_$role]
-    set lane [expr {$slot % 3}]
-    $inst setLocation [lindex $cursor $lane] [expr {$y + ($lane - 1) * $row_height}]
-    $inst setOrient [expr {$lane == 1 ? "MX" : "R0"}]
+    $inst setLocation [expr {$x - [lindex $widths $lane] / 2 + $offset}] \
+      [expr {$y + ($lane - $lanes / 2) * $row_height}]
+    $inst setOrient R0
     $inst setPlacementStatus PLACED
-    lset cursor $lane [expr {[lindex $cursor $lane] + [$cell_master getWidth] + 2 * $site_width}]
-    incr slot
     incr cells
     dict set members $role $inst
     if {[regexp {^sg13g2_tie(lo|hi)$} $master -> level]} {

@@ -60,7 +60,11 @@ TREE      = re.compile(r"^clkbuf_")
 HOLD   = re.compile(r"^hold\d+$")
 REPAIR = re.compile(r"^(rebuffer|fanout|max_cap|load_slew|wire|split)\d+$|^(port_buffer|scan_out_buffer)_\w+$")
 
+# Spare cells for metal-only ECOs, of every kind, by name
+SPARE = re.compile(r"^spare_\w+$")
+
 TOP_LEVEL     = "top level"
+SPARES        = "spares"
 CLOCK_NETWORK = "clock network"
 
 GROUPS = (
@@ -77,6 +81,7 @@ GROUPS = (
     ("macros",          "SRAM macros"),
     ("hold",            "hold buffers"),
     ("repair",          "repair and port buffers"),
+    ("spares",          "spare cells"),
     ("physical",        "tie cells, diodes and fill"),
 )
 
@@ -300,6 +305,8 @@ def trace_clocks(inputs, instances, terms):
 
 
 def unit_of(name):
+    if SPARE.match(name):
+        return SPARES
     return name.split(".", 1)[0] if "." in name else TOP_LEVEL
 
 
@@ -350,6 +357,8 @@ def classify(rows, instances, terms, network, sinks):
             elif part == "delay":
                 raise Failure(f"clk_cfg delay cell {name} hangs on {clock}")
             groups[name] = part
+        elif SPARE.match(name):
+            groups[name] = "spares"
         elif REGISTER.match(cell):
             if name not in sinks:
                 raise Failure(f"register {name} ({cell}) has no clock from a clock port")
@@ -470,7 +479,8 @@ def build(folder):
             column = 1
         else:
             unit = unit_of(name)
-            column = 2 if groups[name].startswith("registers") else 3
+            register = groups[name].startswith("registers") or (groups[name] == "spares" and REGISTER.match(cell))
+            column = 2 if register else 3
         sums = unit_sums[unit]
         if not FILL.match(cell):
             sums[0] += 1
@@ -490,10 +500,10 @@ def build(folder):
                       node["registers"], node["register_w"], rows[name][4]))
     gates.sort(key=lambda gate: (-gate[6], gate[0]))
 
-    # Registers on full-rate clocks, by name
+    # Registers on full-rate clocks by name, the spares aside
     candidates = {}
     for name, sink in sinks.items():
-        if sink["kind"] != "register" or sink["gated"]:
+        if sink["kind"] != "register" or sink["gated"] or SPARE.match(name):
             continue
         rate, _ = lookup(activity, f"{name}.Q", "register output")
         key = (strip_register(name), sink["clock"])
@@ -519,13 +529,16 @@ def render(folder, result):
 
     clock_w = sum(groups[key][4] for key in ("trunk", "taps", "padding", "gates", "leaf", "clk_cfg", "clk_bus"))
     register_w = groups["registers_full"][4] + groups["registers_gated"][4]
-    full_count = sum(1 for sink in result["sinks"].values() if sink["kind"] == "register" and not sink["gated"])
-    gated_count = sum(1 for sink in result["sinks"].values() if sink["kind"] == "register" and sink["gated"])
+    full_count = groups["registers_full"][0]
+    gated_count = groups["registers_gated"][0]
+    spare_count, spare_w = groups["spares"][0], groups["spares"][4]
     lines.append(f"Power of {os.path.normpath(folder)}")
     lines.append(f"  total             {mw(total_w):8.3f} mW of instances, {result['report_mw']:.3f} mW reported")
     lines.append(f"  clock networks    {mw(clock_w):8.3f} mW  {share(clock_w, total_w):5.1f} %")
     lines.append(f"  registers         {mw(register_w):8.3f} mW  {share(register_w, total_w):5.1f} %"
                  f"  ({full_count} on full-rate clocks, {gated_count} gated)")
+    lines.append(f"  spare cells       {mw(spare_w):8.3f} mW  {share(spare_w, total_w):5.1f} %"
+                 f"  ({f'{spare_count} cells' if spare_count else 'none in this layout'})")
     lines.append("  clocks            " + ", ".join(
         f"{clock} {frequency / 1e6:.1f} MHz" for clock, frequency in result["frequency"].items()))
     lines.append("")
