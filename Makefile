@@ -88,15 +88,15 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 equivalence: $(EQUIV_DIR)/pass
 
 include flow/pnr.mk
-include eco/eco.mk
 
 # ===========================================================================
 # Continuous integration
 # ===========================================================================
 
-# Function, coverage and mutants run beside the layout through placement,
+# Every bench, coverage and mutants run beside the layout through placement,
 # which is held to the project's checks, proved equal to the RTL and given
-# to the early sign-off check.
+# to the early sign-off check. The pause runs are the bench of their own
+# configuration, which alone takes their figures.
 CI_JOBS      ?= 4
 PLACED       := $(PNR_RESULTS)/3_place
 SUPPLY_CHECK = openroad -python -exit -no_splash scripts/supply_check.py --lef $(PNR_LEFS)
@@ -109,12 +109,13 @@ ci:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory gate-activity-bad
 	$(MAKE) --no-print-directory power-report-bad
-	$(MAKE) --no-print-directory eco-bench
-	$(MAKE) --no-print-directory eco-cases-check
+	$(MAKE) --no-print-directory pause-bad
 
 ci-function:
 	signoff run signoff/cumin_mrx.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_function -j $(CI_JOBS)
+	signoff run signoff/cumin_mrx_pause.toml --only lock,design,bench \
+	  --out build/signoff/ci_pause -j $(CI_JOBS)
 
 ci-layout:
 	$(MAKE) --no-print-directory synth
@@ -122,6 +123,8 @@ ci-layout:
 	$(MAKE) --no-print-directory fp-check PNR_CHECK_STAGE=3_place
 	$(MAKE) --no-print-directory supply-check
 	$(MAKE) --no-print-directory check-bad
+	$(MAKE) --no-print-directory spare-report ROUTED_DEF=$(PLACED).def
+	$(MAKE) --no-print-directory placement-check-bad PLACEMENT_CHECK_ODB=$(PLACED).odb
 	$(MAKE) --no-print-directory placed-netlist
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED).v
 	$(MAKE) --no-print-directory early
@@ -142,9 +145,9 @@ early:
 # Generated cases and their decision check
 # ===========================================================================
 
-# The committed cases must be what the generator writes, and the generator's
-# check of the model's hard decisions must stop on a case whose pilot beats
-# carry the wrong antenna-2 sign.
+# The committed cases of both benches must be what their generators write,
+# and the generator's check of the model's hard decisions must stop on a
+# case whose pilot beats carry the wrong antenna-2 sign.
 .PHONY: cases-check
 cases-check:
 	rm -rf build/cases_check && mkdir -p build/cases_check
@@ -155,7 +158,13 @@ cases-check:
 	done
 	! python3 model/gen_cases.py --invert-pilot-sign amplitude --out build/cases_check/bad > build/cases_check/bad.log 2>&1
 	grep -q -F "$$(cat tests/cases/bad_decisions/expected.txt)" build/cases_check/bad.log
-	@echo "cases-check: the cases equal their generator's output; the decision check fails on the inverted pilot sign"
+	python3 model/gen_pause_cases.py --out build/cases_check/pause > build/cases_check/pause.log 2>&1 \
+	  || { tail -5 build/cases_check/pause.log; exit 1; }
+	for run in $(PAUSE_RUNS) bad_drop; do \
+	  diff -r -q --exclude expected.txt build/cases_check/pause/$$run tests/cases/$$run \
+	    || { echo "cases-check: $$run differs from its generator"; exit 1; }; \
+	done
+	@echo "cases-check: the cases equal their generators' output; the decision check fails on the inverted pilot sign"
 
 # ===========================================================================
 # Four-state reset check
@@ -233,6 +242,26 @@ bench-sim:
 	    && grep -q "^BENCH PASS" build/bench_sim/$$run.log && ! grep -q "BENCH FAIL" build/bench_sim/$$run.log \
 	    && echo "$$run: BENCH PASS" || { echo "$$run: failed, see build/bench_sim/$$run.log"; exit 1; }; \
 	done
+
+# The pause runs, and the bad input bad_drop, on which pause_tb must exit
+# nonzero with the failed read of its expected.txt.
+PAUSE_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design_pause.json'))['bench']['plusargs']))")
+
+.PHONY: pause-sim pause-bad
+pause-sim: pause-bad
+	for run in $(PAUSE_RUNS); do \
+	  $(call BENCH_SIM,build/pause_sim/files.f,pause_tb,+test=$$run +period_ns=8.680) > build/pause_sim/$$run.log 2>&1 \
+	    && grep -q "^BENCH PASS" build/pause_sim/$$run.log && ! grep -q "BENCH FAIL" build/pause_sim/$$run.log \
+	    && echo "$$run: BENCH PASS" || { echo "$$run: failed, see build/pause_sim/$$run.log"; exit 1; }; \
+	done
+
+pause-bad:
+	mkdir -p build/pause_sim
+	printf '%s\n' tb/pause_tb.sv $(RTL_FILES) $(KIT_MODELS) > build/pause_sim/files.f
+	! $(call BENCH_SIM,build/pause_sim/files.f,pause_tb,+test=bad_drop +period_ns=8.680) > build/pause_sim/bad_drop.log 2>&1
+	grep "^BENCH FAIL bad_drop" build/pause_sim/bad_drop.log | grep -q -F "$$(cat tests/cases/bad_drop/expected.txt)" \
+	  || { echo "pause-bad: no failed read in build/pause_sim/bad_drop.log"; exit 1; }
+	@echo "pause-bad: bad_drop fails with a nonzero exit"
 
 # ===========================================================================
 # Supply feed points for the static drop
@@ -333,116 +362,37 @@ power-report-bad:
 	grep -q -F "$$(cat tests/cases/bad_power/expected.txt)" $(POWER_DIR)/bad.log
 
 # ===========================================================================
-# Functional ECO of release 1.2: checks of the patched design
-# ===========================================================================
-
-# The patched model must still write the locked cases, and the pause cases
-# must be its generator's output.
-ECO_MODEL := build/eco/model
-
-.PHONY: eco-sources eco-cases-check eco-bench eco-fault-runs eco-checks
-eco-sources: eco-rtl
-	rm -rf $(ECO_MODEL) && mkdir -p $(ECO_MODEL)
-	cp model/*.py $(ECO_MODEL)
-	patch -p2 -d $(ECO_MODEL) --no-backup-if-mismatch < eco/model.patch > build/eco/model_patch.log
-
-eco-cases-check: eco-sources
-	rm -rf build/eco/cases_check && mkdir -p build/eco/cases_check
-	python3 $(ECO_MODEL)/gen_cases.py --all --out build/eco/cases_check/locked > build/eco/cases_check/locked.log 2>&1 \
-	  || { tail -5 build/eco/cases_check/locked.log; exit 1; }
-	for run in $(BENCH_RUNS); do \
-	  diff -r -q build/eco/cases_check/locked/$$run tests/cases/$$run || { echo "eco-cases-check: $$run differs"; exit 1; }; \
-	done
-	python3 eco/gen_pause_cases.py --model $(ECO_MODEL) --out build/eco/cases_check/pause > build/eco/cases_check/pause.log 2>&1 \
-	  || { tail -5 build/eco/cases_check/pause.log; exit 1; }
-	diff -r -q build/eco/cases_check/pause eco/cases --exclude README.rst
-	@echo "eco-cases-check: the patched model writes the locked cases, and the pause cases are its generator's output"
-
-# The patched design's benches: the locked bench and the pause runs
-eco-bench: eco-sources
-	signoff run signoff/cumin_mrx_eco.toml --only lock,design,bench --out build/signoff/eco_bench -j $(CI_JOBS)
-	signoff run signoff/cumin_mrx_eco_pause.toml --only lock,design,bench --out build/signoff/eco_pause_bench -j $(CI_JOBS)
-
-# The two fault cases must fail on the frozen RTL and on the frozen final
-# netlist, as they did in run 023. The runs go on past their first miss, so
-# that the missing stream-2 words and the zero words are printed.
-ECO_FROZEN_NETLIST := build/eco/frozen/cumin_mrx.v
-ECO_FAULT_RUNS     := f1_pause f2_cut
-
-$(ECO_FROZEN_NETLIST): $(PNR_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	ODB_FILE=$< NETLIST_FILE=$@ $(OPENROAD_EXE) -exit -no_splash flow/save_netlist.tcl > $(@D)/save_netlist.log 2>&1
-
-eco-fault-runs: $(ECO_FROZEN_NETLIST)
-	! eco/run_bench.sh . build/eco/fault_rtl $(ECO_FAULT_RUNS) -- +report_all > build/eco/fault_rtl.log 2>&1
-	! $(MAKE) --no-print-directory -f eco/netlist.mk NETLIST=$(ECO_FROZEN_NETLIST) WORK=build/eco/fault_netlist \
-	  RUNS="$(ECO_FAULT_RUNS)" PLUSARGS=+report_all > build/eco/fault_netlist.log 2>&1
-	for work in fault_rtl fault_netlist; do \
-	  grep -q "stream 2 0 of 320" build/eco/$$work/f1_pause.log && \
-	  grep -q "data 000000000000, expected" build/eco/$$work/f2_cut.log || { echo "eco-fault-runs: $$work does not show both faults"; exit 1; }; \
-	done
-	@echo "eco-fault-runs: f1_pause and f2_cut fail on the frozen RTL and netlist"
-
-# The project's checks of the ECO'd layout and the patched RTL, each run
-# as for the frozen layout with the ECO's folders
-ECO_SIGNOFF_DIR := build/signoff/cumin_mrx-eco
-ECO_FLOW_VARS    = PNR_DIR=$(ECO_PNR)
-
-eco-checks:
-	status=0; \
-	$(MAKE) --no-print-directory xprop RTL_DIR=$(ECO_RTL) || { echo "FAILED eco xprop"; status=1; }; \
-	$(MAKE) --no-print-directory eco-cases-check || { echo "FAILED eco-cases-check"; status=1; }; \
-	$(MAKE) --no-print-directory scan-shift $(ECO_FLOW_VARS) SCAN_DEF=$(ECO_RESULTS)/6_final.def \
-	  || { echo "FAILED eco scan-shift"; status=1; }; \
-	$(MAKE) --no-print-directory rules $(ECO_FLOW_VARS) ROUTED_DEF=$(ECO_RESULTS)/6_final.def || { echo "FAILED eco rules"; status=1; }; \
-	exit $$status
-
-# ===========================================================================
 # Whole sign-off
 # ===========================================================================
 
-# From a clean checkout: release 1.1 as frozen, synthesized and laid out to
-# GDS with its ECO sessions, its project checks and the sign-off command;
-# beside that sign-off, the functional ECO of release 1.2 on the frozen
-# database. Then the ECO's sign-off, the pause runs with their goals on the
-# ECO's netlist, the proof of the patched RTL against its synthesis, the
-# ECO's project checks, the clock and power reports of both layouts, and
-# the hand-off views from the ECO'd database. A failing
-# check does not stop the others; the target fails at the end if any did.
-# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
+# From a clean checkout: synthesis and the layout to GDS with its ECO, then
+# the project's own checks on it, the sign-off command beside the pause
+# runs with their goals, the clock and power reports and the hand-off
+# views, which take sign-off's extraction. A failing check does not stop
+# the others; the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The pause configuration runs only the checks that its goals need, so it
+# ends PARTIAL.
 SIGNOFF_JOBS  ?= $(CI_JOBS)
 SIGNOFF_FLAGS ?=
-ECO_PAUSE_CHECKS := lock,design,bench,gatesim,mutants,placement,goals
+PAUSE_CHECKS  := lock,design,bench,gatesim,mutants,placement,goals
+SIGNOFF_CHECKS := fp-check supply-check check-bad xprop cases-check scan-shift rules spare-report \
+  placement-check-bad gate-activity-bad pause-bad
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory -j 2 synth eco-synth
+	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory finish
 	status=0; \
-	for check in fp-check supply-check check-bad xprop cases-check scan-shift rules; do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PNR_CHECK_STAGE=3_place || { echo "FAILED $$check"; status=1; }; \
 	done; \
-	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > build/signoff_frozen.log 2>&1 & frozen=$$!; \
-	$(MAKE) --no-print-directory eco-layout eco-reference eco-sources || { echo "FAILED eco-layout"; status=1; }; \
-	wait $$frozen || { echo "FAILED signoff of the frozen layout"; status=1; }; \
-	grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" build/signoff_frozen.log; \
-	for check in clock-report clock-report-bad power-report eco-fault-runs; do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
-	done; \
-	signoff run signoff/cumin_mrx_eco_pause.toml --only $(ECO_PAUSE_CHECKS) --out build/signoff/cumin_mrx-eco_pause \
+	signoff run signoff/cumin_mrx_pause.toml --only $(PAUSE_CHECKS) --out build/signoff/cumin_mrx-pause \
 	  -j $(SIGNOFF_JOBS) > build/signoff_pause.log 2>&1 & pause=$$!; \
-	$(MAKE) --no-print-directory equivalence RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH) NETLIST=$(ECO_NETLIST) \
-	  > build/eco/equivalence.log 2>&1 & proof=$$!; \
-	signoff run signoff/cumin_mrx_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$pause || { echo "FAILED pause runs"; status=1; }; \
-	wait $$proof || { echo "FAILED equivalence of the patched RTL and its synthesis"; tail -3 build/eco/equivalence.log; status=1; }; \
 	grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" build/signoff_pause.log; \
 	grep -q "^SIGNOFF PARTIAL" build/signoff_pause.log || { echo "FAILED pause runs"; status=1; }; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	for check in clock-report clock-report-bad; do \
-	  $(MAKE) --no-print-directory $$check $(ECO_FLOW_VARS) || { echo "FAILED eco $$check"; status=1; }; \
+	for check in clock-report clock-report-bad power-report views; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_SIGNOFF_DIR) POWER_DIR=build/eco/power \
-	  || { echo "FAILED eco power-report"; status=1; }; \
-	$(MAKE) --no-print-directory views $(ECO_FLOW_VARS) || { echo "FAILED views"; status=1; }; \
 	exit $$status

@@ -101,6 +101,16 @@ top      = "repeat_tti_tb"
 files    = ["tb/repeat_tti_tb.sv"]
 plusargs = ["+test=repeat_tti"]
 
+# Pauses in the despread stream, cut TTIs, races with the instant a set
+# turns FULL, resets and BIST runs in a pause. Its figures and goals are
+# judged in signoff/cumin_mrx_pause.toml, where it is the design's bench.
+[[extra_bench]]
+top      = "pause_tb"
+files    = ["tb/pause_tb.sv"]
+plusargs = ["+test=pause_full", "+test=f1_pause", "+test=f2_cut", "+test=pause_mod", "+test=cut_slot",
+            "+test=race_terms", "+test=race_first", "+test=pause_core_reset", "+test=pause_cfg_reset",
+            "+test=pause_bist", "+test=bist_slot2", "+test=set_taken"]
+
 # ===========================================================================
 # Goals
 # ===========================================================================
