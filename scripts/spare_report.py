@@ -553,6 +553,7 @@ def main():
     groups = {}
     wrong_names = []
     spare_count = 0
+    resized = []
     for inst in block.getInsts():
         name = inst.getName()
         if not name.startswith("spare_"):
@@ -563,14 +564,23 @@ def main():
             wrong_names.append(f"{name} has no known group and role")
             continue
         group, role = match.group(1), match.group(3)
-        if inst.getMaster().getName() != roles[role][1]:
-            wrong_names.append(f"{name} is {inst.getMaster().getName()}, not {roles[role][1]}")
+        # Timing repair may resize a spare flip-flop, which is not dont_touch
+        master = inst.getMaster().getName()
+        if roles[role][0] == "flop":
+            same = master.rsplit("_", 1)[0] == roles[role][1].rsplit("_", 1)[0]
+        else:
+            same = master == roles[role][1]
+        if not same:
+            wrong_names.append(f"{name} is {master}, not {roles[role][1]}")
+        elif master != roles[role][1]:
+            resized.append(f"{name} {master}")
         if not inst.isPlaced():
             wrong_names.append(f"{name} not placed")
         groups.setdefault(group, {})[role] = inst
     if spare_count == 0:
         stop("spare cells", f"no instance named spare_* in {args.def_file}")
-    checked("spare names", wrong_names, f"{spare_count} cells in {len(groups)} groups, each with its role's master")
+    checked("spare names", wrong_names, f"{spare_count} cells in {len(groups)} groups, each with its role's master"
+            + (f"; flip-flops resized by timing repair: {', '.join(resized)}" if resized else ""))
 
     def group_of(inst):
         match = SPARE_NAME.match(inst.getName())
