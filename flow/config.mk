@@ -187,6 +187,12 @@ export CTS_TAP_SINKS          = 200
 export CTS_TAP_GATES          = 8
 export CTS_TAP_SPACING        = 600
 export CTS_GATE_PATTERN       = sg13g2_*lgcp_*
+
+# A clock gate of at most CLOCK_GATE_SPLIT_SINKS registers spread over more
+# than CLOCK_GATE_SPAN (width plus height, um) is copied, one copy for each
+# CLOCK_GATE_SPAN of spread, ahead of the trunks (gate_split.tcl).
+export CLOCK_GATE_SPAN        = 500
+export CLOCK_GATE_SPLIT_SINKS = 48
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LAYOUT_DIR)sram_clocks.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)cts.tcl

@@ -154,7 +154,7 @@ check-bad: $(PNR_DIR)/settings.env
 # Clock tree, routing and finish
 # =============================================================================
 
-$(eval $(call pnr_stage_hooks,4_1_cts,$(PNR_FLOW)/sram_clocks.tcl $(PNR_FLOW)/clock_trunk.tcl $(PNR_FLOW)/cts.tcl $(PNR_FLOW)/clock_balance.tcl))
+$(eval $(call pnr_stage_hooks,4_1_cts,$(PNR_FLOW)/gate_split.tcl $(PNR_FLOW)/sram_clocks.tcl $(PNR_FLOW)/clock_trunk.tcl $(PNR_FLOW)/cts.tcl $(PNR_FLOW)/clock_balance.tcl))
 $(eval $(call pnr_stage_hooks,5_1_grt,$(PNR_FLOW)/global_route.tcl $(PNR_FLOW)/route.tcl $(PNR_FLOW)/clock_balance.tcl $(PNR_ROOT)/tools/trunk_layers.tcl))
 
 PNR_CORNER_LIBS = \

@@ -31,6 +31,7 @@ utl::info FLW 950 "[llength $::sram_clock_pins] SRAM clock pins taken off the tr
 # Designed trunks
 # =============================================================================
 
+source $::env(LAYOUT_DIR)gate_split.tcl
 source $::env(LAYOUT_DIR)clock_trunk.tcl
 
 # The tree builder works below the taps only. Nets behind clock gates get a
