@@ -33,3 +33,6 @@ FOUR_STATE = $(SIMULATOR) sim -DFUNCTIONAL --seed 1 -f $(1) --top $(2) $(3)
 
 # the testbench in the simulator: FILE_LIST TOP PLUSARGS; exits nonzero on an error
 BENCH_SIM = $(SIMULATOR) sim -DFUNCTIONAL -f $(1) --top $(2) $(3)
+
+# Lines of the router's own that a report copied from its log leaves out
+ROUTER_LOG_HEADER := generated-by
