@@ -274,7 +274,7 @@ $(CLOCK_REPORT): $(PNR_RESULTS)/6_final.odb $(PNR_FLOW)/clock_report.tcl
 	  SRAM_MASTER=$(VIEWS_SRAM) CTS_GATE_PATTERN='sg13g2_*lgcp_*' \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS) $(PNR_FLOW)/clock_report.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
-	grep -v -E '^(\[INFO|read |generated-by|wrote )' $@.log > $@
+	grep -v -E '^(\[INFO|read |$(ROUTER_LOG_HEADER)|wrote )' $@.log > $@
 
 CLOCK_SKEW_CHECK = awk -v goal=$(1) '/^== / {clock = $$2} \
   clock == "clk_core" && /^leaf registers/ {found = 1; spread = $$NF} \
