@@ -314,8 +314,9 @@ VIEWS_LAYOUT  := $(addprefix $(VIEWS_DIR)/cumin_mrx,.gds .def)
 VIEWS_NETLIST := $(addprefix $(VIEWS_DIR)/cumin_mrx,.v _physical.v)
 VIEWS_SDC     := $(addprefix $(VIEWS_DIR)/cumin_mrx,_func.sdc _shift.sdc)
 VIEWS_RULES   := $(foreach rule,trunk padding reserved,$(VIEWS_DIR)/cumin_mrx_rule_$(rule).txt)
+VIEWS_SPARES  := $(VIEWS_DIR)/cumin_mrx_spares.csv
 VIEWS_FILES   := $(VIEWS_DIR)/cumin_mrx.odb $(VIEWS_LAYOUT) $(VIEWS_NETLIST) $(VIEWS_SDC) $(VIEWS_DIR)/cumin_mrx.lef \
-                 $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_RULES)
+                 $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_RULES) $(VIEWS_SPARES)
 VIEWS_CHECKS  := $(VIEWS_WORK)/abstract_check.txt $(VIEWS_WORK)/timing_model_check.txt $(VIEWS_WORK)/port_check.txt
 
 .PHONY: views
@@ -381,6 +382,16 @@ $(VIEWS_DIR)/cumin_mrx_rule_%.txt: $(PNR_RESULTS)/6_final.def $(PNR_DIR)/setting
 	$(PNR_CHECK_ENV) && openroad -python -exit -no_splash $(PNR_ROOT)/scripts/$(VIEWS_RULE_$*) \
 	  --def $< --lef $(PNR_LEFS) > $@.new 2>&1 || { grep -E "^(FAIL|VERDICT)" $@.new; exit 1; }
 	grep -q "^VERDICT PASS" $@.new
+	mv $@.new $@
+
+# Spare cells
+# Every spare instance with its type, place, region, and for a flip-flop
+# its clock and chain, written by the spare report, which must pass
+$(VIEWS_SPARES): $(PNR_RESULTS)/6_final.def $(PNR_DIR)/settings.env $(PNR_ROOT)/scripts/spare_report.py
+	mkdir -p $(@D) $(VIEWS_WORK)
+	$(PNR_CHECK_ENV) && openroad -python -exit -no_splash $(PNR_ROOT)/scripts/spare_report.py --lef $(PNR_LEFS) \
+	  --def $< --list $@.new --chains $(PNR_DIR)/reports/ihp-sg13g2/cumin_mrx/base/scan_chains.txt \
+	  > $(VIEWS_WORK)/spare_report.txt 2>&1 || { grep -E "^(FAIL|VERDICT)" $(VIEWS_WORK)/spare_report.txt; exit 1; }
 	mv $@.new $@
 
 # LEF abstract
