@@ -246,6 +246,14 @@ eco: route $(PNR_DIR)/settings.env $(PNR_DIR)/stamps/6_1_fill
 
 include $(PNR_FLOW)/placement_check.mk
 
+# Nets across the edge of each channel piece at global route
+.PHONY: channel-nets
+channel-nets: $(PNR_DIR)/settings.env
+	$(PNR_CHECK_ENV) && ODB_FILE=$(PNR_RESULTS)/5_1_grt.odb \
+	  $(OPENROAD_EXE) -exit -no_splash $(PNR_FLOW)/channel_nets.tcl > $(PNR_DIR)/channel_nets.txt 2>&1 \
+	  || { tail -5 $(PNR_DIR)/channel_nets.txt; exit 1; }
+	grep "^FIGURE" $(PNR_DIR)/channel_nets.txt
+
 # The sign-off configuration reads the final DEF and GDS where the flow
 # writes them, and the synthesized netlist from synth/ below PNR_DIR.
 finish: eco
