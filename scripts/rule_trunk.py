@@ -34,8 +34,12 @@ def is_leaf_inverter(inst):
     return False
 
 
-def segment_lengths(wire):
-    """Wire length per layer of one routed net, vias left out."""
+def segment_lengths(wire, jogs):
+    """Wire length per layer of one routed net, vias left out.
+
+    A segment below Metal4 that is shorter than its layer's minimum width
+    joins two vias of one stack down to a pin, and lies within their pads,
+    so it is counted in jogs instead of as length."""
     lengths = {}
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
@@ -56,7 +60,10 @@ def segment_lengths(wire):
                 x, y, _ = decoder.getPoint_ext()
             if point is not None and layer is not None:
                 length = abs(x - point[0]) + abs(y - point[1])
-                lengths[layer.getName()] = lengths.get(layer.getName(), 0) + length
+                if layer.getName() not in TRUNK_LAYERS and 0 < length < layer.getWidth():
+                    jogs.append((layer.getName(), length))
+                else:
+                    lengths[layer.getName()] = lengths.get(layer.getName(), 0) + length
             point = (x, y)
         elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
             via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
@@ -120,17 +127,21 @@ def main():
         lengths = {}
         unrouted = 0
         offenders = []
+        jogged = []
         for net in nets:
             wire = net.getWire()
             if wire is None:
                 unrouted += 1
                 continue
             off = 0
-            for layer, length in segment_lengths(wire).items():
+            jogs = []
+            for layer, length in segment_lengths(wire, jogs).items():
                 lengths[layer] = lengths.get(layer, 0) + length
                 off += length if layer not in TRUNK_LAYERS else 0
             if off:
                 offenders.append((off, net.getName()))
+            for layer, length in jogs:
+                jogged.append(f"{net.getName()} {layer} {length / dbu:.3f} um")
         on_trunk = sum(v for k, v in lengths.items() if k in TRUNK_LAYERS) / dbu
         elsewhere = sum(v for k, v in lengths.items() if k not in TRUNK_LAYERS) / dbu
         total_trunk += on_trunk
@@ -142,6 +153,9 @@ def main():
               f"{on_trunk:.1f} um on Metal4/Metal5, {elsewhere:.1f} um elsewhere ({detail or 'no wires'})")
         for off, name in sorted(offenders, reverse=True)[:5]:
             print(f"      {name}: {off / dbu:.2f} um off Metal4/Metal5")
+        if jogged:
+            print(f"      {len(jogged)} via-stack jogs below Metal4, each shorter than its layer's minimum "
+                  f"width, counted with the vias: {'; '.join(jogged[:5])}")
 
     share = total_trunk / (total_trunk + total_other) if total_trunk + total_other > 0 else 0.0
     print(f"FIGURE trunk_on_metal4_metal5 {100 * share:.2f} %")
