@@ -76,6 +76,10 @@ export FASTROUTE_TCL       = $(LAYOUT_DIR)fastroute.tcl
 # Pins
 # =============================================================================
 
+# Released pins stay where release 1.1 placed them (release 1.2 kept them).
+# pin_places.csv is written by scripts/pin_table.py from that final DEF.
+# Left empty, pins.tcl places the pins by group and edge.
+export PIN_PLACES           = $(LAYOUT_DIR)pin_places.csv
 export IO_CONSTRAINTS       = $(LAYOUT_DIR)pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)pins.tcl
 export SIDE_PIN_LAYER       = Metal3

@@ -41,6 +41,53 @@ dict for {clock x} $clock_x {
 }
 
 # =============================================================================
+# Fixed places
+# =============================================================================
+
+# A layout of released pins takes every pin from PIN_PLACES, so that the
+# chip's wiring to the block stays where it is, and checks each shape.
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) != ""} {
+  set table [open $::env(PIN_PLACES)]
+  set places {}
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || $line == ""} {
+      continue
+    }
+    lassign [split $line ,] name layer x y width height
+    if {[$block findBTerm $name] == "NULL"} {
+      utl::error FLW 905 "pin table names $name, which the netlist lacks"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary
+    lappend places [list $name $layer $x $y $width $height]
+  }
+  close $table
+
+  set moved 0
+  foreach place $places {
+    lassign $place name layer x y width height
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {abs($cx - $x) > 0.001 || abs($cy - $y) > 0.001 || [[$box getTechLayer] getName] != $layer} {
+      utl::warn FLW 906 "$name at ($cx, $cy) on [[$box getTechLayer] getName], table ($x, $y) on $layer"
+      incr moved
+    }
+  }
+  set unplaced 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -index 0 -exact $places [$bterm getName]] < 0} {
+      incr unplaced
+    }
+  }
+  if {$moved > 0 || $unplaced > 0} {
+    utl::error FLW 907 "$moved pins off their table places, $unplaced signal pins not in the table"
+  }
+  utl::info FLW 908 "[llength $places] pins placed from $::env(PIN_PLACES)"
+  return
+}
+
+# =============================================================================
 # Edges
 # =============================================================================
 

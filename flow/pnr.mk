@@ -65,10 +65,10 @@ $(PNR_DIR)/stamps/$(1): $(2)
 PNR_STAMPS += $(PNR_DIR)/stamps/$(1)
 endef
 PNR_FLOW := $(PNR_ROOT)/flow
-$(eval $(call pnr_stage_hooks,2_1_floorplan,$(PNR_CONFIG) $(PNR_DIR)/settings.env $(PNR_FLOW)/scan_swap.tcl $(PNR_FLOW)/pins.tcl $(PNR_FLOW)/tracks.tcl $(PNR_FLOW)/fastroute.tcl))
+$(eval $(call pnr_stage_hooks,2_1_floorplan,$(PNR_CONFIG) $(PNR_DIR)/settings.env $(PNR_FLOW)/scan_swap.tcl $(PNR_FLOW)/pins.tcl $(PNR_FLOW)/pin_places.csv $(PNR_FLOW)/tracks.tcl $(PNR_FLOW)/fastroute.tcl))
 $(eval $(call pnr_stage_hooks,2_2_floorplan_macro,$(PNR_FLOW)/floorplan.tcl))
 $(eval $(call pnr_stage_hooks,2_4_floorplan_pdn,$(PNR_FLOW)/pdn.tcl $(PNR_FLOW)/rail_stacks.tcl))
-$(eval $(call pnr_stage_hooks,3_2_place_iop,$(PNR_FLOW)/pins.tcl))
+$(eval $(call pnr_stage_hooks,3_2_place_iop,$(PNR_FLOW)/pins.tcl $(PNR_FLOW)/pin_places.csv))
 $(eval $(call pnr_stage_hooks,3_3_place_gp,$(PNR_FLOW)/padding.tcl $(PNR_FLOW)/placement_holds.tcl $(PNR_FLOW)/scan_stitch.tcl $(PNR_FLOW)/spares.tcl $(PNR_FLOW)/port_buffers.tcl))
 
 # Reserved-track report on the grid alone
