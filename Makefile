@@ -123,6 +123,7 @@ ci-layout:
 	$(MAKE) --no-print-directory fp-check PNR_CHECK_STAGE=3_place
 	$(MAKE) --no-print-directory supply-check
 	$(MAKE) --no-print-directory check-bad
+	$(MAKE) --no-print-directory pin-places-bad
 	$(MAKE) --no-print-directory spare-report ROUTED_DEF=$(PLACED).def
 	$(MAKE) --no-print-directory placement-check-bad PLACEMENT_CHECK_ODB=$(PLACED).odb
 	$(MAKE) --no-print-directory placed-netlist
@@ -376,8 +377,8 @@ power-report-bad:
 SIGNOFF_JOBS  ?= $(CI_JOBS)
 SIGNOFF_FLAGS ?=
 PAUSE_CHECKS  := lock,design,bench,gatesim,mutants,placement,goals
-SIGNOFF_CHECKS := fp-check supply-check check-bad xprop cases-check scan-shift rules spare-report \
-  placement-check-bad gate-activity-bad pause-bad
+SIGNOFF_CHECKS := fp-check supply-check check-bad pin-places-bad xprop cases-check scan-shift rules \
+  spare-report placement-check-bad gate-activity-bad pause-bad
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth

@@ -33,7 +33,7 @@ PNR_SAVE_DEF = ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def
 
 PNR_CHECK_ENV = set -a && . $(PNR_DIR)/settings.env && set +a
 
-.PHONY: floorplan place place-repair place-report fp-check grid-check place-image check-bad FORCE
+.PHONY: floorplan place place-repair place-report fp-check grid-check place-image check-bad pin-places-bad FORCE
 
 # The netlist and constraints are copied in when their content changes, also
 # when another netlist with an older date is given. The netlist is built
@@ -149,6 +149,23 @@ check-bad: $(PNR_DIR)/settings.env
 	  > $(PNR_DIR)/bad_scan.log 2>&1
 	while read -r line; do grep -q -F "$$line" $(PNR_DIR)/bad_scan.log || \
 	  { echo "bad_scan: no '$$line'"; exit 1; }; done < $(PNR_BAD_SCAN)/expected.txt
+
+# The pin table with one pin moved off the die edge and another left out
+# must stop the pin step, which must name both counts.
+PNR_BAD_PINS := $(PNR_DIR)/bad_pins
+
+pin-places-bad: $(PNR_DIR)/settings.env
+	mkdir -p $(PNR_BAD_PINS)
+	awk -F, '/^#/ { print; next } !dropped && /^ds_/ { dropped = 1; next } \
+	  !moved && /^bus_in_/ { $$3 = 5.000; moved = 1 } { print }' OFS=, $(PNR_FLOW)/pin_places.csv \
+	  > $(PNR_BAD_PINS)/pin_places.csv
+	printf '%s\n' "read_db $(PNR_RESULTS)/3_1_place_gp_skip_io.odb" "source $(PNR_FLOW)/pins.tcl" \
+	  > $(PNR_BAD_PINS)/session.tcl
+	$(PNR_CHECK_ENV) && ! PIN_PLACES=$(PNR_BAD_PINS)/pin_places.csv \
+	  $(OPENROAD_EXE) -exit -no_splash $(PNR_BAD_PINS)/session.tcl > $(PNR_BAD_PINS)/session.log 2>&1
+	grep -q "FLW-0907\] 1 pins off their table places, 1 signal pins not in the table" $(PNR_BAD_PINS)/session.log \
+	  || { tail -5 $(PNR_BAD_PINS)/session.log; exit 1; }
+	@echo "pin-places-bad: one moved and one missing pin stop the pin step"
 
 # =============================================================================
 # Clock tree, routing and finish
