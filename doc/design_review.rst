@@ -701,3 +701,162 @@ the cases and their outcome.
   Back-pressure during the hold is covered by the review's runs only.
 * The model has no timing, so a race run judges each TTI as sent or
   dropped whole and does not check the cycle of the boundary.
+
+6. Spare cells of release 1.3
+=============================
+
+Release 1.3 lays the block out again with the pause fix of section 5 in
+the RTL and with groups of spare cells, so that a later fix can be made in
+Metal1 to Metal5 and their vias alone (*Cumin-MRX specification*, section
+8.6). The plan of the spares was reviewed before the flow was written, by
+a reviewer who had no part in it and read the requirements, the plan and
+release 1.2's specification, flow hooks, project checks and run records.
+
+6.1 Findings
+------------
+
+Three findings changed the plan. They are listed in the next table with
+the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare ``sg13g2_sdfrbp_1`` has no separate scan output, so a chain
+       runs through its Q. With Q left open the stitcher connects the next
+       scan input to no net, with the clock tied the chain's clock trace
+       stops, and with the scan enable tied the floorplan check's scan
+       flip-flop item fails. Connected correctly, the spare flip-flops
+       would fail a rule of "inputs tied, outputs open" in every run.
+     - serious
+     - A connection rule stated per kind. Gates and buffers have their
+       inputs tied and their output without a net. Flip-flops have D
+       tied, the clock from an ungated leaf, the scan enable from the
+       ``scan_en`` tree, Q loaded only by the chain, and the reset of
+       their domain. The spare report checks exactly that.
+     - The spare report on the routed layout, ``make spare-report-bad``
+       (a tied scan enable and a loaded gate output, both named), and the
+       floorplan check's chain trace at placement
+   * - S2
+     - The middle of channel 1's west piece lies about 400 um from the
+       west region and 900 um from the north band, so the 150 um spread
+       can't be met from the regions. A plan that lets the channels take
+       spares only where the congestion map leaves room could add nets
+       across channel 2's cut of 404 tracks, where a power trial of
+       release 1.1 failed global routing.
+     - medium
+     - A fixed row of four groups in each channel piece, between the
+       pin-register rows, with clocks from the channel's own leaf nets
+       and chain stops beside the channel's flip-flops, judged by a
+       global-route trial against release 1.2's overflow. The column gap
+       takes no spares and is left out of the coverage figure.
+     - The global-route trial and the coverage figure of the spare report
+       on its layout
+   * - S3
+     - The timing ECO's placement check only warns, because the router's
+       antenna diodes sit in padding sites: the detailed-route step never
+       sources the padding script. Made fatal as it stands, the check
+       would stop every run and every later ECO on release 1.3's
+       database, with no new cell.
+     - serious
+     - The detailed-route step sources the padding script, so its diodes
+       are legalized with the padding. Every placement fault then stops
+       the ECO stage, and the padding rule report counts a diode in a
+       padding site.
+     - ``make placement-check-bad`` (one cell moved into a padded
+       neighbour's padding site stops the check, which names it), and the
+       ECO sessions of each layout
+
+Lesser notes were taken into the plan as well. A metal-only ECO can add no
+antenna diode, so each group holds two. Spare flip-flops on clk_core alone
+would leave a fix to a clk_cfg register without a clock sink, so the
+groups next to the register block hold clk_cfg flip-flops too.
+
+6.2 Findings of the trials
+--------------------------
+
+The trial layouts of run 025 and the first clean run of release 1.3 (run
+026) showed five faults of the first flow, each fixed before the release
+layout. Each is listed with its case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S4
+     - Each group's cells were laid out eastward from its site, so the
+       groups' centres drifted up to 28 um east, and a site of the east
+       region lay 160.1 um from a complete group.
+     - medium
+     - The cells share five rows, each centred on the site.
+     - ``spare reach`` of the spare report on each layout
+   * - S5
+     - With four groups in each channel piece, legalization between the
+       pin-register rows moved their centres up to 18 um along the
+       channel, and a site of channel 2's west piece lay 150.7 um from a
+       group.
+     - medium
+     - Five groups in each channel piece.
+     - ``spare reach``
+   * - S6
+     - The solver's result gate drives 22 registers over 1,136 x 472 um.
+       The sparse tree below it had up to eight levels, and with the spare
+       flip-flops the taps fell so that its leaves came 0.25 ns after the
+       others: a clk_core leaf spread of 0.368 and 0.396 ns in two trials.
+     - serious
+     - A clock gate of 48 registers or fewer spread over more than 500 um
+       is copied ahead of the trunks, one copy for each 500 um, each amid
+       its cluster (*Cumin-MRX specification*, section 8.3).
+     - ``make clock-report`` on each layout, and ``equiv`` of the sign-off
+       command, which proves the copies as enables
+   * - S7
+     - The pin placer orders each group's pins by the placement, so a new
+       layout moved 578 of the 591 pins within their edges, by up to
+       1,074 um, and the chip's wiring to the block would change. Found by
+       comparing run 026's abstract with release 1.2's.
+     - serious
+     - Every signal pin is placed from a table of release 1.2's places,
+       and the pin step stops on a pin off its place or missing from the
+       table (*Cumin-MRX specification*, section 8.2).
+     - ``make pin-places-bad``, and the table written again from the
+       release layout's DEF, equal to the committed one
+   * - S8
+     - The trunk rule failed on a Metal3 segment of 0.015 um between the
+       offset Via2 and Via3 of a stack down to a leaf driver's pin, which
+       carries no length.
+     - minor
+     - A segment below Metal4 shorter than its layer's minimum width is
+       counted with the vias and named in the report.
+     - ``make rules`` on run 026's layout, and ``make rules-bad``
+
+6.3 Weaknesses
+--------------
+
+* The spare report reads the DEF, which holds no dont_touch, so gates,
+  buffers and tie nets are checked by their connections. The flow sets
+  dont_touch in the database, and the report's counts show that every
+  spare was kept.
+* A group's distance is taken to the centre of its cells' box. Its cells
+  lie within 51 um of that centre (run 027), so a fix can need a longer wire than
+  the coverage figure gives.
+* The spare flip-flops take the reset of the nearest register of their
+  clock and are not gated, so they draw clock power like any free
+  register. Timing repair may resize them.
+* Only the six groups nearest the clk_cfg registers hold clk_cfg
+  flip-flops, so a clk_cfg fix far from the register block needs a longer
+  wire to its spare.
+* The clk_core leaf spread still depends on how the taps fall. The
+  padding cannot help a branch whose own leaves spread over more than the
+  padding step, and the spread moved from 0.237 to 0.396 ns between trial
+  layouts of one floorplan before the gate copies.

@@ -6,7 +6,198 @@
 Cumin-MRX release notes
 =========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 of ``cumin_mrx`` is a new layout of the block for the next
+tape-out of the base layers. Its function is release 1.2's, now in the
+RTL of record: a buffer set turns FULL at its TTI's slot-2 terms or at the
+next ``ds_tti_first``, and ``re_ready`` is held through a cut TTI's
+closing solve (*Cumin-MRX interface*, sections 4.3, 4.6 and 7.6). The
+layout holds 111 groups of spare cells, so that a later fix can be made in
+Metal1 to Metal5 and their vias alone (*Cumin-MRX specification*, section
+8.6). Floorplan, outline, pins, macro placement, power grid and clock
+trunks are release 1.2's, and the flow builds everything else from the
+RTL. The release is the layout of run 027, built from a clean checkout of
+commit 1321ac3 by ``make signoff``. Its changes from release 1.2 are
+listed below.
+
+====================  ==========================================================
+Item                  Change
+====================  ==========================================================
+RTL, model            release 1.2's patches applied to ``rtl/`` and ``model/``;
+                      no other change
+Testbench             the locked bench unchanged; ``tb/pause_tb.sv`` with its
+                      twelve runs, its cases in ``tests/cases`` and its
+                      generator in ``model/``; it now ends with a non-zero
+                      exit after a failed check, and it is an extra bench of
+                      the block's configuration
+Sign-off              ``signoff/cumin_mrx.toml`` for the block;
+                      ``signoff/cumin_mrx_pause.toml`` for the pause runs and
+                      their goals; the ECO configurations of release 1.2 are
+                      removed
+Spare cells           111 groups after global placement, on a staggered
+                      lattice in the side regions and the north band and five
+                      groups in each channel piece; 2,016 cells, of them 234
+                      scan flip-flops on the chains
+Pins                  every signal pin placed from a table of release 1.2's
+                      places (``flow/pin_places.csv``); the pin step stops on
+                      a pin off its place
+Clock tree            nine clock gates with few, widely spread registers get
+                      twelve copies ahead of the trunks
+ECO stage             every placement fault stops it; the router's diodes are
+                      legalized with the padding, and the padding rule report
+                      counts a diode in a padding site
+Project checks        the spare report and its bad case, the placement check's
+                      bad case, the pause bench's bad case
+Views                 the list of spare instances (``cumin_mrx_spares.csv``)
+Documents             specification 2.1, 8.3, 8.6, 9 and 10, design review
+                      section 6, integration notes
+====================  ==========================================================
+
+Release 1.2 stays buildable at commit d30ce40, release 1.1 at commit
+d43714a and release 1.0 at commit bf1d7d9.
+
+2. Figures
+==========
+
+The next table compares release 1.3 (run 027) with release 1.2 (run 024).
+Each figure that moved is given with its cause below the table.
+
+.. list-table:: Sign-off figures of releases 1.2 and 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 024)
+     - Release 1.3 (run 027)
+   * - Synthesized cells, registers
+     - 71,707, 11,912 (the ECO's netlist)
+     - 70,895, 11,912
+   * - Placed cells, of them spare cells
+     - 85,444, none
+     - 86,515, 2,016 in 111 groups (2.33%)
+   * - Cell area (mm2)
+     - 1.503
+     - 1.527
+   * - Worst setup, slow, func / shift (ns)
+     - 0.336 / 2.817
+     - 0.287 / 0.327
+   * - Worst hold, fast, func / shift (ns)
+     - 0.087 / 0.087
+     - 0.088 / 0.088
+   * - clk_core leaf spread, slow, extracted (ns)
+     - 0.346
+     - 0.278
+   * - clk_core latency / sign-off skew (ns)
+     - 1.74 / 0.33
+     - 1.72 / 0.26
+   * - Workload power, typical corner (mW)
+     - 34.17
+     - 36.80, of it 1.14 in the spare cells
+   * - Global-route overflow (tracks)
+     - 6,304 (release 1.1's layout)
+     - 6,889
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - Static IR drop, worst rail
+     - 0.26% (3.1 mV)
+     - 0.24% (2.9 mV)
+   * - Die area (um2), pins
+     - 4,212,776, release 1.1's
+     - 4,212,776, release 1.1's
+
+* Synthesis of the RTL of record gives 812 cells fewer than release 1.2's
+  ECO netlist, which was release 1.1's synthesis with the patched cones.
+  The canceller came out 848 cells smaller with no change to its RTL.
+* The spare cells add 2,016 placed cells and 0.023 mm2 of cell area.
+* The worst func setup path now runs from the symbol buffer's read
+  registers of ``u_sram_a3`` to ``u_mbist.mbist_fail``, against a
+  canceller path in release 1.2, and has 0.049 ns less margin in the new
+  placement.
+* Shift setup is set by ``scan_en`` to the falling-edge SRAM input
+  registers, which capture half a shift period after the launch. The
+  ``scan_en`` tree also reaches the 234 spare flip-flops, and its repair
+  buffers form a chain of 32 stages to that register in this layout, so
+  the margin falls from 2.817 to 0.327 ns.
+* Power rises by 2.6 mW. The spare cells draw 1.14 mW, mostly their
+  flip-flops' clock pins, and the clock leaves that serve only them
+  0.68 mW more. The rest comes with the new clock tree (13.9 against
+  11.7 mW in the clock network).
+* The leaf spread falls to 0.278 ns. The copies of nine widely spread
+  clock gates took away the late branch that set the spread in the trials
+  (run 025).
+* The overflow rises by 585 tracks, within the spread of about 600
+  between layouts of one floorplan. With release 1.1's pins fixed, the
+  port registers follow the pins instead of the pins following the
+  placement (run 025, trial 5). The channel groups add a few nets at the
+  edge of each channel piece (``make channel-nets``).
+
+3. Runs
+=======
+
+Release 1.3 rests on the runs below.
+
+=========  ======================================================================
+Run        Use
+=========  ======================================================================
+027        clean-checkout ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+           of commit 1321ac3: layout, project checks, sign-off, pause runs,
+           clock and power reports, views
+027        ``signoff run --release`` on the same database at the release
+           commit
+026        the same run at commit 19c1411, with the layout of trial 4 of run
+           025: ``SIGNOFF PASS``, but the trunk rule failed on a via-stack
+           jog of 0.015 um, and the pins had moved within their edges
+025        five trial layouts of the spare groups, the gate copies and the
+           fixed pins
+=========  ======================================================================
+
+4. Checks skipped, waived or unmet
+==================================
+
+The items of release 1.1 (section 7.3) hold for release 1.3, with the
+changes below. Release 1.2's items on its ECO configuration no longer
+apply.
+
+========================================  ==================================================================
+Item                                      Status and reason
+========================================  ==================================================================
+Pause runs                                judged in a second configuration, since the sign-off command
+                                          takes figures and netlist runs from the design's bench alone;
+                                          its figures are held as goals there, and its result is
+                                          PARTIAL by construction
+Spare report, dont_touch                  the DEF holds no dont_touch, so gates, buffers and tie nets are
+                                          checked by their connections; the flow sets dont_touch in the
+                                          database
+``mutants``                               28 of 30 and 20 of 20 with every bench; ``unformed`` and
+                                          ``low_pass_q`` survive as in release 1.1; in the pause
+                                          configuration 95 and 110 survive as in release 1.2, argued in
+                                          the testbench notes
+========================================  ==================================================================
+
+5. Known weaknesses
+===================
+
+The weaknesses of release 1.2 (section 6.4) hold, except that the pause
+bench now ends with a non-zero exit after a failed check and that no ECO
+netlist or rerouted net remains. The changes are listed below.
+
+* The clk_core leaf spread depends on how the taps fall: between trial
+  layouts of one floorplan it moved from 0.237 to 0.396 ns before the
+  gate copies, and from 0.278 to 0.335 ns with them (run 025).
+* The ``scan_en`` tree reaches the far falling-edge SRAM input registers
+  through 32 repair buffers, and shift setup has 0.327 ns.
+* The overflow, 6,889 tracks, lies 15 tracks under release 1.2's figure
+  plus the spread between layouts.
+* A spare group's distance is taken to the centre of its cells, which lie
+  within 51 um of it. Only six groups near the register block hold
+  clk_cfg flip-flops.
+* The spare flip-flops draw clock power as free registers, and timing
+  repair may resize them (four were upsized). A clk_cfg register can lie
+  176 um from the nearest clk_cfg spare.
+
+6. Release 1.2
 ==============
 
 Release 1.2 of ``cumin_mrx`` changes one behaviour of release 1.1 as a
@@ -47,8 +238,8 @@ in the make recipe of the fault runs and in the recorded figures. The
 frozen design, release 1.1, stays buildable at commit d43714a, and
 release 1.0 at commit bf1d7d9.
 
-2. Figures
-==========
+6.1 Figures
+-----------
 
 The next table compares the ECO'd layout (run 024) with the frozen layout
 of release 1.1 (run 022).
@@ -97,8 +288,8 @@ of release 1.1 (run 022).
      - 0.26% (3.1 mV)
      - 0.26% (3.1 mV)
 
-3. Runs
-=======
+6.2 Runs
+--------
 
 Release 1.2 rests on the runs below.
 
@@ -115,10 +306,10 @@ Run        Use
            1.1's RTL and final netlist
 =========  ======================================================================
 
-4. Checks skipped, waived or unmet
-==================================
+6.3 Checks skipped, waived or unmet
+-----------------------------------
 
-The items of release 1.1 (section 6.3) hold for the ECO'd layout, with the
+The items of release 1.1 (section 7.3) hold for the ECO'd layout, with the
 changes below.
 
 ========================================  ==================================================================
@@ -141,12 +332,12 @@ Pause runs                                judged in a second configuration, sinc
                                           110 survive, argued in ``eco/README.rst``
 ========================================  ==================================================================
 
-5. Known weaknesses
-===================
+6.4 Known weaknesses
+--------------------
 
-The weaknesses of release 1.1 (section 6.4) hold, with the changes below.
+The weaknesses of release 1.1 (section 7.4) hold, with the changes below.
 
-* The first-beat weakness of release 1.0 (section 7.4) is removed for
+* The first-beat weakness of release 1.0 (section 8.4) is removed for
   TTIs received in full. A first re-encoded beat of a TTI that an early
   ``ds_tti_first`` cuts short is still dropped with its TTI when it is
   handed over within about 12 cycles of that ``ds_tti_first``
@@ -163,7 +354,7 @@ The weaknesses of release 1.1 (section 6.4) hold, with the changes below.
   codes, and every run keeps ``so_ready`` high. The testbench reads
   failures from its printed lines, and its exit status stays 0.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 of ``cumin_mrx`` recovers workload power with the function,
@@ -191,7 +382,7 @@ Documents             specification, design review (section 4), testbench notes,
                       integration notes and these notes
 ====================  ==========================================================
 
-6.1 Figures
+7.1 Figures
 -----------
 
 The next table compares the sign-off figures of release 1.1 (run 022) with
@@ -237,7 +428,7 @@ those of release 1.0 (run 017).
      - 0.26% (3.1 mV)
      - 0.26% (3.1 mV)
 
-6.2 Runs
+7.2 Runs
 --------
 
 Release 1.1 rests on the runs below.
@@ -255,10 +446,10 @@ Run        Use
 019        power baseline of release 1.0 by group and unit
 =========  ======================================================================
 
-6.3 Checks skipped, waived or unmet
+7.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.0 (section 7.3) hold for release 1.1 with the
+The items of release 1.0 (section 8.3) hold for release 1.1 with the
 changes below.
 
 ========================================  ==================================================================
@@ -278,10 +469,10 @@ Clock-gate activity bench                 an extra bench, so it counts for cover
                                           not at a release; its tables record the RTL's own gating
 ========================================  ==================================================================
 
-6.4 Known weaknesses
+7.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.0 (section 7.4) hold, but for the clock
+The weaknesses of release 1.0 (section 8.4) hold, but for the clock
 padding's cost, and the ones below are added.
 
 * The clk_core leaf spread meets its goal by 4 ps. The padding is set on
@@ -298,10 +489,10 @@ padding's cost, and the ones below are added.
   10.9 mW, a third of the block's power, 5.1 mW of it in registers and
   5.5 mW in their clock network.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Contents
+8.1 Contents
 ------------
 
 Release 1.0 of ``cumin_mrx`` is the routed block of run 017, laid out from
@@ -328,7 +519,7 @@ Run records           ``runs/`` with the table of runs and the sign-off figures
 The views are built by ``make views`` into ``build/pnr/views`` and are not
 committed. They are listed in *Cumin-MRX integration notes*, section 2.
 
-7.2 Runs
+8.2 Runs
 --------
 
 The release rests on the runs below.
@@ -347,7 +538,7 @@ Run        Use
 014        baseline of the run 013 layout on this host
 =========  ======================================================================
 
-7.3 Checks skipped, waived or unmet
+8.3 Checks skipped, waived or unmet
 -----------------------------------
 
 The sign-off command marks some checks as not applicable or partial, and
@@ -389,7 +580,7 @@ Clock skew goal                           checked by ``make clock-report``, whic
                                           not run; 0.314 ns against 0.35 ns in run 017
 ========================================  ==================================================================
 
-7.4 Known weaknesses
+8.4 Known weaknesses
 --------------------
 
 The weaknesses below are known and not fixed. The design review
@@ -406,7 +597,7 @@ The weaknesses below are known and not fixed. The design review
 * A re-encoded first beat handed over within about 14 cycles of the next
   ``ds_tti_first`` is dropped, because its set is not yet full (interface,
   section 7.6). Release 1.2 removes this for TTIs received in full
-  (section 5).
+  (section 6.4).
 * No bench run covers a set that turns full between the probe of a first
   beat and its handshake, or a TTI cut exactly at a slot boundary. Two
   parts of the 250-cycle pause bound are derived and not measured.

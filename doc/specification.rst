@@ -70,31 +70,33 @@ and the digit names the floorplan row (0 to 4, south to north).
 
 The requirements give about 31,000 standard cells as an estimate until
 trial synthesis. With ``NUM_FINGERS`` at 8 the design synthesizes to
-71,693 standard cells and 11,911 registers, besides the ten SRAMs, and
+70,885 standard cells and 11,912 registers, besides the ten SRAMs, and
 this is the planned size. The finger count moves it little, since the
 per-finger storage is a small part of it (72,692 cells at 8 fingers and
 75,110 at 12 in the first synthesis). Most cells are storage that the
 pipeline needs and the arithmetic of the combiner, the solver and the
 canceller. The next table gives the cells of each unit in the synthesized
-netlist of the RTL at commit 5149ace (``scripts/cell_count.py``). The
+netlist of the RTL at commit 7aa98e4 (``scripts/cell_count.py``). The
 clock gates of section 8.3 took the size from 75,928 cells, because a
-gated register needs no hold multiplexer.
+gated register needs no hold multiplexer. The pause fix of sections 3.4
+and 3.5 added one register to the precoder, and the canceller came out
+848 cells smaller in the same synthesis, with no change to its RTL.
 
 ==================  ========  ==========  ===========  =========
 Unit                Cells     Registers   Area (um2)   Share
 ==================  ========  ==========  ===========  =========
-``u_combiner``      21,113    3,264       330,211      28.5%
-``u_canceller``     19,464    862         225,034      19.4%
-``u_precoder``      15,857    2,634       254,422      22.0%
-``u_symbuf``        6,505     2,312       153,397      13.3%
-``u_chest``         5,556     1,882       128,582      11.1%
-``u_ingress``       1,231     450         28,921       2.5%
-``u_egress``        484       141         9,796        0.8%
-``u_regs``          702       154         12,231       1.1%
-``u_mbist``         329       64          5,500        0.5%
+``u_combiner``      21,108    3,264       330,868      28.7%
+``u_canceller``     18,616    862         217,846      18.9%
+``u_precoder``      15,919    2,635       255,037      22.2%
+``u_symbuf``        6,517     2,312       153,361      13.3%
+``u_chest``         5,532     1,882       128,388      11.2%
+``u_ingress``       1,245     450         29,054       2.5%
+``u_egress``        489       141         9,886        0.9%
+``u_regs``          701       154         12,238       1.1%
+``u_mbist``         330       64          5,517        0.5%
 ``u_feedthrough``   160       144         7,171        0.6%
-other               292       4           2,190        0.2%
-total               71,693    11,911      1,157,454    100.0%
+other               268       4           2,038        0.2%
+total               70,885    11,912      1,151,402    100.0%
 ==================  ========  ==========  ===========  =========
 
 The share is that of the standard-cell area. The ten SRAMs add
@@ -785,6 +787,12 @@ North  ``rst_``, ``s_axi_``, ``mbist_``, ``scan_``     122     within 600 um of 
 The 144 bus pins of each side fit the band's 240 um at a pitch of at least
 0.84 um (121 um in all).
 
+Release 1.1 placed the pins within these groups by its placement, and
+release 1.2 kept them. A new layout places every signal pin from a table
+of those places (``flow/pin_places.csv``, written from release 1.2's final
+DEF by ``scripts/pin_table.py``), so the chip's wiring to the block stays
+where it is. The flow stops if a pin lies off its place.
+
 8.3 Clock structure
 -------------------
 
@@ -807,6 +815,14 @@ registers about 1,700 stay on the free clock: those that load in nearly
 every cycle, the symbol buffer's and its SRAM wrappers' registers, whose
 gates would add nets across the pin channels, and registers of fewer than
 eight bits. The counts and the power are given in the run records.
+
+A clock gate of at most 48 registers whose registers spread over more
+than 500 um (width plus height of their box) is copied ahead of the
+trunks, one copy for each 500 um, and each copy serves the cluster of
+registers around it with the gate's clock, enable and test enable. The
+solver's result gate drives 22 registers over 1,136 x 472 um, and the
+sparse tree below it put its leaves 0.25 ns after the others. In the
+layout of release 1.3 nine gates get twelve copies.
 
 The taps lie at different distances from the root, and a branch behind a
 clock gate has one or two stages more than a free one. Every branch whose
@@ -873,12 +889,114 @@ left empty for chip-level nets              grid straps between reserved tracks,
                                             stacks jogged on Metal4
 ==========================================  ================================================  =============================================
 
+Vias down to a cell's pin are not trunk length. A segment below Metal4
+that is shorter than its layer's minimum width joins two vias of such a
+stack and lies within their pads, so the report counts it with the vias
+and names it.
+
 A falling-edge register has an inverter of its own ahead of its clock
 pin. That inverter belongs to the register's leaf, so a net that drives
 only such inverters is a leaf net and not part of the trunk. The trunk
 nets take the default spacing rather than the tree's double spacing, so
 that their Metal4 wires pass the Metal4 jogs of the rail stacks. The
 reported figures are given in the run records.
+
+8.6 Spare cells
+---------------
+
+Spare cells let a later fix be made in Metal1 to Metal5 and their vias
+alone, on the base layers of this layout. They stand in groups, and each
+group holds the cells that the two kinds of ECO of the block have used.
+The functional ECO of release 1.2 added 31 cells: 7 ``sg13g2_a21oi_1``,
+5 ``sg13g2_o21ai_1``, 4 ``sg13g2_nand2_1``, 4 ``sg13g2_inv_1``, 10 other
+two- to four-input gates and one ``sg13g2_sdfrbpq_1``. The timing ECO
+sessions of the same run added 166 ``sg13g2_buf_1`` and 10
+``sg13g2_buf_4`` and resized 38 buffers, inverters and delay cells. A
+group therefore holds the cells of the next table.
+
+================  =====================  =====  ================================================
+Role              Cell                   Count  Inputs
+================  =====================  =====  ================================================
+flip-flop         ``sg13g2_sdfrbpq_1``   2      D on a tie-low net, scan as below
+inverter          ``sg13g2_inv_1``,      1, 1   low
+                  ``sg13g2_inv_4``
+buffer            ``sg13g2_buf_1``,      1, 1   low
+                  ``sg13g2_buf_4``
+NAND2             ``sg13g2_nand2_1``     1      high
+NOR2              ``sg13g2_nor2_1``      1      low
+AND-OR inverting  ``sg13g2_a21oi_1``     2      A1 and A2 high, B1 low
+OR-AND inverting  ``sg13g2_o21ai_1``     1      low
+MUX2              ``sg13g2_mux2_1``      1      low
+XNOR2             ``sg13g2_xnor2_1``     1      high
+tie               ``sg13g2_tielo``,      2, 1   at most 8 loads each (Liberty fanout limit)
+                  ``sg13g2_tiehi``
+antenna diode     ``sg13g2_antennanp``   2      none, since a metal-only ECO can add no diode
+================  =====================  =====  ================================================
+
+Each input of a spare gate or buffer is on a tie net of its own group, and
+its output has no net. The inputs of a NAND gate and the AND inputs of an
+AOI gate sit high, so a gate taken into use with fewer inputs keeps its
+unused ones at the value that passes the others. Gates, buffers, tie cells
+and diodes are dont_touch, so that repair and buffer removal keep them.
+
+A spare flip-flop is connected as follows.
+
+* D on a tie-low net of its group, and Q loaded only by the next scan
+  input of its chain, a lockup latch or the ``scan_out`` path.
+* CLK on an ungated leaf net of its clock. The flip-flops stay free of
+  dont_touch, so the tree builder balances them like every other sink.
+* SCE from the ``scan_en`` tree, and SCD from its chain. Each spare sits
+  in one of the eight chains of section 9, so that a spare taken into use
+  is tested.
+* RESET_B on the reset net of the nearest register of its clock. A spare
+  taken into use then has the reset of its domain (section 6) without a
+  new wire, and its state is known after reset.
+
+The six groups nearest the clk_cfg registers also hold two flip-flops on
+clk_cfg, with a third tie-low cell, so that a fix to a clk_cfg register
+needs no new clock sink. They are stitched by the rules of section 9.
+
+A group holds 18 cells, or 21 with the clk_cfg flip-flops. Every
+standard-cell site must lie within 150 um (Manhattan) of a complete
+group. In each side region and in the north band the groups stand on
+east-west lines, the outer lines 8 um inside the region. Even lines hold
+one group more than odd lines, and odd lines are offset by half a
+segment, which gives a staggered lattice. Its counts were chosen so that
+every site of the region lies within 140 um of a group's site, leaving
+10 um for the extent of the group once it is legalized. The next table
+gives the lattices.
+
+============  =================  =====  ========  ======  ===================
+Region        Size (um)          Lines  Segments  Groups  Largest distance
+============  =================  =====  ========  ======  ===================
+West          568 x 1,125        10     2         25      138.5 um
+East          437 x 1,125        8      2         20      138.9 um
+North band    2,662 x 444        4      11        46      138.7 um
+Pin channels  four pieces of     1      5         20      114.0 um, with the
+              788 x 72                                    regions
+============  =================  =====  ========  ======  ===================
+
+The middle of a channel piece lies about 400 um from the west region and
+900 um from the north band, so the channels need groups of their own. A
+fixed row of five groups sits on the middle line of each channel piece,
+between the pin-register rows of the macro rows above and below it. Their
+flip-flops take their clocks from the channel's own leaf nets and join the
+chains beside the channel's flip-flops. The column gap has no rows, takes
+no spares and is left out of the coverage figure. Three groups a piece
+would leave sites 166 um from the nearest group. Four were enough by the
+plan (134 um), but legalization between the pin-register rows moved their
+centres up to 18 um along the channel, and a site of channel 2 lay
+150.7 um from a group in a trial layout.
+
+The 111 groups hold 2,016 cells, of them 234 flip-flops (222 on clk_core,
+12 on clk_cfg), which is about 2.3% of the placed cells. The flip-flops
+have five or more signal pins and take the padding of section 8.5 like
+every scan flip-flop. Spare wiring keeps off the reserved Metal5 tracks
+like every other net. The groups are inserted after the first global
+placement and before the chains are stitched, and detailed placement
+legalizes them. The spare report (``make spare-report``) lists the spares
+by type and region, measures the coverage on the routed layout, and
+checks the connection rule above for each spare.
 
 9. Scan
 =======
@@ -897,8 +1015,10 @@ latch open on the low phase there would take the bit as it opens and
 borrow time, which reads as a setup slack of exactly zero. ``scan_mode`` bypasses the reset synchronizers, so
 that the resets come straight from the ports in test. Clock gates take
 ``scan_en`` on their test enable, so they pass every shift edge.
-``scan_en`` gets a buffer tree. Shift runs at 25 MHz with all clocks in
-phase (section 7). The chain lengths are given in the run records.
+``scan_en`` gets a buffer tree. The spare flip-flops of section 8.6 are
+stitched like every other scan flip-flop. Shift runs at 25 MHz with all
+clocks in phase (section 7). The chain lengths are given in the run
+records.
 
 10. Targets
 ===========
@@ -927,10 +1047,12 @@ Cancellation latency             ``cancel_latency_cycles`` at most 7, with ``so_
 Static IR drop                   3% on each rail
 Workload power                   46.0 mW at most in sign-off's power run
 clk_core skew                    0.35 ns over the register leaves, slow corner
-Size                             71,693 synthesized cells and ten SRAMs (section 2.1)
+Size                             70,885 synthesized cells and ten SRAMs (section 2.1)
 Utilization                      52% at RTL freeze
 Routing layers                   signals Metal1 to Metal5, grid on Metal5 and TopMetal1
 Manufacturability                all trunk length on Metal4 and Metal5, no unpadded
                                  pin-dense cell, no wire on reserved tracks
 Scan                             eight chains, shift at 25 MHz
+Spare cells                      every standard-cell site within 150 um of a complete group,
+                                 about 1.5 to 2.5% of the placed cells (section 8.6)
 ===============================  ==============================================================

@@ -34,3 +34,10 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 022,dd70857,clean-checkout make signoff,0.336,0.000,0.087,6304,0,1502855,85430,SIGNOFF PASS with 29 checks and every project check; 34.16 mW; clk_core leaf spread 0.346 ns; layout equal to run 021
 023,d43714a,fault runs on release 1.1,,,,,,,,f1_pause and f2_cut fail on release 1.1's RTL and final netlist: no stream-2 word after a pause; all stream-2 words 0 after a cut TTI
 024,65af84f,clean-checkout make signoff with the functional ECO,0.336,0.000,0.087,6304,0,1503024,85444,release 1.1 SIGNOFF PASS 29; ECO'd layout SIGNOFF PASS 30; 31 cells added 17 removed 144 nets rerouted; 34.17 mW; leaf spread 0.346 ns; eco-fault-runs failed on its own pattern (fixed in 9d5b36b)
+025,c983400,trial layout 1 of the spares,0.218,0.000,0.092,5653,0,1533593,86543,SIGNOFF FAIL on record alone (figures moved from release 1.2); leaf spread 0.237 ns; spare reach 160.1 um with groups off their sites; 36.65 mW
+025,9677001,trial layout 2 of the spares,,,,5467,,,,groups centred on their sites; spare reach 150.7 um in channel 2; leaf spread 0.368 ns
+025,cba15cd,trial layout 3 of the spares,,,,4890,,,,five groups in each channel piece; spare reach 144.2 um; leaf spread 0.396 ns
+025,ef3d257,trial layout 4 of the spares,0.056,0.000,0.096,4777,0,1526725,86083,seven clock gates copied; leaf spread 0.335 ns; spare reach 144.2 um; sign-off as trial 1
+025,1321ac3,trial layout 5 of the spares,0.288,0.000,0.082,6889,,,86515,pins placed from release 1.2's table; leaf spread 0.278 ns; spare reach 146.2 um; flow figures (sign-off in run 027)
+026,19c1411,clean-checkout make signoff,0.056,0.000,0.096,4777,0,1526725,86083,layout of trial 4; SIGNOFF PASS with 29 checks; trunk rule failed on a 0.015 um via-stack jog; pins moved within their edges; not the release
+027,1321ac3,clean-checkout make signoff,0.287,0.000,0.088,6889,0,1527327,86515,release 1.3; SIGNOFF PASS with 29 checks and every project check; pause configuration 7 passed; 36.80 mW; leaf spread 0.278 ns; 2016 spare cells; spare reach 146.2 um
