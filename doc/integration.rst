@@ -15,16 +15,16 @@ to the chip. Its function, floorplan and targets are given in *Cumin-MRX
 specification*, and its ports, registers and links in *Cumin-MRX
 interface*. These notes give what the chip must provide and observe.
 
-Figures taken from a layout name their run. Run 024 is the final layout
-of release 1.2, the functional ECO of release 1.1's routed database, built
-from a clean checkout of commit 65af84f and signed off with the ECO's
-configuration. Run 022 was the final layout of release 1.1 and run 017
-that of release 1.0. Release 1.2 keeps the outline, ports, pins, pin order,
-supply pins, placement and clock tree of release 1.1. Section 1.2 lists
-what the chip sees change. The figures of sections 4, 6, 7 and 10 were
-taken from run 022. Run 024's sign-off of the ECO'd layout gave the same
-IR drop and clock arrivals, slacks within 1 ps and 34.17 mW of workload
-power against 34.16 mW.
+Figures taken from a layout name their run. Run 027 is the final layout
+of release 1.3, built from a clean checkout of commit 1321ac3 by ``make
+signoff``. It lays the block out anew from the RTL of record, which now
+holds release 1.2's function, on release 1.2's floorplan, outline, macro
+placement, power grid and clock trunks, and it places every signal pin
+where release 1.2 has it. Run 024 was the final layout of release 1.2,
+the functional ECO of release 1.1's routed database. Run 022 was the
+final layout of release 1.1 and run 017 that of release 1.0. Section 1.2
+lists what the chip sees change. The figures of these notes were taken
+from run 027, except where a paragraph or a table names an earlier run.
 
 1.1 Outline
 -----------
@@ -46,29 +46,35 @@ reserved tracks of section 5 can carry chip nets. The die height is a
 multiple of 0.42 um too, so a mirrored copy also stays on that grid, but
 the pin edges then change.
 
-1.2 Changes in release 1.2
+1.2 Changes in release 1.3
 --------------------------
 
-The ECO changes the behaviour of the ``re_`` link after a pause in the
-despread stream and after a TTI cut short at a slot's end (*Cumin-MRX
-interface*, sections 4.3 and 7.6). Its effect on integration is listed
-below.
+Release 1.3 keeps the function, the ports and the pins of release 1.2.
+Its layout is new and holds 111 groups of spare cells (section 12) and
+twelve copies of nine clock gates ahead of the clock trunks. Its effect
+on integration is listed below. The changes of release 1.2 are given in
+*Cumin-MRX release notes*, section 6.
 
 ====================  ==========================================================
-Item                  Change from release 1.1
+Item                  Change from release 1.2
 ====================  ==========================================================
-Ports and pins        none: the same ports, pin shapes, layers and order
-LEF abstract          none: the same pins and obstructions
-Netlists              31 cells added and 17 removed, none moved; the new
-                      flip-flop ``u_precoder.slot_solve_open`` on a clk_core
-                      leaf net
-Scan                  chain 3 is one flip-flop longer (section 9.1), so a
-                      pattern needs 1,490 shift cycles
-Timing models         rebuilt from the ECO'd database; port timing within the
-                      check of section 10.3
-SPEF, GDS             rebuilt; 96 nets of the frozen layout routed again
-Link behaviour        a TTI that a pause follows is cancelled in the pause;
-                      ``re_ready`` is held through a cut TTI's closing solve
+Ports                 none
+Signal pins           unchanged, every pin at release 1.2's edge, layer,
+                      shape and place (section 3.1)
+Clock, supply pins    unchanged
+LEF abstract          the same outline, pins and obstructions, with antenna
+                      data of the new layout
+Netlists              new, from a new synthesis of the RTL of record (70,885
+                      cells) and a new layout (86,515 placed cells, 2,016 of
+                      them spares)
+Scan                  each chain holds 1,518 or 1,519 flip-flops, spares
+                      among them, so a pattern needs 1,519 shift cycles
+                      (section 9.1)
+Timing models, SPEF   rebuilt from run 027, with new clock insertion delays
+                      (section 6.2)
+GDS                   new base layers and metal
+Spare list            ``cumin_mrx_spares.csv`` added to the views (section 2)
+Link behaviour        as in release 1.2
 ====================  ==========================================================
 
 2. Views
@@ -95,6 +101,9 @@ File                                 Content
 ``cumin_mrx_rule_trunk.txt``         clock trunk length by layer
 ``cumin_mrx_rule_padding.txt``       pin-dense cells without their padding
 ``cumin_mrx_rule_reserved.txt``      block shapes on the reserved Metal5 tracks
+``cumin_mrx_spares.csv``             one row for each spare instance with its name, master, kind,
+                                     group, region, x and y in um, and for a flip-flop its clock
+                                     and chain
 ``manifest.txt``                     sha256 sum of every file, source of each SPEF, check verdicts
 ===================================  ===========================================================
 
@@ -103,6 +112,9 @@ SPEF files are sign-off's extraction of the same DEF, found by its digest
 in the sign-off run's report, and the flow's own extraction where no
 sign-off run has judged the DEF. In that case the port check of section 10
 fails, because it compares against sign-off.
+
+The spare list is written by the spare report of section 12 from the
+final DEF and the chain report, and only when that report passes.
 
 The target checks the views before it writes the manifest. Each check
 must first fail on a deliberately bad input, as listed below.
@@ -120,8 +132,23 @@ Netlists                      no fill, decap or antenna cell in the netlist  the
 Corner order                  each clock-to-output arc fastest at fast and   the slow and fast models swapped
                               slowest at slow
 Port timing                   section 10.3                                   the fast model against the slow block
-Rule reports                  the three reports pass                         cases of ``make rules-bad``
+Rule reports                  the three reports pass                         cases of ``make rules-bad`` and the bad grid
+                                                                             of ``make check-bad``
+Spare report                  every spare is connected by the rule of its    ``make spare-report-bad``, a copy of the
+                              kind (section 12), and every site lies within  DEF with one spare flip-flop's scan
+                              150 um of a complete group                     enable tied and one spare gate's output
+                                                                             loaded
 ============================  =============================================  ==========================================
+
+In run 027 ``make views`` wrote every file of the first table, and every
+check of the second table passed, with its bad input failing in the same
+run. The manifest names sign-off's extraction of run 027 as the source
+of each SPEF file and records five check verdicts, all PASS. They are
+the abstract check, which includes the pin placement, the corner order
+check and the port check at each of the three corners. The netlist
+check, the rule reports and the spare report hold no verdict line in the
+manifest, because the target stops before the manifest when one of them
+fails.
 
 3. Pins
 =======
@@ -130,20 +157,32 @@ Rule reports                  the three reports pass                         cas
 ---------------
 
 Every signal pin is a single rectangle at the die edge. The groups lie
-as given below, for run 017. In run 022 the check of ``make views`` found
-every pin in its group's edge, layer and span again. Spans are the pin centres along the edge,
+as given below, for run 027. Spans are the pin centres along the edge,
 measured from the die origin.
 
 =====  ===============================================  =====  =======  ==============  ===========  ==========================
 Edge   Ports                                            Pins   Layer    Pin size (um)   Min. pitch   Span (um)
 =====  ===============================================  =====  =======  ==============  ===========  ==========================
-West   ``ds_``                                          62     Metal3   0.72 x 0.20     0.84 um      y = 1,032.78 to 1,104.18
-West   ``bus_in_data``, ``bus_in_ctrl``                 144    Metal3   0.72 x 0.20     0.84 um      y = 1,144.50 to 1,556.10
-East   ``so_``, ``re_``                                 114    Metal3   0.72 x 0.20     0.84 um      y = 23.94 to 1,103.34
-East   ``bus_out_data``, ``bus_out_ctrl``               144    Metal3   0.72 x 0.20     0.84 um      y = 1,144.50 to 1,556.10
+West   ``ds_``                                          62     Metal3   0.72 x 0.20     0.84 um      y = 913.50 to 1,104.18
+West   ``bus_in_data``, ``bus_in_ctrl``                 144    Metal3   0.72 x 0.20     0.84 um      y = 1,144.50 to 1,520.82
+East   ``so_``, ``re_``                                 114    Metal3   0.72 x 0.20     0.84 um      y = 23.94 to 1,104.18
+East   ``bus_out_data``, ``bus_out_ctrl``               144    Metal3   0.72 x 0.20     0.84 um      y = 1,144.50 to 1,520.82
 North  ``clk_cfg``, ``clk_core``, ``clk_bus``           3      Metal4   0.40 x 2.00     20.16 um     x = 1,316.16 to 1,356.48
 North  ``rst_``, ``s_axi_``, ``mbist_``, ``scan_``      122    Metal2   0.20 x 0.72     0.96 um      x = 736.80 to 1,935.84
 =====  ===============================================  =====  =======  ==============  ===========  ==========================
+
+Every signal pin is placed from a table of release 1.2's places, and the
+flow stops if a pin lies off its place (*Cumin-MRX specification*,
+section 8.2). Release 1.2 kept the pins of release 1.1, so the pins have
+not moved since release 1.1 and the chip's wiring to the block can stay
+as it is. In run 027 each of the 589 signal pins has the layer, shape
+and centre that the table and release 1.2's final DEF give it, and the
+abstract differs from release 1.2's in its antenna data alone. The
+abstract and pin checks of section 2 passed on run 027. An earlier clean
+build of release 1.3 (run 026) is not the release, because its pin
+placer ordered each group by the placement and moved 578 of the 589
+signal pins along their edges, by up to 1,074 um, and because its trunk
+rule report failed on a via-stack jog of 0.015 um.
 
 The north band starts at y = 1,124.48 um, so the side groups of the
 datapath lie below it and the bus pins level with it. clk_core sits at
@@ -159,8 +198,9 @@ router must take them into account on nets that it routes to the pins.
 ---------------
 
 The supply pins are the block's vertical TopMetal1 straps, which run the
-full height of the die. They are listed below for run 022, as in run 017.
-Their places follow from the outline and the grid settings alone.
+full height of the die. They are listed below for run 027, unchanged
+since run 017. Their places follow from the outline and the grid
+settings alone.
 
 ======  ======  =========  ==========  ==========  ================
 Net     Straps  Layer      Width       Pitch       First strap at
@@ -197,9 +237,9 @@ Chip grid, from the supply to the crossings        0.75 %      9 mV
 Total                                              3.00 %      36 mV
 =================================================  ==========  ========
 
-The block's own drop was 0.26% (3.1 mV) on the worst rail in run 022,
-as in run 017,
-with one ideal feed at every crossing of the pitch above: the VDD
+The block's own drop was 0.24% (2.9 mV) on the worst rail in run 027
+(0.26% in runs 017 and 022), with one ideal feed at every crossing of
+the pitch above: the VDD
 straps at 200 um plus multiples of 400 um above the south edge and the
 VSS straps at 400 um plus multiples of 400 um.
 
@@ -214,10 +254,10 @@ end of the pin beyond its last crossing, of length up to p and fed from
 one side, where the drop is i r p^2 / 2. Each crossing also carries i p
 through its TopVia2 array of n cuts of 2.2 ohm each.
 
-The derivation takes 100 mW, about three times the 34.2 mW of the
-workload in run 022 (51.1 mW in run 017). At 1.20 V over the block's
-4.21 mm2 that is J = 19.8 mA/mm2, so i = 1.5 uA per um. The drops at three pitches, with four cuts per
-crossing, are given below.
+The derivation takes 100 mW, about 2.7 times the 36.8 mW of the workload
+in run 027 (34.2 mW in run 022, 51.1 mW in run 017). At 1.20 V over the
+block's 4.21 mm2 that is J = 19.8 mA/mm2, so i = 1.5 uA per um. The
+drops at three pitches, with four cuts per crossing, are given below.
 
 =========  ============  ============  ============  ============
 Pitch p    End segment   Crossing      Sum           Share
@@ -236,11 +276,11 @@ At 400 um the run stays within its 0.25% up to about 200 mW.
 --------------------------
 
 One Metal5 track in five is left empty across the whole block for chip
-nets, at y = 2.10k um in the block's coordinates. Run 017 has 751 such
+nets, at y = 2.10k um in the block's coordinates. Run 027 has 751 such
 tracks, from y = 0 to 1,575.00 um. In the abstract each is a gap of
 0.20 um in the Metal5 obstruction, as wide as a Metal5 wire of the least
 width, and no obstruction covers any part of a track (0.0000 um2 in run
-017). The block's own Metal5 wires keep the spacing that a chip wire on
+027). The block's own Metal5 wires keep the spacing that a chip wire on
 the track needs, and its rule report shows no block shape on a track.
 Chip nets may cross the block east to west on these tracks.
 
@@ -284,29 +324,31 @@ other, in either direction, at every corner.** The divider's delay must
 be balanced in the chip's tree for this, for example by taking both ports
 from one balanced tree with the divider inside the clk_cfg branch.
 
-The smallest hold slacks between the two domains in run 022 at the fast
-corner, with sign-off's extraction, are 0.25 ns from clk_core into
-clk_cfg and 0.14 ns from clk_cfg into clk_core, both on functional data. A chip that cannot hold 25 ps must stay within these.
+The smallest hold slacks between the two domains in run 027 at the fast
+corner, with sign-off's extraction, are 0.24 ns from clk_core into
+clk_cfg and 0.14 ns from clk_cfg into clk_core, both on functional data.
+A chip that cannot hold 25 ps must stay within these.
 
 6.2 Insertion delay
 -------------------
 
 The port budgets of *Cumin-MRX specification*, section 10, count from the
 mean arrival of the port's clock at the block's registers, not from the
-clock pin. The mean arrivals of run 022 are given below, with the clock
-pins driven by ``sg13g2_buf_4``. Release 1.1 shortened clk_core's by
-0.25 ns at the slow corner (1.991 ns in run 017).
+clock pin. The mean arrivals of run 027 are given below, with the clock
+pins driven by ``sg13g2_buf_4``. At the slow corner clk_core's was
+1.744 ns in run 022 and 1.991 ns in run 017.
 
 ==========  ==========  ==========  ==========
 Clock       Slow        Typical     Fast
 ==========  ==========  ==========  ==========
-clk_core    1.744 ns    1.147 ns    0.807 ns
-clk_cfg     1.643 ns    1.043 ns    0.718 ns
-clk_bus     0.674 ns    0.465 ns    0.341 ns
+clk_core    1.724 ns    1.146 ns    0.813 ns
+clk_cfg     1.701 ns    1.084 ns    0.747 ns
+clk_bus     0.641 ns    0.433 ns    0.313 ns
 ==========  ==========  ==========  ==========
 
-The register leaves of clk_core lie within 0.346 ns of each other at the
-slow corner in run 022, against the block's skew goal of 0.35 ns.
+The register leaves of clk_core, the spare flip-flops among them, lie
+within 0.278 ns of each other at the slow corner in run 027, against the
+block's skew goal of 0.35 ns.
 
 clk_bus is asynchronous to the other two clocks, and no functional signal
 crosses between them. The chip needs no relation between clk_bus and
@@ -325,23 +367,31 @@ and deliver the three clocks from one source.
 7.1 Figures
 -----------
 
-The table gives the block's share of each port path in run 022, from the
+The table gives the block's share of each port path in run 027, from the
 clock edge at the clock pin to the output pin (clock-to-output) and
 from the input pin to the capturing edge (setup). The figures include the
 block's setup uncertainty (260 ps, 300 ps on clk_bus), its 5% on-chip
 variation, an ``sg13g2_buf_4`` driver on every input and 20 fF on every
 output. Each is the worst port of its group.
 
+The figures are the block's own, timed from its netlist with sign-off's
+extraction by the port check of section 10.3. Sign-off timed every port
+path of run 027 with positive slack at every corner, under the budgets
+of *Cumin-MRX specification*, section 10. A negative setup figure
+(``mbist_start``) means that the input may still change after the clock
+edge at the pin, because the clock of the capturing register arrives
+later than the data from the pin.
+
 =================  ========  ================  ================  ================  ================
 Group              Clock     Clock-to-output   Setup             Clock-to-output   Setup
                              slow              slow              fast              fast
 =================  ========  ================  ================  ================  ================
-``ds_``            clk_core  2.499 ns          0.494 ns          1.114 ns          0.225 ns
-``so_``            clk_core  2.878 ns          1.202 ns          1.275 ns          0.439 ns
-``re_``            clk_core  2.630 ns          1.019 ns          1.189 ns          0.410 ns
-``s_axi_``         clk_cfg   2.551 ns          1.043 ns          1.073 ns          0.472 ns
-``bus_``           clk_bus   3.542 ns          2.029 ns          1.458 ns          1.089 ns
-``mbist_``         clk_core  3.273 ns          0.409 ns          1.353 ns          0.108 ns
+``ds_``            clk_core  2.491 ns          1.089 ns          1.132 ns          0.401 ns
+``so_``            clk_core  2.626 ns          1.130 ns          1.175 ns          0.406 ns
+``re_``            clk_core  2.861 ns          1.169 ns          1.247 ns          0.467 ns
+``s_axi_``         clk_cfg   2.737 ns          1.216 ns          1.147 ns          0.561 ns
+``bus_``           clk_bus   3.293 ns          1.969 ns          1.324 ns          1.023 ns
+``mbist_``         clk_core  4.504 ns          -0.506 ns         1.817 ns          -0.171 ns
 =================  ========  ================  ================  ================  ================
 
 7.2 Bus feedthrough
@@ -353,15 +403,15 @@ mid-width and leaves at the east edge (``bus_out_data``, ``bus_out_ctrl``)
 at the same height. It crosses no macro. The bus team owns its function,
 and the block places and times it.
 
-The budget is 5.2 ns on each side of the 10.416 ns period. The chip's path
-into ``bus_in_`` must arrive within 5.2 ns of the clk_bus edge at the
-block's rank, and the path from ``bus_out_`` to the next rank must take
-at most 5.2 ns including that rank's setup. Inside the block each side
-has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 022 uses at
-most 2.029 ns in and 3.542 ns out at the slow corner. The minimum
-delay is 0 ns on each side, so the chip needs no hold padding at the
-block's edge. The rank has no reset, and ``bus_out_`` always follows
-``bus_in_`` one clk_bus edge later.
+The budget is 5.2 ns on each side of the 10.416 ns period. The chip's
+path into ``bus_in_`` must arrive within 5.2 ns of the clk_bus edge at
+the block's rank, and the path from ``bus_out_`` to the next rank must
+take at most 5.2 ns including that rank's setup. Inside the block each
+side has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 027 used
+at most 1.969 ns in and 3.293 ns out at the slow corner (section 7.1).
+The minimum delay is 0 ns on each side, so the chip needs no hold
+padding at the block's edge. The rank has no reset, and ``bus_out_``
+always follows ``bus_in_`` one clk_bus edge later.
 
 8. Resets
 =========
@@ -413,25 +463,25 @@ In each chain the falling-edge flip-flops of the SRAM input registers come
 first after ``scan_in``. A chain that changes clock domain does so
 through a lockup latch (``sg13g2_dllrq_1``). From the falling to the
 rising edge of clk_core the bit arrives half a period before it is taken,
-so that change needs no latch and the block has two. The chains of run
-024 are listed below, from the chain report of the ECO'd layout. The ECO
-put its new flip-flop into chain 3, between ``u_mbist.drop_count[13]`` and
-``u_mbist.drop_count[15]``.
+so that change needs no latch and the block has two. The spare
+flip-flops of section 12 are stitched like every other scan flip-flop.
+The chains of run 027 are listed below, from the chain report of its
+layout. The flip-flop count of each chain includes its spares.
 
-=======  ===========  ==============  ============
-Chain    Flip-flops   Clock changes   Lockups
-=======  ===========  ==============  ============
-0        1,489        0               0
-1        1,489        0               0
-2        1,489        0               0
-3        1,490        1               1
-4        1,489        1               0
-5        1,489        0               0
-6        1,489        1               1
-7        1,488        0               0
-=======  ===========  ==============  ============
+=======  ===========  ===========  ==============  ============
+Chain    Flip-flops   Spares       Clock changes   Lockups
+=======  ===========  ===========  ==============  ============
+0        1,519        28           0               0
+1        1,519        14           0               0
+2        1,518        18           0               0
+3        1,518        43           1               1
+4        1,518        31           0               0
+5        1,518        24           1               0
+6        1,518        28           0               0
+7        1,518        48           1               1
+=======  ===========  ===========  ==============  ============
 
-A pattern therefore needs 1,490 shift cycles, 59.6 us at 25 MHz.
+A pattern therefore needs 1,519 shift cycles, 60.8 us at 25 MHz.
 
 9.2 Memory BIST
 ---------------
@@ -509,28 +559,30 @@ at chip level.
 
 ``make views`` times each model in a wrapper, as the chip will, and the
 routed block from its netlist with sign-off's extraction, both under the
-functional SDC and one corner per session in OpenSTA. The block's figures
-match sign-off's slack at every output port within 1 ps. The check compares every
-port figure except the scan ports and the resets, which the SDC times by
-exceptions that the models drop (section 10.2). The model's arc to
-``scan_out[7]``, whose chain ends on a gated register, came out up to
-1.53 ns longer than the block's path in run 021. The model may be at most
-0.015 ns more optimistic than the block, and at most 0.015 ns more
-pessimistic at an output and 0.200 ns at an input. A clock-to-output arc
-is the block's own arrival with the output driver tabled over the load,
-so only interpolation separates the two. The setup arcs come out up to
-0.15 ns larger than the block's requirement at the slow corner, which
-costs the chip margin but hides no path.
+functional SDC and one corner per session in OpenSTA. The block's
+figures must match sign-off's slack at every output port within 1 ps.
+The check compares every port figure except the scan ports and the
+resets, which the SDC times by exceptions that the models drop (section
+10.2). The model's arc to ``scan_out[7]``, whose chain ends on a gated
+register, came out up to 1.53 ns longer than the block's path in run
+021. The model may be at most 0.015 ns more optimistic than the block,
+and at most 0.015 ns more pessimistic at an output and 0.200 ns at an
+input. A clock-to-output arc is the block's own arrival with the output
+driver tabled over the load, so only interpolation separates the two.
+The setup arcs came out up to 0.17 ns larger than the block's
+requirement at the slow corner in run 027, which costs the chip margin
+but hides no path.
 
-The measured differences of run 022 are given below over all compared
-ports, positive where the model is pessimistic.
+The measured differences of run 027 are given below over all compared
+ports, positive where the model is pessimistic. In run 027 the block
+matched sign-off's slack at every output within 0.1 ps.
 
 ==========  ===================  =====================  ================================
 Corner      Figures compared     Clock-to-output        Setup
 ==========  ===================  =====================  ================================
-slow        1,128                -0.006 to +0.006 ns    -0.003 to +0.152 ns
-typical     1,128                -0.001 to +0.005 ns    -0.002 to +0.090 ns
-fast        1,128                -0.001 to +0.003 ns    -0.002 to +0.055 ns
+slow        1,128                -0.002 to +0.006 ns    -0.004 to +0.167 ns
+typical     1,128                -0.001 to +0.004 ns    -0.003 to +0.092 ns
+fast        1,128                -0.001 to +0.003 ns    -0.002 to +0.056 ns
 ==========  ===================  =====================  ================================
 
 The hold arcs are not compared.
@@ -547,22 +599,79 @@ an offered beat a cycle before it raises ``re_ready``, so a decoder that
 waits for ``re_ready`` stalls the link, and one that changes an offered
 beat may have it taken for the wrong TTI.
 
-12. Known limits
+12. Spare cells
+===============
+
+The block holds 111 groups of spare cells, so that a later fix can be
+made in Metal1 to Metal5 and their vias alone, on the base layers of
+release 1.3. The groups stand on staggered lattices in the west and east
+regions and in the north band, and five of them sit in a row on the
+middle line of each of the four pin-channel pieces. Every standard-cell
+site must lie within 150 um (Manhattan) of a complete group. The content
+of a group and the lattices are derived in *Cumin-MRX specification*,
+section 8.6. The groups and cells of run 027 are given below by region.
+
+============  ======  =====
+Region        Groups  Cells
+============  ======  =====
+West          25      432
+East          20      349
+North band    46      869
+Pin channels  20      366
+Total         111     2,016
+============  ======  =====
+
+In run 027 the farthest site lies 146.2 um from a complete group, in the
+east region. Six groups near the clk_cfg registers hold two flip-flops
+on clk_cfg besides their two on clk_core, which gives 234 spare
+flip-flops, 12 of them on clk_cfg.
+
+Every spare is connected by the rule of its kind, as the next table
+shows. The spare report checks the rule for each spare on the routed
+layout.
+
+=============  =====  ==========================================================
+Kind           Cells  Connection
+=============  =====  ==========================================================
+Gate, buffer   1,221  every input on a tie net of its own group, the output
+                      open, dont_touch in the database
+Tie            339    loads in its own group only, at most 8 of them
+Antenna diode  222    pin open
+Flip-flop      234    D on a tie-low net of its group, CLK on an ungated leaf
+                      net of its clock, SCE on the ``scan_en`` tree, SCD and Q
+                      in its scan chain, RESET_B on the reset of its domain
+=============  =====  ==========================================================
+
+The spare flip-flops lie on the eight scan chains (section 9.1), so they
+shift and capture like every other register and a spare taken into use
+is tested. They are reset with their domain, so their state is known
+after reset. Timing repair upsized four of them to ``sg13g2_sdfrbpq_2``.
+
+A metal-only ECO takes spares into use by rewiring them in Metal1 to
+Metal5, and the base layers of the block stay as taped out. Such a fix
+delivers new metal layers, netlists, SPEF and timing models of the
+block. ``cumin_mrx_spares.csv`` of the views lists every spare instance
+with its place, group and kind (section 2).
+
+13. Known limits
 ================
 
 The limits that concern the chip are listed below.
 
-* The block is about 2.3 times the size that the plan estimated (71,693
-  synthesized cells in run 022). Sign-off holds it to the outline of the
-  RTL freeze instead, which run 022 meets.
-* The worst setup slack of run 022 is 0.336 ns in the functional mode at
-  the slow corner (``u_canceller.beat_tti[1]`` to
-  ``u_canceller.stage_e[178]``), and the worst hold slack is 0.087 ns at
-  the fast corner (between two registers of ``u_chest``).
-* The workload power of run 022 is 34.2 mW at the typical corner, 11.7 mW
-  of it in the clock network.
-* The setup arcs of the models are up to 0.15 ns pessimistic (section
-  10.3), and the hold arcs are not checked against the block.
+* The block is about 2.3 times the size that the plan estimated (70,885
+  synthesized cells in run 027). Sign-off holds it to the outline of the
+  RTL freeze instead, which run 027 meets.
+* The worst setup slack of run 027 is 0.287 ns in the functional mode at
+  the slow corner (``u_symbuf.u_sram_a3.read_data[30]`` to
+  ``u_mbist.mbist_fail``), and 0.327 ns in scan shift, on the ``scan_en``
+  tree. The worst hold slack is 0.088 ns at the fast corner, on the scan
+  input of a ``u_chest`` register.
+* The workload power of run 027 is 36.8 mW at the typical corner, 13.9 mW
+  of it in the clock network and 1.14 mW in the spare cells.
+* The register leaves of clk_core meet their skew goal of 0.35 ns by
+  72 ps (section 6.2).
+* The setup arcs of the models were up to 0.17 ns pessimistic in run 027
+  (section 10.3), and the hold arcs are not checked against the block.
 * The models leave out the exceptions of section 10.2 and hold no shift
   mode.
 * The clk_core to clk_cfg alignment of section 6.1 is a requirement on

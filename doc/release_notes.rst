@@ -70,7 +70,7 @@ Each figure that moved is given with its cause below the table.
    * - Figure
      - Release 1.2 (run 024)
      - Release 1.3 (run 027)
-   * - Synthesized cells, registers
+   * - Synthesized cells with the SRAMs, registers
      - 71,707, 11,912 (the ECO's netlist)
      - 70,895, 11,912
    * - Placed cells, of them spare cells

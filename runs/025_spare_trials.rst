@@ -120,7 +120,7 @@ table of release 1.2's places (``flow/pin_places.csv``, written by
 place (``make pin-places-bad`` shows it on a table with one pin off the
 edge and one left out). The fixed pins changed the global placement.
 Nine gates got twelve copies, the leaf spread came out at 0.278 ns, and
-the overflow rose to 6,889 tracks, within release 1.2's 6,304 tracks and
+the overflow rose to 6,889 tracks, within release 1.2's 6,304 tracks plus
 the spread of about 600 between layouts of one floorplan. Its cause is
 the pin order: with the pins of release 1.1 the placement of the port
 registers follows the pins rather than the pins following the placement.

@@ -64,7 +64,7 @@ database) and change documents and records only.
 | Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | run 027 sign-off, bench `+test=workload`; pause configuration, `pause_full` |
 | Stream-2 latency after the re-encoded beat | at most 7 cycles | 7, in every run, after a skipped TTI and after a pause | run 027 sign-off and pause runs |
 | `re_ready` pause while a TTI's last terms are formed | at most 250 cycles | 233, also for a cut TTI and after a pause | run 027 sign-off and pause runs |
-| Size | about 31,000 cells as estimated before trial synthesis; the sign-off size check accepts 93,000 synthesized | 70,895 synthesized (67,501 logic cells), 86,515 placed with 2,016 spare cells, 8 fingers. Storage and the combiner, solver and canceller arithmetic make the size 2.3 times the estimate, and the specification (section 2.1) takes the synthesized size as the plan | run 027 sign-off |
+| Size | about 31,000 cells as estimated before trial synthesis; the sign-off size check accepts 93,000 synthesized | 70,895 synthesized (70,885 standard cells and ten SRAMs; 67,501 logic cells), 86,515 placed with 2,016 spare cells, 8 fingers. Storage and the combiner, solver and canceller arithmetic make the size 2.3 times the estimate, and the specification (section 2.1) takes the synthesized size as the plan | run 027 sign-off |
 | Die area | at most 4,212,800 um2 (outline of the freeze) | 4,212,776 um2, 2,672.64 x 1,576.26 um | run 027 sign-off |
 | Utilization of the synthesized cells with scan flops | 52% at freeze | 52.0% at freeze (run 005); 51.9% for the RTL of release 1.3 in the same outline, 55.5% with the layout's own cells | runs 005, 027 (`make fp-check`) |
 | Setup, slow corner, func / shift (extracted, 5% OCV) | at least +0.030 ns | +0.287 ns / +0.327 ns | run 027 sign-off |
