@@ -55,8 +55,11 @@ Documents             specification 2.1, 8.3, 8.6, 9 and 10, design review
                       section 6, integration notes
 ====================  ==========================================================
 
-Release 1.2 stays buildable at commit d30ce40, release 1.1 at commit
-d43714a and release 1.0 at commit bf1d7d9.
+The release commit is ec906f6. Its code equals that of commit 1321ac3,
+which run 027 built, but for the bad case of the pin step
+(``make pin-places-bad``), which was run on run 027's database. Release
+1.2 stays buildable at commit d30ce40, release 1.1 at commit d43714a and
+release 1.0 at commit bf1d7d9.
 
 2. Figures
 ==========
@@ -144,8 +147,9 @@ Run        Use
 027        clean-checkout ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
            of commit 1321ac3: layout, project checks, sign-off, pause runs,
            clock and power reports, views
-027        ``signoff run --release`` on the same database at the release
-           commit
+027        ``signoff run --release`` on the same database at commit ec906f6,
+           the release commit: ``SIGNOFF PASS``, 30 checks, its 18 recorded
+           figures equal to ``runs/signoff.csv``
 026        the same run at commit 19c1411, with the layout of trial 4 of run
            025: ``SIGNOFF PASS``, but the trunk rule failed on a via-stack
            jog of 0.015 um, and the pins had moved within their edges

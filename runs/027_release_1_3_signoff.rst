@@ -82,6 +82,13 @@ the edges of channel pieces 1 west, 1 east, 2 west and 2 east (4, 1, 3
 and 5 of them spare nets), against 797, 905, 977 and 1,123 in release
 1.2's layout.
 
+The release run, ``signoff run signoff/cumin_mrx.toml --release`` on this
+run's database at commit ec906f6, which holds this run's recorded
+figures, passed::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cumin_mrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run in this run: ``make pin-places-bad``, added at commit 2b841ad
 after the run started. It was run afterwards on this run's database and
 passed (the pin step stopped on a table with one pin off the edge and

@@ -26,10 +26,13 @@ of the base layers. It carries release 1.2's function in the RTL (a
 buffer set turns FULL at its TTI's slot-2 terms or at the next
 `ds_tti_first`, and `re_ready` is held through a cut TTI's closing solve)
 and 111 groups of spare cells for later fixes in Metal1 to Metal5 alone
-(specification, section 8.6). The layout is **signed off**: `SIGNOFF PASS`
-with 30 checks (run 027), and every project check passed. Release notes
-are in `doc/release_notes.rst`, and chip integration is described in
-`doc/integration.rst`.
+(specification, section 8.6). Its signal pins are release 1.2's. The
+layout is **signed off**: `SIGNOFF PASS` with 29 checks in run 027, every
+project check passed, and the release run `signoff run --release` on run
+027's database at commit ec906f6, the release commit, gave `SIGNOFF PASS`
+with 30 checks, its 18 recorded figures equal to `runs/signoff.csv`.
+Release notes are in `doc/release_notes.rst`, and chip integration is
+described in `doc/integration.rst`.
 
 `make signoff` from a clean checkout of commit 1321ac3 (run 027)
 synthesized the RTL, laid it out to GDS with its timing ECO, ran the
@@ -50,7 +53,7 @@ The releases are named by their commits, and the repository holds no tag:
 
 | Release | Commit | Built by | Run |
 |---|---|---|---|
-| 1.3 | 1321ac3 (run), release commit below | `make signoff` at 1321ac3 | 027 |
+| 1.3 | ec906f6 | `make signoff` at 1321ac3; ec906f6 adds the pin step's bad case and the records | 027 |
 | 1.2 | d30ce40 | `make signoff` (release 1.1 and the ECO on it) | 024 |
 | 1.1 | d43714a | `make signoff` at that commit; also the frozen design of 1.2 | 022 |
 | 1.0 | bf1d7d9 | `make signoff` at that commit | 017 |
@@ -139,7 +142,8 @@ bench's bad case. `.ci/run` installs what it needs and calls it.
 timing ECO, runs the project's own checks on it, the whole sign-off
 command beside the pause runs with their goals, the clock and power
 reports and the hand-off views. `SIGNOFF_FLAGS=--record` writes the
-figures to `runs/signoff.csv`.
+figures to `runs/signoff.csv`. The dry run of `.ci/run` at commit a856050, from a
+clean clone with an empty HOME, passed in 5 min 48 s.
 
 ## Layout of the repository
 
