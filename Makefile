@@ -363,6 +363,26 @@ power-report-bad:
 	grep -q -F "$$(cat tests/cases/bad_power/expected.txt)" $(POWER_DIR)/bad.log
 
 # ===========================================================================
+# Release 1.3 as taped out
+# ===========================================================================
+
+# The rebuilt release 1.3 is the start of the release 1.4 ECO and the
+# reference of its mask check, so its final DEF and GDS must equal run
+# 027's, whose digests eco/release13.sha256 holds.
+RELEASE13_DIGESTS := eco/release13.sha256
+
+.PHONY: release13-digest
+release13-digest:
+	test "$$(sha256sum < $(PNR_RESULTS)/6_final.def | cut -d' ' -f1)" = \
+	  "$$(awk '$$2 == "6_final.def" {print $$1}' $(RELEASE13_DIGESTS))" \
+	  || { echo "release13-digest: $(PNR_RESULTS)/6_final.def differs from release 1.3"; exit 1; }
+	python3 scripts/gds_digest.py $(PNR_RESULTS)/6_final.gds \
+	  --check "$$(awk '$$2 == "6_final.gds" {print $$1}' $(RELEASE13_DIGESTS))"
+	@echo "release13-digest: the final DEF and GDS equal release 1.3's"
+
+include scripts/mask_check.mk
+
+# ===========================================================================
 # Whole sign-off
 # ===========================================================================
 
