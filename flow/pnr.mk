@@ -410,12 +410,14 @@ $(VIEWS_DIR)/cumin_mrx_rule_%.txt: $(PNR_RESULTS)/6_final.def $(PNR_DIR)/setting
 	mv $@.new $@
 
 # Spare cells
-# Every spare instance with its type, place, region, and for a flip-flop
-# its clock and chain, written by the spare report, which must pass
-$(VIEWS_SPARES): $(PNR_RESULTS)/6_final.def $(PNR_DIR)/settings.env $(PNR_ROOT)/scripts/spare_report.py
+# Every spare instance with its type, place, region, for a flip-flop its
+# clock and chain, and the role of a spare in use, written by the spare
+# report, which must pass. SPARE_USED (spares.mk) lists the spares in use.
+$(VIEWS_SPARES): $(PNR_RESULTS)/6_final.def $(PNR_DIR)/settings.env $(PNR_ROOT)/scripts/spare_report.py $(SPARE_USED)
 	mkdir -p $(@D) $(VIEWS_WORK)
 	$(PNR_CHECK_ENV) && openroad -python -exit -no_splash $(PNR_ROOT)/scripts/spare_report.py --lef $(PNR_LEFS) \
 	  --def $< --list $@.new --chains $(PNR_DIR)/reports/ihp-sg13g2/cumin_mrx/base/scan_chains.txt \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) \
 	  > $(VIEWS_WORK)/spare_report.txt 2>&1 || { grep -E "^(FAIL|VERDICT)" $(VIEWS_WORK)/spare_report.txt; exit 1; }
 	mv $@.new $@
 

@@ -5,6 +5,7 @@
 import argparse
 import csv
 import fnmatch
+import itertools
 import os
 import re
 import sys
@@ -28,6 +29,21 @@ CLOCK_BUFFERS   = ("sg13g2_buf_", "sg13g2_clkbuf_", "sg13g2_dlygate")
 FLOPS           = ("sg13g2_sdf", "sg13g2_df")
 LOCKUP          = "scan_lockup_"
 SCAN_OUT_BUFFER = "scan_out_buffer_"
+ANTENNA         = "sg13g2_antenna"
+TIE_VALUES      = {"sg13g2_tielo": False, "sg13g2_tiehi": True}
+USED_COLUMNS    = ("name", "master", "group", "role", "net")
+
+# Logic of the spare gate masters
+FUNCTIONS = {
+    "sg13g2_inv":   lambda pin: not pin["A"],
+    "sg13g2_buf":   lambda pin: pin["A"],
+    "sg13g2_nand2": lambda pin: not (pin["A"] and pin["B"]),
+    "sg13g2_nor2":  lambda pin: not (pin["A"] or pin["B"]),
+    "sg13g2_a21oi": lambda pin: not ((pin["A1"] and pin["A2"]) or pin["B1"]),
+    "sg13g2_o21ai": lambda pin: not ((pin["A1"] or pin["A2"]) and pin["B1"]),
+    "sg13g2_mux2":  lambda pin: pin["A1"] if pin["S"] else pin["A0"],
+    "sg13g2_xnor2": lambda pin: pin["A"] == pin["B"],
+}
 
 
 def item(passed, name, detail):
@@ -273,9 +289,9 @@ def scan_source_fault(net):
     return "too deep"
 
 
-def scan_load_fault(net):
+def scan_load_fault(net, functional=False, skipped=()):
     """Q loads one scan input, a scan flop's SCD, a lockup latch's D or
-    scan_out, through repeaters."""
+    scan_out, through repeaters. A flip-flop in use may load more."""
     pending, seen, taken, other = [net], set(), 0, []
     while pending:
         net = pending.pop()
@@ -296,11 +312,13 @@ def scan_load_fault(net):
                 taken += 1
             elif inst.getName().startswith(LOCKUP) and pin == "D":
                 taken += 1
+            elif inst.getName() in skipped:
+                other.append(f"{inst.getName()}/{pin}")
             elif inst.getName().startswith(SCAN_OUT_BUFFER) or master.startswith(REPEATERS):
                 pending.append(output_net(inst))
             else:
                 other.append(f"{inst.getName()}/{pin}")
-    if other:
+    if other and not functional:
         return f"Q loads {', '.join(other[:3])}"
     if taken == 0:
         return "Q loads no scan input"
@@ -309,8 +327,9 @@ def scan_load_fault(net):
     return None
 
 
-def scan_chains(block):
-    """Flip-flop name -> chain index, traced from scan_in[i]."""
+def scan_chains(block, skipped=()):
+    """Flip-flop name -> chain index, traced from scan_in[i], not through
+    the spares in use."""
     def sinks(net):
         found, pending, visited = [], [net], set()
         while pending and len(visited) < 256:
@@ -327,6 +346,8 @@ def scan_chains(block):
                 if (pin == "SCD" and master.startswith("sg13g2_sdf")) or \
                         (pin == "D" and inst.getName().startswith(LOCKUP)):
                     found.append(iterm)
+                elif inst.getName() in skipped:
+                    continue
                 elif inst.getName().startswith(SCAN_OUT_BUFFER) or master.startswith(REPEATERS):
                     pending.append(output_net(inst))
         return found
@@ -367,6 +388,104 @@ def read_chain_report(path):
     if not chain_of:
         stop("chain report", f"{path} lists no flip-flops")
     return chain_of
+
+
+# =============================================================================
+# Spares in use
+# =============================================================================
+
+def read_used(path):
+    """Rows of the ECO's list of spares taken into use, by name."""
+    rows = {}
+    with open(path, newline="") as table:
+        reader = csv.DictReader(table)
+        lacking = [column for column in USED_COLUMNS if column not in (reader.fieldnames or [])]
+        if lacking:
+            stop("used list", f"{path} lacks column {' '.join(lacking)}")
+        for number, row in enumerate(reader, 2):
+            name = (row["name"] or "").strip()
+            if name in rows:
+                stop("used list", f"{path} line {number} repeats {name}")
+            rows[name] = {column: (row[column] or "").strip() for column in USED_COLUMNS}
+    return rows
+
+
+def drivers(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isOutputSignal()) + len(input_ports(net))
+
+
+def net_loads(net):
+    """Input pins and output ports on the net, antenna diodes left out."""
+    loads = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()
+             if not iterm.isOutputSignal() and not iterm.getInst().getMaster().getName().startswith(ANTENNA)]
+    return loads + [f"port {bterm.getName()}" for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+
+
+def tie_value(net):
+    source = driver(net)
+    return TIE_VALUES.get(source.getInst().getMaster().getName()) if source is not None else None
+
+
+def constant_fault(inst, held, free):
+    """An input left on a tie net must hold the value that passes the
+    others, so that every driven input still sets the output."""
+    master = inst.getMaster().getName()
+    function = FUNCTIONS.get(master.rsplit("_", 1)[0])
+    if function is None:
+        return f"inputs {' '.join(sorted(held))} on tie nets, no logic known for {master}"
+    if not free:
+        return "every input on a tie net"
+    constants = {pin: value for pin, (value, _) in held.items()}
+    for pin in free:
+        others = [other for other in free if other != pin]
+        for values in itertools.product((False, True), repeat=len(others)):
+            levels = {**constants, **dict(zip(others, values))}
+            if function({**levels, pin: False}) != function({**levels, pin: True}):
+                break
+        else:
+            ties = ", ".join(f"{other} {'high' if value else 'low'}" for other, (value, _) in sorted(held.items()))
+            return f"{pin} has no effect with {ties}"
+    return None
+
+
+def used_faults(inst, kind, listed, fanout):
+    """A gate, tie or diode in use: driven inputs, a loaded output on the
+    listed net, and tie nets within their fanout. Returns the faults and
+    the inputs held on tie nets."""
+    found, held, free = [], {}, []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin, net = iterm.getMTerm().getName(), iterm.getNet()
+        if net is None:
+            found.append(f"{pin} open" if not iterm.isOutputSignal() else f"{pin} drives no net")
+            continue
+        if kind == "diode" or iterm.isOutputSignal():
+            if listed and net.getName() != listed:
+                found.append(f"{pin} on {net.getName()}, the list gives {listed}")
+        count = drivers(net)
+        loads = net_loads(net)
+        if iterm.isOutputSignal():
+            if count != 1:
+                found.append(f"{pin} on {net.getName()} with {count} drivers")
+            if not loads:
+                found.append(f"{pin} drives {net.getName()} without a load")
+            if kind == "tie" and len(loads) > fanout:
+                found.append(f"{pin} net {net.getName()} has {len(loads)} loads, limit {fanout}")
+            continue
+        if count != 1:
+            found.append(f"{pin} on {net.getName()} without a single driver")
+            continue
+        value = tie_value(net)
+        if value is None:
+            free.append(pin)
+            continue
+        held[pin] = (value, net.getName())
+        if len(loads) > fanout:
+            found.append(f"{pin} on tie net {net.getName()} with {len(loads)} loads, limit {fanout}")
+    if kind == "gate" and held and not found:
+        found.append(constant_fault(inst, held, free))
+    return found, held
 
 
 # =============================================================================
@@ -508,6 +627,91 @@ def make_bad(block, roles, group, path):
     print(f"wrote {path}")
 
 
+def nearby_nets(block, inst, count):
+    """Output nets of the logic cells nearest the instance."""
+    box = inst.getBBox()
+    x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+    candidates = []
+    for other in block.getInsts():
+        master = other.getMaster().getName()
+        if other.getName().startswith("spare_") or other.getMaster().getType() != "CORE" or \
+                master.startswith(PHYSICAL + FLOPS + CLOCK_BUFFERS + ("sg13g2_tie", ANTENNA)) or \
+                fnmatch.fnmatch(master, CLOCK_GATE):
+            continue
+        net = output_net(other)
+        if net is None or net.getSigType() != "SIGNAL" or net.getBTerms() or drivers(net) != 1:
+            continue
+        other_box = other.getBBox()
+        distance = abs((other_box.xMin() + other_box.xMax()) / 2 - x) + \
+            abs((other_box.yMin() + other_box.yMax()) / 2 - y)
+        candidates.append((distance, net.getName()))
+    names = []
+    for _, name in sorted(candidates):
+        if name not in names:
+            names.append(name)
+        if len(names) == count:
+            break
+    return [block.findNet(name) for name in names]
+
+
+def make_used_test(block, roles, group, folder):
+    """A test fix on one group: its NAND2 on two nearby nets feeds its
+    inverter, whose output is the D of its first flip-flop. A copy with the
+    NAND2's B input open and an unlisted buffer ahead of the flip-flop."""
+    def role_of(kind, prefix):
+        return next(role for role, (role_kind, master, clock) in roles.items()
+                    if role_kind == kind and master.startswith(prefix) and clock in (None, "clk_core"))
+
+    insts = {}
+    for key, kind, prefix in (("nand", "gate", "sg13g2_nand2_"), ("inverter", "gate", "sg13g2_inv_"),
+                              ("buffer", "gate", "sg13g2_buf_"), ("flop", "flop", "sg13g2_sdf")):
+        insts[key] = block.findInst(f"{group}_{role_of(kind, prefix)}")
+        if insts[key] is None:
+            stop("used test", f"no {group}_{role_of(kind, prefix)} in the layout")
+    nand, inverter, buffer, flop = insts["nand"], insts["inverter"], insts["buffer"], insts["flop"]
+
+    def move(inst, pin, net):
+        iterm = inst.findITerm(pin)
+        iterm.disconnect()
+        iterm.connect(net)
+        print(f"EDIT  {inst.getName()} {pin} to {net.getName()}")
+
+    def new_net(name):
+        net = odb.dbNet.create(block, name)
+        net.setSigType("SIGNAL")
+        return net
+
+    first, second = nearby_nets(block, nand, 2)
+    nand_net = new_net(f"{nand.getName()}_y")
+    and_net = new_net(f"{inverter.getName()}_y")
+    move(nand, "A", first)
+    move(nand, "B", second)
+    move(nand, "Y", nand_net)
+    move(inverter, "A", nand_net)
+    move(inverter, "Y", and_net)
+    move(flop, "D", and_net)
+    odb.write_def(block, os.path.join(folder, "patched.def"))
+
+    flop_net = flop.findITerm("Q").getNet()
+    with open(os.path.join(folder, "used_spares.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(USED_COLUMNS)
+        writer.writerow([nand.getName(), nand.getMaster().getName(), group,
+                         f"test_nand (!(A*B)) of {first.getName()} and {second.getName()}", nand_net.getName()])
+        writer.writerow([inverter.getName(), inverter.getMaster().getName(), group, "test_and (!A)", and_net.getName()])
+        writer.writerow([flop.getName(), flop.getMaster().getName(), group, "test_and_q", flop_net.getName()])
+    print(f"wrote {folder}/patched.def and used_spares.csv")
+
+    nand.findITerm("B").disconnect()
+    print(f"EDIT  {nand.getName()} B open")
+    buffer_net = new_net(f"{buffer.getName()}_x")
+    move(buffer, "A", and_net)
+    move(buffer, "X", buffer_net)
+    move(flop, "D", buffer_net)
+    odb.write_def(block, os.path.join(folder, "bad.def"))
+    print(f"wrote {folder}/bad.def")
+
+
 # =============================================================================
 # Report
 # =============================================================================
@@ -518,14 +722,17 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--list", help="CSV of every spare instance")
     parser.add_argument("--chains", help="scan chain report of the stitcher")
+    parser.add_argument("--used", help="CSV of the spares that an ECO takes into use")
     parser.add_argument("--bad-out", help="write a bad copy of the layout here and stop")
-    parser.add_argument("--bad-group", help="group that the bad copy edits")
+    parser.add_argument("--used-test", help="write a test fix, its list and a bad copy into this folder and stop")
+    parser.add_argument("--bad-group", help="group that the bad copies edit")
     args = parser.parse_args()
 
-    for path in args.lef + [args.def_file] + ([args.chains] if args.chains else []):
+    for path in args.lef + [args.def_file] + [path for path in (args.chains, args.used) if path]:
         if not os.path.isfile(path):
             stop("inputs", f"no file {path}")
     roles, cfg_roles, tie_map, fanout = read_roles()
+    listed = read_used(args.used) if args.used else {}
 
     db = odb.dbDatabase.create()
     for lef in args.lef:
@@ -536,10 +743,13 @@ def main():
     block = chip.getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    if args.bad_out:
+    if args.bad_out or args.used_test:
         if not args.bad_group:
-            stop("bad case", "--bad-out needs --bad-group")
-        make_bad(block, roles, args.bad_group, args.bad_out)
+            stop("bad case", "--bad-out and --used-test need --bad-group")
+        if args.bad_out:
+            make_bad(block, roles, args.bad_group, args.bad_out)
+        else:
+            make_used_test(block, roles, args.bad_group, args.used_test)
         return
 
     def centre(inst):
@@ -586,6 +796,27 @@ def main():
         match = SPARE_NAME.match(inst.getName())
         return match.group(1) if match else None
 
+    # Every listed spare must be in the layout with the master and group given
+    used = {}
+    if args.used:
+        members = {inst.getName(): inst for group in groups.values() for inst in group.values()}
+        wrong_rows = []
+        for name, row in sorted(listed.items()):
+            inst = members.get(name)
+            if inst is None:
+                known = block.findInst(name) is not None
+                wrong_rows.append(f"{name} {'is no spare of a known group and role' if known else 'not in the layout'}")
+                continue
+            if inst.getMaster().getName() != row["master"]:
+                wrong_rows.append(f"{name} is {inst.getMaster().getName()}, the list gives {row['master']}")
+            if group_of(inst) != row["group"]:
+                wrong_rows.append(f"{name} is in {group_of(inst)}, the list gives {row['group']}")
+            if not row["role"]:
+                wrong_rows.append(f"{name} has no role")
+            used[name] = row
+        checked("used list", wrong_rows,
+                f"{len(listed)} spares taken into use, each in the layout with the master and group of the list")
+
     # =========================================================================
     # Connections
     # =========================================================================
@@ -610,10 +841,11 @@ def main():
         return None
 
     clock_cache = {}
-    faults = {"gate": [], "tie": [], "diode": [], "flop": []}
-    counts = {"gate": 0, "tie": 0, "diode": 0, "flop": 0}
+    faults = {"gate": [], "tie": [], "diode": [], "flop": [], "used": []}
+    counts = {"gate": 0, "tie": 0, "diode": 0, "flop": 0, "used": 0}
     failed = set()
     flop_clock = {}
+    held = []
     for group, members in sorted(groups.items()):
         for role, inst in sorted(members.items()):
             kind, _, clock = roles[role]
@@ -621,7 +853,13 @@ def main():
             found = []
             signal = [iterm for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
 
-            if kind == "gate":
+            if name in used and kind != "flop":
+                found, constants = used_faults(inst, kind, used[name]["net"], fanout)
+                found = [f"{name} {fault}" for fault in found if fault]
+                held += [f"{name} {pin} {'high' if value else 'low'} on {net}"
+                         for pin, (value, net) in sorted(constants.items())]
+
+            elif kind == "gate":
                 for iterm in signal:
                     pin, net = iterm.getMTerm().getName(), iterm.getNet()
                     if iterm.isOutputSignal():
@@ -638,8 +876,8 @@ def main():
                     found.append(f"{name} drives no net")
                 else:
                     loads = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
-                    strangers = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
-                                 for iterm in loads if group_of(iterm.getInst()) != group]
+                    strangers = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in loads
+                                 if group_of(iterm.getInst()) != group and iterm.getInst().getName() not in used]
                     strangers += [f"port {bterm.getName()}" for bterm in net.getBTerms()]
                     if strangers:
                         found.append(f"{name} net {net.getName()} loads {', '.join(strangers[:3])} outside {group}")
@@ -657,7 +895,15 @@ def main():
                 if missing:
                     found.append(f"{name} lacks pin {' '.join(missing)}")
                 else:
-                    found.append(tie_fault(inst, group, role, "D", pins["D"].getNet()))
+                    data = pins["D"].getNet()
+                    if name not in used:
+                        found.append(tie_fault(inst, group, role, "D", data))
+                    elif data is None:
+                        found.append("D open")
+                    elif drivers(data) != 1:
+                        found.append(f"D on {data.getName()} without a single driver")
+                    elif tie_value(data) is not None:
+                        found.append(f"D {describe(driver(data).getInst())}")
                     found.append(clock_fault(pins["CLK"], clock, clock_cache))
                     fault = reset_fault(pins["RESET_B"].getNet(), clock, clock_cache)
                     found.append(f"RESET_B {fault}" if fault else None)
@@ -665,7 +911,11 @@ def main():
                     found.append(f"SCE {fault}" if fault else None)
                     fault = scan_source_fault(pins["SCD"].getNet())
                     found.append(f"SCD {fault}" if fault else None)
-                    found.append(scan_load_fault(pins["Q"].getNet()))
+                    found.append(scan_load_fault(pins["Q"].getNet(), name in used, used))
+                    output = pins["Q"].getNet()
+                    wanted = used[name]["net"] if name in used else None
+                    if wanted and (output is None or output.getName() != wanted):
+                        found.append(f"Q on {output.getName() if output else 'no net'}, the list gives {wanted}")
                     if "Q_N" in pins and pins["Q_N"].getNet() is not None:
                         found.append(f"Q_N on {pins['Q_N'].getNet().getName()}")
                     found = [fault if fault is None or fault.startswith(name) else f"{name} {fault}"
@@ -673,8 +923,8 @@ def main():
                 flop_clock[name] = clock_root(pins["CLK"].getNet(), clock_cache)[0] if "CLK" in pins else None
 
             found = [fault for fault in found if fault]
-            counts[kind] += 1
-            faults[kind] += found
+            counts["used" if name in used else kind] += 1
+            faults["used" if name in used else kind] += found
             if found:
                 failed.add(name)
 
@@ -690,10 +940,19 @@ def main():
     checked("spare flip-flops", faults["flop"],
             f"{counts['flop']} flip-flops with D tied, an ungated rising clock and the reset of their domain, "
             f"on the scan_en tree and a chain")
+    if args.used:
+        checked("used spares", faults["used"],
+                f"{counts['used']} spares in use with every input driven and the output on its net and loaded, "
+                f"flip-flops on their clock, reset, scan_en and chain; {len(held)} inputs held on a tie net")
+        if not faults["used"]:
+            for line in held:
+                print(f"      {line}")
 
-    # A group is complete when all its roles are present and pass. The
-    # clk_cfg roles come as a set, in the groups nearest the clk_cfg registers.
+    # A group is complete when all its roles are present, pass and are
+    # unused. The clk_cfg roles come as a set, in the groups nearest the
+    # clk_cfg registers.
     base_roles = {role for role in roles if role not in cfg_roles}
+    used_groups = {SPARE_NAME.match(name).group(1) for name in used}
     complete, incomplete, cfg_groups = [], [], 0
     for group, members in sorted(groups.items()):
         present = set(members)
@@ -705,7 +964,7 @@ def main():
             incomplete.append(f"{group} lacks {' '.join(missing)}")
         elif broken:
             incomplete.append(f"{group} has failing cells {' '.join(broken)}")
-        else:
+        elif group not in used_groups:
             complete.append(group)
     try:
         wanted_cfg = int(setting("SPARE_CFG_GROUPS"))
@@ -714,13 +973,15 @@ def main():
     if cfg_groups != wanted_cfg:
         incomplete.append(f"{cfg_groups} groups with clk_cfg flip-flops, setting {wanted_cfg}")
     checked("spare groups", incomplete,
-            f"{len(complete)} of {len(groups)} groups complete, {cfg_groups} of them with clk_cfg flip-flops")
+            f"{len(complete)} of {len(groups)} groups complete, "
+            + (f"{len(used_groups)} with spares in use, {cfg_groups} with clk_cfg flip-flops" if args.used
+               else f"{cfg_groups} of them with clk_cfg flip-flops"))
 
     # =========================================================================
     # Chains
     # =========================================================================
 
-    chain_of = scan_chains(block)
+    chain_of = scan_chains(block, used)
     flop_names = sorted(flop_clock)
     if args.chains:
         reported = read_chain_report(args.chains)
@@ -776,6 +1037,26 @@ def main():
           f"({spare_count} of {placed} placed cells; fill and decap left out, tie cells, antenna diodes "
           f"and {taps} tap cells counted)")
 
+    # Spares left by master and region
+    if args.used:
+        left, taken = {}, {}
+        for members in groups.values():
+            for inst in members.values():
+                master = inst.getMaster().getName()
+                if inst.getName() in used:
+                    taken[master] = taken.get(master, 0) + 1
+                else:
+                    key = (region_of(regions, *centres[inst.getName()]), master)
+                    left[key] = left.get(key, 0) + 1
+        print(f"{'spares left':20}" + "".join(f"{region:>6}" for region in regions) + f"{'left':>7}{'used':>6}")
+        for master in sorted(by_master):
+            row = [left.get((region, master), 0) for region in regions]
+            print(f"  {master:18}" + "".join(f"{count:6}" for count in row) + f"{sum(row):7}{taken.get(master, 0):6}")
+        for region in regions:
+            for master in sorted(by_master):
+                print(f"FIGURE spare_left_{region}_{master} {left.get((region, master), 0)}")
+        print(f"FIGURE spare_used {len(used)} (in {len(used_groups)} group{'s' if len(used_groups) != 1 else ''})")
+
     # =========================================================================
     # Reach
     # =========================================================================
@@ -785,24 +1066,32 @@ def main():
     def where(point):
         return f"site ({point[0]:.1f} {point[1]:.1f}) in {region_of(regions, point[0], point[1])}"
 
+    # The reach limits hold for the groups as inserted. A fix takes groups
+    # into use, so with a used list they are notes and do not fail.
+    def limit(passed, name, detail):
+        if args.used:
+            print(f"NOTE  {name:22} {detail}")
+        else:
+            item(passed, name, detail)
+
     distance, point = reach(samples, [group_centre[group] for group in complete])
     if distance is None:
-        item(False, "spare reach", "no complete group")
+        limit(False, "spare reach", "no complete group")
     else:
         print(f"FIGURE spare_reach_um {distance:.1f} ({where(point)}, {len(samples)} sites sampled "
               f"{SAMPLE_STEP:g} um apart)")
-        item(distance <= REACH_LIMIT, "spare reach",
-             f"{distance:.1f} um from the farthest {where(point)} to a complete group, limit {REACH_LIMIT:g} um")
+        limit(distance <= REACH_LIMIT, "spare reach",
+              f"{distance:.1f} um from the farthest {where(point)} to a complete group, limit {REACH_LIMIT:g} um")
 
-    # Spare flip-flops that pass, by the clock of their role
+    # Spare flip-flops that pass and are unused, by the clock of their role
     usable = {clock: [] for clock in RESET_PORTS}
     for name in flop_clock:
-        if name not in failed:
+        if name not in failed and name not in used:
             usable[roles[SPARE_NAME.match(name).group(3)][2]].append(centres[name])
     for clock, targets in usable.items():
         distance, point = reach(samples, targets)
         if distance is None:
-            item(False, f"{clock} spares", f"no passing spare flip-flop on {clock}")
+            limit(False, f"{clock} spares", f"no passing spare flip-flop on {clock}")
         else:
             print(f"FIGURE spare_flop_reach_{clock}_um {distance:.1f} ({where(point)}, {len(targets)} flip-flops)")
 
@@ -818,6 +1107,9 @@ def main():
         worst = int(distances.argmax())
         print(f"FIGURE clk_cfg_register_reach_um {distances[worst]:.1f} "
               f"({registers[worst][0]}, {len(registers)} clk_cfg registers)")
+    elif registers:
+        limit(False, "clk_cfg registers", f"{len(registers)} clk_cfg registers, "
+              f"{len(usable['clk_cfg'])} passing clk_cfg spares")
     else:
         item(False, "clk_cfg registers", f"{len(registers)} clk_cfg registers, "
              f"{len(usable['clk_cfg'])} passing clk_cfg spares")
@@ -833,7 +1125,7 @@ def main():
     if args.list:
         with open(args.list, "w", newline="") as table:
             writer = csv.writer(table)
-            writer.writerow(["name", "master", "kind", "group", "region", "x_um", "y_um", "clock", "chain"])
+            writer.writerow(["name", "master", "kind", "group", "region", "x_um", "y_um", "clock", "chain", "used"])
             for group, members in sorted(groups.items()):
                 for role, inst in sorted(members.items()):
                     name = inst.getName()
@@ -841,8 +1133,8 @@ def main():
                     kind = roles[role][0]
                     clock = (flop_clock.get(name) or "none") if kind == "flop" else ""
                     chain = chain_source.get(name, "none") if kind == "flop" else ""
-                    writer.writerow([name, inst.getMaster().getName(), kind, group,
-                                     region_of(regions, x, y), f"{x:.2f}", f"{y:.2f}", clock, chain])
+                    writer.writerow([name, inst.getMaster().getName(), kind, group, region_of(regions, x, y),
+                                     f"{x:.2f}", f"{y:.2f}", clock, chain, used.get(name, {}).get("role", "")])
         print(f"wrote {args.list}")
 
     failures = results.count(False)
