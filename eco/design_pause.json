@@ -1,0 +1,100 @@
+{
+  "top": "cumin_mrx",
+  "files": [
+    "build/eco/rtl/mrx_sram_512x64.v",
+    "build/eco/rtl/mrx_symbuf.v",
+    "build/eco/rtl/mrx_canceller.v",
+    "build/eco/rtl/mrx_egress.v",
+    "build/eco/rtl/mrx_mbist.v",
+    "build/eco/rtl/mrx_ingress.v",
+    "build/eco/rtl/mrx_chest.v",
+    "build/eco/rtl/mrx_float_add.v",
+    "build/eco/rtl/mrx_float_mul.v",
+    "build/eco/rtl/mrx_float_divsqrt.v",
+    "build/eco/rtl/mrx_solver.v",
+    "build/eco/rtl/mrx_precoder.v",
+    "build/eco/rtl/mrx_combiner.v",
+    "build/eco/rtl/mrx_regs.v",
+    "build/eco/rtl/mrx_feedthrough.v",
+    "build/eco/rtl/mrx_reset_sync.v",
+    "build/eco/rtl/mrx_clock_gate.v",
+    "build/eco/rtl/cumin_mrx.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 17.36,
+      "target_ns": 17.36
+    },
+    {
+      "port": "clk_bus",
+      "period_ns": 10.416,
+      "target_ns": 10.416
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pause_tb",
+    "files": [
+      "eco/tb/pause_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "eco/cases"
+    ],
+    "plusargs": [
+      "+test=pause_full",
+      "+test=f1_pause",
+      "+test=f2_cut",
+      "+test=pause_mod",
+      "+test=cut_slot",
+      "+test=race_terms",
+      "+test=race_first",
+      "+test=race_slot2",
+      "+test=pause_core_reset",
+      "+test=pause_cfg_reset",
+      "+test=pause_bist",
+      "+test=bist_slot2",
+      "+test=set_taken",
+      "+test=cut_no_hold",
+      "+test=cut_mixed",
+      "+test=cut_mixed_reverse",
+      "+test=hold_bist",
+      "+test=hold_core_reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/model/mrx_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cumin_mrx_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

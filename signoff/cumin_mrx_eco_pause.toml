@@ -1,0 +1,129 @@
+# ---------------------------------------------------------------------------
+# cumin_mrx_eco_pause.toml  pause runs and mutants of the release 1.4 ECO
+# ---------------------------------------------------------------------------
+
+include = ["signoff/cumin_mrx.limits.toml"]
+name    = "cumin_mrx-eco_pause"
+design  = "eco/design_pause.json"
+
+# The sign-off command takes figures and the netlist runs from the design's
+# own bench alone, so the pause runs are the bench of this configuration,
+# on the patched RTL, the reference netlist and the ECO's final netlist.
+[vars]
+layout = "build/eco/pnr"
+
+[files]
+synth = "build/eco/reference/cumin_mrx.v"
+def   = "$layout/results/ihp-sg13g2/cumin_mrx/base/6_final.def"
+gds   = "$layout/results/ihp-sg13g2/cumin_mrx/base/6_final.gds"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Every module that the patch leaves alone is simulated as written, so the
+# draw of mutants comes from the ingress, the precoder and the canceller,
+# which the patch changes, and the symbol buffer, whose set states the
+# hold protects.
+[[mutants.keep]]
+module = "mrx_sram_512x64"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+[[mutants.keep]]
+module = "mrx_egress"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+[[mutants.keep]]
+module = "mrx_mbist"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+[[mutants.keep]]
+module = "mrx_chest"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+[[mutants.keep]]
+module = "mrx_solver"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+[[mutants.keep]]
+module = "mrx_combiner"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+[[mutants.keep]]
+module = "mrx_regs"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+[[mutants.keep]]
+module = "mrx_feedthrough"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+[[mutants.keep]]
+module = "mrx_reset_sync"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+[[mutants.keep]]
+module = "mrx_clock_gate"
+reason = "not changed by the patch; its mutants are drawn in the configuration of the whole block"
+
+# ===========================================================================
+# Benches
+# ===========================================================================
+
+[[extra_bench]]
+top      = "gate_activity_tb"
+files    = ["tb/gate_activity_tb.sv"]
+plusargs = ["+test=workload", "+test=bist", "+test=reset_core", "+test=reset_cfg", "+test=tti_change"]
+
+[[extra_bench]]
+top      = "repeat_tti_tb"
+files    = ["tb/repeat_tti_tb.sv"]
+plusargs = ["+test=repeat_tti"]
+
+# The locked bench's twelve runs
+[[extra_bench]]
+top      = "cumin_mrx_tb"
+files    = ["tb/cumin_mrx_tb.sv"]
+plusargs = ["+test=workload", "+test=re_burst", "+test=re_skip", "+test=tti_change", "+test=amplitude",
+            "+test=commit", "+test=bist", "+test=reset_core", "+test=reset_cfg", "+test=backpressure",
+            "+test=overrun", "+test=axi"]
+
+# ===========================================================================
+# Goals of the pause runs
+# ===========================================================================
+
+# Every stream-2 word of pause_full sent, none wrong in any run
+[[goal]]
+figure = "bench_stream2_words"
+min    = 2400
+max    = 2400
+
+[[goal]]
+figure = "bench_max_stream2_wrong_words"
+max    = 0
+
+# Each BIST run adds exactly one to DROP_COUNT for each dropped TTI
+[[goal]]
+figure = "bench_min_drop_count_change"
+min    = 1
+
+[[goal]]
+figure = "bench_max_drop_count_change"
+max    = 1
+
+[[goal]]
+figure = "bench_max_cancel_latency_cycles"
+max    = 7
+
+[[goal]]
+figure = "bench_max_re_ready_pause_cycles"
+max    = 250
+
+# The first beat after a 20,000-cycle pause waits only for the last terms
+[[goal]]
+figure = "bench_re_first_wait_cycles"
+max    = 250
