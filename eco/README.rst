@@ -92,6 +92,10 @@ Run                   Release Content
 ``hold_core_reset``   new     core reset asserted 2 cycles after a cut's
                               ``ds_tti_first`` handshake, with the cut TTI's first
                               beat waiting
+``cut_gap``           new     TTIs cut after slot 0 and slot 1 whose next
+                              ``ds_tti_first`` meets an empty skid buffer while
+                              the cut slot's solve is open, the first beat
+                              offered 8 cycles after it
 ===================== ======= ====================================================
 
 2.1 Races of the first beat
@@ -144,15 +148,15 @@ cycles of a beat offered to an idle canceller and the 6 of a QPSK beat.
 3. Commands
 ===========
 
-From the project root, with the patched tree in ``build/eco``::
+From the project root. ``make eco-rtl eco-model`` writes the patched RTL
+and model to ``build/eco/tree``, and ``make eco-cases-check`` checks that
+the patched model writes the locked cases and ``eco/cases``::
 
-    mkdir -p build/eco && cp -r rtl model build/eco/
-    patch -d build/eco -p1 < eco/rtl.patch
-    patch -d build/eco -p1 < eco/model.patch
-    python3 build/eco/model/gen_pause_cases.py --out eco/cases
-    eco/run_bench.sh build/eco build/pause_eco
+    make eco-rtl eco-model eco-cases-check
+    python3 build/eco/tree/model/gen_pause_cases.py --out eco/cases
+    eco/run_bench.sh build/eco/tree build/pause_eco
     eco/run_bench.sh . build/pause_rel13 -- +report_all
-    eco/run_locked.sh build/eco build/locked_eco
+    eco/run_locked.sh build/eco/tree build/locked_eco
 
 ``eco/run_bench.sh`` takes run names before ``--`` and plusargs after it.
 ``+report_all`` keeps a run going after a failure and prints up to 40
@@ -186,6 +190,9 @@ Run                   Lines   First failure on release 1.3
                               after it uncounted
 ``hold_core_reset``   0       passes, because release 1.3 has no hold before
                               ``tti_start`` that a reset could leave set
+``cut_gap``           0       passes, because a ``ds_tti_first`` beat that meets
+                              an empty skid buffer issues at once, and release
+                              1.3's hold starts at that issue
 ===================== ======= ========================================================
 
 The figures of the two releases are compared in the next table, from

@@ -1,24 +1,24 @@
 {
   "top": "cumin_mrx",
   "files": [
-    "build/eco/rtl/mrx_sram_512x64.v",
-    "build/eco/rtl/mrx_symbuf.v",
-    "build/eco/rtl/mrx_canceller.v",
-    "build/eco/rtl/mrx_egress.v",
-    "build/eco/rtl/mrx_mbist.v",
-    "build/eco/rtl/mrx_ingress.v",
-    "build/eco/rtl/mrx_chest.v",
-    "build/eco/rtl/mrx_float_add.v",
-    "build/eco/rtl/mrx_float_mul.v",
-    "build/eco/rtl/mrx_float_divsqrt.v",
-    "build/eco/rtl/mrx_solver.v",
-    "build/eco/rtl/mrx_precoder.v",
-    "build/eco/rtl/mrx_combiner.v",
-    "build/eco/rtl/mrx_regs.v",
-    "build/eco/rtl/mrx_feedthrough.v",
-    "build/eco/rtl/mrx_reset_sync.v",
-    "build/eco/rtl/mrx_clock_gate.v",
-    "build/eco/rtl/cumin_mrx.v"
+    "build/eco/tree/rtl/mrx_sram_512x64.v",
+    "build/eco/tree/rtl/mrx_symbuf.v",
+    "build/eco/tree/rtl/mrx_canceller.v",
+    "build/eco/tree/rtl/mrx_egress.v",
+    "build/eco/tree/rtl/mrx_mbist.v",
+    "build/eco/tree/rtl/mrx_ingress.v",
+    "build/eco/tree/rtl/mrx_chest.v",
+    "build/eco/tree/rtl/mrx_float_add.v",
+    "build/eco/tree/rtl/mrx_float_mul.v",
+    "build/eco/tree/rtl/mrx_float_divsqrt.v",
+    "build/eco/tree/rtl/mrx_solver.v",
+    "build/eco/tree/rtl/mrx_precoder.v",
+    "build/eco/tree/rtl/mrx_combiner.v",
+    "build/eco/tree/rtl/mrx_regs.v",
+    "build/eco/tree/rtl/mrx_feedthrough.v",
+    "build/eco/tree/rtl/mrx_reset_sync.v",
+    "build/eco/tree/rtl/mrx_clock_gate.v",
+    "build/eco/tree/rtl/cumin_mrx.v"
   ],
   "inc": [],
   "clocks": [
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/model/mrx_model.py",
+  "model": "build/eco/tree/model/mrx_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],

@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_pause_cases.py b/model/gen_pause_cases.py
---- a/model/gen_pause_cases.py	2026-12-21 07:52:19.336573165 +0000
-+++ b/model/gen_pause_cases.py	2026-12-21 08:26:22.586188173 +0000
+--- a/model/gen_pause_cases.py	2026-12-21 09:13:08.769924267 +0000
++++ b/model/gen_pause_cases.py	2026-12-21 09:13:08.778420432 +0000
 @@ -25,10 +25,30 @@
  EV_BIST_START = 0x0F
  EV_BIST_END = 0x10
@@ -185,7 +185,7 @@ diff -ruN a/model/gen_pause_cases.py b/model/gen_pause_cases.py
  def case_pause_core_reset():
      # A core reset in the pause after a full TTI. A despread beat, the TTI's
      # first re-encoded beat and a register read wait through the reset.
-@@ -586,6 +681,188 @@
+@@ -586,6 +681,235 @@
      return case
  
  
@@ -371,10 +371,57 @@ diff -ruN a/model/gen_pause_cases.py b/model/gen_pause_cases.py
 +    return case
 +
 +
++def case_cut_gap():
++    # TTIs cut after slot 0 and after slot 1 whose next ds_tti_first follows
++    # once the cut TTI's stream-1 words have left and 40 more cycles, so that
++    # it meets an empty skid buffer while the cut slot's solve is still open.
++    # Each cut TTI's first beat is offered 8 cycles after that beat and must
++    # take the terms of its solved slots.
++    case = PauseCase("cut_gap", 3717, frame_tti=2, tti_base=0x60)
++    rng = case.rng
++    channel = random_channel(rng, (0,), powers=[1.0])
++    ttis = [Tti(rng, codes=(2, 6), mod1=0, mod2=1, pci=1, channel=channel, fingers=ONE_FINGER,
++                symbols=160),
++            Tti(rng, codes=(2,), mod1=0, mod2=0, channel=channel, fingers=ONE_FINGER,
++                commit=False),
++            Tti(rng, codes=(3, 8), mod1=1, mod2=0, pci=2, channel=channel, fingers=ONE_FINGER,
++                symbols=320),
++            Tti(rng, codes=(3,), mod1=0, mod2=0, channel=channel, fingers=ONE_FINGER,
++                commit=False),
++            tail(rng, channel)]
++
++    def offer(tti):
++        def hook(c):
++            assert c.rx.cut_hold, "%s: cut TTI %d without a hold" % (c.name, tti.number)
++            c.idle(8, note="decoder delay after ds_tti_first")
++            c.gate_re_here()
++            c.release_re(tti)
++            check_solved(c, tti)
++        return hook
++
++    case.commit(ttis[0], block=True)
++    case.send_slot(ttis[0])
++    send(case, ttis[0])
++    case.wait_out()
++    case.idle(40, note="despread gap before the next ds_tti_first")
++    case.gate_events()
++    send(case, ttis[1], ttis[2], {(0, 1): [offer(ttis[0])]})
++    settle_reads(case)
++    send(case, ttis[2])
++    case.wait_out()
++    case.idle(40, note="despread gap before the next ds_tti_first")
++    case.gate_events()
++    send(case, ttis[3], None, {(0, 1): [offer(ttis[2])]})
++    settle_reads(case)
++    case.send_tti(ttis[4])
++    finish(case)
++    return case
++
++
  def finish_without_overrun(case):
      """Final reads, leaving out OVERRUN_COUNT and its flag, which dropped blocks change."""
      case.settle()
-@@ -601,11 +878,17 @@
+@@ -601,11 +925,18 @@
      "cut_slot": case_cut_slot,
      "race_terms": case_race_terms,
      "race_first": case_race_first,
@@ -389,12 +436,13 @@ diff -ruN a/model/gen_pause_cases.py b/model/gen_pause_cases.py
 +    "cut_mixed_reverse": case_cut_mixed_reverse,
 +    "hold_bist": case_hold_bist,
 +    "hold_core_reset": case_hold_core_reset,
++    "cut_gap": case_cut_gap,
      "bad_drop": case_bad_drop,
  }
  
 diff -ruN a/model/mrx_model.py b/model/mrx_model.py
---- a/model/mrx_model.py	2026-12-21 07:52:19.336630042 +0000
-+++ b/model/mrx_model.py	2026-12-21 07:53:20.318726757 +0000
+--- a/model/mrx_model.py	2026-12-21 09:13:08.770240000 +0000
++++ b/model/mrx_model.py	2026-12-21 09:13:08.778501784 +0000
 @@ -309,6 +309,8 @@
          self.phase = WAITING
          self.current = None

@@ -22,7 +22,7 @@ extra=("$@")
 [ ${#runs[@]} -gt 0 ] || runs=(pause_full f1_pause f2_cut pause_mod cut_slot race_terms race_first
                                 pause_core_reset pause_cfg_reset pause_bist bist_slot2 set_taken
                                 race_slot2 cut_no_hold cut_mixed cut_mixed_reverse hold_bist
-                                hold_core_reset)
+                                hold_core_reset cut_gap)
 
 files=($(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 

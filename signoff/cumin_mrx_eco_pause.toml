@@ -84,6 +84,16 @@ top      = "repeat_tti_tb"
 files    = ["tb/repeat_tti_tb.sv"]
 plusargs = ["+test=repeat_tti"]
 
+# The pause runs of release 1.3 that the change leaves as they were, and
+# cut_gap, whose cut meets an empty skid buffer. The design's bench takes
+# twelve runs at most, so they run here, where they count for coverage and
+# mutants but give no figure.
+[[extra_bench]]
+top      = "pause_tb"
+files    = ["eco/tb/pause_tb.sv"]
+plusargs = ["+test=pause_mod", "+test=race_terms", "+test=pause_core_reset", "+test=pause_cfg_reset",
+            "+test=bist_slot2", "+test=set_taken", "+test=cut_gap"]
+
 # The locked bench's twelve runs
 [[extra_bench]]
 top      = "cumin_mrx_tb"
@@ -127,3 +137,18 @@ max    = 250
 [[goal]]
 figure = "bench_re_first_wait_cycles"
 max    = 250
+
+# A cut TTI's first beat is dropped only when handed over by the edge after
+# the ds_tti_first handshake, and a cut TTI without bits is not held
+[[goal]]
+figure = "bench_max_race_first_window_cycles"
+max    = 1
+
+[[goal]]
+figure = "bench_max_cut_no_hold_low_cycles"
+max    = 2
+
+# A beat that waits through a BIST run in the hold is taken soon after it
+[[goal]]
+figure = "bench_max_re_transfer_after_bist_cycles"
+max    = 8

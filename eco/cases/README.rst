@@ -11,9 +11,8 @@ The folders are the runs of the release 1.4 ``pause_tb``
 by ``model/gen_pause_cases.py`` from the reference model, both with the
 release 1.4 change (``eco/model.patch``) applied to a copy::
 
-    mkdir -p build/eco && cp -r rtl model build/eco/
-    patch -d build/eco -p1 < eco/model.patch
-    python3 build/eco/model/gen_pause_cases.py --out eco/cases
+    make eco-model
+    python3 build/eco/tree/model/gen_pause_cases.py --out eco/cases
     cp tests/cases/bad_drop/expected.txt eco/cases/bad_drop/
 
 A single run is written with its name as an argument. The patched model
@@ -67,6 +66,7 @@ Run                   Despread   Re-encoded Events Stream-1   Stream-2
 ``cut_mixed_reverse``      2,738        320     19        106        320
 ``hold_bist``              4,890        172     43        638        320
 ``hold_core_reset``        2,922        384     30        426        640
+``cut_gap``                3,858        224     29        318        640
 ``bad_drop``               9,458         80     65      1,332        320
 ===================== ========== ========== ====== ========== ==========
 
