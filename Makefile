@@ -96,7 +96,9 @@ include flow/pnr.mk
 # Every bench, coverage and mutants run beside the layout through placement,
 # which is held to the project's checks, proved equal to the RTL and given
 # to the early sign-off check. The pause runs are the bench of their own
-# configuration, which alone takes their figures.
+# configuration, which alone takes their figures. The ECO's patched RTL
+# runs the locked bench, and its pause runs with coverage and the mutants
+# of the changed units.
 CI_JOBS      ?= 4
 PLACED       := $(PNR_RESULTS)/3_place
 SUPPLY_CHECK = openroad -python -exit -no_splash scripts/supply_check.py --lef $(PNR_LEFS)
@@ -110,12 +112,14 @@ ci:
 	$(MAKE) --no-print-directory gate-activity-bad
 	$(MAKE) --no-print-directory power-report-bad
 	$(MAKE) --no-print-directory pause-bad
+	$(MAKE) --no-print-directory eco-cases-check
 
 ci-function:
 	signoff run signoff/cumin_mrx.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_function -j $(CI_JOBS)
 	signoff run signoff/cumin_mrx_pause.toml --only lock,design,bench \
 	  --out build/signoff/ci_pause -j $(CI_JOBS)
+	$(MAKE) --no-print-directory eco-bench
 
 ci-layout:
 	$(MAKE) --no-print-directory synth
@@ -383,37 +387,88 @@ release13-digest:
 include scripts/mask_check.mk
 
 # ===========================================================================
+# Metal-only ECO of release 1.4
+# ===========================================================================
+
+include eco/eco.mk
+include eco/eco_layout.mk
+include eco/eco_function.mk
+
+# The ECO's project checks on its final layout and on the patched RTL. The
+# spare report judges the used spares by their new connections.
+ECO_FLOW_VARS    = PNR_DIR=$(ECO_LAYOUT_PNR) SPARE_USED=$(abspath $(ECO_WORK))/used_spares.csv
+ECO_SIGNOFF_DIR := build/signoff/cumin_mrx-eco
+ECO_PAUSE_CHECKS := lock,design,bench,gatesim,coverage,mutants,placement,goals
+
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	for check in eco-cases-check eco-pause-bad mask-check mask-check-bad eco-fault-runs; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory xprop RTL_DIR=$(ECO_TREE)/rtl || { echo "FAILED eco xprop"; status=1; }; \
+	for check in spare-report rules; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_FLOW_VARS) ROUTED_DEF=$(ECO_LAYOUT_RESULTS)/6_final.def \
+	    || { echo "FAILED eco $$check"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift $(ECO_FLOW_VARS) SCAN_DEF=$(ECO_LAYOUT_RESULTS)/6_final.def \
+	  || { echo "FAILED eco scan-shift"; status=1; }; \
+	exit $$status
+
+# ===========================================================================
 # Whole sign-off
 # ===========================================================================
 
-# From a clean checkout: synthesis and the layout to GDS with its ECO, then
-# the project's own checks on it, the sign-off command beside the pause
-# runs with their goals, the clock and power reports and the hand-off
-# views, which take sign-off's extraction. A failing check does not stop
-# the others; the target fails at the end if any did.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# The pause configuration runs only the checks that its goals need, so it
-# ends PARTIAL.
+# From a clean checkout: release 1.3 rebuilt to GDS with its timing ECO
+# and held to its recorded digests, its project checks, its sign-off and
+# pause runs; then the metal-only ECO of release 1.4 on that database with
+# the ECO's own checks, its sign-off and pause configurations, and the
+# clock and power reports and hand-off views of the ECO's layout, which
+# take its sign-off extraction. A digest that differs stops the target,
+# since the ECO and its mask check must start from release 1.3 exactly.
+# Any other failing check does not stop the others, and the target fails
+# at the end if any did. SIGNOFF_FLAGS=--record writes the ECO's figures
+# to runs/signoff.csv. The pause configurations run only the checks that
+# their goals need, so they end PARTIAL.
 SIGNOFF_JOBS  ?= $(CI_JOBS)
 SIGNOFF_FLAGS ?=
 PAUSE_CHECKS  := lock,design,bench,gatesim,mutants,placement,goals
 SIGNOFF_CHECKS := fp-check supply-check check-bad pin-places-bad xprop cases-check scan-shift rules \
   spare-report placement-check-bad gate-activity-bad pause-bad
+SIGNOFF_VERDICT = grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(1); grep -q "^SIGNOFF $(2)" $(1)
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory release13-digest
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PNR_CHECK_STAGE=3_place || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	signoff run signoff/cumin_mrx_pause.toml --only $(PAUSE_CHECKS) --out build/signoff/cumin_mrx-pause \
-	  -j $(SIGNOFF_JOBS) > build/signoff_pause.log 2>&1 & pause=$$!; \
-	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$pause || { echo "FAILED pause runs"; status=1; }; \
-	grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" build/signoff_pause.log; \
-	grep -q "^SIGNOFF PARTIAL" build/signoff_pause.log || { echo "FAILED pause runs"; status=1; }; \
-	for check in clock-report clock-report-bad power-report views; do \
+	  -j 4 > build/signoff_pause.log 2>&1 & pause=$$!; \
+	$(MAKE) --no-print-directory eco-reference || { echo "FAILED eco-reference"; status=1; }; \
+	$(MAKE) --no-print-directory eco-layout || { echo "FAILED eco-layout"; status=1; }; \
+	for check in eco-check eco-equiv eco-timing; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
+	wait $$pause || status=1; \
+	$(call SIGNOFF_VERDICT,build/signoff_pause.log,PARTIAL) || { echo "FAILED pause runs of release 1.3"; status=1; }; \
+	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) \
+	  > build/signoff_release13.log 2>&1 & release13=$$!; \
+	signoff run signoff/cumin_mrx_eco_pause.toml --only $(ECO_PAUSE_CHECKS) --out build/signoff/cumin_mrx-eco_pause \
+	  -j 4 > build/signoff_eco_pause.log 2>&1 & ecopause=$$!; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	wait $$release13; \
+	$(call SIGNOFF_VERDICT,build/signoff_release13.log,PASS) || { echo "FAILED sign-off of release 1.3"; status=1; }; \
+	signoff run signoff/cumin_mrx_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$ecopause; \
+	$(call SIGNOFF_VERDICT,build/signoff_eco_pause.log,PARTIAL) || { echo "FAILED pause runs of the ECO"; status=1; }; \
+	for check in clock-report clock-report-bad; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_FLOW_VARS) || { echo "FAILED eco $$check"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_SIGNOFF_DIR) POWER_DIR=$(ECO_DIR)/power \
+	  || { echo "FAILED eco power-report"; status=1; }; \
+	$(MAKE) --no-print-directory views $(ECO_FLOW_VARS) || { echo "FAILED views"; status=1; }; \
 	exit $$status
