@@ -409,6 +409,7 @@ eco-checks:
 	$(MAKE) --no-print-directory xprop RTL_DIR=$(ECO_TREE)/rtl || { echo "FAILED eco xprop"; status=1; }; \
 	for check in spare-report rules; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_FLOW_VARS) ROUTED_DEF=$(ECO_LAYOUT_RESULTS)/6_final.def \
+	    SPARE_BAD_DEF=$(PNR_RESULTS)/6_final.def \
 	    || { echo "FAILED eco $$check"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift $(ECO_FLOW_VARS) SCAN_DEF=$(ECO_LAYOUT_RESULTS)/6_final.def \

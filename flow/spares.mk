@@ -5,6 +5,7 @@
 .PHONY: spare-report spare-report-bad spare-report-used-bad
 
 ROUTED_DEF      ?= $(PNR_RESULTS)/6_final.def
+SPARE_BAD_DEF   ?= $(ROUTED_DEF)
 SPARE_CHAINS    ?= $(PNR_DIR)/reports/ihp-sg13g2/cumin_mrx/base/scan_chains.txt
 SPARE_BAD_GROUP ?= spare_west_00
 SPARE_USED      ?=
@@ -21,6 +22,8 @@ SPARE_CHECK      = openroad -python -exit -no_splash $(PNR_ROOT)/scripts/spare_r
 # SPARE_CHAINS may be set empty for a DEF of another run, whose chains the
 # report then takes from the netlist alone. SPARE_USED names the list of
 # spares that an ECO has taken into use, empty for the layout as inserted.
+# The bad cases edit SPARE_BAD_DEF, which for an ECO must be its start,
+# since the test fix leaves the ECO's own spares out of its list.
 spare-report: spare-report-bad spare-report-used-bad $(PNR_DIR)/settings.env
 	$(PNR_CHECK_ENV) && $(SPARE_CHECK) --def $(ROUTED_DEF) --list $(SPARE_LIST) \
 	  $(if $(SPARE_CHAINS),--chains $(SPARE_CHAINS)) $(if $(SPARE_USED),--used $(SPARE_USED)) \
@@ -31,7 +34,7 @@ spare-report: spare-report-bad spare-report-used-bad $(PNR_DIR)/settings.env
 # spare gate's output loaded must fail, naming both.
 spare-report-bad: $(PNR_DIR)/settings.env
 	mkdir -p $(SPARE_BAD_DIR)
-	$(PNR_CHECK_ENV) && $(SPARE_CHECK) --def $(ROUTED_DEF) --bad-out $(SPARE_BAD_DIR)/cumin_mrx.def \
+	$(PNR_CHECK_ENV) && $(SPARE_CHECK) --def $(SPARE_BAD_DEF) --bad-out $(SPARE_BAD_DIR)/cumin_mrx.def \
 	  --bad-group $(SPARE_BAD_GROUP) > $(SPARE_BAD_DIR)/edit.log 2>&1 || { tail -5 $(SPARE_BAD_DIR)/edit.log; exit 1; }
 	$(PNR_CHECK_ENV) && ! $(SPARE_CHECK) --def $(SPARE_BAD_DIR)/cumin_mrx.def > $(SPARE_BAD_DIR)/report.txt 2>&1
 	while read -r line; do grep -q -F "$$line" $(SPARE_BAD_DIR)/report.txt || \
@@ -45,7 +48,7 @@ spare-report-bad: $(PNR_DIR)/settings.env
 # ahead of the flip-flop must fail, naming both.
 spare-report-used-bad: $(PNR_DIR)/settings.env
 	mkdir -p $(SPARE_USED_DIR)
-	$(PNR_CHECK_ENV) && $(SPARE_CHECK) --def $(ROUTED_DEF) --used-test $(SPARE_USED_DIR) \
+	$(PNR_CHECK_ENV) && $(SPARE_CHECK) --def $(SPARE_BAD_DEF) --used-test $(SPARE_USED_DIR) \
 	  --bad-group $(SPARE_FIX_GROUP) > $(SPARE_USED_DIR)/edit.log 2>&1 || { tail -5 $(SPARE_USED_DIR)/edit.log; exit 1; }
 	$(PNR_CHECK_ENV) && $(SPARE_CHECK) --def $(SPARE_USED_DIR)/patched.def --used $(SPARE_USED_DIR)/used_spares.csv \
 	  $(if $(SPARE_CHAINS),--chains $(SPARE_CHAINS)) > $(SPARE_USED_DIR)/patched.txt 2>&1 \
