@@ -24,9 +24,11 @@ ECO_LAYOUT_NETLIST ?= $(ECO_DIR)/reference/cumin_mrx.v
 # held wires. ECO_RELEASE names nets whose wiring is taken out before the
 # route. Where the route leaves violations, the held nets within each reach
 # of ECO_RELEASE_REACH (um) of them lose their wiring in turn, and the route
-# runs again. Every released net is listed by the checks.
+# runs again, up to ECO_RELEASE_LIMIT released nets. Every released net is
+# listed by the checks.
 ECO_RELEASE       ?=
 ECO_RELEASE_REACH ?= 0.5 1 2
+ECO_RELEASE_LIMIT ?= 60
 
 # The route runs from Metal2 to Metal5. TopMetal1 holds the supply grid and
 # TopMetal2 belongs to the chip. Metal1 is left to pin access, so that its
@@ -79,12 +81,13 @@ ECO_LAYOUT_CLEAN = awk -F'\t' '$$1 !~ /_nets$$/ || $$1 ~ /^(unrouted|unwired_hel
 $(ECO_LAYOUT_WORK)/route.sha: $(ECO_LAYOUT_WORK)/patched.def FORCE
 	$(call ECO_LAYOUT_STAMP,$(ECO_LAYOUT_WORK)/patched.def $(ECO_LAYOUT_NETS) $(ECO_LAYOUT_SCRIPTS)/route_changed.tcl \
 	  $(PNR_ROOT)/tools/eco_route.tcl $(ECO_START_DIR)/settings.env,"$(TOOL_VERSIONS)" $(PNR_THREADS) "$(ECO_RELEASE_REACH)" \
-	  $(ECO_BOTTOM_LAYER)-$(ECO_TOP_LAYER))
+	  $(ECO_RELEASE_LIMIT) $(ECO_BOTTOM_LAYER)-$(ECO_TOP_LAYER))
 
 $(ECO_LAYOUT_WORK)/routed.def: $(ECO_LAYOUT_WORK)/route.sha
 	$(call ECO_LAYOUT_ROUTER,route_changed,ECO_PATCHED_DEF=$(ECO_LAYOUT_WORK)/patched.def \
 	  ECO_ROUTED_NETS="$(ECO_LAYOUT_NETS)" ECO_GUIDE=$(ECO_LAYOUT_WORK)/route.guide \
-	  ECO_RELEASE_REACH="$(ECO_RELEASE_REACH)" ECO_RELEASED_NETS=$(ECO_LAYOUT_WORK)/route_released.txt \
+	  ECO_RELEASE_REACH="$(ECO_RELEASE_REACH)" ECO_RELEASE_LIMIT=$(ECO_RELEASE_LIMIT) \
+	  ECO_RELEASED_NETS=$(ECO_LAYOUT_WORK)/route_released.txt \
 	  ECO_DRC_REPORT=$(ECO_LAYOUT_WORK)/route_drc.rpt ECO_ANTENNA_REPORT=$(ECO_LAYOUT_WORK)/route_antennas.rpt \
 	  ECO_SUMMARY=$(ECO_LAYOUT_WORK)/route_summary.tsv ECO_ROUTED_DEF=$@.new) \
 	  > $(ECO_LAYOUT_WORK)/route.log 2>&1 || { tail -20 $(ECO_LAYOUT_WORK)/route.log; exit 1; }

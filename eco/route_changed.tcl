@@ -179,18 +179,19 @@ proc held_near {violations reach} {
         } else {
           set levels [list [[$box getTechLayer] getRoutingLevel]]
         }
+        set index 0
         foreach violation $violations {
-          lassign $violation x1 y1 x2 y2 metals layer
-          if {$bx2 <= $x1 - $reach || $bx1 >= $x2 + $reach || $by2 <= $y1 - $reach || $by1 >= $y2 + $reach} {
-            continue
-          }
-          foreach level $levels {
-            foreach metal $metals {
-              if {abs($level - $metal) <= 1} {
-                dict set near $name $layer 1
+          lassign $violation x1 y1 x2 y2 metals
+          if {$bx2 > $x1 - $reach && $bx1 < $x2 + $reach && $by2 > $y1 - $reach && $by1 < $y2 + $reach} {
+            foreach level $levels {
+              foreach metal $metals {
+                if {abs($level - $metal) <= 1} {
+                  dict set near $name $index 1
+                }
               }
             }
           }
+          incr index
         }
       }
     }
@@ -218,14 +219,27 @@ foreach reach $::env(ECO_RELEASE_REACH) {
     utl::warn FLW 979 "round $round: [llength $violations] violations and no held net within $reach um"
     continue
   }
+
+  # Released nets crowd the next round, so the rounds stop at a limit or
+  # once a round leaves no fewer violations than before it.
+  if {[llength $released] + [dict size $near] > $::env(ECO_RELEASE_LIMIT)} {
+    utl::warn FLW 979 "round $round: [dict size $near] more held nets would pass the limit of\
+      $::env(ECO_RELEASE_LIMIT) released nets"
+    break
+  }
   foreach name [dict keys $near] {
     release_net $name 0
     lappend released $name
   }
   utl::info FLW 970 "round $round: [llength $violations] violations, [dict size $near] held nets within $reach um\
     released: [lrange [dict keys $near] 0 19]"
+  set before [llength $violations]
   route_round
   set violations [read_violations]
+  if {[llength $violations] >= $before} {
+    utl::warn FLW 979 "round $round: [llength $violations] violations left of $before, no further round"
+    break
+  }
 }
 
 # Antenna jumpers
@@ -255,9 +269,11 @@ set antennas [check_antennas -report_file $::env(ECO_ANTENNA_REPORT)]
 # Violations left, with the held nets beside them
 if {[llength $violations] > 0} {
   set near [held_near $violations $dbu]
+  set index 0
   foreach violation $violations {
     lassign $violation x1 y1 x2 y2 levels layer
-    set names [lmap name [dict keys $near] {expr {[dict exists $near $name $layer] ? $name : [continue]}}]
+    set names [lmap name [dict keys $near] {expr {[dict exists $near $name $index] ? $name : [continue]}}]
+    incr index
     utl::warn FLW 977 "violation at ([expr {$x1 / double($dbu)}], [expr {$y1 / double($dbu)}]) on $layer,\
       held nets within 1 um: [lrange $names 0 9]"
   }
