@@ -230,6 +230,15 @@ picture:
 	test -s $(PNR_DIR)/6_final.png
 	convert $(PNR_DIR)/6_final.png -resize 1000x -colors 128 doc/images/cumin_mrx_routed.png
 
+# The ECO's rewired nets by layer over the die and the SRAMs, with the
+# spares in use, drawn from the final DEF
+.PHONY: eco-picture
+eco-picture:
+	python3 eco/eco_wires.py --def $(ECO_LAYOUT_RESULTS)/6_final.def \
+	  --nets $(ECO_LAYOUT_WORK)/changed.txt $(ECO_LAYOUT_WORK)/released.txt $(ECO_LAYOUT_WORK)/route_released.txt \
+	  --used $(ECO_WORK)/used_spares.csv --out $(ECO_LAYOUT_PNR)/eco_nets.mvg > $(ECO_LAYOUT_PNR)/eco_nets.log
+	convert -font DejaVu-Sans -background white mvg:$(ECO_LAYOUT_PNR)/eco_nets.mvg doc/images/cumin_mrx_eco.png
+
 # ===========================================================================
 # Testbench in the simulator
 # ===========================================================================
@@ -425,8 +434,10 @@ eco-checks:
 # pause runs; then the metal-only ECO of release 1.4 on that database with
 # the ECO's own checks, its sign-off and pause configurations, and the
 # clock and power reports and hand-off views of the ECO's layout, which
-# take its sign-off extraction. A digest that differs stops the target,
-# since the ECO and its mask check must start from release 1.3 exactly.
+# take its sign-off extraction. The sign-off runs go in the background
+# beside the checks, since each takes most of an hour. A digest that
+# differs stops the target, since the ECO and its mask check must start
+# from release 1.3 exactly.
 # Any other failing check does not stop the others, and the target fails
 # at the end if any did. SIGNOFF_FLAGS=--record writes the ECO's figures
 # to runs/signoff.csv. The pause configurations run only the checks that
@@ -444,6 +455,8 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory release13-digest
 	status=0; \
+	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) \
+	  > build/signoff_release13.log 2>&1 & release13=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PNR_CHECK_STAGE=3_place || { echo "FAILED $$check"; status=1; }; \
 	done; \
@@ -451,21 +464,22 @@ signoff:
 	  -j 4 > build/signoff_pause.log 2>&1 & pause=$$!; \
 	$(MAKE) --no-print-directory eco-reference || { echo "FAILED eco-reference"; status=1; }; \
 	$(MAKE) --no-print-directory eco-layout || { echo "FAILED eco-layout"; status=1; }; \
+	signoff run signoff/cumin_mrx_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff_eco.log 2>&1 & eco=$$!; \
 	for check in eco-check eco-equiv eco-timing; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
-	wait $$pause || status=1; \
+	wait $$pause; \
 	$(call SIGNOFF_VERDICT,build/signoff_pause.log,PARTIAL) || { echo "FAILED pause runs of release 1.3"; status=1; }; \
-	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) \
-	  > build/signoff_release13.log 2>&1 & release13=$$!; \
 	signoff run signoff/cumin_mrx_eco_pause.toml --only $(ECO_PAUSE_CHECKS) --out build/signoff/cumin_mrx-eco_pause \
 	  -j 4 > build/signoff_eco_pause.log 2>&1 & ecopause=$$!; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	wait $$release13; \
 	$(call SIGNOFF_VERDICT,build/signoff_release13.log,PASS) || { echo "FAILED sign-off of release 1.3"; status=1; }; \
-	signoff run signoff/cumin_mrx_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$ecopause; \
 	$(call SIGNOFF_VERDICT,build/signoff_eco_pause.log,PARTIAL) || { echo "FAILED pause runs of the ECO"; status=1; }; \
+	wait $$eco; \
+	$(call SIGNOFF_VERDICT,build/signoff_eco.log,PASS) || { echo "FAILED sign-off of the ECO"; status=1; }; \
 	for check in clock-report clock-report-bad; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_FLOW_VARS) || { echo "FAILED eco $$check"; status=1; }; \
 	done; \
