@@ -454,6 +454,7 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory release13-digest
+	$(MAKE) --no-print-directory eco-rtl eco-model
 	status=0; \
 	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) \
 	  > build/signoff_release13.log 2>&1 & release13=$$!; \
