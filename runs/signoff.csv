@@ -18,16 +18,16 @@ cumin_mrx,wire_length_um,6.58029e+06
 cumin_mrx-eco,bench_cancel_latency_cycles,7
 cumin_mrx-eco,bench_cycles_per_beat,2
 cumin_mrx-eco,bench_re_ready_pause_cycles,233
-cumin_mrx-eco,cell_area_um2,1.50302e+06
+cumin_mrx-eco,cell_area_um2,1.52733e+06
 cumin_mrx-eco,core_area_um2,4.176e+06
 cumin_mrx-eco,die_area_um2,4.21278e+06
-cumin_mrx-eco,excepted_endpoints,2738
+cumin_mrx-eco,excepted_endpoints,3206
 cumin_mrx-eco,exceptions,17
-cumin_mrx-eco,hold_slack_ns,0.086815
+cumin_mrx-eco,hold_slack_ns,0.088024
 cumin_mrx-eco,max_delays_ns,66.04
 cumin_mrx-eco,period_ns,8.68
-cumin_mrx-eco,power_mw,34.1654
-cumin_mrx-eco,setup_slack_ns,0.336025
-cumin_mrx-eco,synth_cells,71707
-cumin_mrx-eco,timed_endpoints,67147
-cumin_mrx-eco,wire_length_um,6.70347e+06
+cumin_mrx-eco,power_mw,36.8089
+cumin_mrx-eco,setup_slack_ns,0.087038
+cumin_mrx-eco,synth_cells,70901
+cumin_mrx-eco,timed_endpoints,68355
+cumin_mrx-eco,wire_length_um,6.58643e+06
