@@ -860,3 +860,125 @@ layout. Each is listed with its case below.
   padding cannot help a branch whose own leaves spread over more than the
   padding step, and the spread moved from 0.237 to 0.396 ns between trial
   layouts of one floorplan before the gate copies.
+
+7. Metal-only ECO of release 1.4
+================================
+
+Release 1.4 changes the hold of ``re_ready`` for a TTI that an early
+``ds_tti_first`` cuts short, as a patch of release 1.3's RTL and model in
+``eco/`` that is built on release 1.3's spare cells in Metal1 to Metal5
+and their vias alone. Two weaknesses of release 1.3 led to it (section
+5.3). A first re-encoded beat of a cut TTI handed over within about 12
+cycles of the next ``ds_tti_first`` was dropped with its TTI, and the cut
+hold also held a cut TTI with stream 2 off or with no set, for about 200
+cycles. The plan was reviewed before the RTL was written, by a reviewer
+with no part in it, who read the requirements, the plan, the earlier
+reviews, release 1.3's RTL of the ingress, precoder, symbol buffer,
+canceller and top, the spare scripts, the sign-off configurations and the
+pause testbench.
+
+7.1 Findings
+------------
+
+Five findings changed the plan. They are listed in the next table with
+the runs that cover them. The pause runs are those of
+``eco/tb/pause_tb.sv`` on the patched RTL, the reference netlist and the
+ECO's final netlist (*Cumin-MRX release notes*, section 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - TTI n is cut after slot 0. The ``ds_tti_first`` beat of TTI n+1 is
+       accepted but waits in the ingress skid buffer for up to 11 cycles
+       before it issues, and ``tti_start``, the precoder's cut hold and
+       the set's FULL come only at that issue. A probe in between finds
+       the set WRITING, and the beat is taken and dropped. A hold that
+       starts at ``tti_start`` gains at most a cycle.
+     - high
+     - The ingress starts the hold (``cut_hold``) at the ``ds_`` handshake
+       of the ``ds_tti_first`` beat and passes it to the precoder's hold
+       at ``tti_start``.
+     - ``race_first`` and ``race_slot2``: a beat transferred 2 or more
+       cycles after the handshake is cancelled (``FIGURE
+       race_first_window_cycles`` at most 1, 15 on release 1.3)
+   * - M2
+     - TTI n-1 has stream 2 off, TTI n has it on and is cut after slot 0,
+       TTI n+1 has it off. At ``tti_start`` the ingress already holds TTI
+       n+1's settings and the precoder's context TTI n-1's slot-2 solve,
+       so either would drop the hold for TTI n, and stream 2 is sent as
+       zeros again (finding E2).
+     - medium
+     - The hold is decided at the ``ds_`` handshake on the TTI in
+       progress: slot 2 not ended, stream 2 on and a set taken.
+     - ``cut_mixed`` and ``cut_mixed_reverse`` (three TTIs, stream 2 off,
+       on and cut, off, and the reverse); ``cut_no_hold`` (no hold after
+       a cut TTI with stream 2 off, ``re_ready`` low at most 2 cycles,
+       199 on release 1.3)
+   * - M3
+     - The ECO ran on a rebuild that matched run 027 only where the flow
+       repeats. A rebuild that routes differently differs in the timing
+       ECO's cells, while the frozen check and the mask check compare with
+       that same rebuild and pass.
+     - high
+     - The sha256 of release 1.3's final DEF and of its GDS without the
+       header dates are recorded in ``eco/release13.sha256``, and ``make
+       signoff`` stops when the rebuild differs.
+     - ``make release13-digest`` in ``make signoff``, and its failure on a
+       changed digest
+   * - M4
+     - The tie map puts exactly eight inputs, the fanout limit, on each
+       tie net of every group. An input sent to a tie net of the nearest
+       group makes a ninth load.
+     - medium
+     - A cell left without loads stays on its old inputs, an input is
+       tied only to a net that a used spare has freed, and the ECO script
+       counts the loads of every tie net that it touches.
+     - the ECO script's count in its patch report, and sign-off's
+       electrical check
+   * - M5
+     - Release 1.2's ECO rerouted 51 untouched nets, and a moved clk_core
+       trunk net can leave length below Metal4. The plan also named the
+       grid wrongly: it is the Metal5 straps and TopMetal1, and TopMetal2
+       belongs to the chip.
+     - medium
+     - The changed nets are routed with every other net held as special
+       wiring and spliced into the patched DEF; the frozen check holds
+       TopMetal1 and TopVia1; the three rule reports run on the ECO's
+       DEF.
+     - the ECO layout check (nets rewired against nets changed), the
+       rule reports and the frozen check of the ECO's sign-off
+
+A lesser note was also taken into the plan. The hold of release 1.3 ends
+at a BIST drop and at the core reset, so the new hold must end on each of
+those paths, or a BIST run inside it leaves ``re_ready`` low
+(``hold_bist`` and ``hold_core_reset``).
+
+7.2 Weaknesses
+--------------
+
+* A first beat of a cut TTI transferred in the cycle of the cutting
+  ``ds_`` transfer or in the next one is still dropped with its TTI,
+  because the hold reaches ``re_ready`` through one register.
+* The hold is decided at the ``ds_`` handshake on the TTI in progress, so
+  it also starts, for up to about 16 cycles until ``tti_start``, where no
+  solve is open: a cut in mid-slot, a TTI cut before its first stream-2
+  write, a TTI of one beat, and a full TTI whose next ``ds_tti_first`` is
+  transferred while its closing beat still waits in the skid buffer (1 to
+  2 cycles).
+* No pause run cuts a TTI inside slot 2 while slot 1's solve is still
+  open (one finger cannot reach it). The pause runs keep ``so_ready``
+  high.
+* ``cut_gap`` was added after the first mutant run: a mutant that made
+  the slot-2 test of the hold's start true at every symbol end survived
+  the other runs, whose cutting ``ds_tti_first`` beat always met a busy
+  skid buffer. In ``cut_gap`` the beat meets an empty buffer, the mutant
+  sends stream 2 as zeros and fails, and the patched RTL passes.
+* The model has no timing, so the window is judged by the testbench alone
+  (``FIGURE race_first_window_cycles``).

@@ -15,16 +15,21 @@ to the chip. Its function, floorplan and targets are given in *Cumin-MRX
 specification*, and its ports, registers and links in *Cumin-MRX
 interface*. These notes give what the chip must provide and observe.
 
-Figures taken from a layout name their run. Run 027 is the final layout
-of release 1.3, built from a clean checkout of commit 1321ac3 by ``make
-signoff``. It lays the block out anew from the RTL of record, which now
-holds release 1.2's function, on release 1.2's floorplan, outline, macro
-placement, power grid and clock trunks, and it places every signal pin
-where release 1.2 has it. Run 024 was the final layout of release 1.2,
-the functional ECO of release 1.1's routed database. Run 022 was the
-final layout of release 1.1 and run 017 that of release 1.0. Section 1.2
-lists what the chip sees change. The figures of these notes were taken
-from run 027, except where a paragraph or a table names an earlier run.
+Figures taken from a layout name their run. Run 028 is the final layout
+of release 1.4, a metal-only ECO on release 1.3's database that takes 17
+spare cells into use. Every cell of release 1.3 keeps its master and
+place, and only Metal1 to Metal5 and their vias are drawn anew. Run 027
+is the final layout of release 1.3, built from a clean checkout of
+commit 1321ac3 by ``make signoff``. It laid the block out anew from the
+RTL of record, which holds release 1.2's function, on release 1.2's
+floorplan, outline, macro placement, power grid and clock trunks, and it
+placed every signal pin where release 1.2 has it. Run 024 was the final
+layout of release 1.2, the functional ECO of release 1.1's routed
+database. Run 022 was the final layout of release 1.1 and run 017 that
+of release 1.0. Sections 1.2 and 1.3 list what the chip sees change. The
+figures of these notes were taken from run 027, except where a paragraph
+or a table names another run. Run 028 leaves every figure of run 027
+that is given here as it was, except those that section 1.2 names.
 
 1.1 Outline
 -----------
@@ -46,14 +51,44 @@ reserved tracks of section 5 can carry chip nets. The die height is a
 multiple of 0.42 um too, so a mirrored copy also stays on that grid, but
 the pin edges then change.
 
-1.2 Changes in release 1.3
+1.2 Changes in release 1.4
+--------------------------
+
+Release 1.4 keeps the ports, pins, outline, cells and base layers of
+release 1.3. It changes the hold of ``re_ready`` for a TTI that an early
+``ds_tti_first`` cuts short (*Cumin-MRX interface*, sections 4.3 and
+7.6), in Metal1 to Metal5 and Via1 to Via4 alone. Its effect on
+integration is listed below.
+
+====================  ==========================================================
+Item                  Change from release 1.3
+====================  ==========================================================
+Ports, pins           none
+Cells, base layers    none: no cell added, removed, moved or resized; the GDS
+                      layers below Metal1 are equal to release 1.3's
+Masks                 Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+                      Metal5 are new (section 12.1); Metal1 gets Via1
+                      enclosures inside the cells' own pins, so its merged
+                      shapes are unchanged; TopVia1 and TopMetal1 are
+                      unchanged
+Netlists              17 spare cells rewired (16 gates and one flip-flop),
+                      16 new nets
+Timing models, SPEF   rebuilt from run 028
+Spare list            ``cumin_mrx_spares.csv`` marks the spares in use
+                      (section 12.1)
+Link behaviour        ``re_ready`` is held for a cut TTI from the ``ds_``
+                      transfer of the cutting ``ds_tti_first`` beat, and only
+                      when the cut TTI has stream 2 on and a set (section 11)
+====================  ==========================================================
+
+1.3 Changes in release 1.3
 --------------------------
 
 Release 1.3 keeps the function, the ports and the pins of release 1.2.
 Its layout is new and holds 111 groups of spare cells (section 12) and
 twelve copies of nine clock gates ahead of the clock trunks. Its effect
 on integration is listed below. The changes of release 1.2 are given in
-*Cumin-MRX release notes*, section 6.
+*Cumin-MRX release notes*, section 7.
 
 ====================  ==========================================================
 Item                  Change from release 1.2
@@ -599,6 +634,17 @@ an offered beat a cycle before it raises ``re_ready``, so a decoder that
 waits for ``re_ready`` stalls the link, and one that changes an offered
 beat may have it taken for the wrong TTI.
 
+From release 1.4, ``re_ready`` is held for a TTI that an early
+``ds_tti_first`` cuts short from the ``ds_`` transfer of that
+``ds_tti_first`` beat, and only when the cut TTI has stream 2 on and a
+set. A first beat of the cut TTI that the decoder hands over two or more
+cycles after that transfer is held and cancelled with the terms of every
+solved slot. Release 1.3 dropped such a beat with its TTI up to about 12
+cycles after the transfer, and held ``re_ready`` for about 200 cycles
+after a cut TTI with stream 2 off, which delayed an older TTI's beats.
+The bound of 250 cycles on the hold, the 7-cycle latency and one despread
+beat every two cycles are unchanged.
+
 12. Spare cells
 ===============
 
@@ -653,6 +699,42 @@ delivers new metal layers, netlists, SPEF and timing models of the
 block. ``cumin_mrx_spares.csv`` of the views lists every spare instance
 with its place, group and kind (section 2).
 
+12.1 Spares in use in release 1.4
+---------------------------------
+
+Release 1.4 takes 17 spares into use, as listed in the ``used``
+column of ``cumin_mrx_spares.csv``, which gives each one's role (the
+register or next-state function that it builds). The other rows of that
+column are empty. The spares left for later fixes are given below by
+region, from the spare report of run 028.
+
+============  =============  ======  =====  ===========  ====  ======
+Region        Spares in use  Left    Gates  Flip-flops   Ties  Diodes
+============  =============  ======  =====  ===========  ====  ======
+West          7              425     256    49           73    47
+East          1              348     212    40           58    38
+North band    9              860     515    103          147   95
+Pin channels  0              366     222    41           61    42
+Total         17             1,999   1,205  233          339   222
+============  =============  ======  =====  ===========  ====  ======
+
+Nine groups now have spares in use, and 102 of the 111 stay complete.
+The farthest standard-cell site therefore lies 272.8 um from a complete
+group (146.2 um in run 027), in the north band near the used groups,
+which the spare report gives as a note. A later fix there can still take
+the free cells of the used groups.
+
+The new flip-flop ``u_ingress.cut_hold`` is the spare flip-flop
+``spare_band_07_ff0`` on clk_core. Only its D input was rewired, so it keeps its
+clock leaf, scan enable, reset and chain place. Its reset is the core
+reset of its domain, which is the reset of the RTL register. Two inputs
+of used gates stay on their own group's tie net, where the function needs
+a constant. Every tie net that the ECO touches carries at most 8 loads.
+The ECO changed these masks: Via1, Metal2, Via2, Metal3, Via3, Metal4,
+Via4 and Metal5. The Metal1 shapes added with the Via1 cuts lie inside
+the cells' own Metal1 pins, so the merged Metal1 mask is unchanged, as
+are TopVia1, TopMetal1 and every layer below Metal1.
+
 13. Known limits
 ================
 
@@ -661,11 +743,12 @@ The limits that concern the chip are listed below.
 * The block is about 2.3 times the size that the plan estimated (70,885
   synthesized cells in run 027). Sign-off holds it to the outline of the
   RTL freeze instead, which run 027 meets.
-* The worst setup slack of run 027 is 0.287 ns in the functional mode at
-  the slow corner (``u_symbuf.u_sram_a3.read_data[30]`` to
-  ``u_mbist.mbist_fail``), and 0.327 ns in scan shift, on the ``scan_en``
-  tree. The worst hold slack is 0.088 ns at the fast corner, on the scan
-  input of a ``u_chest`` register.
+* The worst setup slack of run 028 is 0.087 ns in the functional mode
+  at the slow corner, from ``ds_valid`` through the ECO's spare gates to
+  the new register ``u_ingress.cut_hold`` (0.287 ns in run 027, on a
+  symbol buffer read path), and 0.327 ns in scan shift, on the
+  ``scan_en`` tree as in run 027. The worst hold slack is 0.088 ns at
+  the fast corner, on the scan input of a ``u_chest`` register.
 * The workload power of run 027 is 36.8 mW at the typical corner, 13.9 mW
   of it in the clock network and 1.14 mW in the spare cells.
 * The register leaves of clk_core meet their skew goal of 0.35 ns by

@@ -312,13 +312,25 @@ bench reports the longest wait of an offered beat in this pause
 bits before it has received the TTI's last stream-1 word, so this pause
 only delays beats of an older TTI.
 
-A TTI that an early ``ds_tti_first`` cuts short at the end of slot 0 or
-slot 1 turns FULL at that ``ds_tti_first``, while the solve of its last
-slot may still run. ``re_ready`` is then also held low, from the first beat
-of the next TTI until those terms are stored, so a first beat offered at
-once still takes the terms of every slot that was solved. This pause ends
-within the same bound, counted from the ``ds_`` transfer of the cut TTI's
-last beat.
+A TTI that an early ``ds_tti_first`` cuts short before the end of its
+slot 2 turns FULL at that ``ds_tti_first``, while the solve of its last
+slot may still run. When the cut TTI has stream 2 on and holds a set,
+``re_ready`` is also held low from the ``ds_`` transfer of that
+``ds_tti_first`` beat until the terms of the cut TTI's last slot are
+stored, so a first beat offered at once still takes the terms of every
+slot that was solved. The hold is decided on the cut TTI's own settings
+and set, and reaches ``re_ready`` through one register, so it is low from
+the second cycle after the ``ds_`` transfer. A first beat of the cut TTI
+transferred in the cycle of that ``ds_`` transfer or in the next one
+selects the set before it turns FULL and is dropped with its TTI
+(section 7.6). One transferred later is held and cancelled. A cut TTI
+with stream 2 off or without a set returns no bits and is not held, so
+the beats of an older TTI pass at once. The hold ends within the same
+bound as above, counted from the ``ds_`` transfer of the cut TTI's last
+beat, and also ends when a BIST run drops the set and at the core reset.
+Release 1.3 started this hold only when the ``ds_tti_first`` beat issued
+from the ingress skid buffer, up to 12 cycles after its transfer, and held
+every cut TTI.
 
 The re-encoded bits of TTI n must arrive before TTI n+2 starts writing the
 same buffer set (section 7.6).
@@ -593,6 +605,16 @@ and the beats are dropped as for a TTI that no set holds. A TTI with
 stream 2 off, or with no set, writes no words and never takes a set, so
 the older TTI in the set of its parity stays readable. The decoder sends
 re-encoded bits only for TTIs with stream 2 on.
+
+A TTI cut short by an early ``ds_tti_first`` turns FULL at that
+``ds_tti_first``, and the hold of section 4.3 keeps its first beat
+waiting from the second cycle after the ``ds_`` transfer. Its first beat
+is therefore dropped with the whole TTI only when it is transferred in
+the cycle of that ``ds_`` transfer or in the next one. The pause
+testbench sweeps the offer over this boundary for cuts at the end of
+slot 0, inside slot 1 and inside slot 2 (``race_first`` and
+``race_slot2``), and reports the latest transfer that was dropped
+(``FIGURE race_first_window_cycles``), which must be at most 1.
 
 With continuous traffic the next ``ds_tti_first`` comes first. A TTI
 received in full and followed by a pause in the despread stream (the end

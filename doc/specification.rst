@@ -290,9 +290,14 @@ has been combined, usually while the next TTI is already arriving.
 ``re_ready`` is therefore held low from the start of the combine of a TTI's
 last symbol until those terms are stored, once per TTI and for at most the
 time given in *Cumin-MRX interface*, section 4.3. A TTI that an early
-``ds_tti_first`` cuts short after slot 0 or slot 1 gets the same hold from
-the next TTI's first beat, if the solve of its last slot is still open
-then, because its set turns FULL at that ``ds_tti_first``. The decoder
+``ds_tti_first`` cuts short before the end of slot 2 turns FULL at that
+``ds_tti_first``, so it gets the same hold if it has stream 2 on and a
+set. The ingress starts this hold at the ``ds_`` handshake of the
+``ds_tti_first`` beat, judged on the TTI in progress (slot 2 not ended,
+stream 2 on, a set taken), because that beat can wait in the skid buffer
+for up to 11 cycles before it issues. The precoder takes the hold over at
+``tti_start`` and ends it when the terms of the cut TTI's last slot are
+stored. A BIST drop and the core reset end it too. The decoder
 can't return a TTI's bits before it has its last stream-1 word, so only
 beats of an older TTI can meet this pause, and the latency count starts at
 the transfer in any case.

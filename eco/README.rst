@@ -258,8 +258,47 @@ The results with ``eco/rtl.patch`` are given in the next table.
 =========================================== ==================================
 Bench                                       Result
 =========================================== ==================================
-``pause_tb`` of release 1.4, Verilator      18 runs pass
-``pause_tb`` of release 1.4, simulator      18 runs pass
+``pause_tb`` of release 1.4, Verilator      19 runs pass (run 028)
+``pause_tb`` of release 1.4, simulator      the 18 runs before ``cut_gap``
+                                            pass; ``cut_gap`` was not run
+                                            in the simulator
 ``cumin_mrx_tb``, Verilator                 12 runs pass
 ``bad_drop``                                fails with the expected read
 =========================================== ==================================
+
+6. ECO build
+============
+
+The change is built on release 1.3's final layout from the spare cells,
+with only Metal1 to Metal5 and their vias drawn anew. The make targets
+are given in the next table, in the order in which ``make signoff`` runs
+them. Each writes below ``build/eco``.
+
+======================= ===================================================
+Target                  Step
+======================= ===================================================
+``eco-rtl``,            patched RTL and model in ``build/eco/tree``
+``eco-model``
+``eco-synth``           the patched RTL synthesized on the spare masters
+``eco-patch``           changed registers against the start's final DEF,
+                        their cones from existing nets and spares, bound
+                        to free spares near their pins;
+                        ``work/connections.tsv``,
+                        ``work/used_spares.csv``, ``work/patch.txt``
+``eco-reference``       release 1.3's synthesis with the same cones, the
+                        netlist that sign-off's equivalence reads
+``eco-layout``          the patched DEF, the route of the changed nets
+                        with every other net held, the splice, the check
+                        of the whole layout, the flow's final views and
+                        the timing of both modes; its bad cases first
+``eco-check``,          the patch's own proof of the changed register
+``eco-equiv``,          pins, the equivalence of the whole patched
+``eco-timing``          netlist, and timing estimates through the
+                        touched nets, each with its bad case
+``eco-checks``          cases, the pause bench's bad case, the mask check
+                        and its bad case, the fault runs, the four-state
+                        reset check, the spare report, the rule reports
+                        and the scan shift on the ECO's layout
+``eco-picture``         the drawing of the rewired nets in
+                        ``doc/images/cumin_mrx_eco.png``
+======================= ===================================================

@@ -75,7 +75,7 @@ The next table compares the run with release 1.2 (run 024).
      - 0.24%
 
 The causes of the moved figures are given in *Cumin-MRX release notes*,
-section 2. The pins of the final DEF, written out again by
+section 6.1. The pins of the final DEF, written out again by
 ``scripts/pin_table.py``, equal the committed table of release 1.2's
 places. ``make channel-nets`` counts 790, 920, 950 and 1,140 nets across
 the edges of channel pieces 1 west, 1 east, 2 west and 2 east (4, 1, 3
