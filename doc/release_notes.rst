@@ -6,7 +6,198 @@
 Cumin-MRX release notes
 =========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 of ``cumin_mrx`` is a metal-only ECO on release 1.3, whose
+base layers are taken as taped out. It changes the hold of ``re_ready``
+for a TTI that an early ``ds_tti_first`` cuts short. The hold now starts
+at the ``ds_`` transfer of that ``ds_tti_first`` beat, and it holds only a
+cut TTI with stream 2 on and a set (*Cumin-MRX interface*, sections 4.3
+and 7.6). The change is built from 17 spare cells of release 1.3 in
+Metal1 to Metal5 and their vias. No cell is added, removed, moved or
+resized, and ports, pins, outline and clock tree are kept. The release is
+the ECO'd block of run 028, built from a clean checkout of commit
+ca371a7 by ``make signoff``, which rebuilds release 1.3, holds it to
+run 027's digests and applies the ECO to it. Its changes from release 1.3
+are listed below.
+
+====================  ==========================================================
+Item                  Change
+====================  ==========================================================
+RTL                   ``eco/rtl.patch`` on a copy of ``rtl/``: the ingress's
+                      cut hold (one new flip-flop) and its use in the
+                      precoder and the canceller; ``rtl/`` stays release 1.3
+Model                 ``eco/model.patch`` on a copy of ``model/``: the hold
+                      decision at each ``ds_tti_first`` and seven new pause
+                      runs in the case generator
+Testbench             the locked bench unchanged; ``eco/tb/pause_tb.sv`` with
+                      19 runs (the window, no-hold and BIST release checks),
+                      its cases in ``eco/cases``
+Patch                 ``eco/eco_patch.py``: the changed cones of the patched
+                      RTL on the spare masters, bound to free spares near
+                      their fixed pins; the list of used spares
+Layout                ``eco/eco_layout.mk``: the 47 changed nets routed with
+                      every other net held, spliced into release 1.3's DEF
+Masks                 Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+Sign-off              ``signoff/cumin_mrx_eco.toml`` with the locked limits, a
+                      [frozen] table on release 1.3's final DEF and goals of
+                      0 on the cell changes; ``signoff/cumin_mrx_eco_pause.toml``
+                      for the pause runs and their goals
+Project checks        the release 1.3 digests, the mask check, the ECO's own
+                      proof, equivalence, timing and layout checks, each with
+                      its bad case; the fault runs
+Documents             interface 4.3 and 7.6, specification 3.4, design review
+                      section 7, integration notes 1.2, 11 and 12.1
+====================  ==========================================================
+
+The release commit is 064f41e. Its code differs from that of commit
+ca371a7, which run 028 built, only by the make step that writes the
+patched RTL and model before the sign-off runs start (commit 66d9764).
+In run 028 the ECO's sign-off and pause configurations started before
+that model existed and were run again by hand on the same database
+(the record of run 028). Release 1.3 stays buildable at commit
+ec906f6, release 1.2 at commit d30ce40, release 1.1 at commit d43714a
+and release 1.0 at commit bf1d7d9.
+
+2. Figures
+==========
+
+The next table compares release 1.4 (run 028) with release 1.3 (run
+027).
+
+.. list-table:: Sign-off figures of releases 1.3 and 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 027)
+     - Release 1.4 (run 028)
+   * - Synthesized cells with the SRAMs (reference netlist of 1.4)
+     - 70,895
+     - 70,911
+   * - Placed cells, of them spare cells in use
+     - 86,515, none
+     - 86,515, 17
+   * - Cells added, removed, moved, resized
+     - (new layout)
+     - 0, 0, 0, 0
+   * - Worst setup, slow, func / shift (ns)
+     - 0.287 / 0.327
+     - 0.087 / 0.327
+   * - Worst hold, fast, func / shift (ns)
+     - 0.088 / 0.088
+     - 0.088 / 0.088
+   * - clk_core leaf spread, slow, extracted (ns)
+     - 0.278
+     - 0.279
+   * - Workload power, typical corner (mW)
+     - 36.80
+     - 36.81
+   * - Wire length (mm)
+     - 6,580.3
+     - 6,586.4
+   * - DRC markers, LVS
+     - 0, clean
+     - 0 markers, LVS clean
+   * - Static IR drop, worst rail
+     - 0.24% (2.9 mV)
+     - 0.24% (2.9 mV)
+   * - Masks changed
+     - (all)
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   * - Latest dropped first beat after the cutting ``ds_`` transfer
+       (cycles)
+     - 15
+     - 1
+   * - ``re_ready`` low after a cut TTI without bits (cycles)
+     - 199
+     - 2
+
+* The worst func setup path now runs from ``ds_valid`` through the
+  patch's spare gates to the new register ``u_ingress.cut_hold``
+  (``spare_band_07_ff0``). Its cone spans the ingress in the west region
+  and the flip-flop in the north band, so its nets are long (the longest
+  new net spans 1,195 um), and the margin falls from 0.287 to 0.087 ns.
+* The cell count of the reference netlist rises by 16, the cones that
+  the patch copies into release 1.3's synthesis.
+* The wire length rises by 6.1 mm, the new wiring of the 47 changed nets.
+* Shift setup is set by the ``scan_en`` tree, which the ECO left
+  unchanged, so the 32 repair stages to the far SRAM input registers and
+  the 0.327 ns stand.
+
+3. Runs
+=======
+
+Release 1.4 rests on the runs below.
+
+=========  ======================================================================
+Run        Use
+=========  ======================================================================
+028        clean-checkout ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+           of commit ca371a7: release 1.3 rebuilt to run 027's digests with
+           its sign-off and pause runs, the ECO, its project checks, its
+           sign-off and pause configurations, clock and power reports, views
+028        ``signoff run signoff/cumin_mrx_eco.toml --release`` on the same
+           database at commit 064f41e: ``SIGNOFF PASS``, 31 checks, its 18 recorded figures equal to ``runs/signoff.csv``
+027        release 1.3, the start of the ECO
+=========  ======================================================================
+
+4. Checks skipped, waived or unmet
+==================================
+
+The items of release 1.3 (section 6.3) hold, with the changes below.
+
+========================================  ==================================================================
+Item                                      Status and reason
+========================================  ==================================================================
+Pause runs                                judged in ``signoff/cumin_mrx_eco_pause.toml``, whose bench holds
+                                          twelve of the 19 runs (the most the sign-off command takes); the
+                                          other seven run there as an extra bench, which counts for
+                                          coverage and mutants but gives no figure; the result is PARTIAL
+                                          by construction
+``mutants`` of the pause configuration    29 of 30 and 19 of 20; ``unformed`` survives as in release 1.1,
+                                          and the control survivor (``solve_request`` inverted as the
+                                          context's load enable) is survivor 95 of release 1.3, argued in
+                                          the testbench notes
+Own proof of the patch                    ``make eco-check`` proves exactly the register pins that the
+                                          patch reaches (4) and compares the other 24,236 by 16,384 random
+                                          vectors; ``make eco-equiv`` proves the whole patched netlist
+Name hint of the equivalence job          the job names the used spare flip-flop after its register in a
+                                          copy of the netlist, because the checker found no register
+                                          relation without it; registers stay free
+Timing of the patch                       ``make eco-timing`` estimates from placement on release 1.3's
+                                          DEF; the routed figures are the ECO layout's and sign-off's
+========================================  ==================================================================
+
+5. Known weaknesses
+===================
+
+The weaknesses of release 1.3 (section 6.4) hold, except the two that
+this release fixes. The changes are listed below.
+
+* A first beat of a cut TTI transferred in the cycle of the cutting
+  ``ds_`` transfer or in the next one is still dropped with its TTI.
+* The hold is also started, for up to about 16 cycles, where it is not
+  needed: a cut in mid-slot with no solve open, a TTI cut before its
+  first stream-2 write, a TTI of one beat, and a full TTI whose next
+  ``ds_tti_first`` is transferred while its closing beat is still in the
+  skid buffer (1 to 2 cycles).
+* No pause run cuts a TTI inside slot 2 while slot 1's solve is still
+  open. The pause runs use one finger but ``pause_full``, and keep
+  ``so_ready`` high. The race runs offer the first beat at delays
+  calibrated to 21 cycles of link delay.
+* ``hold_core_reset`` clears the hold's flags with the core reset, as the
+  model has no timing of its own.
+* The ECO's register ``u_ingress.cut_hold`` sits on a spare flip-flop in
+  the north band, far from the ingress, and its input path has the
+  block's least setup margin, 0.087 ns.
+* The changed nets were routed whole, so their old wires on Metal5 and
+  Via4 were taken out too, and those masks change. A route that keeps the
+  old wires was not available.
+* A cut TTI that a pause follows before slot 2 is still dropped and
+  counted, as in release 1.2.
+
+6. Release 1.3
 ==============
 
 Release 1.3 of ``cumin_mrx`` is a new layout of the block for the next
@@ -61,8 +252,8 @@ which run 027 built, but for the bad case of the pin step
 1.2 stays buildable at commit d30ce40, release 1.1 at commit d43714a and
 release 1.0 at commit bf1d7d9.
 
-2. Figures
-==========
+6.1 Figures
+-----------
 
 The next table compares release 1.3 (run 027) with release 1.2 (run 024).
 Each figure that moved is given with its cause below the table.
@@ -136,8 +327,8 @@ Each figure that moved is given with its cause below the table.
   placement (run 025, trial 5). The channel groups add a few nets at the
   edge of each channel piece (``make channel-nets``).
 
-3. Runs
-=======
+6.2 Runs
+--------
 
 Release 1.3 rests on the runs below.
 
@@ -157,10 +348,10 @@ Run        Use
            fixed pins
 =========  ======================================================================
 
-4. Checks skipped, waived or unmet
-==================================
+6.3 Checks skipped, waived or unmet
+-----------------------------------
 
-The items of release 1.1 (section 7.3) hold for release 1.3, with the
+The items of release 1.1 (section 8.3) hold for release 1.3, with the
 changes below. Release 1.2's items on its ECO configuration no longer
 apply.
 
@@ -180,10 +371,10 @@ Spare report, dont_touch                  the DEF holds no dont_touch, so gates,
                                           the testbench notes
 ========================================  ==================================================================
 
-5. Known weaknesses
-===================
+6.4 Known weaknesses
+--------------------
 
-The weaknesses of release 1.2 (section 6.4) hold, except that the pause
+The weaknesses of release 1.2 (section 7.4) hold, except that the pause
 bench now ends with a non-zero exit after a failed check and that no ECO
 netlist or rerouted net remains. The changes are listed below.
 
@@ -201,7 +392,7 @@ netlist or rerouted net remains. The changes are listed below.
   repair may resize them (four were upsized). A clk_cfg register can lie
   176 um from the nearest clk_cfg spare.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 of ``cumin_mrx`` changes one behaviour of release 1.1 as a
@@ -242,7 +433,7 @@ in the make recipe of the fault runs and in the recorded figures. The
 frozen design, release 1.1, stays buildable at commit d43714a, and
 release 1.0 at commit bf1d7d9.
 
-6.1 Figures
+7.1 Figures
 -----------
 
 The next table compares the ECO'd layout (run 024) with the frozen layout
@@ -292,7 +483,7 @@ of release 1.1 (run 022).
      - 0.26% (3.1 mV)
      - 0.26% (3.1 mV)
 
-6.2 Runs
+7.2 Runs
 --------
 
 Release 1.2 rests on the runs below.
@@ -310,10 +501,10 @@ Run        Use
            1.1's RTL and final netlist
 =========  ======================================================================
 
-6.3 Checks skipped, waived or unmet
+7.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.1 (section 7.3) hold for the ECO'd layout, with the
+The items of release 1.1 (section 8.3) hold for the ECO'd layout, with the
 changes below.
 
 ========================================  ==================================================================
@@ -336,12 +527,12 @@ Pause runs                                judged in a second configuration, sinc
                                           110 survive, argued in ``eco/README.rst``
 ========================================  ==================================================================
 
-6.4 Known weaknesses
+7.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.1 (section 7.4) hold, with the changes below.
+The weaknesses of release 1.1 (section 8.4) hold, with the changes below.
 
-* The first-beat weakness of release 1.0 (section 8.4) is removed for
+* The first-beat weakness of release 1.0 (section 9.4) is removed for
   TTIs received in full. A first re-encoded beat of a TTI that an early
   ``ds_tti_first`` cuts short is still dropped with its TTI when it is
   handed over within about 12 cycles of that ``ds_tti_first``
@@ -358,7 +549,7 @@ The weaknesses of release 1.1 (section 7.4) hold, with the changes below.
   codes, and every run keeps ``so_ready`` high. The testbench reads
   failures from its printed lines, and its exit status stays 0.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 of ``cumin_mrx`` recovers workload power with the function,
@@ -386,7 +577,7 @@ Documents             specification, design review (section 4), testbench notes,
                       integration notes and these notes
 ====================  ==========================================================
 
-7.1 Figures
+8.1 Figures
 -----------
 
 The next table compares the sign-off figures of release 1.1 (run 022) with
@@ -432,7 +623,7 @@ those of release 1.0 (run 017).
      - 0.26% (3.1 mV)
      - 0.26% (3.1 mV)
 
-7.2 Runs
+8.2 Runs
 --------
 
 Release 1.1 rests on the runs below.
@@ -450,10 +641,10 @@ Run        Use
 019        power baseline of release 1.0 by group and unit
 =========  ======================================================================
 
-7.3 Checks skipped, waived or unmet
+8.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.0 (section 8.3) hold for release 1.1 with the
+The items of release 1.0 (section 9.3) hold for release 1.1 with the
 changes below.
 
 ========================================  ==================================================================
@@ -473,10 +664,10 @@ Clock-gate activity bench                 an extra bench, so it counts for cover
                                           not at a release; its tables record the RTL's own gating
 ========================================  ==================================================================
 
-7.4 Known weaknesses
+8.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.0 (section 8.4) hold, but for the clock
+The weaknesses of release 1.0 (section 9.4) hold, but for the clock
 padding's cost, and the ones below are added.
 
 * The clk_core leaf spread meets its goal by 4 ps. The padding is set on
@@ -493,10 +684,10 @@ padding's cost, and the ones below are added.
   10.9 mW, a third of the block's power, 5.1 mW of it in registers and
   5.5 mW in their clock network.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
-8.1 Contents
+9.1 Contents
 ------------
 
 Release 1.0 of ``cumin_mrx`` is the routed block of run 017, laid out from
@@ -523,7 +714,7 @@ Run records           ``runs/`` with the table of runs and the sign-off figures
 The views are built by ``make views`` into ``build/pnr/views`` and are not
 committed. They are listed in *Cumin-MRX integration notes*, section 2.
 
-8.2 Runs
+9.2 Runs
 --------
 
 The release rests on the runs below.
@@ -542,7 +733,7 @@ Run        Use
 014        baseline of the run 013 layout on this host
 =========  ======================================================================
 
-8.3 Checks skipped, waived or unmet
+9.3 Checks skipped, waived or unmet
 -----------------------------------
 
 The sign-off command marks some checks as not applicable or partial, and
@@ -584,7 +775,7 @@ Clock skew goal                           checked by ``make clock-report``, whic
                                           not run; 0.314 ns against 0.35 ns in run 017
 ========================================  ==================================================================
 
-8.4 Known weaknesses
+9.4 Known weaknesses
 --------------------
 
 The weaknesses below are known and not fixed. The design review
@@ -601,7 +792,7 @@ The weaknesses below are known and not fixed. The design review
 * A re-encoded first beat handed over within about 14 cycles of the next
   ``ds_tti_first`` is dropped, because its set is not yet full (interface,
   section 7.6). Release 1.2 removes this for TTIs received in full
-  (section 6.4).
+  (section 7.4).
 * No bench run covers a set that turns full between the probe of a first
   beat and its handshake, or a TTI cut exactly at a slot boundary. Two
   parts of the 250-cycle pause bound are derived and not measured.

@@ -41,3 +41,4 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 025,1321ac3,trial layout 5 of the spares,0.288,0.000,0.082,6889,,,86515,pins placed from release 1.2's table; leaf spread 0.278 ns; spare reach 146.2 um; flow figures (sign-off in run 027)
 026,19c1411,clean-checkout make signoff,0.056,0.000,0.096,4777,0,1526725,86083,layout of trial 4; SIGNOFF PASS with 29 checks; trunk rule failed on a 0.015 um via-stack jog; pins moved within their edges; not the release
 027,1321ac3,clean-checkout make signoff,0.287,0.000,0.088,6889,0,1527327,86515,release 1.3; SIGNOFF PASS with 29 checks and every project check; pause configuration 7 passed; 36.80 mW; leaf spread 0.278 ns; 2016 spare cells; spare reach 146.2 um
+028,ca371a7,clean-checkout make signoff,0.087,0.000,0.088,,0,1527327,86515,release 1.4; metal-only ECO on release 1.3 (digests equal run 027); 17 spares in use; 0 cells added/removed/moved/resized; ECO SIGNOFF PASS with 30 checks (rerun by hand after the patched model was written); release 1.3 SIGNOFF PASS with 30 checks

@@ -12,104 +12,127 @@ to its east edge.
 
 ![Routed layout](doc/images/cumin_mrx_routed.png)
 
-The picture shows the routed layout of run 027 (west region: ingress and
-combiner; east region: canceller, egress and the symbol buffer's own logic;
-north band: estimator, precoder, registers, BIST and the bus rank; the ten
+The picture shows the routed layout of release 1.3 (run 027), whose cells
+and base layers release 1.4 keeps (west region: ingress and combiner;
+east region: canceller, egress and the symbol buffer's own logic; north
+band: estimator, precoder, registers, BIST and the bus rank; the ten
 SRAMs in two columns with the 80 um column gap between them and their pin
 registers in the channels). The 111 spare-cell groups are spread over the
 regions, the band and the channels.
 
+![ECO wiring](doc/images/cumin_mrx_eco.png)
+
+The second picture shows the 47 nets that the metal-only ECO of release
+1.4 rewired, by layer, over the die and the SRAMs, with the 17 spare
+cells that it took into use (run 028, `make eco-picture`).
+
 ## Status
 
-This is **release 1.3**, a new layout of the block for the next tape-out
-of the base layers. It carries release 1.2's function in the RTL (a
-buffer set turns FULL at its TTI's slot-2 terms or at the next
-`ds_tti_first`, and `re_ready` is held through a cut TTI's closing solve)
-and 111 groups of spare cells for later fixes in Metal1 to Metal5 alone
-(specification, section 8.6). Its signal pins are release 1.2's. The
-layout is **signed off**: `SIGNOFF PASS` with 29 checks in run 027, every
-project check passed, and the release run `signoff run --release` on run
-027's database at commit ec906f6, the release commit, gave `SIGNOFF PASS`
-with 30 checks, its 18 recorded figures equal to `runs/signoff.csv`.
+This is **release 1.4**, a metal-only ECO on release 1.3 for the hold of
+a cut TTI. `re_ready` is now held from the `ds_` transfer of the
+`ds_tti_first` beat that cuts a TTI short, and only for a cut TTI with
+stream 2 on and a set (interface, sections 4.3 and 7.6). The change is a
+patch of release 1.3's RTL and model in `eco/`, built from 17 spare cells
+in Metal1 to Metal5 and their vias. No cell of release 1.3 is added,
+removed, moved or resized, and its base layers are as taped out.
+The layout is **signed off**: the ECO's sign-off configuration gave
+`SIGNOFF PASS` with 30 checks on the database of run 028, and the
+release run `signoff run signoff/cumin_mrx_eco.toml --release` on that
+database at commit 064f41e, the release commit, gave `SIGNOFF PASS` with
+31 checks, its 18 recorded figures equal to `runs/signoff.csv`.
 Release notes are in `doc/release_notes.rst`, and chip integration is
 described in `doc/integration.rst`.
 
-`make signoff` from a clean checkout of commit 1321ac3 (run 027)
-synthesized the RTL, laid it out to GDS with its timing ECO, ran the
-project's checks (floorplan, supply, cases, scan shift through all eight
-chains with the spares, four-state reset, the three rule reports, the
-spare report, the placement check's bad case, clock-gate activity and the
-pause bench's bad case), the sign-off command beside the pause runs with
-their goals (`signoff/cumin_mrx_pause.toml`), the clock and power reports
-and the hand-off views. The trial layouts that shaped the spares and the
-gate copies are recorded in `runs/025_spare_trials.rst`. The first clean
-run of release 1.3 (run 026, commit 19c1411) ended with `SIGNOFF PASS`,
-but the trunk rule failed on a 0.015 um via-stack jog on Metal3, which
-the rule now counts with the vias, and the pins had moved within their
-edges. The pins are now placed from release 1.2's places
-(`runs/026_clean_rebuild_trunk_jog.rst`).
+`make signoff` from a clean checkout of commit ca371a7 (run 028)
+rebuilt release 1.3 and held its final DEF and GDS to run 027's digests
+(`eco/release13.sha256`), ran release 1.3's project checks, its sign-off
+and its pause runs, built the ECO (the patch on spare cells, its
+reference netlist, its own proof, equivalence and timing checks, the
+route of the changed nets with every other net held, the layout check
+and its bad cases), and ran the ECO's checks (the cases of the patched
+model, the pause bench's bad case, the mask check and its bad case, the
+fault runs, the four-state reset check on the patched RTL, the spare
+report with the used spares, the three rule reports and the scan shift
+through all eight chains), its sign-off and pause configurations, the
+clock and power reports and the hand-off views. The ECO's sign-off and
+pause configurations were run again by hand on the same database, and
+the power report and views after the release run (see Open and
+`runs/028_release_1_4_eco.rst`).
 
 The releases are named by their commits, and the repository holds no tag:
 
 | Release | Commit | Built by | Run |
 |---|---|---|---|
+| 1.4 | 064f41e | `make signoff` at ca371a7 (release 1.3 and the ECO on it); 064f41e adds the make step that writes the patched model first and the recorded figures | 028 |
 | 1.3 | ec906f6 | `make signoff` at 1321ac3; ec906f6 adds the pin step's bad case and the records | 027 |
 | 1.2 | d30ce40 | `make signoff` (release 1.1 and the ECO on it) | 024 |
 | 1.1 | d43714a | `make signoff` at that commit; also the frozen design of 1.2 | 022 |
 | 1.0 | bf1d7d9 | `make signoff` at that commit | 017 |
 
-The figures below come from run 027 (commit 1321ac3). Later commits add
-the pin step's bad case (`make pin-places-bad`, run on run 027's
-database) and change documents and records only.
+The figures below come from run 028 (commit ca371a7), unless a row
+names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | run 027 sign-off, bench `+test=workload`; pause configuration, `pause_full` |
-| Stream-2 latency after the re-encoded beat | at most 7 cycles | 7, in every run, after a skipped TTI and after a pause | run 027 sign-off and pause runs |
-| `re_ready` pause while a TTI's last terms are formed | at most 250 cycles | 233, also for a cut TTI and after a pause | run 027 sign-off and pause runs |
-| Size | about 31,000 cells as estimated before trial synthesis; the sign-off size check accepts 93,000 synthesized | 70,895 synthesized (70,885 standard cells and ten SRAMs; 67,501 logic cells), 86,515 placed with 2,016 spare cells, 8 fingers. Storage and the combiner, solver and canceller arithmetic make the size 2.3 times the estimate, and the specification (section 2.1) takes the synthesized size as the plan | run 027 sign-off |
-| Die area | at most 4,212,800 um2 (outline of the freeze) | 4,212,776 um2, 2,672.64 x 1,576.26 um | run 027 sign-off |
-| Utilization of the synthesized cells with scan flops | 52% at freeze | 52.0% at freeze (run 005); 51.9% for the RTL of release 1.3 in the same outline, 55.5% with the layout's own cells | runs 005, 027 (`make fp-check`) |
-| Setup, slow corner, func / shift (extracted, 5% OCV) | at least +0.030 ns | +0.287 ns / +0.327 ns | run 027 sign-off |
-| Hold, fast corner, func / shift | at least +0.030 ns | +0.088 ns / +0.088 ns | run 027 sign-off |
-| Slew, capacitance, fanout | clean | clean | run 027 sign-off |
-| Workload power, typical corner | at most 46.0 mW | 36.8 mW, of it 1.14 mW in the spare cells (1.82 mW with the clock leaves that serve only them) and 13.9 mW in the clock network | run 027 sign-off, `make power-report` |
-| clk_core skew over the leaf registers, slow, extracted | at most 0.35 ns | 0.278 ns (sign-off's skew 0.26 ns, latency 1.72 ns) | run 027, `make clock-report` |
-| Static IR drop per rail | 3% | 0.24% (2.9 mV) | run 027 sign-off |
-| Global-route overflow | none; release 1.2's 6,304 tracks and the spread of about 600 between layouts | 6,889 tracks in the two pin channels, with release 1.2's pins; detailed routing ends with no violation | run 027 (open) |
-| Spare cells | every site within 150 um of a complete group; 1.5 to 2.5% of the placed cells | 2,016 cells in 111 groups (2.33%); farthest site 146.2 um from a group, 142.4 um from a clk_core spare flip-flop; every clk_cfg register within 176.2 um of a clk_cfg spare; every connection as its kind's rule | run 027, `make spare-report` |
-| Clock trunk length on Metal4/Metal5 | all | 100.00% | run 027, `make rules` |
-| Unpadded pin-dense cells, antenna diodes counted | 0 | 0 | run 027, `make rules` |
-| Wire in reserved Metal5 tracks | 0 | 0 (grid alone and routed) | run 027, `make rules` |
-| DRC, LVS | clean | 0 markers, LVS clean | run 027 sign-off |
-| Pause runs (twelve) | every stream-2 word as the model; DROP_COUNT +1 per dropped TTI | every word as the model in every run; +1 at each BIST run | run 027, pause configuration |
+| Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | run 028 ECO sign-off, bench `+test=workload`; ECO pause configuration, `pause_full` |
+| Stream-2 latency after the re-encoded beat | at most 7 cycles | 7, in every run, also after a cut TTI and after a pause | run 028 ECO sign-off and pause runs |
+| `re_ready` pause while a TTI's last terms are formed | at most 250 cycles | 233, also for a cut TTI and after a pause | run 028 ECO sign-off and pause runs |
+| Latest transfer of a cut TTI's first beat that is dropped (interface 7.6) | at most 1 cycle after the cutting `ds_` transfer | 1 (15 in release 1.3) | run 028 ECO pause configuration, `race_first` and `race_slot2` |
+| `re_ready` low after a cut TTI with stream 2 off or no set (interface 4.3) | no hold | at most 2 cycles (199 in release 1.3) | run 028 ECO pause configuration, `cut_no_hold` |
+| Metal-only change | no cell added, removed, moved or resized; base layers as taped out | 0 / 0 / 0 / 0; every layer below Metal1, TopVia1 and TopMetal1 the same; Via1, Metal2 to Metal5 and Via2 to Via4 changed, Metal1 only by Via1 enclosures inside the cells' pins | run 028 ECO sign-off (frozen, goals), `make mask-check`, ECO layout check |
+| Size | about 31,000 cells as estimated before trial synthesis; the sign-off size check accepts 93,000 synthesized | 70,911 in the reference netlist (release 1.3's synthesis with the patched cones: 70,901 standard cells and ten SRAMs), 86,515 placed with 2,016 spare cells, 17 of them in use | run 028 ECO sign-off |
+| Die area | at most 4,212,800 um2 (outline of the freeze) | 4,212,776 um2, 2,672.64 x 1,576.26 um | run 028 ECO sign-off |
+| Setup, slow corner, func / shift (extracted, 5% OCV) | at least +0.030 ns | +0.087 ns (`ds_valid` to the new `cut_hold` register) / +0.327 ns (`scan_en` tree, as in release 1.3) | run 028 ECO sign-off |
+| Hold, fast corner, func / shift | at least +0.030 ns | +0.088 ns / +0.088 ns | run 028 ECO sign-off |
+| Slew, capacitance, fanout, port buffers | clean | clean | run 028 ECO sign-off |
+| Workload power, typical corner | at most 46.0 mW | 36.8 mW, of it 1.14 mW in the 2,016 spare cells (the 17 in use among them) and 13.9 mW in the clock network | run 028 ECO sign-off, `make power-report` |
+| clk_core skew over the leaf registers, slow, extracted | at most 0.35 ns | 0.279 ns (0.278 in release 1.3; the tree is unchanged) | run 028, `make clock-report` |
+| Static IR drop per rail | 3% | 0.24% (2.9 mV) | run 028 ECO sign-off |
+| Global-route overflow | none; release 1.2's 6,304 tracks and the spread of about 600 between layouts | release 1.3's 6,889 tracks stand; the ECO routed its 47 nets with 0 violations and every other net held | run 027 (open); run 028 ECO layout check |
+| Spare cells | used spares connected by their new connections, the rest by the rule of their kind | 17 in use, each checked by its connections; 1,999 left, each by its rule; 102 of 111 groups complete, so the farthest site lies 272.8 um from a complete group (a note) | run 028, `make spare-report` |
+| Clock trunk length on Metal4/Metal5 | all | 100.00% | run 028, `make rules` on the ECO's DEF |
+| Unpadded pin-dense cells, antenna diodes counted | 0 | 0 | run 028, `make rules` on the ECO's DEF |
+| Wire in reserved Metal5 tracks | 0 | 0 | run 028, `make rules` on the ECO's DEF |
+| DRC, LVS | clean | 0 markers, LVS clean | run 028 ECO sign-off |
+| Scan shift | all eight chains with the spares in use | 12,146 flip-flops, 0 wrong bits | run 028, `make scan-shift` on the ECO's DEF |
+| Pause runs (19) | every stream-2 word as the model; DROP_COUNT +1 per dropped TTI | every word as the model in every run; +1 at each BIST run | run 028, ECO pause configuration (twelve runs) and ECO sign-off (all 19 as an extra bench) |
 
 Closed: the specification and interface documents, the reference model,
-the RTL with the fixes of both plan reviews, the clock gates of release
-1.1 and the pause fix of release 1.2, the testbench (twelve locked runs
-with directed cases, coverage and mutant bars, every run on the
-synthesized and the final netlist) with three extra benches (clock-gate
-activity, a repeated TTI number, and the twelve pause runs, which also
-run with their goals in a configuration of their own), the constraints of
-both modes, synthesis and the equivalence proofs, the floorplan with its
-80 um column gap, power grid, placement, the spare-cell groups with their
-report, eight stitched scan chains with their shift simulation, the
-four-state reset check, the designed clock trunks with the copies of
-widely spread clock gates and the padding of early branches, routing,
-the timing ECO on the routed database in both modes with a placement
-check that stops it on any fault, fill, GDS, the power breakdown and the
-hand-off views with the list of spares.
+the RTL of release 1.3 with the fixes of both plan reviews and the patch
+of release 1.4 in `eco/`, the testbench (twelve locked runs with directed
+cases, coverage and mutant bars, every run on the synthesized and the
+final netlist) with three extra benches (clock-gate activity, a repeated
+TTI number, and the 19 pause runs of release 1.4, twelve of which run
+with their goals in a configuration of their own), the constraints of
+both modes, synthesis and the equivalence proofs, the floorplan, power
+grid, placement, the spare-cell groups with their report, eight stitched
+scan chains with their shift simulation, the four-state reset check, the
+designed clock trunks, routing, the timing ECO of release 1.3, the
+metal-only ECO of release 1.4 on its spares with its mask check, fill,
+GDS, the power breakdown and the hand-off views with the list of spares.
 
-Open: global routing still ends with 6,889 tracks of overflow in the two
-pin channels, which detailed routing closes. The clk_core leaf spread
-meets its goal by 72 ps but depends on how the taps fall. The symbol
-buffer and its SRAM wrappers stay ungated. A re-encoded first beat of a
-TTI cut short by an early `ds_tti_first` is still dropped within about 12
-cycles of it, and a TTI that ends before slot 2 and is followed by a pause
-is dropped and counted. The pause runs' figures are held in a second
-configuration, because the sign-off command takes figures only from the
-design's own bench. The checks that the sign-off command skips or judges
-in part, and the known weaknesses, are listed in the release notes.
+Open: the ECO's new register `u_ingress.cut_hold` lies on a spare
+flip-flop in the north band, and its input path from `ds_valid` has the
+block's least setup margin, 0.087 ns. The `scan_en` tree still reaches
+the far SRAM input registers through 32 repair stages (shift setup
+0.327 ns), a structure for the next base-layer revision to replace.
+After the ECO, 102 of the 111 spare groups are complete, and the
+farthest site lies 272.8 um from one. A first beat of a cut TTI handed
+over in the cycle of the cutting `ds_` transfer or the next is still
+dropped, the hold also starts briefly where no solve is open, and a TTI
+that ends before slot 2 and is followed by a pause is dropped and
+counted. Global routing of release 1.3 ended with 6,889 tracks of
+overflow, which detailed routing closed, the clk_core leaf spread
+depends on how the taps fall, and the symbol buffer stays ungated. The
+pause runs' figures are held in a second configuration, because the
+sign-off command takes figures only from the design's own bench. In run
+028 the ECO's sign-off and pause configurations inside `make signoff`
+started before the patched model was written and failed their design
+check. Both were run again by hand on the same database, and the
+Makefile now writes the model first (commit 66d9764), which has not been
+run from a clean checkout. The
+checks that the sign-off command skips or judges in part, and the known
+weaknesses, are listed in the release notes.
 
 ## Tools
 
@@ -135,15 +158,22 @@ input, the placement check's bad case, the equivalence proof of the
 placed netlist, the early sign-off check of the placed design, the
 four-state reset check, the check that the committed cases are their
 generator's output (with the generator's decision check on its bad
-input), the clock-gate activity and power report bad cases, and the pause
-bench's bad case. `.ci/run` installs what it needs and calls it.
+input), the clock-gate activity and power report bad cases, the pause
+bench's bad case, and for the ECO's patched RTL the locked bench, the
+pause runs with coverage and the mutants of the changed units, the pause
+bench's bad case and the check that the patched model writes the locked
+cases and `eco/cases`. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS with its
-timing ECO, runs the project's own checks on it, the whole sign-off
-command beside the pause runs with their goals, the clock and power
-reports and the hand-off views. `SIGNOFF_FLAGS=--record` writes the
-figures to `runs/signoff.csv`. The dry run of `.ci/run` at commit a856050, from a
-clean clone with an empty HOME, passed in 5 min 48 s.
+`make signoff` rebuilds release 1.3 from a clean checkout to GDS and
+stops unless its final DEF and GDS equal run 027's digests. It then runs
+release 1.3's project checks, sign-off and pause runs, builds the
+metal-only ECO on that database with its own checks, and runs the ECO's
+sign-off and pause configurations, the clock and power reports and the
+hand-off views of the ECO'd layout. `SIGNOFF_FLAGS=--record` writes the
+ECO's figures to `runs/signoff.csv`. The ECO step also needs the `z3`
+solver on the path, which the patch's own proof calls.
+The dry run of `.ci/run` at commit 97d6d2d, from a clean clone with an
+empty HOME, passed in 32 min 10 s.
 
 ## Layout of the repository
 
@@ -155,10 +185,11 @@ clean clone with an empty HOME, passed in 5 min 48 s.
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | layout settings and hooks by stage, the spare groups, the timing ECO and the hand-off views |
 | `scripts/` | the project's own checks, reports and size scripts |
-| `signoff/` | the sign-off configurations of the block and of its pause runs, the locked limits and the open items |
+| `eco/` | the release 1.4 patches of the RTL and model, the pause testbench and its cases, the ECO's patch, layout and checks |
+| `signoff/` | the sign-off configurations of the block, of the ECO and of their pause runs, the locked limits and the open items |
 | `doc/` | specification, interface, plan review, release and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tools/` | tool include, synthesis script, equivalence job, trunk layer command and tool notes |
+| `tools/` | tool include, synthesis scripts, equivalence jobs, trunk layer command, the ECO route options and tool notes |
 
 Build folders go to `build/`, which may be a link to a cache outside the
 checkout.
