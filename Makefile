@@ -96,9 +96,7 @@ include flow/pnr.mk
 # Every bench, coverage and mutants run beside the layout through placement,
 # which is held to the project's checks, proved equal to the RTL and given
 # to the early sign-off check. The pause runs are the bench of their own
-# configuration, which alone takes their figures. The ECO's patched RTL
-# runs the locked bench, and its pause runs with coverage and the mutants
-# of the changed units.
+# configuration, which alone takes their figures.
 CI_JOBS      ?= 4
 PLACED       := $(PNR_RESULTS)/3_place
 SUPPLY_CHECK = openroad -python -exit -no_splash scripts/supply_check.py --lef $(PNR_LEFS)
@@ -112,14 +110,12 @@ ci:
 	$(MAKE) --no-print-directory gate-activity-bad
 	$(MAKE) --no-print-directory power-report-bad
 	$(MAKE) --no-print-directory pause-bad
-	$(MAKE) --no-print-directory eco-cases-check
 
 ci-function:
 	signoff run signoff/cumin_mrx.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_function -j $(CI_JOBS)
 	signoff run signoff/cumin_mrx_pause.toml --only lock,design,bench \
 	  --out build/signoff/ci_pause -j $(CI_JOBS)
-	$(MAKE) --no-print-directory eco-bench
 
 ci-layout:
 	$(MAKE) --no-print-directory synth
@@ -165,7 +161,7 @@ cases-check:
 	grep -q -F "$$(cat tests/cases/bad_decisions/expected.txt)" build/cases_check/bad.log
 	python3 model/gen_pause_cases.py --out build/cases_check/pause > build/cases_check/pause.log 2>&1 \
 	  || { tail -5 build/cases_check/pause.log; exit 1; }
-	for run in $(PAUSE_RUNS) bad_drop; do \
+	for run in $$(ls build/cases_check/pause); do \
 	  diff -r -q --exclude expected.txt build/cases_check/pause/$$run tests/cases/$$run \
 	    || { echo "cases-check: $$run differs from its generator"; exit 1; }; \
 	done
@@ -229,15 +225,6 @@ rules-bad:
 picture:
 	test -s $(PNR_DIR)/6_final.png
 	convert $(PNR_DIR)/6_final.png -resize 1000x -colors 128 doc/images/cumin_mrx_routed.png
-
-# The ECO's rewired nets by layer over the die and the SRAMs, with the
-# spares in use, drawn from the final DEF
-.PHONY: eco-picture
-eco-picture:
-	python3 eco/eco_wires.py --def $(ECO_LAYOUT_RESULTS)/6_final.def \
-	  --nets $(ECO_LAYOUT_WORK)/changed.txt $(ECO_LAYOUT_WORK)/released.txt $(ECO_LAYOUT_WORK)/route_released.txt \
-	  --used $(ECO_WORK)/used_spares.csv --out $(ECO_LAYOUT_PNR)/eco_nets.mvg > $(ECO_LAYOUT_PNR)/eco_nets.log
-	convert -font DejaVu-Sans -background white mvg:$(ECO_LAYOUT_PNR)/eco_nets.mvg doc/images/cumin_mrx_eco.png
 
 # ===========================================================================
 # Testbench in the simulator
@@ -376,72 +363,18 @@ power-report-bad:
 	grep -q -F "$$(cat tests/cases/bad_power/expected.txt)" $(POWER_DIR)/bad.log
 
 # ===========================================================================
-# Release 1.3 as taped out
-# ===========================================================================
-
-# The rebuilt release 1.3 is the start of the release 1.4 ECO and the
-# reference of its mask check, so its final DEF and GDS must equal run
-# 027's, whose digests eco/release13.sha256 holds.
-RELEASE13_DIGESTS := eco/release13.sha256
-
-.PHONY: release13-digest
-release13-digest:
-	test "$$(sha256sum < $(PNR_RESULTS)/6_final.def | cut -d' ' -f1)" = \
-	  "$$(awk '$$2 == "6_final.def" {print $$1}' $(RELEASE13_DIGESTS))" \
-	  || { echo "release13-digest: $(PNR_RESULTS)/6_final.def differs from release 1.3"; exit 1; }
-	python3 scripts/gds_digest.py $(PNR_RESULTS)/6_final.gds \
-	  --check "$$(awk '$$2 == "6_final.gds" {print $$1}' $(RELEASE13_DIGESTS))"
-	@echo "release13-digest: the final DEF and GDS equal release 1.3's"
-
-include scripts/mask_check.mk
-
-# ===========================================================================
-# Metal-only ECO of release 1.4
-# ===========================================================================
-
-include eco/eco.mk
-include eco/eco_layout.mk
-include eco/eco_function.mk
-
-# The ECO's project checks on its final layout and on the patched RTL. The
-# spare report judges the used spares by their new connections.
-ECO_FLOW_VARS    = PNR_DIR=$(ECO_LAYOUT_PNR) SPARE_USED=$(abspath $(ECO_WORK))/used_spares.csv
-ECO_SIGNOFF_DIR := build/signoff/cumin_mrx-eco
-ECO_PAUSE_CHECKS := lock,design,bench,gatesim,coverage,mutants,placement,goals
-
-.PHONY: eco-checks
-eco-checks:
-	status=0; \
-	for check in eco-cases-check eco-pause-bad mask-check mask-check-bad eco-fault-runs; do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory xprop RTL_DIR=$(ECO_TREE)/rtl || { echo "FAILED eco xprop"; status=1; }; \
-	for check in spare-report rules; do \
-	  $(MAKE) --no-print-directory $$check $(ECO_FLOW_VARS) ROUTED_DEF=$(ECO_LAYOUT_RESULTS)/6_final.def \
-	    SPARE_BAD_DEF=$(PNR_RESULTS)/6_final.def \
-	    || { echo "FAILED eco $$check"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory scan-shift $(ECO_FLOW_VARS) SCAN_DEF=$(ECO_LAYOUT_RESULTS)/6_final.def \
-	  || { echo "FAILED eco scan-shift"; status=1; }; \
-	exit $$status
-
-# ===========================================================================
 # Whole sign-off
 # ===========================================================================
 
-# From a clean checkout: release 1.3 rebuilt to GDS with its timing ECO
-# and held to its recorded digests, its project checks, its sign-off and
-# pause runs; then the metal-only ECO of release 1.4 on that database with
-# the ECO's own checks, its sign-off and pause configurations, and the
-# clock and power reports and hand-off views of the ECO's layout, which
-# take its sign-off extraction. The sign-off runs go in the background
-# beside the checks, since each takes most of an hour. A digest that
-# differs stops the target, since the ECO and its mask check must start
-# from release 1.3 exactly.
-# Any other failing check does not stop the others, and the target fails
-# at the end if any did. SIGNOFF_FLAGS=--record writes the ECO's figures
-# to runs/signoff.csv. The pause configurations run only the checks that
-# their goals need, so they end PARTIAL.
+# From a clean checkout: synthesis and the layout to GDS with its timing
+# ECO, then the project's own checks on it beside the sign-off command and
+# the pause runs with their goals, then the clock and power reports and the
+# hand-off views, which take sign-off's extraction. The sign-off runs go in
+# the background, since each takes most of an hour. A failing check does
+# not stop the others; the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The pause configuration runs only the checks that its goals need, so it
+# ends PARTIAL.
 SIGNOFF_JOBS  ?= $(CI_JOBS)
 SIGNOFF_FLAGS ?=
 PAUSE_CHECKS  := lock,design,bench,gatesim,mutants,placement,goals
@@ -453,38 +386,19 @@ SIGNOFF_VERDICT = grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(1); grep -q "^SIGNOFF $
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory release13-digest
-	$(MAKE) --no-print-directory eco-rtl eco-model
 	status=0; \
-	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) \
-	  > build/signoff_release13.log 2>&1 & release13=$$!; \
+	signoff run signoff/cumin_mrx.toml --out build/signoff/cumin_mrx -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff_block.log 2>&1 & block=$$!; \
+	signoff run signoff/cumin_mrx_pause.toml --only $(PAUSE_CHECKS) --out build/signoff/cumin_mrx-pause \
+	  -j 4 > build/signoff_pause.log 2>&1 & pause=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PNR_CHECK_STAGE=3_place || { echo "FAILED $$check"; status=1; }; \
 	done; \
-	signoff run signoff/cumin_mrx_pause.toml --only $(PAUSE_CHECKS) --out build/signoff/cumin_mrx-pause \
-	  -j 4 > build/signoff_pause.log 2>&1 & pause=$$!; \
-	$(MAKE) --no-print-directory eco-reference || { echo "FAILED eco-reference"; status=1; }; \
-	$(MAKE) --no-print-directory eco-layout || { echo "FAILED eco-layout"; status=1; }; \
-	signoff run signoff/cumin_mrx_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > build/signoff_eco.log 2>&1 & eco=$$!; \
-	for check in eco-check eco-equiv eco-timing; do \
+	wait $$pause; \
+	$(call SIGNOFF_VERDICT,build/signoff_pause.log,PARTIAL) || { echo "FAILED pause runs"; status=1; }; \
+	wait $$block; \
+	$(call SIGNOFF_VERDICT,build/signoff_block.log,PASS) || { echo "FAILED sign-off"; status=1; }; \
+	for check in clock-report clock-report-bad power-report views; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
-	wait $$pause; \
-	$(call SIGNOFF_VERDICT,build/signoff_pause.log,PARTIAL) || { echo "FAILED pause runs of release 1.3"; status=1; }; \
-	signoff run signoff/cumin_mrx_eco_pause.toml --only $(ECO_PAUSE_CHECKS) --out build/signoff/cumin_mrx-eco_pause \
-	  -j 4 > build/signoff_eco_pause.log 2>&1 & ecopause=$$!; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	wait $$release13; \
-	$(call SIGNOFF_VERDICT,build/signoff_release13.log,PASS) || { echo "FAILED sign-off of release 1.3"; status=1; }; \
-	wait $$ecopause; \
-	$(call SIGNOFF_VERDICT,build/signoff_eco_pause.log,PARTIAL) || { echo "FAILED pause runs of the ECO"; status=1; }; \
-	wait $$eco; \
-	$(call SIGNOFF_VERDICT,build/signoff_eco.log,PASS) || { echo "FAILED sign-off of the ECO"; status=1; }; \
-	for check in clock-report clock-report-bad; do \
-	  $(MAKE) --no-print-directory $$check $(ECO_FLOW_VARS) || { echo "FAILED eco $$check"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_SIGNOFF_DIR) POWER_DIR=$(ECO_DIR)/power \
-	  || { echo "FAILED eco power-report"; status=1; }; \
-	$(MAKE) --no-print-directory views $(ECO_FLOW_VARS) || { echo "FAILED views"; status=1; }; \
 	exit $$status

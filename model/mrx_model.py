@@ -309,6 +309,8 @@ class Receiver:
         self.phase = WAITING
         self.current = None
         self.closed = False
+        self.slot2_ended = False
+        self.cut_hold = False
         self.current_id = 0
         self.next = None
         self.symbol = 0
@@ -384,6 +386,12 @@ class Receiver:
             self.advance = True
 
     def _tti_start(self, tti):
+        # A TTI whose slot 2 has not ended is cut short by this beat. re_ready is
+        # held from its handshake until the cut slot's terms are stored, but only
+        # where bits can return, so the cut TTI's own set and stream 2 decide.
+        self.cut_hold = (self.phase == RUNNING and not self.slot2_ended
+                         and self.current is not None and self.current.s2_enable == 1)
+        self.slot2_ended = False
         if self.first_tti:
             self._copy_point()
         self.phase = RUNNING
@@ -529,6 +537,8 @@ class Receiver:
     def _slot_end(self):
         last_slot = self.slot == 2
         this_tti = self.current
+        if last_slot:
+            self.slot2_ended = True
         next_tti = self.next if last_slot else self.current
 
         r11, r22, r21_re, r21_im = [f_from_int(v) for v in self.r_current]

@@ -173,6 +173,7 @@ module cumin_mrx #(
     wire        bist_hold;
     wire        bist_drop;
     wire        tti_start;
+    wire        cut_hold;
     wire        tti_set;
     wire        tti_scheduled;
     wire [14:0] tti_codes;
@@ -243,6 +244,7 @@ module cumin_mrx #(
         .bist_hold        (bist_hold),
         .bist_drop        (bist_drop),
         .tti_start        (tti_start),
+        .cut_hold         (cut_hold),
         .tti_set          (tti_set),
         .tti_scheduled    (tti_scheduled),
         .tti_codes        (tti_codes),
@@ -352,6 +354,7 @@ module cumin_mrx #(
         .beat_set         (beat_set),
         .beat_amp1        (beat_amp1),
         .beat_amp2        (beat_amp2),
+        .cut_hold         (cut_hold),
         .pilot_sum        (pilot_sum),
         .noise_valid      (noise_valid),
         .noise_value      (noise_value),
@@ -638,6 +641,7 @@ module cumin_mrx #(
         .cancel_ready_next (cancel_ready_next),
         .stream1_waiting   (stream1_waiting),
         .last_terms_busy   (last_terms_busy),
+        .cut_hold          (cut_hold),
         .bist_hold         (bist_hold),
         .bist_drop         (bist_drop),
         .overrun_count     (overrun_count),

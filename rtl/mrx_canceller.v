@@ -68,6 +68,7 @@ module mrx_canceller (
 
     // Front-end and BIST holds
     input  wire         last_terms_busy,
+    input  wire         cut_hold,
     input  wire         bist_hold,
     input  wire         bist_drop,
 
@@ -657,11 +658,13 @@ module mrx_canceller (
     // beat waits until no beat is held and its probe found the set's first
     // words queued, or found no set. No beat is taken while a TTI's
     // last-slot terms are on their way, so a set can't be selected before
-    // its context is complete.
+    // its context is complete. The cut hold does the same while the
+    // ds_tti_first beat that cuts a TTI short waits in the ingress, before
+    // that TTI's set turns FULL.
     wire beat_ready  = ~beat_continues | (last_take_next & ~stream1_waiting);
     wire probe_ready = probe & ((decision != CANCEL) | (~restart & words_ready));
     wire offer_ready = peek_first ? probe_ready : (beat_ready & (words_ready | ~words_wanted));
-    wire ready_next  = ~handshake & ~bist_hold & ~last_terms_busy & peek_valid & offer_ready;
+    wire ready_next  = ~handshake & ~bist_hold & ~last_terms_busy & ~cut_hold & peek_valid & offer_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -36,6 +36,7 @@ module mrx_ingress (
     input  wire        bist_hold,
     input  wire        bist_drop,
     output reg         tti_start,
+    output reg         cut_hold,
     output reg         tti_set,
     output reg         tti_scheduled,
     output reg  [14:0] tti_codes,
@@ -476,6 +477,23 @@ module mrx_ingress (
         end else begin
             tti_start  <= tti_begin;
             front_idle <= (count == 2'd0) && !push && !beat_valid && chest_idle && precoder_idle && combiner_idle;
+        end
+    end
+
+    // A ds_tti_first beat taken before the last beat of slot 2 has issued
+    // cuts the TTI in progress short, and that TTI's set turns FULL only
+    // when the beat leaves the buffer. re_ready is held from the transfer to
+    // tti_start, where the precoder's hold takes over. The current settings
+    // are still the cut TTI's own at the transfer, since they change only
+    // when the beat issues.
+    wire slot2_closed = (slot == 2'd2) && (symbol == 8'd159) && advance;
+    wire cut_start    = push && ds_tti_first && current_valid && current_s2 && !slot2_closed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cut_hold <= 1'b0;
+        end else begin
+            cut_hold <= cut_start || (cut_hold && !tti_start && !bist_drop);
         end
     end
 

@@ -19,6 +19,7 @@ module mrx_precoder #(
     input  wire         beat_set,
     input  wire [15:0]  beat_amp1,
     input  wire [15:0]  beat_amp2,
+    input  wire         cut_hold,
     input  wire [143:0] pilot_sum,
     input  wire         noise_valid,
     input  wire [28:0]  noise_value,
@@ -395,8 +396,10 @@ module mrx_precoder #(
     // A TTI cut short after slot 0 or 1 is closed by the next TTI's first
     // beat while that slot's solve may still be open, and its set turns
     // FULL then, so re_ready is held until the slot's terms are stored.
+    // The ingress's cut hold, high with that beat, limits this to a cut TTI
+    // with stream 2 on and a set.
     wire slot_closing = beat_valid && beat_last && (beat_symbol == 8'd159) && (beat_slot != 2'd2);
-    wire cut_closing  = beat_valid && slot_solve_open && (beat_slot == 2'd0) && !solve_done;
+    wire cut_closing  = beat_valid && cut_hold && slot_solve_open && (beat_slot == 2'd0) && !solve_done;
 
     // The beats of symbol 159 give the set of the closing slot's TTI and
     // the amplitude settings of the slot that follows.

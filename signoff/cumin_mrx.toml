@@ -108,8 +108,10 @@ plusargs = ["+test=repeat_tti"]
 top      = "pause_tb"
 files    = ["tb/pause_tb.sv"]
 plusargs = ["+test=pause_full", "+test=f1_pause", "+test=f2_cut", "+test=pause_mod", "+test=cut_slot",
-            "+test=race_terms", "+test=race_first", "+test=pause_core_reset", "+test=pause_cfg_reset",
-            "+test=pause_bist", "+test=bist_slot2", "+test=set_taken"]
+            "+test=race_terms", "+test=race_first", "+test=race_slot2", "+test=pause_core_reset",
+            "+test=pause_cfg_reset", "+test=pause_bist", "+test=bist_slot2", "+test=set_taken",
+            "+test=cut_no_hold", "+test=cut_mixed", "+test=cut_mixed_reverse", "+test=hold_bist",
+            "+test=hold_core_reset", "+test=cut_gap"]
 
 # ===========================================================================
 # Goals

@@ -7,7 +7,8 @@ name    = "cumin_mrx-pause"
 design  = "design_pause.json"
 
 # The sign-off command takes figures and the netlist runs from the design's
-# own bench alone, so the pause runs are the bench of this configuration.
+# own bench alone, so the pause runs are the bench of this configuration,
+# on the RTL, the synthesized and the final netlist.
 [vars]
 layout = "build/pnr"
 
@@ -26,15 +27,11 @@ reason = "scan flip-flops are swapped in after the floorplan and the eight chain
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Every other module but the top, which only connects the units, is
-# simulated as written, so the draw of mutants comes from the symbol buffer
-# and the precoder, which hold the set states and the re_ready hold of the
-# pause handling.
+# simulated as written, so the draw of mutants comes from the ingress, the
+# precoder and the canceller, which hold and release re_ready, and the
+# symbol buffer, which holds the set states.
 [[mutants.keep]]
 module = "mrx_sram_512x64"
-reason = "no part of the pause handling; its mutants are drawn in the configuration of the whole block"
-
-[[mutants.keep]]
-module = "mrx_canceller"
 reason = "no part of the pause handling; its mutants are drawn in the configuration of the whole block"
 
 [[mutants.keep]]
@@ -43,10 +40,6 @@ reason = "no part of the pause handling; its mutants are drawn in the configurat
 
 [[mutants.keep]]
 module = "mrx_mbist"
-reason = "no part of the pause handling; its mutants are drawn in the configuration of the whole block"
-
-[[mutants.keep]]
-module = "mrx_ingress"
 reason = "no part of the pause handling; its mutants are drawn in the configuration of the whole block"
 
 [[mutants.keep]]
@@ -91,6 +84,15 @@ top      = "repeat_tti_tb"
 files    = ["tb/repeat_tti_tb.sv"]
 plusargs = ["+test=repeat_tti"]
 
+# The pause runs that give no figure of their own. The design's bench
+# takes twelve runs at most, so they run here, where they count for
+# coverage and mutants.
+[[extra_bench]]
+top      = "pause_tb"
+files    = ["tb/pause_tb.sv"]
+plusargs = ["+test=pause_mod", "+test=race_terms", "+test=pause_core_reset", "+test=pause_cfg_reset",
+            "+test=bist_slot2", "+test=set_taken", "+test=cut_gap"]
+
 # The locked bench's twelve runs
 [[extra_bench]]
 top      = "cumin_mrx_tb"
@@ -134,3 +136,18 @@ max    = 250
 [[goal]]
 figure = "bench_re_first_wait_cycles"
 max    = 250
+
+# A cut TTI's first beat is dropped only when handed over by the edge after
+# the ds_tti_first handshake, and a cut TTI without bits is not held
+[[goal]]
+figure = "bench_max_race_first_window_cycles"
+max    = 1
+
+[[goal]]
+figure = "bench_max_cut_no_hold_low_cycles"
+max    = 2
+
+# A beat that waits through a BIST run in the hold is taken soon after it
+[[goal]]
+figure = "bench_max_re_transfer_after_bist_cycles"
+max    = 8

@@ -41,8 +41,10 @@ module pause_tb;
   localparam logic [7:0] EV_BIST_START     = 8'h0F;
   localparam logic [7:0] EV_BIST_END       = 8'h10;
   localparam logic [7:0] EV_MARK           = 8'h11;
+  localparam logic [7:0] EV_WATCH          = 8'h12;
 
   localparam int BLOCKS = 64;
+  localparam int WATCHES = 16;
   localparam int REPORT_LIMIT = 40;
 
   localparam logic [7:0] STATUS_ADDRESS = 8'h10;
@@ -319,6 +321,7 @@ module pause_tb;
   int          block_first [BLOCKS];
   int          block_beats [BLOCKS];
   int          block_words [BLOCKS];
+  int          block_mark [BLOCKS];
   int          mark_index = 0;
 
   // core reset release and the first transfers after it
@@ -491,6 +494,8 @@ module pause_tb;
           && !(re_gap > 0 && int'(re_random[7:0]) < re_gap)) begin
         re_valid <= 1'b1;
         re_offer[index] <= cycle;
+        if (int'(re_memory[index][53:48]) > 0 && block_first[int'(re_memory[index][53:48])] == index)
+          block_mark[int'(re_memory[index][53:48])] <= mark_index;
         re_first <= re_memory[index][40];
         re_tti   <= re_memory[index][39:32];
         re_data  <= re_memory[index][31:0];
@@ -548,6 +553,60 @@ module pause_tb;
   // within BLOCK_WAIT cycles was dropped at its probe.
   localparam int BLOCK_WAIT = 12;
 
+  // Race of a cut TTI's first beat against the hold that starts at the
+  // handshake of the next ds_tti_first beat, which the block's mark names.
+  // A first beat taken later than window_limit cycles after that handshake
+  // must be cancelled, and one taken at or before it must be dropped.
+  int          window_limit = 1;
+  int          race_dropped = 0;
+  int          race_sent = 0;
+  int          race_window = -1000000;
+  int          race_dropped_offer = -1000000;
+  int          race_sent_offer = 1000000;
+
+  function automatic bit cut_race(input int block);
+    return block_mark[block] >= 0 && ds_memory[block_mark[block]][58];
+  endfunction
+
+  task automatic judge_race(input int block, input bit sent);
+    int first;
+    int taken;
+    int offered;
+    string outcome;
+    first = block_first[block];
+    if (!cut_race(block))
+      return;
+    if (ds_next <= block_mark[block]) begin
+      if (sent)
+        fail($sformatf("block %0d was sent, but its first beat was taken before the ds_tti_first beat",
+                       block));
+      race_dropped++;
+      return;
+    end
+    taken = int'(re_time[first] - ds_time[block_mark[block]]);
+    offered = int'(re_offer[first] - ds_time[block_mark[block]]);
+    outcome = sent ? "sent" : "dropped";
+    $display("NOTE %s: block %0d first beat offered %0d and taken %0d cycles after the ds_tti_first handshake, %s",
+             test_name, block, offered, taken, outcome);
+    if (sent) begin
+      race_sent++;
+      if (offered < race_sent_offer)
+        race_sent_offer = offered;
+      if (taken <= 0)
+        fail($sformatf("block %0d was sent, but its first beat was taken %0d cycles after the ds_tti_first handshake",
+                       block, taken));
+    end else begin
+      race_dropped++;
+      if (taken > race_window)
+        race_window = taken;
+      if (offered > race_dropped_offer)
+        race_dropped_offer = offered;
+      if (taken > window_limit)
+        fail($sformatf("block %0d was dropped, but its first beat was taken %0d cycles after the ds_tti_first handshake, window %0d",
+                       block, taken, window_limit));
+    end
+  endtask
+
   // The core takes a reset at its second rising edge, so words handed over at the
   // first two edges of a core reset still belong to the part before it.
   // A reset reaches the flip-flops only at its second clk_core edge, so the
@@ -600,6 +659,7 @@ module pause_tb;
         $display("NOTE %s: block %0d offered at cycle %0d (%0d after the mark), taken at cycle %0d, dropped",
                  test_name, block, re_offer[first], int'(re_offer[first] - ds_time[mark_index]),
                  re_time[first]);
+        judge_race(block, 1'b0);
       end
     end
     while (s2 < limit2 && (cut_by_bist(s2) || block_skipped(s2)))
@@ -659,6 +719,7 @@ module pause_tb;
           $display("NOTE %s: block %0d offered at cycle %0d (%0d after the mark), taken at cycle %0d, sent",
                    test_name, block_of(s2), re_offer[beat], int'(re_offer[beat] - ds_time[mark_index]),
                    re_time[beat]);
+          judge_race(block_of(s2), 1'b1);
         end
         if (block_of(s2) > 0)
           block_words[block_of(s2)] <= block_words[block_of(s2)] + 1;
@@ -780,6 +841,104 @@ module pause_tb;
             fail($sformatf("re-encoded beat offered at cycle %0d taken %0d cycles after the TTI's last despread beat, limit %0d",
                            offer, cycle - pause_arm_cycle, pause_limit));
         end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // re_ready after a cut TTI that needs no hold
+  // ---------------------------------------------------------------------------
+  // A watched ds_tti_first beat cuts a TTI with stream 2 off or with no set,
+  // while an older TTI's beats are offered. From its handshake on, for the
+  // watch's length, no beat may wait more than hold_limit cycles for
+  // re_ready. The beats must be offered at both ends of the watch.
+  int          hold_limit = 12;
+  int          watch_count = 0;
+  int          watch_beat [WATCHES];
+  int          watch_length [WATCHES];
+  int          watch_next = 0;
+  bit          watch_open = 1'b0;
+  bit          watch_clean = 1'b1;
+  int unsigned watch_start = 0;
+  int          watch_run = 0;
+  int          watch_longest = 0;
+  int          watch_worst = -1;
+  int unsigned tti_first_cycle = 0;
+
+  always @(posedge clk_core) begin : watch_monitor
+    int run;
+    run = re_valid && !re_ready ? watch_run + 1 : 0;
+    watch_run <= run;
+    if (ds_valid && ds_ready && ds_tti_first)
+      tti_first_cycle <= cycle;
+
+    if (watch_open) begin
+      if (run > watch_longest)
+        watch_longest <= run;
+      if (!rst_core_n || !so_ready || mbist_start || mbist_busy)
+        watch_clean <= 1'b0;
+      if (cycle == watch_start + watch_length[watch_next - 1]) begin
+        watch_open <= 1'b0;
+        if (!re_valid)
+          fail($sformatf("no re-encoded beat offered at the end of the watch of despread beat %0d",
+                         watch_beat[watch_next - 1]));
+        else if (!watch_clean)
+          fail($sformatf("watch of despread beat %0d disturbed by a reset, so_ready or a BIST run",
+                         watch_beat[watch_next - 1]));
+        else begin
+          $display("NOTE %s: despread beat %0d cuts a TTI that needs no hold, re_ready low for at most %0d cycles with a beat offered",
+                   test_name, watch_beat[watch_next - 1], watch_longest);
+          if (watch_longest > watch_worst)
+            watch_worst <= watch_longest;
+          if (watch_longest > hold_limit)
+            fail($sformatf("re_ready low for %0d cycles with a beat offered after despread beat %0d, whose cut TTI needs no hold, limit %0d",
+                           watch_longest, watch_beat[watch_next - 1], hold_limit));
+        end
+      end
+    end else if (watch_next < watch_count && ds_valid && ds_ready
+                 && ds_next == watch_beat[watch_next]) begin
+      watch_next <= watch_next + 1;
+      if (!re_valid) begin
+        fail($sformatf("no re-encoded beat offered at the handshake of watched despread beat %0d",
+                       ds_next));
+      end else begin
+        watch_open <= 1'b1;
+        watch_clean <= 1'b1;
+        watch_start <= cycle;
+        watch_longest <= run;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // re_ready after a BIST run
+  // ---------------------------------------------------------------------------
+  // A beat that waits through a BIST run must be taken within
+  // bist_ready_limit cycles of mbist_done, so that no hold outlives the run.
+  int          bist_ready_limit = 8;
+  bit          done_before = 1'b0;
+  bit          bist_waiting = 1'b0;
+  int unsigned done_cycle = 0;
+  int          bist_ready_worst = -1;
+
+  always @(posedge clk_core) begin : bist_release_monitor
+    done_before <= mbist_done;
+    if (!rst_core_n) begin
+      bist_waiting <= 1'b0;
+    end else if (mbist_done && !done_before) begin
+      bist_waiting <= re_valid;
+      done_cycle <= cycle;
+    end else if (bist_waiting) begin
+      if (!re_valid) begin
+        bist_waiting <= 1'b0;
+      end else if (re_ready) begin
+        bist_waiting <= 1'b0;
+        if (int'(cycle - done_cycle) > bist_ready_worst)
+          bist_ready_worst <= int'(cycle - done_cycle);
+      end else if (int'(cycle - done_cycle) >= bist_ready_limit) begin
+        bist_waiting <= 1'b0;
+        fail($sformatf("re-encoded beat waiting through a BIST run not taken %0d cycles after mbist_done, limit %0d",
+                       cycle - done_cycle, bist_ready_limit));
       end
     end
   end
@@ -1182,6 +1341,9 @@ module pause_tb;
       EV_MARK:
         mark_index = int'(data);
 
+      // read at the start, the watch monitor follows the beat
+      EV_WATCH: ;
+
       // OVERRUN_COUNT with the beats of every dropped block added
       EV_READ_BLOCKS: begin
         logic [31:0] expected_count;
@@ -1207,6 +1369,8 @@ module pause_tb;
         #(DRIVE_DELAY);
         mbist_start = 1'b1;
         bist_begin_cycle = cycle;
+        $display("NOTE %s: BIST run %0d starts at cycle %0d, %0d cycles after the last ds_tti_first handshake",
+                 test_name, bist_epoch, cycle, cycle - tti_first_cycle);
         for (int wait_cycles = 0; !mbist_busy; wait_cycles++) begin
           if (wait_cycles > 16)
             fail_stop("mbist_busy did not rise");
@@ -1352,6 +1516,9 @@ module pause_tb;
     // tighter limits for the checks' own bad-input runs
     void'($value$plusargs("latency_limit=%d", latency_limit));
     void'($value$plusargs("pause_limit=%d", pause_limit));
+    void'($value$plusargs("window_limit=%d", window_limit));
+    void'($value$plusargs("hold_limit=%d", hold_limit));
+    void'($value$plusargs("bist_ready_limit=%d", bist_ready_limit));
     cycle_limit = int'(count_memory[12]);
     if (n_ds == 0 || n_ds > DS_DEPTH || n_re > RE_DEPTH || n_events > EVENT_DEPTH
         || n_stream1 > WORD_DEPTH || n_stream2 > WORD_DEPTH) begin
@@ -1372,7 +1539,19 @@ module pause_tb;
       block_first[i] = -1;
       block_beats[i] = 0;
       block_words[i] = 0;
+      block_mark[i] = -1;
     end
+    for (int i = 0; i < n_events; i++)
+      if (event_memory[i][103:96] == EV_WATCH) begin
+        if (watch_count >= WATCHES) begin
+          $display("BENCH FAIL: case %s has more than %0d watches", test_name, WATCHES);
+          failed = 1'b1;
+          finish_run();
+        end
+        watch_beat[watch_count] = int'(event_memory[i][79:48]);
+        watch_length[watch_count] = int'(event_memory[i][14:0]);
+        watch_count++;
+      end
     for (int i = 0; i < n_re; i++) begin
       int block;
       block = int'(re_memory[i][53:48]);
@@ -1496,6 +1675,31 @@ module pause_tb;
         $display("FIGURE cycles_per_beat %0.3f",
                  real'(ds_time[rate_last] - ds_time[rate_first]) / real'(rate_last - rate_first));
     end
+
+    if (race_dropped + race_sent > 0) begin
+      if (race_dropped > 0 && race_window > -1000000)
+        $display("FIGURE race_first_window_cycles %0d", race_window);
+      if (race_dropped_offer > -1000000)
+        $display("NOTE %s: %0d cut races dropped, the latest offered %0d cycles after the ds_tti_first handshake",
+                 test_name, race_dropped, race_dropped_offer);
+      if (race_sent > 0)
+        $display("NOTE %s: %0d cut races sent, the earliest offered %0d cycles after the ds_tti_first handshake",
+                 test_name, race_sent, race_sent_offer);
+    end
+    if ((test_name == "race_first" || test_name == "race_slot2")
+        && (race_window == -1000000 || race_sent == 0))
+      fail($sformatf("the cut races do not bracket the window: %0d dropped after the ds_tti_first handshake, %0d sent",
+                     race_window == -1000000 ? 0 : race_dropped, race_sent));
+    if (watch_next < watch_count)
+      fail($sformatf("%0d of %0d watched despread beats not reached", watch_count - watch_next,
+                     watch_count));
+    if (watch_open)
+      fail($sformatf("watch of despread beat %0d still open at the end of the run",
+                     watch_beat[watch_next - 1]));
+    if (watch_worst >= 0)
+      $display("FIGURE cut_no_hold_low_cycles %0d", watch_worst);
+    if (bist_ready_worst >= 0)
+      $display("FIGURE re_transfer_after_bist_cycles %0d", bist_ready_worst);
 
     if (latency_worst < 0 && n_stream2 > 0)
       fail("no re-encoded beat was measured");
