@@ -21,8 +21,14 @@ bits and is not held, so an older TTI's beats pass it at once. The 250-cycle
 bound, the 7-cycle cancel latency and one despread beat per two cycles
 stay as in *Cumin-MRX interface*, section 4.3.
 
-Release 1.3 stays in ``rtl/``, ``model/``, ``tb/`` and ``tests/``. The
-files of this folder that verify the change are listed in the next table.
+The files of this folder, the ECO's make files and scripts, and the
+configurations ``signoff/cumin_mrx_eco.toml`` and
+``signoff/cumin_mrx_eco_pause.toml`` run at commit 064f41e, the release
+commit of release 1.4, where ``make signoff`` builds the ECO on release
+1.3. At that commit release 1.3 stays in ``rtl/``, ``model/``, ``tb/`` and
+``tests/``. The design of record has carried the change since release
+1.5, so the Makefile and CI no longer include these files. The files that
+verify the change are listed in the next table.
 
 ============================ ===================================================
 File                         Content
