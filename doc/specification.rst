@@ -630,8 +630,9 @@ Reset           Held while asserted                      Cleared                
                 low
 ==============  =======================================  ==========================================  ===========================================
 
-After ``rst_core_n`` is released the core discards beats until the first
-``ds_tti_first``, and it copies the committed set at that beat. A
+After ``rst_core_n`` is released the core discards beats up to the next
+``ds_slot_first`` and trains until the next ``ds_tti_first`` (*Cumin-MRX
+interface*, section 8.1). A
 re-encoded beat that arrives before a set has been selected is taken in,
 dropped and counted as an overrun. After ``rst_cfg_n`` is released the pending flag is clear, so
 the next TTI is missed unless software commits a set in time.
