@@ -21,7 +21,7 @@ carries one pipeline rank of the system bus from ``bus_in_`` to
 ``bus_out_``.
 
 The block has one parameter, ``NUM_FINGERS``, which may be 8 to 14 and
-is 12 by default. The arithmetic of every output word is defined
+is 8 by default. The arithmetic of every output word is defined
 bit-exactly by the reference model. This document gives what is seen at
 the ports and registers.
 
@@ -439,7 +439,7 @@ Register       Bits    Field          Access  Reset  Description
 ============== ======= ============== ======= ====== ==================================================
 ID             31:16   tag            RO      0x4D52 fixed
 ID             15:8    version        RO      0x02   fixed
-ID             7:0     fingers        RO      param  NUM_FINGERS, 0x0C by default
+ID             7:0     fingers        RO      param  NUM_FINGERS, 0x08 by default
 NEXT_CODES     14:0    codes          RW      0      bit c-1 set: code c is used
 NEXT_MODE      1:0     mod1           RW      0      stream-1 modulation: 0 QPSK, 1 16QAM, 2 64QAM
 NEXT_MODE      5:4     mod2           RW      0      stream-2 modulation, coded as mod1
