@@ -153,8 +153,9 @@ and ``ds_ready`` are both high. ``ds_ready`` comes from a flip-flop of a
 two-entry skid buffer, so a beat offered while it is low waits and is
 never lost. Beats leave the buffer at most once every two cycles, because
 the matched filter shares its multipliers over two cycles. The sustained
-rate is therefore one beat per two cycles, and the workload run measures
-it (``FIGURE cycles_per_beat``, at most 2.0 with the input offered every
+rate is one beat per two cycles, or one symbol period per combine of its
+codes (42 cycles for 15) when that is longer, as with a single finger. The
+workload run measures it (``FIGURE cycles_per_beat``, at most 2.0 with the input offered every
 cycle).
 
 Within a symbol period the despreader sends, for each active finger in
