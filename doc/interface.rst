@@ -160,8 +160,9 @@ cycle).
 
 Within a symbol period the despreader sends, for each active finger in
 ascending finger order, the finger's pilot beat (code 0) and then its data
-beats in ascending code order. Beats of codes outside the TTI's code set
-may be sent and are ignored. The set of active fingers may change from
+beats in ascending code order. For each active finger the despreader sends
+a beat for every code of the TTI's set. Beats of codes outside the TTI's
+code set may be sent and are ignored. The set of active fingers may change from
 slot to slot, between 1 and ``NUM_FINGERS``. The tags are set as follows:
 
 - ``ds_tti_first`` on the first beat of a TTI, which also carries
