@@ -264,9 +264,10 @@ mag(1, 0) = 7, the first argument being the higher-order bit.
 ``re_valid`` must not wait for ``re_ready``. Once ``re_valid`` is high, it
 and ``re_data``, ``re_first`` and ``re_tti`` stay unchanged until the beat
 is transferred, except across a core reset. The canceller reads
-``re_first`` and ``re_tti`` of the offered beat before it takes it, so
-``re_ready`` rises only for a beat that has been offered for at least one
-cycle, and a decoder that waited for ``re_ready`` would stall the link.
+``re_first`` and ``re_tti`` of the offered beat before it takes it, so a
+decoder that waited for ``re_ready`` would stall the link. ``re_ready``
+rises at the edge after the one that first samples the offered beat, so an
+idle canceller takes it at the second edge after that sample.
 
 Word k (from 0) of a beat that is taken at edge t0 is handed over on the
 ``so_`` link at edge t0 + 3 + k while ``so_ready`` is high. ``re_ready``
@@ -284,7 +285,9 @@ QPSK within a TTI                                   5 or 6
 first beat of a TTI, the TTI fetched ahead          2 more
 first beat of a TTI after a skipped TTI             about 9 more
 beat dropped and counted                            3
-beat offered to an idle canceller                   2 from the offer
+beat offered to an idle canceller                   taken at the
+                                                    second edge after
+                                                    its first sample
 beat offered while a TTI's last terms are formed    held to the pause's
                                                     end (see below)
 =================================================== ==================
