@@ -283,7 +283,7 @@ Beat                                                Cycles of the link
 QPSK within a TTI                                   5 or 6
 16QAM or 64QAM within a TTI                         3
 first beat of a TTI, the TTI fetched ahead          2 more
-first beat of a TTI after a skipped TTI             about 9 more
+first beat of a TTI after a skipped TTI             at most 8 more
 beat dropped and counted                            3
 beat offered to an idle canceller                   taken at the
                                                     second edge after
@@ -291,6 +291,12 @@ beat offered to an idle canceller                   taken at the
 beat offered while a TTI's last terms are formed    held to the pause's
                                                     end (see below)
 =================================================== ==================
+
+After a skipped TTI the probe of the first beat restarts the fetch, which
+takes one edge, and five of the new set's words are then read at one a
+cycle (*Cumin-MRX specification*, section 3.4). ``re_ready`` thus rises
+six cycles later than for a TTI fetched ahead, at most 2 + 1 + 5 = 8
+cycles more than a beat within a TTI.
 
 The workload run
 measures the largest number of cycles from a beat's transfer to the

@@ -328,7 +328,8 @@ queue does not start with the first word of the matching set, the queue
 is emptied and the fetch restarts there. ``re_ready`` then rises when five
 of that set's words are queued or being read, or at once when no set
 matches. A TTI boundary costs two cycles of the link when the guess was
-right and about nine when it was wrong, and a dropped beat takes three
+right and at most eight when it was wrong (*Cumin-MRX interface*, section
+4.3), and a dropped beat takes three
 cycles. The set is the one that the probe found. A set that turns FULL
 between the probe and the handshake is not taken by that beat, which is
 dropped and counted, so the fetch never restarts after a handshake.
