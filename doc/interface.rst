@@ -319,9 +319,9 @@ and its program takes 184 cycles whatever the data, the terms are stored
 1 cycle after that, and a fetch that must restart has the offered beat's
 words queued within 7 more cycles (11 + 42 + 1 + 184 + 1 + 7 = 246). The
 bench reports the longest wait of an offered beat in this pause
-(``FIGURE re_ready_pause_cycles``). The decoder can't return a TTI's
-bits before it has received the TTI's last stream-1 word, so this pause
-only delays beats of an older TTI.
+(``FIGURE re_ready_pause_cycles``). The pause delays beats of an older
+TTI, and also the TTI's own first beat when the decoder returns it within
+about 200 cycles of the last stream-1 word. The bound holds for both.
 
 A TTI that an early ``ds_tti_first`` cuts short before the end of its
 slot 2 turns FULL at that ``ds_tti_first``, while the solve of its last

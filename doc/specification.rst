@@ -297,10 +297,11 @@ set. The ingress starts this hold at the ``ds_`` handshake of the
 stream 2 on, a set taken), because that beat can wait in the skid buffer
 for up to 11 cycles before it issues. The precoder takes the hold over at
 ``tti_start`` and ends it when the terms of the cut TTI's last slot are
-stored. A BIST drop and the core reset end it too. The decoder
-can't return a TTI's bits before it has its last stream-1 word, so only
-beats of an older TTI can meet this pause, and the latency count starts at
-the transfer in any case.
+stored. A BIST drop and the core reset end it too. The pause
+delays beats of an older TTI, and also the TTI's own first beat when the
+decoder returns it within about 200 cycles of the last stream-1 word. The
+bound holds for both, and the latency count starts at the transfer in any
+case.
 
 The product t21 c2 is a constant of each slot, so it is formed once when
 the slot's terms are stored in the set's context, and the result equals
