@@ -343,8 +343,15 @@ Release 1.3 started this hold only when the ``ds_tti_first`` beat issued
 from the ingress skid buffer, up to 12 cycles after its transfer, and held
 every cut TTI.
 
-The re-encoded bits of TTI n must arrive before TTI n+2 starts writing the
-same buffer set (section 7.6).
+The last re-encoded beat of TTI n must be transferred before the ``ds_``
+transfer of the beat that ends symbol 0 of TTI n+2. Up to TTI n+2's first
+stream-2 write, at most 210 cycles later, the outcome is free (section
+7.6). That beat waits in the skid buffer until the combine of symbol 159
+before it has ended, at most 13 cycles after its transfer when a single
+finger arrives at full rate, the solve of that slot starts 1 cycle later
+and its program takes 184 cycles, the weights are ready 1 cycle after
+that, and the combine of symbol 0 makes its first stream-2 write 5 cycles
+later (13 + 1 + 184 + 1 + 5 = 204).
 
 4.4 AXI4-Lite slave
 -------------------
