@@ -537,8 +537,10 @@ every value with margin. The steps are as follows.
    sigma2 R_ss, a = R11^2, b = \|R21\|^2 and d = R22^2. When the slot's TTI
    has stream 2 on and det = ad - b^2 is positive, alpha1^2 = (d e1 - b e2)
    / det and alpha2^2 = (a e2 - b e1) / det. When stream 2 is off,
-   alpha1^2 = e1 / a. Each result is clamped to [2^-14, 1], and 2^-5
-   stands in where no solve is possible.
+   alpha1^2 = e1 / a. Each result is clamped to [2^-14, 1]. 2^-5 stands in
+   for each amplitude whose divisor (det, or a with stream 2 off) is not
+   positive, for alpha2 with stream 2 off, and for both in a slot with no
+   combined symbol.
 3. Cancel terms of the slot just ended. With the level normalization n1
    of the slot's stream-1 modulation (1/sqrt(2), 1/sqrt(10) or
    1/sqrt(42)) and the scale b2 with which its stream-2 symbols were
