@@ -524,7 +524,11 @@ stored.
 After the combine of symbol 159 the precoder solves once, in a floating
 format with a 24-bit mantissa in [2^23, 2^24), a sign and an integer
 exponent. Every operation truncates, a division by zero gives zero, and
-the square root of zero or of a negative value is zero. The exponent is
+the square root of zero or of a negative value is zero. A sum or
+difference first truncates the smaller operand to the larger one's
+exponent. Products and quotients are formed left to right as written,
+except p_s = power sum_s x (64 / count) x 2^(2s) and m12 = -conj(q21) x
+(alpha2 x inverse). The exponent is
 unbounded in the model. Over the widths of section 4.1 the largest value
 (the numerator of the amplitude solve, R22^2 e1 with R22 below 2^30 and
 e1 below 2^67) comes close to 2^127. A signed exponent of 9 bits holds
