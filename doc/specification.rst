@@ -878,9 +878,9 @@ the nearest free window, 1.05 um above a reserved track, before it
 reaches Metal5. The reserved-track report runs
 on the grid alone before placement.
 
-The static drop limit is 3% on VDD and on VSS. The share of it that the
-block takes, and the feed from the chip, are given in *Cumin-MRX
-integration notes*.
+The block's static drop limit is 2% on VDD and on VSS, its share of the
+chip's 3% (*Cumin-MRX integration notes*, section 4.2). The feed from the
+chip is given there too.
 
 8.5 Manufacturability rules
 ---------------------------
@@ -1058,7 +1058,8 @@ All ports (shift)                10 ns input and output delay
 Port environment                 driven by ``sg13g2_buf_4``, loaded with 20 fF
 Throughput                       ``cycles_per_beat`` at most 2.0
 Cancellation latency             ``cancel_latency_cycles`` at most 7, with ``so_ready`` high
-Static IR drop                   3% on each rail
+Static IR drop                   2% on each rail, the block's share of the chip's 3%
+                                 (*Cumin-MRX integration notes*, section 4.2)
 Workload power                   46.0 mW at most in sign-off's power run
 clk_core skew                    0.35 ns over the register leaves, slow corner
 Size                             70,885 synthesized cells and ten SRAMs (section 2.1)
