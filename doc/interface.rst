@@ -21,7 +21,7 @@ carries one pipeline rank of the system bus from ``bus_in_`` to
 ``bus_out_``.
 
 The block has one parameter, ``NUM_FINGERS``, which may be 8 to 14 and
-is 12 by default. The arithmetic of every output word is defined
+is 8 by default. The arithmetic of every output word is defined
 bit-exactly by the reference model. This document gives what is seen at
 the ports and registers.
 
@@ -153,14 +153,16 @@ and ``ds_ready`` are both high. ``ds_ready`` comes from a flip-flop of a
 two-entry skid buffer, so a beat offered while it is low waits and is
 never lost. Beats leave the buffer at most once every two cycles, because
 the matched filter shares its multipliers over two cycles. The sustained
-rate is therefore one beat per two cycles, and the workload run measures
-it (``FIGURE cycles_per_beat``, at most 2.0 with the input offered every
+rate is one beat per two cycles, or one symbol period per combine of its
+codes (42 cycles for 15) when that is longer, as with a single finger. The
+workload run measures it (``FIGURE cycles_per_beat``, at most 2.0 with the input offered every
 cycle).
 
 Within a symbol period the despreader sends, for each active finger in
 ascending finger order, the finger's pilot beat (code 0) and then its data
-beats in ascending code order. Beats of codes outside the TTI's code set
-may be sent and are ignored. The set of active fingers may change from
+beats in ascending code order. For each active finger the despreader sends
+a beat for every code of the TTI's set. Beats of codes outside the TTI's
+code set may be sent and are ignored. The set of active fingers may change from
 slot to slot, between 1 and ``NUM_FINGERS``. The tags are set as follows:
 
 - ``ds_tti_first`` on the first beat of a TTI, which also carries
@@ -262,9 +264,10 @@ mag(1, 0) = 7, the first argument being the higher-order bit.
 ``re_valid`` must not wait for ``re_ready``. Once ``re_valid`` is high, it
 and ``re_data``, ``re_first`` and ``re_tti`` stay unchanged until the beat
 is transferred, except across a core reset. The canceller reads
-``re_first`` and ``re_tti`` of the offered beat before it takes it, so
-``re_ready`` rises only for a beat that has been offered for at least one
-cycle, and a decoder that waited for ``re_ready`` would stall the link.
+``re_first`` and ``re_tti`` of the offered beat before it takes it, so a
+decoder that waited for ``re_ready`` would stall the link. ``re_ready``
+rises at the edge after the one that first samples the offered beat, so an
+idle canceller takes it at the second edge after that sample.
 
 Word k (from 0) of a beat that is taken at edge t0 is handed over on the
 ``so_`` link at edge t0 + 3 + k while ``so_ready`` is high. ``re_ready``
@@ -280,12 +283,20 @@ Beat                                                Cycles of the link
 QPSK within a TTI                                   5 or 6
 16QAM or 64QAM within a TTI                         3
 first beat of a TTI, the TTI fetched ahead          2 more
-first beat of a TTI after a skipped TTI             about 9 more
+first beat of a TTI after a skipped TTI             at most 8 more
 beat dropped and counted                            3
-beat offered to an idle canceller                   2 from the offer
+beat offered to an idle canceller                   taken at the
+                                                    second edge after
+                                                    its first sample
 beat offered while a TTI's last terms are formed    held to the pause's
                                                     end (see below)
 =================================================== ==================
+
+After a skipped TTI the probe of the first beat restarts the fetch, which
+takes one edge, and five of the new set's words are then read at one a
+cycle (*Cumin-MRX specification*, section 3.4). ``re_ready`` thus rises
+six cycles later than for a TTI fetched ahead, at most 2 + 1 + 5 = 8
+cycles more than a beat within a TTI.
 
 The workload run
 measures the largest number of cycles from a beat's transfer to the
@@ -308,9 +319,9 @@ and its program takes 184 cycles whatever the data, the terms are stored
 1 cycle after that, and a fetch that must restart has the offered beat's
 words queued within 7 more cycles (11 + 42 + 1 + 184 + 1 + 7 = 246). The
 bench reports the longest wait of an offered beat in this pause
-(``FIGURE re_ready_pause_cycles``). The decoder can't return a TTI's
-bits before it has received the TTI's last stream-1 word, so this pause
-only delays beats of an older TTI.
+(``FIGURE re_ready_pause_cycles``). The pause delays beats of an older
+TTI, and also the TTI's own first beat when the decoder returns it within
+about 200 cycles of the last stream-1 word. The bound holds for both.
 
 A TTI that an early ``ds_tti_first`` cuts short before the end of its
 slot 2 turns FULL at that ``ds_tti_first``, while the solve of its last
@@ -332,8 +343,15 @@ Release 1.3 started this hold only when the ``ds_tti_first`` beat issued
 from the ingress skid buffer, up to 12 cycles after its transfer, and held
 every cut TTI.
 
-The re-encoded bits of TTI n must arrive before TTI n+2 starts writing the
-same buffer set (section 7.6).
+The last re-encoded beat of TTI n must be transferred before the ``ds_``
+transfer of the beat that ends symbol 0 of TTI n+2. Up to TTI n+2's first
+stream-2 write, at most 210 cycles later, the outcome is free (section
+7.6). That beat waits in the skid buffer until the combine of symbol 159
+before it has ended, at most 13 cycles after its transfer when a single
+finger arrives at full rate, the solve of that slot starts 1 cycle later
+and its program takes 184 cycles, the weights are ready 1 cycle after
+that, and the combine of symbol 0 makes its first stream-2 write 5 cycles
+later (13 + 1 + 184 + 1 + 5 = 204).
 
 4.4 AXI4-Lite slave
 -------------------
@@ -387,7 +405,9 @@ are empty. It then runs March C- on all ten macros in parallel.
 wrong value. Both hold until the next run starts, when they fall.
 
 When the run ends, the TTI that was being received and every TTI held in
-the buffer are dropped. Each dropped TTI adds one to DROP_COUNT, and the
+the buffer are dropped. A scheduled TTI counts as being received from its
+``ds_tti_first`` to the next one, or until its set turns FULL by its
+slot-2 terms. Each dropped TTI adds one to DROP_COUNT, and the
 ``bist_drop`` flag is set. A TTI whose set has turned FULL by its slot-2
 terms (section 7.6) is held, no longer being received, so it adds one. The despread input is then accepted again, but
 its beats are discarded up to the next ``ds_slot_first``. From there up to
@@ -439,7 +459,7 @@ Register       Bits    Field          Access  Reset  Description
 ============== ======= ============== ======= ====== ==================================================
 ID             31:16   tag            RO      0x4D52 fixed
 ID             15:8    version        RO      0x02   fixed
-ID             7:0     fingers        RO      param  NUM_FINGERS, 0x0C by default
+ID             7:0     fingers        RO      param  NUM_FINGERS, 0x08 by default
 NEXT_CODES     14:0    codes          RW      0      bit c-1 set: code c is used
 NEXT_MODE      1:0     mod1           RW      0      stream-1 modulation: 0 QPSK, 1 16QAM, 2 64QAM
 NEXT_MODE      5:4     mod2           RW      0      stream-2 modulation, coded as mod1

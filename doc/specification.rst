@@ -297,10 +297,11 @@ set. The ingress starts this hold at the ``ds_`` handshake of the
 stream 2 on, a set taken), because that beat can wait in the skid buffer
 for up to 11 cycles before it issues. The precoder takes the hold over at
 ``tti_start`` and ends it when the terms of the cut TTI's last slot are
-stored. A BIST drop and the core reset end it too. The decoder
-can't return a TTI's bits before it has its last stream-1 word, so only
-beats of an older TTI can meet this pause, and the latency count starts at
-the transfer in any case.
+stored. A BIST drop and the core reset end it too. The pause
+delays beats of an older TTI, and also the TTI's own first beat when the
+decoder returns it within about 200 cycles of the last stream-1 word. The
+bound holds for both, and the latency count starts at the transfer in any
+case.
 
 The product t21 c2 is a constant of each slot, so it is formed once when
 the slot's terms are stored in the set's context, and the result equals
@@ -328,7 +329,8 @@ queue does not start with the first word of the matching set, the queue
 is emptied and the fetch restarts there. ``re_ready`` then rises when five
 of that set's words are queued or being read, or at once when no set
 matches. A TTI boundary costs two cycles of the link when the guess was
-right and about nine when it was wrong, and a dropped beat takes three
+right and at most eight when it was wrong (*Cumin-MRX interface*, section
+4.3), and a dropped beat takes three
 cycles. The set is the one that the probe found. A set that turns FULL
 between the probe and the handshake is not taken by that beat, which is
 dropped and counted, so the fetch never restarts after a handshake.
@@ -522,7 +524,11 @@ stored.
 After the combine of symbol 159 the precoder solves once, in a floating
 format with a 24-bit mantissa in [2^23, 2^24), a sign and an integer
 exponent. Every operation truncates, a division by zero gives zero, and
-the square root of zero or of a negative value is zero. The exponent is
+the square root of zero or of a negative value is zero. A sum or
+difference first truncates the smaller operand to the larger one's
+exponent. Products and quotients are formed left to right as written,
+except p_s = power sum_s x (64 / count) x 2^(2s) and m12 = -conj(q21) x
+(alpha2 x inverse). The exponent is
 unbounded in the model. Over the widths of section 4.1 the largest value
 (the numerator of the amplitude solve, R22^2 e1 with R22 below 2^30 and
 e1 below 2^67) comes close to 2^127. A signed exponent of 9 bits holds
@@ -535,8 +541,10 @@ every value with margin. The steps are as follows.
    sigma2 R_ss, a = R11^2, b = \|R21\|^2 and d = R22^2. When the slot's TTI
    has stream 2 on and det = ad - b^2 is positive, alpha1^2 = (d e1 - b e2)
    / det and alpha2^2 = (a e2 - b e1) / det. When stream 2 is off,
-   alpha1^2 = e1 / a. Each result is clamped to [2^-14, 1], and 2^-5
-   stands in where no solve is possible.
+   alpha1^2 = e1 / a. Each result is clamped to [2^-14, 1]. 2^-5 stands in
+   for each amplitude whose divisor (det, or a with stream 2 off) is not
+   positive, for alpha2 with stream 2 off, and for both in a slot with no
+   combined symbol.
 3. Cancel terms of the slot just ended. With the level normalization n1
    of the slot's stream-1 modulation (1/sqrt(2), 1/sqrt(10) or
    1/sqrt(42)) and the scale b2 with which its stream-2 symbols were
@@ -630,8 +638,9 @@ Reset           Held while asserted                      Cleared                
                 low
 ==============  =======================================  ==========================================  ===========================================
 
-After ``rst_core_n`` is released the core discards beats until the first
-``ds_tti_first``, and it copies the committed set at that beat. A
+After ``rst_core_n`` is released the core discards beats up to the next
+``ds_slot_first`` and trains until the next ``ds_tti_first`` (*Cumin-MRX
+interface*, section 8.1). A
 re-encoded beat that arrives before a set has been selected is taken in,
 dropped and counted as an overrun. After ``rst_cfg_n`` is released the pending flag is clear, so
 the next TTI is missed unless software commits a set in time.
@@ -869,9 +878,9 @@ the nearest free window, 1.05 um above a reserved track, before it
 reaches Metal5. The reserved-track report runs
 on the grid alone before placement.
 
-The static drop limit is 3% on VDD and on VSS. The share of it that the
-block takes, and the feed from the chip, are given in *Cumin-MRX
-integration notes*.
+The block's static drop limit is 2% on VDD and on VSS, its share of the
+chip's 3% (*Cumin-MRX integration notes*, section 4.2). The feed from the
+chip is given there too.
 
 8.5 Manufacturability rules
 ---------------------------
@@ -1049,7 +1058,8 @@ All ports (shift)                10 ns input and output delay
 Port environment                 driven by ``sg13g2_buf_4``, loaded with 20 fF
 Throughput                       ``cycles_per_beat`` at most 2.0
 Cancellation latency             ``cancel_latency_cycles`` at most 7, with ``so_ready`` high
-Static IR drop                   3% on each rail
+Static IR drop                   2% on each rail, the block's share of the chip's 3%
+                                 (*Cumin-MRX integration notes*, section 4.2)
 Workload power                   46.0 mW at most in sign-off's power run
 clk_core skew                    0.35 ns over the register leaves, slow corner
 Size                             70,885 synthesized cells and ten SRAMs (section 2.1)
