@@ -26,7 +26,7 @@ WORDS_PER_BEAT = (5, 2, 1)
 
 # 1/sqrt(average power of the integer levels): 1/sqrt(2), 1/sqrt(10), 1/sqrt(42)
 # as 24-bit mantissas of the float format below (exponent -1, -2, -3)
-NORM_MANTISSA = (11863283, 10610639, 10355491)
+NORM_MANTISSA = (11863283, 10610843, 10355122)
 NORM_EXPONENT = (-1, -2, -3)
 
 SYMBOLS_PER_SLOT = 160
