@@ -387,8 +387,9 @@ are empty. It then runs March C- on all ten macros in parallel.
 wrong value. Both hold until the next run starts, when they fall.
 
 When the run ends, the TTI that was being received and every TTI held in
-the buffer are dropped. Each dropped TTI adds one to DROP_COUNT, and the
-``bist_drop`` flag is set. A TTI whose set has turned FULL by its slot-2
+the buffer are dropped. Each dropped TTI adds one to DROP_COUNT and sets
+the ``bist_drop`` flag, and a run that drops no TTI leaves the flag as it
+is. A TTI whose set has turned FULL by its slot-2
 terms (section 7.6) is held, no longer being received, so it adds one. The despread input is then accepted again, but
 its beats are discarded up to the next ``ds_slot_first``. From there up to
 the next ``ds_tti_first`` the pilot beats train the channel estimate, as

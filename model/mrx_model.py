@@ -784,7 +784,8 @@ class Receiver:
                         and not self.closed) else 0
         dropped += sum(1 for buffer_set in self.sets if buffer_set["state"] in ("FULL", "READING"))
         self.counters["drop"] = min(0xFFFF, self.counters["drop"] + dropped)
-        self.flags["bist_drop"] = 1
+        if dropped:
+            self.flags["bist_drop"] = 1
         self.sets = [self._empty_set(), self._empty_set()]
         self.cancel = "dropped"
         self._clear_front()

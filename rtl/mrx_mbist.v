@@ -242,7 +242,8 @@ module mrx_mbist (
                 mbist_fail <= 1'b1;
             end
 
-            event_bist_drop <= (state == FINISH) | bist_drop;
+            // The pulse lasts two cycles, so that one clk_cfg edge samples it.
+            event_bist_drop <= ((state == FINISH) && (held_count != 2'd0)) || (bist_drop && event_bist_drop);
 
             if (state == FINISH) begin
                 drop_count <= drop_sum[16] ? 16'hffff : drop_sum[15:0];
