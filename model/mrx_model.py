@@ -392,6 +392,7 @@ class Receiver:
         self.cut_hold = (self.phase == RUNNING and not self.slot2_ended
                          and self.current is not None and self.current.s2_enable == 1)
         self.slot2_ended = False
+        self.accumulators = {}
         if self.first_tti:
             self._copy_point()
         self.phase = RUNNING

@@ -411,6 +411,7 @@ module cumin_mrx #(
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
         .clear            (bist_drop),
+        .tti_start        (tti_start),
         .beat_valid       (beat_valid),
         .beat_data        (beat_data),
         .beat_finger      (beat_finger),

@@ -7,6 +7,7 @@ module mrx_combiner (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        clear,
+    input  wire        tti_start,
     input  wire        beat_valid,
     input  wire        beat_data,
     input  wire [3:0]  beat_finger,
@@ -78,6 +79,7 @@ module mrx_combiner (
     reg        s1_stage_stream;
     reg        s1_stage_combine;
     reg        s1_stage_last;
+    reg        s1_stage_restart;
     reg [3:0]  s1_stage_code;
     reg [39:0] s1_stage_rx;
     reg [51:0] s1_stage_weights;
@@ -85,25 +87,33 @@ module mrx_combiner (
     wire capture        = !hold && (first_now || second_pending);
     wire second_capture = !hold && !first_now && second_pending;
 
+    // tti_start comes with the ds_tti_first beat, which may wait here
+    reg  restart_pending;
+    wire restart_beat = tti_start || restart_pending;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            first_pending  <= 1'b0;
-            second_pending <= 1'b0;
-            s1_stage_valid <= 1'b0;
-            g_swap         <= 1'b0;
+            first_pending   <= 1'b0;
+            second_pending  <= 1'b0;
+            restart_pending <= 1'b0;
+            s1_stage_valid  <= 1'b0;
+            g_swap          <= 1'b0;
         end else if (clear) begin
-            first_pending  <= 1'b0;
-            second_pending <= 1'b0;
-            s1_stage_valid <= 1'b0;
-            g_swap         <= 1'b0;
+            first_pending   <= 1'b0;
+            second_pending  <= 1'b0;
+            restart_pending <= 1'b0;
+            s1_stage_valid  <= 1'b0;
+            g_swap          <= 1'b0;
         end else begin
             g_swap <= second_capture && beat_last && (beat_symbol == 8'd159);
             if (!hold) begin
-                first_pending  <= 1'b0;
-                second_pending <= first_now;
-                s1_stage_valid <= first_now || second_pending;
+                first_pending   <= 1'b0;
+                second_pending  <= first_now;
+                restart_pending <= 1'b0;
+                s1_stage_valid  <= first_now || second_pending;
             end else begin
-                first_pending  <= first_now;
+                first_pending   <= first_now;
+                restart_pending <= restart_beat;
             end
         end
     end
@@ -113,6 +123,7 @@ module mrx_combiner (
             s1_stage_stream  <= !first_now;
             s1_stage_combine <= beat_data && mf_valid;
             s1_stage_last    <= beat_last && !first_now;
+            s1_stage_restart <= restart_beat && first_now;
             s1_stage_code    <= beat_code;
             s1_stage_rx      <= beat_rx;
             s1_stage_weights <= mf_weights;
@@ -136,6 +147,7 @@ module mrx_combiner (
     reg        s2_stage_stream;
     reg        s2_stage_combine;
     reg        s2_stage_last;
+    reg        s2_stage_restart;
     reg [3:0]  s2_stage_code;
     reg [24:0] s2_stage_re;
     reg [24:0] s2_stage_im;
@@ -155,6 +167,7 @@ module mrx_combiner (
             s2_stage_stream  <= s1_stage_stream;
             s2_stage_combine <= s1_stage_combine;
             s2_stage_last    <= s1_stage_last;
+            s2_stage_restart <= s1_stage_restart;
             s2_stage_code    <= s1_stage_code;
             s2_stage_re      <= filter_re;
             s2_stage_im      <= filter_im;
@@ -176,13 +189,19 @@ module mrx_combiner (
     reg  [55:0] add_old;
     reg  [55:0] read_value;
 
+    // A ds_tti_first beat marks fresh every accumulator that no drain is
+    // waiting to read. Its stream-1 pass carries the mark, so every beat of
+    // the symbol that it cuts short has been added by then.
+    wire        restart_now = s2_stage_valid && s2_stage_restart;
+    wire [29:0] kept;
+
     // Both reads are AND-OR selects, and a fresh accumulator reads as zero.
     integer read_slot;
     always @(*) begin
         add_old    = 56'd0;
         read_value = 56'd0;
         for (read_slot = 0; read_slot < 30; read_slot = read_slot + 1) begin
-            add_old    = add_old    | ({56{add_select[read_slot] && !fresh[read_slot]}} & accumulators[56*read_slot +: 56]);
+            add_old    = add_old    | ({56{add_select[read_slot] && !fresh[read_slot] && !restart_now}} & accumulators[56*read_slot +: 56]);
             read_value = read_value | ({56{read_select[read_slot] && !fresh[read_slot]}} & accumulators[56*read_slot +: 56]);
         end
     end
@@ -220,15 +239,17 @@ module mrx_combiner (
             assign accumulators[56*index +: 56] = value;
             assign add_select[index]            = (add_index == index);
             assign read_select[index]           = (read_index == index);
+            assign kept[index]                  = undrained[index / 2];
         end
     endgenerate
 
     // A drain read marks the accumulator so that the next beat overwrites it.
+    wire restart = restart_now && !hold;
     wire fresh_clock;
 
     mrx_clock_gate u_fresh_gate (
         .clk     (clk),
-        .enable  (clear || add_write || read_now),
+        .enable  (clear || add_write || read_now || restart),
         .scan_en (scan_en),
         .gclk    (fresh_clock)
     );
@@ -239,7 +260,7 @@ module mrx_combiner (
         end else if (clear) begin
             fresh <= {30{1'b1}};
         end else begin
-            fresh <= (fresh & ~(add_write ? (30'd1 << add_index) : 30'd0)) |
+            fresh <= ((fresh | (restart ? ~kept : 30'd0)) & ~(add_write ? (30'd1 << add_index) : 30'd0)) |
                      (read_now ? (30'd1 << read_index) : 30'd0);
         end
     end
