@@ -26,7 +26,7 @@ WORDS_PER_BEAT = (5, 2, 1)
 
 # 1/sqrt(average power of the integer levels): 1/sqrt(2), 1/sqrt(10), 1/sqrt(42)
 # as 24-bit mantissas of the float format below (exponent -1, -2, -3)
-NORM_MANTISSA = (11863283, 10610639, 10355491)
+NORM_MANTISSA = (11863283, 10610843, 10355122)
 NORM_EXPONENT = (-1, -2, -3)
 
 SYMBOLS_PER_SLOT = 160
@@ -392,6 +392,7 @@ class Receiver:
         self.cut_hold = (self.phase == RUNNING and not self.slot2_ended
                          and self.current is not None and self.current.s2_enable == 1)
         self.slot2_ended = False
+        self.accumulators = {}
         if self.first_tti:
             self._copy_point()
         self.phase = RUNNING
@@ -784,7 +785,8 @@ class Receiver:
                         and not self.closed) else 0
         dropped += sum(1 for buffer_set in self.sets if buffer_set["state"] in ("FULL", "READING"))
         self.counters["drop"] = min(0xFFFF, self.counters["drop"] + dropped)
-        self.flags["bist_drop"] = 1
+        if dropped:
+            self.flags["bist_drop"] = 1
         self.sets = [self._empty_set(), self._empty_set()]
         self.cancel = "dropped"
         self._clear_front()
