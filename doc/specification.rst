@@ -554,15 +554,25 @@ every value with margin. The steps are as follows.
    q11 = alpha1^2 R'11 + sigma2, q22 = alpha2^2 R'22 + sigma2 and
    q21 = alpha1 alpha2 R'21. The inverse is 32 x 2^s' / (q11 q22 - \|q21\|^2),
    or 0 if the determinant is not positive. Then m11 = q22 alpha1 x
-   inverse and m12 = -conj(q21) alpha2 x inverse. The three values are
-   turned into 16-bit integers with one common shift ms, chosen so that the
-   largest has its top bit at weight 2^14, and saturated.
-6. Buffer scale. b2 = exponent of sqrt(p_2) - 6, limited to 0 to 31, or
-   s' + 6 when stream 2 had no power. The stored stream-2 symbols of the
-   next slot are scaled by 2^-b2.
+   inverse and m12 = -conj(q21) alpha2 x inverse. When the next slot has
+   stream 2 off, q22 is taken as 1 in these three values, so the inverse is
+   32 x 2^s' / q11 and m11 = alpha1 x inverse, which stays finite at
+   sigma2 = 0. The three values are turned into 16-bit integers with one
+   common shift ms, chosen so that the largest has its top bit at weight
+   2^14, and saturated.
+6. Buffer scale. b2 = exponent of sqrt(p) - 6, limited to 0 to 31, or
+   s' + 6 when p is 0. Within a TTI p is p_2 of the slot just ended. When
+   the next slot starts a TTI, p = q22 R'22 with q22 of step 5 as formed
+   from alpha2^2, the stream-2 level of the new TTI's own amplitude and
+   Gram sums, because the slot before belongs to another TTI or to none.
+   The stored stream-2 symbols of the next slot are scaled by 2^-b2.
 
 The stream-2 soft symbol that follows is 32 alpha2 (z2 - alpha1 R21 s1) /
 (alpha2^2 R22 + sigma2), with s1 the unit-power stream-1 symbol.
+
+A TTI cut before its slot's solve leaves that slot unsolved: its sums are
+discarded, slot 0 of the next TTI keeps the cut slot's effective channel,
+weights and buffer scale, and slot 0's solve uses slot 0's sums alone.
 
 4.6 Canceller
 -------------

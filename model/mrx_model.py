@@ -392,6 +392,14 @@ class Receiver:
         self.cut_hold = (self.phase == RUNNING and not self.slot2_ended
                          and self.current is not None and self.current.s2_enable == 1)
         self.slot2_ended = False
+
+        # A slot cut before its solve is never solved, so its sums go. Slot 0
+        # keeps the cut slot's effective channel and weights.
+        self.r_next = [0, 0, 0, 0]
+        self.noise_sum = 0
+        self.noise_fingers = 0
+        self.g_idle = [None] * self.num_fingers
+
         if self.first_tti:
             self._copy_point()
         self.phase = RUNNING
@@ -495,6 +503,10 @@ class Receiver:
         self.accumulators[code] = result
 
     def _symbol_end(self):
+        # power sums restart with the first symbol of a slot
+        if self.symbol == 0:
+            self.power = [0, 0]
+            self.power_count = 0
         if self.current is not None:
             for code in self.current.code_list():
                 z = self.accumulators.get(code, [(0, 0), (0, 0)])
@@ -610,6 +622,13 @@ class Receiver:
         n11, n22, n21_re, n21_im = [f_from_int(v) for v in self.r_next]
         q11 = f_add(f_mul(alpha2_1, n11), sigma2)
         q22 = f_add(f_mul(alpha2_2, n22), sigma2)
+
+        # stream-2 level that the next slot's own amplitude and Gram sums give
+        mean2_next = f_mul(q22, n22)
+
+        # A single stream is weighted by alpha1 / q11, which stays finite when sigma2 is 0.
+        if not s2_next:
+            q22 = ONE
         q21_re = f_mul(alpha12, n21_re)
         q21_im = f_mul(alpha12, n21_im)
         det_q = f_sub(f_mul(q11, q22), f_add(f_mul(q21_re, q21_re), f_mul(q21_im, q21_im)))
@@ -621,10 +640,11 @@ class Receiver:
         m12_im = f_mul(q21_im, k12)
         weights = self._block_fixed([m11, m12_re, m12_im], 14, 63, signed=True)
 
-        # stream-2 word scale from this slot's stream-2 power
-        if self.power_count and f_positive(mean2):
-            rms2 = f_sqrt(mean2)
-            b2 = max(0, min(31, rms2[1] - 6))
+        # Stream-2 word scale from this slot's stream-2 power, or at a TTI start from
+        # the power that the new TTI's own amplitudes give
+        level = mean2_next if last_slot else (mean2 if self.power_count else ZERO)
+        if f_positive(level):
+            b2 = max(0, min(31, f_sqrt(level)[1] - 6))
         else:
             b2 = min(31, shift_next + 6)
 

@@ -355,6 +355,7 @@ module cumin_mrx #(
         .beat_amp1        (beat_amp1),
         .beat_amp2        (beat_amp2),
         .cut_hold         (cut_hold),
+        .tti_start        (tti_start),
         .pilot_sum        (pilot_sum),
         .noise_valid      (noise_valid),
         .noise_value      (noise_value),

@@ -757,19 +757,23 @@ module mrx_combiner (
     // Slot powers
     // =======================================================================
 
+    // The sums also restart as the first symbol of a slot is combined, which
+    // discards those of a slot that a ds_tti_first cut before its solve.
+    wire power_restart = clear || solve_done ||
+                         ((drain_state == DRAIN_WAIT) && !solve_wait && !group_clash && (context_symbol == 8'd0));
     wire power_1_clock;
     wire power_2_clock;
 
     mrx_clock_gate u_power_1_gate (
         .clk     (clk),
-        .enable  (clear || solve_done || (q_valid && !q_stream)),
+        .enable  (power_restart || (q_valid && !q_stream)),
         .scan_en (scan_en),
         .gclk    (power_1_clock)
     );
 
     mrx_clock_gate u_power_2_gate (
         .clk     (clk),
-        .enable  (clear || solve_done || (q_valid && q_stream)),
+        .enable  (power_restart || (q_valid && q_stream)),
         .scan_en (scan_en),
         .gclk    (power_2_clock)
     );
@@ -777,7 +781,7 @@ module mrx_combiner (
     always @(posedge power_1_clock or negedge rst_n) begin
         if (!rst_n) begin
             power_1 <= 43'd0;
-        end else if (clear || solve_done) begin
+        end else if (power_restart) begin
             power_1 <= 43'd0;
         end else begin
             power_1 <= power_1 + {10'd0, q_power};
@@ -788,7 +792,7 @@ module mrx_combiner (
         if (!rst_n) begin
             power_2     <= 43'd0;
             power_count <= 12'd0;
-        end else if (clear || solve_done) begin
+        end else if (power_restart) begin
             power_2     <= 43'd0;
             power_count <= 12'd0;
         end else begin

@@ -20,6 +20,7 @@ module mrx_precoder #(
     input  wire [15:0]  beat_amp1,
     input  wire [15:0]  beat_amp2,
     input  wire         cut_hold,
+    input  wire         tti_start,
     input  wire [143:0] pilot_sum,
     input  wire         noise_valid,
     input  wire [28:0]  noise_value,
@@ -66,6 +67,7 @@ module mrx_precoder #(
     reg  [NUM_FINGERS-1:0] estimated;
     reg  [NUM_FINGERS-1:0] unformed;
     wire [NUM_FINGERS-1:0] beat_select;
+    wire                   discard_now;
 
     // A finger's weights for the new slot are formed at its first beat, from
     // the pilot sums that its symbol-159 pilot left. The sums stay frozen
@@ -206,7 +208,7 @@ module mrx_precoder #(
 
     mrx_clock_gate u_finger_gate (
         .clk     (clk),
-        .enable  (clear || g_swap || last_pilot || form_now),
+        .enable  (clear || g_swap || last_pilot || form_now || discard_now),
         .scan_en (scan_en),
         .gclk    (finger_clock)
     );
@@ -222,7 +224,7 @@ module mrx_precoder #(
             unformed     <= {NUM_FINGERS{1'b0}};
             active_valid <= {NUM_FINGERS{1'b0}};
         end else begin
-            estimated <= (g_swap ? {NUM_FINGERS{1'b0}} : estimated) | pilot_mask;
+            estimated <= ((g_swap || discard_now) ? {NUM_FINGERS{1'b0}} : estimated) | pilot_mask;
             unformed  <= (g_swap ? estimated : unformed) & ~formed_mask;
             if (g_swap) begin
                 active_valid <= estimated;
@@ -474,8 +476,37 @@ module mrx_precoder #(
         end
     end
 
+    // A ds_tti_first that cuts a slot after its symbol-159 pilots discards
+    // the slot's Gram and noise sums and its fingers once the last term is
+    // in. Before those pilots the sums can still be the last solved slot's,
+    // which its solve reads.
+    reg slot_open;
+    reg discard_pending;
+
+    assign discard_now = discard_pending && !busy && !noise_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_open       <= 1'b0;
+            discard_pending <= 1'b0;
+        end else if (clear) begin
+            slot_open       <= 1'b0;
+            discard_pending <= 1'b0;
+        end else begin
+            if (beat_valid) begin
+                slot_open <= !(beat_last && (beat_symbol == 8'd159));
+            end
+            if (tti_start && slot_open && (estimated != {NUM_FINGERS{1'b0}})) begin
+                discard_pending <= 1'b1;
+            end else if (discard_now) begin
+                discard_pending <= 1'b0;
+            end
+        end
+    end
+
     // Gram and noise sums of the slot being estimated
-    wire       sums_restart = clear || solver_done;
+    wire       handover     = clear || solver_done;
+    wire       sums_restart = handover || discard_now;
     wire [3:0] sum_select   = product_valid ? (4'd1 << product_target) : 4'd0;
     wire       r11_clock;
     wire       r22_clock;
@@ -576,7 +607,7 @@ module mrx_precoder #(
 
     mrx_clock_gate u_handover_gate (
         .clk     (clk),
-        .enable  (sums_restart),
+        .enable  (handover),
         .scan_en (scan_en),
         .gclk    (handover_clock)
     );
@@ -629,6 +660,7 @@ module mrx_precoder #(
         .shift_current  (shift),
         .s2_now         (context_s2_now),
         .s2_next        (context_s2_next),
+        .last_slot      (context_slot == 2'd2),
         .modulation     (context_modulation),
         .amp1           (closing_amp1),
         .amp2           (closing_amp2),

@@ -24,6 +24,7 @@ module mrx_solver (
     input  wire [4:0]  shift_current,
     input  wire        s2_now,
     input  wire        s2_next,
+    input  wire        last_slot,
     input  wire [1:0]  modulation,
     input  wire [15:0] amp1,
     input  wire [15:0] amp2,
@@ -122,87 +123,90 @@ module mrx_solver (
             7'd30 : rom_word = {OP_MUL,     5'd8 , 5'd0 , 5'd8 , 4'd0 };  // u8 = sigma * r22
             7'd31 : rom_word = {OP_MUL,     5'd5 , 5'd0 , 5'd5 , 4'd0 };  // u7 = sigma * r11
             7'd32 : rom_word = {OP_SUB,     5'd8 , 5'd2 , 5'd8 , 4'd0 };  // e2 = mean2s - u8
-            7'd33 : rom_word = {OP_SUB,     5'd1 , 5'd1 , 5'd5 , 4'd0 };  // e1 = mean1s - u7
-            7'd34 : rom_word = {OP_MUL,     5'd5 , 5'd4 , 5'd4 , 4'd0 };  // u6 = b * b
-            7'd35 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd1 , 4'd0 };  // u9 = d * e1
-            7'd36 : rom_word = {OP_SUB,     5'd5 , 5'd10, 5'd5 , 4'd0 };  // det = u5 - u6
-            7'd37 : rom_word = {OP_MUL,     5'd10, 5'd4 , 5'd1 , 4'd0 };  // u12 = b * e1
-            7'd38 : rom_word = {OP_SQRT,    5'd7 , 5'd7 , 5'd0 , 4'd0 };  // A1amp = sqrt(amp1c)
-            7'd39 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd8 , 4'd0 };  // u10 = b * e2
-            7'd40 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u11 = a * e2
-            7'd41 : rom_word = {OP_SEL,     5'd9 , 5'd5 , 5'd9 , 4'd0 };  // den1 = s2now ? det : a
-            7'd42 : rom_word = {OP_SUB,     5'd4 , 5'd6 , 5'd4 , 4'd0 };  // n1 = u9 - u10
-            7'd43 : rom_word = {OP_SUB,     5'd6 , 5'd8 , 5'd10, 4'd0 };  // n2 = u11 - u12
-            7'd44 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd14};  // amp2g = float(amp2)
-            7'd45 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd13};  // amp1g = float(amp1)
-            7'd46 : rom_word = {OP_SEL,     5'd1 , 5'd4 , 5'd1 , 4'd0 };  // num1 = s2now ? n1 : e1
-            7'd47 : rom_word = {OP_DIV,     5'd1 , 5'd1 , 5'd9 , 4'd0 };  // q1 = num1 / den1
-            7'd48 : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd5 };  // n22 = float(r22n)
-            7'd49 : rom_word = {OP_SCALE,   5'd8 , 5'd8 , 5'd0 , 4'd4 };  // amp2t = amp2g scaled by m16
-            7'd50 : rom_word = {OP_CLAMP,   5'd8 , 5'd8 , 5'd0 , 4'd0 };  // amp2d = clamp(amp2t)
-            7'd51 : rom_word = {OP_SCALE,   5'd10, 5'd10, 5'd0 , 4'd4 };  // amp1t = amp1g scaled by m16
-            7'd52 : rom_word = {OP_CLAMP,   5'd10, 5'd10, 5'd0 , 4'd0 };  // amp1d = clamp(amp1t)
-            7'd53 : rom_word = {OP_DIV,     5'd6 , 5'd6 , 5'd5 , 4'd0 };  // q2 = n2 / det
-            7'd54 : rom_word = {OP_CLAMP,   5'd1 , 5'd1 , 5'd0 , 4'd0 };  // al1 = clamp(q1)
-            7'd55 : rom_word = {OP_CMOV,    5'd1 , 5'd22, 5'd9 , 4'd1 };  // al1 = ADEF if notposcnt(den1)
-            7'd56 : rom_word = {OP_SEL,     5'd9 , 5'd10, 5'd1 , 4'd2 };  // al1w = amp1 ? amp1d : al1
-            7'd57 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd7 };  // n21i = float(r21in)
-            7'd58 : rom_word = {OP_SQRT,    5'd1 , 5'd1 , 5'd0 , 4'd0 };  // A1own = sqrt(al1)
-            7'd59 : rom_word = {OP_CLAMP,   5'd6 , 5'd6 , 5'd0 , 4'd0 };  // al2 = clamp(q2)
-            7'd60 : rom_word = {OP_CMOV,    5'd6 , 5'd22, 5'd5 , 4'd2 };  // al2 = ADEF if notposcnts2(det)
-            7'd61 : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd6 };  // n21r = float(r21rn)
-            7'd62 : rom_word = {OP_SEL,     5'd8 , 5'd8 , 5'd6 , 4'd3 };  // al2w = amp2 ? amp2d : al2
-            7'd63 : rom_word = {OP_CMOV,    5'd8 , 5'd16, 5'd0 , 4'd3 };  // al2w = ZERO if nots2next
-            7'd64 : rom_word = {OP_MUL,     5'd4 , 5'd8 , 5'd4 , 4'd0 };  // u18 = al2w * n22
-            7'd65 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd4 };  // n11 = float(r11n)
-            7'd66 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u15 = al1w * n11
-            7'd67 : rom_word = {OP_SQRT,    5'd9 , 5'd6 , 5'd0 , 4'd0 };  // A2own = sqrt(al2)
-            7'd68 : rom_word = {OP_ADD,     5'd4 , 5'd4 , 5'd0 , 4'd0 };  // q22 = u18 + sigma
-            7'd69 : rom_word = {OP_SEL,     5'd7 , 5'd7 , 5'd1 , 4'd2 };  // A1 = amp1 ? A1amp : A1own
-            7'd70 : rom_word = {OP_ADD,     5'd8 , 5'd8 , 5'd0 , 4'd0 };  // q11 = u15 + sigma
-            7'd71 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd24, 4'd0 };  // ts0 = A1own * NORM
-            7'd72 : rom_word = {OP_MUL,     5'd8 , 5'd8 , 5'd4 , 4'd0 };  // qq = q11 * q22
-            7'd73 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd7 , 4'd0 };  // qa = q22 * A1
-            7'd74 : rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd2 };  // ts = ts0 scaled by b2m4
-            7'd75 : rom_word = {OP_SQRT,    5'd2 , 5'd2 , 5'd0 , 4'd0 };  // rms2 = sqrt(mean2s)
-            7'd76 : rom_word = {OP_SEL,     5'd3 , 5'd3 , 5'd9 , 4'd3 };  // A2 = amp2 ? A2amp : A2own
-            7'd77 : rom_word = {OP_CMOV,    5'd3 , 5'd16, 5'd0 , 4'd3 };  // A2 = ZERO if nots2next
-            7'd78 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd3 , 4'd0 };  // a12 = A1 * A2
-            7'd79 : rom_word = {OP_MUL,     5'd9 , 5'd21, 5'd9 , 4'd0 };  // u19 = KTWO * A2own
-            7'd80 : rom_word = {OP_MUL,     5'd5 , 5'd7 , 5'd5 , 4'd0 };  // q21r = a12 * n21r
-            7'd81 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd10, 4'd0 };  // q21i = a12 * n21i
-            7'd82 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd1 };  // o22 = float(r22c)
-            7'd83 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd10, 4'd0 };  // o18 = al2 * o22
-            7'd84 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd2 };  // o21r = float(r21rc)
-            7'd85 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd0 };  // b2 from rms2
-            7'd86 : rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd5 , 4'd0 };  // u20 = q21r * q21r
-            7'd87 : rom_word = {OP_ADD,     5'd0 , 5'd6 , 5'd0 , 4'd0 };  // q22o = o18 + sigma
-            7'd88 : rom_word = {OP_MUL,     5'd6 , 5'd7 , 5'd7 , 4'd0 };  // u21 = q21i * q21i
-            7'd89 : rom_word = {OP_DIV,     5'd9 , 5'd9 , 5'd0 , 4'd0 };  // c2d = u19 / q22o
-            7'd90 : rom_word = {OP_MUL,     5'd10, 5'd1 , 5'd10, 4'd0 };  // t21r = ts * o21r
-            7'd91 : rom_word = {OP_ADD,     5'd2 , 5'd2 , 5'd6 , 4'd0 };  // u22 = u20 + u21
-            7'd92 : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd3 };  // o21i = float(r21ic)
-            7'd93 : rom_word = {OP_SUB,     5'd2 , 5'd8 , 5'd2 , 4'd0 };  // dq = qq - u22
-            7'd94 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd6 , 4'd0 };  // t21i = ts * o21i
-            7'd95 : rom_word = {OP_TOINT,   5'd0 , 5'd10, 5'd0 , 4'd3 };  // t21r = fixed(t21r)
-            7'd96 : rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd4 };  // t21i = fixed(t21i)
-            7'd97 : rom_word = {OP_DIV,     5'd1 , 5'd20, 5'd2 , 4'd0 };  // inv0 = KSOFT / dq
-            7'd98 : rom_word = {OP_SCALE,   5'd6 , 5'd9 , 5'd0 , 4'd3 };  // c2s = c2d scaled by b2
-            7'd99 : rom_word = {OP_CMOV,    5'd6 , 5'd16, 5'd0 , 4'd0 };  // c2s = ZERO if notpos(q22o)
-            7'd100: rom_word = {OP_CMOV,    5'd1 , 5'd16, 5'd2 , 4'd0 };  // inv0 = ZERO if notpos(dq)
-            7'd101: rom_word = {OP_SCALE,   5'd0 , 5'd1 , 5'd0 , 4'd1 };  // inv = inv0 scaled by shn
-            7'd102: rom_word = {OP_MUL,     5'd1 , 5'd3 , 5'd0 , 4'd0 };  // k12 = A2 * inv
-            7'd103: rom_word = {OP_MUL,     5'd0 , 5'd4 , 5'd0 , 4'd0 };  // m11 = qa * inv
-            7'd104: rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd1 , 4'd0 };  // m12r0 = q21r * k12
-            7'd105: rom_word = {OP_MUL,     5'd1 , 5'd7 , 5'd1 , 4'd0 };  // m12i = q21i * k12
-            7'd106: rom_word = {OP_NEG,     5'd2 , 5'd2 , 5'd0 , 4'd0 };  // m12r = -m12r0
-            7'd107: rom_word = {OP_EXPACC,  5'd0 , 5'd0 , 5'd2 , 4'd1 };  // largest exponent of m11, m12r
-            7'd108: rom_word = {OP_EXPACC,  5'd0 , 5'd1 , 5'd1 , 4'd0 };  // largest exponent of m12i, m12i
-            7'd109: rom_word = {OP_TOINT,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // m11 = fixed(m11)
-            7'd110: rom_word = {OP_TOINT,   5'd0 , 5'd2 , 5'd0 , 4'd1 };  // m12r = fixed(m12r)
-            7'd111: rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd2 };  // m12i = fixed(m12i)
-            7'd112: rom_word = {OP_TOINT,   5'd0 , 5'd6 , 5'd0 , 4'd5 };  // c2 = fixed(c2s)
-            7'd113: rom_word = {OP_END,     5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
+            7'd33 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd0 };  // b2 from mean2s
+            7'd34 : rom_word = {OP_SUB,     5'd1 , 5'd1 , 5'd5 , 4'd0 };  // e1 = mean1s - u7
+            7'd35 : rom_word = {OP_MUL,     5'd5 , 5'd4 , 5'd4 , 4'd0 };  // u6 = b * b
+            7'd36 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd1 , 4'd0 };  // u9 = d * e1
+            7'd37 : rom_word = {OP_SUB,     5'd5 , 5'd10, 5'd5 , 4'd0 };  // det = u5 - u6
+            7'd38 : rom_word = {OP_MUL,     5'd10, 5'd4 , 5'd1 , 4'd0 };  // u12 = b * e1
+            7'd39 : rom_word = {OP_SQRT,    5'd7 , 5'd7 , 5'd0 , 4'd0 };  // A1amp = sqrt(amp1c)
+            7'd40 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd8 , 4'd0 };  // u10 = b * e2
+            7'd41 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u11 = a * e2
+            7'd42 : rom_word = {OP_SEL,     5'd9 , 5'd5 , 5'd9 , 4'd0 };  // den1 = s2now ? det : a
+            7'd43 : rom_word = {OP_SUB,     5'd4 , 5'd6 , 5'd4 , 4'd0 };  // n1 = u9 - u10
+            7'd44 : rom_word = {OP_SUB,     5'd6 , 5'd8 , 5'd10, 4'd0 };  // n2 = u11 - u12
+            7'd45 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd14};  // amp2g = float(amp2)
+            7'd46 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd13};  // amp1g = float(amp1)
+            7'd47 : rom_word = {OP_SEL,     5'd1 , 5'd4 , 5'd1 , 4'd0 };  // num1 = s2now ? n1 : e1
+            7'd48 : rom_word = {OP_DIV,     5'd1 , 5'd1 , 5'd9 , 4'd0 };  // q1 = num1 / den1
+            7'd49 : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd5 };  // n22 = float(r22n)
+            7'd50 : rom_word = {OP_SCALE,   5'd8 , 5'd8 , 5'd0 , 4'd4 };  // amp2t = amp2g scaled by m16
+            7'd51 : rom_word = {OP_CLAMP,   5'd8 , 5'd8 , 5'd0 , 4'd0 };  // amp2d = clamp(amp2t)
+            7'd52 : rom_word = {OP_SCALE,   5'd10, 5'd10, 5'd0 , 4'd4 };  // amp1t = amp1g scaled by m16
+            7'd53 : rom_word = {OP_CLAMP,   5'd10, 5'd10, 5'd0 , 4'd0 };  // amp1d = clamp(amp1t)
+            7'd54 : rom_word = {OP_DIV,     5'd6 , 5'd6 , 5'd5 , 4'd0 };  // q2 = n2 / det
+            7'd55 : rom_word = {OP_CLAMP,   5'd1 , 5'd1 , 5'd0 , 4'd0 };  // al1 = clamp(q1)
+            7'd56 : rom_word = {OP_CMOV,    5'd1 , 5'd22, 5'd9 , 4'd1 };  // al1 = ADEF if notposcnt(den1)
+            7'd57 : rom_word = {OP_SEL,     5'd9 , 5'd10, 5'd1 , 4'd2 };  // al1w = amp1 ? amp1d : al1
+            7'd58 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd7 };  // n21i = float(r21in)
+            7'd59 : rom_word = {OP_SQRT,    5'd1 , 5'd1 , 5'd0 , 4'd0 };  // A1own = sqrt(al1)
+            7'd60 : rom_word = {OP_CLAMP,   5'd6 , 5'd6 , 5'd0 , 4'd0 };  // al2 = clamp(q2)
+            7'd61 : rom_word = {OP_CMOV,    5'd6 , 5'd22, 5'd5 , 4'd2 };  // al2 = ADEF if notposcnts2(det)
+            7'd62 : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd6 };  // n21r = float(r21rn)
+            7'd63 : rom_word = {OP_SEL,     5'd8 , 5'd8 , 5'd6 , 4'd3 };  // al2w = amp2 ? amp2d : al2
+            7'd64 : rom_word = {OP_CMOV,    5'd8 , 5'd16, 5'd0 , 4'd3 };  // al2w = ZERO if nots2next
+            7'd65 : rom_word = {OP_MUL,     5'd4 , 5'd8 , 5'd4 , 4'd0 };  // u18 = al2w * n22
+            7'd66 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd4 };  // n11 = float(r11n)
+            7'd67 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u15 = al1w * n11
+            7'd68 : rom_word = {OP_SQRT,    5'd9 , 5'd6 , 5'd0 , 4'd0 };  // A2own = sqrt(al2)
+            7'd69 : rom_word = {OP_ADD,     5'd4 , 5'd4 , 5'd0 , 4'd0 };  // q22 = u18 + sigma
+            7'd70 : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd5 };  // m22 = float(r22n)
+            7'd71 : rom_word = {OP_MUL,     5'd2 , 5'd4 , 5'd2 , 4'd0 };  // p2n = q22 * m22
+            7'd72 : rom_word = {OP_CMOV,    5'd4 , 5'd17, 5'd0 , 4'd3 };  // q22 = ONE if nots2next
+            7'd73 : rom_word = {OP_SEL,     5'd7 , 5'd7 , 5'd1 , 4'd2 };  // A1 = amp1 ? A1amp : A1own
+            7'd74 : rom_word = {OP_ADD,     5'd8 , 5'd8 , 5'd0 , 4'd0 };  // q11 = u15 + sigma
+            7'd75 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd24, 4'd0 };  // ts0 = A1own * NORM
+            7'd76 : rom_word = {OP_MUL,     5'd8 , 5'd8 , 5'd4 , 4'd0 };  // qq = q11 * q22
+            7'd77 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd7 , 4'd0 };  // qa = q22 * A1
+            7'd78 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd1 };  // b2 from p2n if last slot
+            7'd79 : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd1 };  // o22 = float(r22c)
+            7'd80 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd2 , 4'd0 };  // o18 = al2 * o22
+            7'd81 : rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd2 };  // ts = ts0 scaled by b2m4
+            7'd82 : rom_word = {OP_SEL,     5'd3 , 5'd3 , 5'd9 , 4'd3 };  // A2 = amp2 ? A2amp : A2own
+            7'd83 : rom_word = {OP_CMOV,    5'd3 , 5'd16, 5'd0 , 4'd3 };  // A2 = ZERO if nots2next
+            7'd84 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd3 , 4'd0 };  // a12 = A1 * A2
+            7'd85 : rom_word = {OP_ADD,     5'd0 , 5'd6 , 5'd0 , 4'd0 };  // q22o = o18 + sigma
+            7'd86 : rom_word = {OP_MUL,     5'd9 , 5'd21, 5'd9 , 4'd0 };  // u19 = KTWO * A2own
+            7'd87 : rom_word = {OP_MUL,     5'd5 , 5'd7 , 5'd5 , 4'd0 };  // q21r = a12 * n21r
+            7'd88 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd10, 4'd0 };  // q21i = a12 * n21i
+            7'd89 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd2 };  // o21r = float(r21rc)
+            7'd90 : rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd5 , 4'd0 };  // u20 = q21r * q21r
+            7'd91 : rom_word = {OP_DIV,     5'd9 , 5'd9 , 5'd0 , 4'd0 };  // c2d = u19 / q22o
+            7'd92 : rom_word = {OP_MUL,     5'd6 , 5'd7 , 5'd7 , 4'd0 };  // u21 = q21i * q21i
+            7'd93 : rom_word = {OP_MUL,     5'd10, 5'd1 , 5'd10, 4'd0 };  // t21r = ts * o21r
+            7'd94 : rom_word = {OP_ADD,     5'd2 , 5'd2 , 5'd6 , 4'd0 };  // u22 = u20 + u21
+            7'd95 : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd3 };  // o21i = float(r21ic)
+            7'd96 : rom_word = {OP_SUB,     5'd2 , 5'd8 , 5'd2 , 4'd0 };  // dq = qq - u22
+            7'd97 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd6 , 4'd0 };  // t21i = ts * o21i
+            7'd98 : rom_word = {OP_TOINT,   5'd0 , 5'd10, 5'd0 , 4'd3 };  // t21r = fixed(t21r)
+            7'd99 : rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd4 };  // t21i = fixed(t21i)
+            7'd100: rom_word = {OP_DIV,     5'd1 , 5'd20, 5'd2 , 4'd0 };  // inv0 = KSOFT / dq
+            7'd101: rom_word = {OP_SCALE,   5'd6 , 5'd9 , 5'd0 , 4'd3 };  // c2s = c2d scaled by b2
+            7'd102: rom_word = {OP_CMOV,    5'd6 , 5'd16, 5'd0 , 4'd0 };  // c2s = ZERO if notpos(q22o)
+            7'd103: rom_word = {OP_CMOV,    5'd1 , 5'd16, 5'd2 , 4'd0 };  // inv0 = ZERO if notpos(dq)
+            7'd104: rom_word = {OP_SCALE,   5'd0 , 5'd1 , 5'd0 , 4'd1 };  // inv = inv0 scaled by shn
+            7'd105: rom_word = {OP_MUL,     5'd1 , 5'd3 , 5'd0 , 4'd0 };  // k12 = A2 * inv
+            7'd106: rom_word = {OP_MUL,     5'd0 , 5'd4 , 5'd0 , 4'd0 };  // m11 = qa * inv
+            7'd107: rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd1 , 4'd0 };  // m12r0 = q21r * k12
+            7'd108: rom_word = {OP_MUL,     5'd1 , 5'd7 , 5'd1 , 4'd0 };  // m12i = q21i * k12
+            7'd109: rom_word = {OP_NEG,     5'd2 , 5'd2 , 5'd0 , 4'd0 };  // m12r = -m12r0
+            7'd110: rom_word = {OP_EXPACC,  5'd0 , 5'd0 , 5'd2 , 4'd1 };  // largest exponent of m11, m12r
+            7'd111: rom_word = {OP_EXPACC,  5'd0 , 5'd1 , 5'd1 , 4'd0 };  // largest exponent of m12i, m12i
+            7'd112: rom_word = {OP_TOINT,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // m11 = fixed(m11)
+            7'd113: rom_word = {OP_TOINT,   5'd0 , 5'd2 , 5'd0 , 4'd1 };  // m12r = fixed(m12r)
+            7'd114: rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd2 };  // m12i = fixed(m12i)
+            7'd115: rom_word = {OP_TOINT,   5'd0 , 5'd6 , 5'd0 , 4'd5 };  // c2 = fixed(c2s)
+            7'd116: rom_word = {OP_END,     5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
             default: rom_word = {OP_END, 19'd0};
         endcase
     end
@@ -558,7 +562,7 @@ module mrx_solver (
     reg       multiply_due_3;
     reg       divide_due;
 
-    // An idle sequencer rests at step 0 or 114, where destination and
+    // An idle sequencer rests at step 0 or 117, where destination and
     // source_a are both register 0, so write-back loads the same word every
     // cycle once no result is due and the last write has passed. The
     // history covers the three stages of the destination pipes.
@@ -721,6 +725,9 @@ module mrx_solver (
 
     wire b_zero = (value_b[23:0] == 24'd0);
 
+    // The exponent of a square root is half the operand's, rounded down.
+    wire signed [11:0] root_exponent = a_exponent >>> 1;
+
     wire signed [11:0] b_exponent = value_b[35:24];
 
     wire               keep_found   = exponent_found && !aux[0];
@@ -751,15 +758,15 @@ module mrx_solver (
         end else if (issue && (op == OP_EXPACC)) begin
             exponent_found   <= found_a || !b_zero;
             exponent_largest <= after_b;
-        end else if (issue && (op == OP_SETB2)) begin
-            if (a_zero) begin
+        end else if (issue && (op == OP_SETB2) && (!aux[0] || last_slot)) begin
+            if (a_zero || value_a[36]) begin
                 b2 <= (shift_next > 5'd25) ? 5'd31 : (shift_next + 5'd6);
-            end else if (a_exponent < 12'sd6) begin
+            end else if (root_exponent < 12'sd6) begin
                 b2 <= 5'd0;
-            end else if (a_exponent > 12'sd37) begin
+            end else if (root_exponent > 12'sd37) begin
                 b2 <= 5'd31;
             end else begin
-                b2 <= a_exponent[4:0] - 5'd6;
+                b2 <= root_exponent[4:0] - 5'd6;
             end
         end
     end
