@@ -165,7 +165,22 @@ cases-check:
 	  diff -r -q --exclude expected.txt build/cases_check/pause/$$run tests/cases/$$run \
 	    || { echo "cases-check: $$run differs from its generator"; exit 1; }; \
 	done
+	python3 model/gen_fault_cases.py --no-due-check --out build/cases_check/fault > build/cases_check/fault.log 2>&1 \
+	  || { tail -5 build/cases_check/fault.log; exit 1; }
+	for run in $$(ls build/cases_check/fault); do \
+	  diff -r -q build/cases_check/fault/$$run tests/cases/$$run \
+	    || { echo "cases-check: $$run differs from its generator"; exit 1; }; \
+	done
 	@echo "cases-check: the cases equal their generators' output; the decision check fails on the inverted pilot sign"
+
+# The fault runs' generator stops when the model misses a due value that
+# its run checks. cases-check writes their cases with that check off.
+.PHONY: fault-due
+fault-due:
+	mkdir -p build/fault_due
+	python3 model/gen_fault_cases.py --out build/fault_due/cases > build/fault_due/gen.log 2>&1 \
+	  || { grep -E "^DUE MISS|gen_fault_cases" build/fault_due/gen.log; exit 1; }
+	@echo "fault-due: the model gives every due value of the fault runs"
 
 # ===========================================================================
 # Four-state reset check
