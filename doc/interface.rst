@@ -256,8 +256,8 @@ QPSK        sign(b0)                       sign(b1)
 64QAM       sign(b0) mag(b2, b4)           sign(b1) mag(b3, b5)
 =========== ============================== ==============================
 
-The 64QAM magnitude is mag(0, 0) = 3, mag(0, 1) = 1, mag(1, 1) = 5 and
-mag(1, 0) = 7, the first argument being the higher-order bit.
+The 64QAM magnitude is mag(0, 0) = 3, mag(0, 1) = 1, mag(1, 0) = 5 and
+mag(1, 1) = 7, the first argument being the higher-order bit.
 
 ``re_valid`` must not wait for ``re_ready``. Once ``re_valid`` is high, it
 and ``re_data``, ``re_first`` and ``re_tti`` stay unchanged until the beat

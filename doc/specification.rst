@@ -572,8 +572,8 @@ taking bits [Bk+B-1:Bk] with B = 2, 4 or 6 and b0 as the lowest bit. The
 sign of a bit is +1 for 0 and -1 for 1. QPSK gives I = sign(b0) and
 Q = sign(b1). 16QAM gives I = sign(b0) (3 if b2 else 1), and Q likewise
 from b1 and b3. 64QAM gives I = sign(b0) mag(b2, b4) and Q = sign(b1)
-mag(b3, b5), with mag(0, 0) = 3, mag(0, 1) = 1, mag(1, 1) = 5 and
-mag(1, 0) = 7. Stage A forms p = t21 s1 (complex) and d = (z2 << 4) - p.
+mag(b3, b5), with mag(0, 0) = 3, mag(0, 1) = 1, mag(1, 0) = 5 and
+mag(1, 1) = 7. Stage A forms p = t21 s1 (complex) and d = (z2 << 4) - p.
 Stage B gives sat_8(rshr(d c2, cs)) for I and Q. A word missing from the
 buffer counts as zero, and a slot without terms of its own cancels with
 t21 = 0 and c2 = 0 (section 3.5).

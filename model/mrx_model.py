@@ -222,7 +222,7 @@ def sign_of(bit):
     return -1 if bit else 1
 
 
-MAG64 = {(0, 0): 3, (0, 1): 1, (1, 1): 5, (1, 0): 7}
+MAG64 = {(0, 0): 3, (0, 1): 1, (1, 0): 5, (1, 1): 7}
 
 
 def levels(bits, modulation):

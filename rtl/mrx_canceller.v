@@ -198,8 +198,8 @@ module mrx_canceller (
                     magnitude_q = {1'b0, bits[3]};
                 end
                 default: begin
-                    magnitude_i = {bits[2], ~bits[4]};
-                    magnitude_q = {bits[3], ~bits[5]};
+                    magnitude_i = {bits[2], ~(bits[2] ^ bits[4])};
+                    magnitude_q = {bits[3], ~(bits[3] ^ bits[5])};
                 end
             endcase
 
