@@ -378,23 +378,30 @@ module mrx_canceller (
     // Prefetch
     // -----------------------------------------------------------------------
 
-    reg [2:0] discard;
+    // arriving[k] marks a kept read k + 1 cycles after its issue, so
+    // arriving[3] comes with its word.
+    reg [3:0] arriving;
+    reg [2:0] arriving_set;
 
+    // A claim removes the claimed set's words and reads only. The words of
+    // one set lie together in the queue, at its head or at its tail.
+    wire        purge        = claim_a | claim_b;
+    wire        purge_set    = claim_b;
     wire        cand_a       = prefetch_ok_a & s2_enable_a;
     wire        cand_b       = prefetch_ok_b & s2_enable_b;
     wire        cand_pick_b  = cand_b & (~cand_a | ~newer_set);
     wire [3:0]  cand_first   = lowest_code(cand_pick_b ? codes_b : codes_a);
-    wire        fetch_claim  = fetch_set ? claim_b : claim_a;
+    wire        fetch_claim  = purge & fetch_active & (fetch_set == purge_set);
     wire        fetch_empty  = (fetch_set ? state_b : state_a) == EMPTY;
-    wire        flush        = restart | bist_drop | (fetch_active & (fetch_claim | fetch_empty));
+    wire        flush        = restart | bist_drop | (fetch_active & fetch_empty);
     wire        issue        = fetch_valid & fetch_ready;
     wire [3:0]  credits      = queue_count + {1'b0, inflight};
     wire [14:0] fetch_codes  = fetch_set ? codes_b : codes_a;
     wire [14:0] fetch_left   = fetch_codes & codes_above(fetch_code);
     wire [3:0]  fetch_after  = lowest_code(fetch_left);
-    wire        accept_word  = word_valid & (discard == 3'd0) & ~flush;
+    wire        accept_word  = word_valid & arriving[3] & ~flush & ~(purge & (word_set == purge_set));
 
-    assign fetch_valid = fetch_active & (credits < QUEUE_DEPTH) & ~bist_hold & ~flush;
+    assign fetch_valid = fetch_active & (credits < QUEUE_DEPTH) & ~bist_hold & ~flush & ~fetch_claim;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -409,7 +416,7 @@ module mrx_canceller (
             fetch_code   <= picked_first;
             fetch_group  <= 8'd0;
             fetch_first  <= 1'b1;
-        end else if (flush) begin
+        end else if (flush || fetch_claim) begin
             fetch_active <= 1'b0;
         end else if (issue) begin
             fetch_first <= 1'b0;
@@ -429,23 +436,19 @@ module mrx_canceller (
         end
     end
 
-    // Reads in flight at a flush are counted out as they return.
-    // arriving[k] marks a kept read that reaches the queue k + 2 cycles on.
-    reg [2:0] arriving;
+    // Reads in flight at a flush or a claim of their set are dropped as
+    // they return.
+    wire [2:0] arriving_purged = {3{purge}} & ~(arriving_set ^ {3{purge_set}});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            inflight <= 3'd0;
-            discard  <= 3'd0;
-            arriving <= 3'd0;
+            inflight     <= 3'd0;
+            arriving     <= 4'd0;
+            arriving_set <= 3'd0;
         end else begin
-            inflight <= inflight + {2'd0, issue} - {2'd0, word_valid};
-            arriving <= {arriving[1:0], issue} & {3{~flush}};
-            if (flush) begin
-                discard <= inflight - {2'd0, word_valid};
-            end else if (word_valid && discard != 3'd0) begin
-                discard <= discard - 3'd1;
-            end
+            inflight     <= inflight + {2'd0, issue} - {2'd0, word_valid};
+            arriving     <= {arriving[2:0] & ~arriving_purged, issue} & {4{~flush}};
+            arriving_set <= {arriving_set[1:0], fetch_set};
         end
     end
 
@@ -457,7 +460,27 @@ module mrx_canceller (
     reg  [2:0]  read_pointer;
     wire [495:0] queue_entries;
 
-    wire [3:0] queue_count_next = flush ? 4'd0 : queue_count + {3'd0, accept_word} - {3'd0, take};
+    // Queued words of the claimed set. A take in the cycle of a claim is
+    // one of them when the head belongs to that set.
+    reg [7:0] purged;
+    reg [3:0] purged_count;
+    integer   slot;
+
+    always @(*) begin
+        purged_count = 4'd0;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            purged[slot] = purge & ((slot[2:0] - read_pointer) < queue_count[2:0] | queue_count[3])
+                         & (queue_entries[62 * slot + 60] == purge_set);
+            purged_count = purged_count + {3'd0, purged[slot]};
+        end
+    end
+
+    wire       purge_head   = purge & head_valid & (head_set == purge_set);
+    wire [2:0] read_step    = purge_head ? purged_count[2:0] : {2'd0, take};
+    wire [2:0] write_base   = purge_head ? write_pointer : write_pointer - purged_count[2:0];
+    wire [3:0] removed      = purge_head ? purged_count : purged_count + {3'd0, take};
+
+    wire [3:0] queue_count_next = flush ? 4'd0 : queue_count + {3'd0, accept_word} - removed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -470,12 +493,8 @@ module mrx_canceller (
                 write_pointer <= 3'd0;
                 read_pointer  <= 3'd0;
             end else begin
-                if (accept_word) begin
-                    write_pointer <= write_pointer + 3'd1;
-                end
-                if (take) begin
-                    read_pointer <= read_pointer + 3'd1;
-                end
+                write_pointer <= write_base + {2'd0, accept_word};
+                read_pointer  <= read_pointer + read_step;
             end
         end
     end
@@ -487,7 +506,7 @@ module mrx_canceller (
 
             mrx_clock_gate u_entry_gate (
                 .clk     (clk),
-                .enable  (accept_word & (write_pointer == entry)),
+                .enable  (accept_word & (write_base == entry)),
                 .scan_en (scan_en),
                 .gclk    (entry_clk)
             );
