@@ -272,7 +272,8 @@ is cleared at every transfer. Within a TTI it is set again when the
 canceller will take the held beat's last word in the next cycle. A beat
 that carries ``re_first`` is taken only once no beat is held and the first
 words of the TTI that it names are queued, or at once when no buffer set
-holds that TTI. The link then takes the cycles per beat given below.
+holds that TTI and the TTI is not waiting for its first write. The link
+then takes the cycles per beat given below.
 
 =================================================== ==================
 Beat                                                Cycles of the link
@@ -328,6 +329,8 @@ with stream 2 off or without a set returns no bits and is not held, so
 the beats of an older TTI pass at once. The hold ends within the same
 bound as above, counted from the ``ds_`` transfer of the cut TTI's last
 beat, and also ends when a BIST run drops the set and at the core reset.
+A first beat that names a cut TTI still waiting for its first write
+(section 7.6) is held until that write, within the same bound.
 Release 1.3 started this hold only when the ``ds_tti_first`` beat issued
 from the ingress skid buffer, up to 12 cycles after its transfer, and held
 every cut TTI.
@@ -590,7 +593,8 @@ of one group leave in ascending code order.
 
 Each buffer set moves through four states:
 
-- EMPTY to WRITING at the first stream-2 write of a TTI;
+- EMPTY to WRITING at the first stream-2 write of a TTI, or straight to
+  FULL when that write comes after the next ``ds_tti_first``;
 - WRITING to FULL when the cancel terms of the TTI's slot 2 are stored or
   at the next ``ds_tti_first``, whichever comes first;
 - FULL to READING when the canceller selects the set at ``re_first``;
@@ -615,6 +619,12 @@ testbench sweeps the offer over this boundary for cuts at the end of
 slot 0, inside slot 1 and inside slot 2 (``race_first`` and
 ``race_slot2``), and reports the latest transfer that was dropped
 (``FIGURE race_first_window_cycles``), which must be at most 1.
+
+The first stream-2 write of a TTI belongs to its symbol 0, whose combine
+lags the ingress by several cycles, and longer while the solve of the slot
+before runs. A TTI cut right after its first symbol can therefore be
+followed by the next ``ds_tti_first`` before it writes. It takes its set at
+that write, and the set turns FULL at once.
 
 With continuous traffic the next ``ds_tti_first`` comes first. A TTI
 received in full and followed by a pause in the despread stream (the end

@@ -297,8 +297,11 @@ set. The ingress starts this hold at the ``ds_`` handshake of the
 stream 2 on, a set taken), because that beat can wait in the skid buffer
 for up to 11 cycles before it issues. The precoder takes the hold over at
 ``tti_start`` and ends it when the terms of the cut TTI's last slot are
-stored. A BIST drop and the core reset end it too. The decoder
-can't return a TTI's bits before it has its last stream-1 word, so only
+stored. A BIST drop and the core reset end it too. A TTI cut right after
+its first symbol can see the next ``ds_tti_first`` before the combine of
+that symbol writes. It takes its set at that write, the set turns FULL
+there, and a ``re_first`` beat that names the TTI is held until then. The
+decoder can't return a TTI's bits before it has its last stream-1 word, so only
 beats of an older TTI can meet this pause, and the latency count starts at
 the transfer in any case.
 

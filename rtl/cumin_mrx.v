@@ -174,12 +174,7 @@ module cumin_mrx #(
     wire        bist_drop;
     wire        tti_start;
     wire        cut_hold;
-    wire        tti_set;
     wire        tti_scheduled;
-    wire [14:0] tti_codes;
-    wire [1:0]  tti_mod1;
-    wire        tti_s2_enable;
-    wire [7:0]  tti_id;
     wire        tti_active;
     wire        beat_valid;
     wire        beat_pilot;
@@ -245,12 +240,7 @@ module cumin_mrx #(
         .bist_drop        (bist_drop),
         .tti_start        (tti_start),
         .cut_hold         (cut_hold),
-        .tti_set          (tti_set),
         .tti_scheduled    (tti_scheduled),
-        .tti_codes        (tti_codes),
-        .tti_mod1         (tti_mod1),
-        .tti_s2_enable    (tti_s2_enable),
-        .tti_id           (tti_id),
         .tti_active       (tti_active),
         .beat_valid       (beat_valid),
         .beat_pilot       (beat_pilot),
@@ -487,6 +477,8 @@ module cumin_mrx #(
     wire         claim_b;
     wire         prefetch_ok_a;
     wire         prefetch_ok_b;
+    wire         claim_hold;
+    wire [7:0]   claim_tti;
     wire         fetch_valid;
     wire         fetch_set;
     wire [3:0]   fetch_code;
@@ -514,12 +506,17 @@ module cumin_mrx #(
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
         .tti_start       (tti_start),
-        .tti_set         (tti_set),
         .tti_scheduled   (tti_scheduled),
-        .tti_codes       (tti_codes),
-        .tti_mod1        (tti_mod1),
-        .tti_s2_enable   (tti_s2_enable),
-        .tti_id          (tti_id),
+        .beat_valid      (beat_valid),
+        .beat_last       (beat_last),
+        .beat_symbol     (beat_symbol),
+        .beat_slot       (beat_slot),
+        .beat_codes      (beat_codes),
+        .beat_s2         (beat_s2),
+        .beat_modulation (beat_modulation),
+        .beat_tti        (beat_tti),
+        .beat_set        (beat_set),
+        .solve_request   (solve_request),
         .s2_write_valid  (s2_write_valid),
         .s2_write_code   (s2_write_code),
         .s2_write_group  (s2_write_group),
@@ -553,6 +550,8 @@ module cumin_mrx #(
         .claim_b         (claim_b),
         .prefetch_ok_a   (prefetch_ok_a),
         .prefetch_ok_b   (prefetch_ok_b),
+        .claim_hold      (claim_hold),
+        .claim_tti       (claim_tti),
         .fetch_valid     (fetch_valid),
         .fetch_set       (fetch_set),
         .fetch_code      (fetch_code),
@@ -621,6 +620,8 @@ module cumin_mrx #(
         .claim_b           (claim_b),
         .prefetch_ok_a     (prefetch_ok_a),
         .prefetch_ok_b     (prefetch_ok_b),
+        .claim_hold        (claim_hold),
+        .claim_tti         (claim_tti),
         .fetch_valid       (fetch_valid),
         .fetch_set         (fetch_set),
         .fetch_code        (fetch_code),

@@ -42,6 +42,8 @@ module mrx_canceller (
     input  wire         claim_b,
     input  wire         prefetch_ok_a,
     input  wire         prefetch_ok_b,
+    input  wire         claim_hold,
+    input  wire [7:0]   claim_tti,
 
     // Read port
     output wire         fetch_valid,
@@ -682,7 +684,8 @@ module mrx_canceller (
     // that TTI's set turns FULL.
     wire beat_ready  = ~beat_continues | (last_take_next & ~stream1_waiting);
     wire probe_ready = probe & ((decision != CANCEL) | (~restart & words_ready));
-    wire offer_ready = peek_first ? probe_ready : (beat_ready & (words_ready | ~words_wanted));
+    wire claim_wait  = claim_hold & (beat_tti == claim_tti);
+    wire offer_ready = peek_first ? (probe_ready & ~claim_wait) : (beat_ready & (words_ready | ~words_wanted));
     wire ready_next  = ~handshake & ~bist_hold & ~last_terms_busy & ~cut_hold & peek_valid & offer_ready;
 
     always @(posedge clk or negedge rst_n) begin

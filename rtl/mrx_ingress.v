@@ -37,12 +37,7 @@ module mrx_ingress (
     input  wire        bist_drop,
     output reg         tti_start,
     output reg         cut_hold,
-    output reg         tti_set,
     output reg         tti_scheduled,
-    output reg  [14:0] tti_codes,
-    output reg  [1:0]  tti_mod1,
-    output reg         tti_s2_enable,
-    output reg  [7:0]  tti_id,
     output reg         tti_active,
     output reg         beat_valid,
     output reg         beat_pilot,
@@ -508,19 +503,9 @@ module mrx_ingress (
 
     always @(posedge tti_clock or negedge rst_n) begin
         if (!rst_n) begin
-            tti_set       <= 1'b0;
             tti_scheduled <= 1'b0;
-            tti_codes     <= 15'd0;
-            tti_mod1      <= 2'd0;
-            tti_s2_enable <= 1'b0;
-            tti_id        <= 8'd0;
         end else begin
-            tti_set       <= ~tti_count[0];
             tti_scheduled <= copied_valid;
-            tti_codes     <= copied_valid ? copied_codes : 15'd0;
-            tti_mod1      <= copied_mod1[1] ? 2'd2 : copied_mod1;
-            tti_s2_enable <= copied_valid && copied_s2;
-            tti_id        <= head_tti;
         end
     end
 

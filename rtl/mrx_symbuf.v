@@ -10,14 +10,21 @@ module mrx_symbuf (
     /* verilator lint_on SYNCASYNCNET */
     input  wire         scan_en,
 
-    // TTI start from ingress
+    // TTI start and issued beats from ingress
     input  wire         tti_start,
-    input  wire         tti_set,
     input  wire         tti_scheduled,
-    input  wire [14:0]  tti_codes,
-    input  wire [1:0]   tti_mod1,
-    input  wire         tti_s2_enable,
-    input  wire [7:0]   tti_id,
+    input  wire         beat_valid,
+    input  wire         beat_last,
+    input  wire [7:0]   beat_symbol,
+    input  wire [1:0]   beat_slot,
+    input  wire [14:0]  beat_codes,
+    input  wire         beat_s2,
+    input  wire [1:0]   beat_modulation,
+    input  wire [7:0]   beat_tti,
+    input  wire         beat_set,
+
+    // Slot solve request from the combiner
+    input  wire         solve_request,
 
     // Stream-2 writes
     input  wire         s2_write_valid,
@@ -59,6 +66,8 @@ module mrx_symbuf (
     output wire         claim_b,
     output wire         prefetch_ok_a,
     output wire         prefetch_ok_b,
+    output wire         claim_hold,
+    output wire [7:0]   claim_tti,
 
     // Read port
     input  wire         fetch_valid,
@@ -142,11 +151,17 @@ module mrx_symbuf (
     // TTI bookkeeping
     // -----------------------------------------------------------------------
 
-    // A TTI with stream 2 takes its set at its first write, which is always a
-    // group-0 symbol. Writes of other groups still belong to the set being
-    // written, because the last group of the previous TTI can reach the
-    // buffer after the next ds_tti_first.
+    // A TTI takes its set at its first write, which belongs to symbol 0.
+    // The claim is armed when the last beat of that symbol issues from the
+    // ingress, since only then is the write certain, and the combiner
+    // drains no later symbol before the write. A ds_tti_first can still
+    // pass ahead of that drain, so the claim of a TTI can come after the
+    // next TTI has begun. Such a TTI holds symbol 0 alone, and its set goes
+    // straight to FULL. Writes of other groups still belong to the set
+    // being written, because the last group of the previous TTI can reach
+    // the buffer after the next ds_tti_first.
     reg        pending_valid;
+    reg        pending_cut;
     reg        pending_set;
     reg [14:0] pending_codes;
     reg [1:0]  pending_mod1;
@@ -160,6 +175,9 @@ module mrx_symbuf (
     wire       last_term_a;
     wire       last_term_b;
 
+    wire symbol_zero = beat_valid & beat_last & (beat_slot == 2'd0) & (beat_symbol == 8'd0);
+    wire claim_arm   = symbol_zero & beat_s2 & (|beat_codes);
+
     wire write_claim    = s2_write_valid & pending_valid & (s2_write_group == 8'd0) & ~bist_active;
     wire write_go       = s2_write_valid & (write_claim | write_active) & ~bist_active;
     wire write_to_set   = write_claim ? pending_set : write_set;
@@ -169,9 +187,14 @@ module mrx_symbuf (
     assign claim_a = write_claim & ~pending_set;
     assign claim_b = write_claim & pending_set;
 
+    // The first beat of a TTI whose claim comes late waits for it.
+    assign claim_hold = pending_cut;
+    assign claim_tti  = pending_tti;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid     <= 1'b0;
+            pending_cut       <= 1'b0;
             pending_set       <= 1'b0;
             pending_codes     <= 15'd0;
             pending_mod1      <= 2'd0;
@@ -181,18 +204,28 @@ module mrx_symbuf (
             current_scheduled <= 1'b0;
         end else if (bist_drop) begin
             pending_valid     <= 1'b0;
+            pending_cut       <= 1'b0;
             write_active      <= 1'b0;
             current_scheduled <= 1'b0;
         end else begin
-            if (tti_start) begin
-                pending_valid     <= tti_scheduled & tti_s2_enable;
-                pending_set       <= tti_set;
-                pending_codes     <= tti_codes;
-                pending_mod1      <= tti_mod1;
-                pending_tti       <= tti_id;
-                current_scheduled <= tti_scheduled;
+            if (claim_arm) begin
+                pending_valid <= 1'b1;
+                pending_set   <= beat_set;
+                pending_codes <= beat_codes;
+                pending_mod1  <= beat_modulation;
+                pending_tti   <= beat_tti;
             end else if (write_claim) begin
-                pending_valid     <= 1'b0;
+                pending_valid <= 1'b0;
+            end
+
+            if (claim_arm || write_claim) begin
+                pending_cut <= 1'b0;
+            end else if (tti_start && pending_valid) begin
+                pending_cut <= 1'b1;
+            end
+
+            if (tti_start) begin
+                current_scheduled <= tti_scheduled;
             end
 
             // A set that its last terms close is counted as held, so the
@@ -222,7 +255,7 @@ module mrx_symbuf (
             state_b <= EMPTY;
         end else begin
             if (claim_a) begin
-                state_a <= WRITING;
+                state_a <= pending_cut ? FULL : WRITING;
             end else if ((tti_start || last_term_a) && state_a == WRITING) begin
                 state_a <= FULL;
             end else if (select_a && state_a == FULL) begin
@@ -232,7 +265,7 @@ module mrx_symbuf (
             end
 
             if (claim_b) begin
-                state_b <= WRITING;
+                state_b <= pending_cut ? FULL : WRITING;
             end else if ((tti_start || last_term_b) && state_b == WRITING) begin
                 state_b <= FULL;
             end else if (select_b && state_b == FULL) begin
@@ -317,37 +350,36 @@ module mrx_symbuf (
         end
     end
 
-    // A set belongs to the latest TTI of its parity only if that TTI took
-    // it. Terms of a TTI that never took its set must not reach the older
-    // TTI still held there.
-    reg owned_a;
-    reg owned_b;
+    // Terms reach a set only from a TTI that took it. The combiner drains
+    // the symbols of one TTI, then requests the solve of a slot ending there
+    // before the next TTI's symbol 0 issues, so the claim state of the TTI
+    // being combined is taken with the request.
+    reg combine_claimed;
+    reg solve_claimed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            owned_a <= 1'b0;
-            owned_b <= 1'b0;
+            combine_claimed <= 1'b0;
+            solve_claimed   <= 1'b0;
         end else if (bist_drop) begin
-            owned_a <= 1'b0;
-            owned_b <= 1'b0;
+            combine_claimed <= 1'b0;
+            solve_claimed   <= 1'b0;
         end else begin
-            if (claim_a) begin
-                owned_a <= 1'b1;
-            end else if (tti_start && !tti_set) begin
-                owned_a <= 1'b0;
+            if (symbol_zero) begin
+                combine_claimed <= 1'b0;
+            end else if (write_claim) begin
+                combine_claimed <= 1'b1;
             end
-            if (claim_b) begin
-                owned_b <= 1'b1;
-            end else if (tti_start && tti_set) begin
-                owned_b <= 1'b0;
+            if (solve_request) begin
+                solve_claimed <= combine_claimed;
             end
         end
     end
 
     // Slot terms of each set. The last slot's terms usually arrive after
     // the next ds_tti_first, when the set is already FULL.
-    wire terms_open_a = owned_a & ((state_a == WRITING) | (state_a == FULL));
-    wire terms_open_b = owned_b & ((state_b == WRITING) | (state_b == FULL));
+    wire terms_open_a = solve_claimed & ((state_a == WRITING) | (state_a == FULL));
+    wire terms_open_b = solve_claimed & ((state_b == WRITING) | (state_b == FULL));
     wire term_to_a    = term_valid & ~term_set & terms_open_a;
     wire term_to_b    = term_valid & term_set & terms_open_b;
 
