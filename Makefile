@@ -182,6 +182,26 @@ fault-due:
 	  || { grep -E "^DUE MISS|gen_fault_cases" build/fault_due/gen.log; exit 1; }
 	@echo "fault-due: the model gives every due value of the fault runs"
 
+# Each fault run must fail on release 1.4's RTL, taken from its commit in
+# the repository's history, and pass on the RTL of record.
+RELEASE14_COMMIT ?= 7546d1b
+FAULT_RUNS := $(shell python3 -c "import tomllib; print(' '.join(p.split('=')[1] for b in tomllib.load(open('signoff/cumin_mrx.toml', 'rb')).get('extra_bench', []) if b['top'] == 'pause_tb' and '+test=qam64_levels' in b['plusargs'] for p in b['plusargs']))")
+
+.PHONY: fault-runs
+fault-runs:
+	@test -n "$(FAULT_RUNS)" || { echo "fault-runs: no fault runs in signoff/cumin_mrx.toml"; exit 1; }
+	rm -rf build/fault_runs/release14 && mkdir -p build/fault_runs/release14
+	git archive $(RELEASE14_COMMIT) rtl | tar -x -C build/fault_runs/release14
+	scripts/run_bench.sh pause_tb . build/fault_runs/mended $(FAULT_RUNS)
+	status=0; for run in $(FAULT_RUNS); do \
+	  ! scripts/run_bench.sh pause_tb build/fault_runs/release14 build/fault_runs/release14 $$run \
+	    -- +report_all +report_limit=100000 > build/fault_runs/release14_$$run.txt 2>&1 \
+	    || { echo "fault-runs: $$run passes on release 1.4"; status=1; }; \
+	  echo "$$run on release 1.4: $$(grep -c 'BENCH FAIL' build/fault_runs/release14/$$run.log) misses, first:"; \
+	  grep -m 1 'BENCH FAIL' build/fault_runs/release14/$$run.log; \
+	  grep 'BENCH FAIL' build/fault_runs/release14/$$run.log | grep -v -m 2 'stream-[12] word'; \
+	done; exit $$status
+
 # ===========================================================================
 # Four-state reset check
 # ===========================================================================

@@ -66,6 +66,7 @@ module pause_tb;
   bit    started = 1'b0;
   bit    failed = 1'b0;
   bit    report_all = 1'b0;
+  int    report_limit = REPORT_LIMIT;
   int    failures = 0;
 
   // ---------------------------------------------------------------------------
@@ -240,12 +241,13 @@ module pause_tb;
   // Result
   // ---------------------------------------------------------------------------
   // With +report_all a run goes on after a failure, so that a fault run
-  // shows every miss and its counters, up to REPORT_LIMIT lines.
+  // shows every miss and its counters, up to REPORT_LIMIT lines or
+  // +report_limit.
   task automatic fail(input string message);
     if (!failed || report_all) begin
       failed = 1'b1;
       failures++;
-      if (failures <= REPORT_LIMIT)
+      if (failures <= report_limit)
         $display("BENCH FAIL %s at cycle %0d: %s", test_name, cycle, message);
       if (!report_all)
         finish_run();
@@ -255,7 +257,7 @@ module pause_tb;
   // A run with any failed check exits with a nonzero status.
   task automatic finish_run();
     if (failed)
-      $fatal(1, "%s: failed", test_name);
+      $fatal(1, "%s: failed, %0d checks missed", test_name, failures);
     $finish;
   endtask
 
@@ -1498,6 +1500,8 @@ module pause_tb;
     if ($value$plusargs("period_ns=%s", period_text))
       core_period = period_text.atoreal();
     report_all = $test$plusargs("report_all");
+    if (!$value$plusargs("report_limit=%d", report_limit))
+      report_limit = REPORT_LIMIT;
     folder = {"tests/cases/", test_name, "/"};
     $readmemh({folder, "counts.hex"}, count_memory);
     n_ds = int'(count_memory[0]);
