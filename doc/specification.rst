@@ -301,9 +301,10 @@ stored. A BIST drop and the core reset end it too. A TTI cut right after
 its first symbol can see the next ``ds_tti_first`` before the combine of
 that symbol writes. It takes its set at that write, the set turns FULL
 there, and a ``re_first`` beat that names the TTI is held until then. The
-decoder can't return a TTI's bits before it has its last stream-1 word, so only
-beats of an older TTI can meet this pause, and the latency count starts at
-the transfer in any case.
+pause delays beats of an older TTI, and also the TTI's own first beat when
+the decoder returns it within about 200 cycles of the last stream-1 word.
+The bound holds for both, and the latency count starts at the transfer in
+any case.
 
 The product t21 c2 is a constant of each slot, so it is formed once when
 the slot's terms are stored in the set's context, and the result equals
@@ -331,7 +332,8 @@ queue does not start with the first word of the matching set, the queue
 is emptied and the fetch restarts there. ``re_ready`` then rises when five
 of that set's words are queued or being read, or at once when no set
 matches. A TTI boundary costs two cycles of the link when the guess was
-right and about nine when it was wrong, and a dropped beat takes three
+right and at most eight when it was wrong (*Cumin-MRX interface*, section
+4.3), and a dropped beat takes three
 cycles. The set is the one that the probe found. A set that turns FULL
 between the probe and the handshake is not taken by that beat, which is
 dropped and counted, so the fetch never restarts after a handshake.
@@ -507,7 +509,8 @@ no part in the next slot.
 For each data beat of a code in the TTI's code set, the matched filter
 adds conj(G_s) y over both antennas to the code's sum z_s of each stream s,
 and keeps it as wrap_28. At the beat that carries ``ds_symbol_last`` each
-code of the set is combined. With the shift s = max(0, bits(max(R11,
+code of the set is combined. A ``ds_tti_first`` discards the partial sums
+of a symbol that it cuts short. With the shift s = max(0, bits(max(R11,
 R22)) - 15) of the Gram sums that the current weights belong to, the
 inputs are z'_s = sat_18(rshr(z_s, s)). The stream-1 soft symbol is
 
@@ -525,7 +528,11 @@ stored.
 After the combine of symbol 159 the precoder solves once, in a floating
 format with a 24-bit mantissa in [2^23, 2^24), a sign and an integer
 exponent. Every operation truncates, a division by zero gives zero, and
-the square root of zero or of a negative value is zero. The exponent is
+the square root of zero or of a negative value is zero. A sum or
+difference first truncates the smaller operand to the larger one's
+exponent. Products and quotients are formed left to right as written,
+except p_s = power sum_s x (64 / count) x 2^(2s) and m12 = -conj(q21) x
+(alpha2 x inverse). The exponent is
 unbounded in the model. Over the widths of section 4.1 the largest value
 (the numerator of the amplitude solve, R22^2 e1 with R22 below 2^30 and
 e1 below 2^67) comes close to 2^127. A signed exponent of 9 bits holds
@@ -538,8 +545,10 @@ every value with margin. The steps are as follows.
    sigma2 R_ss, a = R11^2, b = \|R21\|^2 and d = R22^2. When the slot's TTI
    has stream 2 on and det = ad - b^2 is positive, alpha1^2 = (d e1 - b e2)
    / det and alpha2^2 = (a e2 - b e1) / det. When stream 2 is off,
-   alpha1^2 = e1 / a. Each result is clamped to [2^-14, 1], and 2^-5
-   stands in where no solve is possible.
+   alpha1^2 = e1 / a. Each result is clamped to [2^-14, 1]. 2^-5 stands in
+   for each amplitude whose divisor (det, or a with stream 2 off) is not
+   positive, for alpha2 with stream 2 off, and for both in a slot with no
+   combined symbol.
 3. Cancel terms of the slot just ended. With the level normalization n1
    of the slot's stream-1 modulation (1/sqrt(2), 1/sqrt(10) or
    1/sqrt(42)) and the scale b2 with which its stream-2 symbols were
@@ -557,15 +566,25 @@ every value with margin. The steps are as follows.
    q11 = alpha1^2 R'11 + sigma2, q22 = alpha2^2 R'22 + sigma2 and
    q21 = alpha1 alpha2 R'21. The inverse is 32 x 2^s' / (q11 q22 - \|q21\|^2),
    or 0 if the determinant is not positive. Then m11 = q22 alpha1 x
-   inverse and m12 = -conj(q21) alpha2 x inverse. The three values are
-   turned into 16-bit integers with one common shift ms, chosen so that the
-   largest has its top bit at weight 2^14, and saturated.
-6. Buffer scale. b2 = exponent of sqrt(p_2) - 6, limited to 0 to 31, or
-   s' + 6 when stream 2 had no power. The stored stream-2 symbols of the
-   next slot are scaled by 2^-b2.
+   inverse and m12 = -conj(q21) alpha2 x inverse. When the next slot has
+   stream 2 off, q22 is taken as 1 in these three values, so the inverse is
+   32 x 2^s' / q11 and m11 = alpha1 x inverse, which stays finite at
+   sigma2 = 0. The three values are turned into 16-bit integers with one
+   common shift ms, chosen so that the largest has its top bit at weight
+   2^14, and saturated.
+6. Buffer scale. b2 = exponent of sqrt(p) - 6, limited to 0 to 31, or
+   s' + 6 when p is 0. Within a TTI p is p_2 of the slot just ended. When
+   the next slot starts a TTI, p = q22 R'22 with q22 of step 5 as formed
+   from alpha2^2, the stream-2 level of the new TTI's own amplitude and
+   Gram sums, because the slot before belongs to another TTI or to none.
+   The stored stream-2 symbols of the next slot are scaled by 2^-b2.
 
 The stream-2 soft symbol that follows is 32 alpha2 (z2 - alpha1 R21 s1) /
 (alpha2^2 R22 + sigma2), with s1 the unit-power stream-1 symbol.
+
+A TTI cut before its slot's solve leaves that slot unsolved: its sums are
+discarded, slot 0 of the next TTI keeps the cut slot's effective channel,
+weights and buffer scale, and slot 0's solve uses slot 0's sums alone.
 
 4.6 Canceller
 -------------
@@ -633,8 +652,9 @@ Reset           Held while asserted                      Cleared                
                 low
 ==============  =======================================  ==========================================  ===========================================
 
-After ``rst_core_n`` is released the core discards beats until the first
-``ds_tti_first``, and it copies the committed set at that beat. A
+After ``rst_core_n`` is released the core discards beats up to the next
+``ds_slot_first`` and trains until the next ``ds_tti_first`` (*Cumin-MRX
+interface*, section 8.1). A
 re-encoded beat that arrives before a set has been selected is taken in,
 dropped and counted as an overrun. After ``rst_cfg_n`` is released the pending flag is clear, so
 the next TTI is missed unless software commits a set in time.
@@ -872,9 +892,9 @@ the nearest free window, 1.05 um above a reserved track, before it
 reaches Metal5. The reserved-track report runs
 on the grid alone before placement.
 
-The static drop limit is 3% on VDD and on VSS. The share of it that the
-block takes, and the feed from the chip, are given in *Cumin-MRX
-integration notes*.
+The block's static drop limit is 2% on VDD and on VSS, its share of the
+chip's 3% (*Cumin-MRX integration notes*, section 4.2). The feed from the
+chip is given there too.
 
 8.5 Manufacturability rules
 ---------------------------
@@ -1052,7 +1072,8 @@ All ports (shift)                10 ns input and output delay
 Port environment                 driven by ``sg13g2_buf_4``, loaded with 20 fF
 Throughput                       ``cycles_per_beat`` at most 2.0
 Cancellation latency             ``cancel_latency_cycles`` at most 7, with ``so_ready`` high
-Static IR drop                   3% on each rail
+Static IR drop                   2% on each rail, the block's share of the chip's 3%
+                                 (*Cumin-MRX integration notes*, section 4.2)
 Workload power                   46.0 mW at most in sign-off's power run
 clk_core skew                    0.35 ns over the register leaves, slow corner
 Size                             70,885 synthesized cells and ten SRAMs (section 2.1)
