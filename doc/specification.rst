@@ -574,14 +574,26 @@ every value with margin. The steps are as follows.
    the next slot starts a TTI, p = q22 R'22 with q22 of step 5 as formed
    from alpha2^2, the stream-2 level of the new TTI's own amplitude and
    Gram sums, because the slot before belongs to another TTI or to none.
-   The stored stream-2 symbols of the next slot are scaled by 2^-b2.
+   Slot 0 of a TTI that follows a cut slot takes p in the same way, as
+   given below. The stored stream-2 symbols of the next slot are scaled
+   by 2^-b2.
 
 The stream-2 soft symbol that follows is 32 alpha2 (z2 - alpha1 R21 s1) /
 (alpha2^2 R22 + sigma2), with s1 the unit-power stream-1 symbol.
 
 A TTI cut before its slot's solve leaves that slot unsolved: its sums are
-discarded, slot 0 of the next TTI keeps the cut slot's effective channel,
-weights and buffer scale, and slot 0's solve uses slot 0's sums alone.
+discarded, slot 0 of the next TTI keeps the cut slot's effective channel
+and weights and takes its buffer scale from the new TTI, and slot 0's
+solve uses slot 0's sums alone. The buffer scale is formed again whenever
+a ``ds_tti_first`` comes before the last beat of symbol 159 of a TTI's
+slot 2 or of a training slot, the new TTI has stream 2 on, and a slot has
+ended since the core reset or the BIST run. Once every solve still due
+has ended, b2 follows step 6 with p = q22 R'22 and q22 = alpha2^2 R'22 +
+sigma2, where R', its shift s' and sigma2 are those of the last solve,
+which slot 0 keeps. alpha2^2 is the new TTI's NEXT_AMPLITUDE field x
+2^-16 held to [2^-14, 1], or the alpha2^2 of the last solve's step 2 when
+the field is 0. A program of 19 cycles on the solver forms it, and the
+combine of slot 0's first symbol waits for it.
 
 4.6 Canceller
 -------------

@@ -327,6 +327,10 @@ class Receiver:
         self.noise_fingers = 0
         self.shift_current = 0
         self.weights = {"m11": 0, "m12_re": 0, "m12_im": 0, "ms": 0, "b2": 0}
+        self.solved = False
+        self.tti_closed = False
+        self.kept_sigma2 = ONE
+        self.kept_alpha2 = ALPHA2_DEFAULT
         self.power = [0, 0]
         self.power_count = 0
         self.accumulators = {}
@@ -384,6 +388,7 @@ class Receiver:
         if symbol_last:
             self._symbol_end()
             self.advance = True
+        self.tti_closed = bool(symbol_last) and self.slot == 2 and self.symbol == SYMBOLS_PER_SLOT - 1
 
     def _tti_start(self, tti):
         # A TTI whose slot 2 has not ended is cut short by this beat. re_ready is
@@ -420,6 +425,10 @@ class Receiver:
         else:
             self.counters["tti_taken"] = self.tti_count
             self.counters["tti_taken_valid"] = 1
+
+        # Slot 0 after a cut slot stores stream 2 at the new TTI's own level.
+        if self.solved and not self.tti_closed and self.current is not None and self.current.s2_enable:
+            self.weights["b2"] = self._cut_scale()
         self._buffer_tti_start()
 
     def _copy_point(self):
@@ -584,6 +593,9 @@ class Receiver:
                     alpha2_2 = self._clamp(f_div(n2, det))
             elif f_positive(a):
                 alpha2_1 = self._clamp(f_div(e1, a))
+        self.kept_sigma2 = sigma2
+        self.kept_alpha2 = alpha2_2
+        self.solved = True
 
         # cancel terms of this slot from its own amplitudes and Gram sums, at the
         # scale with which its stream-2 symbols were stored
@@ -661,6 +673,18 @@ class Receiver:
                         "ms": weights[1], "b2": b2}
         self.power = [0, 0]
         self.power_count = 0
+
+    def _cut_scale(self):
+        # q22 from the new TTI's alpha2^2 as in step 4, with the effective channel
+        # and sigma2 that slot 0 keeps
+        alpha2 = self.kept_alpha2
+        if self.current.amp2:
+            alpha2 = self._clamp(f_scale(f_from_int(self.current.amp2), -16))
+        n22 = f_from_int(self.r_current[1])
+        level = f_mul(f_add(f_mul(alpha2, n22), self.kept_sigma2), n22)
+        if f_positive(level):
+            return max(0, min(31, f_sqrt(level)[1] - 6))
+        return min(31, self.shift_current + 6)
 
     @staticmethod
     def _clamp(value):

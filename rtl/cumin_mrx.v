@@ -179,6 +179,7 @@ module cumin_mrx #(
     wire [14:0] tti_codes;
     wire [1:0]  tti_mod1;
     wire        tti_s2_enable;
+    wire [15:0] tti_amp2;
     wire [7:0]  tti_id;
     wire        tti_active;
     wire        beat_valid;
@@ -250,6 +251,7 @@ module cumin_mrx #(
         .tti_codes        (tti_codes),
         .tti_mod1         (tti_mod1),
         .tti_s2_enable    (tti_s2_enable),
+        .tti_amp2         (tti_amp2),
         .tti_id           (tti_id),
         .tti_active       (tti_active),
         .beat_valid       (beat_valid),
@@ -317,6 +319,7 @@ module cumin_mrx #(
     wire [15:0]  term_c2;
     wire [4:0]   term_cs;
     wire         last_terms_busy;
+    wire         scale_wait;
 
     mrx_chest #(
         .NUM_FINGERS (NUM_FINGERS)
@@ -356,6 +359,8 @@ module cumin_mrx #(
         .beat_amp2        (beat_amp2),
         .cut_hold         (cut_hold),
         .tti_start        (tti_start),
+        .tti_s2_enable    (tti_s2_enable),
+        .tti_amp2         (tti_amp2),
         .pilot_sum        (pilot_sum),
         .noise_valid      (noise_valid),
         .noise_value      (noise_value),
@@ -388,6 +393,7 @@ module cumin_mrx #(
         .term_c2          (term_c2),
         .term_cs          (term_cs),
         .last_terms_busy  (last_terms_busy),
+        .scale_wait       (scale_wait),
         .idle             (precoder_idle)
     );
 
@@ -447,6 +453,7 @@ module cumin_mrx #(
         .solve_s2_next    (solve_s2_next),
         .solve_modulation (solve_modulation),
         .solve_done       (solve_done),
+        .scale_wait       (scale_wait),
         .power_1          (power_1),
         .power_2          (power_2),
         .power_count      (power_count),

@@ -42,6 +42,7 @@ module mrx_combiner (
     output reg         solve_s2_next,
     output reg  [1:0]  solve_modulation,
     input  wire        solve_done,
+    input  wire        scale_wait,
     output reg  [42:0] power_1,
     output reg  [42:0] power_2,
     output reg  [11:0] power_count,
@@ -347,6 +348,10 @@ module mrx_combiner (
     wire       read_first   = (drain_state == DRAIN_RUN) && !drain_second && (undrained != 15'd0) && !pending[next_code];
     wire       pipe_busy;
 
+    // The combine of a slot's first symbol also waits for the buffer scale
+    // that follows a cut slot.
+    wire       drain_go     = !solve_wait && !group_clash && !(scale_wait && (context_symbol == 8'd0));
+
     assign drain_idle = (drain_state == DRAIN_IDLE);
     assign read_now   = read_first || drain_second;
     assign read_index = drain_second ? {drain_code, 1'b1} : {next_code, 1'b0};
@@ -406,7 +411,7 @@ module mrx_combiner (
                     end
                 end
                 DRAIN_WAIT: begin
-                    if (!solve_wait && !group_clash) begin
+                    if (drain_go) begin
                         drain_state <= DRAIN_RUN;
                     end
                 end
@@ -780,8 +785,7 @@ module mrx_combiner (
 
     // The sums also restart as the first symbol of a slot is combined, which
     // discards those of a slot that a ds_tti_first cut before its solve.
-    wire power_restart = clear || solve_done ||
-                         ((drain_state == DRAIN_WAIT) && !solve_wait && !group_clash && (context_symbol == 8'd0));
+    wire power_restart = clear || solve_done || ((drain_state == DRAIN_WAIT) && drain_go && (context_symbol == 8'd0));
     wire power_1_clock;
     wire power_2_clock;
 

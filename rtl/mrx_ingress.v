@@ -42,6 +42,7 @@ module mrx_ingress (
     output reg  [14:0] tti_codes,
     output reg  [1:0]  tti_mod1,
     output reg         tti_s2_enable,
+    output wire [15:0] tti_amp2,
     output reg  [7:0]  tti_id,
     output reg         tti_active,
     output reg         beat_valid,
@@ -398,6 +399,10 @@ module mrx_ingress (
     end
 
     assign tti_number = tti_seen ? tti_count : 16'd0;
+
+    // After the first copy point the upcoming settings stay those of the
+    // TTI in progress up to its own copy point.
+    assign tti_amp2 = upcoming_amp2;
 
     // =======================================================================
     // Events to the registers and the buffer

@@ -21,6 +21,8 @@ module mrx_precoder #(
     input  wire [15:0]  beat_amp2,
     input  wire         cut_hold,
     input  wire         tti_start,
+    input  wire         tti_s2_enable,
+    input  wire [15:0]  tti_amp2,
     input  wire [143:0] pilot_sum,
     input  wire         noise_valid,
     input  wire [28:0]  noise_value,
@@ -53,6 +55,7 @@ module mrx_precoder #(
     output wire [15:0]  term_c2,
     output wire [4:0]   term_cs,
     output reg          last_terms_busy,
+    output wire         scale_wait,
     output wire         idle
 );
 
@@ -391,7 +394,7 @@ module mrx_precoder #(
 
     assign busy = last_pilot || gram_late || h_valid || gram_running || product_valid;
 
-    wire solve_start = solve_waiting && !busy && !noise_valid;
+    wire solve_start = solve_waiting && !busy && !noise_valid && !solver_busy;
 
     wire closing_beat = beat_valid && beat_last && (beat_symbol == 8'd159) && (beat_slot == 2'd2);
 
@@ -500,6 +503,44 @@ module mrx_precoder #(
                 discard_pending <= 1'b1;
             end else if (discard_now) begin
                 discard_pending <= 1'b0;
+            end
+        end
+    end
+
+    // Slot 0 of a TTI with stream 2 on that follows a cut slot takes its
+    // buffer scale from a short program on the new TTI's amplitude, run once
+    // every solve still due for the cut TTI has ended. tti_closed marks the
+    // last beat as the end of a TTI's last slot, and solved a solve due since
+    // the clear, which the program's kept registers need.
+    reg  tti_closed;
+    reg  solved;
+    reg  cut_pending;
+    wire scale_running = solver_busy && !solve_running;
+    wire scale_start   = cut_pending && !slot_solve_open && !last_terms_busy &&
+                         !solve_waiting && !solve_running && !solver_busy && !solve_done;
+
+    assign scale_wait = cut_pending || scale_running;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tti_closed  <= 1'b0;
+            solved      <= 1'b0;
+            cut_pending <= 1'b0;
+        end else if (clear) begin
+            tti_closed  <= 1'b0;
+            solved      <= 1'b0;
+            cut_pending <= 1'b0;
+        end else begin
+            if (beat_valid) begin
+                tti_closed <= closing_beat;
+            end
+            if (beat_valid && beat_last && (beat_symbol == 8'd159)) begin
+                solved <= 1'b1;
+            end
+            if (tti_start && tti_s2_enable && solved && !tti_closed) begin
+                cut_pending <= 1'b1;
+            end else if (scale_start) begin
+                cut_pending <= 1'b0;
             end
         end
     end
@@ -644,6 +685,7 @@ module mrx_precoder #(
         .scan_en        (scan_en),
         .clear          (clear),
         .start          (solve_start),
+        .scale_start    (scale_start),
         .r11_current    (r11_current),
         .r22_current    (r22_current),
         .r21_re_current (r21_re_current),
@@ -663,7 +705,7 @@ module mrx_precoder #(
         .last_slot      (context_slot == 2'd2),
         .modulation     (context_modulation),
         .amp1           (closing_amp1),
-        .amp2           (closing_amp2),
+        .amp2           (scale_running ? tti_amp2 : closing_amp2),
         .done           (solver_done),
         .busy           (solver_busy),
         .m11            (m11),
@@ -678,6 +720,6 @@ module mrx_precoder #(
         .cs             (term_cs)
     );
 
-    assign idle = !busy && !solve_waiting && !solve_running && !solver_busy && !solve_done;
+    assign idle = !busy && !solve_waiting && !solve_running && !solver_busy && !solve_done && !cut_pending;
 
 endmodule

@@ -8,6 +8,7 @@ module mrx_solver (
     input  wire        scan_en,
     input  wire        clear,
     input  wire        start,
+    input  wire        scale_start,
     input  wire [31:0] r11_current,
     input  wire [31:0] r22_current,
     input  wire [31:0] r21_re_current,
@@ -64,7 +65,7 @@ module mrx_solver (
     localparam [3:0] OP_EXPACC  = 4'd13;
     localparam [3:0] OP_TOINT   = 4'd14;
 
-    localparam integer REGISTERS = 11;
+    localparam integer REGISTERS = 13;
 
     localparam [36:0] F_ZERO  = 37'd0;
     localparam [36:0] F_ONE   = {1'b0, 12'd0, 24'h800000};
@@ -119,9 +120,9 @@ module mrx_solver (
             7'd26 : rom_word = {OP_SCALE,   5'd7 , 5'd7 , 5'd0 , 4'd4 };  // amp1s = amp1f scaled by m16
             7'd27 : rom_word = {OP_CLAMP,   5'd7 , 5'd7 , 5'd0 , 4'd0 };  // amp1c = clamp(amp1s)
             7'd28 : rom_word = {OP_SQRT,    5'd3 , 5'd3 , 5'd0 , 4'd0 };  // A2amp = sqrt(amp2c)
-            7'd29 : rom_word = {OP_SEL,     5'd0 , 5'd0 , 5'd17, 4'd1 };  // sigma = nf ? sg : ONE
-            7'd30 : rom_word = {OP_MUL,     5'd8 , 5'd0 , 5'd8 , 4'd0 };  // u8 = sigma * r22
-            7'd31 : rom_word = {OP_MUL,     5'd5 , 5'd0 , 5'd5 , 4'd0 };  // u7 = sigma * r11
+            7'd29 : rom_word = {OP_SEL,     5'd11, 5'd0 , 5'd17, 4'd1 };  // sigma = nf ? sg : ONE
+            7'd30 : rom_word = {OP_MUL,     5'd8 , 5'd11, 5'd8 , 4'd0 };  // u8 = sigma * r22
+            7'd31 : rom_word = {OP_MUL,     5'd5 , 5'd11, 5'd5 , 4'd0 };  // u7 = sigma * r11
             7'd32 : rom_word = {OP_SUB,     5'd8 , 5'd2 , 5'd8 , 4'd0 };  // e2 = mean2s - u8
             7'd33 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd0 };  // b2 from mean2s
             7'd34 : rom_word = {OP_SUB,     5'd1 , 5'd1 , 5'd5 , 4'd0 };  // e1 = mean1s - u7
@@ -150,32 +151,32 @@ module mrx_solver (
             7'd57 : rom_word = {OP_SEL,     5'd9 , 5'd10, 5'd1 , 4'd2 };  // al1w = amp1 ? amp1d : al1
             7'd58 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd7 };  // n21i = float(r21in)
             7'd59 : rom_word = {OP_SQRT,    5'd1 , 5'd1 , 5'd0 , 4'd0 };  // A1own = sqrt(al1)
-            7'd60 : rom_word = {OP_CLAMP,   5'd6 , 5'd6 , 5'd0 , 4'd0 };  // al2 = clamp(q2)
-            7'd61 : rom_word = {OP_CMOV,    5'd6 , 5'd22, 5'd5 , 4'd2 };  // al2 = ADEF if notposcnts2(det)
+            7'd60 : rom_word = {OP_CLAMP,   5'd12, 5'd6 , 5'd0 , 4'd0 };  // al2 = clamp(q2)
+            7'd61 : rom_word = {OP_CMOV,    5'd12, 5'd22, 5'd5 , 4'd2 };  // al2 = ADEF if notposcnts2(det)
             7'd62 : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd6 };  // n21r = float(r21rn)
-            7'd63 : rom_word = {OP_SEL,     5'd8 , 5'd8 , 5'd6 , 4'd3 };  // al2w = amp2 ? amp2d : al2
+            7'd63 : rom_word = {OP_SEL,     5'd8 , 5'd8 , 5'd12, 4'd3 };  // al2w = amp2 ? amp2d : al2
             7'd64 : rom_word = {OP_CMOV,    5'd8 , 5'd16, 5'd0 , 4'd3 };  // al2w = ZERO if nots2next
             7'd65 : rom_word = {OP_MUL,     5'd4 , 5'd8 , 5'd4 , 4'd0 };  // u18 = al2w * n22
             7'd66 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd4 };  // n11 = float(r11n)
             7'd67 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u15 = al1w * n11
-            7'd68 : rom_word = {OP_SQRT,    5'd9 , 5'd6 , 5'd0 , 4'd0 };  // A2own = sqrt(al2)
-            7'd69 : rom_word = {OP_ADD,     5'd4 , 5'd4 , 5'd0 , 4'd0 };  // q22 = u18 + sigma
+            7'd68 : rom_word = {OP_SQRT,    5'd9 , 5'd12, 5'd0 , 4'd0 };  // A2own = sqrt(al2)
+            7'd69 : rom_word = {OP_ADD,     5'd4 , 5'd4 , 5'd11, 4'd0 };  // q22 = u18 + sigma
             7'd70 : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd5 };  // m22 = float(r22n)
             7'd71 : rom_word = {OP_MUL,     5'd2 , 5'd4 , 5'd2 , 4'd0 };  // p2n = q22 * m22
             7'd72 : rom_word = {OP_CMOV,    5'd4 , 5'd17, 5'd0 , 4'd3 };  // q22 = ONE if nots2next
             7'd73 : rom_word = {OP_SEL,     5'd7 , 5'd7 , 5'd1 , 4'd2 };  // A1 = amp1 ? A1amp : A1own
-            7'd74 : rom_word = {OP_ADD,     5'd8 , 5'd8 , 5'd0 , 4'd0 };  // q11 = u15 + sigma
+            7'd74 : rom_word = {OP_ADD,     5'd8 , 5'd8 , 5'd11, 4'd0 };  // q11 = u15 + sigma
             7'd75 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd24, 4'd0 };  // ts0 = A1own * NORM
             7'd76 : rom_word = {OP_MUL,     5'd8 , 5'd8 , 5'd4 , 4'd0 };  // qq = q11 * q22
             7'd77 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd7 , 4'd0 };  // qa = q22 * A1
             7'd78 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd1 };  // b2 from p2n if last slot
             7'd79 : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd1 };  // o22 = float(r22c)
-            7'd80 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd2 , 4'd0 };  // o18 = al2 * o22
+            7'd80 : rom_word = {OP_MUL,     5'd6 , 5'd12, 5'd2 , 4'd0 };  // o18 = al2 * o22
             7'd81 : rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd2 };  // ts = ts0 scaled by b2m4
             7'd82 : rom_word = {OP_SEL,     5'd3 , 5'd3 , 5'd9 , 4'd3 };  // A2 = amp2 ? A2amp : A2own
             7'd83 : rom_word = {OP_CMOV,    5'd3 , 5'd16, 5'd0 , 4'd3 };  // A2 = ZERO if nots2next
             7'd84 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd3 , 4'd0 };  // a12 = A1 * A2
-            7'd85 : rom_word = {OP_ADD,     5'd0 , 5'd6 , 5'd0 , 4'd0 };  // q22o = o18 + sigma
+            7'd85 : rom_word = {OP_ADD,     5'd0 , 5'd6 , 5'd11, 4'd0 };  // q22o = o18 + sigma
             7'd86 : rom_word = {OP_MUL,     5'd9 , 5'd21, 5'd9 , 4'd0 };  // u19 = KTWO * A2own
             7'd87 : rom_word = {OP_MUL,     5'd5 , 5'd7 , 5'd5 , 4'd0 };  // q21r = a12 * n21r
             7'd88 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd10, 4'd0 };  // q21i = a12 * n21i
@@ -207,6 +208,20 @@ module mrx_solver (
             7'd114: rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd2 };  // m12i = fixed(m12i)
             7'd115: rom_word = {OP_TOINT,   5'd0 , 5'd6 , 5'd0 , 4'd5 };  // c2 = fixed(c2s)
             7'd116: rom_word = {OP_END,     5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
+
+            // Buffer scale of slot 0 after a cut slot. Registers 11 and 12
+            // still hold sigma and al2 of the last solve, which this program
+            // never writes, and it ends without done.
+            7'd118: rom_word = {OP_FROMINT, 5'd0 , 5'd0 , 5'd0 , 4'd14};  // amp2f = float(amp2)
+            7'd119: rom_word = {OP_FROMINT, 5'd1 , 5'd0 , 5'd0 , 4'd1 };  // k22 = float(r22c)
+            7'd120: rom_word = {OP_SCALE,   5'd0 , 5'd0 , 5'd0 , 4'd4 };  // amp2s = amp2f scaled by m16
+            7'd121: rom_word = {OP_CLAMP,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // amp2c = clamp(amp2s)
+            7'd122: rom_word = {OP_SEL,     5'd0 , 5'd0 , 5'd12, 4'd3 };  // al2k = amp2 ? amp2c : al2
+            7'd123: rom_word = {OP_MUL,     5'd2 , 5'd0 , 5'd1 , 4'd0 };  // u23 = al2k * k22
+            7'd124: rom_word = {OP_ADD,     5'd2 , 5'd2 , 5'd11, 4'd0 };  // q22k = u23 + sigma
+            7'd125: rom_word = {OP_MUL,     5'd2 , 5'd2 , 5'd1 , 4'd0 };  // p2k = q22k * k22
+            7'd126: rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd2 };  // b2 from p2k
+            7'd127: rom_word = {OP_END,     5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
             default: rom_word = {OP_END, 19'd0};
         endcase
     end
@@ -363,10 +378,13 @@ module mrx_solver (
             pc      <= 7'd0;
             done    <= 1'b0;
         end else begin
-            done <= issue && (op == OP_END);
+            done <= issue && (op == OP_END) && (pc != 7'd127);
             if (start) begin
                 running <= 1'b1;
                 pc      <= 7'd0;
+            end else if (scale_start) begin
+                running <= 1'b1;
+                pc      <= 7'd118;
             end else if (issue) begin
                 if (op == OP_END) begin
                     running <= 1'b0;
@@ -727,6 +745,7 @@ module mrx_solver (
 
     // The exponent of a square root is half the operand's, rounded down.
     wire signed [11:0] root_exponent = a_exponent >>> 1;
+    wire        [4:0]  level_shift   = aux[1] ? shift_current : shift_next;
 
     wire signed [11:0] b_exponent = value_b[35:24];
 
@@ -760,7 +779,7 @@ module mrx_solver (
             exponent_largest <= after_b;
         end else if (issue && (op == OP_SETB2) && (!aux[0] || last_slot)) begin
             if (a_zero || value_a[36]) begin
-                b2 <= (shift_next > 5'd25) ? 5'd31 : (shift_next + 5'd6);
+                b2 <= (level_shift > 5'd25) ? 5'd31 : (level_shift + 5'd6);
             end else if (root_exponent < 12'sd6) begin
                 b2 <= 5'd0;
             end else if (root_exponent > 12'sd37) begin
