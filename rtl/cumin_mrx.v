@@ -175,6 +175,8 @@ module cumin_mrx #(
     wire        tti_start;
     wire        cut_hold;
     wire        tti_scheduled;
+    wire        tti_s2_enable;
+    wire [15:0] tti_amp2;
     wire        tti_active;
     wire        beat_valid;
     wire        beat_pilot;
@@ -241,6 +243,8 @@ module cumin_mrx #(
         .tti_start        (tti_start),
         .cut_hold         (cut_hold),
         .tti_scheduled    (tti_scheduled),
+        .tti_s2_enable    (tti_s2_enable),
+        .tti_amp2         (tti_amp2),
         .tti_active       (tti_active),
         .beat_valid       (beat_valid),
         .beat_pilot       (beat_pilot),
@@ -307,6 +311,7 @@ module cumin_mrx #(
     wire [15:0]  term_c2;
     wire [4:0]   term_cs;
     wire         last_terms_busy;
+    wire         scale_wait;
 
     mrx_chest #(
         .NUM_FINGERS (NUM_FINGERS)
@@ -346,6 +351,8 @@ module cumin_mrx #(
         .beat_amp2        (beat_amp2),
         .cut_hold         (cut_hold),
         .tti_start        (tti_start),
+        .tti_s2_enable    (tti_s2_enable),
+        .tti_amp2         (tti_amp2),
         .pilot_sum        (pilot_sum),
         .noise_valid      (noise_valid),
         .noise_value      (noise_value),
@@ -378,6 +385,7 @@ module cumin_mrx #(
         .term_c2          (term_c2),
         .term_cs          (term_cs),
         .last_terms_busy  (last_terms_busy),
+        .scale_wait       (scale_wait),
         .idle             (precoder_idle)
     );
 
@@ -437,6 +445,7 @@ module cumin_mrx #(
         .solve_s2_next    (solve_s2_next),
         .solve_modulation (solve_modulation),
         .solve_done       (solve_done),
+        .scale_wait       (scale_wait),
         .power_1          (power_1),
         .power_2          (power_2),
         .power_count      (power_count),

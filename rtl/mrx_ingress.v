@@ -38,6 +38,8 @@ module mrx_ingress (
     output reg         tti_start,
     output reg         cut_hold,
     output reg         tti_scheduled,
+    output reg         tti_s2_enable,
+    output wire [15:0] tti_amp2,
     output reg         tti_active,
     output reg         beat_valid,
     output reg         beat_pilot,
@@ -394,6 +396,10 @@ module mrx_ingress (
 
     assign tti_number = tti_seen ? tti_count : 16'd0;
 
+    // After the first copy point the upcoming settings stay those of the
+    // TTI in progress up to its own copy point.
+    assign tti_amp2 = upcoming_amp2;
+
     // =======================================================================
     // Events to the registers and the buffer
     // =======================================================================
@@ -504,8 +510,10 @@ module mrx_ingress (
     always @(posedge tti_clock or negedge rst_n) begin
         if (!rst_n) begin
             tti_scheduled <= 1'b0;
+            tti_s2_enable <= 1'b0;
         end else begin
             tti_scheduled <= copied_valid;
+            tti_s2_enable <= copied_valid && copied_s2;
         end
     end
 
