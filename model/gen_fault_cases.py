@@ -90,6 +90,8 @@ class FaultCase(PauseCase):
         super().__init__(name, seed, frame_tti, tti_base)
         self.mute_cut = mute_cut
         self.muting = False
+        self.silent = False
+        self.quiet = False
         self.misses = []
         self.terms = {}
         store = self.rx._buffer_terms
@@ -104,13 +106,16 @@ class FaultCase(PauseCase):
         if not held:
             self.misses.append("%s: %s" % (self.name, message))
 
-    def beat(self, *arguments, **options):
-        """With muting set, a despread beat that the bench sends and the model never sees."""
-        if not self.muting:
-            return super().beat(*arguments, **options)
+    def beat(self, finger, code, rx0, rx1, *arguments, **options):
+        """With muting or silent set, a despread beat that the bench sends and the model never
+        sees. With quiet set, the model sees the beat with zero samples."""
+        if self.quiet:
+            rx0 = rx1 = 0j
+        if not (self.muting or self.silent):
+            return super().beat(finger, code, rx0, rx1, *arguments, **options)
         self.rx.beat = lambda *unused, **ignored: None
         try:
-            return super().beat(*arguments, **options)
+            return super().beat(finger, code, rx0, rx1, *arguments, **options)
         finally:
             del self.rx.beat
 
@@ -158,6 +163,22 @@ def send_cut(case, tti, following=None, hooks=None, cut=()):
         hooks.setdefault((4, 0), []).append(lambda c: c.commit(following))
         hooks.setdefault((min(480, tti.symbols) - 1, 0), []).insert(0, lambda c: c.gate_events())
     send_part(case, tti, hooks, cut)
+
+
+def send_training(case, tti, frame_slot, symbols=SLOT_SYMBOLS, cut=(), hooks=None):
+    """A training slot on tti's channel and slot-0 fingers, whole to symbols, then the beats cut."""
+    hooks = {key: list(functions) for key, functions in (hooks or {}).items()}
+    case.channel = tti.channel
+    for symbol in range(symbols + (1 if cut else 0)):
+        whole = symbol < symbols
+        beats = case._symbol_beats(tti, 0) if whole else list(cut)
+        for position, (finger, code) in enumerate(beats):
+            for hook in hooks.pop((symbol, position), []):
+                hook(case)
+            case._send(tti, finger, code, symbol, frame_slot, symbol == 0 and position == 0,
+                       False, whole and position == len(beats) - 1)
+        case.time += 1
+    assert not hooks, "hooks never reached in %s: %s" % (case.name, sorted(hooks))
 
 
 def release_as(case, tti, ident):
@@ -615,6 +636,173 @@ def case_cut_slot_sums(seed=856, noise=0.8):
 
 
 # ---------------------------------------------------------------------------
+# Buffer scale of slot 0 after a cut slot
+# ---------------------------------------------------------------------------
+
+# beats of the cut symbol on fingers 0 and 1 with codes 6 and 7
+AFTER_PILOTS = ((0, 0), (0, 6), (0, 7), (1, 0))
+FIRST_PILOT = ((0, 0),)
+
+
+def case_cut_scale(seed=4909):
+    # Five pairs of TTIs, each pair on its own channel. A is cut inside its
+    # last symbol period, after every pilot or after the first, and B follows
+    # with stream 2 on in 64QAM, alpha1^2 0.25 and alpha2^2 0.5. In the first
+    # pair A is the second training slot after reset, cut inside symbol 159.
+    # A has stream 2 off, or on at alpha2^2 0.004 in the fourth pair. Slot 0
+    # of B keeps the effective channel of A's cut slot, so both take one
+    # precoding index.
+    case = FaultCase("cut_scale", seed, frame_tti=2, tti_base=0xC0)
+    rng = case.rng
+    fingers = (0, 1)
+    cuts = (AFTER_PILOTS, AFTER_PILOTS, FIRST_PILOT, AFTER_PILOTS, FIRST_PILOT)
+    pairs = []
+    for number in range(5):
+        channel = random_channel(rng, fingers, powers=[0.6, 0.4])
+        weak = number == 3
+        cut = GrayTti(rng, codes=(6, 7), mod1=QPSK, mod2=QPSK, s2_enable=1 if weak else 0,
+                      pci=(number + 1) % 4, channel=channel, fingers=(fingers,) * 3, noise=0.7,
+                      symbols=479, a2=amplitude(0.004) if weak else 1.0)
+        on = GrayTti(rng, codes=(6, 7), mod1=QPSK, mod2=QAM64, pci=(number + 1) % 4,
+                     channel=channel, fingers=(fingers,) * 3, noise=0.7,
+                     a1=amplitude(0.25), a2=amplitude(0.5), give_amplitude=3)
+        pairs.append((cut, on, cuts[number]))
+    last = tail(rng, pairs[-1][1].channel)
+
+    # training slots on the first pair's channel
+    _, first, beats = pairs[0]
+    case.commit(first, block=True)
+    send_training(case, first, (3 * case.frame_tti - 2) % FRAME_SLOTS)
+    send_training(case, first, (3 * case.frame_tti - 1) % FRAME_SLOTS,
+                  symbols=SLOT_SYMBOLS - 1, cut=beats)
+
+    earlier = None
+    for number, (cut, on, beats) in enumerate(pairs):
+        if number > 0:
+            hooks = {(1, 0): [lambda c, t=earlier: c.release_re(t)]}
+            send_cut(case, cut, on, hooks, cut=beats)
+        hooks = {(1, 0): [lambda c, t=cut: c.release_re(t)]} if cut.s2_enable and number > 0 else {}
+        following = pairs[number + 1][0] if number + 1 < len(pairs) else None
+        send(case, on, following, hooks)
+        earlier = on
+    pause(case, 1500, earlier, delay=0)
+    case.send_tti(last)
+    finish(case)
+
+    wrong = [0, 0, 0]
+    total = [0, 0, 0]
+    for _, on, _ in pairs:
+        counts, symbols = wrong_symbols(case, on, 2)
+        print("cut_scale: TTI %02x stream-2 symbols deciding wrong by slot: %s of %s"
+              % (on.ident, counts, symbols))
+        wrong = [a + b for a, b in zip(wrong, counts)]
+        total = [a + b for a, b in zip(total, symbols)]
+    case.due(total[0] == 1600 and wrong[0] <= SLOT0_WRONG_LIMIT * total[0],
+             "%d of %d stream-2 soft symbols of slot 0 after a cut decide wrong, due at most %d%%"
+             % (wrong[0], total[0], 100 * SLOT0_WRONG_LIMIT))
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Sums of a slot cut after symbol 127
+# ---------------------------------------------------------------------------
+
+def quiet_from(case):
+    case.quiet = True
+
+
+def silent_from(case):
+    case.silent = True
+
+
+# alpha2^2 at which sigma2 is a few percent of alpha2^2 R22
+WEAK_STREAM2 = 0.0005
+
+
+def cut_mid_parts(seed, noise, replay=False):
+    # After reset a training slot and a second one cut inside symbol 141,
+    # TTI B1. TTI A2 cut after finger 0's beats of symbol 479, TTI B2. TTI A3
+    # cut inside symbol 470, TTI X3 with no set, TTI C3. In the replay the
+    # model sees no beat of a cut slot after its first, but for A2's slot 2,
+    # which it sees with zero samples up to its copy point.
+    case = FaultCase("cut_slot_sums_mid", seed, frame_tti=4, tti_base=0x60)
+    rng = case.rng
+    fingers = (0, 1)
+    channel = random_channel(rng, fingers, powers=[0.6, 0.4])
+    three = (fingers,) * 3
+
+    def checked(codes, pci, mod1=QPSK, alpha2=WEAK_STREAM2):
+        return GrayTti(rng, codes=codes, mod1=mod1, mod2=QPSK, pci=pci, channel=channel,
+                       fingers=three, a1=amplitude(0.4), a2=amplitude(alpha2), give_amplitude=3,
+                       noise=noise)
+
+    first = checked((3, 9), 1)
+    cut_last = GrayTti(rng, codes=(3, 9), mod1=QPSK, s2_enable=0, pci=2, channel=channel,
+                       fingers=three, symbols=479, noise=noise)
+    second = checked((3, 9), 3, QAM16)
+    cut_inside = GrayTti(rng, codes=(3, 9), mod1=QPSK, s2_enable=0, pci=0, channel=channel,
+                         fingers=three, symbols=470, noise=noise)
+    unset = GrayTti(rng, codes=(3, 9), mod1=QPSK, s2_enable=0, channel=channel, fingers=three,
+                    commit=False, noise=noise)
+    third = checked((3, 9), 2)
+    last = tail(rng, channel)
+
+    def hush(hooks, start, beats):
+        if replay:
+            hooks.setdefault(start, []).append(quiet_from)
+            hooks.setdefault(beats, []).append(silent_from)
+        return hooks
+
+    def loud(c):
+        c.quiet = False
+        c.silent = False
+
+    case.commit(first, block=True)
+    send_training(case, first, (3 * case.frame_tti - 2) % FRAME_SLOTS)
+    send_training(case, first, (3 * case.frame_tti - 1) % FRAME_SLOTS, symbols=141,
+                  cut=((0, 0),), hooks=hush({}, (1, 0), (1, 0)))
+    loud(case)
+    send(case, first, cut_last)
+    send_cut(case, cut_last, second,
+             hush({(1, 0): [lambda c: c.release_re(first)]}, (320, 0), (479, 1)),
+             cut=((0, 0), (0, 3), (0, 9)))
+    loud(case)
+    send(case, second, cut_inside)
+    send_cut(case, cut_inside, None,
+             hush({(1, 0): [lambda c: c.release_re(second)]}, (320, 1), (320, 1)),
+             cut=((0, 0),))
+    loud(case)
+    send(case, unset, third)
+    send(case, third)
+    pause(case, 1500, third, delay=0)
+    case.send_tti(last)
+    finish(case)
+    return case, (first, second, third), unset
+
+
+def case_cut_slot_sums_mid(seed=961, noise=2.0):
+    case, checked, unset = cut_mid_parts(seed, noise)
+    replay, replay_checked, _ = cut_mid_parts(seed, noise, replay=True)
+    case.due(not unset.scheduled, "TTI %02x after a cut inside symbol 470 has a set, due none"
+             % unset.ident)
+    for tti, twin in zip(checked, replay_checked):
+        for stream in (1, 2):
+            words = case.stream1 if stream == 1 else case.stream2
+            twin_words = replay.stream1 if stream == 1 else replay.stream2
+            got = words_of(words, tti)
+            due = words_of(twin_words, twin)
+            differ = [due[index][:2] for index in range(len(due))
+                      if index >= len(got) or got[index] != due[index]]
+            case.due(len(got) == len(due) == 320 and not differ,
+                     "TTI %02x gives %d stream-%d words, %d of them other than without the cut "
+                     "slot's beats (%d up to group 53, first code and group %s), due 320 and none"
+                     % (tti.ident, len(got), stream, len(differ),
+                        sum(1 for code, group in differ if group <= 53),
+                        differ[0] if differ else None))
+    return case
+
+
+# ---------------------------------------------------------------------------
 # Level normalisations of the cancel term
 # ---------------------------------------------------------------------------
 
@@ -693,6 +881,8 @@ CASES = {
     "slot0_scale": case_slot0_scale,
     "cut_slot_sums": case_cut_slot_sums,
     "level_norms": case_level_norms,
+    "cut_scale": case_cut_scale,
+    "cut_slot_sums_mid": case_cut_slot_sums_mid,
 }
 
 
