@@ -185,7 +185,10 @@ solve is not finished at that symbol's last beat, the ingress holds
 hold lasts T - 32F' cycles, where T is the time of the combine and the
 solve, and the period has 480 - 32F' spare cycles. The despreader
 therefore loses no throughput as long as T stays under one symbol period
-of 480 cycles.
+of 480 cycles. At a ``ds_tti_first`` that cuts a slot short, the combine of
+the new TTI's first symbol also waits for the 19-cycle program that forms
+slot 0's buffer scale (section 4.5), and ``ds_ready`` can be held low in
+the same way.
 
 3.3 Symbol buffer
 -----------------
@@ -398,7 +401,9 @@ buffer are dropped and counted, and the datapath resumes at the next
 ``ds_tti_first`` and ``re_first``. Re-encoded beats that arrive before that
 ``re_first`` belong to a dropped TTI and are dropped without counting.
 A run that starts while a solve is pending therefore keeps ``mbist_busy``
-high for the rest of that solve, up to 184 cycles, before the March test.
+high for the rest of that solve, up to 184 cycles, and of the buffer-scale
+program that may follow it at a cut (section 4.5), 20 cycles more, before
+the March test.
 
 The registers, the commit rule, the set states and the counters are
 specified in *Cumin-MRX interface*.
