@@ -107,6 +107,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory fault-due
 	$(MAKE) --no-print-directory gate-activity-bad
 	$(MAKE) --no-print-directory power-report-bad
 	$(MAKE) --no-print-directory pause-bad
@@ -413,8 +414,8 @@ power-report-bad:
 SIGNOFF_JOBS  ?= $(CI_JOBS)
 SIGNOFF_FLAGS ?=
 PAUSE_CHECKS  := lock,design,bench,gatesim,mutants,placement,goals
-SIGNOFF_CHECKS := fp-check supply-check check-bad pin-places-bad xprop cases-check scan-shift rules \
-  spare-report placement-check-bad gate-activity-bad pause-bad
+SIGNOFF_CHECKS := fp-check supply-check check-bad pin-places-bad xprop cases-check fault-due fault-runs \
+  scan-shift rules spare-report placement-check-bad gate-activity-bad pause-bad
 SIGNOFF_VERDICT = grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(1); grep -q "^SIGNOFF $(2)" $(1)
 
 .PHONY: signoff
