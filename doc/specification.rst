@@ -70,38 +70,36 @@ and the digit names the floorplan row (0 to 4, south to north).
 
 The requirements give about 31,000 standard cells as an estimate until
 trial synthesis. With ``NUM_FINGERS`` at 8 the design synthesizes to
-70,885 standard cells and 11,912 registers, besides the ten SRAMs, and
+72,841 standard cells and 11,973 registers, besides the ten SRAMs, and
 this is the planned size. The finger count moves it little, since the
 per-finger storage is a small part of it (72,692 cells at 8 fingers and
 75,110 at 12 in the first synthesis). Most cells are storage that the
 pipeline needs and the arithmetic of the combiner, the solver and the
 canceller. The next table gives the cells of each unit in the synthesized
-netlist of the RTL at commit 7aa98e4 (``scripts/cell_count.py``). The
+netlist of the RTL at commit 541ef73 (``scripts/cell_count.py``). The
 clock gates of section 8.3 took the size from 75,928 cells, because a
-gated register needs no hold multiplexer. The pause fix of sections 3.4
-and 3.5 added one register to the precoder, and the canceller came out
-848 cells smaller in the same synthesis, with no change to its RTL.
+gated register needs no hold multiplexer.
 
 ==================  ========  ==========  ===========  =========
 Unit                Cells     Registers   Area (um2)   Share
 ==================  ========  ==========  ===========  =========
-``u_combiner``      21,108    3,264       330,868      28.7%
-``u_canceller``     18,616    862         217,846      18.9%
-``u_precoder``      15,919    2,635       255,037      22.2%
-``u_symbuf``        6,517     2,312       153,361      13.3%
-``u_chest``         5,532     1,882       128,388      11.2%
-``u_ingress``       1,245     450         29,054       2.5%
-``u_egress``        489       141         9,886        0.9%
-``u_regs``          701       154         12,238       1.1%
-``u_mbist``         330       64          5,517        0.5%
+``u_combiner``      21,388    3,267       333,801      28.4%
+``u_canceller``     19,937    863         232,604      19.8%
+``u_precoder``      16,296    2,716       262,041      22.3%
+``u_symbuf``        6,495     2,313       153,240      13.0%
+``u_chest``         5,546     1,882       128,681      10.9%
+``u_ingress``       1,207     425         27,751       2.4%
+``u_egress``        486       141         9,881        0.8%
+``u_regs``          702       154         12,205       1.0%
+``u_mbist``         338       64          5,572        0.5%
 ``u_feedthrough``   160       144         7,171        0.6%
-other               268       4           2,038        0.2%
-total               70,885    11,912      1,151,402    100.0%
+other               286       4           2,259        0.2%
+total               72,841    11,973      1,175,204    100.0%
 ==================  ========  ==========  ===========  =========
 
 The share is that of the standard-cell area. The ten SRAMs add
 1,501,024 um2. Layout adds scan flip-flops, the clock tree, repair and
-hold buffers, so about 89,000 cells are placed. The sign-off size check
+hold buffers, so about 89,500 cells are placed. The sign-off size check
 accepts up to 93,000 synthesized cells.
 
 3. Pipeline
@@ -1093,7 +1091,7 @@ Static IR drop                   2% on each rail, the block's share of the chip'
                                  (*Cumin-MRX integration notes*, section 4.2)
 Workload power                   46.0 mW at most in sign-off's power run
 clk_core skew                    0.35 ns over the register leaves, slow corner
-Size                             70,885 synthesized cells and ten SRAMs (section 2.1)
+Size                             72,841 synthesized cells and ten SRAMs (section 2.1)
 Utilization                      52% at RTL freeze
 Routing layers                   signals Metal1 to Metal5, grid on Metal5 and TopMetal1
 Manufacturability                all trunk length on Metal4 and Metal5, no unpadded
