@@ -6,7 +6,7 @@
 Cumin-MRX release notes
 =========================
 
-1. Release 1.4
+2. Release 1.4
 ==============
 
 Release 1.4 of ``cumin_mrx`` is a metal-only ECO on release 1.3, whose
@@ -60,8 +60,8 @@ that model existed and were run again by hand on the same database
 ec906f6, release 1.2 at commit d30ce40, release 1.1 at commit d43714a
 and release 1.0 at commit bf1d7d9.
 
-2. Figures
-==========
+2.1 Figures
+-----------
 
 The next table compares release 1.4 (run 028) with release 1.3 (run
 027).
@@ -125,8 +125,8 @@ The next table compares release 1.4 (run 028) with release 1.3 (run
   unchanged, so the 32 repair stages to the far SRAM input registers and
   the 0.327 ns stand.
 
-3. Runs
-=======
+2.2 Runs
+--------
 
 Release 1.4 rests on the runs below.
 
@@ -142,10 +142,10 @@ Run        Use
 027        release 1.3, the start of the ECO
 =========  ======================================================================
 
-4. Checks skipped, waived or unmet
-==================================
+2.3 Checks skipped, waived or unmet
+-----------------------------------
 
-The items of release 1.3 (section 6.3) hold, with the changes below.
+The items of release 1.3 (section 3.3) hold, with the changes below.
 
 ========================================  ==================================================================
 Item                                      Status and reason
@@ -169,10 +169,10 @@ Timing of the patch                       ``make eco-timing`` estimates from pla
                                           DEF; the routed figures are the ECO layout's and sign-off's
 ========================================  ==================================================================
 
-5. Known weaknesses
-===================
+2.4 Known weaknesses
+--------------------
 
-The weaknesses of release 1.3 (section 6.4) hold, except the two that
+The weaknesses of release 1.3 (section 3.4) hold, except the two that
 this release fixes. The changes are listed below.
 
 * A first beat of a cut TTI transferred in the cycle of the cutting
@@ -197,7 +197,7 @@ this release fixes. The changes are listed below.
 * A cut TTI that a pause follows before slot 2 is still dropped and
   counted, as in release 1.2.
 
-6. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 of ``cumin_mrx`` is a new layout of the block for the next
@@ -252,7 +252,7 @@ which run 027 built, but for the bad case of the pin step
 1.2 stays buildable at commit d30ce40, release 1.1 at commit d43714a and
 release 1.0 at commit bf1d7d9.
 
-6.1 Figures
+3.1 Figures
 -----------
 
 The next table compares release 1.3 (run 027) with release 1.2 (run 024).
@@ -327,7 +327,7 @@ Each figure that moved is given with its cause below the table.
   placement (run 025, trial 5). The channel groups add a few nets at the
   edge of each channel piece (``make channel-nets``).
 
-6.2 Runs
+3.2 Runs
 --------
 
 Release 1.3 rests on the runs below.
@@ -348,10 +348,10 @@ Run        Use
            fixed pins
 =========  ======================================================================
 
-6.3 Checks skipped, waived or unmet
+3.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.1 (section 8.3) hold for release 1.3, with the
+The items of release 1.1 (section 5.3) hold for release 1.3, with the
 changes below. Release 1.2's items on its ECO configuration no longer
 apply.
 
@@ -371,10 +371,10 @@ Spare report, dont_touch                  the DEF holds no dont_touch, so gates,
                                           the testbench notes
 ========================================  ==================================================================
 
-6.4 Known weaknesses
+3.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.2 (section 7.4) hold, except that the pause
+The weaknesses of release 1.2 (section 4.4) hold, except that the pause
 bench now ends with a non-zero exit after a failed check and that no ECO
 netlist or rerouted net remains. The changes are listed below.
 
@@ -392,7 +392,7 @@ netlist or rerouted net remains. The changes are listed below.
   repair may resize them (four were upsized). A clk_cfg register can lie
   176 um from the nearest clk_cfg spare.
 
-7. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 of ``cumin_mrx`` changes one behaviour of release 1.1 as a
@@ -433,7 +433,7 @@ in the make recipe of the fault runs and in the recorded figures. The
 frozen design, release 1.1, stays buildable at commit d43714a, and
 release 1.0 at commit bf1d7d9.
 
-7.1 Figures
+4.1 Figures
 -----------
 
 The next table compares the ECO'd layout (run 024) with the frozen layout
@@ -483,7 +483,7 @@ of release 1.1 (run 022).
      - 0.26% (3.1 mV)
      - 0.26% (3.1 mV)
 
-7.2 Runs
+4.2 Runs
 --------
 
 Release 1.2 rests on the runs below.
@@ -501,10 +501,10 @@ Run        Use
            1.1's RTL and final netlist
 =========  ======================================================================
 
-7.3 Checks skipped, waived or unmet
+4.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.1 (section 8.3) hold for the ECO'd layout, with the
+The items of release 1.1 (section 5.3) hold for the ECO'd layout, with the
 changes below.
 
 ========================================  ==================================================================
@@ -527,12 +527,12 @@ Pause runs                                judged in a second configuration, sinc
                                           110 survive, argued in ``eco/README.rst``
 ========================================  ==================================================================
 
-7.4 Known weaknesses
+4.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.1 (section 8.4) hold, with the changes below.
+The weaknesses of release 1.1 (section 5.4) hold, with the changes below.
 
-* The first-beat weakness of release 1.0 (section 9.4) is removed for
+* The first-beat weakness of release 1.0 (section 6.4) is removed for
   TTIs received in full. A first re-encoded beat of a TTI that an early
   ``ds_tti_first`` cuts short is still dropped with its TTI when it is
   handed over within about 12 cycles of that ``ds_tti_first``
@@ -549,7 +549,7 @@ The weaknesses of release 1.1 (section 8.4) hold, with the changes below.
   codes, and every run keeps ``so_ready`` high. The testbench reads
   failures from its printed lines, and its exit status stays 0.
 
-8. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 of ``cumin_mrx`` recovers workload power with the function,
@@ -577,7 +577,7 @@ Documents             specification, design review (section 4), testbench notes,
                       integration notes and these notes
 ====================  ==========================================================
 
-8.1 Figures
+5.1 Figures
 -----------
 
 The next table compares the sign-off figures of release 1.1 (run 022) with
@@ -623,7 +623,7 @@ those of release 1.0 (run 017).
      - 0.26% (3.1 mV)
      - 0.26% (3.1 mV)
 
-8.2 Runs
+5.2 Runs
 --------
 
 Release 1.1 rests on the runs below.
@@ -641,10 +641,10 @@ Run        Use
 019        power baseline of release 1.0 by group and unit
 =========  ======================================================================
 
-8.3 Checks skipped, waived or unmet
+5.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.0 (section 9.3) hold for release 1.1 with the
+The items of release 1.0 (section 6.3) hold for release 1.1 with the
 changes below.
 
 ========================================  ==================================================================
@@ -664,10 +664,10 @@ Clock-gate activity bench                 an extra bench, so it counts for cover
                                           not at a release; its tables record the RTL's own gating
 ========================================  ==================================================================
 
-8.4 Known weaknesses
+5.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.0 (section 9.4) hold, but for the clock
+The weaknesses of release 1.0 (section 6.4) hold, but for the clock
 padding's cost, and the ones below are added.
 
 * The clk_core leaf spread meets its goal by 4 ps. The padding is set on
@@ -684,10 +684,10 @@ padding's cost, and the ones below are added.
   10.9 mW, a third of the block's power, 5.1 mW of it in registers and
   5.5 mW in their clock network.
 
-9. Release 1.0
+6. Release 1.0
 ==============
 
-9.1 Contents
+6.1 Contents
 ------------
 
 Release 1.0 of ``cumin_mrx`` is the routed block of run 017, laid out from
@@ -714,7 +714,7 @@ Run records           ``runs/`` with the table of runs and the sign-off figures
 The views are built by ``make views`` into ``build/pnr/views`` and are not
 committed. They are listed in *Cumin-MRX integration notes*, section 2.
 
-9.2 Runs
+6.2 Runs
 --------
 
 The release rests on the runs below.
@@ -733,7 +733,7 @@ Run        Use
 014        baseline of the run 013 layout on this host
 =========  ======================================================================
 
-9.3 Checks skipped, waived or unmet
+6.3 Checks skipped, waived or unmet
 -----------------------------------
 
 The sign-off command marks some checks as not applicable or partial, and
@@ -775,7 +775,7 @@ Clock skew goal                           checked by ``make clock-report``, whic
                                           not run; 0.314 ns against 0.35 ns in run 017
 ========================================  ==================================================================
 
-9.4 Known weaknesses
+6.4 Known weaknesses
 --------------------
 
 The weaknesses below are known and not fixed. The design review
@@ -792,7 +792,7 @@ The weaknesses below are known and not fixed. The design review
 * A re-encoded first beat handed over within about 14 cycles of the next
   ``ds_tti_first`` is dropped, because its set is not yet full (interface,
   section 7.6). Release 1.2 removes this for TTIs received in full
-  (section 7.4).
+  (section 4.4).
 * No bench run covers a set that turns full between the probe of a first
   beat and its handshake, or a TTI cut exactly at a slot boundary. Two
   parts of the 250-cycle pause bound are derived and not measured.
