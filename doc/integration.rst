@@ -15,21 +15,19 @@ to the chip. Its function, floorplan and targets are given in *Cumin-MRX
 specification*, and its ports, registers and links in *Cumin-MRX
 interface*. These notes give what the chip must provide and observe.
 
-Figures taken from a layout name their run. Run 028 is the final layout
-of release 1.4, a metal-only ECO on release 1.3's database that takes 17
-spare cells into use. Every cell of release 1.3 keeps its master and
-place, and only Metal1 to Metal5 and their vias are drawn anew. Run 027
-is the final layout of release 1.3, built from a clean checkout of
-commit 1321ac3 by ``make signoff``. It laid the block out anew from the
-RTL of record, which holds release 1.2's function, on release 1.2's
-floorplan, outline, macro placement, power grid and clock trunks, and it
-placed every signal pin where release 1.2 has it. Run 024 was the final
-layout of release 1.2, the functional ECO of release 1.1's routed
+Figures taken from a layout name their run. Run 030 is the final layout
+of release 1.5, built from a clean checkout of commit 541ef73 by ``make
+signoff``. It laid the block out anew from the RTL of record, which holds
+release 1.5's function, on the floorplan, outline, macro placement, power
+grid, clock trunks and spare-cell groups of release 1.4, and it placed
+every signal pin where release 1.2 has it. Run 028 was the final layout
+of release 1.4, a metal-only ECO on release 1.3's database that took 17
+spare cells into use, and run 027 that of release 1.3. Run 024 was the
+final layout of release 1.2, the functional ECO of release 1.1's routed
 database. Run 022 was the final layout of release 1.1 and run 017 that
-of release 1.0. Sections 1.2 and 1.3 list what the chip sees change. The
-figures of these notes were taken from run 027, except where a paragraph
-or a table names another run. Run 028 leaves every figure of run 027
-that is given here as it was, except those that section 1.2 names.
+of release 1.0. Sections 1.2 to 1.4 list what the chip sees change. The
+figures of these notes were taken from run 030, except where a paragraph
+or a table names another run.
 
 1.1 Outline
 -----------
@@ -51,7 +49,69 @@ reserved tracks of section 5 can carry chip nets. The die height is a
 multiple of 0.42 um too, so a mirrored copy also stays on that grid, but
 the pin edges then change.
 
-1.2 Changes in release 1.4
+1.2 Changes in release 1.5
+--------------------------
+
+Release 1.5 keeps the ports, pins, outline, floorplan, macro placement,
+power grid, clock trunks and spare-cell groups of release 1.4. Its RTL
+mends ten functional faults of release 1.4 (*Cumin-MRX release notes*,
+section 1), and the block is laid out anew from it. The chip sees the
+function change as follows.
+
+* The canceller maps the magnitude bits of a 64QAM symbol by the Gray
+  map, mag(1, 0) = 5 and mag(1, 1) = 7 (*Cumin-MRX interface*, section
+  4.3).
+* The cancel terms of a TTI's slot 2 reach the buffer set of that TTI,
+  also when a later TTI of the same parity has started without taking
+  the set. A TTI whose first stream-2 write comes after the next
+  ``ds_tti_first`` claims its set at that write, and the set turns FULL
+  at once. A claim removes only the claimed set's words from the
+  canceller's read queue, so the reads of the other set go on
+  (*Cumin-MRX interface*, sections 4.3 and 7.6).
+* ``bist_drop`` in ``STATUS`` is set only when a BIST run drops a TTI
+  (*Cumin-MRX interface*, section 4.6).
+* The soft symbols follow the mended arithmetic of *Cumin-MRX
+  specification*, sections 4.4 and 4.5. A ``ds_tti_first`` discards the
+  partial sums of the symbol that it cuts short and the sums of a slot
+  that it cuts short. The single-stream weights stay finite at sigma2 = 0,
+  the level normalizations are exactly 1/sqrt(10) and 1/sqrt(42), and
+  slot 0's buffer scale is taken from the new TTI's own stream-2 level,
+  also after a cut.
+
+The effect on integration is listed below.
+
+====================  ==========================================================
+Item                  Change from release 1.4
+====================  ==========================================================
+Ports                 none
+Signal pins           unchanged, every pin at release 1.2's edge, layer,
+                      shape and place (section 3.1)
+Clock, supply pins    unchanged (sections 3.1 and 3.2)
+LEF abstract          the same outline, pins and obstructions, with antenna
+                      data of the new layout
+Function              the four changes listed above
+Netlists              new, from a new synthesis of the RTL of record (72,841
+                      cells) and a new layout (89,520 placed cells, 2,016 of
+                      them spares)
+Scan                  each chain holds 1,525 or 1,526 flip-flops, spares
+                      among them, so a pattern needs 1,526 shift cycles
+                      (section 9.1)
+Timing models, SPEF   rebuilt from run 030, with new clock insertion delays
+                      (section 6.2) and port figures (section 7.1)
+GDS                   new base layers and metal
+Spare cells           all 2,016 free, the ``used`` column of
+                      ``cumin_mrx_spares.csv`` empty (section 12)
+``re_`` link          a ``re_first`` beat that names a TTI still waiting for
+                      its first stream-2 write is held until that write
+                      (section 11)
+``ds_`` link          after a ``ds_tti_first`` that cuts a slot short,
+                      ``ds_ready`` can be held low briefly while the
+                      19-cycle program forms slot 0's buffer scale
+BIST                  ``mbist_busy`` can stay high up to 20 cycles longer
+                      when that program follows a pending solve (section 9.2)
+====================  ==========================================================
+
+1.3 Changes in release 1.4
 --------------------------
 
 Release 1.4 keeps the ports, pins, outline, cells and base layers of
@@ -67,28 +127,27 @@ Ports, pins           none
 Cells, base layers    none: no cell added, removed, moved or resized; the GDS
                       layers below Metal1 are equal to release 1.3's
 Masks                 Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
-                      Metal5 are new (section 12.1); Metal1 gets Via1
+                      Metal5 are new; Metal1 gets Via1
                       enclosures inside the cells' own pins, so its merged
                       shapes are unchanged; TopVia1 and TopMetal1 are
                       unchanged
 Netlists              17 spare cells rewired (16 gates and one flip-flop),
                       16 new nets
 Timing models, SPEF   rebuilt from run 028
-Spare list            ``cumin_mrx_spares.csv`` marks the spares in use
-                      (section 12.1)
+Spare list            ``cumin_mrx_spares.csv`` marks the 17 spares in use
 Link behaviour        ``re_ready`` is held for a cut TTI from the ``ds_``
                       transfer of the cutting ``ds_tti_first`` beat, and only
                       when the cut TTI has stream 2 on and a set (section 11)
 ====================  ==========================================================
 
-1.3 Changes in release 1.3
+1.4 Changes in release 1.3
 --------------------------
 
 Release 1.3 keeps the function, the ports and the pins of release 1.2.
 Its layout is new and holds 111 groups of spare cells (section 12) and
 twelve copies of nine clock gates ahead of the clock trunks. Its effect
 on integration is listed below. The changes of release 1.2 are given in
-*Cumin-MRX release notes*, section 7.
+*Cumin-MRX release notes*, section 4.
 
 ====================  ==========================================================
 Item                  Change from release 1.2
@@ -104,9 +163,7 @@ Netlists              new, from a new synthesis of the RTL of record (70,885
                       them spares)
 Scan                  each chain holds 1,518 or 1,519 flip-flops, spares
                       among them, so a pattern needs 1,519 shift cycles
-                      (section 9.1)
 Timing models, SPEF   rebuilt from run 027, with new clock insertion delays
-                      (section 6.2)
 GDS                   new base layers and metal
 Spare list            ``cumin_mrx_spares.csv`` added to the views (section 2)
 Link behaviour        as in release 1.2
@@ -137,8 +194,8 @@ File                                 Content
 ``cumin_mrx_rule_padding.txt``       pin-dense cells without their padding
 ``cumin_mrx_rule_reserved.txt``      block shapes on the reserved Metal5 tracks
 ``cumin_mrx_spares.csv``             one row for each spare instance with its name, master, kind,
-                                     group, region, x and y in um, and for a flip-flop its clock
-                                     and chain
+                                     group, region, x and y in um, for a flip-flop its clock and
+                                     chain, and for a spare in use its role
 ``manifest.txt``                     sha256 sum of every file, source of each SPEF, check verdicts
 ===================================  ===========================================================
 
@@ -175,9 +232,9 @@ Spare report                  every spare is connected by the rule of its    ``m
                                                                              loaded
 ============================  =============================================  ==========================================
 
-In run 027 ``make views`` wrote every file of the first table, and every
+In run 030 ``make views`` wrote every file of the first table, and every
 check of the second table passed, with its bad input failing in the same
-run. The manifest names sign-off's extraction of run 027 as the source
+run. The manifest names sign-off's extraction of run 030 as the source
 of each SPEF file and records five check verdicts, all PASS. They are
 the abstract check, which includes the pin placement, the corner order
 check and the port check at each of the three corners. The netlist
@@ -192,7 +249,7 @@ fails.
 ---------------
 
 Every signal pin is a single rectangle at the die edge. The groups lie
-as given below, for run 027. Spans are the pin centres along the edge,
+as given below, for run 030. Spans are the pin centres along the edge,
 measured from the die origin.
 
 =====  ===============================================  =====  =======  ==============  ===========  ==========================
@@ -210,14 +267,9 @@ Every signal pin is placed from a table of release 1.2's places, and the
 flow stops if a pin lies off its place (*Cumin-MRX specification*,
 section 8.2). Release 1.2 kept the pins of release 1.1, so the pins have
 not moved since release 1.1 and the chip's wiring to the block can stay
-as it is. In run 027 each of the 589 signal pins has the layer, shape
-and centre that the table and release 1.2's final DEF give it, and the
-abstract differs from release 1.2's in its antenna data alone. The
-abstract and pin checks of section 2 passed on run 027. An earlier clean
-build of release 1.3 (run 026) is not the release, because its pin
-placer ordered each group by the placement and moved 578 of the 589
-signal pins along their edges, by up to 1,074 um, and because its trunk
-rule report failed on a via-stack jog of 0.015 um.
+as it is. In run 030 each of the 589 signal pins of the final DEF has
+the layer, shape and centre that the table gives it, and the abstract
+and pin checks of section 2 passed.
 
 The north band starts at y = 1,124.48 um, so the side groups of the
 datapath lie below it and the bus pins level with it. clk_core sits at
@@ -233,7 +285,7 @@ router must take them into account on nets that it routes to the pins.
 ---------------
 
 The supply pins are the block's vertical TopMetal1 straps, which run the
-full height of the die. They are listed below for run 027, unchanged
+full height of the die. They are listed below for run 030, unchanged
 since run 017. Their places follow from the outline and the grid
 settings alone.
 
@@ -272,11 +324,12 @@ Chip grid, from the supply to the crossings        0.75 %      9 mV
 Total                                              3.00 %      36 mV
 =================================================  ==========  ========
 
-The block's own drop was 0.24% (2.9 mV) on the worst rail in run 027
-(0.26% in runs 017 and 022), with one ideal feed at every crossing of
-the pitch above: the VDD
-straps at 200 um plus multiples of 400 um above the south edge and the
-VSS straps at 400 um plus multiples of 400 um.
+Sign-off holds the block to its share of 2.00% on each rail. The
+block's own drop is 0.227% (2.73 mV) on the worst rail, VSS, in run 030
+(0.24% in run 027, 0.26% in runs 017 and 022), with one ideal feed at
+every crossing of the pitch above: the VDD straps at 200 um plus
+multiples of 400 um above the south edge and the VSS straps at 400 um
+plus multiples of 400 um.
 
 4.3 Crossing pitch
 ------------------
@@ -289,10 +342,11 @@ end of the pin beyond its last crossing, of length up to p and fed from
 one side, where the drop is i r p^2 / 2. Each crossing also carries i p
 through its TopVia2 array of n cuts of 2.2 ohm each.
 
-The derivation takes 100 mW, about 2.7 times the 36.8 mW of the workload
-in run 027 (34.2 mW in run 022, 51.1 mW in run 017). At 1.20 V over the
-block's 4.21 mm2 that is J = 19.8 mA/mm2, so i = 1.5 uA per um. The
-drops at three pitches, with four cuts per crossing, are given below.
+The derivation takes 100 mW, about 2.7 times the 37.0 mW of the workload
+in run 030 (36.8 mW in run 027, 34.2 mW in run 022, 51.1 mW in run 017).
+At 1.20 V over the block's 4.21 mm2 that is J = 19.8 mA/mm2, so
+i = 1.5 uA per um. The drops at three pitches, with four cuts per
+crossing, are given below.
 
 =========  ============  ============  ============  ============
 Pitch p    End segment   Crossing      Sum           Share
@@ -311,11 +365,11 @@ At 400 um the run stays within its 0.25% up to about 200 mW.
 --------------------------
 
 One Metal5 track in five is left empty across the whole block for chip
-nets, at y = 2.10k um in the block's coordinates. Run 027 has 751 such
+nets, at y = 2.10k um in the block's coordinates. Run 030 has 751 such
 tracks, from y = 0 to 1,575.00 um. In the abstract each is a gap of
 0.20 um in the Metal5 obstruction, as wide as a Metal5 wire of the least
 width, and no obstruction covers any part of a track (0.0000 um2 in run
-027). The block's own Metal5 wires keep the spacing that a chip wire on
+030). The block's own Metal5 wires keep the spacing that a chip wire on
 the track needs, and its rule report shows no block shape on a track.
 Chip nets may cross the block east to west on these tracks.
 
@@ -359,7 +413,7 @@ other, in either direction, at every corner.** The divider's delay must
 be balanced in the chip's tree for this, for example by taking both ports
 from one balanced tree with the divider inside the clk_cfg branch.
 
-The smallest hold slacks between the two domains in run 027 at the fast
+The smallest hold slacks between the two domains in run 030 at the fast
 corner, with sign-off's extraction, are 0.24 ns from clk_core into
 clk_cfg and 0.14 ns from clk_cfg into clk_core, both on functional data.
 A chip that cannot hold 25 ps must stay within these.
@@ -369,21 +423,23 @@ A chip that cannot hold 25 ps must stay within these.
 
 The port budgets of *Cumin-MRX specification*, section 10, count from the
 mean arrival of the port's clock at the block's registers, not from the
-clock pin. The mean arrivals of run 027 are given below, with the clock
+clock pin. The mean arrivals of run 030 are given below, with the clock
 pins driven by ``sg13g2_buf_4``. At the slow corner clk_core's was
-1.744 ns in run 022 and 1.991 ns in run 017.
+1.724 ns in run 027, 1.744 ns in run 022 and 1.991 ns in run 017.
 
 ==========  ==========  ==========  ==========
 Clock       Slow        Typical     Fast
 ==========  ==========  ==========  ==========
-clk_core    1.724 ns    1.146 ns    0.813 ns
-clk_cfg     1.701 ns    1.084 ns    0.747 ns
-clk_bus     0.641 ns    0.433 ns    0.313 ns
+clk_core    1.933 ns    1.279 ns    0.904 ns
+clk_cfg     1.796 ns    1.152 ns    0.800 ns
+clk_bus     0.759 ns    0.516 ns    0.376 ns
 ==========  ==========  ==========  ==========
 
 The register leaves of clk_core, the spare flip-flops among them, lie
-within 0.278 ns of each other at the slow corner in run 027, against the
-block's skew goal of 0.35 ns.
+within 0.349 ns of each other at the slow corner in run 030, against the
+block's skew goal of 0.35 ns. The clock report takes the late arrivals,
+which carry the 5% derate. Sign-off, which takes each arrival midway
+between early and late, gives 0.332 ns.
 
 clk_bus is asynchronous to the other two clocks, and no functional signal
 crosses between them. The chip needs no relation between clk_bus and
@@ -402,7 +458,7 @@ and deliver the three clocks from one source.
 7.1 Figures
 -----------
 
-The table gives the block's share of each port path in run 027, from the
+The table gives the block's share of each port path in run 030, from the
 clock edge at the clock pin to the output pin (clock-to-output) and
 from the input pin to the capturing edge (setup). The figures include the
 block's setup uncertainty (260 ps, 300 ps on clk_bus), its 5% on-chip
@@ -411,22 +467,19 @@ output. Each is the worst port of its group.
 
 The figures are the block's own, timed from its netlist with sign-off's
 extraction by the port check of section 10.3. Sign-off timed every port
-path of run 027 with positive slack at every corner, under the budgets
-of *Cumin-MRX specification*, section 10. A negative setup figure
-(``mbist_start``) means that the input may still change after the clock
-edge at the pin, because the clock of the capturing register arrives
-later than the data from the pin.
+path of run 030 with positive slack at every corner, under the budgets
+of *Cumin-MRX specification*, section 10.
 
 =================  ========  ================  ================  ================  ================
 Group              Clock     Clock-to-output   Setup             Clock-to-output   Setup
                              slow              slow              fast              fast
 =================  ========  ================  ================  ================  ================
-``ds_``            clk_core  2.491 ns          1.089 ns          1.132 ns          0.401 ns
-``so_``            clk_core  2.626 ns          1.130 ns          1.175 ns          0.406 ns
-``re_``            clk_core  2.861 ns          1.169 ns          1.247 ns          0.467 ns
-``s_axi_``         clk_cfg   2.737 ns          1.216 ns          1.147 ns          0.561 ns
-``bus_``           clk_bus   3.293 ns          1.969 ns          1.324 ns          1.023 ns
-``mbist_``         clk_core  4.504 ns          -0.506 ns         1.817 ns          -0.171 ns
+``ds_``            clk_core  2.843 ns          0.529 ns          1.255 ns          0.227 ns
+``so_``            clk_core  3.220 ns          0.574 ns          1.404 ns          0.220 ns
+``re_``            clk_core  2.840 ns          0.697 ns          1.265 ns          0.212 ns
+``s_axi_``         clk_cfg   2.730 ns          0.877 ns          1.178 ns          0.392 ns
+``bus_``           clk_bus   3.479 ns          2.128 ns          1.422 ns          1.085 ns
+``mbist_``         clk_core  2.945 ns          0.363 ns          1.294 ns          0.031 ns
 =================  ========  ================  ================  ================  ================
 
 7.2 Bus feedthrough
@@ -442,8 +495,8 @@ The budget is 5.2 ns on each side of the 10.416 ns period. The chip's
 path into ``bus_in_`` must arrive within 5.2 ns of the clk_bus edge at
 the block's rank, and the path from ``bus_out_`` to the next rank must
 take at most 5.2 ns including that rank's setup. Inside the block each
-side has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 027 used
-at most 1.969 ns in and 3.293 ns out at the slow corner (section 7.1).
+side has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 030 used
+at most 2.128 ns in and 3.479 ns out at the slow corner (section 7.1).
 The minimum delay is 0 ns on each side, so the chip needs no hold
 padding at the block's edge. The rank has no reset, and ``bus_out_``
 always follows ``bus_in_`` one clk_bus edge later.
@@ -465,8 +518,8 @@ The chip must follow these rules for the two resets.
   third edge after the release.
 * The assertion must reach the block's synchronizers within one period of
   the domain's clock, and the release carries no removal check. In run
-  017 the block's own path from the pin to the first stage takes 1.90 ns
-  of it for ``rst_core_n`` and 0.48 ns for ``rst_cfg_n`` at the slow
+  030 the block's own path from the pin to the first stage takes 0.99 ns
+  of it for ``rst_core_n`` and 0.50 ns for ``rst_cfg_n`` at the slow
   corner, as the functional SDC times it.
 * From the second edge of a core reset until its release, ``ds_ready``,
   ``re_ready`` and ``so_valid`` are low. Likewise the AXI ready and valid
@@ -500,23 +553,23 @@ through a lockup latch (``sg13g2_dllrq_1``). From the falling to the
 rising edge of clk_core the bit arrives half a period before it is taken,
 so that change needs no latch and the block has two. The spare
 flip-flops of section 12 are stitched like every other scan flip-flop.
-The chains of run 027 are listed below, from the chain report of its
+The chains of run 030 are listed below, from the chain report of its
 layout. The flip-flop count of each chain includes its spares.
 
 =======  ===========  ===========  ==============  ============
 Chain    Flip-flops   Spares       Clock changes   Lockups
 =======  ===========  ===========  ==============  ============
-0        1,519        28           0               0
-1        1,519        14           0               0
-2        1,518        18           0               0
-3        1,518        43           1               1
-4        1,518        31           0               0
-5        1,518        24           1               0
-6        1,518        28           0               0
-7        1,518        48           1               1
+0        1,526        28           0               0
+1        1,526        18           0               0
+2        1,526        14           0               0
+3        1,526        50           1               1
+4        1,526        20           1               0
+5        1,526        28           0               0
+6        1,526        32           1               1
+7        1,525        44           0               0
 =======  ===========  ===========  ==============  ============
 
-A pattern therefore needs 1,519 shift cycles, 60.8 us at 25 MHz.
+A pattern therefore needs 1,526 shift cycles, 61.0 us at 25 MHz.
 
 9.2 Memory BIST
 ---------------
@@ -529,10 +582,11 @@ as follows.
   clk_core edge after having held it at 0. A level that is already high
   when the core reset is released starts nothing.
 * ``mbist_busy`` rises at the start. The block then stops its inputs,
-  lets a pending solve end (up to 184 cycles) and empties its pipelines
-  before the March test, which takes 10 operations on each of the 512
-  words, 5,120 clk_core cycles (44.4 us), plus a few cycles to enter and
-  leave the macros' test mode.
+  lets a pending solve end (up to 184 cycles, and 20 more when the
+  program that forms slot 0's buffer scale after a cut follows it) and
+  empties its pipelines before the March test, which takes 10 operations
+  on each of the 512 words, 5,120 clk_core cycles (44.4 us), plus a few
+  cycles to enter and leave the macros' test mode.
 * At the end ``mbist_busy`` falls and ``mbist_done`` rises. ``mbist_fail``
   is 1 if any macro read a wrong value and is valid from the rise of
   ``mbist_done``. Both hold until the next run starts or a core reset.
@@ -573,8 +627,8 @@ the affected ports as given below.
 Ports                       Functional SDC                                  Chip timing
 ==========================  ==============================================  =============================================
 ``rst_core_n``              at most 8.680 ns, clock latency ignored, no     the same bound from the chip's reset source,
-                            hold                                            less the block's 1.90 ns (section 8)
-``rst_cfg_n``               at most 17.360 ns, clock latency ignored, no    the same bound, less the block's 0.48 ns
+                            hold                                            less the block's 0.99 ns (section 8)
+``rst_cfg_n``               at most 17.360 ns, clock latency ignored, no    the same bound, less the block's 0.50 ns
                             hold
 ``scan_in``                 at most 8.680 ns, clock latency ignored, no     static in functional operation, false path;
                             hold                                            shift by ``cumin_mrx_shift.sdc``
@@ -605,19 +659,19 @@ and at most 0.015 ns more pessimistic at an output and 0.200 ns at an
 input. A clock-to-output arc is the block's own arrival with the output
 driver tabled over the load, so only interpolation separates the two.
 The setup arcs came out up to 0.17 ns larger than the block's
-requirement at the slow corner in run 027, which costs the chip margin
+requirement at the slow corner in run 030, which costs the chip margin
 but hides no path.
 
-The measured differences of run 027 are given below over all compared
-ports, positive where the model is pessimistic. In run 027 the block
+The measured differences of run 030 are given below over all compared
+ports, positive where the model is pessimistic. In run 030 the block
 matched sign-off's slack at every output within 0.1 ps.
 
 ==========  ===================  =====================  ================================
 Corner      Figures compared     Clock-to-output        Setup
 ==========  ===================  =====================  ================================
-slow        1,128                -0.002 to +0.006 ns    -0.004 to +0.167 ns
-typical     1,128                -0.001 to +0.004 ns    -0.003 to +0.092 ns
-fast        1,128                -0.001 to +0.003 ns    -0.002 to +0.056 ns
+slow        1,128                -0.002 to +0.005 ns    -0.003 to +0.167 ns
+typical     1,128                -0.001 to +0.005 ns    -0.002 to +0.102 ns
+fast        1,128                -0.002 to +0.003 ns    -0.002 to +0.057 ns
 ==========  ===================  =====================  ================================
 
 The hold arcs are not compared.
@@ -642,6 +696,13 @@ cycles after that transfer is held and cancelled with the terms of every
 solved slot. Release 1.3 dropped such a beat with its TTI up to about 12
 cycles after the transfer, and held ``re_ready`` for about 200 cycles
 after a cut TTI with stream 2 off, which delayed an older TTI's beats.
+
+From release 1.5, a TTI whose first stream-2 write comes after the next
+``ds_tti_first``, as when that ``ds_tti_first`` follows its first symbol
+at once, takes its set at that write, and the set turns FULL at once. A
+``re_first`` beat that names the TTI before the write is held until it,
+within the same bound, and the TTI's bits are cancelled (*Cumin-MRX
+interface*, section 7.6). Release 1.4 dropped the beats of such a TTI.
 The bound of 250 cycles on the hold, the 7-cycle latency and one despread
 beat every two cycles are unchanged.
 
@@ -650,24 +711,27 @@ beat every two cycles are unchanged.
 
 The block holds 111 groups of spare cells, so that a later fix can be
 made in Metal1 to Metal5 and their vias alone, on the base layers of
-release 1.3. The groups stand on staggered lattices in the west and east
+release 1.5. The groups stand on staggered lattices in the west and east
 regions and in the north band, and five of them sit in a row on the
 middle line of each of the four pin-channel pieces. Every standard-cell
 site must lie within 150 um (Manhattan) of a complete group. The content
 of a group and the lattices are derived in *Cumin-MRX specification*,
-section 8.6. The groups and cells of run 027 are given below by region.
+section 8.6. The groups and cells of run 030 are given below by region
+and kind, from its spare report.
 
-============  ======  =====
-Region        Groups  Cells
-============  ======  =====
-West          25      432
-East          20      349
-North band    46      869
-Pin channels  20      366
-Total         111     2,016
-============  ======  =====
+============  ======  =====  =====  ===========  ====  ======
+Region        Groups  Cells  Gates  Flip-flops   Ties  Diodes
+============  ======  =====  =====  ===========  ====  ======
+West          25      430    260    51           73    46
+East          20      349    211    41           58    39
+North band    46      873    529    102          147   95
+Pin channels  20      364    221    40           61    42
+Total         111     2,016  1,221  234          339   222
+============  ======  =====  =====  ===========  ====  ======
 
-In run 027 the farthest site lies 146.2 um from a complete group, in the
+No spare is in use in release 1.5. All 111 groups are complete, and the
+``used`` column of ``cumin_mrx_spares.csv`` is empty on every row. In
+run 030 the farthest site lies 145.7 um from a complete group, in the
 east region. Six groups near the clk_cfg registers hold two flip-flops
 on clk_cfg besides their two on clk_core, which gives 234 spare
 flip-flops, 12 of them on clk_cfg.
@@ -691,69 +755,34 @@ Flip-flop      234    D on a tie-low net of its group, CLK on an ungated leaf
 The spare flip-flops lie on the eight scan chains (section 9.1), so they
 shift and capture like every other register and a spare taken into use
 is tested. They are reset with their domain, so their state is known
-after reset. Timing repair upsized four of them to ``sg13g2_sdfrbpq_2``.
+after reset. Timing repair upsized five of them to ``sg13g2_sdfrbpq_2``
+in run 030.
 
 A metal-only ECO takes spares into use by rewiring them in Metal1 to
 Metal5, and the base layers of the block stay as taped out. Such a fix
 delivers new metal layers, netlists, SPEF and timing models of the
-block. ``cumin_mrx_spares.csv`` of the views lists every spare instance
-with its place, group and kind (section 2).
-
-12.1 Spares in use in release 1.4
----------------------------------
-
-Release 1.4 takes 17 spares into use, as listed in the ``used``
-column of ``cumin_mrx_spares.csv``, which gives each one's role (the
-register or next-state function that it builds). The other rows of that
-column are empty. The spares left for later fixes are given below by
-region, from the spare report of run 028.
-
-============  =============  ======  =====  ===========  ====  ======
-Region        Spares in use  Left    Gates  Flip-flops   Ties  Diodes
-============  =============  ======  =====  ===========  ====  ======
-West          7              425     256    49           73    47
-East          1              348     212    40           58    38
-North band    9              860     515    103          147   95
-Pin channels  0              366     222    41           61    42
-Total         17             1,999   1,205  233          339   222
-============  =============  ======  =====  ===========  ====  ======
-
-Nine groups now have spares in use, and 102 of the 111 stay complete.
-The farthest standard-cell site therefore lies 272.8 um from a complete
-group (146.2 um in run 027), in the north band near the used groups,
-which the spare report gives as a note. A later fix there can still take
-the free cells of the used groups.
-
-The new flip-flop ``u_ingress.cut_hold`` is the spare flip-flop
-``spare_band_07_ff0`` on clk_core. Only its D input was rewired, so it keeps its
-clock leaf, scan enable, reset and chain place. Its reset is the core
-reset of its domain, which is the reset of the RTL register. Two inputs
-of used gates stay on their own group's tie net, where the function needs
-a constant. Every tie net that the ECO touches carries at most 8 loads.
-The ECO changed these masks: Via1, Metal2, Via2, Metal3, Via3, Metal4,
-Via4 and Metal5. The Metal1 shapes added with the Via1 cuts lie inside
-the cells' own Metal1 pins, so the merged Metal1 mask is unchanged, as
-are TopVia1, TopMetal1 and every layer below Metal1.
+block, and marks each spare that it takes into use in the ``used``
+column of ``cumin_mrx_spares.csv`` with its role. The list gives every
+spare instance with its place, group and kind (section 2).
 
 13. Known limits
 ================
 
 The limits that concern the chip are listed below.
 
-* The block is about 2.3 times the size that the plan estimated (70,885
-  synthesized cells in run 027). Sign-off holds it to the outline of the
-  RTL freeze instead, which run 027 meets.
-* The worst setup slack of run 028 is 0.087 ns in the functional mode
-  at the slow corner, from ``ds_valid`` through the ECO's spare gates to
-  the new register ``u_ingress.cut_hold`` (0.287 ns in run 027, on a
-  symbol buffer read path), and 0.327 ns in scan shift, on the
-  ``scan_en`` tree as in run 027. The worst hold slack is 0.088 ns at
-  the fast corner, on the scan input of a ``u_chest`` register.
-* The workload power of run 027 is 36.8 mW at the typical corner, 13.9 mW
+* The block is about 2.3 times the size that the plan estimated (72,841
+  synthesized cells in run 030). Sign-off holds it to the outline of the
+  RTL freeze instead, which run 030 meets.
+* The worst setup slack of run 030 is 0.173 ns in the functional mode
+  at the slow corner, on a path into a symbol buffer's read enable, and
+  0.441 ns in scan shift, on the ``scan_en`` tree. The worst hold slack
+  is 0.079 ns at the fast corner, from ``bus_in_ctrl[0]`` to its
+  feedthrough register.
+* The workload power of run 030 is 37.0 mW at the typical corner, 13.9 mW
   of it in the clock network and 1.14 mW in the spare cells.
 * The register leaves of clk_core meet their skew goal of 0.35 ns by
-  72 ps (section 6.2).
-* The setup arcs of the models were up to 0.17 ns pessimistic in run 027
+  1 ps in run 030 (section 6.2).
+* The setup arcs of the models were up to 0.17 ns pessimistic in run 030
   (section 10.3), and the hold arcs are not checked against the block.
 * The models leave out the exceptions of section 10.2 and hold no shift
   mode.
