@@ -803,6 +803,59 @@ def case_cut_slot_sums_mid(seed=961, noise=2.0):
 
 
 # ---------------------------------------------------------------------------
+# Slot terms of a TTI that takes no set
+# ---------------------------------------------------------------------------
+
+def unclaimed_parts(seed, noise, replay=False):
+    # TTI A0 on codes 2 and 5, whose bits the decoder skips, TTI A1 on the
+    # same codes under A0's ds_tti, and TTI A2 with stream 2 on and no codes,
+    # which takes no set. A1's bits follow in the pause after A2, and
+    # re_first takes the older set, A0's. In the replay A2 has stream 2 off.
+    case = FaultCase("unclaimed_terms", seed, frame_tti=1, tti_base=0x70)
+    rng = case.rng
+    fingers = (0, 1)
+    channel = random_channel(rng, fingers, powers=[0.6, 0.4])
+    three = (fingers,) * 3
+    skipped = GrayTti(rng, codes=(2, 5), mod1=QPSK, mod2=QPSK, pci=1, channel=channel,
+                      fingers=three, noise=noise)
+    named = GrayTti(rng, codes=(2, 5), mod1=QPSK, mod2=QPSK, pci=1, channel=channel,
+                    fingers=three, noise=noise, decisions=False)
+    empty = GrayTti(rng, codes=(), mod1=QPSK, mod2=QPSK, s2_enable=0 if replay else 1, pci=3,
+                    channel=channel, fingers=three, noise=noise)
+    last = tail(rng, channel)
+
+    def same_number(c):
+        named.ident = skipped.ident
+
+    case.commit(skipped, block=True)
+    case.send_slot(skipped)
+    send(case, skipped, named)
+    send(case, named, empty, {(0, 0): [same_number]})
+    send(case, empty)
+    pause(case, 1500, named, delay=0)
+    case.read(OVERRUN_COUNT, note="nothing counted")
+    case.send_tti(last)
+    finish(case)
+    return case, skipped
+
+
+def case_unclaimed_terms(seed=7110, noise=0.5):
+    case, skipped = unclaimed_parts(seed, noise)
+    replay, _ = unclaimed_parts(seed, noise, replay=True)
+    got = words_of(case.stream2, skipped)
+    due = words_of(replay.stream2, skipped)
+    differ = [due[index][:2] for index in range(len(due))
+              if index >= len(got) or got[index] != due[index]]
+    case.due(len(got) == len(due) == 320 and not differ,
+             "TTI %02x gives %d stream-2 words, %d of them other than with stream 2 off in the "
+             "TTI after the next (first code and group %s), due 320 and none"
+             % (skipped.ident, len(got), len(differ), differ[0] if differ else None))
+    case.due(case.rx.counters["overrun"] == 0,
+             "OVERRUN_COUNT %d, due 0" % case.rx.counters["overrun"])
+    return case
+
+
+# ---------------------------------------------------------------------------
 # Level normalisations of the cancel term
 # ---------------------------------------------------------------------------
 
@@ -883,6 +936,7 @@ CASES = {
     "level_norms": case_level_norms,
     "cut_scale": case_cut_scale,
     "cut_slot_sums_mid": case_cut_slot_sums_mid,
+    "unclaimed_terms": case_unclaimed_terms,
 }
 
 

@@ -94,14 +94,14 @@ plusargs = ["+test=pause_mod", "+test=race_terms", "+test=pause_core_reset", "+t
             "+test=bist_slot2", "+test=set_taken", "+test=cut_gap"]
 
 # The fault runs, which drive the cut paths of slot 0's buffer scale
-# (tti_closed, cut_pending and scale_running) and the set claims
+# (tti_closed, cut_pending and scale_running) and the claims of the sets
 [[extra_bench]]
 top      = "pause_tb"
 files    = ["tb/pause_tb.sv"]
 plusargs = ["+test=qam64_levels", "+test=single_stream_weights", "+test=slot2_terms_short_tti",
             "+test=bist_no_drop", "+test=cut_symbol_sums", "+test=short_tti_claim", "+test=claim_read_queue",
             "+test=slot0_scale", "+test=cut_slot_sums", "+test=level_norms", "+test=cut_scale",
-            "+test=cut_slot_sums_mid"]
+            "+test=cut_slot_sums_mid", "+test=unclaimed_terms"]
 
 # The locked bench's twelve runs
 [[extra_bench]]
