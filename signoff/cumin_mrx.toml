@@ -116,15 +116,22 @@ plusargs = ["+test=pause_full", "+test=f1_pause", "+test=f2_cut", "+test=pause_m
 # Directed runs of the functional faults mended in release 1.5: 64QAM
 # levels, single-stream weights, slot-2 terms and claims around short TTIs,
 # the BIST flag, cut symbols and slots, the read queue at a claim, slot 0's
-# buffer scale, the level normalisations, slot 0's buffer scale and sums
-# after a cut slot, and the slot terms of a TTI that takes no set
+# buffer scale, the level normalisations, and slot 0's buffer scale and
+# sums after a cut slot
 [[extra_bench]]
 top      = "pause_tb"
 files    = ["tb/pause_tb.sv"]
 plusargs = ["+test=qam64_levels", "+test=single_stream_weights", "+test=slot2_terms_short_tti",
             "+test=bist_no_drop", "+test=cut_symbol_sums", "+test=short_tti_claim", "+test=claim_read_queue",
             "+test=slot0_scale", "+test=cut_slot_sums", "+test=level_norms", "+test=cut_scale",
-            "+test=cut_slot_sums_mid", "+test=unclaimed_terms"]
+            "+test=cut_slot_sums_mid"]
+
+# Slot terms of a TTI that takes no set must not reach an older TTI's set,
+# which is still FULL (the mutant that keeps combine_claimed set)
+[[extra_bench]]
+top      = "pause_tb"
+files    = ["tb/pause_tb.sv"]
+plusargs = ["+test=unclaimed_terms"]
 
 # ===========================================================================
 # Goals

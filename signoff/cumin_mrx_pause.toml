@@ -101,7 +101,14 @@ files    = ["tb/pause_tb.sv"]
 plusargs = ["+test=qam64_levels", "+test=single_stream_weights", "+test=slot2_terms_short_tti",
             "+test=bist_no_drop", "+test=cut_symbol_sums", "+test=short_tti_claim", "+test=claim_read_queue",
             "+test=slot0_scale", "+test=cut_slot_sums", "+test=level_norms", "+test=cut_scale",
-            "+test=cut_slot_sums_mid", "+test=unclaimed_terms"]
+            "+test=cut_slot_sums_mid"]
+
+# Slot terms of a TTI that takes no set must not reach an older TTI's set,
+# which is still FULL (the mutant that keeps combine_claimed set)
+[[extra_bench]]
+top      = "pause_tb"
+files    = ["tb/pause_tb.sv"]
+plusargs = ["+test=unclaimed_terms"]
 
 # The locked bench's twelve runs
 [[extra_bench]]
