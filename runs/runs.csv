@@ -42,3 +42,5 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 026,19c1411,clean-checkout make signoff,0.056,0.000,0.096,4777,0,1526725,86083,layout of trial 4; SIGNOFF PASS with 29 checks; trunk rule failed on a 0.015 um via-stack jog; pins moved within their edges; not the release
 027,1321ac3,clean-checkout make signoff,0.287,0.000,0.088,6889,0,1527327,86515,release 1.3; SIGNOFF PASS with 29 checks and every project check; pause configuration 7 passed; 36.80 mW; leaf spread 0.278 ns; 2016 spare cells; spare reach 146.2 um
 028,ca371a7,clean-checkout make signoff,0.087,0.000,0.088,,0,1527327,86515,release 1.4; metal-only ECO on release 1.3 (digests equal run 027); 17 spares in use; 0 cells added/removed/moved/resized; ECO SIGNOFF PASS with 30 checks (rerun by hand after the patched model was written); release 1.3 SIGNOFF PASS with 30 checks
+029,34bdfda,trial layout of the mended RTL and fault runs,0.173,0.000,0.079,11093,0,1564260,89520,ten fault runs fail on release 1.4 and pass on the mended RTL; make signoff in place: 29 checks passed and record failed on the new layout's figures; trials 0 and 1 (release 1.4's RTL; the cut path of fault 8 not mended) in the record
+030,541ef73,clean-checkout make signoff,0.173,0.000,0.079,11093,0,1564260,89520,release 1.5; SIGNOFF PASS with 28 checks and every project check; pause configuration 6 passed; 37.03 mW; leaf spread 0.349 ns; IR 0.23% against 2%; 12 fault runs fail on release 1.4
