@@ -865,7 +865,7 @@ trunks, one copy for each 500 um, and each copy serves the cluster of
 registers around it with the gate's clock, enable and test enable. The
 solver's result gate drives 22 registers over 1,136 x 472 um, and the
 sparse tree below it put its leaves 0.25 ns after the others. In the
-layout of release 1.3 nine gates get twelve copies.
+layout of release 1.5 eleven gates get fourteen copies.
 
 The taps lie at different distances from the root, and a branch behind a
 clock gate has one or two stages more than a free one. Every branch whose
