@@ -6,6 +6,239 @@
 Cumin-MRX release notes
 =========================
 
+1. Release 1.5
+==============
+
+Release 1.5 of ``cumin_mrx`` is a new layout of the block for the next
+tape-out of the base layers. Its RTL mends ten functional faults of
+release 1.4 that input allowed by the interface could show, and it
+carries release 1.4's hold of a cut TTI in the RTL of record. The
+floorplan, outline, pins, macro placement, power grid, clock trunks and
+spare-cell groups are those of release 1.3, and the flow builds
+everything else from the RTL, so every spare cell is free again. The
+release is the layout of run 030, built from a clean checkout of commit
+541ef73 by ``make signoff``. Its changes from release 1.4 are listed
+below.
+
+====================  ==========================================================
+Item                  Change
+====================  ==========================================================
+64QAM levels          the canceller maps the re-encoded bits with the Gray map
+                      of the transmitter, mag(1, 0) = 5 and mag(1, 1) = 7
+                      (interface 4.3, specification 4.6)
+Single stream         with stream 2 off the weight is alpha1 / q11, finite at
+                      sigma2 = 0 (specification 4.5 step 5)
+Slot terms            the terms of a solved slot reach the set of the TTI
+                      whose slot was solved, also when a short TTI follows
+Claim of a set        a TTI takes its set at its own first stream-2 write,
+                      also after the next ``ds_tti_first``, when the set turns
+                      FULL at once (interface 7.6)
+Read queue            a claim removes only the claimed set's words and reads
+                      from the canceller's queue
+``bist_drop``         set only by a BIST run that drops a TTI (interface 4.6)
+Cut symbol            a ``ds_tti_first`` discards the partial sums of the
+                      symbol that it cuts short (specification 4.4)
+Slot 0's scale        b2 of a TTI's slot 0 comes from the new TTI's own
+                      stream-2 amplitude and Gram sums, after a slot 2, a
+                      training slot or a cut slot; a 19-cycle solver program
+                      forms it after a cut (specification 3.2, 4.5 step 6)
+Cut slot's sums       the power, noise and Gram sums and the finger set of a
+                      slot cut before its solve are discarded (specification
+                      4.5)
+Level normalisations  1/sqrt(10) and 1/sqrt(42) as truncated 24-bit mantissas
+                      (specification 4.5 step 3)
+RTL, model            release 1.4's patch in ``rtl/`` and ``model/``, and the
+                      ten mends in both; 72,841 synthesized cells
+Testbench             the locked bench unchanged; its cases generated again by
+                      the mended model; ``tb/pause_tb.sv`` with the 19 pause
+                      runs and twelve fault runs (``model/gen_fault_cases.py``),
+                      each fault run failing on release 1.4 (``make
+                      fault-runs``) and checked against the due values of its
+                      fault (``make fault-due``)
+Sign-off              the locked limits with the block's 2% static IR-drop
+                      share; the fault runs are an extra bench of both
+                      configurations; the ECO's configurations and make files
+                      stay in the tree, outside the build
+Documents             interface 1, 4.1, 4.3, 4.6, 5.2 and 7.6, specification
+                      2.1, 3.2, 3.4, 4.4 to 4.7, 6, 8.3, 8.4 and 10, integration
+                      notes
+====================  ==========================================================
+
+The release commit is 5ea8dae. Its code differs from that of commit
+541ef73, which run 030 built, only in the benches and the sign-off
+configurations, whose runs are given in section 1.2. Release 1.4 stays
+buildable at commit 064f41e (the metal-only ECO on release 1.3, with
+``eco/`` and ``signoff/cumin_mrx_eco*.toml``), release 1.3 at commit
+ec906f6, release 1.2 at commit d30ce40, release 1.1 at commit d43714a and
+release 1.0 at commit bf1d7d9.
+
+1.1 Figures
+-----------
+
+The next table compares release 1.5 (run 030) with release 1.4 (run 028)
+and release 1.3 (run 027).
+
+.. list-table:: Sign-off figures of releases 1.3, 1.4 and 1.5
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 027)
+     - Release 1.4 (run 028)
+     - Release 1.5 (run 030)
+   * - Synthesized cells with the SRAMs
+     - 70,895
+     - 70,911
+     - 72,851
+   * - Placed cells, of them spare cells in use
+     - 86,515, none
+     - 86,515, 17
+     - 89,520, none
+   * - Worst setup, slow, func / shift (ns)
+     - 0.287 / 0.327
+     - 0.087 / 0.327
+     - 0.173 / 0.441
+   * - Worst hold, fast, func / shift (ns)
+     - 0.088 / 0.088
+     - 0.088 / 0.088
+     - 0.079 / 0.079
+   * - clk_core leaf spread, slow, extracted (ns)
+     - 0.278
+     - 0.279
+     - 0.349
+   * - Workload power, typical corner (mW), of it the clock network
+     - 36.80, 13.9
+     - 36.81, 13.9
+     - 37.03, 13.9
+   * - Wire length (mm)
+     - 6,580.3
+     - 6,586.4
+     - 6,861.4
+   * - Global-route overflow (tracks)
+     - 6,889
+     - (routed by the ECO)
+     - 11,093
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - Static IR drop, worst rail (limit)
+     - 0.24%, 2.9 mV (3%)
+     - 0.24%, 2.9 mV (3%)
+     - 0.23%, 2.7 mV (2%)
+   * - Spare reach to a complete group (um)
+     - 146.2
+     - 272.8
+     - 145.7
+
+* The worst func setup path runs from the combiner's ``context_group``
+  to the read enable of SRAM a3 (``u_symbuf.u_sram_a3.launch_ren``), and
+  the next from the matched filter's stage 1 to stage 2. Release 1.4's
+  ECO path to ``cut_hold`` is gone, since the register now lies in the
+  ingress.
+* Shift setup is still set by the ``scan_en`` tree into the SRAM input
+  registers, now 0.441 ns.
+* The worst hold is the bus feedthrough's input ``bus_in_ctrl[0]``.
+* The ten mends add 1,946 cells to release 1.3's synthesis, most of them the canceller's per-set
+  removal from its read queue (+1,321) and the precoder's kept solver
+  registers and cut logic (+377).
+* The leaf spread lies 1 ps under its 0.35 ns limit. The earliest leaf
+  is behind an east-region gate (1.858 ns) and the latest behind a band
+  gate (2.207 ns).
+* Global routing left 11,093 tracks of overflow, 8,979 of them on
+  Metal3 around the column gap, and detailed routing ended with 0
+  violations. A layout of the RTL before the mend of the cut path gave
+  12,493 (run 029).
+
+1.2 Runs
+--------
+
+Release 1.5 rests on the runs below.
+
+=========  ======================================================================
+Run        Use
+=========  ======================================================================
+029        the fault runs on release 1.4 and on the mended RTL, a probe of
+           single-beat symbols, and three trial layouts, the last one judged
+           by ``make signoff`` in place
+030        clean-checkout ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+           of commit 541ef73: the layout, every project check, the block's
+           sign-off (``SIGNOFF PASS``, 28 checks) and the pause configuration,
+           clock and power reports, views
+030        the mutant rerun with the fault runs in the pause configuration and
+           the run ``unclaimed_terms``, on the RTL of record at commit 86a251f
+030        ``signoff run signoff/cumin_mrx.toml --release`` on run 030's
+           database at the release commit 5ea8dae: ``SIGNOFF PASS``, 29 checks,
+           its 18 recorded figures equal to ``runs/signoff.csv``
+=========  ======================================================================
+
+1.3 Checks skipped, waived or unmet
+-----------------------------------
+
+The items of release 1.3 (section 3.3) hold, with the changes below.
+Release 1.4's items on its ECO no longer apply.
+
+========================================  ==================================================================
+Item                                      Status and reason
+========================================  ==================================================================
+Pause runs                                judged in ``signoff/cumin_mrx_pause.toml``, whose bench holds
+                                          twelve of the 19 runs (the most the sign-off command takes); the
+                                          other seven, the fault runs and ``unclaimed_terms`` run there as
+                                          extra benches, which count for coverage and mutants but give no
+                                          figure; the result is PARTIAL by construction
+Fault runs                                Verilator only, as extra benches; ``make fault-runs`` needs the
+                                          repository's history and runs in ``make signoff``, not in CI,
+                                          which runs the due checks (``make fault-due``)
+Lock in a clean clone                     not applicable in run 030, whose clone holds no copy of the
+                                          locked files beside it; passed in the working tree (run 029 and
+                                          the mutant rerun)
+``mutants``                               28 of 30 and 20 of 20 for the block, with ``unformed`` and
+                                          ``low_pass_q`` surviving as in release 1.1; 28 of 30 and 19 of
+                                          20 for the pause handling, with ``unformed``, survivor 26 (a
+                                          solve start that never meets the running buffer-scale program)
+                                          and survivor 103 (release 1.3's survivor 95), argued in the
+                                          testbench notes; by the locked bench alone, which the release
+                                          run judges, 27 of 30 and 16 of 20, the other survivors caught
+                                          by the extra benches
+========================================  ==================================================================
+
+1.4 Known weaknesses
+--------------------
+
+The weaknesses of release 1.4 (section 2.4) hold, except that the ECO's
+register is gone from the spare cells. The changes are listed below.
+
+* Two symbols of a single beat each, sent back to back at full rate (one
+  finger with an empty code set, or pilot beats alone in training or in a
+  TTI with no set), pass the ingress's ``symbol_busy`` block before it
+  rises. Each drain then runs one symbol late until the input pauses, so
+  stream-1 words shift, a slot's solve is requested at symbol 158 and a
+  slot-2 solve can be skipped, which holds ``re_ready`` about 864 cycles.
+  The interface allows the input and release 1.4 fails the same way. A
+  probe showed it (run 029), and no run of the benches covers it, so the
+  design was not changed for it.
+* Slot 0 of a TTI that follows a cut slot keeps the cut slot's effective
+  channel and weights (specification 4.5). When the new TTI's precoding
+  index differs from the cut TTI's, slot 0's stream-2 symbols decide
+  badly, as the model does too; ``cut_scale`` uses one index for both.
+* After a cut, the combine of the new TTI's first symbol waits 7 to 17
+  cycles for the buffer-scale program and can hold ``ds_ready`` low once,
+  and a BIST run can wait up to 20 cycles longer.
+* With a NEXT_AMPLITUDE stream-2 field of 0, the scale after a cut takes
+  alpha2^2 of the last solve, which belongs to the cut TTI.
+* After a training slot with no set, slot 0's effective channel is formed
+  with precoding index 0 rather than the new TTI's.
+* A claim removes the claimed set's words from the read queue on the
+  argument that one set's words lie together at its head or its tail. No
+  assertion checks it.
+* A ``re_first`` beat waits for a pending claim by its ``ds_tti`` number,
+  so an older buffered TTI with the same number waits a few cycles for
+  its first beat too.
+* The discard of a cut slot's sums has no RTL of its own that fails a run
+  (run 029): every RTL at hand either has all the faults or the discard.
+* The clk_core leaf spread of 0.349 ns lies 1 ps under its limit, and
+  global routing left 11,093 tracks of overflow, which detailed routing
+  closed.
+
 2. Release 1.4
 ==============
 

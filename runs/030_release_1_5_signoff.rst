@@ -149,7 +149,26 @@ working tree, into ``build/signoff/mut_block`` and ``build/signoff/mut_pause``::
 The block caught 28 of 30 and 20 of 20, the pause configuration 28 of 30
 and 19 of 20. Coverage stayed at 99.15% of lines and 98.52% of branches.
 
-4. Not checked
+4. Release run
+==============
+
+``signoff run signoff/cumin_mrx.toml --release`` ran on run 030's database
+in its clone, brought to the release commit 5ea8dae, which adds the
+recorded figures, ``unclaimed_terms``, the fault runs in the pause
+configuration and the records to the code that run 030 built (20 min 30
+s, ``-j 6``)::
+
+    PASS  mutants      2 of 2 items passed, 1225 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cumin_mrx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+A release judges the mutants by the locked bench alone, which caught 27
+of 30 and 16 of 20 against the bars of 85% and 70%. Its survivors beyond
+``unformed`` and ``low_pass_q`` (19, 92, 94, 96 and 110) are caught by the
+extra benches in the mutant rerun. The dry run of ``.ci/run`` from a clean
+clone of 5ea8dae with an empty HOME passed in 7 min 53 s.
+
+5. Not checked
 ==============
 
 * Run 030 ran the fault runs, the pause runs and the locked bench in
