@@ -51,8 +51,9 @@ The releases are named by their commits, and the repository holds no tag:
 | 1.1 | d43714a | `make signoff` at that commit; also the frozen design of 1.2 | 022 |
 | 1.0 | bf1d7d9 | `make signoff` at that commit | 017 |
 
-The figures below come from run 030 (commit 541ef73), unless a row names
-another run.
+Commits after the release commit 5ea8dae change documents, records and
+tool log excerpts only. The figures below come from run 030 (commit
+541ef73), unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
