@@ -342,9 +342,6 @@ bound as above, counted from the ``ds_`` transfer of the cut TTI's last
 beat, and also ends when a BIST run drops the set and at the core reset.
 A first beat that names a cut TTI still waiting for its first write
 (section 7.6) is held until that write, within the same bound.
-Release 1.3 started this hold only when the ``ds_tti_first`` beat issued
-from the ingress skid buffer, up to 12 cycles after its transfer, and held
-every cut TTI.
 
 The last re-encoded beat of TTI n must be transferred before the ``ds_``
 transfer of the beat that ends symbol 0 of TTI n+2. Up to TTI n+2's first
