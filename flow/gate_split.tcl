@@ -7,7 +7,9 @@
 # others, and no padding of the early branches could close the leaf spread
 # (trials of release 1.3). Such a gate is copied here, ahead of the trunks,
 # so that each copy serves a cluster of its registers and sits amid them.
-# Every copy has the gate's clock, enable and test enable.
+# Every copy has the gate's clock, enable and test enable. A gate whose
+# registers lie together but farther than CLOCK_GATE_SPAN from it, pulled
+# away by its enable logic, is moved amid them instead.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set span_limit [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
@@ -72,6 +74,7 @@ proc split_sinks {points count} {
 
 set split 0
 set copies 0
+set moved 0
 foreach gate [$block getInsts] {
   if {![string match $::env(CTS_GATE_PATTERN) [[$gate getMaster] getName]]} {
     continue
@@ -87,6 +90,16 @@ foreach gate [$block getInsts] {
   }
   set span [span_of $sinks]
   if {$span <= $span_limit} {
+    set cx [expr {round([tcl::mathop::+ {*}[lmap p $sinks {lindex $p 0}]] / double([llength $sinks]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap p $sinks {lindex $p 1}]] / double([llength $sinks]))}]
+    set box [$gate getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)}]
+    if {$distance > $span_limit} {
+      $gate setLocation $cx $cy
+      utl::info FLW 992 [format "%s: moved %.0f um to its %d registers" [$gate getName] \
+        [expr {$distance / double($dbu)}] [llength $sinks]]
+      incr moved
+    }
     continue
   }
 
@@ -125,4 +138,4 @@ foreach gate [$block getInsts] {
   incr split
 }
 global_connect
-utl::info FLW 991 "$split clock gates split, $copies copies"
+utl::info FLW 991 "$split clock gates split, $copies copies, $moved moved"
