@@ -60,6 +60,22 @@ cell-count: $(NETLIST)
 	python3 scripts/cell_count.py $(NETLIST) $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --csv $(basename $(NETLIST)).cells.csv
 
+# The freeze commit's RTL, synthesized again, must give the area that the
+# floorplan check holds to the target utilization.
+FREEZE_COMMIT ?= 0346c2b
+
+.PHONY: freeze-area
+freeze-area:
+	rm -rf build/freeze/rtl && mkdir -p build/freeze
+	git archive $(FREEZE_COMMIT) rtl | tar -x -C build/freeze
+	$(MAKE) --no-print-directory synth RTL_DIR=build/freeze/rtl SYNTH_DIR=build/freeze/synth
+	python3 scripts/freeze_area.py --lef $(word 1,$(CELL_LEFS)) --netlist build/freeze/synth/cumin_mrx.v \
+	  --expected $$($(MAKE) --no-print-directory -s -f flow/settings.mk PNR_CONFIG=flow/config.mk print \
+	    | sed -n "s/^FREEZE_CELL_AREA='\(.*\)'/\1/p")
+	! python3 scripts/freeze_area.py --lef $(word 1,$(CELL_LEFS)) --netlist build/freeze/synth/cumin_mrx.v \
+	  --expected 1 > build/freeze/bad.log
+	grep -q "^FAIL  freeze area" build/freeze/bad.log
+
 # ===========================================================================
 # Equivalence with the RTL
 # ===========================================================================

@@ -47,6 +47,11 @@ export EAST_WIDTH         = 441
 export NORTH_HEIGHT       = 446.04
 export TARGET_UTILIZATION = 0.52
 
+# Standard-cell area of the RTL at freeze, commit 0346c2b, with every flop
+# taken as its scan twin, as make freeze-area measures it. The outline is
+# held to this area, and later RTL to the placement density.
+export FREEZE_CELL_AREA   = 1346706
+
 # Core margins keep the rows on the site grid and a multiple of the row height.
 export SITE_WIDTH = 0.48
 export ROW_HEIGHT = 3.78
@@ -194,7 +199,9 @@ export CTS_GATE_PATTERN       = sg13g2_*lgcp_*
 
 # A clock gate of at most CLOCK_GATE_SPLIT_SINKS registers spread over more
 # than CLOCK_GATE_SPAN (width plus height, um) is copied, one copy for each
-# CLOCK_GATE_SPAN of spread, ahead of the trunks (gate_split.tcl).
+# CLOCK_GATE_SPAN of spread, ahead of the trunks (gate_split.tcl). One whose
+# registers lie together, but farther than CLOCK_GATE_SPAN from it, is moved
+# amid them.
 export CLOCK_GATE_SPAN        = 500
 export CLOCK_GATE_SPLIT_SINKS = 48
 export SKIP_CTS_REPAIR_TIMING = 1

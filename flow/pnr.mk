@@ -149,6 +149,11 @@ check-bad: $(PNR_DIR)/settings.env
 	  > $(PNR_DIR)/bad_scan.log 2>&1
 	while read -r line; do grep -q -F "$$line" $(PNR_DIR)/bad_scan.log || \
 	  { echo "bad_scan: no '$$line'"; exit 1; }; done < $(PNR_BAD_SCAN)/expected.txt
+	$(PNR_CHECK_ENV) && ! PLACE_DENSITY=0.05 openroad -python -exit -no_splash $(PNR_ROOT)/scripts/floorplan_check.py \
+	  --def $(PNR_BAD_SCAN)/cumin_mrx.def --lef $(PNR_LEFS) \
+	  --budgets $(PNR_ROOT)/flow/region_budgets.csv --netlist $(PNR_BAD_SCAN)/cumin_mrx.v \
+	  > $(PNR_DIR)/bad_density.log 2>&1
+	grep -q "^FAIL  placement density" $(PNR_DIR)/bad_density.log || { echo "bad_density: no failing density item"; exit 1; }
 
 # The pin table with one pin moved off the die edge and another left out
 # must stop the pin step, which must name both counts.

@@ -286,11 +286,21 @@ def main():
                 for b in kept_out if overlaps(b, row_box)]
     core_area = (row_box[2] - row_box[0]) * (row_box[3] - row_box[1]) / dbu / dbu
     free_area = core_area - union_area(kept_out) / dbu / dbu
+    # The outline was sized at RTL freeze, so the freeze netlist's area is
+    # held to the target. Later RTL fills more of the same core, which the
+    # placement density bounds.
     target = setting("TARGET_UTILIZATION")
-    utilization = cell_area / free_area if free_area > 0 else 1.0
+    density = setting("PLACE_DENSITY")
+    freeze_area = setting("FREEZE_CELL_AREA")
+    cell_count = sum(n for m, n in synthesized.items() if not m.startswith("RM_IHPSG13"))
+    utilization = freeze_area / free_area if free_area > 0 else 1.0
     item(abs(utilization - target) <= 0.02, "utilization",
-         f"{utilization:.3f} ({cell_area:.0f} um2 of {sum(n for m, n in synthesized.items() if not m.startswith("RM_IHPSG13"))} synthesized cells over {free_area:.0f} um2 free core), "
-         f"target {target:.2f}; with the layout's own cells {placed_area / free_area:.3f}")
+         f"{utilization:.3f} at freeze ({freeze_area:.0f} um2 over {free_area:.0f} um2 free core), target {target:.2f}; "
+         f"now {cell_area / free_area if free_area > 0 else 1.0:.3f} ({cell_area:.0f} um2 of {cell_count} synthesized cells)")
+    placed_density = placed_area / free_area if free_area > 0 else 1.0
+    item(placed_density <= density and cell_area / free_area <= density if free_area > 0 else False, "placement density",
+         f"{placed_density:.3f} with the layout's own cells ({placed_area:.0f} um2), "
+         f"{cell_area / free_area if free_area > 0 else 1.0:.3f} synthesized, limit {density:.2f}")
 
     # =========================================================================
     # Regions
