@@ -69,7 +69,7 @@ $(eval $(call pnr_stage_hooks,2_1_floorplan,$(PNR_CONFIG) $(PNR_DIR)/settings.en
 $(eval $(call pnr_stage_hooks,2_2_floorplan_macro,$(PNR_FLOW)/floorplan.tcl))
 $(eval $(call pnr_stage_hooks,2_4_floorplan_pdn,$(PNR_FLOW)/pdn.tcl $(PNR_FLOW)/rail_stacks.tcl))
 $(eval $(call pnr_stage_hooks,3_2_place_iop,$(PNR_FLOW)/pins.tcl $(PNR_FLOW)/pin_places.csv))
-$(eval $(call pnr_stage_hooks,3_3_place_gp,$(PNR_FLOW)/padding.tcl $(PNR_FLOW)/placement_holds.tcl $(PNR_FLOW)/scan_stitch.tcl $(PNR_FLOW)/spares.tcl $(PNR_FLOW)/port_buffers.tcl))
+$(eval $(call pnr_stage_hooks,3_3_place_gp,$(PNR_FLOW)/padding.tcl $(PNR_FLOW)/placement_holds.tcl $(PNR_FLOW)/scan_stitch.tcl $(PNR_FLOW)/spares.tcl $(PNR_FLOW)/port_buffers.tcl $(PNR_FLOW)/reset_branch.tcl))
 
 # Reserved-track report on the grid alone
 PNR_GRID_CHECK = $(PNR_CHECK_ENV) && openroad -python -exit -no_splash $(PNR_ROOT)/scripts/reserved_tracks.py \

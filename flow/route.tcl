@@ -23,6 +23,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Antenna repair
 # Diodes are legalized beside their gates, so the padding holds for them too.
+# The port nets, held since their buffers went in, would get no diode, so
+# they are released here and the ECO holds them again.
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net != "NULL" && [$net getSigType] == "SIGNAL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr port_nets
+  }
+}
+utl::info FLW 964 "$port_nets port nets released for the antenna repair"
 source $::env(LAYOUT_DIR)padding.tcl
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose

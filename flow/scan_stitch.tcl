@@ -368,6 +368,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Every switching port gets its buffer once the chains are in place.
 source $::env(LAYOUT_DIR)port_buffers.tcl
+source $::env(LAYOUT_DIR)reset_branch.tcl
 
 # The lockup latches, their ties, the scan_out buffers and the port buffers
 # came after the grid's global connection, so their supply pins are joined
