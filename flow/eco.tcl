@@ -44,25 +44,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Port nets that hold only their port buffer, and any antenna diode of
-# the route, are held again, so the repair keeps the buffers at the pins.
+# The port nets that the global route released for its antenna repair are
+# held again, so the repair keeps the port buffers at the pins.
 set held 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$net isDoNotTouch] || [$net getITermCount] == 0} {
-    continue
-  }
-  set buffers 0
-  set others 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match "sg13g2_buf*" [$master getName]]} {
-      incr buffers
-    } elseif {![string match "sg13g2_antenna*" [$master getName]]} {
-      incr others
-    }
-  }
-  if {$buffers == 1 && $others == 0} {
+  if {$net != "NULL" && [odb::dbBoolProperty_find $net port_hold] != "NULL"} {
     $net setDoNotTouch 1
     incr held
   }

@@ -24,12 +24,13 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Antenna repair
 # Diodes are legalized beside their gates, so the padding holds for them too.
 # The port nets, held since their buffers went in, would get no diode, so
-# they are released here and the ECO holds them again.
+# they are released here, marked, and the ECO holds them again.
 set port_nets 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net != "NULL" && [$net getSigType] == "SIGNAL" && [$net isDoNotTouch]} {
     $net setDoNotTouch 0
+    odb::dbBoolProperty_create $net port_hold 1
     incr port_nets
   }
 }
