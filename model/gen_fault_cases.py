@@ -631,7 +631,7 @@ def case_cut_slot_sums(seed=856, noise=0.8):
     send(case, after)
     send(case, last)
     finish(case)
-    due_word(case, 1, after, 2, 106, ((23, 23), (23, -23), (-23, -23)))
+    due_word(case, 1, after, 2, 106, ((22, 23), (22, -22), (-23, -23)))
     return case
 
 

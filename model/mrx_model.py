@@ -16,6 +16,10 @@ Beats, commits, re-encoded beats and BIST runs are applied in stream order.
 # precoding weights). w1 = w3 = 1/sqrt(2), w4 = -w2.
 PRECODING = ((1, 1), (1, -1), (-1, 1), (-1, -1))
 
+# Angle of 2 w2 per precoding index in quarter turns from 45 degrees, so
+# that w2' / w2 = j^(QUARTER[index'] - QUARTER[index])
+QUARTER = (0, 3, 1, 2)
+
 # w1 = 1/sqrt(2) as 181/256
 W1_NUM = 181
 
@@ -84,6 +88,45 @@ def isqrt(value):
         root = better
 
 
+def rotate(value, quarter):
+    """value (re, im) times j^quarter"""
+    re, im = value
+    return ((re, im), (-im, re), (-re, -im), (im, -re))[quarter % 4]
+
+
+def quarter_turn(old_index, new_index):
+    return (QUARTER[new_index] - QUARTER[old_index]) % 4
+
+
+def turn_columns(g, quarter):
+    """G of one finger turned to another precoding index, k = j^quarter:
+    G1' = sat_13(rshr(G1 + G2 + k (G1 - G2), 1)), G2' likewise with -k."""
+    if quarter == 0:
+        return g
+    turned = []
+    for g1, g2 in g:
+        total = (g1[0] + g2[0], g1[1] + g2[1])
+        difference = (g1[0] - g2[0], g1[1] - g2[1])
+        columns = []
+        for stream_quarter in (quarter, quarter + 2):
+            term = rotate(difference, stream_quarter)
+            columns.append((sat(rshr(total[0] + term[0], 1), 13),
+                            sat(rshr(total[1] + term[1], 1), 13)))
+        turned.append(columns)
+    return turned
+
+
+def turn_gram(doubled, quarter):
+    """Gram sums 2 (R11, R22, Re R21, Im R21) of G turned by k = j^quarter.
+    The sum R11 + R22 stays, and every halving here is exact."""
+    t11, t22, t21_re, t21_im = doubled
+    half_sum = (t11 + t22) >> 1
+    half_difference = (t11 - t22) >> 1
+    offset, t21_im_new = ((half_difference, t21_im), (-t21_im, half_difference),
+                          (-half_difference, -t21_im), (t21_im, -half_difference))[quarter % 4]
+    return [half_sum + offset, half_sum - offset, t21_re, t21_im_new]
+
+
 # ---------------------------------------------------------------------------
 # Float format of the precoder's solver
 # ---------------------------------------------------------------------------
@@ -107,6 +150,11 @@ def f_from_int(value):
     else:
         mantissa = magnitude << (MANTISSA_BITS - length)
     return (sign, length - 1, mantissa)
+
+
+def f_from_half(value):
+    """float(value / 2) for the Gram sums held with one fraction bit"""
+    return f_scale(f_from_int(value), -1)
 
 
 def f_neg(x):
@@ -321,7 +369,12 @@ class Receiver:
         self.previous = [None] * fingers
         self.g_active = [None] * fingers
         self.g_idle = [None] * fingers
+        self.idle_index = 0
+        self.formed_index = 0
+        self.slot_index = 0
+        self.gram_index = 0
         self.r_next = [0, 0, 0, 0]
+        # current Gram sums, doubled to hold one fraction bit
         self.r_current = [0, 0, 0, 0]
         self.noise_sum = 0
         self.noise_fingers = 0
@@ -330,6 +383,7 @@ class Receiver:
         self.solved = False
         self.tti_closed = False
         self.kept_sigma2 = ONE
+        self.kept_alpha1 = ALPHA2_DEFAULT
         self.kept_alpha2 = ALPHA2_DEFAULT
         self.power = [0, 0]
         self.power_count = 0
@@ -400,7 +454,8 @@ class Receiver:
         self.accumulators = {}
 
         # A slot cut before its solve is never solved, so its sums go. Slot 0
-        # keeps the cut slot's effective channel and weights.
+        # keeps the cut slot's effective channel, turned to the new TTI's
+        # precoding index.
         self.r_next = [0, 0, 0, 0]
         self.noise_sum = 0
         self.noise_fingers = 0
@@ -426,9 +481,10 @@ class Receiver:
             self.counters["tti_taken"] = self.tti_count
             self.counters["tti_taken_valid"] = 1
 
-        # Slot 0 after a cut slot stores stream 2 at the new TTI's own level.
-        if self.solved and not self.tti_closed and self.current is not None and self.current.s2_enable:
-            self.weights["b2"] = self._cut_scale()
+        # Slot 0 after a cut slot takes its weights from the new TTI's settings.
+        self.slot_index = self.current.pci if self.current is not None else 0
+        if self.solved and not self.tti_closed:
+            self._cut_weights()
         self._buffer_tti_start()
 
     def _copy_point(self):
@@ -472,6 +528,7 @@ class Receiver:
     def _effective_channel(self, finger):
         settings = self.next if self.slot == 2 else self.current
         pci = settings.pci if settings is not None else 0
+        self.idle_index = pci
         w2_re, w2_im = PRECODING[pci]
         g = [[None, None], [None, None]]
         for r in range(2):
@@ -500,6 +557,7 @@ class Receiver:
         g = self.g_active[finger]
         if g is None:
             return
+        g = turn_columns(g, quarter_turn(self.formed_index, self.slot_index))
         z = self.accumulators.get(code, [(0, 0), (0, 0)])
         result = []
         for stream in range(2):
@@ -563,7 +621,7 @@ class Receiver:
             self.slot2_ended = True
         next_tti = self.next if last_slot else self.current
 
-        r11, r22, r21_re, r21_im = [f_from_int(v) for v in self.r_current]
+        r11, r22, r21_re, r21_im = [f_from_half(v) for v in self.r_current]
         s2_now = this_tti.s2_enable if this_tti is not None else 0
 
         # noise power per receive sample
@@ -594,6 +652,7 @@ class Receiver:
             elif f_positive(a):
                 alpha2_1 = self._clamp(f_div(e1, a))
         self.kept_sigma2 = sigma2
+        self.kept_alpha1 = alpha2_1
         self.kept_alpha2 = alpha2_2
         self.solved = True
 
@@ -622,21 +681,40 @@ class Receiver:
             if next_tti.amp2:
                 alpha2_2 = self._clamp(f_scale(f_from_int(next_tti.amp2), -16))
         s2_next = next_tti.s2_enable if next_tti is not None else 0
+        shift_next = max(0, max(self.r_next[0], self.r_next[1]).bit_length() - 15)
+        gram = [f_from_int(v) for v in self.r_next]
+        # Stream-2 word scale from this slot's stream-2 power, or at a TTI start from
+        # the power that the new TTI's own amplitudes give
+        level = None if last_slot else (mean2 if self.power_count else ZERO)
+        weights = self._weights(alpha2_1, alpha2_2, s2_next, gram, shift_next, sigma2, level)
+
+        # swap
+        self.g_active = self.g_idle
+        self.g_idle = [None] * self.num_fingers
+        self.formed_index = self.idle_index
+        self.slot_index = self.idle_index
+        self.gram_index = self.idle_index
+        self.r_current = [2 * v for v in self.r_next]
+        self.r_next = [0, 0, 0, 0]
+        self.noise_sum = 0
+        self.noise_fingers = 0
+        self.shift_current = shift_next
+        self.weights = weights
+        self.power = [0, 0]
+        self.power_count = 0
+
+    def _weights(self, alpha2_1, alpha2_2, s2_next, gram, shift, sigma2, level=None):
+        """Steps 5 and 6: weights and buffer scale of the next slot from the Gram sums
+        gram, their shift and the amplitudes of step 4. level None takes the stream-2
+        level that the new amplitudes give, as at a TTI start."""
         if not s2_next:
             alpha2_2 = ZERO
         alpha1 = f_sqrt(alpha2_1)
         alpha2 = f_sqrt(alpha2_2)
         alpha12 = f_mul(alpha1, alpha2)
-
-        # next slot's weights
-        q11_raw, q22_raw, q21_re_raw, q21_im_raw = self.r_next
-        largest = max(q11_raw, q22_raw)
-        shift_next = max(0, largest.bit_length() - 15)
-        n11, n22, n21_re, n21_im = [f_from_int(v) for v in self.r_next]
+        n11, n22, n21_re, n21_im = gram
         q11 = f_add(f_mul(alpha2_1, n11), sigma2)
         q22 = f_add(f_mul(alpha2_2, n22), sigma2)
-
-        # stream-2 level that the next slot's own amplitude and Gram sums give
         mean2_next = f_mul(q22, n22)
 
         # A single stream is weighted by alpha1 / q11, which stays finite when sigma2 is 0.
@@ -646,45 +724,41 @@ class Receiver:
         q21_im = f_mul(alpha12, n21_im)
         det_q = f_sub(f_mul(q11, q22), f_add(f_mul(q21_re, q21_re), f_mul(q21_im, q21_im)))
         inverse = f_div(F_SOFT, det_q) if f_positive(det_q) else ZERO
-        inverse = f_scale(inverse, shift_next)
+        inverse = f_scale(inverse, shift)
         m11 = f_mul(f_mul(q22, alpha1), inverse)
         k12 = f_mul(alpha2, inverse)
         m12_re = f_neg(f_mul(q21_re, k12))
         m12_im = f_mul(q21_im, k12)
-        weights = self._block_fixed([m11, m12_re, m12_im], 14, 63, signed=True)
+        fixed, ms = self._block_fixed([m11, m12_re, m12_im], 14, 63, signed=True)
 
-        # Stream-2 word scale from this slot's stream-2 power, or at a TTI start from
-        # the power that the new TTI's own amplitudes give
-        level = mean2_next if last_slot else (mean2 if self.power_count else ZERO)
+        if level is None:
+            level = mean2_next
         if f_positive(level):
             b2 = max(0, min(31, f_sqrt(level)[1] - 6))
         else:
-            b2 = min(31, shift_next + 6)
+            b2 = min(31, shift + 6)
+        return {"m11": fixed[0], "m12_re": fixed[1], "m12_im": fixed[2], "ms": ms, "b2": b2}
 
-        # swap
-        self.g_active = self.g_idle
-        self.g_idle = [None] * self.num_fingers
-        self.r_current = self.r_next
-        self.r_next = [0, 0, 0, 0]
-        self.noise_sum = 0
-        self.noise_fingers = 0
-        self.shift_current = shift_next
-        self.weights = {"m11": weights[0][0], "m12_re": weights[0][1], "m12_im": weights[0][2],
-                        "ms": weights[1], "b2": b2}
-        self.power = [0, 0]
-        self.power_count = 0
-
-    def _cut_scale(self):
-        # q22 from the new TTI's alpha2^2 as in step 4, with the effective channel
-        # and sigma2 that slot 0 keeps
-        alpha2 = self.kept_alpha2
-        if self.current.amp2:
-            alpha2 = self._clamp(f_scale(f_from_int(self.current.amp2), -16))
-        n22 = f_from_int(self.r_current[1])
-        level = f_mul(f_add(f_mul(alpha2, n22), self.kept_sigma2), n22)
-        if f_positive(level):
-            return max(0, min(31, f_sqrt(level)[1] - 6))
-        return min(31, self.shift_current + 6)
+    def _cut_weights(self):
+        # Slot 0 after a cut slot: the kept Gram sums turned to the new TTI's
+        # precoding index, then steps 4 to 6 as at a TTI start, with sigma2 and
+        # the step-2 amplitudes of the last solve
+        quarter = quarter_turn(self.gram_index, self.slot_index)
+        self.r_current = turn_gram(self.r_current, quarter)
+        self.gram_index = self.slot_index
+        self.shift_current = max(0, (self.r_current[0] | self.r_current[1]).bit_length() - 16)
+        alpha2_1 = self.kept_alpha1
+        alpha2_2 = self.kept_alpha2
+        s2_next = 0
+        if self.current is not None:
+            if self.current.amp1:
+                alpha2_1 = self._clamp(f_scale(f_from_int(self.current.amp1), -16))
+            if self.current.amp2:
+                alpha2_2 = self._clamp(f_scale(f_from_int(self.current.amp2), -16))
+            s2_next = self.current.s2_enable
+        gram = [f_from_half(v) for v in self.r_current]
+        self.weights = self._weights(alpha2_1, alpha2_2, s2_next, gram, self.shift_current,
+                                     self.kept_sigma2)
 
     @staticmethod
     def _clamp(value):

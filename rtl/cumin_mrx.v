@@ -312,6 +312,7 @@ module cumin_mrx #(
     wire [4:0]   term_cs;
     wire         last_terms_busy;
     wire         scale_wait;
+    wire         drain_busy;
 
     mrx_chest #(
         .NUM_FINGERS (NUM_FINGERS)
@@ -386,6 +387,7 @@ module cumin_mrx #(
         .term_cs          (term_cs),
         .last_terms_busy  (last_terms_busy),
         .scale_wait       (scale_wait),
+        .drain_busy       (drain_busy),
         .idle             (precoder_idle)
     );
 
@@ -446,6 +448,7 @@ module cumin_mrx #(
         .solve_modulation (solve_modulation),
         .solve_done       (solve_done),
         .scale_wait       (scale_wait),
+        .drain_busy       (drain_busy),
         .power_1          (power_1),
         .power_2          (power_2),
         .power_count      (power_count),

@@ -43,6 +43,7 @@ module mrx_combiner (
     output reg  [1:0]  solve_modulation,
     input  wire        solve_done,
     input  wire        scale_wait,
+    output wire        drain_busy,
     output reg  [42:0] power_1,
     output reg  [42:0] power_2,
     output reg  [11:0] power_count,
@@ -72,7 +73,14 @@ module mrx_combiner (
 
     wire first_now = beat_valid || first_pending;
 
-    assign accept    = !hold && !first_now;
+    // The last beat of a symbol 0 that comes while the program after a cut
+    // is pending or running holds its drain until that program has ended,
+    // and no beat is taken meanwhile. A later cut would otherwise start its
+    // own program first and give this symbol the next TTI's weights.
+    reg  zero_wait;
+    wire zero_capture;
+
+    assign accept    = !hold && !first_now && !zero_wait && !zero_capture;
     assign mf_finger = beat_finger;
     assign mf_stream = !first_now;
 
@@ -283,6 +291,8 @@ module mrx_combiner (
     wire context_capture = second_capture && beat_last;
     wire context_clock;
 
+    assign zero_capture = context_capture && (beat_symbol == 8'd0) && scale_wait;
+
     mrx_clock_gate u_context_gate (
         .clk     (clk),
         .enable  (context_capture),
@@ -348,11 +358,10 @@ module mrx_combiner (
     wire       read_first   = (drain_state == DRAIN_RUN) && !drain_second && (undrained != 15'd0) && !pending[next_code];
     wire       pipe_busy;
 
-    // The combine of a slot's first symbol also waits for the buffer scale
-    // that follows a cut slot.
-    wire       drain_go     = !solve_wait && !group_clash && !(scale_wait && (context_symbol == 8'd0));
+    wire       drain_go     = !solve_wait && !group_clash && !zero_wait;
 
     assign drain_idle = (drain_state == DRAIN_IDLE);
+    assign drain_busy = symbol_busy && !zero_wait;
     assign read_now   = read_first || drain_second;
     assign read_index = drain_second ? {drain_code, 1'b1} : {next_code, 1'b0};
 
@@ -387,14 +396,17 @@ module mrx_combiner (
             solve_wait    <= 1'b0;
             solve_request <= 1'b0;
             symbol_busy   <= 1'b0;
+            zero_wait     <= 1'b0;
         end else if (clear) begin
             drain_state   <= DRAIN_IDLE;
             drain_second  <= 1'b0;
             solve_wait    <= 1'b0;
             solve_request <= 1'b0;
             symbol_busy   <= 1'b0;
+            zero_wait     <= 1'b0;
         end else begin
             solve_request <= 1'b0;
+            zero_wait     <= zero_capture || (zero_wait && scale_wait);
             if (context_capture) begin
                 symbol_busy <= 1'b1;
             end

@@ -23,6 +23,7 @@ module mrx_precoder #(
     input  wire         tti_start,
     input  wire         tti_s2_enable,
     input  wire [15:0]  tti_amp2,
+    input  wire         drain_busy,
     input  wire [143:0] pilot_sum,
     input  wire         noise_valid,
     input  wire [28:0]  noise_value,
@@ -245,7 +246,52 @@ module mrx_precoder #(
         end
     end
 
-    assign mf_weights = mf_stream ? mf_finger_weights[103:52] : mf_finger_weights[51:0];
+    // G read for the matched filter, turned from the index it was formed with
+    // to the slot's own. Both differ only in slot 0 after a cut slot.
+    function [1:0] quarter;
+        input [1:0] index;
+        begin
+            quarter = {index[0], index[1] ^ index[0]};
+        end
+    endfunction
+
+    function [12:0] turned_part;
+        input [13:0] total;
+        input [13:0] term;
+        input        negate;
+        reg   [14:0] wide;
+        reg   [14:0] rounded;
+        begin
+            wide        = negate ? ({total[13], total} - {term[13], term}) :
+                                   ({total[13], total} + {term[13], term});
+            rounded     = wide + 15'd1;
+            turned_part = saturate_13(rounded[14:1]);
+        end
+    endfunction
+
+    function [25:0] turned_antenna;
+        input [25:0] first;
+        input [25:0] second;
+        input [1:0]  turn;
+        reg   [13:0] total_re;
+        reg   [13:0] total_im;
+        reg   [13:0] difference_re;
+        reg   [13:0] difference_im;
+        begin
+            total_re       = {first[12], first[12:0]} + {second[12], second[12:0]};
+            total_im       = {first[25], first[25:13]} + {second[25], second[25:13]};
+            difference_re  = {first[12], first[12:0]} - {second[12], second[12:0]};
+            difference_im  = {first[25], first[25:13]} - {second[25], second[25:13]};
+            turned_antenna = {turned_part(total_im, turn[0] ? difference_re : difference_im, turn[1]),
+                              turned_part(total_re, turn[0] ? difference_im : difference_re, turn[1] ^ turn[0])};
+        end
+    endfunction
+
+    reg  [1:0] slot_pci;
+    wire [1:0] read_turn = quarter(slot_pci) - quarter(form_pci) + {mf_stream, 1'b0};
+
+    assign mf_weights = {turned_antenna(mf_finger_weights[51:26], mf_finger_weights[103:78], read_turn),
+                         turned_antenna(mf_finger_weights[25:0],  mf_finger_weights[77:52],  read_turn)};
     assign mf_valid   = |(active_valid & mf_select);
 
     // =======================================================================
@@ -507,16 +553,17 @@ module mrx_precoder #(
         end
     end
 
-    // Slot 0 of a TTI with stream 2 on that follows a cut slot takes its
-    // buffer scale from a short program on the new TTI's amplitude, run once
-    // every solve still due for the cut TTI has ended. tti_closed marks the
-    // last beat as the end of a TTI's last slot, and solved a solve due since
-    // the clear, which the program's kept registers need.
+    // Slot 0 of a TTI that follows a cut slot takes its weights and buffer
+    // scale from a program on the new TTI's settings, run once every solve
+    // still due for the cut TTI has ended and the combiner has drained the
+    // cut TTI's symbols. tti_closed marks the last beat as the end of a TTI's
+    // last slot, and solved a solve due since the clear, which the program's
+    // kept registers need.
     reg  tti_closed;
     reg  solved;
     reg  cut_pending;
     wire scale_running = solver_busy && !solve_running;
-    wire scale_start   = cut_pending && !slot_solve_open && !last_terms_busy &&
+    wire scale_start   = cut_pending && !slot_solve_open && !last_terms_busy && !drain_busy &&
                          !solve_waiting && !solve_running && !solver_busy && !solve_done;
 
     assign scale_wait = cut_pending || scale_running;
@@ -537,11 +584,41 @@ module mrx_precoder #(
             if (beat_valid && beat_last && (beat_symbol == 8'd159)) begin
                 solved <= 1'b1;
             end
-            if (tti_start && tti_s2_enable && solved && !tti_closed) begin
+            if (tti_start && solved && !tti_closed) begin
                 cut_pending <= 1'b1;
             end else if (scale_start) begin
                 cut_pending <= 1'b0;
             end
+        end
+    end
+
+    // Precoding indices of the slot and of the current Gram sums. A
+    // ds_tti_first sets the slot's to the new TTI's, and the program after a
+    // cut turns the Gram sums to it.
+    reg [1:0] gram_pci;
+    reg       shift_due;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_pci  <= 2'd0;
+            gram_pci  <= 2'd0;
+            shift_due <= 1'b0;
+        end else if (clear) begin
+            slot_pci  <= 2'd0;
+            gram_pci  <= 2'd0;
+            shift_due <= 1'b0;
+        end else begin
+            if (tti_start) begin
+                slot_pci <= beat_pci;
+            end else if (g_swap) begin
+                slot_pci <= h_pci;
+            end
+            if (scale_start) begin
+                gram_pci <= slot_pci;
+            end else if (solver_done) begin
+                gram_pci <= form_pci;
+            end
+            shift_due <= scale_start;
         end
     end
 
@@ -643,12 +720,43 @@ module mrx_precoder #(
         end
     end
 
+    // The current Gram sums are held doubled, with one fraction bit, which
+    // keeps every turn exact: k = j^t takes R11 + R22 as it is and
+    // (R11 - R22) / 2 and Im R21 into each other.
+    wire [1:0]  gram_turn       = quarter(slot_pci) - quarter(gram_pci);
+    wire [32:0] diagonal_sum    = {1'b0, r11_current} + {1'b0, r22_current};
+    wire [32:0] diagonal_spread = {1'b0, r11_current} - {1'b0, r22_current};
+    wire [31:0] half_sum        = diagonal_sum[32:1];
+    wire [31:0] half_spread     = diagonal_spread[32:1];
+    wire [31:0] diagonal_offset = gram_turn[0] ? r21_im_current : half_spread;
+    wire [31:0] cross_term      = gram_turn[0] ? half_spread : r21_im_current;
+    wire [31:0] diagonal_plus   = half_sum + diagonal_offset;
+    wire [31:0] diagonal_minus  = half_sum - diagonal_offset;
+    wire        offset_negated  = gram_turn[1] ^ gram_turn[0];
+
+    // Shift of the turned sums, as shift_next of sums without the fraction bit
+    wire [5:0] turned_length = bit_length_32(r11_current | r22_current);
+    wire [4:0] turned_shift  = (turned_length > 6'd16) ? (turned_length[4:0] - 5'd16) : 5'd0;
+
+    function [5:0] bit_length_32;
+        input [31:0] value;
+        integer      index;
+        begin
+            bit_length_32 = 6'd0;
+            for (index = 0; index < 32; index = index + 1) begin
+                if (value[index]) begin
+                    bit_length_32 = index[5:0] + 6'd1;
+                end
+            end
+        end
+    endfunction
+
     // Hand over to the next slot
     wire handover_clock;
 
     mrx_clock_gate u_handover_gate (
         .clk     (clk),
-        .enable  (handover),
+        .enable  (handover || scale_start || shift_due),
         .scan_en (scan_en),
         .gclk    (handover_clock)
     );
@@ -668,14 +776,20 @@ module mrx_precoder #(
             r22_current    <= 32'd0;
             r21_re_current <= 32'd0;
             r21_im_current <= 32'd0;
+        end else if (scale_start) begin
+            r11_current    <= offset_negated ? diagonal_minus : diagonal_plus;
+            r22_current    <= offset_negated ? diagonal_plus : diagonal_minus;
+            r21_im_current <= gram_turn[1] ? (32'd0 - cross_term) : cross_term;
+        end else if (shift_due) begin
+            shift          <= turned_shift;
         end else begin
             term_set       <= closing_set;
             term_slot      <= context_slot;
             shift          <= shift_next;
-            r11_current    <= r11_next;
-            r22_current    <= r22_next;
-            r21_re_current <= r21_re_next;
-            r21_im_current <= r21_im_next;
+            r11_current    <= {r11_next[30:0], 1'b0};
+            r22_current    <= {r22_next[30:0], 1'b0};
+            r21_re_current <= {r21_re_next[30:0], 1'b0};
+            r21_im_current <= {r21_im_next[30:0], 1'b0};
         end
     end
 
@@ -701,7 +815,7 @@ module mrx_precoder #(
         .power_count    (power_count),
         .shift_current  (shift),
         .s2_now         (context_s2_now),
-        .s2_next        (context_s2_next),
+        .s2_next        (scale_running ? tti_s2_enable : context_s2_next),
         .last_slot      (context_slot == 2'd2),
         .modulation     (context_modulation),
         .amp1           (closing_amp1),

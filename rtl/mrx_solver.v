@@ -65,7 +65,7 @@ module mrx_solver (
     localparam [3:0] OP_EXPACC  = 4'd13;
     localparam [3:0] OP_TOINT   = 4'd14;
 
-    localparam integer REGISTERS = 13;
+    localparam integer REGISTERS = 14;
 
     localparam [36:0] F_ZERO  = 37'd0;
     localparam [36:0] F_ONE   = {1'b0, 12'd0, 24'h800000};
@@ -86,142 +86,177 @@ module mrx_solver (
     // =======================================================================
 
     reg        running;
-    reg [6:0]  pc;
+    reg [7:0]  pc;
     reg [22:0] rom_word;
 
     always @(*) begin
         case (pc)
-            7'd0  : rom_word = {OP_FROMINT, 5'd0 , 5'd0 , 5'd0 , 4'd9 };  // nf = float(nf)
-            7'd1  : rom_word = {OP_FROMINT, 5'd1 , 5'd0 , 5'd0 , 4'd8 };  // noise = float(noise)
-            7'd2  : rom_word = {OP_MUL,     5'd0 , 5'd18, 5'd0 , 4'd0 };  // den = K480 * nf
-            7'd3  : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd12};  // cnt = float(cnt)
-            7'd4  : rom_word = {OP_DIV,     5'd2 , 5'd19, 5'd2 , 4'd0 };  // ps = K64 / cnt
-            7'd5  : rom_word = {OP_FROMINT, 5'd3 , 5'd0 , 5'd0 , 4'd10};  // p0 = float(p0)
-            7'd6  : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd3 };  // r21i = float(r21ic)
-            7'd7  : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd0 };  // r11 = float(r11c)
-            7'd8  : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd2 };  // r21r = float(r21rc)
-            7'd9  : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd4 , 4'd0 };  // u4 = r21i * r21i
-            7'd10 : rom_word = {OP_FROMINT, 5'd7 , 5'd0 , 5'd0 , 4'd11};  // p1 = float(p1)
-            7'd11 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd6 , 4'd0 };  // u3 = r21r * r21r
-            7'd12 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd1 };  // r22 = float(r22c)
-            7'd13 : rom_word = {OP_MUL,     5'd9 , 5'd5 , 5'd5 , 4'd0 };  // a = r11 * r11
-            7'd14 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd14};  // amp2f = float(amp2)
-            7'd15 : rom_word = {OP_ADD,     5'd4 , 5'd6 , 5'd4 , 4'd0 };  // b = u3 + u4
-            7'd16 : rom_word = {OP_MUL,     5'd6 , 5'd8 , 5'd8 , 4'd0 };  // d = r22 * r22
-            7'd17 : rom_word = {OP_DIV,     5'd0 , 5'd1 , 5'd0 , 4'd0 };  // sg = noise / den
-            7'd18 : rom_word = {OP_MUL,     5'd1 , 5'd3 , 5'd2 , 4'd0 };  // mean1 = p0 * ps
-            7'd19 : rom_word = {OP_SCALE,   5'd3 , 5'd10, 5'd0 , 4'd4 };  // amp2s = amp2f scaled by m16
-            7'd20 : rom_word = {OP_MUL,     5'd2 , 5'd7 , 5'd2 , 4'd0 };  // mean2 = p1 * ps
-            7'd21 : rom_word = {OP_FROMINT, 5'd7 , 5'd0 , 5'd0 , 4'd13};  // amp1f = float(amp1)
-            7'd22 : rom_word = {OP_MUL,     5'd10, 5'd9 , 5'd6 , 4'd0 };  // u5 = a * d
-            7'd23 : rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd0 };  // mean1s = mean1 scaled by sh2
-            7'd24 : rom_word = {OP_SCALE,   5'd2 , 5'd2 , 5'd0 , 4'd0 };  // mean2s = mean2 scaled by sh2
-            7'd25 : rom_word = {OP_CLAMP,   5'd3 , 5'd3 , 5'd0 , 4'd0 };  // amp2c = clamp(amp2s)
-            7'd26 : rom_word = {OP_SCALE,   5'd7 , 5'd7 , 5'd0 , 4'd4 };  // amp1s = amp1f scaled by m16
-            7'd27 : rom_word = {OP_CLAMP,   5'd7 , 5'd7 , 5'd0 , 4'd0 };  // amp1c = clamp(amp1s)
-            7'd28 : rom_word = {OP_SQRT,    5'd3 , 5'd3 , 5'd0 , 4'd0 };  // A2amp = sqrt(amp2c)
-            7'd29 : rom_word = {OP_SEL,     5'd11, 5'd0 , 5'd17, 4'd1 };  // sigma = nf ? sg : ONE
-            7'd30 : rom_word = {OP_MUL,     5'd8 , 5'd11, 5'd8 , 4'd0 };  // u8 = sigma * r22
-            7'd31 : rom_word = {OP_MUL,     5'd5 , 5'd11, 5'd5 , 4'd0 };  // u7 = sigma * r11
-            7'd32 : rom_word = {OP_SUB,     5'd8 , 5'd2 , 5'd8 , 4'd0 };  // e2 = mean2s - u8
-            7'd33 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd0 };  // b2 from mean2s
-            7'd34 : rom_word = {OP_SUB,     5'd1 , 5'd1 , 5'd5 , 4'd0 };  // e1 = mean1s - u7
-            7'd35 : rom_word = {OP_MUL,     5'd5 , 5'd4 , 5'd4 , 4'd0 };  // u6 = b * b
-            7'd36 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd1 , 4'd0 };  // u9 = d * e1
-            7'd37 : rom_word = {OP_SUB,     5'd5 , 5'd10, 5'd5 , 4'd0 };  // det = u5 - u6
-            7'd38 : rom_word = {OP_MUL,     5'd10, 5'd4 , 5'd1 , 4'd0 };  // u12 = b * e1
-            7'd39 : rom_word = {OP_SQRT,    5'd7 , 5'd7 , 5'd0 , 4'd0 };  // A1amp = sqrt(amp1c)
-            7'd40 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd8 , 4'd0 };  // u10 = b * e2
-            7'd41 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u11 = a * e2
-            7'd42 : rom_word = {OP_SEL,     5'd9 , 5'd5 , 5'd9 , 4'd0 };  // den1 = s2now ? det : a
-            7'd43 : rom_word = {OP_SUB,     5'd4 , 5'd6 , 5'd4 , 4'd0 };  // n1 = u9 - u10
-            7'd44 : rom_word = {OP_SUB,     5'd6 , 5'd8 , 5'd10, 4'd0 };  // n2 = u11 - u12
-            7'd45 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd14};  // amp2g = float(amp2)
-            7'd46 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd13};  // amp1g = float(amp1)
-            7'd47 : rom_word = {OP_SEL,     5'd1 , 5'd4 , 5'd1 , 4'd0 };  // num1 = s2now ? n1 : e1
-            7'd48 : rom_word = {OP_DIV,     5'd1 , 5'd1 , 5'd9 , 4'd0 };  // q1 = num1 / den1
-            7'd49 : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd5 };  // n22 = float(r22n)
-            7'd50 : rom_word = {OP_SCALE,   5'd8 , 5'd8 , 5'd0 , 4'd4 };  // amp2t = amp2g scaled by m16
-            7'd51 : rom_word = {OP_CLAMP,   5'd8 , 5'd8 , 5'd0 , 4'd0 };  // amp2d = clamp(amp2t)
-            7'd52 : rom_word = {OP_SCALE,   5'd10, 5'd10, 5'd0 , 4'd4 };  // amp1t = amp1g scaled by m16
-            7'd53 : rom_word = {OP_CLAMP,   5'd10, 5'd10, 5'd0 , 4'd0 };  // amp1d = clamp(amp1t)
-            7'd54 : rom_word = {OP_DIV,     5'd6 , 5'd6 , 5'd5 , 4'd0 };  // q2 = n2 / det
-            7'd55 : rom_word = {OP_CLAMP,   5'd1 , 5'd1 , 5'd0 , 4'd0 };  // al1 = clamp(q1)
-            7'd56 : rom_word = {OP_CMOV,    5'd1 , 5'd22, 5'd9 , 4'd1 };  // al1 = ADEF if notposcnt(den1)
-            7'd57 : rom_word = {OP_SEL,     5'd9 , 5'd10, 5'd1 , 4'd2 };  // al1w = amp1 ? amp1d : al1
-            7'd58 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd7 };  // n21i = float(r21in)
-            7'd59 : rom_word = {OP_SQRT,    5'd1 , 5'd1 , 5'd0 , 4'd0 };  // A1own = sqrt(al1)
-            7'd60 : rom_word = {OP_CLAMP,   5'd12, 5'd6 , 5'd0 , 4'd0 };  // al2 = clamp(q2)
-            7'd61 : rom_word = {OP_CMOV,    5'd12, 5'd22, 5'd5 , 4'd2 };  // al2 = ADEF if notposcnts2(det)
-            7'd62 : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd6 };  // n21r = float(r21rn)
-            7'd63 : rom_word = {OP_SEL,     5'd8 , 5'd8 , 5'd12, 4'd3 };  // al2w = amp2 ? amp2d : al2
-            7'd64 : rom_word = {OP_CMOV,    5'd8 , 5'd16, 5'd0 , 4'd3 };  // al2w = ZERO if nots2next
-            7'd65 : rom_word = {OP_MUL,     5'd4 , 5'd8 , 5'd4 , 4'd0 };  // u18 = al2w * n22
-            7'd66 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd4 };  // n11 = float(r11n)
-            7'd67 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u15 = al1w * n11
-            7'd68 : rom_word = {OP_SQRT,    5'd9 , 5'd12, 5'd0 , 4'd0 };  // A2own = sqrt(al2)
-            7'd69 : rom_word = {OP_ADD,     5'd4 , 5'd4 , 5'd11, 4'd0 };  // q22 = u18 + sigma
-            7'd70 : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd5 };  // m22 = float(r22n)
-            7'd71 : rom_word = {OP_MUL,     5'd2 , 5'd4 , 5'd2 , 4'd0 };  // p2n = q22 * m22
-            7'd72 : rom_word = {OP_CMOV,    5'd4 , 5'd17, 5'd0 , 4'd3 };  // q22 = ONE if nots2next
-            7'd73 : rom_word = {OP_SEL,     5'd7 , 5'd7 , 5'd1 , 4'd2 };  // A1 = amp1 ? A1amp : A1own
-            7'd74 : rom_word = {OP_ADD,     5'd8 , 5'd8 , 5'd11, 4'd0 };  // q11 = u15 + sigma
-            7'd75 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd24, 4'd0 };  // ts0 = A1own * NORM
-            7'd76 : rom_word = {OP_MUL,     5'd8 , 5'd8 , 5'd4 , 4'd0 };  // qq = q11 * q22
-            7'd77 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd7 , 4'd0 };  // qa = q22 * A1
-            7'd78 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd1 };  // b2 from p2n if last slot
-            7'd79 : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd1 };  // o22 = float(r22c)
-            7'd80 : rom_word = {OP_MUL,     5'd6 , 5'd12, 5'd2 , 4'd0 };  // o18 = al2 * o22
-            7'd81 : rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd2 };  // ts = ts0 scaled by b2m4
-            7'd82 : rom_word = {OP_SEL,     5'd3 , 5'd3 , 5'd9 , 4'd3 };  // A2 = amp2 ? A2amp : A2own
-            7'd83 : rom_word = {OP_CMOV,    5'd3 , 5'd16, 5'd0 , 4'd3 };  // A2 = ZERO if nots2next
-            7'd84 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd3 , 4'd0 };  // a12 = A1 * A2
-            7'd85 : rom_word = {OP_ADD,     5'd0 , 5'd6 , 5'd11, 4'd0 };  // q22o = o18 + sigma
-            7'd86 : rom_word = {OP_MUL,     5'd9 , 5'd21, 5'd9 , 4'd0 };  // u19 = KTWO * A2own
-            7'd87 : rom_word = {OP_MUL,     5'd5 , 5'd7 , 5'd5 , 4'd0 };  // q21r = a12 * n21r
-            7'd88 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd10, 4'd0 };  // q21i = a12 * n21i
-            7'd89 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd2 };  // o21r = float(r21rc)
-            7'd90 : rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd5 , 4'd0 };  // u20 = q21r * q21r
-            7'd91 : rom_word = {OP_DIV,     5'd9 , 5'd9 , 5'd0 , 4'd0 };  // c2d = u19 / q22o
-            7'd92 : rom_word = {OP_MUL,     5'd6 , 5'd7 , 5'd7 , 4'd0 };  // u21 = q21i * q21i
-            7'd93 : rom_word = {OP_MUL,     5'd10, 5'd1 , 5'd10, 4'd0 };  // t21r = ts * o21r
-            7'd94 : rom_word = {OP_ADD,     5'd2 , 5'd2 , 5'd6 , 4'd0 };  // u22 = u20 + u21
-            7'd95 : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd3 };  // o21i = float(r21ic)
-            7'd96 : rom_word = {OP_SUB,     5'd2 , 5'd8 , 5'd2 , 4'd0 };  // dq = qq - u22
-            7'd97 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd6 , 4'd0 };  // t21i = ts * o21i
-            7'd98 : rom_word = {OP_TOINT,   5'd0 , 5'd10, 5'd0 , 4'd3 };  // t21r = fixed(t21r)
-            7'd99 : rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd4 };  // t21i = fixed(t21i)
-            7'd100: rom_word = {OP_DIV,     5'd1 , 5'd20, 5'd2 , 4'd0 };  // inv0 = KSOFT / dq
-            7'd101: rom_word = {OP_SCALE,   5'd6 , 5'd9 , 5'd0 , 4'd3 };  // c2s = c2d scaled by b2
-            7'd102: rom_word = {OP_CMOV,    5'd6 , 5'd16, 5'd0 , 4'd0 };  // c2s = ZERO if notpos(q22o)
-            7'd103: rom_word = {OP_CMOV,    5'd1 , 5'd16, 5'd2 , 4'd0 };  // inv0 = ZERO if notpos(dq)
-            7'd104: rom_word = {OP_SCALE,   5'd0 , 5'd1 , 5'd0 , 4'd1 };  // inv = inv0 scaled by shn
-            7'd105: rom_word = {OP_MUL,     5'd1 , 5'd3 , 5'd0 , 4'd0 };  // k12 = A2 * inv
-            7'd106: rom_word = {OP_MUL,     5'd0 , 5'd4 , 5'd0 , 4'd0 };  // m11 = qa * inv
-            7'd107: rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd1 , 4'd0 };  // m12r0 = q21r * k12
-            7'd108: rom_word = {OP_MUL,     5'd1 , 5'd7 , 5'd1 , 4'd0 };  // m12i = q21i * k12
-            7'd109: rom_word = {OP_NEG,     5'd2 , 5'd2 , 5'd0 , 4'd0 };  // m12r = -m12r0
-            7'd110: rom_word = {OP_EXPACC,  5'd0 , 5'd0 , 5'd2 , 4'd1 };  // largest exponent of m11, m12r
-            7'd111: rom_word = {OP_EXPACC,  5'd0 , 5'd1 , 5'd1 , 4'd0 };  // largest exponent of m12i, m12i
-            7'd112: rom_word = {OP_TOINT,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // m11 = fixed(m11)
-            7'd113: rom_word = {OP_TOINT,   5'd0 , 5'd2 , 5'd0 , 4'd1 };  // m12r = fixed(m12r)
-            7'd114: rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd2 };  // m12i = fixed(m12i)
-            7'd115: rom_word = {OP_TOINT,   5'd0 , 5'd6 , 5'd0 , 4'd5 };  // c2 = fixed(c2s)
-            7'd116: rom_word = {OP_END,     5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
+            8'd0  : rom_word = {OP_FROMINT, 5'd0 , 5'd0 , 5'd0 , 4'd9 };  // nf = float(nf)
+            8'd1  : rom_word = {OP_FROMINT, 5'd1 , 5'd0 , 5'd0 , 4'd8 };  // noise = float(noise)
+            8'd2  : rom_word = {OP_MUL,     5'd0 , 5'd18, 5'd0 , 4'd0 };  // den = K480 * nf
+            8'd3  : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd12};  // cnt = float(cnt)
+            8'd4  : rom_word = {OP_DIV,     5'd2 , 5'd19, 5'd2 , 4'd0 };  // ps = K64 / cnt
+            8'd5  : rom_word = {OP_FROMINT, 5'd3 , 5'd0 , 5'd0 , 4'd10};  // p0 = float(p0)
+            8'd6  : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd3 };  // r21i = float(r21ic)
+            8'd7  : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd0 };  // r11 = float(r11c)
+            8'd8  : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd2 };  // r21r = float(r21rc)
+            8'd9  : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd4 , 4'd0 };  // u4 = r21i * r21i
+            8'd10 : rom_word = {OP_FROMINT, 5'd7 , 5'd0 , 5'd0 , 4'd11};  // p1 = float(p1)
+            8'd11 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd6 , 4'd0 };  // u3 = r21r * r21r
+            8'd12 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd1 };  // r22 = float(r22c)
+            8'd13 : rom_word = {OP_MUL,     5'd9 , 5'd5 , 5'd5 , 4'd0 };  // a = r11 * r11
+            8'd14 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd14};  // amp2f = float(amp2)
+            8'd15 : rom_word = {OP_ADD,     5'd4 , 5'd6 , 5'd4 , 4'd0 };  // b = u3 + u4
+            8'd16 : rom_word = {OP_MUL,     5'd6 , 5'd8 , 5'd8 , 4'd0 };  // d = r22 * r22
+            8'd17 : rom_word = {OP_DIV,     5'd0 , 5'd1 , 5'd0 , 4'd0 };  // sg = noise / den
+            8'd18 : rom_word = {OP_MUL,     5'd1 , 5'd3 , 5'd2 , 4'd0 };  // mean1 = p0 * ps
+            8'd19 : rom_word = {OP_SCALE,   5'd3 , 5'd10, 5'd0 , 4'd4 };  // amp2s = amp2f scaled by m16
+            8'd20 : rom_word = {OP_MUL,     5'd2 , 5'd7 , 5'd2 , 4'd0 };  // mean2 = p1 * ps
+            8'd21 : rom_word = {OP_FROMINT, 5'd7 , 5'd0 , 5'd0 , 4'd13};  // amp1f = float(amp1)
+            8'd22 : rom_word = {OP_MUL,     5'd10, 5'd9 , 5'd6 , 4'd0 };  // u5 = a * d
+            8'd23 : rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd0 };  // mean1s = mean1 scaled by sh2
+            8'd24 : rom_word = {OP_SCALE,   5'd2 , 5'd2 , 5'd0 , 4'd0 };  // mean2s = mean2 scaled by sh2
+            8'd25 : rom_word = {OP_CLAMP,   5'd3 , 5'd3 , 5'd0 , 4'd0 };  // amp2c = clamp(amp2s)
+            8'd26 : rom_word = {OP_SCALE,   5'd7 , 5'd7 , 5'd0 , 4'd4 };  // amp1s = amp1f scaled by m16
+            8'd27 : rom_word = {OP_CLAMP,   5'd7 , 5'd7 , 5'd0 , 4'd0 };  // amp1c = clamp(amp1s)
+            8'd28 : rom_word = {OP_SQRT,    5'd3 , 5'd3 , 5'd0 , 4'd0 };  // A2amp = sqrt(amp2c)
+            8'd29 : rom_word = {OP_SEL,     5'd11, 5'd0 , 5'd17, 4'd1 };  // sigma = nf ? sg : ONE
+            8'd30 : rom_word = {OP_MUL,     5'd8 , 5'd11, 5'd8 , 4'd0 };  // u8 = sigma * r22
+            8'd31 : rom_word = {OP_MUL,     5'd5 , 5'd11, 5'd5 , 4'd0 };  // u7 = sigma * r11
+            8'd32 : rom_word = {OP_SUB,     5'd8 , 5'd2 , 5'd8 , 4'd0 };  // e2 = mean2s - u8
+            8'd33 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd0 };  // b2 from mean2s
+            8'd34 : rom_word = {OP_SUB,     5'd1 , 5'd1 , 5'd5 , 4'd0 };  // e1 = mean1s - u7
+            8'd35 : rom_word = {OP_MUL,     5'd5 , 5'd4 , 5'd4 , 4'd0 };  // u6 = b * b
+            8'd36 : rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd1 , 4'd0 };  // u9 = d * e1
+            8'd37 : rom_word = {OP_SUB,     5'd5 , 5'd10, 5'd5 , 4'd0 };  // det = u5 - u6
+            8'd38 : rom_word = {OP_MUL,     5'd10, 5'd4 , 5'd1 , 4'd0 };  // u12 = b * e1
+            8'd39 : rom_word = {OP_SQRT,    5'd7 , 5'd7 , 5'd0 , 4'd0 };  // A1amp = sqrt(amp1c)
+            8'd40 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd8 , 4'd0 };  // u10 = b * e2
+            8'd41 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u11 = a * e2
+            8'd42 : rom_word = {OP_SEL,     5'd9 , 5'd5 , 5'd9 , 4'd0 };  // den1 = s2now ? det : a
+            8'd43 : rom_word = {OP_SUB,     5'd4 , 5'd6 , 5'd4 , 4'd0 };  // n1 = u9 - u10
+            8'd44 : rom_word = {OP_SUB,     5'd6 , 5'd8 , 5'd10, 4'd0 };  // n2 = u11 - u12
+            8'd45 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd14};  // amp2g = float(amp2)
+            8'd46 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd13};  // amp1g = float(amp1)
+            8'd47 : rom_word = {OP_SEL,     5'd1 , 5'd4 , 5'd1 , 4'd0 };  // num1 = s2now ? n1 : e1
+            8'd48 : rom_word = {OP_DIV,     5'd1 , 5'd1 , 5'd9 , 4'd0 };  // q1 = num1 / den1
+            8'd49 : rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd5 };  // n22 = float(r22n)
+            8'd50 : rom_word = {OP_SCALE,   5'd8 , 5'd8 , 5'd0 , 4'd4 };  // amp2t = amp2g scaled by m16
+            8'd51 : rom_word = {OP_CLAMP,   5'd8 , 5'd8 , 5'd0 , 4'd0 };  // amp2d = clamp(amp2t)
+            8'd52 : rom_word = {OP_SCALE,   5'd10, 5'd10, 5'd0 , 4'd4 };  // amp1t = amp1g scaled by m16
+            8'd53 : rom_word = {OP_CLAMP,   5'd10, 5'd10, 5'd0 , 4'd0 };  // amp1d = clamp(amp1t)
+            8'd54 : rom_word = {OP_DIV,     5'd6 , 5'd6 , 5'd5 , 4'd0 };  // q2 = n2 / det
+            8'd55 : rom_word = {OP_CLAMP,   5'd13, 5'd1 , 5'd0 , 4'd0 };  // al1 = clamp(q1)
+            8'd56 : rom_word = {OP_CMOV,    5'd13, 5'd22, 5'd9 , 4'd1 };  // al1 = ADEF if notposcnt(den1)
+            8'd57 : rom_word = {OP_SEL,     5'd9 , 5'd10, 5'd13, 4'd2 };  // al1w = amp1 ? amp1d : al1
+            8'd58 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd7 };  // n21i = float(r21in)
+            8'd59 : rom_word = {OP_SQRT,    5'd1 , 5'd13, 5'd0 , 4'd0 };  // A1own = sqrt(al1)
+            8'd60 : rom_word = {OP_CLAMP,   5'd12, 5'd6 , 5'd0 , 4'd0 };  // al2 = clamp(q2)
+            8'd61 : rom_word = {OP_CMOV,    5'd12, 5'd22, 5'd5 , 4'd2 };  // al2 = ADEF if notposcnts2(det)
+            8'd62 : rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd6 };  // n21r = float(r21rn)
+            8'd63 : rom_word = {OP_SEL,     5'd8 , 5'd8 , 5'd12, 4'd3 };  // al2w = amp2 ? amp2d : al2
+            8'd64 : rom_word = {OP_CMOV,    5'd8 , 5'd16, 5'd0 , 4'd3 };  // al2w = ZERO if nots2next
+            8'd65 : rom_word = {OP_MUL,     5'd4 , 5'd8 , 5'd4 , 4'd0 };  // u18 = al2w * n22
+            8'd66 : rom_word = {OP_FROMINT, 5'd8 , 5'd0 , 5'd0 , 4'd4 };  // n11 = float(r11n)
+            8'd67 : rom_word = {OP_MUL,     5'd8 , 5'd9 , 5'd8 , 4'd0 };  // u15 = al1w * n11
+            8'd68 : rom_word = {OP_SQRT,    5'd9 , 5'd12, 5'd0 , 4'd0 };  // A2own = sqrt(al2)
+            8'd69 : rom_word = {OP_ADD,     5'd4 , 5'd4 , 5'd11, 4'd0 };  // q22 = u18 + sigma
+            8'd70 : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd5 };  // m22 = float(r22n)
+            8'd71 : rom_word = {OP_MUL,     5'd2 , 5'd4 , 5'd2 , 4'd0 };  // p2n = q22 * m22
+            8'd72 : rom_word = {OP_CMOV,    5'd4 , 5'd17, 5'd0 , 4'd3 };  // q22 = ONE if nots2next
+            8'd73 : rom_word = {OP_SEL,     5'd7 , 5'd7 , 5'd1 , 4'd2 };  // A1 = amp1 ? A1amp : A1own
+            8'd74 : rom_word = {OP_ADD,     5'd8 , 5'd8 , 5'd11, 4'd0 };  // q11 = u15 + sigma
+            8'd75 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd24, 4'd0 };  // ts0 = A1own * NORM
+            8'd76 : rom_word = {OP_MUL,     5'd8 , 5'd8 , 5'd4 , 4'd0 };  // qq = q11 * q22
+            8'd77 : rom_word = {OP_MUL,     5'd4 , 5'd4 , 5'd7 , 4'd0 };  // qa = q22 * A1
+            8'd78 : rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd1 };  // b2 from p2n if last slot
+            8'd79 : rom_word = {OP_FROMINT, 5'd2 , 5'd0 , 5'd0 , 4'd1 };  // o22 = float(r22c)
+            8'd80 : rom_word = {OP_MUL,     5'd6 , 5'd12, 5'd2 , 4'd0 };  // o18 = al2 * o22
+            8'd81 : rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd2 };  // ts = ts0 scaled by b2m4
+            8'd82 : rom_word = {OP_SEL,     5'd3 , 5'd3 , 5'd9 , 4'd3 };  // A2 = amp2 ? A2amp : A2own
+            8'd83 : rom_word = {OP_CMOV,    5'd3 , 5'd16, 5'd0 , 4'd3 };  // A2 = ZERO if nots2next
+            8'd84 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd3 , 4'd0 };  // a12 = A1 * A2
+            8'd85 : rom_word = {OP_ADD,     5'd0 , 5'd6 , 5'd11, 4'd0 };  // q22o = o18 + sigma
+            8'd86 : rom_word = {OP_MUL,     5'd9 , 5'd21, 5'd9 , 4'd0 };  // u19 = KTWO * A2own
+            8'd87 : rom_word = {OP_MUL,     5'd5 , 5'd7 , 5'd5 , 4'd0 };  // q21r = a12 * n21r
+            8'd88 : rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd10, 4'd0 };  // q21i = a12 * n21i
+            8'd89 : rom_word = {OP_FROMINT, 5'd10, 5'd0 , 5'd0 , 4'd2 };  // o21r = float(r21rc)
+            8'd90 : rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd5 , 4'd0 };  // u20 = q21r * q21r
+            8'd91 : rom_word = {OP_DIV,     5'd9 , 5'd9 , 5'd0 , 4'd0 };  // c2d = u19 / q22o
+            8'd92 : rom_word = {OP_MUL,     5'd6 , 5'd7 , 5'd7 , 4'd0 };  // u21 = q21i * q21i
+            8'd93 : rom_word = {OP_MUL,     5'd10, 5'd1 , 5'd10, 4'd0 };  // t21r = ts * o21r
+            8'd94 : rom_word = {OP_ADD,     5'd2 , 5'd2 , 5'd6 , 4'd0 };  // u22 = u20 + u21
+            8'd95 : rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd3 };  // o21i = float(r21ic)
+            8'd96 : rom_word = {OP_SUB,     5'd2 , 5'd8 , 5'd2 , 4'd0 };  // dq = qq - u22
+            8'd97 : rom_word = {OP_MUL,     5'd1 , 5'd1 , 5'd6 , 4'd0 };  // t21i = ts * o21i
+            8'd98 : rom_word = {OP_TOINT,   5'd0 , 5'd10, 5'd0 , 4'd3 };  // t21r = fixed(t21r)
+            8'd99 : rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd4 };  // t21i = fixed(t21i)
+            8'd100: rom_word = {OP_DIV,     5'd1 , 5'd20, 5'd2 , 4'd0 };  // inv0 = KSOFT / dq
+            8'd101: rom_word = {OP_SCALE,   5'd6 , 5'd9 , 5'd0 , 4'd3 };  // c2s = c2d scaled by b2
+            8'd102: rom_word = {OP_CMOV,    5'd6 , 5'd16, 5'd0 , 4'd0 };  // c2s = ZERO if notpos(q22o)
+            8'd103: rom_word = {OP_CMOV,    5'd1 , 5'd16, 5'd2 , 4'd0 };  // inv0 = ZERO if notpos(dq)
+            8'd104: rom_word = {OP_SCALE,   5'd0 , 5'd1 , 5'd0 , 4'd1 };  // inv = inv0 scaled by shn
+            8'd105: rom_word = {OP_MUL,     5'd1 , 5'd3 , 5'd0 , 4'd0 };  // k12 = A2 * inv
+            8'd106: rom_word = {OP_MUL,     5'd0 , 5'd4 , 5'd0 , 4'd0 };  // m11 = qa * inv
+            8'd107: rom_word = {OP_MUL,     5'd2 , 5'd5 , 5'd1 , 4'd0 };  // m12r0 = q21r * k12
+            8'd108: rom_word = {OP_MUL,     5'd1 , 5'd7 , 5'd1 , 4'd0 };  // m12i = q21i * k12
+            8'd109: rom_word = {OP_NEG,     5'd2 , 5'd2 , 5'd0 , 4'd0 };  // m12r = -m12r0
+            8'd110: rom_word = {OP_EXPACC,  5'd0 , 5'd0 , 5'd2 , 4'd1 };  // largest exponent of m11, m12r
+            8'd111: rom_word = {OP_EXPACC,  5'd0 , 5'd1 , 5'd1 , 4'd0 };  // largest exponent of m12i, m12i
+            8'd112: rom_word = {OP_TOINT,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // m11 = fixed(m11)
+            8'd113: rom_word = {OP_TOINT,   5'd0 , 5'd2 , 5'd0 , 4'd1 };  // m12r = fixed(m12r)
+            8'd114: rom_word = {OP_TOINT,   5'd0 , 5'd1 , 5'd0 , 4'd2 };  // m12i = fixed(m12i)
+            8'd115: rom_word = {OP_TOINT,   5'd0 , 5'd6 , 5'd0 , 4'd5 };  // c2 = fixed(c2s)
+            8'd116: rom_word = {OP_END,     5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
 
-            // Buffer scale of slot 0 after a cut slot. Registers 11 and 12
-            // still hold sigma and al2 of the last solve, which this program
-            // never writes, and it ends without done.
-            7'd118: rom_word = {OP_FROMINT, 5'd0 , 5'd0 , 5'd0 , 4'd14};  // amp2f = float(amp2)
-            7'd119: rom_word = {OP_FROMINT, 5'd1 , 5'd0 , 5'd0 , 4'd1 };  // k22 = float(r22c)
-            7'd120: rom_word = {OP_SCALE,   5'd0 , 5'd0 , 5'd0 , 4'd4 };  // amp2s = amp2f scaled by m16
-            7'd121: rom_word = {OP_CLAMP,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // amp2c = clamp(amp2s)
-            7'd122: rom_word = {OP_SEL,     5'd0 , 5'd0 , 5'd12, 4'd3 };  // al2k = amp2 ? amp2c : al2
-            7'd123: rom_word = {OP_MUL,     5'd2 , 5'd0 , 5'd1 , 4'd0 };  // u23 = al2k * k22
-            7'd124: rom_word = {OP_ADD,     5'd2 , 5'd2 , 5'd11, 4'd0 };  // q22k = u23 + sigma
-            7'd125: rom_word = {OP_MUL,     5'd2 , 5'd2 , 5'd1 , 4'd0 };  // p2k = q22k * k22
-            7'd126: rom_word = {OP_SETB2,   5'd0 , 5'd2 , 5'd0 , 4'd2 };  // b2 from p2k
-            7'd127: rom_word = {OP_END,     5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
+            // Weights and buffer scale of slot 0 after a cut slot. Registers
+            // 11, 12 and 13 still hold sigma, al2 and al1 of the last solve,
+            // which this program never writes, and it ends without done.
+            8'd128: rom_word = {OP_FROMINT, 5'd0 , 5'd0 , 5'd0 , 4'd13};  // amp1f = float(amp1)
+            8'd129: rom_word = {OP_FROMINT, 5'd1 , 5'd0 , 5'd0 , 4'd14};  // amp2f = float(amp2)
+            8'd130: rom_word = {OP_SCALE,   5'd0 , 5'd0 , 5'd0 , 4'd4 };  // amp1s = amp1f scaled by m16
+            8'd131: rom_word = {OP_SCALE,   5'd1 , 5'd1 , 5'd0 , 4'd4 };  // amp2s = amp2f scaled by m16
+            8'd132: rom_word = {OP_CLAMP,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // amp1c = clamp(amp1s)
+            8'd133: rom_word = {OP_CLAMP,   5'd1 , 5'd1 , 5'd0 , 4'd0 };  // amp2c = clamp(amp2s)
+            8'd134: rom_word = {OP_SEL,     5'd0 , 5'd0 , 5'd13, 4'd2 };  // al1k = amp1 ? amp1c : al1
+            8'd135: rom_word = {OP_SEL,     5'd1 , 5'd1 , 5'd12, 4'd3 };  // al2k = amp2 ? amp2c : al2
+            8'd136: rom_word = {OP_CMOV,    5'd1 , 5'd16, 5'd0 , 4'd3 };  // al2k = ZERO if nots2next
+            8'd137: rom_word = {OP_SQRT,    5'd2 , 5'd0 , 5'd0 , 4'd0 };  // A1 = sqrt(al1k)
+            8'd138: rom_word = {OP_FROMINT, 5'd4 , 5'd0 , 5'd0 , 4'd0 };  // k11 = float(r11c)
+            8'd139: rom_word = {OP_FROMINT, 5'd5 , 5'd0 , 5'd0 , 4'd1 };  // k22 = float(r22c)
+            8'd140: rom_word = {OP_MUL,     5'd8 , 5'd0 , 5'd4 , 4'd0 };  // u15 = al1k * k11
+            8'd141: rom_word = {OP_FROMINT, 5'd6 , 5'd0 , 5'd0 , 4'd2 };  // k21r = float(r21rc)
+            8'd142: rom_word = {OP_MUL,     5'd9 , 5'd1 , 5'd5 , 4'd0 };  // u18 = al2k * k22
+            8'd143: rom_word = {OP_FROMINT, 5'd7 , 5'd0 , 5'd0 , 4'd3 };  // k21i = float(r21ic)
+            8'd144: rom_word = {OP_ADD,     5'd0 , 5'd8 , 5'd11, 4'd0 };  // q11 = u15 + sigma
+            8'd145: rom_word = {OP_ADD,     5'd8 , 5'd9 , 5'd11, 4'd0 };  // q22 = u18 + sigma
+            8'd146: rom_word = {OP_MUL,     5'd9 , 5'd8 , 5'd5 , 4'd0 };  // p2k = q22 * k22
+            8'd147: rom_word = {OP_CMOV,    5'd8 , 5'd17, 5'd0 , 4'd3 };  // q22 = ONE if nots2next
+            8'd148: rom_word = {OP_SETB2,   5'd0 , 5'd9 , 5'd0 , 4'd2 };  // b2 from p2k
+            8'd149: rom_word = {OP_SQRT,    5'd3 , 5'd1 , 5'd0 , 4'd0 };  // A2 = sqrt(al2k)
+            8'd150: rom_word = {OP_MUL,     5'd10, 5'd0 , 5'd8 , 4'd0 };  // qq = q11 * q22
+            8'd151: rom_word = {OP_MUL,     5'd0 , 5'd8 , 5'd2 , 4'd0 };  // qa = q22 * A1
+            8'd152: rom_word = {OP_MUL,     5'd1 , 5'd2 , 5'd3 , 4'd0 };  // a12 = A1 * A2
+            8'd153: rom_word = {OP_MUL,     5'd6 , 5'd1 , 5'd6 , 4'd0 };  // q21r = a12 * k21r
+            8'd154: rom_word = {OP_MUL,     5'd7 , 5'd1 , 5'd7 , 4'd0 };  // q21i = a12 * k21i
+            8'd155: rom_word = {OP_MUL,     5'd4 , 5'd6 , 5'd6 , 4'd0 };  // u20 = q21r * q21r
+            8'd156: rom_word = {OP_MUL,     5'd5 , 5'd7 , 5'd7 , 4'd0 };  // u21 = q21i * q21i
+            8'd157: rom_word = {OP_ADD,     5'd4 , 5'd4 , 5'd5 , 4'd0 };  // u22 = u20 + u21
+            8'd158: rom_word = {OP_SUB,     5'd10, 5'd10, 5'd4 , 4'd0 };  // dq = qq - u22
+            8'd159: rom_word = {OP_DIV,     5'd9 , 5'd20, 5'd10, 4'd0 };  // inv0 = KSOFT / dq
+            8'd160: rom_word = {OP_CMOV,    5'd9 , 5'd16, 5'd10, 4'd0 };  // inv0 = ZERO if notpos(dq)
+            8'd161: rom_word = {OP_SCALE,   5'd9 , 5'd9 , 5'd0 , 4'd5 };  // inv = inv0 scaled by shc
+            8'd162: rom_word = {OP_MUL,     5'd3 , 5'd3 , 5'd9 , 4'd0 };  // k12 = A2 * inv
+            8'd163: rom_word = {OP_MUL,     5'd0 , 5'd0 , 5'd9 , 4'd0 };  // m11 = qa * inv
+            8'd164: rom_word = {OP_MUL,     5'd6 , 5'd6 , 5'd3 , 4'd0 };  // m12r0 = q21r * k12
+            8'd165: rom_word = {OP_MUL,     5'd7 , 5'd7 , 5'd3 , 4'd0 };  // m12i = q21i * k12
+            8'd166: rom_word = {OP_NEG,     5'd6 , 5'd6 , 5'd0 , 4'd0 };  // m12r = -m12r0
+            8'd167: rom_word = {OP_EXPACC,  5'd0 , 5'd0 , 5'd6 , 4'd1 };  // largest exponent of m11, m12r
+            8'd168: rom_word = {OP_EXPACC,  5'd0 , 5'd7 , 5'd7 , 4'd0 };  // largest exponent of m12i, m12i
+            8'd169: rom_word = {OP_TOINT,   5'd0 , 5'd0 , 5'd0 , 4'd0 };  // m11 = fixed(m11)
+            8'd170: rom_word = {OP_TOINT,   5'd0 , 5'd6 , 5'd0 , 4'd1 };  // m12r = fixed(m12r)
+            8'd171: rom_word = {OP_TOINT,   5'd0 , 5'd7 , 5'd0 , 4'd2 };  // m12i = fixed(m12i)
+            8'd172: rom_word = {OP_END,     5'd0 , 5'd0 , 5'd0 , 4'd0 };  // end
             default: rom_word = {OP_END, 19'd0};
         endcase
     end
@@ -371,25 +406,25 @@ module mrx_solver (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
-            pc      <= 7'd0;
+            pc      <= 8'd0;
             done    <= 1'b0;
         end else if (clear) begin
             running <= 1'b0;
-            pc      <= 7'd0;
+            pc      <= 8'd0;
             done    <= 1'b0;
         end else begin
-            done <= issue && (op == OP_END) && (pc != 7'd127);
+            done <= issue && (op == OP_END) && !pc[7];
             if (start) begin
                 running <= 1'b1;
-                pc      <= 7'd0;
+                pc      <= 8'd0;
             end else if (scale_start) begin
                 running <= 1'b1;
-                pc      <= 7'd118;
+                pc      <= 8'd128;
             end else if (issue) begin
                 if (op == OP_END) begin
                     running <= 1'b0;
                 end
-                pc <= pc + 7'd1;
+                pc <= pc + 8'd1;
             end
         end
     end
@@ -421,6 +456,7 @@ module mrx_solver (
             3'd1:    scale_amount = {7'd0, shift_next};
             3'd2:    scale_amount = 12'd4 - {7'd0, slot_b2};
             3'd3:    scale_amount = {7'd0, slot_b2};
+            3'd5:    scale_amount = {7'd0, shift_current};
             default: scale_amount = -12'sd16;
         endcase
     end
@@ -463,8 +499,8 @@ module mrx_solver (
     reg [43:0] integer_source;
     always @(*) begin
         case (aux)
-            4'd0:    integer_source = {{12{r11_current[31]}}, r11_current};
-            4'd1:    integer_source = {{12{r22_current[31]}}, r22_current};
+            4'd0:    integer_source = {12'd0, r11_current};
+            4'd1:    integer_source = {12'd0, r22_current};
             4'd2:    integer_source = {{12{r21_re_current[31]}}, r21_re_current};
             4'd3:    integer_source = {{12{r21_im_current[31]}}, r21_im_current};
             4'd4:    integer_source = {{12{r11_next[31]}}, r11_next};
@@ -482,6 +518,7 @@ module mrx_solver (
     end
 
     reg        convert_valid;
+    reg        convert_half;
     reg [4:0]  convert_destination;
     reg        convert_sign;
     reg [43:0] convert_magnitude;
@@ -496,6 +533,7 @@ module mrx_solver (
 
     always @(posedge convert_clock) begin
         convert_destination <= destination;
+        convert_half        <= (aux[3:2] == 2'd0);
         convert_sign        <= integer_source[43];
         convert_magnitude   <= integer_source[43] ? (44'd0 - integer_source) : integer_source;
     end
@@ -523,9 +561,11 @@ module mrx_solver (
         end
     endfunction
 
-    wire [5:0]  convert_zeros = leading_zeros_44(convert_magnitude);
-    wire [36:0] convert_value = (convert_magnitude == 44'd0) ? F_ZERO :
-                                {convert_sign, 6'd0, 6'd43 - convert_zeros, top_bits(convert_magnitude, convert_zeros)};
+    // The current Gram sums carry one fraction bit.
+    wire [5:0]  convert_zeros    = leading_zeros_44(convert_magnitude);
+    wire [11:0] convert_exponent = 12'd43 - {6'd0, convert_zeros} - {11'd0, convert_half};
+    wire [36:0] convert_value    = (convert_magnitude == 44'd0) ? F_ZERO :
+                                   {convert_sign, convert_exponent, top_bits(convert_magnitude, convert_zeros)};
 
     // =======================================================================
     // Arithmetic units
@@ -580,7 +620,7 @@ module mrx_solver (
     reg       multiply_due_3;
     reg       divide_due;
 
-    // An idle sequencer rests at step 0 or 117, where destination and
+    // An idle sequencer rests at step 0 or after an end, where destination and
     // source_a are both register 0, so write-back loads the same word every
     // cycle once no result is due and the last write has passed. The
     // history covers the three stages of the destination pipes.
