@@ -923,6 +923,88 @@ def case_level_norms(seed=6004, second=7):
     return case
 
 
+# ---------------------------------------------------------------------------
+# Precoding and weights of slot 0 after a cut slot
+# ---------------------------------------------------------------------------
+
+# alpha^2 of both streams, sent and given in NEXT_AMPLITUDE
+CUT_LEVEL = 0.25
+
+
+def cut_weights_due(case, tti):
+    """Stream-1 decisions of slot 0 after the cut, due as good as those of slots 1 and 2."""
+    wrong, total = wrong_symbols(case, tti, 1)
+    print("%s: TTI %02x stream-1 symbols deciding wrong by slot: %s of %s"
+          % (case.name, tti.ident, wrong, total))
+    case.due(total[0] == 480 and 2 * wrong[0] <= wrong[1] + wrong[2],
+             "%d of %d stream-1 soft symbols of TTI %02x slot 0 decide wrong, due at most the "
+             "share of slots 1 and 2, %d of %d" % (wrong[0], total[0], tti.ident,
+                                                    wrong[1] + wrong[2], total[1] + total[2]))
+
+
+def cut_pair(case, cut_pci, after_pci, cut_s2=1, noise=0.3):
+    # A on code 12 and B on codes 2, 10 and 11, both with stream 1 and 2 in
+    # 16QAM and NEXT_AMPLITUDE 0.25 for each stream, on finger 7 alone
+    rng = case.rng
+    finger = ((7,),) * 3
+    channel = random_channel(rng, (7,), powers=[1.0])
+    level = amplitude(CUT_LEVEL)
+    cut = GrayTti(rng, codes=(12,), mod1=QAM16, mod2=QAM16, s2_enable=cut_s2, pci=cut_pci,
+                  channel=channel, fingers=finger, symbols=479, a1=level, a2=level,
+                  give_amplitude=3, noise=noise)
+    after = GrayTti(rng, codes=(2, 10, 11), mod1=QAM16, mod2=QAM16, pci=after_pci,
+                    channel=channel, fingers=finger, a1=level, a2=level, give_amplitude=3,
+                    noise=noise)
+    last = GrayTti(rng, codes=(2,), s2_enable=0, channel=channel, fingers=finger, commit=False)
+    return cut, after, last
+
+
+def cut_tti_case(name, seed, cut_pci, after_pci, cut_s2=1):
+    # A training slot, TTI A to symbol 478 and finger 7's pilot of symbol 479
+    # (A's copy point), then TTI B at once and TTI C
+    case = FaultCase(name, seed, frame_tti=2, tti_base=28)
+    cut, after, last = cut_pair(case, cut_pci, after_pci, cut_s2)
+    case.commit(cut, block=True)
+    case.send_slot(cut)
+    send_cut(case, cut, after, cut=((7, 0),))
+    send(case, after)
+    send(case, last)
+    finish(case)
+    cut_weights_due(case, after)
+    return case
+
+
+def case_cut_precoding(seed=2816):
+    # precoding index 1 in A and 3 in B, k = -j
+    return cut_tti_case("cut_precoding", seed, 1, 3)
+
+
+def case_cut_streams(seed=2804):
+    # index 1 in both, A with stream 2 off
+    return cut_tti_case("cut_streams", seed, 1, 1, cut_s2=0)
+
+
+def case_cut_swap(seed=2807):
+    # index 0 in A and 3 in B, k = -1
+    return cut_tti_case("cut_swap", seed, 0, 3)
+
+
+def case_cut_training(seed=3132):
+    # The first training slot's copy point finds no set, so its solve forms
+    # single-stream weights with index 0. B is committed in the second
+    # training slot, which is cut after finger 7's pilot of symbol 159.
+    case = FaultCase("cut_training", seed, frame_tti=2, tti_base=0x40)
+    cut, after, last = cut_pair(case, 0, 2)
+    send_training(case, cut, (3 * case.frame_tti - 2) % FRAME_SLOTS)
+    send_training(case, cut, (3 * case.frame_tti - 1) % FRAME_SLOTS, symbols=SLOT_SYMBOLS - 1,
+                  cut=((7, 0),), hooks={(10, 0): [lambda c: c.commit(after)]})
+    send(case, after)
+    send(case, last)
+    finish(case)
+    cut_weights_due(case, after)
+    return case
+
+
 CASES = {
     "qam64_levels": case_qam64_levels,
     "single_stream_weights": case_single_stream_weights,
@@ -937,6 +1019,10 @@ CASES = {
     "cut_scale": case_cut_scale,
     "cut_slot_sums_mid": case_cut_slot_sums_mid,
     "unclaimed_terms": case_unclaimed_terms,
+    "cut_precoding": case_cut_precoding,
+    "cut_streams": case_cut_streams,
+    "cut_swap": case_cut_swap,
+    "cut_training": case_cut_training,
 }
 
 

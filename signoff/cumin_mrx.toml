@@ -126,6 +126,14 @@ plusargs = ["+test=qam64_levels", "+test=single_stream_weights", "+test=slot2_te
             "+test=slot0_scale", "+test=cut_slot_sums", "+test=level_norms", "+test=cut_scale",
             "+test=cut_slot_sums_mid"]
 
+# Directed runs of the functional faults that release 1.5's RTL fails:
+# slot 0 after a cut slot with another precoding index, other streams or
+# another amplitude in the new TTI, after a TTI or a training slot
+[[extra_bench]]
+top      = "pause_tb"
+files    = ["tb/pause_tb.sv"]
+plusargs = ["+test=cut_precoding", "+test=cut_streams", "+test=cut_swap", "+test=cut_training"]
+
 # Slot terms of a TTI that takes no set must not reach an older TTI's set,
 # which is still FULL (the mutant that keeps combine_claimed set)
 [[extra_bench]]
