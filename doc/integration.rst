@@ -106,8 +106,8 @@ Spare cells           all 2,016 free, the ``used`` column of
                       (section 11)
 ``ds_`` link          after a ``ds_tti_first`` that cuts a slot short,
                       ``ds_ready`` can be held low briefly while the
-                      19-cycle program forms slot 0's buffer scale
-BIST                  ``mbist_busy`` can stay high up to 20 cycles longer
+                      94-cycle program forms slot 0's weights and buffer scale
+BIST                  ``mbist_busy`` can stay high up to 95 cycles longer
                       when that program follows a pending solve (section 9.2)
 ====================  ==========================================================
 
@@ -582,8 +582,8 @@ as follows.
   clk_core edge after having held it at 0. A level that is already high
   when the core reset is released starts nothing.
 * ``mbist_busy`` rises at the start. The block then stops its inputs,
-  lets a pending solve end (up to 184 cycles, and 20 more when the
-  program that forms slot 0's buffer scale after a cut follows it) and
+  lets a pending solve end (up to 184 cycles, and 95 more when the
+  program that forms slot 0's weights after a cut follows it) and
   empties its pipelines before the March test, which takes 10 operations
   on each of the 512 words, 5,120 clk_core cycles (44.4 us), plus a few
   cycles to enter and leave the macros' test mode.

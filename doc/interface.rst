@@ -354,7 +354,10 @@ before it has ended, at most 13 cycles after its transfer when a single
 finger arrives at full rate, the solve of that slot starts 1 cycle later
 and its program takes 184 cycles, the weights are ready 1 cycle after
 that, and the combine of symbol 0 makes its first stream-2 write 5 cycles
-later (13 + 1 + 184 + 1 + 5 = 204).
+later (13 + 1 + 184 + 1 + 5 = 204). When TTI n+1 is cut short, the combine
+of symbol 0 also waits for the program that forms slot 0's weights
+(*Cumin-MRX specification*, section 4.5), and the window grows by up to
+96 cycles.
 
 4.4 AXI4-Lite slave
 -------------------

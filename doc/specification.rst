@@ -184,9 +184,9 @@ hold lasts T - 32F' cycles, where T is the time of the combine and the
 solve, and the period has 480 - 32F' spare cycles. The despreader
 therefore loses no throughput as long as T stays under one symbol period
 of 480 cycles. At a ``ds_tti_first`` that cuts a slot short, the combine of
-the new TTI's first symbol also waits for the 19-cycle program that forms
-slot 0's buffer scale (section 4.5), and ``ds_ready`` can be held low in
-the same way.
+the new TTI's first symbol also waits for the 94-cycle program that forms
+slot 0's weights and buffer scale (section 4.5). The combiner takes no beat
+while that symbol waits, so ``ds_ready`` can be held low in the same way.
 
 3.3 Symbol buffer
 -----------------
@@ -399,9 +399,9 @@ buffer are dropped and counted, and the datapath resumes at the next
 ``ds_tti_first`` and ``re_first``. Re-encoded beats that arrive before that
 ``re_first`` belong to a dropped TTI and are dropped without counting.
 A run that starts while a solve is pending therefore keeps ``mbist_busy``
-high for the rest of that solve, up to 184 cycles, and of the buffer-scale
-program that may follow it at a cut (section 4.5), 20 cycles more, before
-the March test.
+high for the rest of that solve, up to 184 cycles, and of the program that
+may follow it at a cut (section 4.5), 95 cycles more, before the March
+test.
 
 The registers, the commit rule, the set states and the counters are
 specified in *Cumin-MRX interface*.
@@ -433,6 +433,7 @@ noise sum                            29-bit unsigned               120 differenc
 effective channel G                  13-bit signed                 sat_13 after rshr(., 8)
 Gram sums R11, R22                   30-bit unsigned               over fingers and antennas
 Gram sum R21                         31-bit signed                 conj(G2) G1
+current Gram sums 2R                 32 bits, R21 signed           one fraction bit, turned at a cut
 matched-filter sum z                 28-bit signed                 wrap_28 after every beat
 combiner input                       18-bit signed                 sat_18(rshr(z, s))
 weights m11, m12                     16-bit signed, shift 0..63    common shift ms
@@ -511,6 +512,7 @@ no part in the next slot.
 
 For each data beat of a code in the TTI's code set, the matched filter
 adds conj(G_s) y over both antennas to the code's sum z_s of each stream s,
+with G turned to the slot's precoding index after a cut (section 4.5),
 and keeps it as wrap_28. At the beat that carries ``ds_symbol_last`` each
 code of the set is combined. A ``ds_tti_first`` discards the partial sums
 of a symbol that it cuts short. With the shift s = max(0, bits(max(R11,
@@ -587,19 +589,48 @@ every value with margin. The steps are as follows.
 The stream-2 soft symbol that follows is 32 alpha2 (z2 - alpha1 R21 s1) /
 (alpha2^2 R22 + sigma2), with s1 the unit-power stream-1 symbol.
 
-A TTI cut before its slot's solve leaves that slot unsolved: its sums are
-discarded, slot 0 of the next TTI keeps the cut slot's effective channel
-and weights and takes its buffer scale from the new TTI, and slot 0's
-solve uses slot 0's sums alone. The buffer scale is formed again whenever
-a ``ds_tti_first`` comes before the last beat of symbol 159 of a TTI's
-slot 2 or of a training slot, the new TTI has stream 2 on, and a slot has
-ended since the core reset or the BIST run. Once every solve still due
-has ended, b2 follows step 6 with p = q22 R'22 and q22 = alpha2^2 R'22 +
-sigma2, where R', its shift s' and sigma2 are those of the last solve,
-which slot 0 keeps. alpha2^2 is the new TTI's NEXT_AMPLITUDE field x
-2^-16 held to [2^-14, 1], or the alpha2^2 of the last solve's step 2 when
-the field is 0. A program of 19 cycles on the solver forms it, and the
-combine of slot 0's first symbol waits for it.
+A TTI cut before its slot's solve leaves that slot unsolved. Its sums are
+discarded, and slot 0 of the next TTI keeps the cut slot's effective
+channel G, with the Gram sums R and the shift s that belong to it, while
+its own solve uses slot 0's sums alone. Slot 0 is combined with the new
+TTI's precoding index and settings, which were copied before the cut. This
+applies whenever a ``ds_tti_first`` comes before the last beat of symbol
+159 of a TTI's slot 2 or of a training slot and a slot has ended since the
+core reset or the BIST run. A TTI without a set takes index 0.
+
+With v = 2 w2 of the index that G was formed with and v' of the new
+index, k = v' conj(v) / 2 is one of 1, j, -1 and -j. The matched filter
+of slot 0 reads each finger's G as
+
+    G1' = sat_13(rshr(G1 + G2 + k (G1 - G2), 1)),
+    G2' = sat_13(rshr(G1 + G2 - k (G1 - G2), 1)),
+
+for each antenna, which leaves G as it is for k = 1 and swaps its columns
+for k = -1. For k = j or -j, G' is the G of the new index to within one
+LSB. The current Gram sums are held doubled, with one fraction bit, so
+that their turn is exact. The turn keeps R11 + R22 and Re R21, and with
+D = (R11 - R22) / 2 it gives the values in the next table.
+
+====  =========================  =========================  ===========
+k     R11'                       R22'                       Im R21'
+====  =========================  =========================  ===========
+1     R11                        R22                        Im R21
+j     (R11 + R22) / 2 - Im R21   (R11 + R22) / 2 + Im R21   D
+-1    R22                        R11                        -Im R21
+-j    (R11 + R22) / 2 + Im R21   (R11 + R22) / 2 - Im R21   -D
+====  =========================  =========================  ===========
+
+The shift becomes s' = max(0, bits(floor(max(R11', R22'))) - 15). The
+Gram sums are turned from the index that they were formed with to the new
+one when a program of 94 cycles on the solver starts, once every solve
+still due has ended and the combiner has drained the cut TTI's symbols.
+Being exact, two turns in a row equal one. The program forms steps 4 to 6
+as for a slot that starts a TTI, from R', s' and sigma2 of the last
+solve. alpha_s^2 is the new TTI's NEXT_AMPLITUDE field x 2^-16 held to
+[2^-14, 1], or the alpha_s^2 of the last solve's step 2 when the field is
+0, and alpha2^2 is 0 when the new TTI has stream 2 off. b2 takes
+p = q22 R'22. The combine of slot 0's first symbol waits for the program,
+and slot 0's own solve takes R' as the Gram sums of the slot just ended.
 
 4.6 Canceller
 -------------
