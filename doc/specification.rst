@@ -185,8 +185,8 @@ solve, and the period has 480 - 32F' spare cycles. The despreader
 therefore loses no throughput as long as T stays under one symbol period
 of 480 cycles. At a ``ds_tti_first`` that cuts a slot short, the combine of
 the new TTI's first symbol also waits for the 94-cycle program that forms
-slot 0's weights and buffer scale (section 4.5). The combiner takes no beat
-while that symbol waits, so ``ds_ready`` can be held low in the same way.
+slot 0's weights and buffer scale (section 4.5), and ``ds_ready`` can be
+held low in the same way.
 
 3.3 Symbol buffer
 -----------------

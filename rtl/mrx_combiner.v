@@ -73,14 +73,7 @@ module mrx_combiner (
 
     wire first_now = beat_valid || first_pending;
 
-    // The last beat of a symbol 0 that comes while the program after a cut
-    // is pending or running holds its drain until that program has ended,
-    // and no beat is taken meanwhile. A later cut would otherwise start its
-    // own program first and give this symbol the next TTI's weights.
-    reg  zero_wait;
-    wire zero_capture;
-
-    assign accept    = !hold && !first_now && !zero_wait && !zero_capture;
+    assign accept    = !hold && !first_now;
     assign mf_finger = beat_finger;
     assign mf_stream = !first_now;
 
@@ -291,7 +284,11 @@ module mrx_combiner (
     wire context_capture = second_capture && beat_last;
     wire context_clock;
 
-    assign zero_capture = context_capture && (beat_symbol == 8'd0) && scale_wait;
+    // A symbol 0 that ends while the program after a cut is pending or
+    // running waits for that program, and for no later one, since the next
+    // program in turn waits for every drain but this one.
+    reg  zero_wait;
+    wire zero_capture = context_capture && (beat_symbol == 8'd0) && scale_wait;
 
     mrx_clock_gate u_context_gate (
         .clk     (clk),
