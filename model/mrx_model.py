@@ -117,8 +117,8 @@ def turn_columns(g, quarter):
 
 
 def turn_gram(doubled, quarter):
-    """Gram sums 2 (R11, R22, Re R21, Im R21) of G turned by k = j^quarter.
-    The sum R11 + R22 stays, and every halving here is exact."""
+    """Doubled Gram sums (2 R11, 2 R22, 2 Re R21, 2 Im R21) of G turned by
+    k = j^quarter. R11 + R22 stays, and every halving here is exact."""
     t11, t22, t21_re, t21_im = doubled
     half_sum = (t11 + t22) >> 1
     half_difference = (t11 - t22) >> 1
