@@ -34,6 +34,17 @@ proc slack_summary {title} {
 
 slack_summary "Before the ECO, $::env(ECO_MODE)"
 
+# A later round edits only a database that still has a violation. The
+# legalization can move a new repair cell far from its place where the rows
+# are full, and the slew that this leaves shows only on the extracted wires.
+if {[info exists ::env(ECO_ONLY_IF_NEEDED)] && $::env(ECO_ONLY_IF_NEEDED)} {
+  if {[sta::max_slew_violation_count] == 0 && [worst_slack -max -corner slow] >= 0 &&
+      [worst_slack -min -corner fast] >= 0} {
+    utl::info FLW 966 "no slew, setup or hold violation left, database unchanged"
+    exit
+  }
+}
+
 # =============================================================================
 # Edits
 # =============================================================================

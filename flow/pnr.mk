@@ -240,6 +240,8 @@ PNR_ECO_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(PNR_FLOW)/ $(PNR_CORNER_LIBS)
 # func session routes again can come out longer in the crowded channels, so
 # a last func session repairs what that route left and adds the fill
 # (run 020, trial P1: a reset recovery path lost 0.06 ns in that route).
+# Up to two more rounds of that session follow while the extracted wires
+# still show a violation.
 # Arguments: session, mode, input, SPEF, output, fill.
 PNR_ECO_SESSION = $(PNR_ECO_ENV) ECO_MODE=$(2) ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_$(2).sdc \
   ECO_INPUT=$(3) ECO_SLOW_SPEF=$(4)_slow.spef ECO_FAST_SPEF=$(4)_fast.spef \
@@ -260,10 +262,15 @@ eco: route $(PNR_DIR)/settings.env $(PNR_DIR)/stamps/6_1_fill
 	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/func.def,$(PNR_ECO_DIR)/func) && \
 	  $(call PNR_ECO_SESSION,final,func,$(PNR_ECO_DIR)/func.odb,$(PNR_ECO_DIR)/func,$(PNR_RESULTS)/6_1_fill.odb,1) && \
 	  cp $(PNR_RESULTS)/5_route.sdc $(PNR_RESULTS)/6_1_fill.sdc && \
-	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/final.def,$(PNR_ECO_DIR)/eco); \
+	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/final.def,$(PNR_ECO_DIR)/eco) && \
+	  for round in 2 3; do \
+	    ECO_ONLY_IF_NEEDED=1 $(call PNR_ECO_SESSION,final$$round,func,$(PNR_RESULTS)/6_1_fill.odb,$(PNR_ECO_DIR)/eco,$(PNR_RESULTS)/6_1_fill.odb,1) || exit 1; \
+	    if grep -q "FLW-0966" $(PNR_ECO_DIR)/final$$round.log; then break; fi; \
+	    $(call PNR_EXTRACT,$(PNR_ECO_DIR)/final$$round.def,$(PNR_ECO_DIR)/eco) || exit 1; \
+	  done; \
 	fi
 	test -f $(PNR_RESULTS)/6_1_fill.odb
-	grep -h -A3 "Before the ECO" $(PNR_ECO_DIR)/shift.log $(PNR_ECO_DIR)/func.log $(PNR_ECO_DIR)/final.log
+	grep -h -A3 "Before the ECO" $(PNR_ECO_DIR)/shift.log $(PNR_ECO_DIR)/func.log $(PNR_ECO_DIR)/final*.log
 	$(call PNR_STAGE_REPORT,6_1_fill,6_1_fill,spef SLOW_SPEF=$(PNR_ECO_DIR)/eco_slow.spef FAST_SPEF=$(PNR_ECO_DIR)/eco_fast.spef)
 
 include $(PNR_FLOW)/placement_check.mk

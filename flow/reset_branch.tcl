@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $loads] == 0} {
-  utl::error FLW 972 "no falling-edge SRAM register takes the core reset"
+  utl::error FLW 944 "no falling-edge SRAM register takes the core reset"
 }
 
 # The buffer goes to the register nearest the registers' centre, which lies
@@ -110,4 +110,4 @@ while {$changed} {
 $buffer setLocation {*}$place
 $buffer setPlacementStatus PLACED
 global_connect
-utl::info FLW 970 "[llength $loads] falling-edge SRAM registers moved from [$root getName] to their own reset branch, $removed repeaters removed, $others on other resets"
+utl::info FLW 943 "[llength $loads] falling-edge SRAM registers moved from [$root getName] to their own reset branch, $removed repeaters removed, $others on other resets"
