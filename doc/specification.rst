@@ -817,7 +817,12 @@ The RTL is frozen at commit 0346c2b. Its synthesis gives the same 1.348 mm2
 with scan flops, so the outline at freeze is the one above: a die of
 2,672.64 x 1,576.26 um (4.2128 mm2), with the core from (5.28, 3.78) to
 (2,667.36, 1,572.48) um. Later RTL changes need a reason from a report, a
-review or a failing test, and the outline stays. The changes made since
+review or a failing test, and the outline stays. The floorplan check
+therefore holds the freeze netlist to the 52% target, within two points:
+the synthesis script of record gives it 1,346,706 um2 with scan flops
+(``make freeze-area``), 0.528 of the free core. The present netlist and
+the layout's own cells, repair buffers included, are held to the
+placement density of 0.60. The changes made since
 are listed below, each with the review case of *Cumin-MRX design review*
 that gave its reason and the bench run that failed before it.
 
