@@ -395,7 +395,10 @@ module mrx_combiner (
             symbol_busy   <= 1'b0;
         end else begin
             solve_request <= 1'b0;
-            if (context_capture) begin
+            // Raised as a last beat arrives, ahead of its context capture,
+            // so that the ingress holds the next ds_symbol_last beat from
+            // its first chance to issue.
+            if (beat_valid && beat_last) begin
                 symbol_busy <= 1'b1;
             end
             if (solve_done) begin
