@@ -170,6 +170,12 @@ slot to slot, between 1 and ``NUM_FINGERS``. The tags are set as follows:
 - ``ds_slot_first`` on the first beat of each slot;
 - ``ds_symbol_last`` on the last beat of each symbol period.
 
+A symbol period may hold a single beat, as with one active finger and an
+empty code set, or with the pilot beats alone in a training slot. A beat
+that carries ``ds_symbol_last`` waits in the skid buffer until the combine
+of the symbol before it has ended, so symbols of a single beat may be
+offered in every cycle.
+
 ``ds_tti`` carries the despreader's number of the TTI. It is read on the
 beat that carries ``ds_tti_first`` and ignored on the others. The block
 returns it with every output word of that TTI (``so_tti``), and the decoder

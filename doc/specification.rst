@@ -512,8 +512,14 @@ no part in the next slot.
 For each data beat of a code in the TTI's code set, the matched filter
 adds conj(G_s) y over both antennas to the code's sum z_s of each stream s,
 and keeps it as wrap_28. At the beat that carries ``ds_symbol_last`` each
-code of the set is combined. A ``ds_tti_first`` discards the partial sums
-of a symbol that it cuts short. With the shift s = max(0, bits(max(R11,
+code of the set is combined, with the codes, settings and symbol position
+of that beat. The combiner raises ``symbol_busy`` as the beat arrives, in
+time for the next cycle in which it can take a beat, and lowers it when
+the combine has ended. The ingress holds every beat that carries
+``ds_symbol_last`` while ``symbol_busy`` is high, which also covers two
+symbols of a single beat sent back to back (*Cumin-MRX interface*,
+section 4.1). A ``ds_tti_first`` discards the partial sums of a symbol
+that it cuts short. With the shift s = max(0, bits(max(R11,
 R22)) - 15) of the Gram sums that the current weights belong to, the
 inputs are z'_s = sat_18(rshr(z_s, s)). The stream-1 soft symbol is
 
