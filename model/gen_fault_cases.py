@@ -923,6 +923,60 @@ def case_level_norms(seed=6004, second=7):
     return case
 
 
+# ---------------------------------------------------------------------------
+# Symbols of a single beat
+# ---------------------------------------------------------------------------
+
+def single_beat_parts(name, seed, noise, pilots_alone):
+    # Finger 0 alone after reset and the input offered every cycle. A
+    # training slot, then TTI A on code 5 with stream 2 on, TTI B with no
+    # codes, TTI C on code 9 in 16QAM and TTI D on codes 1 and 2. A's bits
+    # follow in B. Each symbol period of the training slot holds the pilot
+    # alone, or the pilot and a code-5 beat.
+    case = FaultCase(name, seed, frame_tti=0, tti_base=0x97)
+    rng = case.rng
+    channel = random_channel(rng, (0,), powers=[1.0])
+    first = GrayTti(rng, codes=(5,), mod1=QPSK, mod2=QPSK, pci=1, channel=channel,
+                    fingers=ONE_FINGER, noise=noise)
+    empty = GrayTti(rng, codes=(), mod1=QPSK, mod2=QPSK, s2_enable=0, channel=channel,
+                    fingers=ONE_FINGER, noise=noise)
+    later = GrayTti(rng, codes=(9,), mod1=QAM16, mod2=QPSK, s2_enable=0, channel=channel,
+                    fingers=ONE_FINGER, noise=noise)
+    last = GrayTti(rng, codes=(1, 2), mod1=QPSK, mod2=QPSK, s2_enable=0, channel=channel,
+                   fingers=ONE_FINGER, noise=noise)
+    pilots = GrayTti(rng, codes=(), channel=channel, fingers=ONE_FINGER, noise=noise,
+                     commit=False)
+    # symbols of the due words
+    first.force(1, 5, 0, (0b11, 0b01, 0b00))
+    first.force(2, 5, 0, (0b00, 0b10, 0b01))
+    later.force(1, 9, 0, (0b1011, 0b0001, 0b0101))
+
+    case.commit(first, block=True)
+    case.send_slot(pilots if pilots_alone else first)
+    send(case, first, empty)
+    send(case, empty, later, {(1, 0): [lambda c: c.release_re(first)]})
+    send(case, later, last)
+    send(case, last)
+    case.send_tti(tail(rng, channel))
+    finish(case)
+    return case, first, later
+
+
+def case_single_beat_training(seed=6727083, noise=0.5):
+    case, first, _ = single_beat_parts("single_beat_training", seed, noise, True)
+    due_word(case, 1, first, 5, 0, ((-24, -22), (-23, 23), (24, 22)))
+    due_word(case, 2, first, 5, 0, ((23, 23), (22, -23), (-23, 22)))
+    return case
+
+
+def case_single_beat_tti(seed=60990, noise=1.5):
+    case, first, later = single_beat_parts("single_beat_tti", seed, noise, False)
+    case.due(word(case.stream1, first, 5, 159) is not None,
+             "TTI %02x gives no stream-1 word of code 5 group 159, due one" % first.ident)
+    due_word(case, 1, later, 9, 0, ((-9, -31), (-11, 12), (-31, 11)))
+    return case
+
+
 CASES = {
     "qam64_levels": case_qam64_levels,
     "single_stream_weights": case_single_stream_weights,
@@ -937,6 +991,8 @@ CASES = {
     "cut_scale": case_cut_scale,
     "cut_slot_sums_mid": case_cut_slot_sums_mid,
     "unclaimed_terms": case_unclaimed_terms,
+    "single_beat_training": case_single_beat_training,
+    "single_beat_tti": case_single_beat_tti,
 }
 
 

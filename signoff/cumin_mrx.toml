@@ -126,6 +126,13 @@ plusargs = ["+test=qam64_levels", "+test=single_stream_weights", "+test=slot2_te
             "+test=slot0_scale", "+test=cut_slot_sums", "+test=level_norms", "+test=cut_scale",
             "+test=cut_slot_sums_mid"]
 
+# Directed runs of the functional faults of release 1.5, each of which
+# fails on that release's RTL: symbols of a single beat back to back
+[[extra_bench]]
+top      = "pause_tb"
+files    = ["tb/pause_tb.sv"]
+plusargs = ["+test=single_beat_training", "+test=single_beat_tti"]
+
 # Slot terms of a TTI that takes no set must not reach an older TTI's set,
 # which is still FULL (the mutant that keeps combine_claimed set)
 [[extra_bench]]
