@@ -183,24 +183,32 @@ fault-due:
 	  || { grep -E "^DUE MISS|gen_fault_cases" build/fault_due/gen.log; exit 1; }
 	@echo "fault-due: the model gives every due value of the fault runs"
 
-# Each fault run must fail on release 1.4's RTL, taken from its commit in
-# the repository's history, and pass on the RTL of record.
+# Each fault run must fail on the RTL of the release that it was found in,
+# taken from that release's commit in the repository's history, and pass
+# on the RTL of record. Each release's runs are found by their first run.
 RELEASE14_COMMIT ?= 7546d1b
-FAULT_RUNS := $(shell python3 -c "import tomllib; print(' '.join(p.split('=')[1] for b in tomllib.load(open('signoff/cumin_mrx.toml', 'rb')).get('extra_bench', []) if b['top'] == 'pause_tb' and '+test=qam64_levels' in b['plusargs'] for p in b['plusargs']))")
+RELEASE15_COMMIT ?= 541ef73
+FAULT_RUNS_OF = $(shell python3 -c "import tomllib; print(' '.join(p.split('=')[1] for b in tomllib.load(open('signoff/cumin_mrx.toml', 'rb')).get('extra_bench', []) if b['top'] == 'pause_tb' and '+test=$(1)' in b['plusargs'] for p in b['plusargs']))")
+FAULT_RUNS    := $(call FAULT_RUNS_OF,qam64_levels)
+FAULT_RUNS_15 := $(call FAULT_RUNS_OF,single_beat_training)
 
 .PHONY: fault-runs
 fault-runs:
-	@test -n "$(FAULT_RUNS)" || { echo "fault-runs: no fault runs in signoff/cumin_mrx.toml"; exit 1; }
-	rm -rf build/fault_runs/release14 && mkdir -p build/fault_runs/release14
+	@test -n "$(FAULT_RUNS)" || { echo "fault-runs: no fault runs of release 1.4 in signoff/cumin_mrx.toml"; exit 1; }
+	@test -n "$(FAULT_RUNS_15)" || { echo "fault-runs: no fault runs of release 1.5 in signoff/cumin_mrx.toml"; exit 1; }
+	rm -rf build/fault_runs/release14 build/fault_runs/release15
+	mkdir -p build/fault_runs/release14 build/fault_runs/release15
 	git archive $(RELEASE14_COMMIT) rtl | tar -x -C build/fault_runs/release14
-	scripts/run_bench.sh pause_tb . build/fault_runs/mended $(FAULT_RUNS)
-	status=0; for run in $(FAULT_RUNS); do \
-	  ! scripts/run_bench.sh pause_tb build/fault_runs/release14 build/fault_runs/release14 $$run \
-	    -- +report_all +report_limit=100000 > build/fault_runs/release14_$$run.txt 2>&1 \
-	    || { echo "fault-runs: $$run passes on release 1.4"; status=1; }; \
-	  echo "$$run on release 1.4: $$(grep -c 'BENCH FAIL' build/fault_runs/release14/$$run.log) misses, first:"; \
-	  grep -m 1 'BENCH FAIL' build/fault_runs/release14/$$run.log; \
-	  grep 'BENCH FAIL' build/fault_runs/release14/$$run.log | grep -v -m 2 'stream-[12] word'; \
+	git archive $(RELEASE15_COMMIT) rtl | tar -x -C build/fault_runs/release15
+	scripts/run_bench.sh pause_tb . build/fault_runs/mended $(FAULT_RUNS) $(FAULT_RUNS_15)
+	status=0; for entry in $(addprefix 1.4/,$(FAULT_RUNS)) $(addprefix 1.5/,$(FAULT_RUNS_15)); do \
+	  release=$${entry%/*}; run=$${entry#*/}; tree=build/fault_runs/release$$(echo $$release | tr -d .); \
+	  ! scripts/run_bench.sh pause_tb $$tree $$tree $$run \
+	    -- +report_all +report_limit=100000 > $${tree}_$$run.txt 2>&1 \
+	    || { echo "fault-runs: $$run passes on release $$release"; status=1; }; \
+	  echo "$$run on release $$release: $$(grep -c 'BENCH FAIL' $$tree/$$run.log) misses, first:"; \
+	  grep -m 1 'BENCH FAIL' $$tree/$$run.log; \
+	  grep 'BENCH FAIL' $$tree/$$run.log | grep -v -m 2 'stream-[12] word'; \
 	done; exit $$status
 
 # ===========================================================================
