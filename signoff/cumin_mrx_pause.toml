@@ -110,6 +110,14 @@ top      = "pause_tb"
 files    = ["tb/pause_tb.sv"]
 plusargs = ["+test=unclaimed_terms"]
 
+# The fault runs of release 1.5: single-beat symbols back to back, and slot
+# 0 after a cut slot
+[[extra_bench]]
+top      = "pause_tb"
+files    = ["tb/pause_tb.sv"]
+plusargs = ["+test=single_beat_training", "+test=single_beat_tti", "+test=cut_precoding", "+test=cut_streams",
+            "+test=cut_swap", "+test=cut_training"]
+
 # The locked bench's twelve runs
 [[extra_bench]]
 top      = "cumin_mrx_tb"
