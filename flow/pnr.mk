@@ -254,6 +254,7 @@ PNR_ECO_SESSION = $(PNR_ECO_ENV) ECO_MODE=$(2) ECO_SDC=$(PNR_ROOT)/constraints/c
 eco: route $(PNR_DIR)/settings.env $(PNR_DIR)/stamps/6_1_fill
 	mkdir -p $(PNR_ECO_DIR)
 	if [ ! -f $(PNR_RESULTS)/6_1_fill.odb ] || [ $(PNR_RESULTS)/5_route.odb -nt $(PNR_RESULTS)/6_1_fill.odb ]; then \
+	  rm -f $(PNR_ECO_DIR)/final2* $(PNR_ECO_DIR)/final3* && \
 	  $(PNR_CHECK_ENV) && \
 	  $(call PNR_EXTRACT,$(PNR_RESULTS)/5_route.def,$(PNR_ECO_DIR)/routed) && \
 	  $(call PNR_ECO_SESSION,shift,shift,$(PNR_RESULTS)/5_route.odb,$(PNR_ECO_DIR)/routed,$(PNR_ECO_DIR)/shift.odb,0) && \
