@@ -83,19 +83,24 @@ proc balance_padded {net} {
 
 # Buffers ahead of a node: a tap is padded at its output, since its input
 # hangs on the fixed trunk, and any other node at its clock input.
-proc balance_pad {inst count} {
+proc balance_pad {inst count site} {
   set name [$inst getName]
   set x [expr {[[$inst getBBox] xMin] / double($::balance_dbu)}]
   set y [expr {[[$inst getBBox] yMin] / double($::balance_dbu)}]
+  set tap [string match *_tap_*_buffer $name]
   for {set k 0} {$k < $count} {incr k} {
     incr ::balance_index
-    if {[string match *_tap_*_buffer $name]} {
-      set net [[$inst findITerm X] getNet]
+    if {$site == "output"} {
+      set net [[$inst findITerm [lindex [balance_repeater $inst] 1]] getNet]
       set cell [expr {$k == 0 && ![balance_padded $net] ? $::env(CTS_TAP_BUFFER) : $::env(CLOCK_BALANCE_CELL)}]
-      unset_dont_touch [get_cells $name]
+      if {$tap} {
+        unset_dont_touch [get_cells $name]
+      }
       insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
         -buffer_name clock_pad_$::balance_index -net_name clock_pad_net_$::balance_index
-      set_dont_touch [get_cells $name]
+      if {$tap} {
+        set_dont_touch [get_cells $name]
+      }
     } else {
       set input [lindex [balance_repeater $inst] 0]
       set pin [get_pins [string map {[ \\[ ] \\]} "$name/$input"]]
@@ -103,6 +108,42 @@ proc balance_pad {inst count} {
         -buffer_name clock_pad_$::balance_index -net_name clock_pad_net_$::balance_index
     }
   }
+}
+
+# A net that holds fixed wire, such as a trunk pin stack, can take no
+# buffer on the routed database. A node whose input net holds such wire is
+# padded at its output there, and a node with both nets fixed passes its
+# padding on to its children.
+proc balance_net_fixed {net} {
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT] &&
+        [$decoder getWireType] == "FIXED"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc balance_site {name} {
+  set tap [string match *_tap_*_buffer $name]
+  if {$::balance_parasitics != "extracted"} {
+    return [expr {$tap ? "output" : "input"}]
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [balance_repeater $inst] input_pin output_pin
+  if {!$tap && ![balance_net_fixed [[$inst findITerm $input_pin] getNet]]} {
+    return input
+  }
+  if {![balance_net_fixed [[$inst findITerm $output_pin] getNet]]} {
+    return output
+  }
+  return ""
 }
 
 proc balance_walk {name shift low_target high_target} {
@@ -114,8 +155,8 @@ proc balance_walk {name shift low_target high_target} {
   set room [expr {$high_target - ($high + $shift)}]
   set step $::env(CLOCK_BALANCE_STEP)
   set count [expr {min(int(floor($room / $step)), int(floor($need / (0.75 * $step) + 0.5)))}]
-  if {$count > 0} {
-    lappend ::balance_plan [list $name $count]
+  if {$count > 0 && [set site [balance_site $name]] != ""} {
+    lappend ::balance_plan [list $name $count $site]
     set shift [expr {$shift + $count * 0.75 * $step}]
   }
   foreach child $children {
@@ -123,13 +164,25 @@ proc balance_walk {name shift low_target high_target} {
   }
 }
 
+# On the routed database the wires come from the extraction, which an
+# estimate would replace. Nets that a pad splits then lose their wires, so
+# one pass is made there.
+proc balance_estimate {} {
+  if {$::balance_parasitics != "extracted"} {
+    estimate_parasitics $::balance_parasitics
+  }
+}
+
 set ::balance_dbu $dbu
 if {![info exists ::balance_parasitics]} {
   set ::balance_parasitics -placement
 }
-set ::balance_index 0
-estimate_parasitics $::balance_parasitics
-foreach pass {1 2 3 4 5} {
+if {![info exists ::balance_index]} {
+  set ::balance_index 0
+}
+set passes [expr {$::balance_parasitics == "extracted" ? {1 5} : {1 2 3 4 5}}]
+balance_estimate
+foreach pass $passes {
   foreach clock $::env(CLOCK_BALANCE_CLOCKS) {
     set ::balance_half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
     set ::balance_nodes [dict create]
@@ -157,12 +210,12 @@ foreach pass {1 2 3 4 5} {
     }
     set added 0
     foreach step $::balance_plan {
-      lassign $step name count
-      balance_pad [$block findInst $name] $count
+      lassign $step name count site
+      balance_pad [$block findInst $name] $count $site
       incr added $count
     }
     utl::info FLW 957 [format "%s pass %d: leaves %.3f to %.3f ns at %s, %d buffers ahead of %d branches" \
       $clock $pass $earliest $latest $balance_corner $added [llength $::balance_plan]]
-    estimate_parasitics $::balance_parasitics
+    balance_estimate
   }
 }

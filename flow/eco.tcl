@@ -70,6 +70,16 @@ utl::info FLW 965 "$held port nets held"
 remove_fillers
 global_route -start_incremental
 
+# Clock branches that the detailed route left early are padded again on the
+# extracted wires. Between the global route and the extraction the leaves
+# of one gated band branch came 0.19 ns later and those of the pin channels
+# 0.05 ns, which took the leaf spread to 0.36 ns (run 031).
+if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
+  set ::balance_parasitics extracted
+  set ::balance_index 900
+  source $::env(LAYOUT_DIR)clock_balance.tcl
+}
+
 # Loads first, then setup, then hold. Each mode gets a session of its own,
 # because a net that is constant in one mode, such as the scan enable tree
 # in func, is neither timed nor repaired there.

@@ -218,7 +218,7 @@ route: global-route
 # The ECO repairs what the flow's own wire estimates left for sign-off to
 # find. Its result takes the place of the stock metal-fill stage, which only
 # copies the database here, and the flow's last report and GDS read it.
-$(eval $(call pnr_stage_hooks,6_1_fill,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/extract.tcl $(PNR_FLOW)/padding.tcl))
+$(eval $(call pnr_stage_hooks,6_1_fill,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/extract.tcl $(PNR_FLOW)/padding.tcl $(PNR_FLOW)/clock_balance.tcl))
 
 PNR_ECO_DIR := $(PNR_DIR)/eco
 
@@ -241,7 +241,8 @@ PNR_ECO_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(PNR_FLOW)/ $(PNR_CORNER_LIBS)
 # a last func session repairs what that route left and adds the fill
 # (run 020, trial P1: a reset recovery path lost 0.06 ns in that route).
 # Up to two more rounds of that session follow while the extracted wires
-# still show a violation.
+# still show a violation. The func session first pads the clock branches
+# again on the extracted wires.
 # Arguments: session, mode, input, SPEF, output, fill.
 PNR_ECO_SESSION = $(PNR_ECO_ENV) ECO_MODE=$(2) ECO_SDC=$(PNR_ROOT)/constraints/cumin_mrx_$(2).sdc \
   ECO_INPUT=$(3) ECO_SLOW_SPEF=$(4)_slow.spef ECO_FAST_SPEF=$(4)_fast.spef \
@@ -259,7 +260,7 @@ eco: route $(PNR_DIR)/settings.env $(PNR_DIR)/stamps/6_1_fill
 	  $(call PNR_EXTRACT,$(PNR_RESULTS)/5_route.def,$(PNR_ECO_DIR)/routed) && \
 	  $(call PNR_ECO_SESSION,shift,shift,$(PNR_RESULTS)/5_route.odb,$(PNR_ECO_DIR)/routed,$(PNR_ECO_DIR)/shift.odb,0) && \
 	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/shift.def,$(PNR_ECO_DIR)/shift) && \
-	  $(call PNR_ECO_SESSION,func,func,$(PNR_ECO_DIR)/shift.odb,$(PNR_ECO_DIR)/shift,$(PNR_ECO_DIR)/func.odb,0) && \
+	  ECO_BALANCE=1 $(call PNR_ECO_SESSION,func,func,$(PNR_ECO_DIR)/shift.odb,$(PNR_ECO_DIR)/shift,$(PNR_ECO_DIR)/func.odb,0) && \
 	  $(call PNR_EXTRACT,$(PNR_ECO_DIR)/func.def,$(PNR_ECO_DIR)/func) && \
 	  $(call PNR_ECO_SESSION,final,func,$(PNR_ECO_DIR)/func.odb,$(PNR_ECO_DIR)/func,$(PNR_RESULTS)/6_1_fill.odb,1) && \
 	  cp $(PNR_RESULTS)/5_route.sdc $(PNR_RESULTS)/6_1_fill.sdc && \
