@@ -78,6 +78,47 @@ if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
   set ::balance_parasitics extracted
   set ::balance_index 900
   source $::env(LAYOUT_DIR)clock_balance.tcl
+
+  # A pad beside the cell that drives it, or beside the one that it drives,
+  # makes a trunk net of a few microns between two pin stacks, which the
+  # router joined once through a Metal3 jog of 0.41 um (run 031). A pad
+  # that drives registers therefore goes to the centre of its loads, and
+  # one that drives a repeater halfway between its driver and that load.
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match clock_pad_* [$inst getName]]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] != $inst && ([$iterm isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal])} {
+          set box [[$other getInst] getBBox]
+          lappend points [list [$iterm isInputSignal] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [regexp {^sg13g2_(buf|inv)_} [[[$other getInst] getMaster] getName]]]
+        }
+      }
+    }
+    set driver [lsearch -all -inline -index 0 $points 1]
+    set loads [lsearch -all -inline -index 0 $points 0]
+    if {[llength $driver] == 1 && [llength $loads] > 0} {
+      set lx [expr {[tcl::mathop::+ {*}[lmap p $loads {lindex $p 1}]] / [llength $loads]}]
+      set ly [expr {[tcl::mathop::+ {*}[lmap p $loads {lindex $p 2}]] / [llength $loads]}]
+      if {[lsearch -index 3 $loads 0] >= 0} {
+        $inst setLocation $lx $ly
+      } else {
+        $inst setLocation [expr {([lindex $driver 0 1] + $lx) / 2}] [expr {([lindex $driver 0 2] + $ly) / 2}]
+      }
+    }
+  }
+
+  # The pads' nets between repeaters are trunk nets by the trunk rule, so
+  # they keep to the trunk layers like the others.
+  source $::env(LAYOUT_DIR)clock_trunk_nets.tcl
+  hold_clock_trunks
 }
 
 # Loads first, then setup, then hold. Each mode gets a session of its own,
@@ -137,6 +178,13 @@ dict for {name net} $nets {
 }
 utl::info FLW 972 "[llength $changed] cells changed, $rerouted nets routed again"
 
+# Trunk nets among them, made by the clock padding, get their pin stacks
+# as on the global routes.
+if {[info exists ::clock_trunks]} {
+  set ::stack_nets [lmap net $::clock_trunks {expr {[dict exists $nets [$net getName]] ? $net : [continue]}}]
+  source $::env(LAYOUT_DIR)trunk_stacks.tcl
+}
+
 global_connect
 global_route -end_incremental
 
@@ -146,6 +194,75 @@ global_route -end_incremental
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+
+# A pad whose net the router still took below Metal4, through a stack
+# that a routed neighbour crowds, is taken out again, and its loads go
+# back to the driver as a leaf net. The next session times the branch.
+if {[info exists ::stack_nets] && [llength $::stack_nets] > 0} {
+  set removed {}
+  foreach net $::stack_nets {
+    if {[$net getWire] == "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set point {}
+    set off 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+        set routed [expr {[$decoder getWireType] != "FIXED"}]
+        set point {}
+      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set xy [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {$point != {} && $routed && [$layer getName] ni {Metal4 Metal5}} {
+          set length [expr {abs([lindex $xy 0] - [lindex $point 0]) + abs([lindex $xy 1] - [lindex $point 1])}]
+          if {$length >= [$layer getWidth]} {
+            set off 1
+          }
+        }
+        set point $xy
+      }
+    }
+    if {!$off} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pad [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clock_pad_* [$pad getName]] || [dict exists $before [$pad getName]]} {
+        continue
+      }
+      set out [[$pad findITerm X] getNet]
+      set loads [lmap load [$out getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[lsearch -regexp [lmap load $loads {[[$load getInst] getMaster] getName}] {^sg13g2_(buf|inv)_}] >= 0} {
+        continue
+      }
+      lappend removed [list $pad $out $loads $net]
+    }
+  }
+  if {[llength $removed] > 0} {
+    global_route -start_incremental
+    foreach entry $removed {
+      lassign $entry pad out loads net
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbWire_destroy [$net getWire]
+      if {[$out getWire] != "NULL"} {
+        odb::dbWire_destroy [$out getWire]
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $out
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+  }
+  utl::info FLW 967 "[llength $removed] clock pads taken out where their net left the trunk layers"
+}
+
 if {$::env(ECO_FILL)} {
   filler_placement $::env(FILL_CELLS)
 }

@@ -177,7 +177,7 @@ pin-places-bad: $(PNR_DIR)/settings.env
 # =============================================================================
 
 $(eval $(call pnr_stage_hooks,4_1_cts,$(PNR_FLOW)/gate_split.tcl $(PNR_FLOW)/sram_clocks.tcl $(PNR_FLOW)/clock_trunk.tcl $(PNR_FLOW)/cts.tcl $(PNR_FLOW)/clock_balance.tcl))
-$(eval $(call pnr_stage_hooks,5_1_grt,$(PNR_FLOW)/global_route.tcl $(PNR_FLOW)/route.tcl $(PNR_FLOW)/clock_balance.tcl $(PNR_ROOT)/tools/trunk_layers.tcl))
+$(eval $(call pnr_stage_hooks,5_1_grt,$(PNR_FLOW)/global_route.tcl $(PNR_FLOW)/clock_trunk_nets.tcl $(PNR_FLOW)/route.tcl $(PNR_FLOW)/trunk_stacks.tcl $(PNR_FLOW)/clock_balance.tcl $(PNR_ROOT)/tools/trunk_layers.tcl))
 
 PNR_CORNER_LIBS = \
   SLOW_LIB_FILES="$(PNR_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
@@ -218,7 +218,7 @@ route: global-route
 # The ECO repairs what the flow's own wire estimates left for sign-off to
 # find. Its result takes the place of the stock metal-fill stage, which only
 # copies the database here, and the flow's last report and GDS read it.
-$(eval $(call pnr_stage_hooks,6_1_fill,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/extract.tcl $(PNR_FLOW)/padding.tcl $(PNR_FLOW)/clock_balance.tcl))
+$(eval $(call pnr_stage_hooks,6_1_fill,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/extract.tcl $(PNR_FLOW)/padding.tcl $(PNR_FLOW)/clock_balance.tcl $(PNR_FLOW)/clock_trunk_nets.tcl $(PNR_FLOW)/trunk_stacks.tcl))
 
 PNR_ECO_DIR := $(PNR_DIR)/eco
 
