@@ -883,7 +883,7 @@ pause testbench.
 Five findings changed the plan. They are listed in the next table with
 the runs that cover them. The pause runs are those of
 ``eco/tb/pause_tb.sv`` on the patched RTL, the reference netlist and the
-ECO's final netlist (*Cumin-MRX release notes*, section 2).
+ECO's final netlist (*Cumin-MRX release notes*, section 3).
 
 .. list-table::
    :header-rows: 1

@@ -15,19 +15,21 @@ to the chip. Its function, floorplan and targets are given in *Cumin-MRX
 specification*, and its ports, registers and links in *Cumin-MRX
 interface*. These notes give what the chip must provide and observe.
 
-Figures taken from a layout name their run. Run 030 is the final layout
-of release 1.5, built from a clean checkout of commit 541ef73 by ``make
-signoff``. It laid the block out anew from the RTL of record, which holds
-release 1.5's function, on the floorplan, outline, macro placement, power
-grid, clock trunks and spare-cell groups of release 1.4, and it placed
-every signal pin where release 1.2 has it. Run 028 was the final layout
-of release 1.4, a metal-only ECO on release 1.3's database that took 17
-spare cells into use, and run 027 that of release 1.3. Run 024 was the
-final layout of release 1.2, the functional ECO of release 1.1's routed
-database. Run 022 was the final layout of release 1.1 and run 017 that
-of release 1.0. Sections 1.2 to 1.4 list what the chip sees change. The
-figures of these notes were taken from run 030, except where a paragraph
-or a table names another run.
+Figures taken from a layout name their run. Run 033 is the final layout
+of release 1.6, built from a clean checkout of commit 1f497be by ``make
+signoff``. It laid the block out anew from the RTL of record, which
+holds release 1.6's function, on the floorplan, outline, macro
+placement, power grid, clock trunks and spare-cell groups of release
+1.5, and it placed every signal pin where release 1.2 has it. Run 030
+was the final layout of release 1.5, built in the same way from commit
+541ef73. Run 028 was the final layout of release 1.4, a metal-only ECO
+on release 1.3's database that took 17 spare cells into use, and run 027
+that of release 1.3. Run 024 was the final layout of release 1.2, the
+functional ECO of release 1.1's routed database. Run 022 was the final
+layout of release 1.1 and run 017 that of release 1.0. Sections 1.2 to
+1.5 list what the chip sees change. The figures of these notes were
+taken from run 033, except where a paragraph or a table names another
+run.
 
 1.1 Outline
 -----------
@@ -49,13 +51,78 @@ reserved tracks of section 5 can carry chip nets. The die height is a
 multiple of 0.42 um too, so a mirrored copy also stays on that grid, but
 the pin edges then change.
 
-1.2 Changes in release 1.5
+1.2 Changes in release 1.6
+--------------------------
+
+Release 1.6 keeps the ports, pins, outline, floorplan, macro placement,
+power grid, clock trunks and spare-cell groups of release 1.5. Its RTL
+mends two functional faults of release 1.5 (*Cumin-MRX release notes*,
+section 1), and the block is laid out anew from it. In the new layout
+the 70 falling-edge SRAM pin registers on the core reset have a reset
+branch of their own, two clock gates are placed amid their registers,
+and the timing ECO forms the clock padding once more on the extracted
+wires. The chip sees the function change as follows.
+
+* Slot 0 of a TTI that follows a cut slot is combined with the new TTI's
+  precoding index and settings. The matched filter reads the effective
+  channel G turned to the new index, and a program of 94 cycles on the
+  solver turns the Gram sums and forms slot 0's weights and buffer scale
+  from the new TTI's settings. It replaces the 19-cycle program of
+  release 1.5, which formed the buffer scale alone, and the combine of
+  slot 0's first symbol waits for it (*Cumin-MRX specification*,
+  sections 3.2, 4.4 and 4.5).
+* Symbols of a single beat may be offered back to back. The combiner
+  raises ``symbol_busy`` as a ``ds_symbol_last`` beat arrives, so the
+  next such beat waits in the skid buffer until the combine of the
+  symbol before it has ended (*Cumin-MRX interface*, section 4.1, and
+  *Cumin-MRX specification*, section 4.4). Release 1.5 could combine the
+  second of two such symbols wrongly.
+
+The effect on integration is listed below.
+
+====================  ==========================================================
+Item                  Change from release 1.5
+====================  ==========================================================
+Ports                 none
+Signal pins           unchanged, every pin at release 1.2's edge, layer,
+                      shape and place (section 3.1)
+Clock, supply pins    unchanged (sections 3.1 and 3.2)
+LEF abstract          the same outline, pins and obstructions, with antenna
+                      data of the new layout
+Function              the two changes listed above
+Netlists              new, from a new synthesis of the RTL of record (74,933
+                      cells) and a new layout (92,290 placed cells, 2,016 of
+                      them spares)
+Scan                  each chain holds 1,531 or 1,532 flip-flops, spares
+                      among them, so a pattern needs 1,532 shift cycles
+                      (section 9.1)
+Timing models, SPEF   rebuilt from run 033, with new clock insertion delays
+                      (section 6.2) and port figures (section 7.1)
+GDS                   new base layers and metal
+Spare cells           all 2,016 free, the ``used`` column of
+                      ``cumin_mrx_spares.csv`` empty (section 12)
+``ds_`` link          after a ``ds_tti_first`` that cuts a slot short,
+                      ``ds_ready`` can be held low while the 94-cycle
+                      program forms slot 0's weights and buffer scale, where
+                      release 1.5 ran a 19-cycle program; symbols of a single
+                      beat may come back to back, and a ``ds_symbol_last``
+                      beat waits in the skid buffer until the combine of the
+                      symbol before it has ended
+``re_`` link          the window in which the outcome of a late re-encoded
+                      beat is free grows by up to 96 cycles after a cut
+                      (section 11)
+BIST                  ``mbist_busy`` can stay high up to 95 cycles longer
+                      when that program follows a pending solve, where
+                      release 1.5 had 20 (section 9.2)
+====================  ==========================================================
+
+1.3 Changes in release 1.5
 --------------------------
 
 Release 1.5 keeps the ports, pins, outline, floorplan, macro placement,
 power grid, clock trunks and spare-cell groups of release 1.4. Its RTL
 mends ten functional faults of release 1.4 (*Cumin-MRX release notes*,
-section 1), and the block is laid out anew from it. The chip sees the
+section 2), and the block is laid out anew from it. The chip sees the
 function change as follows.
 
 * The canceller maps the magnitude bits of a 64QAM symbol by the Gray
@@ -95,23 +162,22 @@ Netlists              new, from a new synthesis of the RTL of record (72,841
                       them spares)
 Scan                  each chain holds 1,525 or 1,526 flip-flops, spares
                       among them, so a pattern needs 1,526 shift cycles
-                      (section 9.1)
 Timing models, SPEF   rebuilt from run 030, with new clock insertion delays
-                      (section 6.2) and port figures (section 7.1)
+                      and port figures (section 7.1)
 GDS                   new base layers and metal
 Spare cells           all 2,016 free, the ``used`` column of
-                      ``cumin_mrx_spares.csv`` empty (section 12)
+                      ``cumin_mrx_spares.csv`` empty
 ``re_`` link          a ``re_first`` beat that names a TTI still waiting for
                       its first stream-2 write is held until that write
                       (section 11)
 ``ds_`` link          after a ``ds_tti_first`` that cuts a slot short,
                       ``ds_ready`` can be held low briefly while the
-                      94-cycle program forms slot 0's weights and buffer scale
-BIST                  ``mbist_busy`` can stay high up to 95 cycles longer
-                      when that program follows a pending solve (section 9.2)
+                      19-cycle program forms slot 0's buffer scale
+BIST                  ``mbist_busy`` can stay high up to 20 cycles longer
+                      when that program follows a pending solve
 ====================  ==========================================================
 
-1.3 Changes in release 1.4
+1.4 Changes in release 1.4
 --------------------------
 
 Release 1.4 keeps the ports, pins, outline, cells and base layers of
@@ -140,14 +206,14 @@ Link behaviour        ``re_ready`` is held for a cut TTI from the ``ds_``
                       when the cut TTI has stream 2 on and a set (section 11)
 ====================  ==========================================================
 
-1.4 Changes in release 1.3
+1.5 Changes in release 1.3
 --------------------------
 
 Release 1.3 keeps the function, the ports and the pins of release 1.2.
 Its layout is new and holds 111 groups of spare cells (section 12) and
 twelve copies of nine clock gates ahead of the clock trunks. Its effect
 on integration is listed below. The changes of release 1.2 are given in
-*Cumin-MRX release notes*, section 4.
+*Cumin-MRX release notes*, section 5.
 
 ====================  ==========================================================
 Item                  Change from release 1.2
@@ -232,9 +298,9 @@ Spare report                  every spare is connected by the rule of its    ``m
                                                                              loaded
 ============================  =============================================  ==========================================
 
-In run 030 ``make views`` wrote every file of the first table, and every
+In run 033 ``make views`` wrote every file of the first table, and every
 check of the second table passed, with its bad input failing in the same
-run. The manifest names sign-off's extraction of run 030 as the source
+run. The manifest names sign-off's extraction of run 033 as the source
 of each SPEF file and records five check verdicts, all PASS. They are
 the abstract check, which includes the pin placement, the corner order
 check and the port check at each of the three corners. The netlist
@@ -249,7 +315,7 @@ fails.
 ---------------
 
 Every signal pin is a single rectangle at the die edge. The groups lie
-as given below, for run 030. Spans are the pin centres along the edge,
+as given below, for run 033. Spans are the pin centres along the edge,
 measured from the die origin.
 
 =====  ===============================================  =====  =======  ==============  ===========  ==========================
@@ -267,7 +333,7 @@ Every signal pin is placed from a table of release 1.2's places, and the
 flow stops if a pin lies off its place (*Cumin-MRX specification*,
 section 8.2). Release 1.2 kept the pins of release 1.1, so the pins have
 not moved since release 1.1 and the chip's wiring to the block can stay
-as it is. In run 030 each of the 589 signal pins of the final DEF has
+as it is. In run 033 each of the 589 signal pins of the final DEF has
 the layer, shape and centre that the table gives it, and the abstract
 and pin checks of section 2 passed.
 
@@ -285,7 +351,7 @@ router must take them into account on nets that it routes to the pins.
 ---------------
 
 The supply pins are the block's vertical TopMetal1 straps, which run the
-full height of the die. They are listed below for run 030, unchanged
+full height of the die. They are listed below for run 033, unchanged
 since run 017. Their places follow from the outline and the grid
 settings alone.
 
@@ -325,11 +391,11 @@ Total                                              3.00 %      36 mV
 =================================================  ==========  ========
 
 Sign-off holds the block to its share of 2.00% on each rail. The
-block's own drop is 0.227% (2.73 mV) on the worst rail, VSS, in run 030
-(0.24% in run 027, 0.26% in runs 017 and 022), with one ideal feed at
-every crossing of the pitch above: the VDD straps at 200 um plus
-multiples of 400 um above the south edge and the VSS straps at 400 um
-plus multiples of 400 um.
+block's own drop is 0.233% (2.80 mV) on the worst rail, VDD, in run 033
+(0.227% in run 030, 0.24% in run 027, 0.26% in runs 017 and 022), with
+one ideal feed at every crossing of the pitch above: the VDD straps at
+200 um plus multiples of 400 um above the south edge and the VSS straps
+at 400 um plus multiples of 400 um.
 
 4.3 Crossing pitch
 ------------------
@@ -342,8 +408,9 @@ end of the pin beyond its last crossing, of length up to p and fed from
 one side, where the drop is i r p^2 / 2. Each crossing also carries i p
 through its TopVia2 array of n cuts of 2.2 ohm each.
 
-The derivation takes 100 mW, about 2.7 times the 37.0 mW of the workload
-in run 030 (36.8 mW in run 027, 34.2 mW in run 022, 51.1 mW in run 017).
+The derivation takes 100 mW, about 2.7 times the 37.7 mW of the workload
+in run 033 (37.0 mW in run 030, 36.8 mW in run 027, 34.2 mW in run 022,
+51.1 mW in run 017).
 At 1.20 V over the block's 4.21 mm2 that is J = 19.8 mA/mm2, so
 i = 1.5 uA per um. The drops at three pitches, with four cuts per
 crossing, are given below.
@@ -365,11 +432,11 @@ At 400 um the run stays within its 0.25% up to about 200 mW.
 --------------------------
 
 One Metal5 track in five is left empty across the whole block for chip
-nets, at y = 2.10k um in the block's coordinates. Run 030 has 751 such
+nets, at y = 2.10k um in the block's coordinates. Run 033 has 751 such
 tracks, from y = 0 to 1,575.00 um. In the abstract each is a gap of
 0.20 um in the Metal5 obstruction, as wide as a Metal5 wire of the least
 width, and no obstruction covers any part of a track (0.0000 um2 in run
-030). The block's own Metal5 wires keep the spacing that a chip wire on
+033). The block's own Metal5 wires keep the spacing that a chip wire on
 the track needs, and its rule report shows no block shape on a track.
 Chip nets may cross the block east to west on these tracks.
 
@@ -413,9 +480,9 @@ other, in either direction, at every corner.** The divider's delay must
 be balanced in the chip's tree for this, for example by taking both ports
 from one balanced tree with the divider inside the clk_cfg branch.
 
-The smallest hold slacks between the two domains in run 030 at the fast
+The smallest hold slacks between the two domains in run 033 at the fast
 corner, with sign-off's extraction, are 0.24 ns from clk_core into
-clk_cfg and 0.14 ns from clk_cfg into clk_core, both on functional data.
+clk_cfg and 0.18 ns from clk_cfg into clk_core, both on functional data.
 A chip that cannot hold 25 ps must stay within these.
 
 6.2 Insertion delay
@@ -423,23 +490,24 @@ A chip that cannot hold 25 ps must stay within these.
 
 The port budgets of *Cumin-MRX specification*, section 10, count from the
 mean arrival of the port's clock at the block's registers, not from the
-clock pin. The mean arrivals of run 030 are given below, with the clock
-pins driven by ``sg13g2_buf_4``. At the slow corner clk_core's was
-1.724 ns in run 027, 1.744 ns in run 022 and 1.991 ns in run 017.
+clock pin. The mean arrivals of run 033 are given below, as sign-off
+reports them, with the clock pins driven by ``sg13g2_buf_4``. At the slow
+corner clk_core's was 1.933 ns in run 030, 1.724 ns in run 027, 1.744 ns
+in run 022 and 1.991 ns in run 017.
 
 ==========  ==========  ==========  ==========
 Clock       Slow        Typical     Fast
 ==========  ==========  ==========  ==========
-clk_core    1.933 ns    1.279 ns    0.904 ns
-clk_cfg     1.796 ns    1.152 ns    0.800 ns
-clk_bus     0.759 ns    0.516 ns    0.376 ns
+clk_core    1.806 ns    1.196 ns    0.846 ns
+clk_cfg     1.840 ns    1.179 ns    0.819 ns
+clk_bus     0.679 ns    0.463 ns    0.339 ns
 ==========  ==========  ==========  ==========
 
 The register leaves of clk_core, the spare flip-flops among them, lie
-within 0.349 ns of each other at the slow corner in run 030, against the
-block's skew goal of 0.35 ns. The clock report takes the late arrivals,
-which carry the 5% derate. Sign-off, which takes each arrival midway
-between early and late, gives 0.332 ns.
+within 0.290 ns of each other at the slow corner in run 033 (0.349 ns in
+run 030), against the block's skew goal of 0.35 ns. The clock report
+takes the late arrivals, which carry the 5% derate. Sign-off, which
+takes each arrival midway between early and late, gives 0.276 ns.
 
 clk_bus is asynchronous to the other two clocks, and no functional signal
 crosses between them. The chip needs no relation between clk_bus and
@@ -458,7 +526,7 @@ and deliver the three clocks from one source.
 7.1 Figures
 -----------
 
-The table gives the block's share of each port path in run 030, from the
+The table gives the block's share of each port path in run 033, from the
 clock edge at the clock pin to the output pin (clock-to-output) and
 from the input pin to the capturing edge (setup). The figures include the
 block's setup uncertainty (260 ps, 300 ps on clk_bus), its 5% on-chip
@@ -467,19 +535,19 @@ output. Each is the worst port of its group.
 
 The figures are the block's own, timed from its netlist with sign-off's
 extraction by the port check of section 10.3. Sign-off timed every port
-path of run 030 with positive slack at every corner, under the budgets
+path of run 033 with positive slack at every corner, under the budgets
 of *Cumin-MRX specification*, section 10.
 
 =================  ========  ================  ================  ================  ================
 Group              Clock     Clock-to-output   Setup             Clock-to-output   Setup
                              slow              slow              fast              fast
 =================  ========  ================  ================  ================  ================
-``ds_``            clk_core  2.843 ns          0.529 ns          1.255 ns          0.227 ns
-``so_``            clk_core  3.220 ns          0.574 ns          1.404 ns          0.220 ns
-``re_``            clk_core  2.840 ns          0.697 ns          1.265 ns          0.212 ns
-``s_axi_``         clk_cfg   2.730 ns          0.877 ns          1.178 ns          0.392 ns
-``bus_``           clk_bus   3.479 ns          2.128 ns          1.422 ns          1.085 ns
-``mbist_``         clk_core  2.945 ns          0.363 ns          1.294 ns          0.031 ns
+``ds_``            clk_core  2.646 ns          0.639 ns          1.185 ns          0.261 ns
+``so_``            clk_core  2.780 ns          0.856 ns          1.236 ns          0.333 ns
+``re_``            clk_core  3.339 ns          0.986 ns          1.427 ns          0.313 ns
+``s_axi_``         clk_cfg   2.723 ns          1.127 ns          1.171 ns          0.507 ns
+``bus_``           clk_bus   3.567 ns          1.987 ns          1.465 ns          1.001 ns
+``mbist_``         clk_core  3.218 ns          0.393 ns          1.453 ns          0.099 ns
 =================  ========  ================  ================  ================  ================
 
 7.2 Bus feedthrough
@@ -495,8 +563,8 @@ The budget is 5.2 ns on each side of the 10.416 ns period. The chip's
 path into ``bus_in_`` must arrive within 5.2 ns of the clk_bus edge at
 the block's rank, and the path from ``bus_out_`` to the next rank must
 take at most 5.2 ns including that rank's setup. Inside the block each
-side has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 030 used
-at most 2.128 ns in and 3.479 ns out at the slow corner (section 7.1).
+side has 10.416 - 5.2 = 5.216 ns less its uncertainty, and run 033 used
+at most 1.987 ns in and 3.567 ns out at the slow corner (section 7.1).
 The minimum delay is 0 ns on each side, so the chip needs no hold
 padding at the block's edge. The rank has no reset, and ``bus_out_``
 always follows ``bus_in_`` one clk_bus edge later.
@@ -518,9 +586,9 @@ The chip must follow these rules for the two resets.
   third edge after the release.
 * The assertion must reach the block's synchronizers within one period of
   the domain's clock, and the release carries no removal check. In run
-  030 the block's own path from the pin to the first stage takes 0.99 ns
-  of it for ``rst_core_n`` and 0.50 ns for ``rst_cfg_n`` at the slow
-  corner, as the functional SDC times it.
+  033 the block's own path from the pin to the first stage, with that
+  stage's setup time, takes 1.42 ns of it for ``rst_core_n`` and 0.72 ns
+  for ``rst_cfg_n`` at the slow corner, as the functional SDC times it.
 * From the second edge of a core reset until its release, ``ds_ready``,
   ``re_ready`` and ``so_valid`` are low. Likewise the AXI ready and valid
   outputs during a register reset. The neighbours see no transfer then.
@@ -553,23 +621,23 @@ through a lockup latch (``sg13g2_dllrq_1``). From the falling to the
 rising edge of clk_core the bit arrives half a period before it is taken,
 so that change needs no latch and the block has two. The spare
 flip-flops of section 12 are stitched like every other scan flip-flop.
-The chains of run 030 are listed below, from the chain report of its
+The chains of run 033 are listed below, from the chain report of its
 layout. The flip-flop count of each chain includes its spares.
 
 =======  ===========  ===========  ==============  ============
 Chain    Flip-flops   Spares       Clock changes   Lockups
 =======  ===========  ===========  ==============  ============
-0        1,526        28           0               0
-1        1,526        18           0               0
-2        1,526        14           0               0
-3        1,526        50           1               1
-4        1,526        20           1               0
-5        1,526        28           0               0
-6        1,526        32           1               1
-7        1,525        44           0               0
+0        1,532        28           0               0
+1        1,532        14           0               0
+2        1,532        18           0               0
+3        1,532        50           1               1
+4        1,532        24           0               0
+5        1,531        24           1               0
+6        1,531        32           1               1
+7        1,531        44           0               0
 =======  ===========  ===========  ==============  ============
 
-A pattern therefore needs 1,526 shift cycles, 61.0 us at 25 MHz.
+A pattern therefore needs 1,532 shift cycles, 61.3 us at 25 MHz.
 
 9.2 Memory BIST
 ---------------
@@ -627,8 +695,8 @@ the affected ports as given below.
 Ports                       Functional SDC                                  Chip timing
 ==========================  ==============================================  =============================================
 ``rst_core_n``              at most 8.680 ns, clock latency ignored, no     the same bound from the chip's reset source,
-                            hold                                            less the block's 0.99 ns (section 8)
-``rst_cfg_n``               at most 17.360 ns, clock latency ignored, no    the same bound, less the block's 0.50 ns
+                            hold                                            less the block's 1.42 ns (section 8)
+``rst_cfg_n``               at most 17.360 ns, clock latency ignored, no    the same bound, less the block's 0.72 ns
                             hold
 ``scan_in``                 at most 8.680 ns, clock latency ignored, no     static in functional operation, false path;
                             hold                                            shift by ``cumin_mrx_shift.sdc``
@@ -659,19 +727,19 @@ and at most 0.015 ns more pessimistic at an output and 0.200 ns at an
 input. A clock-to-output arc is the block's own arrival with the output
 driver tabled over the load, so only interpolation separates the two.
 The setup arcs came out up to 0.17 ns larger than the block's
-requirement at the slow corner in run 030, which costs the chip margin
+requirement at the slow corner in run 033, which costs the chip margin
 but hides no path.
 
-The measured differences of run 030 are given below over all compared
-ports, positive where the model is pessimistic. In run 030 the block
+The measured differences of run 033 are given below over all compared
+ports, positive where the model is pessimistic. In run 033 the block
 matched sign-off's slack at every output within 0.1 ps.
 
 ==========  ===================  =====================  ================================
 Corner      Figures compared     Clock-to-output        Setup
 ==========  ===================  =====================  ================================
-slow        1,128                -0.002 to +0.005 ns    -0.003 to +0.167 ns
-typical     1,128                -0.001 to +0.005 ns    -0.002 to +0.102 ns
-fast        1,128                -0.002 to +0.003 ns    -0.002 to +0.057 ns
+slow        1,128                -0.007 to +0.006 ns    -0.004 to +0.167 ns
+typical     1,128                -0.002 to +0.004 ns    -0.003 to +0.103 ns
+fast        1,128                -0.001 to +0.003 ns    -0.002 to +0.058 ns
 ==========  ===================  =====================  ================================
 
 The hold arcs are not compared.
@@ -706,35 +774,42 @@ interface*, section 7.6). Release 1.4 dropped the beats of such a TTI.
 The bound of 250 cycles on the hold, the 7-cycle latency and one despread
 beat every two cycles are unchanged.
 
+From release 1.6, the combine of slot 0's first symbol after a cut also
+waits for the 94-cycle program that forms slot 0's weights. The window
+after the deadline of a TTI's last re-encoded beat, in which the outcome
+of a late beat is free, then grows by up to 96 cycles (*Cumin-MRX
+interface*, section 4.3). The deadline itself is unchanged.
+
 12. Spare cells
 ===============
 
 The block holds 111 groups of spare cells, so that a later fix can be
 made in Metal1 to Metal5 and their vias alone, on the base layers of
-release 1.5. The groups stand on staggered lattices in the west and east
+release 1.6. The groups stand on staggered lattices in the west and east
 regions and in the north band, and five of them sit in a row on the
 middle line of each of the four pin-channel pieces. Every standard-cell
 site must lie within 150 um (Manhattan) of a complete group. The content
 of a group and the lattices are derived in *Cumin-MRX specification*,
-section 8.6. The groups and cells of run 030 are given below by region
-and kind, from its spare report.
+section 8.6. The groups and cells of run 033 are given below by region
+and kind, from its spare report and the list that it wrote. A cell is
+counted in the region where it stands.
 
 ============  ======  =====  =====  ===========  ====  ======
 Region        Groups  Cells  Gates  Flip-flops   Ties  Diodes
 ============  ======  =====  =====  ===========  ====  ======
-West          25      430    260    51           73    46
-East          20      349    211    41           58    39
-North band    46      873    529    102          147   95
-Pin channels  20      364    221    40           61    42
+West          25      433    264    50           73    46
+East          20      348    208    41           60    39
+North band    46      872    529    103          145   95
+Pin channels  20      363    220    40           61    42
 Total         111     2,016  1,221  234          339   222
 ============  ======  =====  =====  ===========  ====  ======
 
-No spare is in use in release 1.5. All 111 groups are complete, and the
+No spare is in use in release 1.6. All 111 groups are complete, and the
 ``used`` column of ``cumin_mrx_spares.csv`` is empty on every row. In
-run 030 the farthest site lies 145.7 um from a complete group, in the
-east region. Six groups near the clk_cfg registers hold two flip-flops
-on clk_cfg besides their two on clk_core, which gives 234 spare
-flip-flops, 12 of them on clk_cfg.
+run 033 the farthest site lies 148.1 um from a complete group, in the
+east region (145.7 um in run 030). Six groups near the clk_cfg registers
+hold two flip-flops on clk_cfg besides their two on clk_core, which gives
+234 spare flip-flops, 12 of them on clk_cfg.
 
 Every spare is connected by the rule of its kind, as the next table
 shows. The spare report checks the rule for each spare on the routed
@@ -756,7 +831,7 @@ The spare flip-flops lie on the eight scan chains (section 9.1), so they
 shift and capture like every other register and a spare taken into use
 is tested. They are reset with their domain, so their state is known
 after reset. Timing repair upsized five of them to ``sg13g2_sdfrbpq_2``
-in run 030.
+in run 033.
 
 A metal-only ECO takes spares into use by rewiring them in Metal1 to
 Metal5, and the base layers of the block stay as taped out. Such a fix
@@ -770,19 +845,17 @@ spare instance with its place, group and kind (section 2).
 
 The limits that concern the chip are listed below.
 
-* The block is about 2.3 times the size that the plan estimated (72,841
-  synthesized cells in run 030). Sign-off holds it to the outline of the
-  RTL freeze instead, which run 030 meets.
-* The worst setup slack of run 030 is 0.173 ns in the functional mode
-  at the slow corner, on a path into a symbol buffer's read enable, and
-  0.441 ns in scan shift, on the ``scan_en`` tree. The worst hold slack
-  is 0.079 ns at the fast corner, from ``bus_in_ctrl[0]`` to its
-  feedthrough register.
-* The workload power of run 030 is 37.0 mW at the typical corner, 13.9 mW
+* The block is about 2.4 times the size that the plan estimated (74,933
+  synthesized cells in run 033). Sign-off holds it to the outline of the
+  RTL freeze instead, which run 033 meets.
+* The worst setup slack of run 033 is 0.379 ns in the functional mode
+  at the slow corner, on a path into a symbol buffer's SRAM address
+  register, and 2.736 ns in scan shift, on the ``scan_en`` tree. The
+  worst hold slack is 0.081 ns at the fast corner, from ``bus_in_ctrl[1]``
+  to its feedthrough register.
+* The workload power of run 033 is 37.7 mW at the typical corner, 14.1 mW
   of it in the clock network and 1.14 mW in the spare cells.
-* The register leaves of clk_core meet their skew goal of 0.35 ns by
-  1 ps in run 030 (section 6.2).
-* The setup arcs of the models were up to 0.17 ns pessimistic in run 030
+* The setup arcs of the models were up to 0.17 ns pessimistic in run 033
   (section 10.3), and the hold arcs are not checked against the block.
 * The models leave out the exceptions of section 10.2 and hold no shift
   mode.

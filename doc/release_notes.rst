@@ -6,7 +6,199 @@
 Cumin-MRX release notes
 =========================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 of ``cumin_mrx`` is a new layout of the block for the next
+tape-out of the base layers. Its RTL mends two functional faults of
+release 1.5 that input allowed by the interface could show: slot 0 after
+a cut slot now takes the new TTI's precoding index and settings, and two
+symbols of a single beat sent back to back are combined each at its own
+``ds_symbol_last``. The floorplan, outline, pins, macro placement, power
+grid, clock trunks and spare-cell groups are those of release 1.5, and the
+flow builds everything else from the RTL. The release is the layout of
+run 033, built from a clean checkout of commit 1f497be by ``make
+signoff``. Its changes from release 1.5 are listed below.
+
+====================  ==========================================================
+Item                  Change
+====================  ==========================================================
+Slot 0 after a cut    the matched filter reads each finger's G turned from the
+                      precoding index it was formed with to the new TTI's; a
+                      94-cycle solver program turns the Gram sums, held
+                      doubled so that the turn is exact, and forms alpha^2,
+                      the weights and b2 from the new TTI's NEXT_AMPLITUDE
+                      fields and stream-2 switch, with stream 2 on or off
+                      (specification 4.3 to 4.5)
+Single-beat symbols   ``symbol_busy`` rises as a ``ds_symbol_last`` beat
+                      arrives, so the ingress holds the next one until that
+                      symbol's combine ends (interface 4.1, specification
+                      4.4)
+Interface 4.3         the sentence on how release 1.3 started the hold of a
+                      cut TTI is deleted
+RTL, model            both mends in ``rtl/`` and in the reference model;
+                      74,933 synthesized cells
+Testbench             the locked bench unchanged; six fault runs of release
+                      1.5 in ``tb/pause_tb.sv``, each failing on release
+                      1.5's RTL (``make fault-runs``) and checked against the
+                      due values of its fault (``make fault-due``); the cases
+                      of four cut runs generated again by the mended model
+Layout                a reset branch of its own for the 70 falling-edge SRAM
+                      pin registers, clock gates moved to their registers,
+                      the port nets open to the router's antenna repair, the
+                      clock padding formed again on the extracted wires, and
+                      up to two more ECO rounds while a violation remains
+Floorplan check       the freeze netlist's area held to the 52% target, the
+                      present netlist and the layout's own cells to the
+                      placement density (specification 8.1)
+Documents             interface 4.1 and 4.3, specification 2.1, 3.2, 3.5, 4.1
+                      and 4.3 to 4.5, 8.1 and 8.3, integration notes
+====================  ==========================================================
+
+The release commit is RELCOMMIT. Its code is that of commit 1f497be,
+which run 033 built. Release 1.5 stays buildable at commit 5ea8dae
+(RTL of commit 541ef73), release 1.4 at commit 064f41e (the metal-only
+ECO on release 1.3, with ``eco/`` and ``signoff/cumin_mrx_eco*.toml``),
+release 1.3 at commit ec906f6, release 1.2 at commit d30ce40, release 1.1
+at commit d43714a and release 1.0 at commit bf1d7d9.
+
+1.1 Figures
+-----------
+
+The next table compares release 1.6 (run 033) with release 1.5 (run 030).
+
+.. list-table:: Sign-off figures of releases 1.5 and 1.6
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run 030)
+     - Release 1.6 (run 033)
+   * - Synthesized cells with the SRAMs
+     - 72,851
+     - 74,943
+   * - Placed cells, of them spare cells in use
+     - 89,520, none
+     - 92,290, none
+   * - Worst setup, slow, func / shift (ns)
+     - 0.173 / 0.441
+     - 0.379 / 2.736
+   * - Worst hold, fast, func / shift (ns)
+     - 0.079 / 0.079
+     - 0.081 / 0.081
+   * - clk_core leaf spread, slow, extracted (ns)
+     - 0.349
+     - 0.290
+   * - Workload power, typical corner (mW), of it the clock network
+     - 37.03, 13.9
+     - 37.66, 14.1
+   * - Wire length (mm)
+     - 6,861.4
+     - 6,866.0
+   * - Global-route overflow (tracks)
+     - 11,093
+     - 11,027
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - Static IR drop, worst rail (limit)
+     - 0.23%, 2.7 mV (2%)
+     - 0.23%, 2.8 mV (2%)
+   * - Spare reach to a complete group (um)
+     - 145.7
+     - 148.1
+
+* The two mends add 2,092 cells to release 1.5's synthesis, most of them
+  the precoder's turn of G on the matched filter's read, the turn of the
+  Gram sums and the longer solver program (u_precoder 16,296 to 18,648).
+* The leaf spread comes from the clock padding on the extracted wires of
+  the ECO (57 buffers kept of 58), which brought the early branches of the pin
+  channels up to the gated band branches that the detailed route had
+  delayed (run 031).
+* Shift setup is no longer set by the ``scan_en`` tree into the SRAM
+  input registers.
+
+1.2 Runs
+--------
+
+Release 1.6 rests on the runs below.
+
+=========  ======================================================================
+Run        Use
+=========  ======================================================================
+031        the fault runs on release 1.5 and on the mended RTL, and the trial
+           layouts of the new flow steps
+032        clean-checkout ``make signoff`` of commit e587471: ``SIGNOFF PASS``
+           with 28 checks, but the trunk rule failed on the ECO's clock pads
+033        clean-checkout ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+           of commit 1f497be: the layout, every project check, the block's
+           sign-off (``SIGNOFF PASS``, 28 checks) and the pause configuration,
+           clock and power reports, views
+033        ``signoff run signoff/cumin_mrx.toml --release`` on run 033's
+           database at the release commit @RELCOMMIT@: @RELEASERESULT@
+=========  ======================================================================
+
+1.3 Checks skipped, waived or unmet
+-----------------------------------
+
+The items of release 1.5 (section 2.3) hold, with the changes below.
+
+========================================  ==================================================================
+Item                                      Status and reason
+========================================  ==================================================================
+Fault runs                                the six runs of release 1.5's faults run in Verilator as extra
+                                          benches of both configurations; ``make fault-runs`` takes release
+                                          1.5's RTL from commit 541ef73 of the repository's history and runs
+                                          in ``make signoff``, not in CI, which runs the due checks
+Lock in a clean clone                     not applicable in runs 032 and 033, whose clones hold no copy of
+                                          the locked files beside them; the twelve locked cases and the
+                                          locked bench are byte-equal to the lock in the working tree
+``mutants``                               28 of 30 and 20 of 20 for the block, with ``unformed`` and
+                                          ``low_pass_q`` surviving; 28 of 30 and 19 of 20 for the pause
+                                          handling, with ``unformed``, survivor 27 (``!solver_busy``
+                                          stuck at 1 in ``solve_start``) and survivor 103 (``solve_request``
+                                          inverted as the load enable of the solve context); the same
+                                          changes survived in release 1.5 and are argued in the testbench
+                                          notes, section 11, but they were not applied again by hand to the
+                                          RTL of release 1.6; by the locked bench alone, which the release
+                                          run judges, 27 of 30 and 16 of 20 for the block
+========================================  ==================================================================
+
+1.4 Known weaknesses
+--------------------
+
+The weaknesses of release 1.5 (section 2.4) hold, except the two faults
+that this release mends. The changes are listed below.
+
+* After a cut, slot 0 combines with the cut slot's effective channel, one
+  slot older than slot 1's, turned to the new TTI's precoding index. For
+  k = j or -j the turn rounds G by up to one LSB. Over seeds 2801 to 2840
+  of the cut_precoding input, 12 decide slot 0 worse than slots 1 and 2
+  (up to 29 of 480 symbols), equally with and without a change of index.
+* After a cut, the combine of the new TTI's first symbol waits for the
+  94-cycle program, which also waits until the combiner has drained the
+  cut TTI's symbols, and can hold ``ds_ready`` low once. A BIST run can
+  wait up to 95 cycles longer.
+* With a NEXT_AMPLITUDE field of 0, the program after a cut takes that
+  stream's alpha^2 of the last solve, which after a training slot is the
+  default 2^-5. The runs check it bit for bit, but no run judges the
+  decisions that follow.
+* The program's wait for the combiner's drain (``drain_busy``) is
+  exercised by no run that fails without it.
+* After a cut into a TTI without a set, the RTL and the model can form
+  different weights for slot 0. No output shows them, since such a TTI
+  returns no words.
+* A single-beat symbol is held until the combine of the symbol before it
+  ends, so such symbols pass at one per combine. No run measures that
+  rate.
+* The mutants that survive in the pause handling were argued on release
+  1.5's RTL and not applied again to this one.
+* The ECO took one clock pad out again, whose net the router took below
+  Metal4, so the leaves of that branch keep an earlier arrival (leaf
+  spread 0.290 ns against 0.267 ns with it).
+* Global routing left 11,027 tracks of overflow, which detailed
+  routing closed.
+
+2. Release 1.5
 ==============
 
 Release 1.5 of ``cumin_mrx`` is a new layout of the block for the next
@@ -66,13 +258,13 @@ Documents             interface 1, 4.1, 4.3, 4.6, 5.2 and 7.6, specification
 
 The release commit is 5ea8dae. Its code differs from that of commit
 541ef73, which run 030 built, only in the benches and the sign-off
-configurations, whose runs are given in section 1.2. Release 1.4 stays
+configurations, whose runs are given in section 2.2. Release 1.4 stays
 buildable at commit 064f41e (the metal-only ECO on release 1.3, with
 ``eco/`` and ``signoff/cumin_mrx_eco*.toml``), release 1.3 at commit
 ec906f6, release 1.2 at commit d30ce40, release 1.1 at commit d43714a and
 release 1.0 at commit bf1d7d9.
 
-1.1 Figures
+2.1 Figures
 -----------
 
 The next table compares release 1.5 (run 030) with release 1.4 (run 028)
@@ -149,7 +341,7 @@ and release 1.3 (run 027).
   violations. A layout of the RTL before the mend of the cut path gave
   12,493 (run 029).
 
-1.2 Runs
+2.2 Runs
 --------
 
 Release 1.5 rests on the runs below.
@@ -171,10 +363,10 @@ Run        Use
            its 18 recorded figures equal to ``runs/signoff.csv``
 =========  ======================================================================
 
-1.3 Checks skipped, waived or unmet
+2.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.3 (section 3.3) hold, with the changes below.
+The items of release 1.3 (section 4.3) hold, with the changes below.
 Release 1.4's items on its ECO no longer apply.
 
 ========================================  ==================================================================
@@ -201,10 +393,10 @@ Lock in a clean clone                     not applicable in run 030, whose clone
                                           by the extra benches
 ========================================  ==================================================================
 
-1.4 Known weaknesses
+2.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.4 (section 2.4) hold, except that the ECO's
+The weaknesses of release 1.4 (section 3.4) hold, except that the ECO's
 register is gone from the spare cells. The changes are listed below.
 
 * Two symbols of a single beat each, sent back to back at full rate (one
@@ -239,7 +431,7 @@ register is gone from the spare cells. The changes are listed below.
   global routing left 11,093 tracks of overflow, which detailed routing
   closed.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 of ``cumin_mrx`` is a metal-only ECO on release 1.3, whose
@@ -293,7 +485,7 @@ that model existed and were run again by hand on the same database
 ec906f6, release 1.2 at commit d30ce40, release 1.1 at commit d43714a
 and release 1.0 at commit bf1d7d9.
 
-2.1 Figures
+3.1 Figures
 -----------
 
 The next table compares release 1.4 (run 028) with release 1.3 (run
@@ -358,7 +550,7 @@ The next table compares release 1.4 (run 028) with release 1.3 (run
   unchanged, so the 32 repair stages to the far SRAM input registers and
   the 0.327 ns stand.
 
-2.2 Runs
+3.2 Runs
 --------
 
 Release 1.4 rests on the runs below.
@@ -375,10 +567,10 @@ Run        Use
 027        release 1.3, the start of the ECO
 =========  ======================================================================
 
-2.3 Checks skipped, waived or unmet
+3.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.3 (section 3.3) hold, with the changes below.
+The items of release 1.3 (section 4.3) hold, with the changes below.
 
 ========================================  ==================================================================
 Item                                      Status and reason
@@ -402,10 +594,10 @@ Timing of the patch                       ``make eco-timing`` estimates from pla
                                           DEF; the routed figures are the ECO layout's and sign-off's
 ========================================  ==================================================================
 
-2.4 Known weaknesses
+3.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.3 (section 3.4) hold, except the two that
+The weaknesses of release 1.3 (section 4.4) hold, except the two that
 this release fixes. The changes are listed below.
 
 * A first beat of a cut TTI transferred in the cycle of the cutting
@@ -430,7 +622,7 @@ this release fixes. The changes are listed below.
 * A cut TTI that a pause follows before slot 2 is still dropped and
   counted, as in release 1.2.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 of ``cumin_mrx`` is a new layout of the block for the next
@@ -485,7 +677,7 @@ which run 027 built, but for the bad case of the pin step
 1.2 stays buildable at commit d30ce40, release 1.1 at commit d43714a and
 release 1.0 at commit bf1d7d9.
 
-3.1 Figures
+4.1 Figures
 -----------
 
 The next table compares release 1.3 (run 027) with release 1.2 (run 024).
@@ -560,7 +752,7 @@ Each figure that moved is given with its cause below the table.
   placement (run 025, trial 5). The channel groups add a few nets at the
   edge of each channel piece (``make channel-nets``).
 
-3.2 Runs
+4.2 Runs
 --------
 
 Release 1.3 rests on the runs below.
@@ -581,10 +773,10 @@ Run        Use
            fixed pins
 =========  ======================================================================
 
-3.3 Checks skipped, waived or unmet
+4.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.1 (section 5.3) hold for release 1.3, with the
+The items of release 1.1 (section 6.3) hold for release 1.3, with the
 changes below. Release 1.2's items on its ECO configuration no longer
 apply.
 
@@ -604,10 +796,10 @@ Spare report, dont_touch                  the DEF holds no dont_touch, so gates,
                                           the testbench notes
 ========================================  ==================================================================
 
-3.4 Known weaknesses
+4.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.2 (section 4.4) hold, except that the pause
+The weaknesses of release 1.2 (section 5.4) hold, except that the pause
 bench now ends with a non-zero exit after a failed check and that no ECO
 netlist or rerouted net remains. The changes are listed below.
 
@@ -625,7 +817,7 @@ netlist or rerouted net remains. The changes are listed below.
   repair may resize them (four were upsized). A clk_cfg register can lie
   176 um from the nearest clk_cfg spare.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 of ``cumin_mrx`` changes one behaviour of release 1.1 as a
@@ -666,7 +858,7 @@ in the make recipe of the fault runs and in the recorded figures. The
 frozen design, release 1.1, stays buildable at commit d43714a, and
 release 1.0 at commit bf1d7d9.
 
-4.1 Figures
+5.1 Figures
 -----------
 
 The next table compares the ECO'd layout (run 024) with the frozen layout
@@ -716,7 +908,7 @@ of release 1.1 (run 022).
      - 0.26% (3.1 mV)
      - 0.26% (3.1 mV)
 
-4.2 Runs
+5.2 Runs
 --------
 
 Release 1.2 rests on the runs below.
@@ -734,10 +926,10 @@ Run        Use
            1.1's RTL and final netlist
 =========  ======================================================================
 
-4.3 Checks skipped, waived or unmet
+5.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.1 (section 5.3) hold for the ECO'd layout, with the
+The items of release 1.1 (section 6.3) hold for the ECO'd layout, with the
 changes below.
 
 ========================================  ==================================================================
@@ -760,12 +952,12 @@ Pause runs                                judged in a second configuration, sinc
                                           110 survive, argued in ``eco/README.rst``
 ========================================  ==================================================================
 
-4.4 Known weaknesses
+5.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.1 (section 5.4) hold, with the changes below.
+The weaknesses of release 1.1 (section 6.4) hold, with the changes below.
 
-* The first-beat weakness of release 1.0 (section 6.4) is removed for
+* The first-beat weakness of release 1.0 (section 7.4) is removed for
   TTIs received in full. A first re-encoded beat of a TTI that an early
   ``ds_tti_first`` cuts short is still dropped with its TTI when it is
   handed over within about 12 cycles of that ``ds_tti_first``
@@ -782,7 +974,7 @@ The weaknesses of release 1.1 (section 5.4) hold, with the changes below.
   codes, and every run keeps ``so_ready`` high. The testbench reads
   failures from its printed lines, and its exit status stays 0.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 of ``cumin_mrx`` recovers workload power with the function,
@@ -810,7 +1002,7 @@ Documents             specification, design review (section 4), testbench notes,
                       integration notes and these notes
 ====================  ==========================================================
 
-5.1 Figures
+6.1 Figures
 -----------
 
 The next table compares the sign-off figures of release 1.1 (run 022) with
@@ -856,7 +1048,7 @@ those of release 1.0 (run 017).
      - 0.26% (3.1 mV)
      - 0.26% (3.1 mV)
 
-5.2 Runs
+6.2 Runs
 --------
 
 Release 1.1 rests on the runs below.
@@ -874,10 +1066,10 @@ Run        Use
 019        power baseline of release 1.0 by group and unit
 =========  ======================================================================
 
-5.3 Checks skipped, waived or unmet
+6.3 Checks skipped, waived or unmet
 -----------------------------------
 
-The items of release 1.0 (section 6.3) hold for release 1.1 with the
+The items of release 1.0 (section 7.3) hold for release 1.1 with the
 changes below.
 
 ========================================  ==================================================================
@@ -897,10 +1089,10 @@ Clock-gate activity bench                 an extra bench, so it counts for cover
                                           not at a release; its tables record the RTL's own gating
 ========================================  ==================================================================
 
-5.4 Known weaknesses
+6.4 Known weaknesses
 --------------------
 
-The weaknesses of release 1.0 (section 6.4) hold, but for the clock
+The weaknesses of release 1.0 (section 7.4) hold, but for the clock
 padding's cost, and the ones below are added.
 
 * The clk_core leaf spread meets its goal by 4 ps. The padding is set on
@@ -917,10 +1109,10 @@ padding's cost, and the ones below are added.
   10.9 mW, a third of the block's power, 5.1 mW of it in registers and
   5.5 mW in their clock network.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Contents
+7.1 Contents
 ------------
 
 Release 1.0 of ``cumin_mrx`` is the routed block of run 017, laid out from
@@ -947,7 +1139,7 @@ Run records           ``runs/`` with the table of runs and the sign-off figures
 The views are built by ``make views`` into ``build/pnr/views`` and are not
 committed. They are listed in *Cumin-MRX integration notes*, section 2.
 
-6.2 Runs
+7.2 Runs
 --------
 
 The release rests on the runs below.
@@ -966,7 +1158,7 @@ Run        Use
 014        baseline of the run 013 layout on this host
 =========  ======================================================================
 
-6.3 Checks skipped, waived or unmet
+7.3 Checks skipped, waived or unmet
 -----------------------------------
 
 The sign-off command marks some checks as not applicable or partial, and
@@ -1008,7 +1200,7 @@ Clock skew goal                           checked by ``make clock-report``, whic
                                           not run; 0.314 ns against 0.35 ns in run 017
 ========================================  ==================================================================
 
-6.4 Known weaknesses
+7.4 Known weaknesses
 --------------------
 
 The weaknesses below are known and not fixed. The design review
@@ -1025,7 +1217,7 @@ The weaknesses below are known and not fixed. The design review
 * A re-encoded first beat handed over within about 14 cycles of the next
   ``ds_tti_first`` is dropped, because its set is not yet full (interface,
   section 7.6). Release 1.2 removes this for TTIs received in full
-  (section 4.4).
+  (section 5.4).
 * No bench run covers a set that turns full between the probe of a first
   beat and its handshake, or a TTI cut exactly at a slot boundary. Two
   parts of the 250-cycle pause bound are derived and not measured.

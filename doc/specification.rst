@@ -70,36 +70,36 @@ and the digit names the floorplan row (0 to 4, south to north).
 
 The requirements give about 31,000 standard cells as an estimate until
 trial synthesis. With ``NUM_FINGERS`` at 8 the design synthesizes to
-72,841 standard cells and 11,973 registers, besides the ten SRAMs, and
+74,933 standard cells and 12,019 registers, besides the ten SRAMs, and
 this is the planned size. The finger count moves it little, since the
 per-finger storage is a small part of it (72,692 cells at 8 fingers and
 75,110 at 12 in the first synthesis). Most cells are storage that the
 pipeline needs and the arithmetic of the combiner, the solver and the
 canceller. The next table gives the cells of each unit in the synthesized
-netlist of the RTL at commit 541ef73 (``scripts/cell_count.py``). The
+netlist of the RTL at commit e587471 (``scripts/cell_count.py``). The
 clock gates of section 8.3 took the size from 75,928 cells, because a
 gated register needs no hold multiplexer.
 
 ==================  ========  ==========  ===========  =========
 Unit                Cells     Registers   Area (um2)   Share
 ==================  ========  ==========  ===========  =========
-``u_combiner``      21,388    3,267       333,801      28.4%
-``u_canceller``     19,937    863         232,604      19.8%
-``u_precoder``      16,296    2,716       262,041      22.3%
-``u_symbuf``        6,495     2,313       153,240      13.0%
-``u_chest``         5,546     1,882       128,681      10.9%
-``u_ingress``       1,207     425         27,751       2.4%
-``u_egress``        486       141         9,881        0.8%
-``u_regs``          702       154         12,205       1.0%
-``u_mbist``         338       64          5,572        0.5%
+``u_combiner``      21,124    3,268       331,217      27.7%
+``u_canceller``     19,971    863         232,862      19.4%
+``u_precoder``      18,648    2,761       287,314      24.0%
+``u_symbuf``        6,473     2,313       152,996      12.8%
+``u_chest``         5,517     1,882       128,279      10.7%
+``u_ingress``       1,204     425         27,713       2.3%
+``u_egress``        493       141         10,008       0.8%
+``u_regs``          706       154         12,390       1.0%
+``u_mbist``         342       64          5,579        0.5%
 ``u_feedthrough``   160       144         7,171        0.6%
-other               286       4           2,259        0.2%
-total               72,841    11,973      1,175,204    100.0%
+other               295       4           2,350        0.2%
+total               74,933    12,019      1,197,878    100.0%
 ==================  ========  ==========  ===========  =========
 
 The share is that of the standard-cell area. The ten SRAMs add
 1,501,024 um2. Layout adds scan flip-flops, the clock tree, repair and
-hold buffers, so about 89,500 cells are placed. The sign-off size check
+hold buffers, so about 92,300 cells are placed. The sign-off size check
 accepts up to 93,000 synthesized cells.
 
 3. Pipeline
@@ -906,8 +906,10 @@ than 500 um (width plus height of their box) is copied ahead of the
 trunks, one copy for each 500 um, and each copy serves the cluster of
 registers around it with the gate's clock, enable and test enable. The
 solver's result gate drives 22 registers over 1,136 x 472 um, and the
-sparse tree below it put its leaves 0.25 ns after the others. In the
-layout of release 1.5 eleven gates get fourteen copies.
+sparse tree below it put its leaves 0.25 ns after the others. A gate whose
+registers lie together, but more than 500 um away from it where its enable
+logic pulled it, is moved amid them instead. In the layout of release 1.6
+fourteen gates get seventeen copies and two gates are moved.
 
 The taps lie at different distances from the root, and a branch behind a
 clock gate has one or two stages more than a free one. Every branch whose
@@ -915,8 +917,23 @@ leaves all arrive early therefore gets 2x buffers ahead of it, from the
 taps down to the leaf drivers, until all register leaves of clk_core lie
 within 0.35 ns of each other at the slow corner, the skew goal of the
 block. A padding buffer drives one buffer input, where a 2x buffer gives
-about the delay of an 8x one. The measured insertion delays and skews are
-given in the run records.
+about the delay of an 8x one. The padding is formed on the placement, again
+on the global routes, and once more on the extracted wires of the routed
+database, because the detailed route delays some gated branches of the
+band by 0.2 ns more than the branches of the pin channels. There a branch
+whose input net holds the fixed pin stacks of a trunk is padded at its
+output, a pad that drives registers sits amid them and one that drives a
+repeater halfway to it, and the new nets between repeaters keep to the
+trunk layers with pin stacks of their own. A pad whose net the router
+still takes below Metal4 is taken out again. The measured insertion
+delays and skews are given in the run records.
+
+The registers that drive the SRAM pins on the falling edge and take the
+core reset must release it within half a cycle of the synchronizer. In
+the shared reset tree their branch ran through some 30 buffers along the
+macro columns, so these 70 registers get a reset buffer of their own on
+the tree's root after global placement, and the repair builds their tree
+apart.
 
 8.4 Power grid
 --------------
@@ -1133,7 +1150,7 @@ Static IR drop                   2% on each rail, the block's share of the chip'
                                  (*Cumin-MRX integration notes*, section 4.2)
 Workload power                   46.0 mW at most in sign-off's power run
 clk_core skew                    0.35 ns over the register leaves, slow corner
-Size                             72,841 synthesized cells and ten SRAMs (section 2.1)
+Size                             74,933 synthesized cells and ten SRAMs (section 2.1)
 Utilization                      52% at RTL freeze
 Routing layers                   signals Metal1 to Metal5, grid on Metal5 and TopMetal1
 Manufacturability                all trunk length on Metal4 and Metal5, no unpadded

@@ -44,3 +44,6 @@ run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,hold_wns_ns,overflow,drc,stdcel
 028,ca371a7,clean-checkout make signoff,0.087,0.000,0.088,,0,1527327,86515,release 1.4; metal-only ECO on release 1.3 (digests equal run 027); 17 spares in use; 0 cells added/removed/moved/resized; ECO SIGNOFF PASS with 30 checks (rerun by hand after the patched model was written); release 1.3 SIGNOFF PASS with 30 checks
 029,34bdfda,trial layout of the mended RTL and fault runs,0.173,0.000,0.079,11093,0,1564260,89520,ten fault runs fail on release 1.4 and pass on the mended RTL; make signoff in place: 29 checks passed and record failed on the new layout's figures; trials 0 and 1 (release 1.4's RTL; the cut path of fault 8 not mended) in the record
 030,541ef73,clean-checkout make signoff,0.173,0.000,0.079,11093,0,1564260,89520,release 1.5; SIGNOFF PASS with 28 checks and every project check; pause configuration 6 passed; 37.03 mW; leaf spread 0.349 ns; IR 0.23% against 2%; 12 fault runs fail on release 1.4
+031,1f497be,trial layouts of the mended RTL and fault runs,0.380,0.000,0.097,11027,0,,74943,six fault runs fail on release 1.5 and pass on the mended RTL; trials a to g6 of the reset branch; gate move; ECO rounds; clock padding on extracted wires and its trunk nets
+032,e587471,clean-checkout make signoff,0.380,0.000,0.081,11027,0,1595923,92281,SIGNOFF PASS with 28 checks; trunk rule failed (319.2 um of clk_core trunk off Metal4/Metal5) so rules and views failed; not kept
+033,1f497be,clean-checkout make signoff,0.379,0.000,0.081,11027,0,1595972,92290,release 1.6; SIGNOFF PASS with 28 checks and every project check; pause configuration 6 passed; 37.66 mW; leaf spread 0.290 ns; IR 0.233% against 2%; 6 fault runs fail on release 1.5

@@ -2,19 +2,19 @@ name,figure,value
 cumin_mrx,bench_cancel_latency_cycles,7
 cumin_mrx,bench_cycles_per_beat,2
 cumin_mrx,bench_re_ready_pause_cycles,233
-cumin_mrx,cell_area_um2,1.56426e+06
+cumin_mrx,cell_area_um2,1.59597e+06
 cumin_mrx,core_area_um2,4.176e+06
 cumin_mrx,die_area_um2,4.21278e+06
-cumin_mrx,excepted_endpoints,3176
+cumin_mrx,excepted_endpoints,3192
 cumin_mrx,exceptions,17
-cumin_mrx,hold_slack_ns,0.078988
+cumin_mrx,hold_slack_ns,0.081123
 cumin_mrx,max_delays_ns,66.04
 cumin_mrx,period_ns,8.68
-cumin_mrx,power_mw,37.0278
-cumin_mrx,setup_slack_ns,0.172776
-cumin_mrx,synth_cells,72841
-cumin_mrx,timed_endpoints,68640
-cumin_mrx,wire_length_um,6.86138e+06
+cumin_mrx,power_mw,37.6576
+cumin_mrx,setup_slack_ns,0.378642
+cumin_mrx,synth_cells,74933
+cumin_mrx,timed_endpoints,68898
+cumin_mrx,wire_length_um,6.86601e+06
 cumin_mrx-eco,bench_cancel_latency_cycles,7
 cumin_mrx-eco,bench_cycles_per_beat,2
 cumin_mrx-eco,bench_re_ready_pause_cycles,233

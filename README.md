@@ -12,7 +12,7 @@ to its east edge.
 
 ![Routed layout](doc/images/cumin_mrx_routed.png)
 
-The picture shows the routed layout of release 1.5 (run 030): west
+The picture shows the routed layout of release 1.6 (run 033): west
 region, ingress and combiner; east region, canceller, egress and the
 symbol buffer's own logic; north band, estimator, precoder, registers,
 BIST and the bus rank; the ten SRAMs in two columns with the 80 um column
@@ -22,28 +22,25 @@ and every spare cell is free.
 
 ## Status
 
-This is **release 1.5**, a new layout of the block for the next tape-out
-of the base layers. Its RTL mends ten functional faults of release 1.4:
-the 64QAM levels of the re-encoded bits, the single-stream weights at zero
-noise, the slot-2 terms and the set claim around short TTIs, the BIST
-drop flag, the partial sums of a cut symbol, the read queue at a claim,
-the buffer scale of a TTI's slot 0, the sums of a cut slot and the
-level normalisations (release notes, section 1). Release 1.4's hold of a
-cut TTI is now part of the RTL of record. Floorplan, outline, pins, macro
-placement, power grid, clock trunks and spare groups are release 1.3's.
-The layout is **signed off**: `make signoff` from a clean checkout of
-commit 541ef73 (run 030) gave `SIGNOFF PASS` with 28 checks and passed
-every project check, and the release run `signoff run
-signoff/cumin_mrx.toml --release` on that database at commit
-5ea8dae, the release commit, gave `SIGNOFF PASS` with 29 checks, its 18
-recorded figures equal to `runs/signoff.csv`. Release notes are
-in `doc/release_notes.rst`, and chip integration is described in
-`doc/integration.rst`.
+This is **release 1.6**, a new layout of the block for the next tape-out
+of the base layers. Its RTL mends two functional faults of release 1.5:
+slot 0 after a cut slot now takes the new TTI's precoding index and
+settings, and two symbols of a single beat sent back to back are each
+combined at their own `ds_symbol_last` (release notes, section 1).
+Floorplan, outline, pins, macro placement, power grid, clock trunks and
+spare groups are those of release 1.5. The layout is **signed off**:
+`make signoff` from a clean checkout of commit 1f497be (run 033) gave
+`SIGNOFF PASS` with 28 checks and passed every project check, and the
+release run `signoff run signoff/cumin_mrx.toml --release` on that
+database at commit @RELCOMMIT@, the release commit, gave @RELEASERESULT@.
+Release notes are in `doc/release_notes.rst`, and chip integration is
+described in `doc/integration.rst`.
 
 The releases are named by their commits, and the repository holds no tag:
 
 | Release | Commit | Built by | Run |
 |---|---|---|---|
+| 1.6 | RELCOMMIT | `make signoff` at 1f497be; RELCOMMIT adds the recorded figures, the records and the documents | 033 |
 | 1.5 | 5ea8dae | `make signoff` at 541ef73; 5ea8dae adds the recorded figures, the mutant tests and the documents | 030 |
 | 1.4 | 064f41e | `make signoff` at ca371a7 (release 1.3 and the metal-only ECO on it); `eco/` and `signoff/cumin_mrx_eco*.toml` hold the ECO, which runs at 064f41e | 028 |
 | 1.3 | ec906f6 | `make signoff` at 1321ac3; ec906f6 adds the pin step's bad case and the records | 027 |
@@ -51,68 +48,69 @@ The releases are named by their commits, and the repository holds no tag:
 | 1.1 | d43714a | `make signoff` at that commit; also the frozen design of 1.2 | 022 |
 | 1.0 | bf1d7d9 | `make signoff` at that commit | 017 |
 
-Commits after the release commit 5ea8dae change documents, records and
-tool log excerpts only. The figures below come from run 030 (commit
-541ef73), unless a row names another run.
+Commits after the release commit RELCOMMIT change documents, records and
+tool log excerpts only. The figures below come from run 033 (commit
+1f497be), unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | run 030 sign-off, bench `+test=workload`; pause configuration, `pause_full` |
-| Stream-2 latency after the re-encoded beat | at most 7 cycles | 7, in every run, also after a cut TTI and after a pause | run 030 sign-off and pause runs |
-| `re_ready` pause while a TTI's last terms are formed | at most 250 cycles | 233, also for a cut TTI and after a pause | run 030 sign-off and pause runs |
-| Latest transfer of a cut TTI's first beat that is dropped (interface 7.6) | at most 1 cycle after the cutting `ds_` transfer | 1 | run 030 pause configuration, `race_first` and `race_slot2` |
-| `re_ready` low after a cut TTI with stream 2 off or no set (interface 4.3) | no hold | at most 2 cycles | run 030 pause configuration, `cut_no_hold` |
-| Fault runs of release 1.4 | each fails on release 1.4 and passes on the RTL of record, with every due value met by the model | 12 of 12 | run 030, `make fault-runs` and `make fault-due`; sign-off extra bench |
-| Size | about 31,000 cells as estimated before trial synthesis; the sign-off size check accepts 93,000 synthesized | 72,841 synthesized standard cells and ten SRAMs, 89,520 placed with 2,016 spare cells | run 030 sign-off |
-| Die area | at most 4,212,800 um2 (outline of the freeze) | 4,212,776 um2, 2,672.64 x 1,576.26 um | run 030 sign-off |
-| Setup, slow corner, func / shift (extracted, 5% OCV) | at least +0.030 ns | +0.173 ns / +0.441 ns | run 030 sign-off |
-| Hold, fast corner, func / shift | at least +0.030 ns | +0.079 ns / +0.079 ns | run 030 sign-off |
-| Slew, capacitance, fanout, port buffers | clean | clean | run 030 sign-off |
-| Workload power, typical corner | at most 46.0 mW | 37.0 mW, of it 13.9 mW in the clock network and 1.14 mW in the spare cells | run 030 sign-off, `make power-report` |
-| clk_core skew over the leaf registers, slow, extracted | at most 0.35 ns | 0.349 ns | run 030, `make clock-report` |
-| Static IR drop per rail | 2%, the block's share of the chip's 3% (integration notes, section 4.2) | 0.23% (2.73 mV) | run 030 sign-off |
-| Global-route overflow | none; release 1.2's 6,304 tracks and the spread between layouts | 11,093 tracks, 8,979 of them on Metal3 around the column gap; detailed routing ended with 0 violations | run 030 (open) |
-| Spare cells | every cell by the rule of its kind; every site within 150 um of a complete group | 2,016 in 111 groups, all free and complete; reach 145.7 um | run 030, `make spare-report` |
-| Clock trunk length on Metal4/Metal5 | all | 100.00% | run 030, `make rules` |
-| Unpadded pin-dense cells, antenna diodes counted | 0 | 0 | run 030, `make rules` |
-| Wire in reserved Metal5 tracks | 0 | 0 | run 030, `make rules` |
-| DRC, LVS | clean | 0 markers, LVS clean | run 030 sign-off |
-| Scan shift | all eight chains | 12,207 flip-flops, 0 wrong bits | run 030, `make scan-shift` |
-| Pause runs (19) | every stream-2 word as the model; DROP_COUNT +1 per dropped TTI | every word as the model in every run | run 030, pause configuration (twelve runs) and sign-off (all 19 as an extra bench) |
+| Despread throughput (cycles per accepted beat) | at most 2.0 | 2.000 | run 033 sign-off, bench `+test=workload`; pause configuration, `pause_full` |
+| Stream-2 latency after the re-encoded beat | at most 7 cycles | 7, in every run, also after a cut TTI and after a pause | run 033 sign-off and pause runs |
+| `re_ready` pause while a TTI's last terms are formed | at most 250 cycles | 233, also for a cut TTI and after a pause | run 033 sign-off and pause runs |
+| Latest transfer of a cut TTI's first beat that is dropped (interface 7.6) | at most 1 cycle after the cutting `ds_` transfer | 1 | run 033 pause configuration, `race_first` and `race_slot2` |
+| `re_ready` low after a cut TTI with stream 2 off or no set (interface 4.3) | no hold | at most 2 cycles | run 033 pause configuration, `cut_no_hold` |
+| Fault runs of releases 1.4 and 1.5 | each fails on its release and passes on the RTL of record, with every due value met by the model | 18 of 18 (12 on release 1.4, 6 on release 1.5) | run 033, `make fault-runs` and `make fault-due`; sign-off extra bench |
+| Size | about 31,000 cells as estimated before trial synthesis; the sign-off size check accepts 93,000 synthesized | 74,933 synthesized standard cells and ten SRAMs, 92,290 placed with 2,016 spare cells | run 033 sign-off |
+| Die area | at most 4,212,800 um2 (outline of the freeze) | 4,212,776 um2, 2,672.64 x 1,576.26 um | run 033 sign-off |
+| Setup, slow corner, func / shift (extracted, 5% OCV) | at least +0.030 ns | +0.379 ns / +2.736 ns | run 033 sign-off |
+| Hold, fast corner, func / shift | at least +0.030 ns | +0.081 ns / +0.081 ns | run 033 sign-off |
+| Slew, capacitance, fanout, port buffers | clean | clean | run 033 sign-off |
+| Workload power, typical corner | at most 46.0 mW | 37.7 mW, of it 14.1 mW in the clock network and 1.14 mW in the spare cells | run 033 sign-off, `make power-report` |
+| clk_core skew over the leaf registers, slow, extracted | at most 0.35 ns | 0.290 ns | run 033, `make clock-report` |
+| Static IR drop per rail | 2%, the block's share of the chip's 3% (integration notes, section 4.2) | 0.23% (2.80 mV) | run 033 sign-off |
+| Global-route overflow | none; release 1.2's 6,304 tracks and the spread between layouts | 11,027 tracks, 9,009 of them on Metal3 around the column gap; detailed routing ended with 0 violations | run 033 (open) |
+| Spare cells | every cell by the rule of its kind; every site within 150 um of a complete group | 2,016 in 111 groups, all free and complete; reach 148.1 um | run 033, `make spare-report` |
+| Clock trunk length on Metal4/Metal5 | all | 100.00% | run 033, `make rules` |
+| Unpadded pin-dense cells, antenna diodes counted | 0 | 0 | run 033, `make rules` |
+| Wire in reserved Metal5 tracks | 0 | 0 | run 033, `make rules` |
+| DRC, LVS | clean | 0 markers, LVS clean | run 033 sign-off |
+| Scan shift | all eight chains | 12,253 flip-flops, 0 wrong bits | run 033, `make scan-shift` |
+| Pause runs (19) | every stream-2 word as the model; DROP_COUNT +1 per dropped TTI | every word as the model in every run | run 033, pause configuration (twelve runs) and sign-off (all 19 as an extra bench) |
 
 Closed: the specification and interface documents, the reference model,
-the RTL of record with the fixes of both plan reviews, release 1.4's hold
-of a cut TTI and the ten mends of release 1.5, the testbench (twelve
-locked runs with directed cases, coverage and mutant bars, every run on
-the synthesized and the final netlist) with its extra benches (clock-gate
+the RTL of record with the fixes of both plan reviews, the ten mends of
+release 1.5 and the two of release 1.6, the testbench (twelve locked runs
+with directed cases, coverage and mutant bars, every run on the
+synthesized and the final netlist) with its extra benches (clock-gate
 activity, a repeated TTI number, the 19 pause runs, twelve of which run
-with their goals in a configuration of their own, and the twelve fault
-runs), the constraints of both modes, synthesis and the equivalence
-proofs, the floorplan, power grid, placement, the spare-cell groups with
-their report, eight stitched scan chains with their shift simulation, the
-four-state reset check, the designed clock trunks, routing, the timing
-ECO, fill, GDS, the power breakdown and the hand-off views with the list
-of spares.
+with their goals in a configuration of their own, and the 18 fault runs
+of releases 1.4 and 1.5), the constraints of both modes, synthesis and the
+equivalence proofs, the floorplan, power grid, placement, the spare-cell
+groups with their report, eight stitched scan chains with their shift
+simulation, the four-state reset check, the designed clock trunks,
+routing, the timing ECO with the clock padding on the extracted wires,
+fill, GDS, the power breakdown and the hand-off views with the list of
+spares.
 
-Open: two symbols of a single beat each, sent back to back at full rate
-(one finger with an empty code set, or pilot beats alone), are drained one
-symbol late, which shifts stream-1 words and can skip a slot-2 solve; a
-probe found it (run 029), release 1.4 has it too, and the design was not
-changed for it. Slot 0 of a TTI that follows a cut slot keeps the cut
-slot's effective channel and weights, so it decides badly when the
-precoding index changes at the cut. The clk_core leaf spread of 0.349 ns
-lies 1 ps under its limit, and global routing left 11,093 tracks of
-overflow, which detailed routing closed. The `scan_en` tree still
-reaches the SRAM input registers through repair stages (shift setup
-0.441 ns), and the symbol buffer stays ungated. A first beat of a cut TTI
-handed over in the cycle of the cutting `ds_` transfer or the next is
-still dropped, the hold also starts briefly where no solve is open, and a
-TTI that ends before slot 2 and is followed by a pause is dropped and
-counted. The pause runs' figures are held in a second configuration,
-because the sign-off command takes figures only from the design's own
-bench, and the fault runs run in Verilator as extra benches. The checks
-that the sign-off command skips or judges in part, and every known
-weakness, are listed in the release notes.
+Open: after a cut, slot 0 combines with an effective channel one slot
+older than slot 1's, turned to the new TTI's precoding index, and a cut's
+first combine waits for the 94-cycle program. The program's wait for the
+combiner's drain is exercised by no run that fails without it, and after
+a cut into a TTI without a set the model and the RTL can form different
+slot-0 weights that no output shows. Single-beat symbols pass at one per
+combine, a rate that no run measures. Global routing left 11,027
+tracks of overflow, which detailed routing closed, and the synthesized
+netlist fills 0.538 of the free core, above the 52% of the freeze. A
+first beat of a cut TTI handed over in the cycle of the cutting `ds_`
+transfer or the next is still dropped, the hold also starts briefly where
+no solve is open, and a TTI that ends before slot 2 and is followed by a
+pause is dropped and counted. The pause runs' figures are held in a second
+configuration, because the sign-off command takes figures only from the
+design's own bench, and the fault runs run in Verilator as extra benches.
+The mutants that survive in the pause handling were argued on release
+1.5's RTL and not applied again to this one. The checks that the sign-off
+command skips or judges in part, and every known weakness, are listed in
+the release notes.
 
 ## Tools
 
@@ -144,12 +142,11 @@ it needs and calls it.
 
 `make signoff` builds the block from a clean checkout to GDS, then runs
 the project's checks on it beside the block's sign-off and the pause
-configuration, among them the fault runs on release 1.4's RTL taken from
-the repository's history (`make fault-runs`), and then the clock and
-power reports and the hand-off views. `SIGNOFF_FLAGS=--record` writes
-the figures to `runs/signoff.csv`. Run 030 took 32 min 44 s with
-`SIGNOFF_JOBS=8`. The dry run of `.ci/run` at commit 5ea8dae, from a clean
-clone with an empty HOME, passed in 7 min 53 s.
+configuration, among them the fault runs on the RTL of releases 1.4 and
+1.5 taken from the repository's history (`make fault-runs`), and then the
+clock and power reports and the hand-off views. `SIGNOFF_FLAGS=--record`
+writes the figures to `runs/signoff.csv`. Run 033 took 21 min 56 s with
+`SIGNOFF_JOBS=8`. CIRESULT
 
 ## Layout of the repository
 
