@@ -55,7 +55,7 @@ Documents             interface 4.1 and 4.3, specification 2.1, 3.2, 3.5, 4.1
                       and 4.3 to 4.5, 8.1 and 8.3, integration notes
 ====================  ==========================================================
 
-The release commit is RELCOMMIT. Its code is that of commit 1f497be,
+The release commit is e69f383. Its code is that of commit 1f497be,
 which run 033 built. Release 1.5 stays buildable at commit 5ea8dae
 (RTL of commit 541ef73), release 1.4 at commit 064f41e (the metal-only
 ECO on release 1.3, with ``eco/`` and ``signoff/cumin_mrx_eco*.toml``),
@@ -134,7 +134,7 @@ Run        Use
            sign-off (``SIGNOFF PASS``, 28 checks) and the pause configuration,
            clock and power reports, views
 033        ``signoff run signoff/cumin_mrx.toml --release`` on run 033's
-           database at the release commit @RELCOMMIT@: @RELEASERESULT@
+           database at the release commit e69f383: ``SIGNOFF PASS``, 29 checks, its 18 recorded figures equal to ``runs/signoff.csv``
 =========  ======================================================================
 
 1.3 Checks skipped, waived or unmet

@@ -47,3 +47,9 @@ These are the changes that survived in release 1.5. They were not
 applied again by hand to this RTL. Coverage by the design's own bench was
 98.6% of lines and 97.1% of branches. The lock check was not applicable
 in the clone, which holds no copy of the locked files beside it.
+
+The release run ``signoff run signoff/cumin_mrx.toml --release`` on run
+033's database at the release commit e69f383 gave ``SIGNOFF PASS`` with 29
+checks, its 18 recorded figures equal to ``runs/signoff.csv``. The dry run
+of ``.ci/run`` at e69f383 from a clean clone with an empty HOME passed in
+6 min 56 s.

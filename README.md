@@ -32,7 +32,7 @@ spare groups are those of release 1.5. The layout is **signed off**:
 `make signoff` from a clean checkout of commit 1f497be (run 033) gave
 `SIGNOFF PASS` with 28 checks and passed every project check, and the
 release run `signoff run signoff/cumin_mrx.toml --release` on that
-database at commit @RELCOMMIT@, the release commit, gave @RELEASERESULT@.
+database at commit e69f383, the release commit, gave `SIGNOFF PASS` with 29 checks, its 18 recorded figures equal to `runs/signoff.csv`.
 Release notes are in `doc/release_notes.rst`, and chip integration is
 described in `doc/integration.rst`.
 
@@ -40,7 +40,7 @@ The releases are named by their commits, and the repository holds no tag:
 
 | Release | Commit | Built by | Run |
 |---|---|---|---|
-| 1.6 | RELCOMMIT | `make signoff` at 1f497be; RELCOMMIT adds the recorded figures, the records and the documents | 033 |
+| 1.6 | e69f383 | `make signoff` at 1f497be; e69f383 adds the recorded figures, the records and the documents | 033 |
 | 1.5 | 5ea8dae | `make signoff` at 541ef73; 5ea8dae adds the recorded figures, the mutant tests and the documents | 030 |
 | 1.4 | 064f41e | `make signoff` at ca371a7 (release 1.3 and the metal-only ECO on it); `eco/` and `signoff/cumin_mrx_eco*.toml` hold the ECO, which runs at 064f41e | 028 |
 | 1.3 | ec906f6 | `make signoff` at 1321ac3; ec906f6 adds the pin step's bad case and the records | 027 |
@@ -48,7 +48,7 @@ The releases are named by their commits, and the repository holds no tag:
 | 1.1 | d43714a | `make signoff` at that commit; also the frozen design of 1.2 | 022 |
 | 1.0 | bf1d7d9 | `make signoff` at that commit | 017 |
 
-Commits after the release commit RELCOMMIT change documents, records and
+Commits after the release commit e69f383 change documents, records and
 tool log excerpts only. The figures below come from run 033 (commit
 1f497be), unless a row names another run.
 
@@ -146,7 +146,8 @@ configuration, among them the fault runs on the RTL of releases 1.4 and
 1.5 taken from the repository's history (`make fault-runs`), and then the
 clock and power reports and the hand-off views. `SIGNOFF_FLAGS=--record`
 writes the figures to `runs/signoff.csv`. Run 033 took 21 min 56 s with
-`SIGNOFF_JOBS=8`. CIRESULT
+`SIGNOFF_JOBS=8`. The dry run of `.ci/run` at commit e69f383, from a clean
+clone with an empty HOME, passed in 6 min 56 s.
 
 ## Layout of the repository
 
